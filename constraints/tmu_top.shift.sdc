@@ -1,0 +1,38 @@
+# times in ps, capacitances in fF
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# shift mode: scan_clk drives every domain tree and every macro clock
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# functional clock ports are deselected by the test clock muxes
+set_case_analysis 0 [get_ports {core_clk hif_clk pkt_clk apb_clk}]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the macros have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_32x46}]
+
+# neighbours
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# functional ports toggle during shift and are held to the south edge budget
+set scan_outside [at_mean_arrival scan_clk]
+set functional_inputs [get_ports -regexp {(hif|pt_in|hdr|dma|apb)_.*|rst_.*}]
+set functional_outputs [get_ports -regexp {(hif|pt_out|hdr|dma|apb)_.*}]
+set_input_delay {*}$scan_outside -max 4500 $functional_inputs
+set_input_delay {*}$scan_outside -min 60 $functional_inputs
+set_output_delay {*}$scan_outside -max 4500 $functional_outputs
+set_output_delay {*}$scan_outside -min -40 $functional_outputs
+
+# scan ports
+source [file join [file dirname [info script]] tmu_top.scan.sdc]
