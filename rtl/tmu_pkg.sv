@@ -5,6 +5,7 @@ package tmu_pkg;
   localparam int SCAN_CHAINS = 2 * NUM_BANKS + 4;
   localparam int BANK_SCAN_CHAINS = 2;
   localparam int BANK_INDEX_BITS = (NUM_BANKS > 1) ? $clog2(NUM_BANKS) : 1;
+  localparam int QUEUE_DEPTH = 4;
 
   // word fields
   localparam int KEY_BITS = 56;

@@ -1,0 +1,166 @@
+module tmu_collect
+  import tmu_pkg::*;
+(
+  input  logic                                        core_clk,
+  input  logic                                        rst_n,
+
+  input  logic [NUM_BANKS-1:0]                        rsp_valid,
+  output logic [NUM_BANKS-1:0]                        rsp_ready,
+  input  logic [NUM_BANKS-1:0]                        rsp_kind,
+  input  logic [NUM_BANKS-1:0]                        rsp_first,
+  input  logic [NUM_BANKS-1:0][RING_BITS-1:0]         rsp_ring,
+  input  logic [NUM_BANKS-1:0][DMA_COMMAND_BITS-1:0]  rsp_data,
+
+  output logic                                        dma_write,
+  output logic [DMA_COMMAND_BITS-1:0]                 dma_data,
+  input  logic                                        dma_full,
+
+  output logic                                        stat_matches,
+  output logic                                        stat_hdr_dropped,
+  output logic                                        ring_consumed_valid,
+  output logic [RING_BITS-1:0]                        ring_consumed_ring
+);
+
+  typedef struct packed {
+    logic                        kind;
+    logic [RING_BITS-1:0]        ring;
+    logic [DMA_COMMAND_BITS-1:0] data;
+  } response_t;
+
+  response_t            incoming [NUM_BANKS];
+  logic [NUM_BANKS-1:0] held_valid;
+  response_t            held [NUM_BANKS];
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      incoming[b].kind = rsp_kind[b];
+      incoming[b].ring = rsp_ring[b];
+      incoming[b].data = rsp_data[b];
+    end
+  end
+
+  // flagged response, written straight through
+  logic [NUM_BANKS-1:0]       flagged;
+  logic [NUM_BANKS-1:0]       flagged_win;
+  logic                       flagged_any;
+  logic [BANK_INDEX_BITS-1:0] flagged_bank;
+
+  assign flagged = rsp_valid & rsp_first & {NUM_BANKS{!dma_full}};
+  assign flagged_any = |flagged;
+
+  always_comb begin
+    flagged_win = '0;
+    flagged_bank = '0;
+    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
+      if (flagged[b]) begin
+        flagged_win = '0;
+        flagged_win[b] = 1'b1;
+        flagged_bank = BANK_INDEX_BITS'(b);
+      end
+    end
+  end
+
+  // round robin over held responses
+  logic [BANK_INDEX_BITS-1:0] last_served;
+  logic                       held_pick_any;
+  logic [BANK_INDEX_BITS-1:0] held_pick;
+  logic [NUM_BANKS-1:0]       held_served;
+
+  always_comb begin
+    int candidate;
+    held_pick_any = 1'b0;
+    held_pick = '0;
+    for (int step = NUM_BANKS; step >= 1; step--) begin
+      candidate = (int'(last_served) + step) % NUM_BANKS;
+      if (held_valid[candidate]) begin
+        held_pick_any = 1'b1;
+        held_pick = BANK_INDEX_BITS'(candidate);
+      end
+    end
+  end
+
+  always_comb begin
+    held_served = '0;
+    if (!dma_full && !flagged_any && held_pick_any) begin
+      held_served[held_pick] = 1'b1;
+    end
+  end
+
+  // write to the dma fifo
+  response_t written;
+
+  always_comb begin
+    if (flagged_any) begin
+      written = incoming[flagged_bank];
+    end else begin
+      written = held[held_pick];
+    end
+  end
+
+  assign dma_write = flagged_any || (!dma_full && held_pick_any);
+  assign dma_data = written.data;
+
+  // a flagged response is taken even when its bank's buffer is occupied
+  assign rsp_ready = ~held_valid | flagged_win;
+
+  // per-bank buffers
+  logic [NUM_BANKS-1:0] accepted;
+
+  assign accepted = rsp_valid & rsp_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      last_served <= '0;
+    end else begin
+      held_valid <= (held_valid & ~held_served) | (accepted & ~flagged_win);
+      if (|held_served) begin
+        last_served <= held_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (accepted[b] && !flagged_win[b]) begin
+        held[b] <= incoming[b];
+      end
+    end
+  end
+
+  // statistics
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stat_matches <= 1'b0;
+      stat_hdr_dropped <= 1'b0;
+      ring_consumed_valid <= 1'b0;
+      ring_consumed_ring <= '0;
+    end else begin
+      stat_matches <= dma_write && (written.kind == RSP_MATCH);
+      stat_hdr_dropped <= dma_write && (written.kind == RSP_NO_BUFFER);
+      ring_consumed_valid <= dma_write && (written.kind == RSP_MATCH);
+      ring_consumed_ring <= written.ring;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // flagged latency
+  logic [NUM_BANKS-1:0] presented_before;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      presented_before <= '0;
+    end else begin
+      presented_before <= rsp_valid & ~rsp_ready;
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_first_check
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+        rsp_valid[b] && rsp_first[b] && !dma_full && !presented_before[b]
+        |-> dma_write && (dma_data == rsp_data[b]))
+      else $error("flagged response of bank %0d not written at the next edge", b);
+  end
+`endif
+
+endmodule

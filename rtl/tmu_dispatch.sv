@@ -1,0 +1,194 @@
+module tmu_dispatch
+  import tmu_pkg::*;
+(
+  input  logic                                    core_clk,
+  input  logic                                    rst_n,
+
+  input  logic                                    header_available,
+  output logic                                    header_read,
+  input  logic [HEADER_BITS-1:0]                  header_data,
+
+  input  logic                                    insert_valid,
+  output logic                                    insert_ready,
+  input  logic [POSTING_BITS-1:0]                 insert_data,
+
+  output logic [NUM_BANKS-1:0]                    req_valid,
+  input  logic [NUM_BANKS-1:0]                    req_ready,
+  output logic [NUM_BANKS-1:0]                    req_op,
+  output logic [NUM_BANKS-1:0]                    req_first,
+  output logic [NUM_BANKS-1:0][BUCKET_BITS-1:0]   req_bucket,
+  output logic [NUM_BANKS-1:0][POSTING_BITS-1:0]  req_data,
+
+  output logic                                    stat_headers,
+  output logic                                    stat_inserts
+);
+
+  typedef struct packed {
+    logic                       op;
+    logic [BANK_INDEX_BITS-1:0] bank;
+    logic [BUCKET_BITS-1:0]     bucket;
+    logic [POSTING_BITS-1:0]    data;
+  } request_t;
+
+  typedef struct packed {
+    logic                    op;
+    logic [BUCKET_BITS-1:0]  bucket;
+    logic [POSTING_BITS-1:0] data;
+  } queued_t;
+
+  // bank of each hash value, a 256-entry table so that 3 or 5 banks cost no divider
+  typedef logic [BANK_INDEX_BITS-1:0] bank_table_t [256];
+
+  function automatic bank_table_t build_bank_table();
+    bank_table_t table_value;
+    for (int value = 0; value < 256; value++) begin
+      table_value[value] = hash_bank(16'(value << 8));
+    end
+    return table_value;
+  endfunction
+
+  localparam bank_table_t BANK_OF = build_bank_table();
+
+  // slot owners for the coming edge
+  logic header_fetched;
+  logic insert_granted;
+  logic insert_turn;
+
+  // issue buffer, entry 0 is the head
+  logic [1:0] issue_valid;
+  request_t   issue_entry [2];
+
+  // per-bank queues
+  logic [NUM_BANKS-1:0] queue_empty;
+  logic [NUM_BANKS-1:0] queue_full;
+  logic [NUM_BANKS-1:0] queue_push;
+  logic [NUM_BANKS-1:0] queue_pop;
+  queued_t              queue_head [NUM_BANKS];
+
+  logic [NUM_BANKS-1:0] head_to_bank;
+  logic [NUM_BANKS-1:0] bypass;
+  logic                 head_leaves;
+
+  // incoming request and its hash
+  logic [POSTING_BITS-1:0] arriving_data;
+  logic                    arriving;
+  logic [15:0]             arriving_hash;
+  request_t                arriving_entry;
+
+  assign arriving_data = header_fetched ? header_request(header_data) : insert_data;
+  assign arriving = header_fetched | (insert_granted & insert_valid);
+  assign arriving_hash = key_hash(posting_key(arriving_data));
+
+  assign arriving_entry.op = header_fetched ? OP_HEADER : OP_INSERT;
+  assign arriving_entry.bank = BANK_OF[arriving_hash[15:8]];
+  assign arriving_entry.bucket = hash_bucket(arriving_hash);
+  assign arriving_entry.data = arriving_data;
+
+  // head routing and bypass
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      head_to_bank[b] = issue_valid[0] && (issue_entry[0].bank == BANK_INDEX_BITS'(b));
+      bypass[b] = head_to_bank[b] && queue_empty[b] && req_ready[b];
+      queue_pop[b] = !queue_empty[b] && req_ready[b];
+      queue_push[b] = head_to_bank[b] && !bypass[b] && (!queue_full[b] || queue_pop[b]);
+
+      req_valid[b] = !queue_empty[b] || head_to_bank[b];
+      req_first[b] = queue_empty[b];
+      req_op[b] = queue_empty[b] ? issue_entry[0].op : queue_head[b].op;
+      req_bucket[b] = queue_empty[b] ? issue_entry[0].bucket : queue_head[b].bucket;
+      req_data[b] = queue_empty[b] ? issue_entry[0].data : queue_head[b].data;
+    end
+  end
+
+  assign head_leaves = |(bypass | queue_push);
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
+    tmu_request_queue #(
+      .WIDTH ($bits(queued_t)),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .core_clk  (core_clk),
+      .rst_n     (rst_n),
+      .push      (queue_push[b]),
+      .push_data ({issue_entry[0].op, issue_entry[0].bucket, issue_entry[0].data}),
+      .pop       (queue_pop[b]),
+      .head_data (queue_head[b]),
+      .empty     (queue_empty[b]),
+      .full      (queue_full[b])
+    );
+  end
+
+  // issue buffer update
+  logic [1:0] remaining_valid;
+  request_t   remaining_entry;
+
+  always_comb begin
+    if (head_leaves) begin
+      remaining_valid = {1'b0, issue_valid[1]};
+      remaining_entry = issue_entry[1];
+    end else begin
+      remaining_valid = issue_valid;
+      remaining_entry = issue_entry[0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      issue_valid <= '0;
+    end else begin
+      issue_valid[0] <= remaining_valid[0] || arriving;
+      issue_valid[1] <= remaining_valid[1] || (remaining_valid[0] && arriving);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (remaining_valid[0]) begin
+      issue_entry[0] <= remaining_entry;
+    end else if (arriving) begin
+      issue_entry[0] <= arriving_entry;
+    end
+    if (remaining_valid[0] && arriving) begin
+      issue_entry[1] <= arriving_entry;
+    end
+  end
+
+  // slot arbitration
+  logic [1:0] occupancy_after;
+  logic       room;
+  logic       header_candidate;
+  logic       insert_candidate;
+  logic       grant_header;
+  logic       grant_insert;
+
+  // a slot already owned counts as arriving even if the insert withdraws, which keeps room a register-only path
+  assign occupancy_after = 2'(remaining_valid[0]) + 2'(remaining_valid[1]) + 2'(header_fetched | insert_granted);
+  assign room = (occupancy_after <= 2'd1);
+  assign header_candidate = header_available && room;
+  assign insert_candidate = insert_valid && !insert_granted && room;
+  assign grant_header = header_candidate && (!insert_candidate || !insert_turn);
+  assign grant_insert = insert_candidate && (!header_candidate || insert_turn);
+
+  assign header_read = grant_header;
+  assign insert_ready = insert_granted;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      header_fetched <= 1'b0;
+      insert_granted <= 1'b0;
+      insert_turn <= 1'b0;
+      stat_headers <= 1'b0;
+      stat_inserts <= 1'b0;
+    end else begin
+      header_fetched <= grant_header;
+      insert_granted <= grant_insert;
+      if (grant_header) begin
+        insert_turn <= 1'b1;
+      end else if (grant_insert) begin
+        insert_turn <= 1'b0;
+      end
+      stat_headers <= header_fetched;
+      stat_inserts <= insert_granted && insert_valid;
+    end
+  end
+
+endmodule
