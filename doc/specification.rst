@@ -1,0 +1,521 @@
+Akutan-TMU specification
+========================
+
+Akutan-TMU is the tag-matching unit of one 400G port of the NIC. The host posts
+receive descriptors (postings) and the packet parser delivers message headers.
+Both meet in hashed match banks, where a header takes the oldest posting with
+an equal key and a posting takes the oldest waiting header with an equal key.
+Every match leaves the block as an 80-bit DMA command. The DMA engine returns
+one completion token per command, and each token increments one of 1,024
+counters that kernels poll through the host port. The 576-bit
+parser-to-DMA receive bus also crosses the block through two register stages.
+
+The block is built on ASAP7 as one top level (``tmu_top``) that contains
+``NUM_BANKS`` copies of a hardened match bank (``tmu_bank``). ``NUM_BANKS`` is
+set in ``tmu_pkg``. It is 4 as planned, and the first synthesis may set it to
+3 or 5, with throughput in proportion (Akutan-TMU requirements, Function).
+Everything seen at the ports and registers is specified in *Akutan-TMU
+interface*, and that document is the one to verify from.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 52 20
+
+   * - Unit
+     - Domain
+     - Function
+     - Macros
+   * - ``tmu_ingest``
+     - hif to core
+     - Takes postings, writes each accepted one into slot ``seq[5:0]`` of the
+       64-entry reorder buffer, releases them in sequence and rejects
+       wildcard postings at release.
+     - 2 fakeregfile_64x64 (write on hif_clk, read on core_clk)
+   * - ``tmu_hdr_fifo``
+     - pkt to core
+     - Header FIFO, 32 deep, with Gray pointers.
+     - 2 fakeregfile_32x46
+   * - ``tmu_dispatch``
+     - core
+     - Chooses between a header and an insert, hashes the key to a bank and a
+       bucket, and keeps one request queue per bank.
+     -
+   * - ``tmu_bank``
+     - core
+     - Keeps the posted and unexpected lists of 256 buckets and matches
+       requests against them.
+     - 2 fakeram_256x128, 1 fakeram7_256x34
+   * - ``tmu_collect``
+     - core
+     - Takes bank responses, writes DMA commands and counts matches and
+       rejects.
+     -
+   * - ``tmu_dma_fifo``
+     - core to pkt
+     - DMA command FIFO, 32 deep, with a read-ahead register on the pkt side.
+     - 2 fakeregfile_32x46
+   * - ``tmu_token``
+     - pkt to core
+     - Flop FIFO of token indices, 8 deep.
+     -
+   * - ``tmu_counters``
+     - core, host port on hif
+     - 1,024 counters of 32 bits, a pending table that combines tokens by
+       row, and reads from the host and from APB.
+     - 1 fakeram_256x128
+   * - ``tmu_apb``, ``tmu_apb_core``
+     - apb to core
+     - APB4 slave and the handshake that carries each access to the
+       registers, statistics and debug reads in the core domain.
+     -
+   * - ``tmu_passthru``
+     - pkt
+     - Two 576-bit register stages with no reset and no enable.
+     -
+   * - ``tmu_clock_reset``
+     - all
+     - Test clock muxes and reset synchronizers for every domain.
+     -
+
+Every kit cell sits behind a wrapper: ``tmu_sram_256x128``,
+``tmu_sram_256x34``, ``tmu_regfile_64x64`` and ``tmu_regfile_32x46`` around the
+macros, ``tmu_clock_gate`` around ICGx1_ASAP7_75t_R, ``tmu_sync`` around the
+two-flop synchronizer and ``tmu_clock_mux`` around the test clock mux. The
+project keeps its own simulation models of the four macro types in
+``rtl/macros``, because the kit's register file models have different ports.
+
+The units are described in *Match bank*, *Core units*, *Host-side units* and
+*Clock-domain crossings*.
+
+Data flow
+---------
+
+A header enters ``tmu_hdr_fifo`` from the west edge on pkt_clk and is read on
+core_clk by ``tmu_dispatch``. A posting enters ``tmu_ingest`` from the north
+edge on hif_clk. It is held in the reorder buffer until every posting with a
+lower sequence has been released, and then it is offered to ``tmu_dispatch`` as
+an insert. The dispatcher takes at most one request per core cycle and
+alternates between headers and inserts when both are waiting. It hashes the
+56-bit key to a bank and a bucket and places the request in that bank's queue.
+A queue is bypassed when it is empty and its bank is ready.
+
+A bank processes its requests in dispatch order. A match produces a response
+that ``tmu_collect`` writes into ``tmu_dma_fifo``, and the command leaves on the
+east edge on pkt_clk. Tokens come back on the east edge, cross in ``tmu_token``
+and are added to the counters in ``tmu_counters``. The host reads counters
+through its own port on hif_clk, and software reads them, the statistics and
+the bank contents over APB.
+
+Because a header and an insert with the same key always hash to the same bank
+and bucket, every decision about one key is taken inside one bank in dispatch
+order. The matching rules and the hash are given in *Akutan-TMU interface*,
+section Matching.
+
+Pipeline and throughput
+-----------------------
+
+Every bank input is registered at the bank edge and every bank output comes
+from a bank register. The bank's bucket RAM is single-ported and needs one
+read and one write per request, so a bank accepts a new request every two core
+cycles while the lists it walks are at most two entries deep. Every entry
+walked beyond that costs one more cycle. Each RAM access has a fixed slot
+counted from the start of the request, whatever the outcome, and a new entry is
+written speculatively into the head of the free list it would take. A request
+that follows another to the same bucket receives the bucket row, the next
+pointers and the new entry through a bypass. The bank pipeline is described in
+*Match bank*.
+
+With four banks taking one request every two cycles, the capacity is twice the
+dispatch rate of one request per core cycle. The request queues absorb the
+bursts that random keys put on one bank. Their depth is 4 to 8 entries, chosen
+with the throughput model of random keys. Each entry costs about 140 flops, so
+the depth is also an area decision.
+
+The first-entry schedule below is the path of a header whose bank queue is
+empty and whose key matches the first posted entry in its bucket.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Unit
+     - Event
+   * - 0
+     - ``tmu_hdr_fifo``
+     - FIFO read (read enable and address sampled by the macro)
+   * - 1
+     - ``tmu_dispatch``
+     - header and hash registered
+   * - 2
+     - ``tmu_bank``
+     - request registered at the bank edge
+   * - 3
+     - ``tmu_bank``
+     - bucket RAM read
+   * - 4
+     - ``tmu_bank``
+     - posted RAM read at the list head, addressed from the bucket RAM output
+   * - 5
+     - ``tmu_bank``
+     - entry registered
+   * - 6
+     - ``tmu_bank``
+     - key compare and hit select registered
+   * - 7
+     - ``tmu_bank``
+     - response registered and ``rsp_valid`` asserted
+   * - 8
+     - ``tmu_collect``
+     - DMA FIFO write
+
+The bound of 8 core cycles from the header FIFO read to the DMA FIFO write
+holds when all of these are true:
+
+* the header's bank queue was empty and the bank was ready, so the request
+  bypassed the queue and carries ``req_first``,
+* the match is found at the first entry of the posted list,
+* the DMA FIFO is not full.
+
+The schedule has no spare cycle. ``tmu_collect`` writes a response flagged
+``rsp_first`` at the next edge, ahead of every other response. Other responses
+wait in a buffer per bank and are served round robin, so a held response never
+blocks a flagged one. Two flagged responses cannot meet, because at most one
+request with ``req_first`` starts per cycle. Merging edges 6 and 7 would give
+one cycle of margin if the compare path allowed it. An assertion in the RTL
+checks the bound under load.
+
+Word formats
+------------
+
+The posting is 128 bits, and its four reserved flag bits carry the ring
+number once the posting has been accepted, so a posted entry fits one 128-bit
+RAM word and one pair of 64-bit reorder-buffer macros. A header is 92 bits
+with a 20-bit packet slot. The DMA command keeps 80 bits by carrying only the
+low 14 bits of the slot, and the parser allocates slots below 16,384 to
+allow it. The exact bit positions are given in *Akutan-TMU interface*, section
+Word formats.
+
+Floorplan
+---------
+
+The floorplan is drawn from the data flow. Headers and the pass-through bus
+enter on the west edge, DMA commands and tokens leave on the east edge, the
+host interface is on the north edge, and APB, scan and resets are on the south
+edge (Akutan-TMU requirements, Edges and I/O). The block is a 1.4:1 rectangle
+with its long side east to west, sized for 52% starting utilization
+(Akutan-TMU requirements, Floorplan).
+
+Size
+~~~~
+
+The outline is derived from the instance area. The figures below are the
+estimate before synthesis, and the first synthesis replaces them. The
+outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Cells
+     - Area (um²)
+   * - bank standard cells, after scan and repair
+     - 12,500
+     - 3,250
+   * - bank macros: 2 fakeram_256x128 (16.72 x 84 um), 1 fakeram7_256x34
+       (8.93 x 42 um)
+     -
+     - 3,184
+   * - top standard cells (about 5,000 flops)
+     - 11,000
+     - 2,800
+   * - top macros: 1 fakeram_256x128, 2 fakeregfile_64x64 (8.36 x 28 um),
+       4 fakeregfile_32x46 (6.08 x 16.8 um)
+     -
+     - 2,281
+   * - total at four banks
+     - 61,000
+     - 30,817
+
+Utilization counts every standard cell at both levels and the macros over
+the core area. At 52% the core needs 30,817 / 0.52 = 59,263 um², which at
+1.4:1 is 288 x 206 um. The floorplan rounds this to 285 x 204 um, set by the
+bank and band heights below, which gives 53.0% at the estimate. The
+sign-off placement figure counts a bank by its outline, so the project's
+utilization script measures the flat figure.
+
+The estimate at four banks is above the requirement's figure of about 50,000
+cells, which is why the first synthesis sets ``NUM_BANKS``.
+
+Banks, band and channel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fakeram_256x128 macro is 16.72 x 84 um, with every signal pin on its west
+edge in M4 and M4 supply stripes across it. It is placed upright only (R0 or
+MY) and never turned by 90 degrees. The floorplan is built around its height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - Size
+     - Contents
+   * - banks
+     - 106 x 88 um each
+     - Two rows of two, against the north and south core edges. The three
+       macros of a bank stand upright side by side at its outer end, toward
+       the west or east core edge, with their pin edges facing the bank's
+       logic. Bank ports and the bank clock pin are on the edge facing the
+       band. One abstract is placed R0, MX, MY and R180.
+   * - band
+     - 285 x 28 um
+     - Between the bank rows, east to west. From west to east:
+       pass-through stage 1, ``tmu_hdr_fifo`` with its two macros,
+       ``tmu_dispatch`` and the request queues, ``tmu_collect``,
+       ``tmu_dma_fifo`` with its two macros, ``tmu_token``, pass-through
+       stage 2.
+   * - channel
+     - 50 to 73 um wide
+     - Between the bank columns, north to south. ``tmu_ingest`` with its two
+       reorder-buffer macros at the north end under the hif pins,
+       ``tmu_counters`` with its macro upright below it, ``tmu_apb`` and
+       ``tmu_clock_reset`` at the south end above the APB, scan, test and
+       reset pins.
+
+The sizes follow from the macros:
+
+* A bank is 84 um of macro plus 2 um of halo at each end, 88 um high. Its
+  macros stand side by side in 16.72 + 16.72 + 8.93 = 42.4 um. The
+  remaining 6,144 um² of the 9,328 um² outline hold 3,250 um² of cells, about
+  53% before halos and the macro channel.
+* The band is 28 um high, so that the 16.8 um tall FIFO macros fit upright
+  with their halos and a few cell rows beside them. Two bank rows and the
+  band give 2 x 88 + 28 = 204 um.
+* The channel is what remains of the width, 285 - 2 x 106 = 73 um at the
+  planned bank size. The top is sparser than the banks, so the channel width
+  is the adjustment that sets each bank's local utilization. A channel of 50
+  um makes each bank (285 - 50) / 2 = 117.5 um wide.
+* The 576-bit bus needs 576 x 0.064 = 36.9 um of M6 tracks, more than the
+  band, so it runs on M6 over the banks and is repeated in the band and the
+  channel. The two pass-through stages sit at opposite ends of the band, so
+  the stage-to-stage path is long and clears hold without buffers.
+
+With three banks, the south row keeps one bank and the channel widens into
+the place of the other.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Edge
+     - Length (um)
+     - Pins
+     - Pitch and layers
+   * - north
+     - 285
+     - 197
+     - 1.45 um average, hif ports with core_clk and hif_clk side by side at
+       the centre
+   * - west
+     - 204
+     - 671
+     - 0.30 um average, which is every sixth M4 track or fewer when M6 also
+       carries pins, with pkt_clk at the centre
+   * - east
+     - 204
+     - 670
+     - 0.30 um average
+   * - south
+     - 285
+     - 120
+     - 2.4 um average, with apb_clk, scan_clk and the resets
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry power. A bank routes its
+signals on M2 to M5 and carries its grid on M1 and M2 rails with M5 straps,
+with its supply pins on M5. M6 and M7 over the banks belong to the top for
+the pass-through bus and the band wiring. If a bank does not route on M2 to
+M5 at global routing, it moves to M2 to M6, and the pass-through bus then runs
+along a wider band. The top grid uses M1 and M2 rails, M5 and M6 straps, M7,
+and an M8 and M9 mesh whose feed points on M9 stand for the chip grid above
+the block.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - ``core_clk``
+     - 1.25 ns
+     - NIC PLL
+     - reference for the core domain
+   * - ``hif_clk``
+     - 2.5 ns
+     - the same PLL, divided outside the block
+     - synchronous 1:2 with core_clk, rising edges coincide on every other
+       core edge
+   * - ``pkt_clk``
+     - 1.0 ns
+     - Ethernet PLL
+     - asynchronous
+   * - ``apb_clk``
+     - 10 ns
+     -
+     - asynchronous
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - shift mode only
+
+The block has two modes, ``func`` and ``shift``. In shift mode ``test_mode``
+selects scan_clk into the core, hif, pkt and apb trees through
+``tmu_clock_mux``, so every flop and every macro clock runs from scan_clk.
+
+Every path between core_clk and hif_clk is timed in both directions as an
+ordinary synchronous path. The doorbell of the reorder buffer, the host
+counter port and the reorder-buffer macros depend on it, so the two trees are
+built and balanced together. Crossings to pkt_clk and apb_clk go through
+Gray-pointer FIFOs or the APB handshake, and each is bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns, the shortest period of the
+clocks that cross, with ``set_false_path -hold``. The block uses no clock
+groups.
+
+Clock tree targets are measured flat across both levels at every corner by
+the project's own script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Limit
+   * - skew per domain
+     - 80 ps
+   * - insertion delay
+     - 350 ps
+   * - core_clk against hif_clk, mean and maximum insertion
+     - within 30 ps of each other at each corner
+   * - setup uncertainty
+     - 3% of the period
+   * - hold uncertainty
+     - 10 ps
+
+Setup is closed at SS, 0.63 V, 100 C, and hold at SS, TT and FF, in both
+modes (Akutan-TMU requirements, Targets). The top tree reaches each bank clock
+pin early by the bank's own insertion delay, which the bank's timing views
+give. The clock pins are placed where the trees start: core_clk and hif_clk
+side by side at the centre of the north edge, with their trees coming down
+the channel to the band and the four bank clock pins, and pkt_clk at the
+centre of the west edge with a trunk along the band to its east end.
+
+An RVT tree is estimated at 365 to 385 ps at SS before the 45 to 53 ps of a
+per-entry clock gate, which is over the insertion limit. Flops and clock
+buffers therefore start in LVT. SLVT first is ruled out because flops are
+about 45% of the cells and SLVT is limited to 35% of cells. Clock wires are
+estimated on M5.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared between the levels because
+their drops add. The top takes 2.0% and each bank 1.0%. The analysis uses the
+macro powers of the requirements: 2.0 mW per fakeram_256x128, 0.8 mW per
+fakeram7_256x34 and 0.6 mW per two-clock macro. A bank's macros draw 4.8 mW
+and the top's 5.6 mW, 24.8 mW for 19 macros at four banks.
+
+The next-pointer arrays of the banks, the counter unit and the statistics
+registers are clock-gated through ``tmu_clock_gate``, whose test enable is
+``scan_en``. Hold buffers may take at most 10% of the standard-cell area of
+the whole block, both levels together, and the figure is also reported for
+each level. If the top alone grows past its share, the top's SRAM clocks can
+be taken slightly early, because their inputs have over 700 ps of setup slack
+at SS.
+
+Test
+----
+
+The block is full scan. Every flop becomes a scan flop (SDFHx1) after the
+floorplan placement, and the chains are stitched by location after global
+placement. The top has ``SCAN_CHAINS`` = 2 x ``NUM_BANKS`` + 4 chains, 12 at
+four banks. Each bank has two chains of its own, which leave through the
+bank's ``scan_in[1:0]`` and ``scan_out[1:0]`` and are joined to top ports at
+the top. The four top chains hold the top's flops. Each chain segment holds
+the flops of one domain, and a DLLx1 lockup latch is placed wherever a chain
+passes from one clock tree to another. No chain ends on the first stage of a
+synchronizer. In the RTL, ``scan_out`` is tied low and ``scan_in`` is unread,
+because the chains exist only after placement.
+
+In test mode each reset synchronizer is bypassed by its raw port reset so
+that the tester controls the resets. Shift mode is timed with ``test_mode``
+and ``scan_en`` at 1, and functional mode with both at 0.
+
+Resets
+------
+
+Each domain has its own reset (``rst_core_n``, ``rst_hif_n``, ``rst_pkt_n``,
+``rst_apb_n``). A reset is asserted low at the port, synchronized inside its
+domain by two flops and applied synchronously, because the ASAP7 scan flops
+have no asynchronous reset. The core reset synchronizer of the top drives
+every bank's ``rst_n``. The reorder buffer has one reset of its own, the OR of
+the core and hif resets formed on core_clk and held for at least one hif
+cycle, so the toggles, the head and ``ingest_en`` clear together.
+
+No reset moves a pointer that another domain synchronizes. Each crossing FIFO
+is cleared through a four-phase handshake in which the side entering reset
+asks, the other side stops its port and acknowledges, both sides clear their
+pointers, and both ports keep ready and valid low until the handshake is
+complete. Both sides in reset together is allowed. The handshake is described
+in *Clock-domain crossings*.
+
+The outcome of each domain's reset alone is given below. What the ports show
+during and after each reset is in *Akutan-TMU interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Cleared
+     - Lost or kept
+   * - core
+     - Bank lists and free lists are rebuilt by the init walk, with
+       ``req_ready`` low for about 260 cycles. The three crossing FIFOs clear
+       through their handshakes. The reorder buffer clears and ``ingest_en``
+       returns to 0. The counters are zeroed by a walk over 256 rows.
+       Statistics and registers return to their reset values.
+     - Every queued posting and header, every header, DMA command and token in
+       flight, and every counter value is lost. An APB access pending in the
+       core is acknowledged with an error and never executed. The host
+       reposts from sequence 0 once software has set ``ingest_en``.
+   * - hif
+     - The reorder buffer clears and ``ingest_en`` returns to 0.
+     - Postings not yet released are lost, and host counter reads in flight
+       get no response. Banks keep their lists and counters keep their
+       values. The host reposts from sequence 0 once software has set
+       ``ingest_en``.
+   * - pkt
+     - The header, DMA command and token FIFOs clear through their
+       handshakes. The pass-through stages have no reset.
+     - Headers, DMA commands and tokens in the FIFOs are lost. A match whose
+       command is lost has still consumed its posting. Banks keep their
+       lists.
+   * - apb
+     - The APB state machine resets.
+     - Core registers are unchanged. An access already passed to the core can
+       still execute once, and its answer is discarded.
