@@ -1,0 +1,231 @@
+Design review
+=============
+
+The plan of Akutan-TMU was checked before design work by working concrete
+cases through it: throughput, the bank pipeline, the reorder buffer, resets of
+one domain, field widths, floorplan and pin counts, clock insertion and the
+hold budget. Findings R1 to R14 come from that check, and S1 to S5 from a
+second reading of the fixed plan. Every fix below is part of the
+specification. Severity H means lost or wrong data, a deadlock or a missed
+target, and M means a degraded figure or a case that needs an unusual
+sequence.
+
+The covering run is a testbench run (``test=NAME``) or a flow run. A status of
+planned means that the run has not yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 5 30 30 20 10
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - R1
+     - H
+     - Dispatch is in order into banks that take one request every four
+       cycles and have no queue. Random keys then give 0.48 to 0.72 requests
+       per cycle at four banks against the required one.
+     - A request queue per bank, 4 to 8 deep and bypassed when empty. A bank
+       accepts a request every two cycles for lists up to two deep.
+     - Throughput model of random keys (queue depth), ``test=workload``
+       (``ops_per_kcycle``, goal ``throughput_ratio``)
+     - planned
+   * - R2
+     - H
+     - The bucket RAM is single-ported. A's bucket write meets B's bucket
+       read on one edge, and A's list write meets B's list reads. Moving the
+       write later makes B compare against an entry not yet written, so a
+       header and its posting both wait for good.
+     - Fixed access slots whatever the outcome, speculative write of a new
+       entry at the free-list head, a one-entry write buffer that forwards to
+       reads, and a bypass of bucket row, next pointers and new entry to a
+       follower on the same bucket.
+     - Murphi model of the bank pipeline (``make model``), ``test=collide``
+     - planned
+   * - R3
+     - H
+     - A wildcard posting rejected before its slot is written leaves the
+       head stuck. The posting at head + 64 then waits with
+       ``hif_post_ready`` low for good. An unsigned compare at the 16-bit
+       wrap drops a valid posting the same way.
+     - Every accepted posting is written into its slot, and wildcards are
+       rejected at release. Window arithmetic is modulo 65,536. The host
+       window rule is part of the interface.
+     - ``test=rob`` (wildcard at the head, wrap at 65,535, out of order
+       within the window, duplicate, stale)
+     - planned
+   * - R4
+     - H
+     - A hif reset alone clears the fill toggles while the drain toggles
+       stay set, so stale slots look full and old postings are released again
+       against buffers the host has reclaimed. A core reset alone leaves the
+       host ahead of the head with ``hif_post_ready`` low for good.
+     - One reorder-buffer reset, the OR of the core and hif resets formed on
+       core_clk and held for a hif cycle, with ``hif_post_ready`` low
+       during it. The host restarts at sequence 0.
+     - ``test=reset_hif``, ``test=reset_core``, each with a posting in the
+       first cycle after the reset
+     - planned
+   * - R5
+     - H
+     - A core reset alone moves a Gray write pointer from 001011 to 000000
+       in one cycle. The pkt synchronizer can capture 001000 and replay two
+       stale commands, or 000011 and see 56 entries in a 32-entry FIFO. The
+       header and token FIFOs fail the same way.
+     - No reset moves a synchronized pointer. Each crossing FIFO clears
+       through a request and acknowledge handshake with both ports held
+       not ready until it completes.
+     - ``test=reset_pkt``, ``test=reset_core``, with headers, commands and
+       tokens in flight and an access in the first cycle after the reset
+     - planned
+   * - R6
+     - H
+     - Matches run at 0.5 per cycle, so tokens at 0.5 per cycle fill the
+       single-port counter RAM with reads and writes. Host and APB reads
+       starve, or ``dma_tok_ready`` stays low.
+     - Tokens combine by row in flops, reads forward the pending
+       increments, and RAM cycles are reserved for reads. S2 sets the
+       figures.
+     - ``test=counters``, ``test=workload`` (polling while matching)
+     - planned
+   * - R7
+     - M
+     - With ``dma_cmd_ready`` low the DMA FIFO fills, the banks hold their
+       responses and stop taking requests, and a debug read queued behind
+       them never returns.
+     - A separate bank debug port that takes idle RAM cycles, and an APB
+       timeout of 1,024 apb_clk cycles that ends with ``apb_pslverr``.
+     - ``test=stall`` (debug reads of every bank and a counter read with
+       ``dma_cmd_ready`` low)
+     - planned
+   * - R8
+     - M
+     - A second-entry response and a first-entry response reach
+       ``tmu_collect`` on one edge, and the first-entry one loses the round
+       robin and is written at edge 9.
+     - First-entry responses are served first. The 8-cycle bound applies to
+       a header whose bank queue is empty.
+     - ``test=basic`` (``hit_latency_cycles`` on an idle unit),
+       ``test=workload`` (RTL assertion under load)
+     - planned
+   * - R9
+     - M
+     - Address, counter index, ring, length and a 20-bit slot make 90 bits
+       against the 80-bit command, and ring plus posting make 132 bits against
+       the two 64-bit reorder-buffer macros.
+     - The ring goes into the posting's four reserved flag bits. The command
+       carries slot[13:0], and slots below 16,384 are an interface rule.
+     - Every testbench run checks each DMA command field against the
+       reference model
+     - planned
+   * - R10
+     - H
+     - The 256x128 macro is 16.72 x 84 um with pins on one edge in M4 and
+       cannot be turned. A north strip, a bank row, the band and a bank row
+       need at least 212.8 um in a 204 um core, and 268.8 um with the
+       counter macro.
+     - Two bank rows against the north and south edges, 106 x 88 um each
+       with upright macros at the outer ends, a 28 um band and a 50 to 73 um
+       channel. Macros are placed upright only.
+     - Trial placement at both levels with its picture in ``runs/``,
+       floorplan check in CI
+     - planned
+   * - R11
+     - M
+     - An RVT clock tree is estimated at 365 to 386 ps at SS before a 45 to
+       53 ps per-entry clock gate, over the 350 ps limit. SLVT first puts
+       the flops, about 45% of cells, over the 35% SLVT limit.
+     - Flops and clock buffers start in LVT, clock wires are estimated on
+       M5, and clock gates count in the insertion budget.
+     - Flat skew and insertion script at every corner after the first tree
+     - planned
+   * - R12
+     - M
+     - The next-pointer structure alone is about 9,200 cells, so a bank is
+       12,000 to 12,800 cells and the block about 61,000 at four banks,
+       against about 50,000.
+     - Estimate corrected. The first synthesis sets ``NUM_BANKS`` nearest
+       to 50,000 cells.
+     - First synthesis, cell counts per level and the ``NUM_BANKS``
+       decision recorded in ``runs/``
+     - planned
+   * - R13
+     - M
+     - 526 flop-driven SRAM inputs against 50 ps macro hold, the
+       ``pt_out_data`` bits and shift-mode hold need about 240 um² of hold
+       buffers, already 10% of the top's 2,400 um² of cells.
+     - The 10% limit is counted over the whole block, about 1,200 um²
+       against about 700 um² needed, and reported per level. Clocking the
+       top's SRAMs early is the option if the top alone grows.
+     - Hold table script (corner, mode, domain pair, hold-buffer area per
+       level and in total)
+     - planned
+   * - R14
+     - M
+     - One register per bank and four cycles per request give 0.613 to 0.702
+       requests per cycle at four banks and 0.578 at three. A four-entry queue
+       alone reaches 0.838.
+     - As R1. A two-cycle bank interval with a four-entry queue gives 1.000
+       at four banks and 0.999 at three in the model.
+     - As R1
+     - planned
+   * - S1
+     - H
+     - A posting waits at the port (64 <= ``d`` < 32,768) when a core or hif
+       reset clears the head to 0. After the reset it either keeps waiting
+       and blocks the port, or falls inside the new window and is written as
+       a new posting against a buffer the host may have reclaimed.
+     - ``ingest_en`` is 0 after either reset, so every posting is accepted,
+       dropped and counted in ``STAT_POST_FLUSHED``. Software sets
+       ``ingest_en`` once the host's old postings have drained, and the host
+       restarts at sequence 0.
+     - ``test=reset_core``, ``test=reset_hif``
+     - planned
+   * - S2
+     - H
+     - Each token is a read and a write of one row of a single-port RAM, so
+       0.5 tokens per core cycle take every RAM cycle. With one cycle in four
+       reserved for reads the RAM takes at most 0.375 tokens per cycle and
+       ``dma_tok_ready`` falls.
+     - A 16-entry pending table combines tokens by row, each drain is one
+       read-modify-write of a row, and one RAM cycle in 32 is reserved for
+       reads. ``dma_tok_ready`` falls only when the table is full.
+     - ``test=counters`` (tokens to random counters at 0.5 per core cycle
+       with polling, every poll returns, no token lost), ``test=workload``
+     - planned
+   * - S3
+     - H
+     - A header rejected because the unexpected store is full produces no
+       command, so the DMA engine never frees its packet slot. Slots leak
+       until the parser stalls.
+     - The reject sends a no-buffer command with the reserved address
+       40'hFF_FFFF_FFFF, and the DMA engine drops the message and frees the
+       slot. Hosts never post that address.
+     - ``test=full``
+     - planned
+   * - S4
+     - M
+     - A first-entry hit of a queued request and the first-entry hit of a
+       bypassed header reach ``tmu_collect`` on one edge. Served by
+       first-entry priority alone, the bypassed header can lose and miss the
+       8-cycle bound, and a held response can block the flagged one.
+     - Only a bypassed request carries ``req_first``, and only its
+       first-entry match returns ``rsp_first``. Flagged responses are
+       written at the next edge, others wait in a buffer per bank.
+     - ``test=basic``, ``test=workload`` (RTL assertion under load)
+     - planned
+   * - S5
+     - H
+     - An access times out while its request is still raised. The late
+       answer of the core then completes the next access, which returns the
+       old read data or reports a write that was executed with the wrong
+       address.
+     - After a timeout ``tmu_apb`` is stale and ends every access at once
+       with ``apb_pslverr`` until the old answer has arrived and been
+       discarded. During a core reset the core acknowledges with an error
+       and never executes a request held across the reset.
+     - ``test=reset_core``, ``test=reset_apb``
+     - planned
