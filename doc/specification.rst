@@ -130,8 +130,9 @@ pointers and the new entry through a bypass. The bank pipeline is described in
 
 With four banks taking one request every two cycles, the capacity is twice the
 dispatch rate of one request per core cycle. The request queues absorb the
-bursts that random keys put on one bank. Their depth is 4 to 8 entries, chosen
-with the throughput model of random keys. Each entry costs about 140 flops, so
+bursts that random keys put on one bank. Their depth is ``QUEUE_DEPTH`` in
+``tmu_pkg``, 4 at present, and may be raised to 8 if the throughput model of
+random keys asks for it. Each entry costs about 140 flops, so
 the depth is also an area decision.
 
 The first-entry schedule below is the path of a header whose bank queue is
@@ -255,8 +256,9 @@ Banks, band and channel
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The fakeram_256x128 macro is 16.72 x 84 um, with every signal pin on its west
-edge in M4 and M4 supply stripes across it. It is placed upright only (R0 or
-MY) and never turned by 90 degrees. The floorplan is built around its height.
+edge in M4 and M4 supply stripes across it. It is placed upright only and
+never turned by 90 degrees. Inside the bank it is R0 or MY, and the mirrored
+bank placements make it MX or R180. The floorplan is built around its height.
 
 .. list-table::
    :header-rows: 1
