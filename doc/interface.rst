@@ -621,8 +621,9 @@ No port accepts a transfer while the logic behind it is in reset. During a
 domain's reset and its FIFO handshakes, the ports of that domain and the
 far ports of its crossings hold ready and valid low. Once a reset has ended,
 a port accepts a transfer in the first cycle in which its ready is high.
-Every clock must run while a reset is asserted and until the handshakes have
-completed.
+A reset must be asserted for at least four cycles of its domain's clock,
+and every clock must run while a reset is asserted and until the handshakes
+have completed.
 
 .. list-table::
    :header-rows: 1
