@@ -17,7 +17,7 @@ module tmu_apb_core
 
   output logic                                ingest_en,
   input  logic [15:0]                         rob_head,
-  input  logic [NUM_BANKS-1:0]                init_done,
+  input  logic [NUM_BANKS-1:0]                bank_init_done,
   input  logic                                counters_ready,
 
   output logic [NUM_BANKS-1:0]                dbg_req_valid,
