@@ -45,7 +45,11 @@ module tmu_collect
   logic                       flagged_any;
   logic [BANK_INDEX_BITS-1:0] flagged_bank;
 
-  assign flagged = rsp_valid & rsp_first & {NUM_BANKS{!dma_full}};
+  // only a response in its first cycle on the port counts as flagged, which keeps one old flagged
+  // response held through a full fifo from taking the slot of a new one
+  logic [NUM_BANKS-1:0] refused;
+
+  assign flagged = rsp_valid & rsp_first & ~refused & {NUM_BANKS{!dma_full}};
   assign flagged_any = |flagged;
 
   always_comb begin
@@ -112,7 +116,9 @@ module tmu_collect
     if (!rst_n) begin
       held_valid <= '0;
       last_served <= '0;
+      refused <= '0;
     end else begin
+      refused <= rsp_valid & ~rsp_ready;
       held_valid <= (held_valid & ~held_served) | (accepted & ~flagged_win);
       if (|held_served) begin
         last_served <= held_pick;
@@ -145,19 +151,9 @@ module tmu_collect
 
 `ifndef SYNTHESIS
   // flagged latency
-  logic [NUM_BANKS-1:0] presented_before;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      presented_before <= '0;
-    end else begin
-      presented_before <= rsp_valid & ~rsp_ready;
-    end
-  end
-
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_first_check
     assert property (@(posedge core_clk) disable iff (!rst_n)
-        rsp_valid[b] && rsp_first[b] && !dma_full && !presented_before[b]
+        rsp_valid[b] && rsp_first[b] && !dma_full && !refused[b]
         |-> dma_write && (dma_data == rsp_data[b]))
       else $error("flagged response of bank %0d not written at the next edge", b);
   end

@@ -91,15 +91,9 @@ module tmu_top
   );
 
   // chains are stitched after placement
-  logic [SCAN_CHAINS-1:0] bank_scan_out;
+  logic [2*NUM_BANKS-1:0] bank_scan_out;
 
-  for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_out
-    if (chain < 2 * NUM_BANKS) begin : g_bank_chain
-      assign scan_out[chain] = bank_scan_out[chain];
-    end else begin : g_top_chain
-      assign scan_out[chain] = 1'b0;
-    end
-  end
+  assign scan_out = {{(SCAN_CHAINS - 2 * NUM_BANKS){1'b0}}, bank_scan_out};
 
   // receive bus pass-through
   tmu_passthru u_passthru (
@@ -142,7 +136,6 @@ module tmu_top
     .hif_clk           (hif_clk_int),
     .hif_rst_n         (hif_rst_n),
     .core_clk          (core_clk_int),
-    .core_rst_n        (core_rst_n),
     .rob_rst_n         (rob_rst_n),
     .scan_en           (scan_en),
     .hif_post_valid    (hif_post_valid),
@@ -312,6 +305,7 @@ module tmu_top
     .core_rst_n         (core_rst_n),
     .hif_clk            (hif_clk_int),
     .hif_rst_n          (hif_rst_n),
+    .rob_rst_n          (rob_rst_n),
     .scan_en            (scan_en),
     .token_valid        (token_valid),
     .token_ready        (token_ready),
@@ -343,6 +337,7 @@ module tmu_top
   tmu_apb u_apb (
     .apb_clk        (apb_clk_int),
     .apb_rst_n      (apb_rst_n),
+    .scan_en        (scan_en),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -366,7 +361,7 @@ module tmu_top
   tmu_apb_core u_apb_core (
     .core_clk            (core_clk_int),
     .core_rst_n          (core_rst_n),
-    .hif_rst_n           (hif_rst_n),
+    .rob_rst_n           (rob_rst_n),
     .scan_en             (scan_en),
     .access_req          (access_req),
     .access_write        (access_write),

@@ -1,0 +1,388 @@
+`timescale 1ns / 1ps
+
+module tb_dispatch;
+  import tmu_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.625 core_clk = ~core_clk;
+
+  logic                                   header_available;
+  logic                                   header_read;
+  logic [HEADER_BITS-1:0]                 header_data;
+  logic                                   insert_valid;
+  logic                                   insert_ready;
+  logic [POSTING_BITS-1:0]                insert_data;
+  logic [NUM_BANKS-1:0]                   req_valid;
+  logic [NUM_BANKS-1:0]                   req_ready;
+  logic [NUM_BANKS-1:0]                   req_op;
+  logic [NUM_BANKS-1:0]                   req_first;
+  logic [NUM_BANKS-1:0][BUCKET_BITS-1:0]  req_bucket;
+  logic [NUM_BANKS-1:0][POSTING_BITS-1:0] req_data;
+  logic                                   stat_headers;
+  logic                                   stat_inserts;
+
+  tmu_dispatch u_dut (
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .header_available (header_available),
+    .header_read      (header_read),
+    .header_data      (header_data),
+    .insert_valid     (insert_valid),
+    .insert_ready     (insert_ready),
+    .insert_data      (insert_data),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_op           (req_op),
+    .req_first        (req_first),
+    .req_bucket       (req_bucket),
+    .req_data         (req_data),
+    .stat_headers     (stat_headers),
+    .stat_inserts     (stat_inserts)
+  );
+
+  longint cycle;
+  int     errors;
+
+  always_ff @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // header fifo model, data valid in the cycle after the read
+  logic [HEADER_BITS-1:0] header_source [$];
+  longint                 header_queued_cycle [$];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      header_available <= 1'b0;
+    end else begin
+      if (header_read) begin
+        if (!header_available || header_source.size() == 0) begin
+          fail("header_read without a header");
+        end else begin
+          header_data <= header_source.pop_front();
+        end
+      end
+      header_available <= header_source.size() > 0;
+    end
+  end
+
+  // ingest model, valid held until taken
+  logic [POSTING_BITS-1:0] insert_source [$];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      insert_valid <= 1'b0;
+    end else if (!insert_valid || insert_ready) begin
+      insert_valid <= 1'b0;
+      if (insert_source.size() > 0) begin
+        insert_valid <= 1'b1;
+        insert_data <= insert_source.pop_front();
+      end
+    end
+  end
+
+  // bank models
+  logic [NUM_BANKS-1:0] bank_blocked;
+  logic [NUM_BANKS-1:0] bank_busy;
+  logic                 bank_every_cycle;
+  logic                 random_blocking;
+
+  assign req_ready = ~bank_blocked & (bank_every_cycle ? '1 : ~bank_busy) & {NUM_BANKS{rst_n}};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+    end else begin
+      bank_busy <= req_valid & req_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (random_blocking) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if ($urandom_range(99) < 8) begin
+          bank_blocked[b] <= ~bank_blocked[b];
+        end
+      end
+    end
+  end
+
+  // scoreboard
+  typedef struct {
+    logic                    op;
+    logic [BUCKET_BITS-1:0]  bucket;
+    logic [POSTING_BITS-1:0] data;
+    longint                  read_cycle;
+    longint                  arrival_cycle;
+  } expected_t;
+
+  expected_t expected [NUM_BANKS][$];
+  string     arrival_log;
+  longint    last_arrival_cycle;
+  int        arrivals;
+  int        header_arrivals;
+  int        insert_arrivals;
+  int        header_stat_count;
+  int        insert_stat_count;
+  logic      header_read_last;
+  longint    last_latency;
+  logic      last_first;
+  int        first_count;
+  int        injected;
+  int        delivered;
+  logic [NUM_BANKS-1:0] offered;
+
+  function automatic int bank_of_key(input logic [KEY_BITS-1:0] key);
+    return int'(hash_bank(key_hash(key)));
+  endfunction
+
+  always_ff @(posedge core_clk) begin
+    expected_t entry;
+    logic [KEY_BITS-1:0] key;
+    if (!rst_n) begin
+      header_read_last <= 1'b0;
+      offered <= '0;
+    end else begin
+      header_read_last <= header_read;
+
+      if (header_read_last && insert_valid && insert_ready) begin
+        fail("header and insert arrive at one edge");
+      end
+
+      if (header_read_last) begin
+        key = header_key(header_data);
+        entry.op = OP_HEADER;
+        entry.bucket = hash_bucket(key_hash(key));
+        entry.data = header_request(header_data);
+        entry.read_cycle = cycle - 1;
+        entry.arrival_cycle = cycle;
+        expected[bank_of_key(key)].push_back(entry);
+        arrival_log = {arrival_log, "H"};
+        last_arrival_cycle <= cycle;
+        arrivals++;
+        header_arrivals++;
+      end
+
+      if (insert_valid && insert_ready) begin
+        key = posting_key(insert_data);
+        entry.op = OP_INSERT;
+        entry.bucket = hash_bucket(key_hash(key));
+        entry.data = insert_data;
+        entry.read_cycle = cycle;
+        entry.arrival_cycle = cycle;
+        expected[bank_of_key(key)].push_back(entry);
+        arrival_log = {arrival_log, "I"};
+        last_arrival_cycle <= cycle;
+        arrivals++;
+        insert_arrivals++;
+      end
+
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (req_valid[b] && req_ready[b]) begin
+          if (expected[b].size() == 0) begin
+            fail($sformatf("bank %0d got an unexpected request", b));
+          end else begin
+            entry = expected[b].pop_front();
+            if (req_op[b] !== entry.op || req_bucket[b] !== entry.bucket || req_data[b] !== entry.data) begin
+              fail($sformatf("bank %0d request differs: op %0b bucket %0h data %032h, expected op %0b bucket %0h data %032h",
+                             b, req_op[b], req_bucket[b], req_data[b], entry.op, entry.bucket, entry.data));
+            end
+            if (req_first[b] && offered[b]) begin
+              fail($sformatf("bank %0d request flagged first after it was offered and refused", b));
+            end
+            delivered++;
+            last_latency <= cycle - entry.read_cycle;
+            last_first <= req_first[b];
+            if (req_first[b]) begin
+              first_count++;
+            end
+          end
+        end
+      end
+
+      offered <= req_valid & ~req_ready;
+      if ($countones(req_valid & req_ready & req_first) > 1) begin
+        fail("two flagged requests start in one cycle");
+      end
+
+      if (stat_headers) begin
+        header_stat_count++;
+      end
+      if (stat_inserts) begin
+        insert_stat_count++;
+      end
+    end
+  end
+
+  // stimulus
+  function automatic logic [KEY_BITS-1:0] key_for_bank(input int bank);
+    logic [KEY_BITS-1:0] key;
+    do begin
+      key = {$urandom(), $urandom()};
+    end while (bank >= 0 && bank_of_key(key) != bank);
+    return key;
+  endfunction
+
+  function automatic logic [HEADER_BITS-1:0] make_header(input int bank);
+    injected++;
+    return {key_for_bank(bank), 16'($urandom()), 6'd0, 14'($urandom())};
+  endfunction
+
+  function automatic logic [POSTING_BITS-1:0] make_insert(input int bank);
+    injected++;
+    return {key_for_bank(bank), 40'({$urandom(), $urandom()}), 16'($urandom()), 10'($urandom()), 6'd0};
+  endfunction
+
+  task automatic settle(input int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+      if (delivered == injected) begin
+        return;
+      end
+    end
+    fail("requests still outstanding after the wait limit");
+  endtask
+
+  int     first_before;
+  longint start_cycle;
+  int     start_arrivals;
+  real    rate;
+
+  initial begin
+    bank_blocked = '0;
+    bank_every_cycle = 1'b0;
+    random_blocking = 1'b0;
+    arrival_log = "";
+    arrivals = 0;
+    header_arrivals = 0;
+    insert_arrivals = 0;
+    header_stat_count = 0;
+    insert_stat_count = 0;
+    first_count = 0;
+    injected = 0;
+    delivered = 0;
+    last_arrival_cycle = 0;
+    repeat (5) @(negedge core_clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge core_clk);
+
+    // idle header bypasses its queue
+    header_source.push_back(make_header(0));
+    settle(50);
+    if (last_latency != 2 || !last_first) begin
+      fail($sformatf("idle header reached its bank after %0d edges, first %0b, expected 2 and 1", last_latency, last_first));
+    end
+    $display("bypass: read to bank edge %0d, req_first %0b", last_latency, last_first);
+
+    // second header to a busy bank is queued
+    first_before = first_count;
+    header_source.push_back(make_header(1));
+    header_source.push_back(make_header(1));
+    settle(50);
+    if (first_count - first_before != 1 || last_first) begin
+      fail("of two headers to one bank, exactly the first should carry req_first");
+    end
+    if (last_latency != 3) begin
+      fail($sformatf("queued header reached its bank %0d edges after its read, expected 3", last_latency));
+    end
+    $display("queued: second header at edge %0d, req_first %0b", last_latency, last_first);
+
+    // alternation with both sources waiting
+    bank_every_cycle = 1'b1;
+    arrival_log = "";
+    for (int index = 0; index < 8; index++) begin
+      header_source.push_back(make_header(-1));
+      insert_source.push_back(make_insert(-1));
+    end
+    start_cycle = cycle;
+    start_arrivals = arrivals;
+    settle(100);
+    if (arrival_log != "HIHIHIHIHIHIHIHI" && arrival_log != "IHIHIHIHIHIHIHIH") begin
+      fail($sformatf("arrival order %s does not alternate", arrival_log));
+    end
+    $display("round robin: arrival order %s", arrival_log);
+
+    // head-of-line stall on a full queue
+    bank_every_cycle = 1'b0;
+    bank_blocked[2] = 1'b1;
+    for (int index = 0; index < 7; index++) begin
+      header_source.push_back(make_header(2));
+    end
+    header_source.push_back(make_header(3));
+    repeat (40) @(negedge core_clk);
+    if (expected[3].size() != 0) begin
+      fail("request behind a stalled head reached its bank early");
+    end
+    if (header_source.size() != 2) begin
+      fail($sformatf("%0d headers left in the fifo during the stall, expected 2", header_source.size()));
+    end
+    $display("stall: %0d headers read with bank 2 blocked, %0d left in the fifo", 8 - header_source.size(),
+             header_source.size());
+    bank_blocked[2] = 1'b0;
+    settle(100);
+
+    // sustained rate, random keys, headers only
+    start_cycle = cycle;
+    start_arrivals = arrivals;
+    for (int index = 0; index < 4000; index++) begin
+      header_source.push_back(make_header(-1));
+    end
+    settle(10000);
+    rate = real'(arrivals - start_arrivals) / real'(last_arrival_cycle - start_cycle);
+    $display("sustained: %0d headers in %0d cycles, %.3f per cycle", arrivals - start_arrivals,
+             last_arrival_cycle - start_cycle, rate);
+    if (rate < 0.95) begin
+      fail("sustained header rate below 0.95 per cycle");
+    end
+
+    // random traffic with random bank stalls
+    random_blocking = 1'b1;
+    for (int round = 0; round < 20; round++) begin
+      for (int index = 0; index < 100; index++) begin
+        if ($urandom_range(1)) begin
+          header_source.push_back(make_header(-1));
+        end else begin
+          insert_source.push_back(make_insert(-1));
+        end
+      end
+      repeat ($urandom_range(200)) @(negedge core_clk);
+    end
+    repeat (400) @(negedge core_clk);
+    random_blocking = 1'b0;
+    bank_blocked = '0;
+    settle(10000);
+
+    repeat (4) @(negedge core_clk);
+    if (header_stat_count != header_arrivals || insert_stat_count != insert_arrivals) begin
+      fail($sformatf("statistics %0d headers %0d inserts, expected %0d and %0d", header_stat_count,
+                     insert_stat_count, header_arrivals, insert_arrivals));
+    end
+    $display("random: %0d headers and %0d inserts delivered", header_arrivals, insert_arrivals);
+
+    if (errors == 0) begin
+      $display("PASS tb_dispatch");
+    end else begin
+      $display("FAIL tb_dispatch: %0d errors", errors);
+    end
+    if (errors != 0) begin
+      $fatal(1, "tb_dispatch failed");
+    end
+    $finish;
+  end
+
+endmodule
