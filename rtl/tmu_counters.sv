@@ -26,14 +26,427 @@ module tmu_counters (
   output logic        stat_tokens
 );
 
-  assign token_ready = 1'b0;
-  assign hif_cnt_req_ready = 1'b0;
-  assign hif_cnt_rsp_valid = 1'b0;
-  assign hif_cnt_rsp_data = '0;
-  assign cnt_read_ready = 1'b0;
-  assign cnt_read_rsp_valid = 1'b0;
-  assign cnt_read_rsp_data = '0;
-  assign counters_ready = 1'b0;
-  assign stat_tokens = 1'b0;
+  localparam int PENDING = 16;
+  localparam int LANE_BITS = 8;
+  localparam int LANES = 4;
+
+  typedef logic [LANES-1:0][LANE_BITS-1:0] lane_counts_t;
+
+  // zeroing walk and read slot
+  logic [8:0]   zero_row;
+  logic         zeroing;
+  logic [4:0]   slot_count;
+  logic         reserved;
+
+  // pending table
+  logic [PENDING-1:0]       entry_valid;
+  logic [PENDING-1:0][7:0]  entry_row;
+  lane_counts_t             entry_count [PENDING];
+  logic [PENDING-1:0]       entry_clk;
+  logic [PENDING-1:0]       entry_enable;
+  logic [PENDING-1:0]       token_hit;
+  logic [PENDING-1:0]       lane_full;
+  logic [PENDING-1:0]       free_select;
+  logic [PENDING-1:0]       drain_clear;
+  logic [7:0]               token_row;
+  logic [1:0]               token_lane;
+  logic                     hit_any;
+  logic                     free_any;
+  logic                     token_accept;
+
+  // drain
+  logic         drain_busy;
+  logic         drain_held;
+  logic [3:0]   drain_entry;
+  logic [3:0]   drain_pointer;
+  logic         drain_candidate;
+  logic [3:0]   candidate_entry;
+  logic         drain_read;
+  logic         drain_write;
+  logic         drain_capture;
+  logic         hold_clk;
+  logic [127:0] drain_hold_data;
+  logic [127:0] drain_base;
+  logic [127:0] drain_sum;
+
+  // counter ram
+  logic         ram_enable;
+  logic         ram_write;
+  logic [7:0]   ram_address;
+  logic [127:0] ram_write_data;
+  logic [127:0] ram_read_data;
+
+  // reads
+  logic         read_waiting;
+  logic         reserved_read;
+  logic         idle_read;
+  logic         read_issue;
+  logic         read_host;
+  logic         read_apb;
+  logic [9:0]   read_index;
+  logic [LANE_BITS-1:0] read_forward;
+  logic [LANE_BITS-1:0] result_forward;
+  logic [1:0]   result_lane;
+  logic         result_host;
+  logic         result_apb;
+  logic [31:0]  result_value;
+
+  // host port, hif side
+  logic         hif_port_reset;
+  logic         port_live;
+  logic         hif_tick;
+  logic [1:0]   request_write;
+  logic [1:0]   response_read;
+  logic [9:0]   request_index [2];
+  logic [1:0]   request_clk;
+  logic         request_accept;
+  logic         response_deliver;
+  logic         response_clk;
+
+  // host port, core side
+  logic         tick_seen;
+  logic         publish;
+  logic [1:0]   host_serve;
+  logic [1:0]   done_published;
+  logic         host_waiting;
+  logic [31:0]  response_data [2];
+  logic [1:0]   response_clk_core;
+
+  // apb port
+  logic         apb_waiting;
+  logic [9:0]   apb_index;
+
+  // zeroing walk and read slot
+  assign zeroing = !zero_row[8];
+  assign counters_ready = zero_row[8];
+  assign reserved = slot_count == 5'd31;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      zero_row <= '0;
+      slot_count <= '0;
+    end else begin
+      if (zeroing) begin
+        zero_row <= zero_row + 9'd1;
+      end
+      slot_count <= slot_count + 5'd1;
+    end
+  end
+
+  // token lookup
+  assign token_row = token_index[9:2];
+  assign token_lane = token_index[1:0];
+
+  always_comb begin
+    for (int entry = 0; entry < PENDING; entry++) begin
+      token_hit[entry] = entry_valid[entry] && entry_row[entry] == token_row;
+      lane_full[entry] = &entry_count[entry][token_lane];
+    end
+  end
+
+  always_comb begin
+    free_select = '0;
+    for (int entry = PENDING - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        free_select = '0;
+        free_select[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign hit_any = |token_hit;
+  assign free_any = !(&entry_valid);
+  assign token_ready = counters_ready && (hit_any ? !(|(token_hit & lane_full)) : free_any);
+  assign token_accept = token_valid && token_ready;
+
+  // pending entries, each on its own gated clock
+  always_comb begin
+    for (int entry = 0; entry < PENDING; entry++) begin
+      drain_clear[entry] = drain_write && drain_entry == 4'(entry);
+      entry_enable[entry] = !core_rst_n || drain_clear[entry]
+          || (token_accept && (token_hit[entry] || (!hit_any && free_select[entry])));
+    end
+  end
+
+  for (genvar entry = 0; entry < PENDING; entry++) begin : g_entry
+    logic         valid;
+    logic [7:0]   row;
+    lane_counts_t count;
+
+    tmu_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (!core_rst_n) begin
+        valid <= 1'b0;
+        count <= '0;
+      end else if (drain_clear[entry]) begin
+        // a token for this row on the write edge stays behind as a new count
+        valid <= token_accept && token_hit[entry];
+        count <= '0;
+        if (token_accept && token_hit[entry]) begin
+          count[token_lane] <= LANE_BITS'(1);
+        end
+      end else if (token_hit[entry]) begin
+        count[token_lane] <= count[token_lane] + LANE_BITS'(1);
+      end else begin
+        valid <= 1'b1;
+        row <= token_row;
+        count <= '0;
+        count[token_lane] <= LANE_BITS'(1);
+      end
+    end
+
+    assign entry_valid[entry] = valid;
+    assign entry_row[entry] = row;
+    assign entry_count[entry] = count;
+  end
+
+  // drain order, round robin from the last drained entry
+  always_comb begin
+    drain_candidate = 1'b0;
+    candidate_entry = '0;
+    for (int step = PENDING - 1; step >= 0; step--) begin
+      if (entry_valid[4'(drain_pointer + 4'(step))]) begin
+        drain_candidate = 1'b1;
+        candidate_entry = 4'(drain_pointer + 4'(step));
+      end
+    end
+  end
+
+  // ram cycle: zeroing, reserved read, drain write, drain read, idle read
+  assign read_waiting = host_waiting || apb_waiting;
+  assign reserved_read = !zeroing && reserved && read_waiting;
+  assign drain_write = !zeroing && !reserved_read && drain_busy;
+  assign drain_read = !zeroing && !reserved_read && !drain_busy && drain_candidate;
+  assign idle_read = !zeroing && !reserved_read && !drain_busy && !drain_candidate && read_waiting;
+  assign read_issue = reserved_read || idle_read;
+  assign read_host = reserved_read ? host_waiting : (idle_read && !apb_waiting);
+  assign read_apb = read_issue && !read_host;
+  assign read_index = read_host ? request_index[host_serve[0]] : apb_index;
+
+  // a reserved read between a drain read and its write would overwrite the
+  // ram output, so the drained row is held in a register until the write
+  assign drain_capture = drain_busy && !drain_held && !drain_write;
+  assign drain_base = drain_held ? drain_hold_data : ram_read_data;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      drain_sum[32*lane +: 32] = drain_base[32*lane +: 32] + 32'(entry_count[drain_entry][lane]);
+    end
+  end
+
+  assign ram_enable = core_rst_n && (zeroing || read_issue || drain_write || drain_read);
+  assign ram_write = zeroing || drain_write;
+  assign ram_write_data = zeroing ? '0 : drain_sum;
+
+  always_comb begin
+    if (zeroing) begin
+      ram_address = zero_row[7:0];
+    end else if (drain_write) begin
+      ram_address = entry_row[drain_entry];
+    end else if (drain_read) begin
+      ram_address = entry_row[candidate_entry];
+    end else begin
+      ram_address = read_index[9:2];
+    end
+  end
+
+  tmu_sram_256x128 u_ram (
+    .clk        (core_clk),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drain_busy <= 1'b0;
+      drain_held <= 1'b0;
+      drain_entry <= '0;
+      drain_pointer <= '0;
+      stat_tokens <= 1'b0;
+    end else begin
+      if (drain_read) begin
+        drain_busy <= 1'b1;
+        drain_entry <= candidate_entry;
+      end else if (drain_write) begin
+        drain_busy <= 1'b0;
+        drain_pointer <= drain_entry + 4'd1;
+      end
+      if (drain_write) begin
+        drain_held <= 1'b0;
+      end else if (drain_capture) begin
+        drain_held <= 1'b1;
+      end
+      stat_tokens <= token_accept;
+    end
+  end
+
+  tmu_clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (drain_capture),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    drain_hold_data <= ram_read_data;
+  end
+
+  // read result: ram value plus the increments pending on the read edge
+  always_comb begin
+    read_forward = '0;
+    for (int entry = 0; entry < PENDING; entry++) begin
+      if (entry_valid[entry] && entry_row[entry] == read_index[9:2]) begin
+        read_forward = entry_count[entry][read_index[1:0]];
+      end
+    end
+  end
+
+  assign result_value = ram_read_data[32*result_lane +: 32] + 32'(result_forward);
+
+  always_ff @(posedge core_clk) begin
+    if (read_issue) begin
+      result_lane <= read_index[1:0];
+      result_forward <= read_forward;
+    end
+  end
+
+  // apb port
+  assign cnt_read_ready = counters_ready && !apb_waiting && !result_apb;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      apb_waiting <= 1'b0;
+      result_apb <= 1'b0;
+      cnt_read_rsp_valid <= 1'b0;
+    end else begin
+      if (cnt_read_valid && cnt_read_ready) begin
+        apb_waiting <= 1'b1;
+      end else if (read_apb) begin
+        apb_waiting <= 1'b0;
+      end
+      result_apb <= read_apb;
+      cnt_read_rsp_valid <= result_apb;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cnt_read_valid && cnt_read_ready) begin
+      apb_index <= cnt_read_index;
+    end
+    if (result_apb) begin
+      cnt_read_rsp_data <= result_value;
+    end
+  end
+
+  // host port, hif side
+  assign hif_port_reset = !hif_rst_n || !rob_rst_n;
+  assign hif_cnt_req_ready = port_live && (request_write - response_read) != 2'd2;
+  assign request_accept = hif_cnt_req_valid && hif_cnt_req_ready;
+  assign response_deliver = response_read != done_published;
+
+  always_ff @(posedge hif_clk) begin
+    if (!hif_rst_n) begin
+      hif_tick <= 1'b0;
+    end else begin
+      hif_tick <= !hif_tick;
+    end
+  end
+
+  always_ff @(posedge hif_clk) begin
+    if (hif_port_reset) begin
+      port_live <= 1'b0;
+      request_write <= '0;
+      response_read <= '0;
+      hif_cnt_rsp_valid <= 1'b0;
+    end else begin
+      port_live <= 1'b1;
+      if (request_accept) begin
+        request_write <= request_write + 2'd1;
+      end
+      if (response_deliver) begin
+        response_read <= response_read + 2'd1;
+      end
+      hif_cnt_rsp_valid <= response_deliver;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_request
+    logic [9:0] index;
+
+    tmu_clock_gate u_gate (
+      .clk         (hif_clk),
+      .enable      (request_accept && request_write[0] == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk[entry])
+    );
+
+    always_ff @(posedge request_clk[entry]) begin
+      index <= hif_cnt_req_index;
+    end
+
+    assign request_index[entry] = index;
+  end
+
+  tmu_clock_gate u_response_gate (
+    .clk         (hif_clk),
+    .enable      (response_deliver),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    hif_cnt_rsp_data <= response_data[response_read[0]];
+  end
+
+  // host port, core side
+  // done_published changes only on the core edge between two hif edges, so
+  // every hif edge samples it steady. publish is high in the core cycle that
+  // starts on a hif edge.
+  assign publish = hif_tick != tick_seen;
+  assign host_waiting = hif_rst_n && request_write != host_serve && !result_host;
+
+  always_ff @(posedge core_clk) begin
+    if (!rob_rst_n) begin
+      tick_seen <= 1'b0;
+      host_serve <= '0;
+      done_published <= '0;
+      result_host <= 1'b0;
+    end else begin
+      tick_seen <= hif_tick;
+      result_host <= read_host;
+      if (result_host) begin
+        host_serve <= host_serve + 2'd1;
+      end
+      if (publish) begin
+        done_published <= host_serve;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_response
+    logic [31:0] data;
+
+    tmu_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (result_host && host_serve[0] == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk_core[entry])
+    );
+
+    always_ff @(posedge response_clk_core[entry]) begin
+      data <= result_value;
+    end
+
+    assign response_data[entry] = data;
+  end
 
 endmodule

@@ -22,12 +22,192 @@ module tmu_ingest (
   output logic         stat_wildcard
 );
 
-  assign hif_post_ready = 1'b0;
-  assign insert_valid = 1'b0;
-  assign insert_data = '0;
-  assign rob_head = '0;
-  assign stat_post_dropped = 1'b0;
-  assign stat_post_flushed = 1'b0;
-  assign stat_wildcard = 1'b0;
+  localparam int WINDOW = 64;
+
+  logic         hif_reset;
+  logic         port_live;
+  logic         hif_tick;
+
+  logic         hold_valid;
+  logic [127:0] hold_data;
+  logic [15:0]  hold_seq;
+  logic         hold_clk;
+
+  logic [15:0]  head_view;
+  logic [63:0]  drain_view;
+  logic         enable_view;
+  logic [63:0]  fill_toggle;
+
+  logic [15:0]  distance;
+  logic         in_window;
+  logic         stale;
+  logic         slot_full;
+  logic         consume;
+  logic         take;
+  logic         drop;
+  logic         flush;
+  logic         accept;
+  logic         dropped_event;
+  logic         flushed_event;
+
+  logic         tick_seen;
+  logic         publish;
+  logic [15:0]  head;
+  logic [63:0]  drain_toggle;
+  logic         enable_published;
+  logic         head_full;
+  logic         release_slot;
+  logic         read_pending;
+  logic [63:0]  read_low;
+  logic [63:0]  read_high;
+  logic         read_wildcard;
+  logic         output_free;
+  logic         read_moves;
+  logic         load_insert;
+  logic         insert_clk;
+
+  // hif side: window check on the held posting
+  assign hif_reset = !hif_rst_n || !rob_rst_n;
+
+  assign distance = hold_seq - head_view;
+  assign in_window = distance < 16'(WINDOW);
+  assign stale = distance[15];
+  assign slot_full = fill_toggle[hold_seq[5:0]] != drain_view[hold_seq[5:0]];
+
+  assign consume = hold_valid && (!enable_view || in_window || stale);
+  assign flush = hold_valid && !enable_view;
+  assign take = hold_valid && enable_view && in_window && !slot_full;
+  assign drop = hold_valid && enable_view && ((in_window && slot_full) || stale);
+
+  assign hif_post_ready = port_live && (!hold_valid || consume);
+  assign accept = hif_post_valid && hif_post_ready;
+
+  always_ff @(posedge hif_clk) begin
+    if (!hif_rst_n) begin
+      hif_tick <= 1'b0;
+    end else begin
+      hif_tick <= !hif_tick;
+    end
+  end
+
+  always_ff @(posedge hif_clk) begin
+    if (hif_reset) begin
+      port_live <= 1'b0;
+      hold_valid <= 1'b0;
+      fill_toggle <= '0;
+      head_view <= '0;
+      drain_view <= '0;
+      enable_view <= 1'b0;
+      dropped_event <= 1'b0;
+      flushed_event <= 1'b0;
+    end else begin
+      port_live <= 1'b1;
+      hold_valid <= accept || (hold_valid && !consume);
+      if (take) begin
+        fill_toggle[hold_seq[5:0]] <= !fill_toggle[hold_seq[5:0]];
+      end
+      head_view <= head;
+      drain_view <= drain_toggle;
+      enable_view <= enable_published;
+      dropped_event <= drop;
+      flushed_event <= flush;
+    end
+  end
+
+  // held posting, ring in the reserved flag bits
+  tmu_clock_gate u_hold_gate (
+    .clk         (hif_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= {hif_post_data[127:6], hif_post_ring, hif_post_data[1:0]};
+    hold_seq <= hif_post_seq;
+  end
+
+  // reorder buffer
+  tmu_regfile_64x64 u_low (
+    .write_clk     (hif_clk),
+    .write_enable  (take),
+    .write_address (hold_seq[5:0]),
+    .write_data    (hold_data[63:0]),
+    .read_clk      (core_clk),
+    .read_enable   (release_slot),
+    .read_address  (head[5:0]),
+    .read_data     (read_low)
+  );
+
+  tmu_regfile_64x64 u_high (
+    .write_clk     (hif_clk),
+    .write_enable  (take),
+    .write_address (hold_seq[5:0]),
+    .write_data    (hold_data[127:64]),
+    .read_clk      (core_clk),
+    .read_enable   (release_slot),
+    .read_address  (head[5:0]),
+    .read_data     (read_high)
+  );
+
+  // core side: hif phase
+  // head, drain toggles and the published ingest_en change only on the core
+  // edge between two hif edges, so every hif edge samples them steady.
+  // publish is high in the core cycle that starts on a hif edge.
+  assign publish = hif_tick != tick_seen;
+
+  // release in sequence
+  assign head_full = fill_toggle[head[5:0]] != drain_toggle[head[5:0]];
+  assign read_wildcard = read_low[0] || read_low[1];
+  assign output_free = !insert_valid || insert_ready;
+  assign read_moves = read_pending && (read_wildcard || output_free);
+  assign load_insert = read_moves && !read_wildcard;
+  assign release_slot = publish && head_full && (!read_pending || read_moves);
+
+  always_ff @(posedge core_clk) begin
+    if (!rob_rst_n) begin
+      tick_seen <= 1'b0;
+      head <= '0;
+      drain_toggle <= '0;
+      enable_published <= 1'b0;
+      read_pending <= 1'b0;
+      insert_valid <= 1'b0;
+      stat_wildcard <= 1'b0;
+      stat_post_dropped <= 1'b0;
+      stat_post_flushed <= 1'b0;
+    end else begin
+      tick_seen <= hif_tick;
+      if (publish) begin
+        enable_published <= ingest_en;
+      end
+      if (release_slot) begin
+        head <= head + 16'd1;
+        drain_toggle[head[5:0]] <= !drain_toggle[head[5:0]];
+      end
+      read_pending <= release_slot || (read_pending && !read_moves);
+      if (load_insert) begin
+        insert_valid <= 1'b1;
+      end else if (insert_ready) begin
+        insert_valid <= 1'b0;
+      end
+      stat_wildcard <= read_moves && read_wildcard;
+      stat_post_dropped <= publish && dropped_event;
+      stat_post_flushed <= publish && flushed_event;
+    end
+  end
+
+  // insert register
+  tmu_clock_gate u_insert_gate (
+    .clk         (core_clk),
+    .enable      (load_insert),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
+    insert_data <= {read_high, read_low};
+  end
+
+  assign rob_head = head;
 
 endmodule
