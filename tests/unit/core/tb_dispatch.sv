@@ -277,6 +277,12 @@ module tb_dispatch;
     injected = 0;
     delivered = 0;
     last_arrival_cycle = 0;
+    if ($test$plusargs("fault_first")) begin
+      force req_first = '1;
+    end
+    if ($test$plusargs("fault_turn")) begin
+      force u_dut.insert_turn = 1'b0;
+    end
     repeat (5) @(negedge core_clk);
     rst_n = 1'b1;
     repeat (3) @(negedge core_clk);

@@ -1,0 +1,44 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/core
+RTL := $(ROOT)/rtl
+JOBS ?= 2
+
+VERILATOR_FLAGS := --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
+
+DISPATCH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv
+COLLECT_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_collect.sv
+CORE_PATH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv \
+  $(RTL)/tmu_collect.sv tb_bank_model.sv
+
+.PHONY: all run faults clean
+
+all: run faults
+
+$(BUILD)/dispatch/tb_dispatch: $(DISPATCH_SOURCES) tb_dispatch.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_dispatch -Mdir $(BUILD)/dispatch -o tb_dispatch $^
+
+$(BUILD)/collect/tb_collect: $(COLLECT_SOURCES) tb_collect.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_collect -Mdir $(BUILD)/collect -o tb_collect $^
+
+$(BUILD)/core_path/tb_core_path: $(CORE_PATH_SOURCES) tb_core_path.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_core_path -Mdir $(BUILD)/core_path -o tb_core_path $^
+
+run: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_path/tb_core_path
+	$(BUILD)/dispatch/tb_dispatch
+	$(BUILD)/collect/tb_collect
+	$(BUILD)/core_path/tb_core_path
+
+# each run breaks the design on purpose and must fail
+faults: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_path/tb_core_path
+	! $(BUILD)/dispatch/tb_dispatch +fault_first > $(BUILD)/fault_first.log 2>&1
+	grep -q "flagged first after it was offered" $(BUILD)/fault_first.log
+	! $(BUILD)/dispatch/tb_dispatch +fault_turn > $(BUILD)/fault_turn.log 2>&1
+	grep -q "does not alternate" $(BUILD)/fault_turn.log
+	! $(BUILD)/collect/tb_collect +fault_priority > $(BUILD)/fault_collect.log 2>&1
+	grep -q "Assertion failed" $(BUILD)/fault_collect.log
+	! $(BUILD)/core_path/tb_core_path +fault_priority +verilator+error+limit+100 > $(BUILD)/fault_core_path.log 2>&1
+	grep -q "latency is not 8" $(BUILD)/fault_core_path.log
+	@echo "every fault run failed as it should"
+
+clean:
+	rm -rf $(BUILD)/dispatch $(BUILD)/collect $(BUILD)/core_path
