@@ -349,7 +349,7 @@ module tmu_counters (
 
   // host port, hif side
   assign hif_port_reset = !hif_rst_n || !rob_rst_n;
-  assign hif_cnt_req_ready = port_live && (request_write - response_read) != 2'd2;
+  assign hif_cnt_req_ready = hif_rst_n && port_live && (request_write - response_read) != 2'd2;
   assign request_accept = hif_cnt_req_valid && hif_cnt_req_ready;
   assign response_deliver = response_read != done_published;
 

@@ -28,25 +28,25 @@ module tmu_ingest (
   logic         port_live;
   logic         hif_tick;
 
-  logic         hold_valid;
-  logic [127:0] hold_data;
-  logic [15:0]  hold_seq;
-  logic         hold_clk;
-
   logic [15:0]  head_view;
   logic [63:0]  drain_view;
   logic         enable_view;
   logic [63:0]  fill_toggle;
 
-  logic [15:0]  distance;
-  logic         in_window;
-  logic         stale;
+  logic [15:0]  port_distance;
+  logic         port_waits;
+  logic         accept;
+
+  logic         stage_valid;
+  logic         stage_flush;
+  logic [127:0] stage_data;
+  logic [15:0]  stage_seq;
+  logic         stage_clk;
+  logic [15:0]  stage_distance;
   logic         slot_full;
-  logic         consume;
   logic         take;
   logic         drop;
   logic         flush;
-  logic         accept;
   logic         dropped_event;
   logic         flushed_event;
 
@@ -66,21 +66,20 @@ module tmu_ingest (
   logic         load_insert;
   logic         insert_clk;
 
-  // hif side: window check on the held posting
+  // hif side: the window check decides hif_post_ready for the posting presented
   assign hif_reset = !hif_rst_n || !rob_rst_n;
 
-  assign distance = hold_seq - head_view;
-  assign in_window = distance < 16'(WINDOW);
-  assign stale = distance[15];
-  assign slot_full = fill_toggle[hold_seq[5:0]] != drain_view[hold_seq[5:0]];
-
-  assign consume = hold_valid && (!enable_view || in_window || stale);
-  assign flush = hold_valid && !enable_view;
-  assign take = hold_valid && enable_view && in_window && !slot_full;
-  assign drop = hold_valid && enable_view && ((in_window && slot_full) || stale);
-
-  assign hif_post_ready = port_live && (!hold_valid || consume);
+  assign port_distance = hif_post_seq - head_view;
+  assign port_waits = !port_distance[15] && port_distance[15:6] != '0;
+  assign hif_post_ready = hif_rst_n && port_live && (!enable_view || !port_waits);
   assign accept = hif_post_valid && hif_post_ready;
+
+  // accepted posting: flushed, written or dropped one hif cycle later
+  assign stage_distance = stage_seq - head_view;
+  assign slot_full = fill_toggle[stage_seq[5:0]] != drain_view[stage_seq[5:0]];
+  assign flush = stage_valid && stage_flush;
+  assign take = stage_valid && !stage_flush && stage_distance < 16'(WINDOW) && !slot_full;
+  assign drop = stage_valid && !stage_flush && !take;
 
   always_ff @(posedge hif_clk) begin
     if (!hif_rst_n) begin
@@ -93,7 +92,8 @@ module tmu_ingest (
   always_ff @(posedge hif_clk) begin
     if (hif_reset) begin
       port_live <= 1'b0;
-      hold_valid <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_flush <= 1'b0;
       fill_toggle <= '0;
       head_view <= '0;
       drain_view <= '0;
@@ -102,9 +102,10 @@ module tmu_ingest (
       flushed_event <= 1'b0;
     end else begin
       port_live <= 1'b1;
-      hold_valid <= accept || (hold_valid && !consume);
+      stage_valid <= accept;
+      stage_flush <= !enable_view;
       if (take) begin
-        fill_toggle[hold_seq[5:0]] <= !fill_toggle[hold_seq[5:0]];
+        fill_toggle[stage_seq[5:0]] <= !fill_toggle[stage_seq[5:0]];
       end
       head_view <= head;
       drain_view <= drain_toggle;
@@ -114,25 +115,25 @@ module tmu_ingest (
     end
   end
 
-  // held posting, ring in the reserved flag bits
-  tmu_clock_gate u_hold_gate (
+  // accepted posting, ring in the reserved flag bits
+  tmu_clock_gate u_stage_gate (
     .clk         (hif_clk),
     .enable      (accept),
     .test_enable (scan_en),
-    .gated_clk   (hold_clk)
+    .gated_clk   (stage_clk)
   );
 
-  always_ff @(posedge hold_clk) begin
-    hold_data <= {hif_post_data[127:6], hif_post_ring, hif_post_data[1:0]};
-    hold_seq <= hif_post_seq;
+  always_ff @(posedge stage_clk) begin
+    stage_data <= {hif_post_data[127:6], hif_post_ring, hif_post_data[1:0]};
+    stage_seq <= hif_post_seq;
   end
 
   // reorder buffer
   tmu_regfile_64x64 u_low (
     .write_clk     (hif_clk),
     .write_enable  (take),
-    .write_address (hold_seq[5:0]),
-    .write_data    (hold_data[63:0]),
+    .write_address (stage_seq[5:0]),
+    .write_data    (stage_data[63:0]),
     .read_clk      (core_clk),
     .read_enable   (release_slot),
     .read_address  (head[5:0]),
@@ -142,8 +143,8 @@ module tmu_ingest (
   tmu_regfile_64x64 u_high (
     .write_clk     (hif_clk),
     .write_enable  (take),
-    .write_address (hold_seq[5:0]),
-    .write_data    (hold_data[127:64]),
+    .write_address (stage_seq[5:0]),
+    .write_data    (stage_data[127:64]),
     .read_clk      (core_clk),
     .read_enable   (release_slot),
     .read_address  (head[5:0]),
