@@ -77,24 +77,24 @@ class Bank:
         self.ready_at = 0
         self.posted = collections.defaultdict(list)
         self.unexpected = collections.defaultdict(list)
-        self.free = {False: ENTRIES, True: ENTRIES}
+        self.free = {"posted": ENTRIES, "unexpected": ENTRIES}
         self.walks = collections.Counter()
         self.rejected = 0
 
     def service(self, key, bucket, insert):
-        search = self.unexpected[bucket] if insert else self.posted[bucket]
-        keep = self.posted[bucket] if insert else self.unexpected[bucket]
-        walked = len(search)
-        for position, entry in enumerate(search):
+        search, keep = ("unexpected", "posted") if insert else ("posted", "unexpected")
+        lists = {"posted": self.posted[bucket], "unexpected": self.unexpected[bucket]}
+        walked = len(lists[search])
+        for position, entry in enumerate(lists[search]):
             if entry == key:
                 walked = position + 1
-                del search[position]
-                self.free[not insert] += 1
+                del lists[search][position]
+                self.free[search] += 1
                 break
         else:
-            if self.free[insert] > 0:
-                keep.append(key)
-                self.free[insert] -= 1
+            if self.free[keep] > 0:
+                lists[keep].append(key)
+                self.free[keep] -= 1
             else:
                 self.rejected += 1
         self.walks[walked] += 1
