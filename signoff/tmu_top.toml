@@ -1,0 +1,45 @@
+include = "signoff/tmu_top.limits.toml"
+design = "designs/tmu_top.json"
+patience = 4
+related_clocks = [["core_clk", "hif_clk"]]
+
+[files]
+synth = "build/tmu_top/synth.v"
+odb = "build/tmu_top/final.odb"
+gds = "build/tmu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "tmu_bank"
+lef = "build/tmu_bank/tmu_bank.lef"
+gds = "build/tmu_bank/final.gds"
+lib = { slow = "build/tmu_bank/tmu_bank_SS.lib", typical = "build/tmu_bank/tmu_bank_TT.lib", fast = "build/tmu_bank/tmu_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
