@@ -3,6 +3,7 @@ module tmu_collect
 (
   input  logic                                        core_clk,
   input  logic                                        rst_n,
+  input  logic                                        scan_en,
 
   input  logic [NUM_BANKS-1:0]                        rsp_valid,
   output logic [NUM_BANKS-1:0]                        rsp_ready,
@@ -29,7 +30,8 @@ module tmu_collect
 
   response_t            incoming [NUM_BANKS];
   logic [NUM_BANKS-1:0] held_valid;
-  response_t            held [NUM_BANKS];
+  response_t [NUM_BANKS-1:0] held;
+  logic [NUM_BANKS-1:0] hold;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -119,18 +121,27 @@ module tmu_collect
       refused <= '0;
     end else begin
       refused <= rsp_valid & ~rsp_ready;
-      held_valid <= (held_valid & ~held_served) | (accepted & ~flagged_win);
+      held_valid <= (held_valid & ~held_served) | hold;
       if (|held_served) begin
         last_served <= held_pick;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (accepted[b] && !flagged_win[b]) begin
-        held[b] <= incoming[b];
-      end
+  assign hold = accepted & ~flagged_win;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_buffer
+    logic buffer_clk;
+
+    tmu_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (hold[b]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      held[b] <= incoming[b];
     end
   end
 

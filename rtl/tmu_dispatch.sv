@@ -3,6 +3,7 @@ module tmu_dispatch
 (
   input  logic                                    core_clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   input  logic                                    header_available,
   output logic                                    header_read,
@@ -56,7 +57,8 @@ module tmu_dispatch
 
   // issue buffer, entry 0 is the head
   logic [1:0] issue_valid;
-  request_t   issue_entry [2];
+  request_t   issue_head;
+  request_t   issue_second;
 
   // per-bank queues
   logic [NUM_BANKS-1:0] queue_empty;
@@ -87,16 +89,16 @@ module tmu_dispatch
   // head routing and bypass
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      head_to_bank[b] = issue_valid[0] && (issue_entry[0].bank == BANK_INDEX_BITS'(b));
+      head_to_bank[b] = issue_valid[0] && (issue_head.bank == BANK_INDEX_BITS'(b));
       bypass[b] = head_to_bank[b] && queue_empty[b] && req_ready[b];
       queue_pop[b] = !queue_empty[b] && req_ready[b];
       queue_push[b] = head_to_bank[b] && !bypass[b] && (!queue_full[b] || queue_pop[b]);
 
       req_valid[b] = !queue_empty[b] || head_to_bank[b];
       req_first[b] = queue_empty[b];
-      req_op[b] = queue_empty[b] ? issue_entry[0].op : queue_head[b].op;
-      req_bucket[b] = queue_empty[b] ? issue_entry[0].bucket : queue_head[b].bucket;
-      req_data[b] = queue_empty[b] ? issue_entry[0].data : queue_head[b].data;
+      req_op[b] = queue_empty[b] ? issue_head.op : queue_head[b].op;
+      req_bucket[b] = queue_empty[b] ? issue_head.bucket : queue_head[b].bucket;
+      req_data[b] = queue_empty[b] ? issue_head.data : queue_head[b].data;
     end
   end
 
@@ -109,8 +111,9 @@ module tmu_dispatch
     ) u_queue (
       .core_clk  (core_clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (queue_push[b]),
-      .push_data ({issue_entry[0].op, issue_entry[0].bucket, issue_entry[0].data}),
+      .push_data ({issue_head.op, issue_head.bucket, issue_head.data}),
       .pop       (queue_pop[b]),
       .head_data (queue_head[b]),
       .empty     (queue_empty[b]),
@@ -120,36 +123,51 @@ module tmu_dispatch
 
   // issue buffer update
   logic [1:0] remaining_valid;
-  request_t   remaining_entry;
+  logic       load_head;
+  logic       load_second;
+  logic       head_clk;
+  logic       second_clk;
 
   always_comb begin
     if (head_leaves) begin
       remaining_valid = {1'b0, issue_valid[1]};
-      remaining_entry = issue_entry[1];
     end else begin
       remaining_valid = issue_valid;
-      remaining_entry = issue_entry[0];
     end
   end
+
+  assign load_head = remaining_valid[0] ? head_leaves : arriving;
+  assign load_second = remaining_valid[0] && arriving;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issue_valid <= '0;
     end else begin
       issue_valid[0] <= remaining_valid[0] || arriving;
-      issue_valid[1] <= remaining_valid[1] || (remaining_valid[0] && arriving);
+      issue_valid[1] <= remaining_valid[1] || load_second;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (remaining_valid[0]) begin
-      issue_entry[0] <= remaining_entry;
-    end else if (arriving) begin
-      issue_entry[0] <= arriving_entry;
-    end
-    if (remaining_valid[0] && arriving) begin
-      issue_entry[1] <= arriving_entry;
-    end
+  tmu_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  tmu_clock_gate u_second_gate (
+    .clk         (core_clk),
+    .enable      (load_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    issue_head <= remaining_valid[0] ? issue_second : arriving_entry;
+  end
+
+  always_ff @(posedge second_clk) begin
+    issue_second <= arriving_entry;
   end
 
   // slot arbitration

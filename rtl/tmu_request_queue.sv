@@ -4,6 +4,7 @@ module tmu_request_queue #(
 ) (
   input  logic             core_clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -15,7 +16,7 @@ module tmu_request_queue #(
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] count;
@@ -52,10 +53,19 @@ module tmu_request_queue #(
     end
   end
 
-  // entry storage
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // entry storage, one clock gate per entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    tmu_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (push && (write_pointer == POINTER_BITS'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[index] <= push_data;
     end
   end
 

@@ -166,6 +166,7 @@ module tmu_top
   tmu_dispatch u_dispatch (
     .core_clk         (core_clk_int),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .header_available (header_available),
     .header_read      (header_read),
     .header_data      (header_data),
@@ -242,6 +243,7 @@ module tmu_top
   tmu_collect u_collect (
     .core_clk            (core_clk_int),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .rsp_valid           (rsp_valid),
     .rsp_ready           (rsp_ready),
     .rsp_kind            (rsp_kind),

@@ -3,11 +3,13 @@ BUILD := $(ROOT)/build/core
 RTL := $(ROOT)/rtl
 JOBS ?= 2
 
-VERILATOR_FLAGS := --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
+CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-DISPATCH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv
-COLLECT_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_collect.sv
-CORE_PATH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv \
+VERILATOR_FLAGS := --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -v $(CELLS)
+
+DISPATCH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv
+COLLECT_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_collect.sv
+CORE_PATH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv \
   $(RTL)/tmu_collect.sv tb_bank_model.sv
 
 .PHONY: all run faults clean

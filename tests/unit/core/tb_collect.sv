@@ -25,6 +25,7 @@ module tb_collect;
   tmu_collect u_dut (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .rsp_valid           (rsp_valid),
     .rsp_ready           (rsp_ready),
     .rsp_kind            (rsp_kind),

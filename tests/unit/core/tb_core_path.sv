@@ -36,6 +36,7 @@ module tb_core_path;
   tmu_dispatch u_dispatch (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .header_available (header_available),
     .header_read      (header_read),
     .header_data      (header_data),
@@ -75,6 +76,7 @@ module tb_core_path;
   tmu_collect u_collect (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .rsp_valid           (rsp_valid),
     .rsp_ready           (rsp_ready),
     .rsp_kind            (rsp_kind),

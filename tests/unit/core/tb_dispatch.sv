@@ -26,6 +26,7 @@ module tb_dispatch;
   tmu_dispatch u_dut (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .header_available (header_available),
     .header_read      (header_read),
     .header_data      (header_data),
