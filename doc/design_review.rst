@@ -30,9 +30,10 @@ planned means that the run has not yet been made.
        per cycle at four banks against the required one.
      - A request queue per bank, 4 to 8 deep and bypassed when empty. A bank
        accepts a request every two cycles for lists up to two deep.
-     - Throughput model of random keys (queue depth), ``test=workload``
-       (``ops_per_kcycle``, goal ``throughput_ratio``)
-     - planned
+     - Throughput model of random keys (run record *Request queue depth*),
+       ``test=workload`` (``ops_per_kcycle``, goal ``throughput_ratio``)
+     - model run, depth 4 gives 0.9966 at three banks and 0.9998 at four,
+       testbench run planned
    * - R2
      - H
      - The bucket RAM is single-ported. A's bucket write meets B's bucket
@@ -54,9 +55,10 @@ planned means that the run has not yet been made.
      - Every accepted posting is written into its slot, and wildcards are
        rejected at release. Window arithmetic is modulo 65,536. The host
        window rule is part of the interface.
-     - ``test=rob`` (wildcard at the head, wrap at 65,535, out of order
-       within the window, duplicate, stale)
-     - planned
+     - Message model (*Models*), ``test=rob`` (wildcard at the head, wrap
+       at 65,535, out of order within the window, duplicate, stale)
+     - model run, no error, and the changed copy that drops a wildcard at
+       the port fails, testbench run planned
    * - R4
      - H
      - A hif reset alone clears the fill toggles while the drain toggles
@@ -171,7 +173,7 @@ planned means that the run has not yet been made.
      - As R1. A two-cycle bank interval with a four-entry queue gives 1.000
        at four banks and 0.999 at three in the model.
      - As R1
-     - planned
+     - as R1
    * - S1
      - H
      - A posting waits at the port (64 <= ``d`` < 32,768) when a core or hif
@@ -193,9 +195,12 @@ planned means that the run has not yet been made.
      - A 16-entry pending table combines tokens by row, each drain is one
        read-modify-write of a row, and one RAM cycle in 32 is reserved for
        reads. ``dma_tok_ready`` falls only when the table is full.
-     - ``test=counters`` (tokens to random counters at 0.5 per core cycle
+     - Throughput model (run record *Request queue depth*),
+       ``test=counters`` (tokens to random counters at 0.5 per core cycle
        with polling, every poll returns, no token lost), ``test=workload``
-     - planned
+     - model run, 16 entries accept 0.4996 of 0.5 offered with ready low in
+       48% of cycles, so the table is at its limit (open), testbench run
+       planned
    * - S3
      - H
      - A header rejected because the unexpected store is full produces no

@@ -16,4 +16,5 @@ DMA command for every match, and counts completion tokens for the host.
    crossings
    integration
    verification
+   models
    design_review

@@ -380,6 +380,12 @@ oldest posting not yet released from the reorder buffer, and
    * - 64 <= ``d`` < 32,768
      - ``hif_post_ready`` stays low until ``head`` has moved far enough
 
+The window is checked against ``head`` as the hif side sees it, which trails
+the core by a few cycles, so a waiting posting can be held for a few cycles
+after the head has moved. ``hif_post_ready`` is decided in the same cycle from
+the presented ``hif_post_seq``, and the host must not derive
+``hif_post_valid`` or ``hif_post_seq`` from ``hif_post_ready`` in that cycle.
+
 Postings are released from ``head`` in sequence. A released posting with flag
 bit 0 or bit 1 set is a wildcard. It is rejected, counted in
 ``STAT_WILDCARD`` and never dispatched, and ``head`` still advances past it.
@@ -399,7 +405,7 @@ most 32 core cycles for the RAM.
 A read returns the counter's RAM value plus the increments still pending for
 it. It includes every token counted before the read executes. Whether a token
 still in flight when the read is issued is included is free. Once no token
-has been accepted for 32 core cycles, every read returns the exact count.
+has been accepted for 64 core cycles, every read returns the exact count.
 
 Registers
 ---------
@@ -636,8 +642,8 @@ have completed.
        the FIFO handshakes complete. ``hif_post_ready`` is low during the
        reorder-buffer reset, and postings are then accepted and counted in
        ``STAT_POST_FLUSHED`` until ``ingest_en`` is set. ``hif_cnt_req_ready``
-       is low during the reset, and reads accepted during the zeroing walk
-       answer after it. A pending APB access ends with ``apb_pslverr``.
+       is low during the reset, counter reads in flight get no response, and
+       reads accepted during the zeroing walk answer after it. A pending APB access ends with ``apb_pslverr``.
        Registers read their reset values, ``STATUS.init_done`` is 0 until the
        init walks end, and matching resumes once it is 1.
    * - hif

@@ -83,32 +83,14 @@ Two figures are held to goals in the sign-off configuration.
 
 Each case in the design review names the run that covers it.
 
-Murphi models
--------------
+Models
+------
 
-The matching order is model-checked with Rumur before and beside the RTL.
-``make model`` runs the models outside CI, compiling the generated C with
-``-O2 -mcx16``. Fields that a state no longer uses are undefined to keep the
-state count down.
-
-``model/murphi/matching.m`` is the message model. A host posts in any
-sequence order into the reorder buffer, the parser sends headers, the
-dispatcher takes either source first, and one bank keeps its posted and
-unexpected lists and free lists. The DMA engine takes commands in any order.
-It checks that no key is listed as both posted and unexpected, that every
-entry stays in exactly one list, that wildcards are counted, and that every
-request settles. It runs with three keys, three postings, three headers, two
-buckets and two entries per store, the smallest size at which a header, an
-insert and a full store meet in one bucket.
-
-The second model follows the bank pipeline cycle by cycle, with its bucket,
-list and next-pointer tables, the fixed access slots, the write buffer and
-the bypass to a follower on the same bucket, and no other stall or bypass.
-
-What each model leaves out, and what its writer had to decide, is recorded
-here with the model.
-
-Every counterexample found by a model becomes a testbench case.
+Two Murphi models check the matching protocol, one of the messages and one
+of the bank pipeline cycle by cycle, and a Python model sizes the request
+queues and the counter RAM schedule. ``make model`` runs them outside CI.
+Their sizes, checks, results and what each leaves out are given in *Models*.
+Every counterexample that a model finds becomes a testbench case.
 
 Sign-off checks
 ---------------
@@ -170,5 +152,7 @@ colon until it is met.
 Status
 ------
 
-None of the runs above has been made yet. Their results are recorded in
-``runs/`` as they are made.
+The message model and the throughput model have been run (see *Models* and
+the run record *Request queue depth*). None of the testbench runs and none of
+the own scripts above has been made on ``tmu_top`` yet. Results are recorded
+in ``runs/`` as they are made.
