@@ -73,14 +73,17 @@ module tmu_collect
   logic [NUM_BANKS-1:0]       held_served;
 
   always_comb begin
-    int candidate;
+    logic [BANK_INDEX_BITS:0] candidate;
     held_pick_any = 1'b0;
     held_pick = '0;
     for (int step = NUM_BANKS; step >= 1; step--) begin
-      candidate = (int'(last_served) + step) % NUM_BANKS;
-      if (held_valid[candidate]) begin
+      candidate = {1'b0, last_served} + (BANK_INDEX_BITS + 1)'(step);
+      if (candidate >= (BANK_INDEX_BITS + 1)'(NUM_BANKS)) begin
+        candidate = candidate - (BANK_INDEX_BITS + 1)'(NUM_BANKS);
+      end
+      if (held_valid[candidate[BANK_INDEX_BITS-1:0]]) begin
         held_pick_any = 1'b1;
-        held_pick = BANK_INDEX_BITS'(candidate);
+        held_pick = candidate[BANK_INDEX_BITS-1:0];
       end
     end
   end
@@ -131,7 +134,8 @@ module tmu_collect
   assign hold = accepted & ~flagged_win;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_buffer
-    logic buffer_clk;
+    logic      buffer_clk;
+    response_t value;
 
     tmu_clock_gate u_gate (
       .clk         (core_clk),
@@ -141,8 +145,10 @@ module tmu_collect
     );
 
     always_ff @(posedge buffer_clk) begin
-      held[b] <= incoming[b];
+      value <= incoming[b];
     end
+
+    assign held[b] = value;
   end
 
   // statistics

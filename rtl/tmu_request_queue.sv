@@ -55,7 +55,8 @@ module tmu_request_queue #(
 
   // entry storage, one clock gate per entry
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     tmu_clock_gate u_gate (
       .clk         (core_clk),
@@ -65,8 +66,10 @@ module tmu_request_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[index] <= push_data;
+      value <= push_data;
     end
+
+    assign entries[index] = value;
   end
 
 endmodule
