@@ -57,6 +57,7 @@ module tmu_dispatch
 
   // issue buffer, entry 0 is the head
   logic [1:0] issue_valid;
+  logic       issue_fresh;
   request_t   issue_head;
   request_t   issue_second;
 
@@ -95,7 +96,7 @@ module tmu_dispatch
       queue_push[b] = head_to_bank[b] && !bypass[b] && (!queue_full[b] || queue_pop[b]);
 
       req_valid[b] = !queue_empty[b] || head_to_bank[b];
-      req_first[b] = queue_empty[b];
+      req_first[b] = queue_empty[b] && issue_fresh;
       req_op[b] = queue_empty[b] ? issue_head.op : queue_head[b].op;
       req_bucket[b] = queue_empty[b] ? issue_head.bucket : queue_head[b].bucket;
       req_data[b] = queue_empty[b] ? issue_head.data : queue_head[b].data;
@@ -139,12 +140,15 @@ module tmu_dispatch
   assign load_head = remaining_valid[0] ? head_leaves : arriving;
   assign load_second = remaining_valid[0] && arriving;
 
+  // a request held behind a stalled head has missed the first-entry schedule, so it bypasses unflagged
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issue_valid <= '0;
+      issue_fresh <= 1'b0;
     end else begin
       issue_valid[0] <= remaining_valid[0] || arriving;
       issue_valid[1] <= remaining_valid[1] || load_second;
+      issue_fresh <= arriving && !remaining_valid[0];
     end
   end
 

@@ -33,7 +33,7 @@ run: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_pat
 # each run breaks the design on purpose and must fail
 faults: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_path/tb_core_path
 	! $(BUILD)/dispatch/tb_dispatch +fault_first > $(BUILD)/fault_first.log 2>&1
-	grep -q "flagged first after it was offered" $(BUILD)/fault_first.log
+	grep -q "reached its bank" $(BUILD)/fault_first.log
 	! $(BUILD)/dispatch/tb_dispatch +fault_turn > $(BUILD)/fault_turn.log 2>&1
 	grep -q "does not alternate" $(BUILD)/fault_turn.log
 	! $(BUILD)/collect/tb_collect +fault_priority > $(BUILD)/fault_collect.log 2>&1

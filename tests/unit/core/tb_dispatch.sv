@@ -143,7 +143,6 @@ module tb_dispatch;
   int        first_count;
   int        injected;
   int        delivered;
-  logic [NUM_BANKS-1:0] offered;
 
   function automatic int bank_of_key(input logic [KEY_BITS-1:0] key);
     return int'(hash_bank(key_hash(key)));
@@ -154,7 +153,6 @@ module tb_dispatch;
     logic [KEY_BITS-1:0] key;
     if (!rst_n) begin
       header_read_last <= 1'b0;
-      offered <= '0;
     end else begin
       header_read_last <= header_read;
 
@@ -200,8 +198,9 @@ module tb_dispatch;
               fail($sformatf("bank %0d request differs: op %0b bucket %0h data %032h, expected op %0b bucket %0h data %032h",
                              b, req_op[b], req_bucket[b], req_data[b], entry.op, entry.bucket, entry.data));
             end
-            if (req_first[b] && offered[b]) begin
-              fail($sformatf("bank %0d request flagged first after it was offered and refused", b));
+            if (req_first[b] != (cycle == entry.arrival_cycle + 1)) begin
+              fail($sformatf("bank %0d request with req_first %0b reached its bank %0d edges after registering",
+                             b, req_first[b], cycle - entry.arrival_cycle));
             end
             delivered++;
             last_latency <= cycle - entry.read_cycle;
@@ -213,7 +212,6 @@ module tb_dispatch;
         end
       end
 
-      offered <= req_valid & ~req_ready;
       if ($countones(req_valid & req_ready & req_first) > 1) begin
         fail("two flagged requests start in one cycle");
       end
