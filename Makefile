@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS ?= 8
+KIT := $(FLOW_HOME)/platforms/asap7
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+YOSYS := yosys -q -c
+
+BANK := build/tmu_bank
+TOP := build/tmu_top
+
+export BANK_SDC := constraints/tmu_bank.func.sdc
+export TOP_SDC := constraints/tmu_top.func.sdc
+
+RTL := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BANK_RTL := rtl/tmu_pkg.sv $(sort $(wildcard rtl/tmu_bank*.sv)) \
+  rtl/tmu_sram_256x128.sv rtl/tmu_sram_256x34.sv rtl/tmu_clock_gate.sv
+
+FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
+SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
+
+.PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
+  synth-top floorplan-top scan-top place-top images test model early check-floorplan ci clean-flow
+
+all: place
+
+place: place-bank place-top
+
+synth-bank: $(BANK)/synth.v
+floorplan-bank: $(BANK)/floorplan.odb
+scan-bank: $(BANK)/scan.odb
+place-bank: $(BANK)/placed.odb
+abstract-bank: $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+scan-top: $(TOP)/scan.odb
+place-top: $(TOP)/placed.odb
+
+images: $(BANK)/placed.png $(TOP)/placed.png
+
+# liberty unpacked for yosys and abc
+LIB_DIR := build/flow/lib
+LIB_NAMES := $(foreach vt,L R SL,$(foreach corner,SS TT FF, \
+  asap7sc7p5t_AO_$(vt)VT_$(corner)_nldm_211120 asap7sc7p5t_OA_$(vt)VT_$(corner)_nldm_211120 \
+  asap7sc7p5t_SIMPLE_$(vt)VT_$(corner)_nldm_211120 asap7sc7p5t_INVBUF_$(vt)VT_$(corner)_nldm_220122 \
+  asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123))
+LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(LIB_NAMES)))
+
+$(LIB_DIR)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+$(LIB_DIR)/%.lib: $(KIT)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each stage has a stamp holding the hashes of its inputs and of the stage before it. The stamp is
+# rewritten only when a hash changes, so a stage reruns on a change of content, never of date.
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+# bank
+$(eval $(call stamp,$(BANK)/synth.hash,$(BANK_RTL) $(SYNTH_LIB) flow/tmu_bank/synth.tcl))
+$(eval $(call stamp,$(BANK)/floorplan.hash,$(BANK)/synth.hash $(FLOW_LIB) $(BANK_SDC) \
+  flow/tmu_bank/setup.tcl flow/tmu_bank/floorplan.tcl flow/tmu_bank/pdn.tcl))
+$(eval $(call stamp,$(BANK)/scan.hash,$(BANK)/floorplan.hash flow/scan_swap.tcl))
+$(eval $(call stamp,$(BANK)/placed.hash,$(BANK)/scan.hash flow/tmu_bank/place.tcl))
+$(eval $(call stamp,$(BANK)/abstract.hash,$(BANK)/placed.hash flow/tmu_bank/abstract.tcl))
+
+$(BANK)/synth.v: $(BANK)/synth.hash | $(LIBS)
+	RTL_FILES="$(BANK_RTL)" $(YOSYS) flow/tmu_bank/synth.tcl -l $(BANK)/synth.log
+
+$(BANK)/floorplan.odb: $(BANK)/floorplan.hash | $(BANK)/synth.v
+	$(OPENROAD) flow/tmu_bank/floorplan.tcl 2>&1 | tee $(BANK)/floorplan.log
+
+$(BANK)/scan.odb: $(BANK)/scan.hash | $(BANK)/floorplan.odb
+	BLOCK=tmu_bank $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(BANK)/scan.log
+
+$(BANK)/placed.odb: $(BANK)/placed.hash | $(BANK)/scan.odb
+	$(OPENROAD) flow/tmu_bank/place.tcl 2>&1 | tee $(BANK)/place.log
+
+$(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib &: $(BANK)/abstract.hash | $(BANK)/placed.odb
+	CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_SS.log
+
+# top
+$(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(BANK)/abstract.hash))
+$(eval $(call stamp,$(TOP)/floorplan.hash,$(TOP)/synth.hash $(FLOW_LIB) $(TOP_SDC) \
+  flow/tmu_top/setup.tcl flow/tmu_top/floorplan.tcl flow/tmu_top/pdn.tcl))
+$(eval $(call stamp,$(TOP)/scan.hash,$(TOP)/floorplan.hash flow/scan_swap.tcl))
+$(eval $(call stamp,$(TOP)/placed.hash,$(TOP)/scan.hash flow/tmu_top/place.tcl))
+
+$(TOP)/synth.v: $(TOP)/synth.hash | $(LIBS) $(BANK)/tmu_bank_SS.lib $(BANK)/tmu_bank.lef
+	RTL_FILES="$(RTL)" $(YOSYS) flow/tmu_top/synth.tcl -l $(TOP)/synth.log
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash | $(TOP)/synth.v
+	$(OPENROAD) flow/tmu_top/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
+
+$(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP)/floorplan.odb
+	BLOCK=tmu_top $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(TOP)/scan.log
+
+$(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
+	$(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
+
+# layout pictures
+%/placed.png: %/placed.odb flow/lib/image.tcl
+	BLOCK=$(notdir $*) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/flow \
+	  openroad -exit -no_init flow/lib/image.tcl > $*/image.log 2>&1
+	convert $@ -colors 32 PNG8:$@
+
+# checks
+test:
+	signoff run signoff/tmu_top.toml --only lock,design,bench
+
+model:
+	$(MAKE) -C model/murphi all
+	python3 model/throughput.py
+
+EARLY_TOP ?= $(TOP)/synth.v
+
+early: $(BANK)/placed.odb $(EARLY_TOP)
+	signoff run signoff/tmu_bank.toml --early $(BANK)/placed.odb
+	signoff run signoff/tmu_top.toml --early $(EARLY_TOP)
+
+check-floorplan: $(BANK)/placed.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+ci: test place-bank early check-floorplan
+
+clean-flow:
+	rm -rf $(BANK) $(TOP) $(LIB_DIR)

@@ -1,0 +1,20 @@
+source flow/tmu_bank/setup.tcl
+load_stage tmu_bank scan
+read_sdc $sdc_file
+set_wire_estimates
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_dont_use $kit_dont_use
+
+global_placement -skip_io -density 0.65
+place_pins -hor_layers M4 -ver_layers M5 \
+  -exclude left:* -exclude right:* -exclude top:* -exclude bottom:52-54
+
+global_placement -timing_driven -routability_driven -density 0.65
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+report_stage tmu_bank placed
+save_stage tmu_bank placed
