@@ -262,6 +262,10 @@ module tb_ingest;
   int held_cycles;
 
   initial begin
+    if ($test$plusargs("fault_duplicate")) begin
+      force u_dut.slot_full = 1'b0;
+    end
+
     repeat (6) @(posedge core_clk);
     #0.1 core_rst_n = 1'b1;
     @(posedge hif_clk);
@@ -398,15 +402,14 @@ module tb_ingest;
     if (errors == 0) begin
       $display("PASS tb_ingest");
     end else begin
-      $display("FAIL tb_ingest: %0d errors", errors);
+      $fatal(1, "FAIL tb_ingest: %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #5ms;
-    $display("FAIL tb_ingest: timeout");
-    $finish;
+    $fatal(1, "FAIL tb_ingest: timeout");
   end
 
 endmodule
