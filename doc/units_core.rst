@@ -1,0 +1,258 @@
+Dispatch and collection
+=======================
+
+``tmu_dispatch`` turns headers and released postings into bank requests, and
+``tmu_collect`` turns bank responses into DMA commands. Both run on core_clk
+and sit in the band between the bank rows, the dispatcher west of centre and
+the collector east of it. The dispatcher keeps one ``tmu_request_queue`` per
+bank. Requests enter the banks in dispatch order, and every bank answers its
+own requests in that order.
+
+Dispatch
+--------
+
+The dispatcher moves at most one request per core edge into its issue
+register. The owner of each edge is chosen one cycle ahead, because a header
+comes from the header FIFO macro one cycle after its read. A granted header is
+read at the current edge (``header_read``) and registered with its hash at the
+next one. A granted insert is taken at the next edge, with ``insert_ready``
+driven straight from the grant register. When a header and an insert are both
+waiting the grant alternates between them. An insert cannot be granted for two
+edges in a row, since the insert on the port during its own grant cycle is the
+one being taken. Inserts therefore run at up to one every two core cycles,
+which is the host's own rate of one posting per hif cycle.
+
+The key of the incoming word is hashed in the cycle before the issue register
+loads. The hash is the CRC-16/CCITT of *Akutan-TMU interface*, section
+Matching, built as an XOR tree over the 56 key bits. The bank number is looked
+up in a 256-entry constant table indexed by ``h[15:8]``, so three or five banks
+cost no divider. At four banks the table reduces to ``h[9:8]``.
+
+The issue register has two entries. The head is offered to its bank, and the
+second entry only fills when the head could not leave. A grant is made only
+when at most one entry would remain after the coming edge, and a granted
+insert counts as arriving even if ``insert_valid`` falls. The grant thus
+depends on registers and on ``req_ready`` only, never on the hash of the word
+in flight.
+
+.. list-table:: ``tmu_dispatch`` ports (core_clk)
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Port
+     - Dir
+     - Function
+   * - ``core_clk``, ``rst_n``, ``scan_en``
+     - in
+     - Clock, synchronous reset (``core_rst_n``), test enable of the clock
+       gates
+   * - ``header_available``
+     - in
+     - The header FIFO holds a header not yet read
+   * - ``header_read``
+     - out
+     - Read the FIFO head at this edge
+   * - ``header_data[91:0]``
+     - in
+     - Header from the FIFO macro, valid in the cycle after the read
+   * - ``insert_valid``, ``insert_ready``, ``insert_data[127:0]``
+     - in, out, in
+     - Released posting from ``tmu_ingest``
+   * - ``req_valid``, ``req_ready``, ``req_op``, ``req_first``,
+       ``req_bucket[7:0]``, ``req_data[127:0]``
+     - out, in, out
+     - Bank request, one vector element or word per bank
+   * - ``stat_headers``, ``stat_inserts``
+     - out
+     - One-cycle pulse per header and per insert registered
+
+Request queues
+~~~~~~~~~~~~~~
+
+Each bank has a queue of ``QUEUE_DEPTH`` entries (4, set in ``tmu_pkg`` from
+the throughput model). An entry holds the operation, the bucket and the
+128-bit request word. Each entry has its own clock gate, so an entry is
+clocked only when it is written. The queue is a ring with read and write
+pointers, and it accepts a push in the same cycle as a pop when full.
+
+The bank sees its queue head when the queue holds a request, and otherwise
+sees the issue head directly if that head is addressed to it. When the queue
+is empty and the bank is ready, the head bypasses the queue and is registered
+by the bank at the next edge. When the queue is empty and the bank is busy,
+the head enters the queue. When the queue is full and does not pop, the head
+waits in the issue register and every request behind it waits too. This
+head-of-line stall keeps dispatch order across banks and stops header reads
+within one cycle.
+
+``req_first`` is asserted only for a request that bypasses its queue at the
+first edge after it entered the issue register. A request held behind a
+stalled head has already missed the first-entry schedule, so it bypasses
+without the flag. Only the issue head can bypass, so at most one flagged
+request starts per cycle.
+
+Collect
+-------
+
+A bank response is either written straight through or held in a one-entry
+buffer for its bank. A response counts as flagged when ``rsp_first`` is set,
+``dma_full`` is low and the response is in its first cycle on the port. A
+flagged response is accepted even when its bank buffer is occupied and is
+written into the DMA FIFO at the next edge, ahead of every held response.
+Every other response is accepted only into an empty buffer. Held responses are
+written round robin, starting from the bank after the last one served, one per
+cycle while ``dma_full`` is low and no flagged response is being written.
+
+A flagged response that arrives while ``dma_full`` is high, or that is refused
+for a cycle, loses its priority and is written from its buffer like any
+other. Flagged responses do not meet, because a bank sets ``rsp_first`` only
+on a response registered on the first-entry schedule, five edges after it took
+a flagged request, and at most one flagged request starts per cycle. A bank
+that delays such a response must clear ``rsp_first`` on it. Should two flagged
+responses meet anyway, the lower bank number is written and the other is
+buffered or refused.
+
+A response is transferred at an edge where ``rsp_valid`` and ``rsp_ready`` are
+both high, and the bank uses ``rsp_ready`` in the same cycle to advance its
+response register.
+
+A flagged response can overtake an older response of its own bank that is
+still held. The order of DMA commands is free at the interface, so this is
+allowed.
+
+.. list-table:: ``tmu_collect`` ports (core_clk)
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Function
+   * - ``core_clk``, ``rst_n``, ``scan_en``
+     - in
+     - Clock, synchronous reset (``core_rst_n``), test enable of the clock
+       gates
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_kind``, ``rsp_first``,
+       ``rsp_ring[3:0]``, ``rsp_data[79:0]``
+     - in, out, in
+     - Bank response, one vector element or word per bank
+   * - ``dma_write``, ``dma_data[79:0]``
+     - out
+     - DMA FIFO write, asserted only while ``dma_full`` is low
+   * - ``dma_full``
+     - in
+     - The DMA FIFO cannot take a write at this edge
+   * - ``stat_matches``, ``stat_hdr_dropped``
+     - out
+     - One-cycle pulse per match command and per no-buffer command written
+   * - ``ring_consumed_valid``, ``ring_consumed_ring[3:0]``
+     - out
+     - One-cycle pulse with the ring of the posting consumed by a match
+
+``rsp_ready`` depends on the same cycle's ``rsp_valid`` and ``rsp_first`` of
+every bank and on ``dma_full``. Bank outputs come from bank registers, so this
+forms no loop.
+
+Hit latency
+-----------
+
+A header meets the first-entry schedule of *Akutan-TMU specification*,
+section Pipeline and throughput, when all of these hold:
+
+* no request ahead of it in the issue register waits for a full queue,
+* its bank queue is empty and its bank is ready when the header reaches the
+  issue head, so the request carries ``req_first``,
+* the key matches the first entry of the list walked,
+* ``dma_full`` is low in the cycle before edge 8.
+
+The DMA FIFO then writes the command at edge 8 after the header FIFO read.
+The grant for the read is made only when the issue register has room, so a
+header once read always enters the issue register at edge 1.
+
+An assertion in ``tmu_collect`` checks the last step under any load. For each
+bank, a response with ``rsp_first`` set, in its first cycle on the port and
+with ``dma_full`` low, must be the one written in that cycle. The assertion is
+left out of synthesis (``SYNTHESIS`` defined).
+
+Size and timing
+---------------
+
+Each unit was synthesized alone with the project's Yosys settings at the SS
+corner and a 1,250 ps target, then timed with ideal clocks. The figures are
+estimates before placement and scan insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um²)
+     - Clock gates
+   * - ``tmu_dispatch``
+     - 8,802
+     - 2,505
+     - 1,287
+     - 18 (16 queue entries, 2 issue entries)
+   * - ``tmu_collect``
+     - 1,477
+     - 356
+     - 225
+     - 4 (one per bank buffer)
+
+Queue storage dominates the dispatcher. Four queues of four entries hold
+2,192 flops, and their read multiplexers and bypass multiplexers make up most
+of the remaining cells. Without the entry clock gates the dispatcher came to
+14,211 cells.
+
+The timing run assumed the header FIFO data at 450 ps after the edge (the
+macro's own clock-to-output is 218 ps) and ``req_ready`` at 350 ps. The hash
+and bank select end 370 ps before the next edge. ``header_read`` leaves
+the unit 645 ps after the edge, through the room check, and reaches the
+FIFO macro's read enable in the same cycle.
+
+Unit benches
+------------
+
+The benches are in ``tests/unit/core`` and run with ``make -C tests/unit/core``
+(Verilator, ``--binary --timing --assert``, with the kit's cell models for the
+clock gates). Bank behaviour in ``tb_core_path`` comes from a bank model that
+answers every header with a hit five edges after taking it, so the path
+timing is exact and matching is not modelled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Bench
+     - Checks
+     - Result
+   * - ``tb_dispatch``
+     - Bank, bucket, operation and word of every request against the hash.
+       Dispatch order per bank. An idle header reaching its bank at edge 2
+       with ``req_first``. A second header to a busy bank queued without it.
+       ``req_first`` set exactly when a request reaches its bank one edge
+       after registering. Strict alternation with both sources waiting.
+       Head-of-line stall with one bank blocked (6 headers read, 2 left in
+       the FIFO, nothing delivered past the stalled head). Random traffic
+       with random bank stalls. Statistics pulses.
+     - Pass. 4,000 random headers took 4,001 cycles (1.000 per cycle).
+   * - ``tb_collect``
+     - Every response written once and unflagged ones of a bank in order.
+       A flagged response written at once while its own bank buffer holds an
+       older response. No write while ``dma_full`` is high, with flagged and
+       unflagged responses waiting. A held response passed over at most
+       three times. Statistics and ring pulses under random ``dma_full``.
+     - Pass
+   * - ``tb_core_path``
+     - Idle first-entry hit from FIFO read to DMA write. Headers h1 and h2
+       to one bank and h3 to another, where h2 (from the queue) and h3
+       (flagged) respond on one edge. 8 commands held behind a full DMA FIFO.
+       3,000 random headers at full rate with ``dma_full`` asserted 3% of
+       cycles, every flagged command checked at 8 cycles.
+     - Pass. Latency 8 for the idle hit, h1 and h3, 10 for h2.
+       509 flagged commands in the random run, all at 8.
+
+The ``faults`` target reruns the benches with the design broken on purpose
+through ``force`` (``req_first`` always set, the grant stuck on headers,
+flagged priority removed) and passes only when each run fails with the
+expected message.
