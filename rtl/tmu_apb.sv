@@ -68,7 +68,7 @@ module tmu_apb (
       end
 
       if (stale) begin
-        // late answer of a timed-out access: take it, then wait for the ack to fall
+        // take the late answer of a timed-out access, then wait for its ack to fall
         if (access_req && ack_seen) begin
           access_req <= 1'b0;
         end else if (!access_req && !ack_seen) begin

@@ -300,7 +300,7 @@ module tmu_counters (
     drain_hold_data <= ram_read_data;
   end
 
-  // read result: ram value plus the increments pending on the read edge
+  // read result with the increments pending on the read edge
   always_comb begin
     read_forward = '0;
     for (int entry = 0; entry < PENDING; entry++) begin

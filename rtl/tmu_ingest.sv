@@ -66,15 +66,18 @@ module tmu_ingest (
   logic         load_insert;
   logic         insert_clk;
 
-  // hif side: the window check decides hif_post_ready for the posting presented
   assign hif_reset = !hif_rst_n || !rob_rst_n;
 
+  // window check at the port
+  // hif_post_ready follows hif_post_seq in the same cycle, so a posting outside
+  // the window waits at the port. This port-to-port path has the 0.5 ns left
+  // by the hif input and output delays.
   assign port_distance = hif_post_seq - head_view;
   assign port_waits = !port_distance[15] && port_distance[15:6] != '0;
   assign hif_post_ready = hif_rst_n && port_live && (!enable_view || !port_waits);
   assign accept = hif_post_valid && hif_post_ready;
 
-  // accepted posting: flushed, written or dropped one hif cycle later
+  // written, dropped or flushed one hif cycle after acceptance
   assign stage_distance = stage_seq - head_view;
   assign slot_full = fill_toggle[stage_seq[5:0]] != drain_view[stage_seq[5:0]];
   assign flush = stage_valid && stage_flush;
@@ -151,7 +154,7 @@ module tmu_ingest (
     .read_data     (read_high)
   );
 
-  // core side: hif phase
+  // hif phase
   // head, drain toggles and the published ingest_en change only on the core
   // edge between two hif edges, so every hif edge samples them steady.
   // publish is high in the core cycle that starts on a hif edge.
