@@ -85,7 +85,7 @@ until the insert register is free. A posting with
 flag bit 0 or bit 1 set is then dropped with a ``stat_wildcard`` pulse, and any
 other posting is loaded into the insert register that drives ``insert_valid``
 and ``insert_data``. Releases therefore run at one per hif cycle, the rate of
-the port. Writes complete only on hif edges and reads are issued only on mid
+the port. Writes complete only on hif edges and reads start only on mid
 edges, so the core never reads a slot on the edge that completes its write.
 
 ``stat_post_dropped`` and ``stat_post_flushed`` are hif events. The core
@@ -189,7 +189,7 @@ register and written one cycle later. In this way the reserved cycle costs
 the drains one cycle and no more. An idle reserved cycle goes to the drains.
 
 A read returns the RAM word for its row plus the pending count for its
-counter, both taken on the edge on which the read is issued. The count is
+counter, both taken on the edge that starts the read. The count is
 cleared from the table on the same edge that writes it into the RAM, so the
 sum counts every token accepted before the read edge exactly once. A token
 accepted on the read edge is not included.
@@ -234,7 +234,7 @@ APB port
 ``tmu_apb_core`` reads one counter at a time through ``cnt_read_valid``,
 ``cnt_read_ready`` and ``cnt_read_index``. The result comes back as a
 one-cycle ``cnt_read_rsp_valid`` with ``cnt_read_rsp_data``, two core edges
-after the edge that issues the RAM read.
+after the edge that starts the RAM read.
 
 .. list-table:: ``tmu_counters`` ports
    :header-rows: 1
