@@ -1,0 +1,19 @@
+# floorplan and scan targets of each level, from the specification's floorplan section
+set floorplan_targets [dict create \
+  tmu_bank [dict create \
+    aspect {1.10 1.30} \
+    utilization_pct {55 80} \
+    halo 1.0 \
+    orientations {default {R0 MY}} \
+    pin_sides {* south} \
+    top_layer M5 \
+    settings flow/tmu_bank/place.tcl] \
+  tmu_top [dict create \
+    aspect {1.37 1.43} \
+    utilization_pct {48 58} \
+    halo 1.0 \
+    orientations {default {R0 MY} tmu_bank {R0 MX MY R180}} \
+    pin_sides {core_clk north hif_clk north hif_* north pt_in_* west hdr_* west pkt_clk west \
+               pt_out_* east dma_* east apb_* south scan_* south test_mode south rst_* south} \
+    top_layer M7 \
+    settings flow/tmu_top/place.tcl]]
