@@ -169,8 +169,11 @@ header once read always enters the issue register at edge 1.
 
 An assertion in ``tmu_collect`` checks the last step under any load. For each
 bank, a response with ``rsp_first`` set, in its first cycle on the port and
-with ``dma_full`` low, must be the one written in that cycle. The assertion is
-left out of synthesis (``SYNTHESIS`` defined).
+with ``dma_full`` low, must be the one written in that cycle. ``tmu_top``
+adds three assertions on the core handshakes: ``header_read`` only while
+``header_available`` is high, ``dma_write`` never while ``dma_full`` is high,
+and at most one request with ``req_first`` taken by the banks per cycle. The
+assertions are left out of synthesis (``SYNTHESIS`` defined).
 
 Size and timing
 ---------------

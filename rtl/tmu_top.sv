@@ -402,4 +402,16 @@ module tmu_top
     .ring_consumed_ring  (ring_consumed_ring)
   );
 
+`ifndef SYNTHESIS
+  // core handshakes
+  assert property (@(posedge core_clk_int) disable iff (!core_rst_n) header_read |-> header_available)
+    else $error("header_read with no header available");
+
+  assert property (@(posedge core_clk_int) disable iff (!core_rst_n) dma_write |-> !dma_full)
+    else $error("dma_write while the DMA FIFO is full");
+
+  assert property (@(posedge core_clk_int) disable iff (!core_rst_n) $onehot0(req_valid & req_ready & req_first))
+    else $error("two flagged requests started in one cycle");
+`endif
+
 endmodule
