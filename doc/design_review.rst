@@ -198,9 +198,10 @@ planned means that the run has not yet been made.
      - Throughput model (run record *Request queue depth*),
        ``test=counters`` (tokens to random counters at 0.5 per core cycle
        with polling, every poll returns, no token lost), ``test=workload``
-     - model run, 16 entries accept 0.4996 of 0.5 offered with ready low in
-       48% of cycles, so the table is at its limit (open), testbench run
-       planned
+     - The throughput model, whose drains never span the reserved cycle,
+       found 16 entries at their limit. The RTL holds the drained row over
+       the reserved read (31 cycles in 32 for drains), and its unit bench
+       figures are in *Host-side units*. ``test=counters`` planned
    * - S3
      - H
      - A header rejected because the unexpected store is full produces no
@@ -217,9 +218,10 @@ planned means that the run has not yet been made.
        bypassed header reach ``tmu_collect`` on one edge. Served by
        first-entry priority alone, the bypassed header can lose and miss the
        8-cycle bound, and a held response can block the flagged one.
-     - Only a bypassed request carries ``req_first``, and only its
-       first-entry match returns ``rsp_first``. Flagged responses are
-       written at the next edge, others wait in a buffer per bank.
+     - Only a request that bypasses its queue in the cycle after it is
+       registered carries ``req_first``, and only its first-entry match
+       returns ``rsp_first``. Flagged responses are written at the next
+       edge, others wait in a buffer per bank.
      - ``test=basic``, ``test=workload`` (RTL assertion under load)
      - planned
    * - S5

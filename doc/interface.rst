@@ -580,7 +580,7 @@ Where requests meet
        during the access. The four quarters are fetched separately, so under
        traffic they may come from different versions of the word.
    * - ``stats_clear`` and a counted event in one core cycle
-     - The order is free. The event is counted or cleared.
+     - The event is cleared with the rest and is not counted.
    * - posting to a full slot
      - The new posting is dropped and counted in ``STAT_POST_DROPPED``, and
        the posting in the slot is kept.

@@ -176,8 +176,10 @@ empty and whose key matches the first posted entry in its bucket.
 The bound of 8 core cycles from the header FIFO read to the DMA FIFO write
 holds when all of these are true:
 
-* the header's bank queue was empty and the bank was ready, so the request
-  bypassed the queue and carries ``req_first``,
+* no request ahead of the header waits in the dispatcher for a full queue,
+* the header's bank queue is empty and the bank is ready when the header
+  reaches the head of the dispatcher, so the request bypasses the queue and
+  carries ``req_first``,
 * the match is found at the first entry of the posted list,
 * the DMA FIFO is not full.
 
@@ -214,7 +216,7 @@ Size
 ~~~~
 
 The outline is derived from the instance area. The figures below are the
-estimate before synthesis, and the first synthesis replaces them. The
+estimate before synthesis. The first synthesis replaces them, and the
 outline is fixed at RTL freeze.
 
 .. list-table::
@@ -244,10 +246,11 @@ outline is fixed at RTL freeze.
 
 Utilization counts every standard cell at both levels and the macros over
 the core area. At 52% the core needs 30,817 / 0.52 = 59,263 um², which at
-1.4:1 is 288 x 206 um. The floorplan rounds this to 285 x 204 um, set by the
-bank and band heights below, which gives 53.0% at the estimate. The
-sign-off placement figure counts a bank by its outline, so the project's
-utilization script measures the flat figure.
+1.4:1 is 288.0 x 205.7 um. Rounded to the placement grid (0.054 um sites,
+0.27 um rows) with a 1.08 um margin, the die is 290.304 x 207.36 um and the
+core 288.14 x 205.20 um, 52.1% at the estimate. The sign-off placement
+figure counts a bank by its outline, so the project's utilization script
+measures the flat figure.
 
 The estimate at four banks is above the requirement's figure of about 50,000
 cells, which is why the first synthesis sets ``NUM_BANKS``.
@@ -257,8 +260,7 @@ Banks, band and channel
 
 The fakeram_256x128 macro is 16.72 x 84 um, with every signal pin on its west
 edge in M4 and M4 supply stripes across it. It is placed upright only and
-never turned by 90 degrees. Inside the bank it is R0 or MY, and the mirrored
-bank placements make it MX or R180. The floorplan is built around its height.
+never turned by 90 degrees. The floorplan is built around its height.
 
 .. list-table::
    :header-rows: 1
@@ -268,77 +270,79 @@ bank placements make it MX or R180. The floorplan is built around its height.
      - Size
      - Contents
    * - banks
-     - 106 x 88 um each
-     - Two rows of two, against the north and south core edges. The three
-       macros of a bank stand upright side by side at its outer end, toward
-       the west or east core edge, with their pin edges facing the bank's
-       logic. Bank ports and the bank clock pin are on the edge facing the
-       band. One abstract is placed R0, MX, MY and R180.
+     - 106.056 x 88.56 um each
+     - Two rows of two, against the north and south core edges. The posted
+       and unexpected RAMs stand upright at the two ends of the bank and the
+       bucket RAM in its middle, all against the outer edge and with their
+       pin edges facing the logic. Bank ports and the bank clock pin are on
+       the edge facing the band. One abstract is placed R0 and MY in the
+       north row and MX and R180 in the south row.
    * - band
-     - 285 x 28 um
+     - 28.08 um high
      - Between the bank rows, east to west. From west to east:
        pass-through stage 1, ``tmu_hdr_fifo`` with its two macros,
        ``tmu_dispatch`` and the request queues, ``tmu_collect``,
        ``tmu_dma_fifo`` with its two macros, ``tmu_token``, pass-through
        stage 2.
    * - channel
-     - 50 to 73 um wide
+     - 76.0 um wide
      - Between the bank columns, north to south. ``tmu_ingest`` with its two
        reorder-buffer macros at the north end under the hif pins,
-       ``tmu_counters`` with its macro upright below it, ``tmu_apb`` and
-       ``tmu_clock_reset`` at the south end above the APB, scan, test and
-       reset pins.
+       ``tmu_counters`` with its macro upright beside them above the band,
+       ``tmu_apb`` and ``tmu_clock_reset`` at the south end above the APB,
+       scan, test and reset pins.
 
-The sizes follow from the macros:
+The sizes follow from the macros and the core:
 
-* A bank is 84 um of macro plus 2 um of halo at each end, 88 um high. Its
-  macros stand side by side in 16.72 + 16.72 + 8.93 = 42.4 um. The
-  remaining 6,144 um² of the 9,328 um² outline hold 3,250 um² of cells, about
-  53% before halos and the macro channel.
-* The band is 28 um high, so that the 16.8 um tall FIFO macros fit upright
-  with their halos and a few cell rows beside them. Two bank rows and the
-  band give 2 x 88 + 28 = 204 um.
-* The channel is what remains of the width, 285 - 2 x 106 = 73 um at the
-  planned bank size. The top is sparser than the banks, so the channel width
-  is the adjustment that sets each bank's local utilization. A channel of 50
-  um makes each bank (285 - 50) / 2 = 117.5 um wide.
+* A bank is one 84 um macro high plus 4.3 um between the macros and the port
+  edge for the pin and halo rows, 88.56 um in all (328 rows). The three
+  macros take 3,184 um² of the 9,392 um² outline, and the remaining
+  6,208 um² hold 3,250 um² of cells, about 52% at the estimate.
+* The band is what two bank rows leave of the core height,
+  205.20 - 2 x 88.56 = 28.08 um. The 16.8 um FIFO macros fit upright in it
+  with their halos and a few cell rows beside them.
+* The channel is what two bank columns leave of the core width,
+  288.12 - 2 x 106.056 = 76.0 um. The top is sparser than the banks, so the
+  channel width is the adjustment that sets each bank's local utilization.
+  The channel may narrow to 50 um (banks 119 um wide). The counter RAM and
+  the two reorder-buffer macros side by side take about 40 um with their
+  halos, so a narrower channel leaves too little room for its logic.
 * The 576-bit bus needs 576 x 0.064 = 36.9 um of M6 tracks, more than the
   band, so it runs on M6 over the banks and is repeated in the band and the
   channel. The two pass-through stages sit at opposite ends of the band, so
   the stage-to-stage path is long and clears hold without buffers.
 
-With three banks, the south row keeps one bank and the channel widens into
-the place of the other.
+With three banks, the south row keeps its west bank and the channel widens
+into the place of the other.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 20 50
+   :widths: 12 26 12 50
 
    * - Edge
-     - Length (um)
+     - Span (um)
      - Pins
-     - Pitch and layers
+     - Placement
    * - north
-     - 285
+     - 76, over the channel
      - 197
-     - 1.45 um average, hif ports with core_clk and hif_clk side by side at
-       the centre
+     - M5, 0.39 um average. core_clk and hif_clk side by side at the
+       centre.
    * - west
-     - 204
+     - 207, whole edge
      - 671
-     - 0.30 um average, which is every sixth M4 track or fewer when M6 also
-       carries pins, with pkt_clk at the centre
+     - M6, 0.31 um average, about every fifth track. pkt_clk at the centre.
    * - east
-     - 204
+     - 207, whole edge
      - 670
-     - 0.30 um average
+     - M6, 0.31 um average
    * - south
-     - 285
+     - 76, under the channel
      - 120
-     - 2.4 um average, with apb_clk, scan_clk and the resets
+     - M5, 0.63 um average, with apb_clk, scan_clk and the resets
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
