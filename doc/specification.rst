@@ -87,8 +87,8 @@ two-flop synchronizer and ``tmu_clock_mux`` around the test clock mux. The
 project keeps its own simulation models of the four macro types in
 ``rtl/macros``, because the kit's register file models have different ports.
 
-The units are described in *Match bank*, *Core units*, *Host-side units* and
-*Clock-domain crossings*.
+The units are described in *Match bank*, *Dispatch and collection*,
+*Host-side units* and *Clock-domain crossings*.
 
 Data flow
 ---------

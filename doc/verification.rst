@@ -92,6 +92,16 @@ queues and the counter RAM schedule. ``make model`` runs them outside CI.
 Their sizes, checks, results and what each leaves out are given in *Models*.
 Every counterexample that a model finds becomes a testbench case.
 
+Unit benches
+------------
+
+Each unit group has its own Verilator benches under ``tests/unit``, run with
+``make -C tests/unit/GROUP``, and a ``faults`` target that breaks the design
+on purpose and requires every such run to fail. Their cases and results are
+given with the units in *Dispatch and collection*, *Host-side units* and
+*Clock-domain crossings*. The unit benches are written by the units' authors
+and do not replace the top-level testbench.
+
 Sign-off checks
 ---------------
 
@@ -144,9 +154,11 @@ colon until it is met.
    * - utilization
      - Standard cells at both levels plus macros over the core area.
      - 52% at the start
-   * - floorplan check (CI)
-     - Utilization, keep-outs, pin sides, macro orientation, scan chains
-       and routing layers of the placed design against the flow settings.
+   * - floorplan check (CI, ``scripts/check_floorplan.tcl``)
+     - Utilization, aspect ratio, keep-outs, pin sides, macro orientation,
+       scan chains and routing layers of the placed design against the flow
+       settings. ``scripts/check_floorplan_fault.sh`` turns an SRAM by 90
+       degrees and requires the check to fail.
      - as in the specification
 
 Status
