@@ -98,7 +98,9 @@ core_clk by ``tmu_dispatch``. A posting enters ``tmu_ingest`` from the north
 edge on hif_clk. It is held in the reorder buffer until every posting with a
 lower sequence has been released, and then it is offered to ``tmu_dispatch`` as
 an insert. The dispatcher takes at most one request per core cycle and
-alternates between headers and inserts when both are waiting. It hashes the
+alternates between headers and inserts when both are waiting. Inserts enter
+at most every second core cycle, which is the host's rate of one posting per
+hif cycle. It hashes the
 56-bit key to a bank and a bucket and places the request in that bank's queue.
 A queue is bypassed when it is empty and its bank is ready.
 
@@ -131,9 +133,10 @@ pointers and the new entry through a bypass. The bank pipeline is described in
 With four banks taking one request every two cycles, the capacity is twice the
 dispatch rate of one request per core cycle. The request queues absorb the
 bursts that random keys put on one bank. Their depth is ``QUEUE_DEPTH`` in
-``tmu_pkg``, 4 at present, and may be raised to 8 if the throughput model of
-random keys asks for it. Each entry costs about 140 flops, so
-the depth is also an area decision.
+``tmu_pkg``, 4, the smallest at which the throughput model of random keys
+sustains 0.995 requests per cycle at three and at four banks (run record
+*Request queue depth*). Each entry holds 137 flops, so the depth is also an
+area decision.
 
 The first-entry schedule below is the path of a header whose bank queue is
 empty and whose key matches the first posted entry in its bucket.
@@ -445,9 +448,10 @@ macro powers of the requirements: 2.0 mW per fakeram_256x128, 0.8 mW per
 fakeram7_256x34 and 0.6 mW per two-clock macro. A bank's macros draw 4.8 mW
 and the top's 5.6 mW, 24.8 mW for 19 macros at four banks.
 
-The next-pointer arrays of the banks, the counter unit and the statistics
-registers are clock-gated through ``tmu_clock_gate``, whose test enable is
-``scan_en``. Hold buffers may take at most 10% of the standard-cell area of
+Register groups that change rarely are clock-gated through
+``tmu_clock_gate``, whose test enable is ``scan_en``. These are the bank
+next-pointer entries, the request-queue entries, the collect buffers, the
+pending-table entries of the counters and the statistics. Hold buffers may take at most 10% of the standard-cell area of
 the whole block, both levels together, and the figure is also reported for
 each level. If the top alone grows past its share, the top's SRAM clocks can
 be taken slightly early, because their inputs have over 700 ps of setup slack
@@ -506,8 +510,9 @@ during and after each reset is in *Akutan-TMU interface*, section Resets.
        returns to 0. The counters are zeroed by a walk over 256 rows.
        Statistics and registers return to their reset values.
      - Every queued posting and header, every header, DMA command and token in
-       flight, and every counter value is lost. An APB access pending in the
-       core is acknowledged with an error and never executed. The host
+       flight, and every counter value is lost. Host counter reads in flight
+       get no response. An APB access pending in the core is acknowledged
+       with an error and never executed. The host
        reposts from sequence 0 once software has set ``ingest_en``.
    * - hif
      - The reorder buffer clears and ``ingest_en`` returns to 0.
