@@ -1,4 +1,6 @@
-module tmu_counters (
+module tmu_counters #(
+  parameter int PENDING = 32
+) (
   input  logic        core_clk,
   input  logic        hif_clk,
   input  logic        core_rst_n,
@@ -26,7 +28,6 @@ module tmu_counters (
   output logic        stat_tokens
 );
 
-  localparam int PENDING = 16;
   localparam int LANE_BITS = 8;
   localparam int LANES = 4;
 
@@ -38,6 +39,15 @@ module tmu_counters (
   logic [4:0]   slot_count;
   logic         reserved;
 
+  // token input buffer
+  logic         token_head_valid;
+  logic [9:0]   token_head_index;
+  logic         token_spare_valid;
+  logic [9:0]   token_spare_index;
+  logic         token_push;
+  logic         token_head_free;
+  logic         token_take;
+
   // pending table
   logic [PENDING-1:0]       entry_valid;
   logic [PENDING-1:0][7:0]  entry_row;
@@ -45,29 +55,42 @@ module tmu_counters (
   logic [PENDING-1:0]       entry_clk;
   logic [PENDING-1:0]       entry_enable;
   logic [PENDING-1:0]       token_hit;
-  logic [PENDING-1:0]       lane_full;
   logic [PENDING-1:0]       free_select;
   logic [PENDING-1:0]       drain_clear;
   logic [7:0]               token_row;
   logic [1:0]               token_lane;
+  logic [LANE_BITS-1:0]     hit_count;
+  logic [LANE_BITS-1:0]     token_count;
   logic                     hit_any;
+  logic                     lane_full;
   logic                     free_any;
-  logic                     token_accept;
+
+  // drain choice, one cycle ahead of the drain read
+  logic                     select_valid;
+  logic [PENDING-1:0]       select_entry;
+  logic [7:0]               select_row;
+  logic                     select_load;
+  logic [PENDING-1:0]       drain_after;
+  logic [PENDING-1:0]       drain_exclude;
+  logic [PENDING-1:0]       drain_options;
+  logic [PENDING-1:0]       drain_ordered;
+  logic [PENDING-1:0]       drain_pick;
+  logic [PENDING-1:0]       drain_above;
+  logic [7:0]               drain_pick_row;
 
   // drain
-  logic         drain_busy;
-  logic         drain_held;
-  logic [3:0]   drain_entry;
-  logic [3:0]   drain_pointer;
-  logic         drain_candidate;
-  logic [3:0]   candidate_entry;
-  logic         drain_read;
-  logic         drain_write;
-  logic         drain_capture;
-  logic         hold_clk;
-  logic [127:0] drain_hold_data;
-  logic [127:0] drain_base;
-  logic [127:0] drain_sum;
+  logic                     drain_busy;
+  logic                     drain_held;
+  logic [PENDING-1:0]       drain_entry;
+  logic [7:0]               drain_row;
+  logic                     drain_read;
+  logic                     drain_write;
+  logic                     drain_capture;
+  logic                     hold_clk;
+  logic [127:0]             drain_hold_data;
+  logic [127:0]             drain_base;
+  lane_counts_t             drain_count;
+  logic [127:0]             drain_sum;
 
   // counter ram
   logic         ram_enable;
@@ -133,38 +156,69 @@ module tmu_counters (
     end
   end
 
-  // token lookup
-  assign token_row = token_index[9:2];
-  assign token_lane = token_index[1:0];
+  // token input buffer
+  // token_ready comes straight from flops and the table lookup starts from a
+  // flop, so neither path crosses into tmu_token. The spare entry takes the
+  // token that arrives while the head waits for the table.
+  assign token_ready = counters_ready && !token_spare_valid;
+  assign token_push = token_valid && token_ready;
+  assign token_head_free = !token_head_valid || token_take;
 
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      token_head_valid <= 1'b0;
+      token_spare_valid <= 1'b0;
+    end else if (token_head_free) begin
+      token_head_valid <= token_spare_valid || token_push;
+      token_spare_valid <= 1'b0;
+    end else if (token_push) begin
+      token_spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (token_head_free) begin
+      token_head_index <= token_spare_valid ? token_spare_index : token_index;
+    end
+    if (!token_head_free && token_push) begin
+      token_spare_index <= token_index;
+    end
+  end
+
+  // token lookup
+  assign token_row = token_head_index[9:2];
+  assign token_lane = token_head_index[1:0];
+
+  // rows in the table are unique, so at most one entry hits
   always_comb begin
+    hit_count = '0;
     for (int entry = 0; entry < PENDING; entry++) begin
       token_hit[entry] = entry_valid[entry] && entry_row[entry] == token_row;
-      lane_full[entry] = &entry_count[entry][token_lane];
+      hit_count = hit_count | (token_hit[entry] ? entry_count[entry][token_lane] : '0);
     end
   end
 
   always_comb begin
-    free_select = '0;
-    for (int entry = PENDING - 1; entry >= 0; entry--) begin
-      if (!entry_valid[entry]) begin
-        free_select = '0;
-        free_select[entry] = 1'b1;
-      end
+    logic seen;
+    seen = 1'b0;
+    for (int entry = 0; entry < PENDING; entry++) begin
+      free_select[entry] = !entry_valid[entry] && !seen;
+      seen = seen || !entry_valid[entry];
     end
   end
 
   assign hit_any = |token_hit;
+  assign lane_full = &hit_count;
   assign free_any = !(&entry_valid);
-  assign token_ready = counters_ready && (hit_any ? !(|(token_hit & lane_full)) : free_any);
-  assign token_accept = token_valid && token_ready;
+  assign token_take = token_head_valid && (hit_any ? !lane_full : free_any);
+  assign token_count = hit_count + LANE_BITS'(1);
 
   // pending entries, each on its own gated clock
   always_comb begin
     for (int entry = 0; entry < PENDING; entry++) begin
-      drain_clear[entry] = drain_write && drain_entry == 4'(entry);
+      drain_clear[entry] = drain_write && drain_entry[entry];
       entry_enable[entry] = !core_rst_n || drain_clear[entry]
-          || (token_accept && (token_hit[entry] || (!hit_any && free_select[entry])));
+          || (token_take && (token_hit[entry] || (!hit_any && free_select[entry])));
     end
   end
 
@@ -186,18 +240,18 @@ module tmu_counters (
         count <= '0;
       end else if (drain_clear[entry]) begin
         // a token for this row on the write edge stays behind as a new count
-        valid <= token_accept && token_hit[entry];
+        valid <= token_take && token_hit[entry];
         count <= '0;
-        if (token_accept && token_hit[entry]) begin
+        if (token_take && token_hit[entry]) begin
           count[token_lane] <= LANE_BITS'(1);
         end
-      end else if (token_hit[entry]) begin
-        count[token_lane] <= count[token_lane] + LANE_BITS'(1);
       end else begin
         valid <= 1'b1;
-        row <= token_row;
-        count <= '0;
-        count[token_lane] <= LANE_BITS'(1);
+        if (!token_hit[entry]) begin
+          row <= token_row;
+          count <= '0;
+        end
+        count[token_lane] <= token_count;
       end
     end
 
@@ -206,15 +260,42 @@ module tmu_counters (
     assign entry_count[entry] = count;
   end
 
-  // drain order, round robin from the last drained entry
+  // drain choice, round robin after the last chosen entry
+  // the entry in the drain and the one leaving the choice register are left
+  // out, so a row is never read again before its write
+  assign drain_exclude = drain_read ? select_entry : (drain_busy ? drain_entry : '0);
+  assign drain_options = entry_valid & ~drain_exclude;
+  assign drain_ordered = |(drain_options & drain_after) ? drain_options & drain_after : drain_options;
+  assign select_load = !select_valid || drain_read;
+
   always_comb begin
-    drain_candidate = 1'b0;
-    candidate_entry = '0;
-    for (int step = PENDING - 1; step >= 0; step--) begin
-      if (entry_valid[4'(drain_pointer + 4'(step))]) begin
-        drain_candidate = 1'b1;
-        candidate_entry = 4'(drain_pointer + 4'(step));
+    logic seen;
+    seen = 1'b0;
+    drain_pick_row = '0;
+    for (int entry = 0; entry < PENDING; entry++) begin
+      drain_pick[entry] = drain_ordered[entry] && !seen;
+      drain_above[entry] = seen;
+      seen = seen || drain_ordered[entry];
+      drain_pick_row = drain_pick_row | (drain_pick[entry] ? entry_row[entry] : 8'd0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      select_valid <= 1'b0;
+      drain_after <= '0;
+    end else if (select_load) begin
+      select_valid <= |drain_options;
+      if (|drain_options) begin
+        drain_after <= drain_above;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (select_load) begin
+      select_entry <= drain_pick;
+      select_row <= drain_pick_row;
     end
   end
 
@@ -222,8 +303,8 @@ module tmu_counters (
   assign read_waiting = host_waiting || apb_waiting;
   assign reserved_read = !zeroing && reserved && read_waiting;
   assign drain_write = !zeroing && !reserved_read && drain_busy;
-  assign drain_read = !zeroing && !reserved_read && !drain_busy && drain_candidate;
-  assign idle_read = !zeroing && !reserved_read && !drain_busy && !drain_candidate && read_waiting;
+  assign drain_read = !zeroing && !reserved_read && !drain_busy && select_valid;
+  assign idle_read = !zeroing && !reserved_read && !drain_busy && !select_valid && read_waiting;
   assign read_issue = reserved_read || idle_read;
   assign read_host = reserved_read ? host_waiting : (idle_read && !apb_waiting);
   assign read_apb = read_issue && !read_host;
@@ -235,8 +316,12 @@ module tmu_counters (
   assign drain_base = drain_held ? drain_hold_data : ram_read_data;
 
   always_comb begin
+    drain_count = '0;
+    for (int entry = 0; entry < PENDING; entry++) begin
+      drain_count = drain_count | (drain_entry[entry] ? entry_count[entry] : '0);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      drain_sum[32*lane +: 32] = drain_base[32*lane +: 32] + 32'(entry_count[drain_entry][lane]);
+      drain_sum[32*lane +: 32] = drain_base[32*lane +: 32] + 32'(drain_count[lane]);
     end
   end
 
@@ -248,9 +333,9 @@ module tmu_counters (
     if (zeroing) begin
       ram_address = zero_row[7:0];
     end else if (drain_write) begin
-      ram_address = entry_row[drain_entry];
+      ram_address = drain_row;
     end else if (drain_read) begin
-      ram_address = entry_row[candidate_entry];
+      ram_address = select_row;
     end else begin
       ram_address = read_index[9:2];
     end
@@ -269,23 +354,26 @@ module tmu_counters (
     if (!core_rst_n) begin
       drain_busy <= 1'b0;
       drain_held <= 1'b0;
-      drain_entry <= '0;
-      drain_pointer <= '0;
       stat_tokens <= 1'b0;
     end else begin
       if (drain_read) begin
         drain_busy <= 1'b1;
-        drain_entry <= candidate_entry;
       end else if (drain_write) begin
         drain_busy <= 1'b0;
-        drain_pointer <= drain_entry + 4'd1;
       end
       if (drain_write) begin
         drain_held <= 1'b0;
       end else if (drain_capture) begin
         drain_held <= 1'b1;
       end
-      stat_tokens <= token_accept;
+      stat_tokens <= token_take;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (drain_read) begin
+      drain_entry <= select_entry;
+      drain_row <= select_row;
     end
   end
 
@@ -305,7 +393,7 @@ module tmu_counters (
     read_forward = '0;
     for (int entry = 0; entry < PENDING; entry++) begin
       if (entry_valid[entry] && entry_row[entry] == read_index[9:2]) begin
-        read_forward = entry_count[entry][read_index[1:0]];
+        read_forward = read_forward | entry_count[entry][read_index[1:0]];
       end
     end
   end
@@ -349,7 +437,10 @@ module tmu_counters (
 
   // host port, hif side
   assign hif_port_reset = !hif_rst_n || !rob_rst_n;
-  assign hif_cnt_req_ready = hif_rst_n && port_live && (request_write - response_read) != 2'd2;
+  // ready takes rob_rst_n from its core register over a single-cycle core to
+  // hif path. It is then low before the first hif edge that samples the reset,
+  // which clears the request buffer
+  assign hif_cnt_req_ready = hif_rst_n && rob_rst_n && port_live && (request_write - response_read) != 2'd2;
   assign request_accept = hif_cnt_req_valid && hif_cnt_req_ready;
   assign response_deliver = response_read != done_published;
 

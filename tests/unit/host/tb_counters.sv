@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module tb_counters;
+module tb_counters #(
+  parameter int PENDING = 32
+);
 
   logic core_clk = 1'b0;
   logic hif_clk = 1'b0;
@@ -40,7 +42,9 @@ module tb_counters;
   logic        counters_ready;
   logic        stat_tokens;
 
-  tmu_counters u_dut (
+  tmu_counters #(
+    .PENDING (PENDING)
+  ) u_dut (
     .core_clk           (core_clk),
     .hif_clk            (hif_clk),
     .core_rst_n         (core_rst_n),
@@ -79,9 +83,10 @@ module tb_counters;
     end
   endtask
 
-  // reference counts
+  // reference counts, a token counted when the pending table takes it
   int unsigned model [1024];
   int tokens_accepted = 0;
+  int tokens_counted = 0;
   int stat_pulses = 0;
 
   // token source: a queue filled at the offered rate, drained as token_ready allows
@@ -92,6 +97,8 @@ module tb_counters;
   int          backlog_max = 0;
   longint      stall_cycles = 0;
   longint      offered = 0;
+  real         phase_stall_share;
+  real         random_stall_share;
 
   // polling
   bit          host_polling = 0;
@@ -136,8 +143,11 @@ module tb_counters;
         apb_request.exact = model[u_dut.read_index];
       end
     end
+    if (u_dut.token_take) begin
+      model[u_dut.token_head_index]++;
+      tokens_counted++;
+    end
     if (token_valid && token_ready) begin
-      model[token_index]++;
       tokens_accepted++;
       recent.push_back(token_index);
       if (recent.size() > 32) void'(recent.pop_front());
@@ -175,6 +185,8 @@ module tb_counters;
       offered++;
       if (token_mode == 2) begin
         source.push_back(hot_index);
+      end else if (token_mode == 3) begin
+        source.push_back((hot_index & ~3) | $urandom_range(3));
       end else begin
         source.push_back($urandom_range(1023));
       end
@@ -239,6 +251,14 @@ module tb_counters;
     end
   end
 
+  // no request taken on a hif edge that samples either reset
+  always @(posedge hif_clk) begin
+    if (hif_cnt_req_ready && (!rob_rst_n || !hif_rst_n)) begin
+      $display("ERROR %0t hif_cnt_req_ready high on a hif edge in reset", $time);
+      errors++;
+    end
+  end
+
   bit host_was_polling = 0;
 
   initial begin
@@ -260,10 +280,12 @@ module tb_counters;
     int accepted_before;
     longint stall_before;
     int polls_before;
+    int apb_polls_before;
     offered_before = offered;
     accepted_before = tokens_accepted;
     stall_before = stall_cycles;
     polls_before = host_polls;
+    apb_polls_before = apb_polls;
     backlog_max = 0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       if (idle_cycles > 0 && (cycle / idle_cycles) % 2 == 1) begin
@@ -276,10 +298,13 @@ module tb_counters;
     end
     token_mode = 0;
     repeat (200) @(posedge core_clk);
-    $display("FIGURE %s offered_per_cycle %.3f accepted %0d of %0d stall_cycles %0d max_backlog %0d polls %0d",
-             name, real'(offered - offered_before) / real'(cycles), tokens_accepted - accepted_before,
-             offered - offered_before, stall_cycles - stall_before, backlog_max, host_polls - polls_before);
+    phase_stall_share = real'(stall_cycles - stall_before) / real'(cycles);
+    $display("FIGURE %s cycles %0d offered_per_cycle %.3f accepted %0d of %0d stall_cycles %0d (%.2f%%) max_backlog %0d polls %0d apb_polls %0d",
+             name, cycles, real'(offered - offered_before) / real'(cycles), tokens_accepted - accepted_before,
+             offered - offered_before, stall_cycles - stall_before, 100.0 * phase_stall_share, backlog_max,
+             host_polls - polls_before, apb_polls - apb_polls_before);
     check({name, ": every offered token accepted"}, tokens_accepted - accepted_before, offered - offered_before);
+    check({name, ": every accepted token counted"}, tokens_counted, tokens_accepted);
   endtask
 
   task automatic read_all_and_compare();
@@ -311,6 +336,41 @@ module tb_counters;
       repeat (4) @(posedge hif_clk);
       #0.1 hif_rst_n = 1'b1;
     end
+  endtask
+
+  // reorder-buffer reset falling with a host read presented and ready high,
+  // on a mid edge or on a hif edge
+  task automatic reset_at_edge(input bit mid_edge);
+    int polls_before;
+    host_polling = 0;
+    apb_polling = 0;
+    repeat (200) @(posedge core_clk);
+    check(mid_edge ? "reads idle before the mid-edge reset" : "reads idle before the hif-edge reset",
+          host_requests.size(), 0);
+    @(posedge hif_clk);
+    if (!mid_edge) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    hif_cnt_req_index = 10'd9;
+    hif_cnt_req_valid = 1'b1;
+    repeat (8) @(posedge core_clk);
+    foreach (model[index]) model[index] = 0;
+    tokens_counted = tokens_accepted;
+    #0.1 core_rst_n = 1'b1;
+    @(negedge hif_clk);
+    hif_cnt_req_valid = 1'b0;
+    host_requests.delete();
+    host_exact.delete();
+    host_outstanding = 0;
+    while (!counters_ready) @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
+
+    // the port works again
+    polls_before = host_polls;
+    @(negedge hif_clk);
+    host_read_blocking(9);
+    repeat (100) @(posedge core_clk);
+    check("read answered after the reset", host_polls - polls_before, 1);
   endtask
 
   int zero_cycles;
@@ -347,23 +407,35 @@ module tb_counters;
     apb_polling = 1;
     run_phase("random_0.5", 1, 50, 100000, 0);
 
+    random_stall_share = phase_stall_share;
+    if (random_stall_share >= 0.05) begin
+      $display("ERROR random_0.5: tokens waited in %.2f%% of cycles, limit 5%%", 100.0 * random_stall_share);
+      errors++;
+    end
+
     // bursts at one token per cycle
     run_phase("burst_1.0", 1, 100, 20000, 64);
 
-    // one counter at one token per cycle
+    // one counter and one row at one token per cycle
     hot_index = 5;
-    run_phase("hot_counter", 2, 100, 4000, 0);
-    hot_index = 6;
-    run_phase("hot_row", 2, 100, 400, 0);
+    run_phase("one_counter", 2, 100, 4000, 0);
+    hot_index = 24;
+    run_phase("one_row", 3, 100, 4000, 0);
 
     host_polling = 0;
     apb_polling = 0;
     repeat (100) @(posedge core_clk);
+    check("every host poll answered", host_requests.size(), 0);
+    check("every apb poll answered", apb_busy, 0);
     polls_before = host_polls;
     read_all_and_compare();
     check("full read-back", host_polls - polls_before, 1024);
-    check("stat_tokens pulses", stat_pulses, tokens_accepted);
+    check("stat_tokens pulses", stat_pulses, tokens_counted);
     $display("FIGURE poll_latency_max_core_cycles %0d", poll_latency_max);
+
+    // reorder-buffer reset on either edge with a read at the port
+    reset_at_edge(1'b1);
+    reset_at_edge(1'b0);
 
     // core reset in mid-traffic: reads in flight are lost, counters zeroed
     host_polling = 1;
@@ -376,6 +448,7 @@ module tb_counters;
     apb_polling = 0;
     source.delete();
     reset_domain(1'b1);
+    tokens_counted = tokens_accepted;
     host_requests.delete();
     host_exact.delete();
     host_outstanding = 0;
@@ -403,6 +476,8 @@ module tb_counters;
     host_polling = 0;
     apb_polling = 0;
     repeat (200) @(posedge core_clk);
+    check("every host poll answered after the resets", host_requests.size(), 0);
+    check("every apb poll answered after the resets", apb_busy, 0);
     polls_before = host_polls;
     read_all_and_compare();
     check("full read-back after the resets", host_polls - polls_before, 1024);
