@@ -74,7 +74,11 @@ module tmu_ingest (
   // by the hif input and output delays.
   assign port_distance = hif_post_seq - head_view;
   assign port_waits = !port_distance[15] && port_distance[15:6] != '0;
-  assign hif_post_ready = hif_rst_n && port_live && (!enable_view || !port_waits);
+
+  // ready takes rob_rst_n from its core register over a single-cycle core to
+  // hif path. It is then low before the first hif edge that samples the reset,
+  // which clears the stage
+  assign hif_post_ready = hif_rst_n && rob_rst_n && port_live && (!enable_view || !port_waits);
   assign accept = hif_post_valid && hif_post_ready;
 
   // written, dropped or flushed one hif cycle after acceptance

@@ -115,16 +115,12 @@ module tb_ingest;
     if (stat_wildcard) wildcards++;
   end
 
-  // no port transfer during a reset, the reorder-buffer reset counting from
-  // the first hif edge that samples it
-  logic rob_reset_sampled = 1'b1;
-
+  // no posting taken on a hif edge that samples either reset
   always @(posedge hif_clk) begin
-    if (hif_post_ready && (!hif_rst_n || rob_reset_sampled)) begin
-      $display("ERROR %0t hif_post_ready high during reset", $time);
+    if (hif_post_ready && (!hif_rst_n || !rob_rst_n)) begin
+      $display("ERROR %0t hif_post_ready high on a hif edge in reset", $time);
       errors++;
     end
-    rob_reset_sampled = !rob_rst_n;
   end
 
   // the core never reads a slot on the edge that completes its write
@@ -248,6 +244,51 @@ module tb_ingest;
     end
     wait_quiet(20);
     check("queue empty after restart at 0", expected.size(), 0);
+  endtask
+
+  // reorder-buffer reset falling with postings streaming at one per hif cycle,
+  // on a mid edge or on a hif edge
+  task automatic reset_at_edge(input bit mid_edge, input logic [15:0] next_seq);
+    int flushed_before;
+    int accepted;
+    logic [15:0] seq;
+
+    seq = next_seq;
+    hif_post_valid = 1'b1;
+    hif_post_ring = 4'd5;
+    hif_post_seq = seq;
+    hif_post_data = posting_word(seq, 4);
+    @(posedge hif_clk);
+    if (!mid_edge) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    accepted = 0;
+    repeat (8) begin
+      @(posedge hif_clk);
+      if (hif_post_ready) accepted++;
+      #0.1;
+      seq++;
+      hif_post_seq = seq;
+      hif_post_data = posting_word(seq, 4);
+    end
+    hif_post_valid = 1'b0;
+    core_rst_n = 1'b1;
+    expected.delete();
+    wait_quiet(10);
+    check(mid_edge ? "postings taken after a mid-edge reset" : "postings taken after a hif-edge reset",
+          accepted, mid_edge ? 0 : 1);
+
+    // back in service
+    flushed_before = flushed;
+    post(16'd0, posting_word(16'd0, 6), 4'd1);
+    wait_quiet(6);
+    check("posting flushed after the reset", flushed - flushed_before, 1);
+    enable_ingest();
+    for (int seq = 0; seq < 4; seq++) begin
+      post_in_order(16'(seq), 4'd2);
+    end
+    wait_quiet(20);
+    check("queue empty after the reset", expected.size(), 0);
   endtask
 
   logic [15:0] base_order [9] = '{16'd65532, 16'd65530, 16'd65531, 16'd65535, 16'd0, 16'd65533,
@@ -397,6 +438,10 @@ module tb_ingest;
     // resets alone in mid-traffic
     reset_with_held_posting(1'b1, 16'd3);
     reset_with_held_posting(1'b0, 16'd8);
+
+    // reorder-buffer reset on either edge with a posting at the port
+    reset_at_edge(1'b1, 16'd8);
+    reset_at_edge(1'b0, 16'd4);
 
     wait_quiet(20);
     if (errors == 0) begin
