@@ -192,16 +192,15 @@ planned means that the run has not yet been made.
        0.5 tokens per core cycle take every RAM cycle. With one cycle in four
        reserved for reads the RAM takes at most 0.375 tokens per cycle and
        ``dma_tok_ready`` falls.
-     - A 16-entry pending table combines tokens by row, each drain is one
+     - A pending table combines tokens by row, each drain is one
        read-modify-write of a row, and one RAM cycle in 32 is reserved for
-       reads. ``dma_tok_ready`` falls only when the table is full.
+       reads. ``dma_tok_ready`` falls only when the table is full. The table
+       was first sized at 16 entries, which ran at its limit, and has 32.
      - Throughput model (run record *Request queue depth*),
        ``test=counters`` (tokens to random counters at 0.5 per core cycle
        with polling, every poll returns, no token lost), ``test=workload``
-     - The throughput model, whose drains never span the reserved cycle,
-       found 16 entries at their limit. The RTL holds the drained row over
-       the reserved read (31 cycles in 32 for drains), and its unit bench
-       figures are in *Host-side units*. ``test=counters`` planned
+     - Throughput model run (16 entries at their limit), counter unit bench
+       run at 32 entries (*Host-side units*), ``test=counters`` planned
    * - S3
      - H
      - A header rejected because the unexpected store is full produces no
