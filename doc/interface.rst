@@ -399,8 +399,8 @@ cycle of ``hif_cnt_rsp_valid`` with the value in ``hif_cnt_rsp_data``.
 Responses come in request order and have no ready. At most two requests are
 outstanding, and ``hif_cnt_req_ready`` is low while two are. The latency is
 not fixed. One counter RAM cycle in 32 is reserved for reads, and host reads
-take it before APB reads, so a request that has reached the core waits at
-most 32 core cycles for the RAM.
+take it before APB reads, so a request that has reached the core first in
+line waits at most 32 core cycles for the RAM.
 
 A read returns the counter's RAM value plus the increments still pending for
 it. It includes every token counted before the read executes. Whether a token
