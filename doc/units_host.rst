@@ -140,19 +140,28 @@ and a write.
 Pending table
 ~~~~~~~~~~~~~
 
-Tokens are first collected in a pending table of 16 entries. An entry holds a
-row number and an 8-bit count for each of the four lanes. A token for a row
-already in the table adds one to its lane, and a token for any other row takes
-the lowest free entry. ``token_ready`` is low only when the token's row is not
-in the table and no entry is free, or when its lane count is at 255, and
-during the zeroing walk. Each entry has its own clock gate and is clocked
-only when it changes.
+Tokens pass through a two-entry input buffer into a pending table of 32
+entries (``PENDING``). An entry holds a row number and an 8-bit count for each
+of the four lanes. The token at the head of the buffer is compared with the
+row of every valid entry. A token for a row already in the table adds one to
+its lane, and a token for any other row takes the lowest free entry. The head
+stays in the buffer when its row is not in the table and no entry is free, or
+when its lane count is at 255. Each entry has its own clock gate and is
+clocked only when it changes.
 
-Entries are drained in round-robin order starting after the last one drained.
-A drain reads the row and writes it back one cycle later with each lane
-increased by the entry's count at the write edge. The entry is freed at that
-edge, except that a token for the same row arriving on that edge stays behind
-as a count of 1. Only one drain is in flight at a time.
+``token_ready`` is a register output. It is low during the zeroing walk and
+while both buffer entries are full, which happens one cycle after the table
+first refuses a token. The buffer keeps the compare against 32 rows off the path
+into ``tmu_token`` and adds one core cycle before a token is counted.
+
+Entries are drained in round-robin order starting after the last one chosen.
+The next entry to drain is chosen one cycle ahead and registered together with
+its row. The choice leaves out the entry being drained, so a row is never read
+again before its write. A drain reads the row and writes it back in the next
+cycle that the RAM gives it, with each lane increased by the entry's count at
+the write edge. The entry is freed at that edge, except that a token for the
+same row arriving on that edge stays behind as a count of 1. Only one drain is
+in flight at a time.
 
 RAM cycles
 ~~~~~~~~~~
@@ -178,7 +187,7 @@ request per cycle in this order:
      - one drain read is waiting for its write
    * - 4
      - drain read
-     - an entry is pending
+     - an entry has been chosen
    * - 5
      - idle read
      - nothing else wants the cycle, APB before host
@@ -191,8 +200,9 @@ the drains one cycle and no more. An idle reserved cycle goes to the drains.
 A read returns the RAM word for its row plus the pending count for its
 counter, both taken on the edge that starts the read. The count is
 cleared from the table on the same edge that writes it into the RAM, so the
-sum counts every token accepted before the read edge exactly once. A token
-accepted on the read edge is not included.
+sum counts every token taken into the table before the read edge exactly
+once. Tokens taken on the read edge or still in the input buffer are not
+included.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -204,12 +214,14 @@ sustained rate for tokens to distinct rows.
 
 Tokens at 0.5 per core cycle to uniformly random counters need fewer drains
 than tokens, because a token whose row is pending costs no drain. With ``n``
-rows pending, the drains needed are 0.5 x (1 - n/256) per cycle, which is 0.469
-at ``n`` = 16. The table is therefore stable at that rate, but with little
-margin, so it runs close to full. In the unit bench below a token waits for
-``token_ready`` in about one cycle in five at that rate, and every offered
-token is accepted. Tokens to one counter or to one row combine in one entry and are
-taken at one per cycle without a stall.
+rows pending, the drains needed are 0.5 x (1 - n/256) per cycle. This is 0.469
+at ``n`` = 16, only 0.015 below the drain rate, and a table of 16 entries
+therefore runs full. At ``n`` = 32 it is 0.438, and a table of 32 entries
+settles with rows to spare. In the unit bench a token waits for
+``token_ready`` in 0.2% of the cycles at this rate, against 18.7% when the
+same bench is built with 16 entries. The bench fails when tokens wait in 5%
+of the cycles or more. Tokens to one counter or to one row combine in one
+entry and are taken at one per cycle without a stall.
 
 Host port
 ~~~~~~~~~
@@ -469,20 +481,25 @@ Resets
      - The APB state and ``access_req`` are reset. An access the core was
        executing completes there without an answer. Registers are kept.
 
-``hif_post_ready`` and ``hif_cnt_req_ready`` are low from the hif edge that
-first samples a reset until the reset has ended, and they fall at once with
-``hif_rst_n``. After a core or hif reset ``ingest_en`` is 0, so every
-posting presented, including one that was waiting at the port across the
-reset, is accepted, dropped and counted in ``STAT_POST_FLUSHED`` until
-software sets ``ingest_en``. The host then posts from sequence 0.
+No hif port takes a transfer on a hif edge that samples ``hif_rst_n`` or
+``rob_rst_n`` asserted. ``hif_post_ready`` and ``hif_cnt_req_ready`` are gated
+directly by both resets and stay low until the first hif edge after the reset
+has ended. The gate takes ``rob_rst_n`` from its core register over a
+single-cycle core to hif path. When the reset falls on a mid edge, that path
+has 1.25 ns less the 1.0 ns output delay of the hif ports.
+
+After a core or hif reset ``ingest_en`` is 0, so every posting presented,
+including one that was waiting at the port across the reset, is accepted,
+dropped and counted in ``STAT_POST_FLUSHED`` until software sets
+``ingest_en``. The host then posts from sequence 0.
 
 Unit benches
 ------------
 
 The benches in ``tests/unit/host`` run with Verilator (``make -C
 tests/unit/host``). Each prints ``PASS`` or stops with an error. The
-``faults`` target breaks the design through a ``force`` in each bench and
-requires every such run to fail.
+``faults`` target breaks the design on purpose and requires every such run to
+fail with the error named below.
 
 .. list-table::
    :header-rows: 1
@@ -496,14 +513,17 @@ requires every such run to fail.
        duplicate in the buffer, stale sequences, window edge at ``d`` = 63 and
        64, 65,530 postings with the dispatcher ready every other cycle, out of
        order across the wrap at 65,535, stale across the wrap, core reset and
-       hif reset alone in mid-traffic with a posting waiting at the port
+       hif reset alone in mid-traffic with a posting waiting at the port,
+       ``rob_rst_n`` falling on a mid edge and on a hif edge with a posting
+       presented every cycle
      - pass, one posting per hif cycle
    * - ``tb_counters``
      - zeroing walk with a read during it, random tokens at 0.5 per cycle for
        100,000 cycles, bursts at one per cycle, one counter and one row at one
        per cycle, all with host and APB polling, full read-back, core reset
-       and hif reset in mid-traffic
-     - pass, every poll exact, see below
+       and hif reset in mid-traffic, ``rob_rst_n`` falling on a mid edge and
+       on a hif edge with a read presented
+     - pass, every token counted and every poll exact, see below
    * - ``tb_apb``
      - register map, strobes, statistics and ``stats_clear``, debug reads of
        every bank, bank out of range, counter read, timeout then stale
@@ -511,7 +531,12 @@ requires every such run to fail.
        during an access, first access after each reset
      - pass, timeout after 1,024 cycles
 
-.. list-table:: ``tb_counters`` token runs
+Both hif benches check on every hif edge that ready is low when either reset
+is sampled asserted. The counter bench checks each poll against the count of
+tokens taken into the table before the read edge, and checks at the end of
+every run that each offered token was accepted and counted.
+
+.. list-table:: ``tb_counters`` token runs, 32 entries, host and APB polling
    :header-rows: 1
    :widths: 28 14 14 16 14 14
 
@@ -522,20 +547,49 @@ requires every such run to fail.
      - Largest backlog
      - Host polls
    * - random, 100,000 cycles
-     - 0.503
-     - 50,289
-     - 20,882
-     - 59
-     - 3,397
-   * - bursts of 64 at 1.0
+     - 0.502
+     - 50,249
+     - 225
+     - 8
+     - 3,456
+   * - bursts of 64 at 1.0, 20,000 cycles
      - 0.501
      - 10,016
-     - 5,015
-     - 21
-     - 777
-   * - one counter at 1.0
+     - 11
+     - 2
+     - 900
+   * - one counter at 1.0, 4,000 cycles
      - 1.000
      - 4,000
      - 0
      - 1
-     - 182
+     - 928
+   * - one row at 1.0, 4,000 cycles
+     - 1.000
+     - 4,000
+     - 0
+     - 1
+     - 902
+
+.. list-table:: Fault runs
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Break
+     - Error
+   * - ``tb_ingest +fault_duplicate``
+     - slot-full check forced off
+     - ``duplicate dropped``
+   * - ``tb_counters +fault_forward``
+     - read forwarding forced to 0
+     - ``host read of``
+   * - ``tb_apb +fault_stale``
+     - stale flag forced to 0
+     - ``stale access error``
+   * - ``tb_ingest``, ``tb_counters`` on edited copies
+     - ``rob_rst_n`` removed from the ready terms
+     - ``high on a hif edge in reset``
+   * - ``tb_counters`` with ``PENDING`` = 16
+     - table of 16 entries
+     - ``tokens waited``, 18.7% of cycles

@@ -157,8 +157,8 @@ module tmu_counters #(
   end
 
   // token input buffer
-  // token_ready comes straight from flops and the table lookup starts from a
-  // flop, so neither path crosses into tmu_token. The spare entry takes the
+  // token_ready and the table lookup both start at flops to keep the compare
+  // against every row off the path into tmu_token. The spare entry takes the
   // token that arrives while the head waits for the table.
   assign token_ready = counters_ready && !token_spare_valid;
   assign token_push = token_valid && token_ready;
