@@ -116,7 +116,8 @@ module tmu_counters #(
 
   // host port, hif side
   logic         hif_port_reset;
-  logic         port_live;
+  logic         port_open;
+  logic [1:0]   outstanding_next;
   logic         hif_tick;
   logic [1:0]   request_write;
   logic [1:0]   response_read;
@@ -438,11 +439,12 @@ module tmu_counters #(
   // host port, hif side
   assign hif_port_reset = !hif_rst_n || !rob_rst_n;
   // ready takes rob_rst_n from its core register over a single-cycle core to
-  // hif path. It is then low before the first hif edge that samples the reset,
-  // which clears the request buffer
-  assign hif_cnt_req_ready = hif_rst_n && rob_rst_n && port_live && (request_write - response_read) != 2'd2;
+  // hif path, so it is low before the first hif edge that samples the reset.
+  // The rest of ready is registered to leave one gate on that path.
+  assign hif_cnt_req_ready = hif_rst_n && rob_rst_n && port_open;
   assign request_accept = hif_cnt_req_valid && hif_cnt_req_ready;
   assign response_deliver = response_read != done_published;
+  assign outstanding_next = request_write - response_read + 2'(request_accept) - 2'(response_deliver);
 
   always_ff @(posedge hif_clk) begin
     if (!hif_rst_n) begin
@@ -454,12 +456,12 @@ module tmu_counters #(
 
   always_ff @(posedge hif_clk) begin
     if (hif_port_reset) begin
-      port_live <= 1'b0;
+      port_open <= 1'b0;
       request_write <= '0;
       response_read <= '0;
       hif_cnt_rsp_valid <= 1'b0;
     end else begin
-      port_live <= 1'b1;
+      port_open <= outstanding_next != 2'd2;
       if (request_accept) begin
         request_write <= request_write + 2'd1;
       end

@@ -76,8 +76,7 @@ module tmu_ingest (
   assign port_waits = !port_distance[15] && port_distance[15:6] != '0;
 
   // ready takes rob_rst_n from its core register over a single-cycle core to
-  // hif path. It is then low before the first hif edge that samples the reset,
-  // which clears the stage
+  // hif path, so it is low before the first hif edge that samples the reset
   assign hif_post_ready = hif_rst_n && rob_rst_n && port_live && (!enable_view || !port_waits);
   assign accept = hif_post_valid && hif_post_ready;
 

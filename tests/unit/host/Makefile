@@ -39,7 +39,7 @@ $(BENCHES): %: $(BUILD)/%/Vtb
 # host port readies without the rob_rst_n term
 $(UNGATED)/tmu_%.sv: $(RTL)/tmu_%.sv
 	mkdir -p $(@D)
-	sed 's/hif_rst_n && rob_rst_n && port_live/hif_rst_n \&\& port_live/' $< > $@
+	sed 's/ready = hif_rst_n && rob_rst_n/ready = hif_rst_n/' $< > $@
 	! cmp -s $< $@
 
 $(UNGATED)/%/Vtb: tb_%.sv $(COMMON) $(UNGATED)/tmu_%.sv
