@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 
   set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   foreach pin {CLK D QN} {
     set net [dict get $nets $pin]
     if {$net eq "NULL"} {

@@ -66,15 +66,100 @@ proc report_stage {block stage} {
   set report build/$block/reports/$stage
   file mkdir [file dirname $report]
 
-  report_worst_slack -max > $report.wns.rpt
+  set summary [open $report.slack.rpt w]
+  puts $summary [format "%-12s %10s %12s %8s" group wns_ps tns_ps failing]
   foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set slack [sta::worst_slack_cmd max]
-    puts "clock $name"
+    set group [get_name $clock]
+    set worst [find_timing_paths -path_group $group -path_delay max -group_path_count 1]
+    if {[llength $worst] == 0} {
+      continue
+    }
+    # a later search frees these path objects, so read the slack now
+    set worst_slack [[lindex $worst 0] slack]
+    set failing [find_timing_paths -path_group $group -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+      set total [expr {$total + [$path slack]}]
+    }
+    puts $summary [format "%-12s %10.1f %12.1f %8d" $group \
+      [expr {$worst_slack * 1e12}] [expr {$total * 1e12}] [llength $failing]]
   }
-  report_tns > $report.tns.rpt
-  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  close $summary
+  puts [read_file $report.slack.rpt]
+
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -format full_clock_expanded > $report.paths.rpt
-  report_clock_min_period > $report.period.rpt
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -format end > $report.endpoints.rpt
   report_design_area > $report.area.rpt
+
+  set cells 0
+  set flops 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match TAPCELL* [$master getName]]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match SDF* [$master getName]]} {
+        incr flops
+      }
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set handle [open $report.cells.rpt w]
+  puts $handle [format "cells %d\nscan flops %d\ncell area %.1f\nmacro area %.1f\ncore area %.1f\nutilization %.1f%%" \
+    $cells $flops $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $handle
+  puts [read_file $report.cells.rpt]
+}
+
+proc read_file {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc instances_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc ports_matching {patterns} {
+  set found {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc fence {name box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box left bottom right top
+  odb::dbBox_create $region [microns $left] [microns $bottom] [microns $right] [microns $top]
+  return [odb::dbGroup_create $region $name]
 }
