@@ -43,6 +43,17 @@ assumes at the host-interface neighbour. The hif ports are timed against
 hif_clk at the block boundary. Insertion inside the block is at most 350 ps,
 to match the host-interface neighbour.
 
+Pins
+----
+
+The die is 290.304 x 207.36 um. The hif ports lie on the north edge over the
+channel, between x = 107.2 and 183.2 um, with core_clk and hif_clk side by
+side near x = 144.7 um. The pkt ports take the whole west and east edges, and
+pkt_clk is at the centre of the west edge. APB, scan, test and reset ports lie
+on the south edge under the channel, in the same x range as the hif ports.
+Pins on the north and south edges are on M5, and those on the west and east
+edges are on M6.
+
 Port budgets
 ------------
 
@@ -67,7 +78,8 @@ are free for the chip grid.
 Hand-off views
 --------------
 
-``make`` builds the views from the routed database of ``tmu_top``:
+The chip receives these views, built from the routed database of
+``tmu_top``:
 
 .. list-table::
    :header-rows: 1
