@@ -24,14 +24,85 @@ module tmu_clock_reset (
   output logic rob_rst_n
 );
 
-  assign core_clk_int = core_clk;
-  assign hif_clk_int = hif_clk;
-  assign pkt_clk_int = pkt_clk;
-  assign apb_clk_int = apb_clk;
-  assign core_rst_n = rst_core_n;
-  assign hif_rst_n = rst_hif_n;
-  assign pkt_rst_n = rst_pkt_n;
-  assign apb_rst_n = rst_apb_n;
-  assign rob_rst_n = rst_core_n & rst_hif_n;
+  // test clock muxes
+  tmu_clock_mux u_core_clock_mux (
+    .functional_clk (core_clk),
+    .test_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .clk_out        (core_clk_int)
+  );
+
+  tmu_clock_mux u_hif_clock_mux (
+    .functional_clk (hif_clk),
+    .test_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .clk_out        (hif_clk_int)
+  );
+
+  tmu_clock_mux u_pkt_clock_mux (
+    .functional_clk (pkt_clk),
+    .test_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .clk_out        (pkt_clk_int)
+  );
+
+  tmu_clock_mux u_apb_clock_mux (
+    .functional_clk (apb_clk),
+    .test_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .clk_out        (apb_clk_int)
+  );
+
+  // reset synchronizers
+  logic core_reset_synced;
+  logic hif_reset_synced;
+  logic pkt_reset_synced;
+  logic apb_reset_synced;
+
+  tmu_sync u_core_reset_sync (
+    .clk      (core_clk_int),
+    .rst_n    (1'b1),
+    .data_in  (rst_core_n),
+    .data_out (core_reset_synced)
+  );
+
+  tmu_sync u_hif_reset_sync (
+    .clk      (hif_clk_int),
+    .rst_n    (1'b1),
+    .data_in  (rst_hif_n),
+    .data_out (hif_reset_synced)
+  );
+
+  tmu_sync u_pkt_reset_sync (
+    .clk      (pkt_clk_int),
+    .rst_n    (1'b1),
+    .data_in  (rst_pkt_n),
+    .data_out (pkt_reset_synced)
+  );
+
+  tmu_sync u_apb_reset_sync (
+    .clk      (apb_clk_int),
+    .rst_n    (1'b1),
+    .data_in  (rst_apb_n),
+    .data_out (apb_reset_synced)
+  );
+
+  // the tester drives the port resets directly in test mode
+  assign core_rst_n = test_mode ? rst_core_n : core_reset_synced;
+  assign hif_rst_n = test_mode ? rst_hif_n : hif_reset_synced;
+  assign pkt_rst_n = test_mode ? rst_pkt_n : pkt_reset_synced;
+  assign apb_rst_n = test_mode ? rst_apb_n : apb_reset_synced;
+
+  // reorder-buffer reset
+  logic rob_reset_first;
+  logic rob_reset_held;
+
+  // every assertion lasts at least two core cycles, so it spans a hif edge
+  always_ff @(posedge core_clk_int) begin
+    rob_reset_first <= core_rst_n && hif_rst_n;
+    rob_reset_held <= core_rst_n && hif_rst_n && rob_reset_first;
+  end
+
+  assign rob_rst_n = test_mode ? (rst_core_n && rst_hif_n) : rob_reset_held;
 
 endmodule

@@ -107,6 +107,12 @@ module tb_crossing_fifo #(
     assign read_take = header_read;
     assign write_running = u_dut.u_pkt_clear.state == u_dut.u_pkt_clear.RUN;
     assign read_running = u_dut.u_core_clear.state == u_dut.u_core_clear.RUN;
+
+    // broken designs for the bench's own check
+    initial begin
+      if ($test$plusargs("fault_clear")) force u_dut.core_clear = 1'b0;
+      if ($test$plusargs("fault_port")) force u_dut.pkt_run_next = 1'b1;
+    end
   end else if (KIND == 1) begin : g_dma
     logic dma_full;
     tmu_dma_fifo u_dut (
@@ -126,6 +132,12 @@ module tb_crossing_fifo #(
     assign read_take = read_valid && read_enable;
     assign write_running = u_dut.u_core_clear.state == u_dut.u_core_clear.RUN;
     assign read_running = u_dut.u_pkt_clear.state == u_dut.u_pkt_clear.RUN;
+
+    // broken designs for the bench's own check
+    initial begin
+      if ($test$plusargs("fault_clear")) force u_dut.pkt_clear = 1'b0;
+      if ($test$plusargs("fault_port")) force u_dut.core_run_next = 1'b1;
+    end
   end else begin : g_token
     tmu_token u_dut (
       .pkt_clk       (write_clk),
@@ -143,6 +155,12 @@ module tb_crossing_fifo #(
     assign read_take = read_valid && read_enable;
     assign write_running = u_dut.u_pkt_clear.state == u_dut.u_pkt_clear.RUN;
     assign read_running = u_dut.u_core_clear.state == u_dut.u_core_clear.RUN;
+
+    // broken designs for the bench's own check
+    initial begin
+      if ($test$plusargs("fault_clear")) force u_dut.core_clear = 1'b0;
+      if ($test$plusargs("fault_port")) force u_dut.pkt_run_next = 1'b1;
+    end
   end
 
   int errors = 0;
@@ -436,15 +454,24 @@ module tb_crossing_fifo #(
     read_percent = 100;
     forever begin
       @(posedge read_clk);
-      if ($time > start_time) begin
+      #1;
+      if ($time - 1 > start_time) begin
         count++;
       end
       if (KIND == 0 ? read_take : read_valid) begin
         break;
       end
     end
+    // the word is taken at the next edge
+    count++;
     edges = count;
   endtask
+
+  // the resume test uses resets long enough for the handshake to wait on
+  // the reset release
+  function automatic int reset_length();
+    return (test == "resume") ? 24 : $urandom_range(1, 12);
+  endfunction
 
   initial begin
     int edges;
@@ -469,7 +496,46 @@ module tb_crossing_fifo #(
     join
     wait_running();
 
-    if (test == "latency") begin
+    if (test == "burst") begin
+      int filled;
+      int streak;
+      longint start;
+      // fill with the reader stopped, then the reader must take one word
+      // per cycle until the fifo is empty
+      for (int trial = 0; trial < 5; trial++) begin
+        filled = accepted;
+        start = accepted;
+        write_traffic = 1'b1;
+        write_percent = 100;
+        read_traffic = 1'b0;
+        repeat (3 * DEPTH + 20) @(posedge write_clk);
+        write_traffic = 1'b0;
+        repeat (20) @(posedge write_clk);
+        filled = accepted - filled;
+        if (filled < DEPTH) begin
+          fail($sformatf("only %0d words accepted before the fifo filled", filled));
+        end
+        read_traffic = 1'b1;
+        read_percent = 100;
+        streak = 0;
+        while (!read_take) begin
+          @(posedge read_clk);
+          #1;
+        end
+        while (read_take) begin
+          streak++;
+          @(posedge read_clk);
+          #1;
+        end
+        // a write still waiting when traffic stopped joins the burst
+        filled = accepted - start;
+        $display("FIGURE burst_words %0d burst_streak %0d", filled, streak);
+        if (streak != filled) begin
+          fail($sformatf("%0d words read back to back, %0d expected", streak, filled));
+        end
+        repeat (20) @(posedge read_clk);
+      end
+    end else if (test == "latency") begin
       latency_min = 1000;
       latency_max = 0;
       for (int trial = 0; trial < 20; trial++) begin
@@ -501,18 +567,18 @@ module tb_crossing_fifo #(
         read_percent = 100;
         case (which)
           0: fork
-               write_reset($urandom_range(1, 12));
+               write_reset(reset_length());
                measure_resume(0);
              join
           1: fork
-               read_reset($urandom_range(1, 12));
+               read_reset(reset_length());
                measure_resume(1);
              join
           default: fork
-               write_reset($urandom_range(1, 12));
+               write_reset(reset_length());
                begin
                  repeat ($urandom_range(0, 6)) @(posedge read_clk);
-                 read_reset($urandom_range(1, 12));
+                 read_reset(reset_length());
                end
                measure_resume(2);
              join

@@ -1,0 +1,240 @@
+`timescale 1ps / 1ps
+
+module tb_clock_reset;
+
+  logic core_clk = 1'b0;
+  logic hif_clk = 1'b0;
+  logic pkt_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_hif_n = 1'b0;
+  logic rst_pkt_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+
+  int unsigned seed;
+  int          pkt_phase;
+  int          apb_phase;
+  int          scan_phase;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    pkt_phase = $urandom_range(0, 999);
+    apb_phase = $urandom_range(0, 9999);
+    scan_phase = $urandom_range(0, 9999);
+  end
+
+  // core_clk and hif_clk rise together on every other core edge
+  always #625 core_clk = ~core_clk;
+  always #1250 hif_clk = ~hif_clk;
+
+  initial begin
+    #1;
+    #(pkt_phase);
+    forever #500 pkt_clk = ~pkt_clk;
+  end
+
+  initial begin
+    #1;
+    #(apb_phase);
+    forever #5000 apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    #1;
+    #(scan_phase);
+    forever #5000 scan_clk = ~scan_clk;
+  end
+
+  logic core_clk_int;
+  logic hif_clk_int;
+  logic pkt_clk_int;
+  logic apb_clk_int;
+  logic core_rst_n;
+  logic hif_rst_n;
+  logic pkt_rst_n;
+  logic apb_rst_n;
+  logic rob_rst_n;
+
+  tmu_clock_reset u_dut (
+    .core_clk     (core_clk),
+    .hif_clk      (hif_clk),
+    .pkt_clk      (pkt_clk),
+    .apb_clk      (apb_clk),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .scan_en      (1'b0),
+    .rst_core_n   (rst_core_n),
+    .rst_hif_n    (rst_hif_n),
+    .rst_pkt_n    (rst_pkt_n),
+    .rst_apb_n    (rst_apb_n),
+    .core_clk_int (core_clk_int),
+    .hif_clk_int  (hif_clk_int),
+    .pkt_clk_int  (pkt_clk_int),
+    .apb_clk_int  (apb_clk_int),
+    .core_rst_n   (core_rst_n),
+    .hif_rst_n    (hif_rst_n),
+    .pkt_rst_n    (pkt_rst_n),
+    .apb_rst_n    (apb_rst_n),
+    .rob_rst_n    (rob_rst_n)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors < 20) begin
+      $display("ERROR %0t ps: %s", $time, message);
+    end
+  endtask
+
+  // clock selection
+  always @(core_clk or hif_clk or pkt_clk or apb_clk or scan_clk or test_mode) begin
+    #1;
+    if (test_mode) begin
+      if (core_clk_int !== scan_clk || hif_clk_int !== scan_clk || pkt_clk_int !== scan_clk
+          || apb_clk_int !== scan_clk) begin
+        fail("a domain clock does not follow scan_clk in test mode");
+      end
+    end else if (core_clk_int !== core_clk || hif_clk_int !== hif_clk || pkt_clk_int !== pkt_clk
+                 || apb_clk_int !== apb_clk) begin
+      fail("a domain clock does not follow its port clock");
+    end
+  end
+
+  // a domain reset equals its port reset as sampled two own edges earlier
+  // and changes only at its own edges
+  logic [3:0] port_resets;
+  logic [3:0] domain_resets;
+  logic [3:0] domain_clocks;
+  assign port_resets = {rst_apb_n, rst_pkt_n, rst_hif_n, rst_core_n};
+  assign domain_resets = {apb_rst_n, pkt_rst_n, hif_rst_n, core_rst_n};
+  assign domain_clocks = {apb_clk_int, pkt_clk_int, hif_clk_int, core_clk_int};
+
+  for (genvar domain = 0; domain < 4; domain++) begin : g_domain
+    logic   first = 1'b0;
+    logic   second = 1'b0;
+    int     edges = 0;
+    longint edge_time = 0;
+
+    always @(posedge domain_clocks[domain]) begin
+      if (!test_mode && edges >= 2 && domain_resets[domain] !== second) begin
+        fail($sformatf("domain %0d reset %b, expected %b", domain, domain_resets[domain], second));
+      end
+      first <= port_resets[domain];
+      second <= first;
+      edges <= edges + 1;
+      edge_time = $time;
+    end
+
+    always @(domain_resets[domain]) begin
+      if (!test_mode && $time != edge_time && $time > 0) begin
+        fail($sformatf("domain %0d reset moved between its clock edges", domain));
+      end
+    end
+  end
+
+  // reorder-buffer reset: follows either reset one core edge later and
+  // spans at least one hif edge
+  logic   rob_expected_low = 1'b0;
+  logic   rob_saw_hif_edge = 1'b0;
+  int     rob_assertions = 0;
+
+  always @(posedge core_clk) begin
+    if (!test_mode && rob_expected_low && rob_rst_n) begin
+      fail("rob_rst_n high in the cycle after a core or hif reset");
+    end
+    rob_expected_low <= !core_rst_n || !hif_rst_n;
+  end
+
+  always @(posedge hif_clk) begin
+    if (!rob_rst_n) begin
+      rob_saw_hif_edge <= 1'b1;
+    end
+  end
+
+  always @(posedge rob_rst_n) begin
+    if (!test_mode && $time > 0) begin
+      rob_assertions++;
+      if (!rob_saw_hif_edge) begin
+        fail("rob_rst_n released before a hif edge saw it");
+      end
+    end
+  end
+
+  always @(negedge rob_rst_n) begin
+    rob_saw_hif_edge = 1'b0;
+  end
+
+  // test mode passes the port resets through
+  always @(rst_core_n or rst_hif_n or rst_pkt_n or rst_apb_n or test_mode) begin
+    #1;
+    if (test_mode && (domain_resets !== port_resets || rob_rst_n !== (rst_core_n && rst_hif_n))) begin
+      fail("test mode does not pass the port resets through");
+    end
+  end
+
+  task automatic pulse(input int which, input int length);
+    case (which)
+      0: rst_core_n = 1'b0;
+      1: rst_hif_n = 1'b0;
+      2: rst_pkt_n = 1'b0;
+      default: rst_apb_n = 1'b0;
+    endcase
+    #(length);
+    case (which)
+      0: rst_core_n = 1'b1;
+      1: rst_hif_n = 1'b1;
+      2: rst_pkt_n = 1'b1;
+      default: rst_apb_n = 1'b1;
+    endcase
+  endtask
+
+  initial begin
+    #50000;
+    rst_core_n = 1'b1;
+    rst_hif_n = 1'b1;
+    rst_pkt_n = 1'b1;
+    rst_apb_n = 1'b1;
+    #20000;
+
+    // one-cycle and longer port pulses at random times, one domain at a time
+    // and overlapping
+    for (int trial = 0; trial < 400; trial++) begin
+      int which;
+      which = $urandom_range(0, 3);
+      #($urandom_range(100, 30000));
+      fork
+        pulse(which, $urandom_range(1300, (which == 3) ? 40000 : 6000));
+        if ($urandom_range(0, 3) == 0) begin
+          #($urandom_range(0, 3000));
+          pulse($urandom_range(0, 3), $urandom_range(1300, 6000));
+        end
+      join
+    end
+    #40000;
+
+    // test mode
+    test_mode = 1'b1;
+    for (int trial = 0; trial < 50; trial++) begin
+      #($urandom_range(100, 5000));
+      pulse($urandom_range(0, 3), $urandom_range(100, 6000));
+    end
+    #20000;
+
+    if (rob_assertions < 50) begin
+      fail($sformatf("only %0d reorder-buffer resets seen", rob_assertions));
+    end
+    if (errors == 0) begin
+      $display("PASS tb_clock_reset seed %0d (%0d reorder-buffer resets)", seed, rob_assertions);
+    end else begin
+      $display("FAIL tb_clock_reset seed %0d: %0d errors", seed, errors);
+    end
+    $finish;
+  end
+
+endmodule
