@@ -87,6 +87,8 @@ module tb_crossing_fifo #(
   logic [WIDTH-1:0] read_data;
   logic             write_running;
   logic             read_running;
+  logic             write_run_next;
+  logic             read_run_next;
 
   if (KIND == 0) begin : g_hdr
     logic header_read;
@@ -107,6 +109,8 @@ module tb_crossing_fifo #(
     assign read_take = header_read;
     assign write_running = u_dut.u_pkt_clear.state == u_dut.u_pkt_clear.RUN;
     assign read_running = u_dut.u_core_clear.state == u_dut.u_core_clear.RUN;
+    assign write_run_next = u_dut.pkt_run_next;
+    assign read_run_next = u_dut.core_run_next;
 
     // broken designs for the bench's own check
     initial begin
@@ -132,6 +136,8 @@ module tb_crossing_fifo #(
     assign read_take = read_valid && read_enable;
     assign write_running = u_dut.u_core_clear.state == u_dut.u_core_clear.RUN;
     assign read_running = u_dut.u_pkt_clear.state == u_dut.u_pkt_clear.RUN;
+    assign write_run_next = u_dut.core_run_next;
+    assign read_run_next = u_dut.pkt_run_next;
 
     // broken designs for the bench's own check
     initial begin
@@ -155,6 +161,8 @@ module tb_crossing_fifo #(
     assign read_take = read_valid && read_enable;
     assign write_running = u_dut.u_pkt_clear.state == u_dut.u_pkt_clear.RUN;
     assign read_running = u_dut.u_core_clear.state == u_dut.u_core_clear.RUN;
+    assign write_run_next = u_dut.pkt_run_next;
+    assign read_run_next = u_dut.core_run_next;
 
     // broken designs for the bench's own check
     initial begin
@@ -403,28 +411,39 @@ module tb_crossing_fifo #(
   int read_low_min [3];
   int read_low_max [3];
 
+  // counted in clocked monitors so that they sample exactly what the design
+  // samples: edge 1 is the first edge that sees both resets high, and the
+  // count ends at the edge after which the port may be high
+  logic write_measuring = 1'b0;
+  logic read_measuring = 1'b0;
+  int   write_cycles;
+  int   read_cycles;
+
+  always @(posedge write_clk) begin
+    if (write_measuring && write_rst_n && read_rst_n) begin
+      write_cycles++;
+      if (write_run_next) begin
+        write_measuring <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (read_measuring && write_rst_n && read_rst_n) begin
+      read_cycles++;
+      if (read_run_next) begin
+        read_measuring <= 1'b0;
+      end
+    end
+  end
+
   task automatic measure_resume(input int which);
-    int write_cycles;
-    int read_cycles;
+    wait (!write_rst_n || !read_rst_n);
     write_cycles = 0;
     read_cycles = 0;
-    wait (!write_rst_n || !read_rst_n);
-    fork
-      begin
-        while (!write_rst_n || !read_rst_n) @(posedge write_clk);
-        while (!write_running) begin
-          @(posedge write_clk);
-          write_cycles++;
-        end
-      end
-      begin
-        while (!write_rst_n || !read_rst_n) @(posedge read_clk);
-        while (!read_running) begin
-          @(posedge read_clk);
-          read_cycles++;
-        end
-      end
-    join
+    write_measuring = 1'b1;
+    read_measuring = 1'b1;
+    wait (!write_measuring && !read_measuring);
     if (write_cycles < write_low_min[which]) write_low_min[which] = write_cycles;
     if (write_cycles > write_low_max[which]) write_low_max[which] = write_cycles;
     if (read_cycles < read_low_min[which]) read_low_min[which] = read_cycles;
