@@ -364,6 +364,8 @@ checked.
    * - ``tb_passthru``
      - 2,000 random bus words, each out two cycles after it went in
 
-With 12 seeds all 193 runs passed, and every fault run failed as it should.
+A four-state run under Icarus (``tb_crossing_xcheck``) checks that every
+control output of the three FIFOs is known from the third reset edge on.
+With 12 seeds all 194 runs passed, and every fault run failed as it should.
 The benches do not model a synchronizer that resolves one edge late, which is
 what the settling cycles of the handshake are for.

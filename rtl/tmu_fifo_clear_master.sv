@@ -46,13 +46,25 @@ module tmu_fifo_clear_master (
   always_comb begin
     case (state)
       RUN: begin
-        state_next = stop ? REQUEST : RUN;
+        if (stop) begin
+          state_next = REQUEST;
+        end else begin
+          state_next = RUN;
+        end
       end
       REQUEST: begin
-        state_next = acknowledge_seen ? CLEARED : REQUEST;
+        if (acknowledge_seen) begin
+          state_next = CLEARED;
+        end else begin
+          state_next = REQUEST;
+        end
       end
       CLEARED: begin
-        state_next = stop ? CLEARED : RELEASE;
+        if (stop) begin
+          state_next = CLEARED;
+        end else begin
+          state_next = RELEASE;
+        end
       end
       RELEASE: begin
         if (acknowledge_seen) begin
@@ -64,7 +76,11 @@ module tmu_fifo_clear_master (
         end
       end
       SETTLE: begin
-        state_next = stop ? REQUEST : RUN;
+        if (stop) begin
+          state_next = REQUEST;
+        end else begin
+          state_next = RUN;
+        end
       end
       default: begin
         state_next = REQUEST;

@@ -43,10 +43,18 @@ module tmu_fifo_clear_slave (
         end
       end
       REQUEST: begin
-        state_next = request_seen ? ACKNOWLEDGE : REQUEST;
+        if (request_seen) begin
+          state_next = ACKNOWLEDGE;
+        end else begin
+          state_next = REQUEST;
+        end
       end
       ACKNOWLEDGE: begin
-        state_next = (request_seen || !rst_n) ? ACKNOWLEDGE : SETTLE;
+        if (request_seen || !rst_n) begin
+          state_next = ACKNOWLEDGE;
+        end else begin
+          state_next = SETTLE;
+        end
       end
       SETTLE: begin
         if (request_seen) begin

@@ -23,7 +23,11 @@ $(BUILD)/clock_reset/sim: $(ROOT)/rtl/tmu_sync.sv $(ROOT)/rtl/tmu_clock_mux.sv $
 $(BUILD)/passthru/sim: $(ROOT)/rtl/tmu_pkg.sv $(ROOT)/rtl/tmu_passthru.sv tb_passthru.sv
 	verilator $(VERILATOR_FLAGS) --top-module tb_passthru -Mdir $(BUILD)/passthru -o sim $^
 
-build: $(foreach kind,$(KINDS),$(BUILD)/fifo$(kind)/sim) $(BUILD)/clock_reset/sim $(BUILD)/passthru/sim
+# four-state run under Icarus: control outputs known from the third reset edge
+$(BUILD)/xcheck: $(FIFO_RTL) tb_crossing_xcheck.sv
+	iverilog -g2012 -o $@ $^
+
+build: $(BUILD)/xcheck $(foreach kind,$(KINDS),$(BUILD)/fifo$(kind)/sim) $(BUILD)/clock_reset/sim $(BUILD)/passthru/sim
 
 # every run prints PASS or FAIL; a missing PASS line fails the target
 run: build
@@ -40,6 +44,7 @@ run: build
 	  $(BUILD)/clock_reset/sim +seed=$$seed | grep -E "^(PASS|FAIL)" >> $(BUILD)/results.txt \
 	    || echo "FAIL tb_clock_reset seed $$seed: no result" >> $(BUILD)/results.txt; \
 	done
+	@vvp -n $(BUILD)/xcheck | grep -E "^(PASS|FAIL)" >> $(BUILD)/results.txt || echo "FAIL tb_crossing_xcheck: no result" >> $(BUILD)/results.txt
 	@$(BUILD)/passthru/sim | grep -E "^(PASS|FAIL)" >> $(BUILD)/results.txt || echo "FAIL tb_passthru: no result" >> $(BUILD)/results.txt
 	@grep -c ^PASS $(BUILD)/results.txt | sed 's/^/passed /'
 	@! grep ^FAIL $(BUILD)/results.txt
@@ -52,6 +57,7 @@ faults: build
 	      || { echo "fifo kind $$kind passed with +$$fault"; exit 1; }; \
 	  done; \
 	done
+	@vvp -n $(BUILD)/xcheck +fault_unknown | grep -q "^FAIL" || { echo "xcheck passed with an unknown output"; exit 1; }
 	@echo "every fault was caught"
 
 clean:
