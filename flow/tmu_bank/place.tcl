@@ -7,11 +7,13 @@ set_dont_use $kit_dont_use
 
 global_placement -skip_io -density 0.65
 place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude left:* -exclude right:* -exclude top:* -exclude bottom:52-54
+  -exclude left:* -exclude right:* -exclude top:* -exclude bottom:62-65
 
 global_placement -timing_driven -routability_driven -density 0.65
 estimate_parasitics -placement
 
+# scan_en keeps its own net until the scan stage builds its tree with the chains
+set_dont_touch [get_nets scan_en]
 repair_design
 detailed_placement
 estimate_parasitics -placement

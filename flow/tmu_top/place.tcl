@@ -11,6 +11,8 @@ place_pins -hor_layers M6 -ver_layers M5 -exclude top:143-147 -exclude left:102-
 global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
 
+# scan_en keeps its own net until the scan stage builds its tree with the chains
+set_dont_touch [get_nets scan_en]
 repair_design
 detailed_placement
 estimate_parasitics -placement
