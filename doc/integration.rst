@@ -116,8 +116,9 @@ both ``test_mode`` and ``scan_en`` are 0.
 Reset sequence
 --------------
 
-At power-up the four resets are asserted together with every clock running
-and then released. Software then proceeds as follows:
+At power-up the four resets are asserted together with every clock running,
+for the time given in *Akutan-TMU interface*, section Resets, and then
+released. Software then proceeds as follows:
 
 1. Wait until ``STATUS.init_done`` reads 1.
 2. Set ``CTRL.ingest_en``.

@@ -623,13 +623,23 @@ The neighbours must keep these rules. The block does not check them.
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. During a
-domain's reset and its FIFO handshakes, the ports of that domain and the
-far ports of its crossings hold ready and valid low. Once a reset has ended,
-a port accepts a transfer in the first cycle in which its ready is high.
-A reset must be asserted for at least four cycles of its domain's clock,
-and every clock must run while a reset is asserted and until the handshakes
-have completed.
+No port accepts a transfer while the logic behind it is in reset. A port is
+low in every cycle after an edge of its clock that samples its own domain's
+reset, and a hif port also after an edge that samples the reorder-buffer
+reset. The far port of a crossing FIFO closes when it sees the clear request,
+within four cycles of its own clock after the reset has reached the other
+side, and a word it accepts in that time is lost with the FIFO contents. Both
+stay low until the clear handshake is complete. Once a reset has ended, a
+port accepts a transfer in the first cycle in which its ready is high.
+
+At power-up the four resets must be asserted together for at least 16
+core_clk cycles, so that every clear handshake starts from a known state.
+Later, a reset of one domain may be as short as one cycle of its clock. Every
+clock must run while a reset is asserted and until the handshakes have
+completed.
+
+How long each FIFO port stays low after a reset is given in *Clock-domain
+crossings*, section How long the ports stay low.
 
 .. list-table::
    :header-rows: 1
