@@ -523,6 +523,7 @@ bank again and returns one quarter of it. The select field chooses the word.
      - next pointers of entry ``index`` and the free-list heads and counts
 
 The layouts of the bucket row and of select 3 are given in *Match bank*.
+Select values 4 to 7 return 0.
 
 APB accesses
 ------------
