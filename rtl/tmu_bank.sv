@@ -166,7 +166,6 @@ module tmu_bank
   logic                        compare_hit;
   entry_t                      compare_address;
   entry_t                      compare_pred;
-  entry_t                      compare_next;
   logic                        compare_rsp_first;
   logic [RING_BITS-1:0]        compare_ring;
   logic [DMA_COMMAND_BITS-1:0] compare_command;
@@ -174,7 +173,6 @@ module tmu_bank
   logic [1:0]               result_hit;
   entry_t                   result_address [2];
   entry_t                   result_pred [2];
-  entry_t                   result_next [2];
 
   logic                     tail_valid;
   logic                     tail_op;
@@ -276,18 +274,21 @@ module tmu_bank
   entry_t     issue_address;
   entry_t     walk_next;
   logic       holdoff;
+  logic       yield;
 
   assign row_current = row_fresh ? bucket_read_data : row_word;
   assign entering_list = row_list(row_current, row_op);
   assign walking_list = row_list(walk_row, walk_op);
   assign walk_next = links_walk_next[walk_op];
   assign holdoff = debug_valid && (debug_wait == 4'(DEBUG_PATIENCE));
+  assign yield = &buffer_valid;
 
   assign hit_seen = walk_valid
                  && (result_hit[walk_tag] || (compare_valid && (compare_tag == walk_tag) && compare_hit));
   assign walk_end = walk_valid && walk_second && (walk_done || hit_seen);
-  assign enter = row_valid && (!walk_valid || walk_end) && !holdoff;
-  assign continue_read = walk_valid && !walk_end && !walk_done && !hit_seen;
+  // the walker gives up a cycle whenever both write buffer slots are full
+  assign enter = row_valid && (!walk_valid || walk_end) && !holdoff && !yield;
+  assign continue_read = walk_valid && !walk_end && !walk_done && !hit_seen && !yield;
   assign issue = enter ? entering_list.valid : continue_read;
   assign issue_store = enter ? row_op : walk_op;
   assign issue_address = enter ? entering_list.head : walk_next;
@@ -319,7 +320,7 @@ module tmu_bank
   assign found = result_hit[tail_tag] || (compare_valid && (compare_tag == tail_tag) && compare_hit);
   assign hit_address = result_hit[tail_tag] ? result_address[tail_tag] : compare_address;
   assign hit_pred = result_hit[tail_tag] ? result_pred[tail_tag] : compare_pred;
-  assign hit_next = result_hit[tail_tag] ? result_next[tail_tag] : compare_next;
+  assign hit_next = links_free_next[walked_store];
   assign walked_list = row_list(tail_row, walked_store);
   assign queued_list = row_list(tail_row, queued_store);
   assign queued_free = free_count[queued_store] != '0;
@@ -464,10 +465,17 @@ module tmu_bank
     end
   end
 
-  // free-list read ports, shared with select 3 debug reads
+  // free-list read ports, also used for the successor of a hit entry and
+  // for select 3 debug reads
   always_comb begin
     for (int store = 0; store < 2; store++) begin
-      links_free_address[store] = decision ? free_head[store] : debug_index;
+      if (!decision) begin
+        links_free_address[store] = debug_index;
+      end else if (store[0] == walked_store) begin
+        links_free_address[store] = hit_address;
+      end else begin
+        links_free_address[store] = free_head[store];
+      end
     end
   end
 
@@ -641,7 +649,6 @@ module tmu_bank
       compare_hit <= posting_key(entry_word) == posting_key(context_data);
       compare_address <= entry_address;
       compare_pred <= entry_pred;
-      compare_next <= read_address;
       compare_rsp_first <= entry_first && context_first;
       compare_ring <= match_ring;
       compare_command <= match_command;
@@ -666,7 +673,6 @@ module tmu_bank
     if (record_hit) begin
       result_address[compare_tag] <= compare_address;
       result_pred[compare_tag] <= compare_pred;
-      result_next[compare_tag] <= compare_next;
     end
   end
 

@@ -74,7 +74,6 @@ type
     address: entry_index;
     first: boolean;
     pred: entry_index;
-    next: entry_index;
   end;
 
   hit_record: record
@@ -82,7 +81,6 @@ type
     address: entry_index;
     first: boolean;
     pred: entry_index;
-    next: entry_index;
   end;
 
   tail_stage: record
@@ -377,13 +375,17 @@ begin
   end;
 
   -- keep the valid slots first
-  if !buffer[0].valid & buffer[1].valid then
-    buffer[0] := buffer[1];
-    buffer[1].valid := false;
-    undefine buffer[1].kind;
-    undefine buffer[1].address;
-    undefine buffer[1].key;
-    undefine buffer[1].bucket;
+  for slot: buffer_index do
+    if slot + 1 < BUFFER_SLOTS then
+      if !buffer[slot].valid & buffer[slot + 1].valid then
+        buffer[slot] := buffer[slot + 1];
+        buffer[slot + 1].valid := false;
+        undefine buffer[slot + 1].kind;
+        undefine buffer[slot + 1].address;
+        undefine buffer[slot + 1].key;
+        undefine buffer[slot + 1].bucket;
+      end;
+    end;
   end;
 end;
 
@@ -393,7 +395,6 @@ begin
   undefine result[tag].address;
   undefine result[tag].first;
   undefine result[tag].pred;
-  undefine result[tag].next;
 end;
 
 procedure clear_read(var stage: read_stage);
@@ -409,6 +410,7 @@ end;
 procedure clock(offer: boolean; offered: request; response_ready: boolean);
 var
   hit_seen: boolean;
+  yield: boolean;
   walk_end: boolean;
   enter: boolean;
   continue_read: boolean;
@@ -439,9 +441,10 @@ begin
   -- walker
   hit_seen := walk.valid
             & (result[walk.tag].hit | (compare.valid & compare.tag = walk.tag & compare.hit));
+  yield := forall slot: buffer_index do buffer[slot].valid end;
   walk_end := walk.valid & walk.second & (walk.done | hit_seen);
-  enter := rows.valid & (!walk.valid | walk_end);
-  continue_read := walk.valid & !walk_end & !walk.done & !hit_seen;
+  enter := rows.valid & (!walk.valid | walk_end) & !yield;
+  continue_read := walk.valid & !walk_end & !walk.done & !hit_seen & !yield;
   issue := false;
   if enter then
     issue_kind := walked(rows.req.op);
@@ -536,11 +539,6 @@ begin
       else
         hit.pred := compare.pred;
       end;
-      if isundefined(compare.next) then
-        undefine hit.next;
-      else
-        hit.next := compare.next;
-      end;
     end;
     new_row := tail.row;
 
@@ -552,7 +550,7 @@ begin
             ends.head := 0;
             ends.tail := 0;
           else
-            ends.head := hit.next;
+            ends.head := next_pointer[searched][hit.address];
           end;
         elsif hit.address = ends.tail then
           ends.tail := hit.pred;
@@ -561,7 +559,7 @@ begin
           unlink.valid := true;
           unlink.kind := searched;
           unlink.address := hit.pred;
-          unlink.data := hit.next;
+          unlink.data := next_pointer[searched][hit.address];
         end;
       end;
       if new_command[searched].valid then
@@ -652,11 +650,6 @@ begin
     else
       result[old_compare.tag].pred := old_compare.pred;
     end;
-    if isundefined(old_compare.next) then
-      undefine result[old_compare.tag].next;
-    else
-      result[old_compare.tag].next := old_compare.next;
-    end;
   end;
   if decision then
     clear_result(1);
@@ -734,11 +727,6 @@ begin
     else
       compare.pred := old_entry.pred;
     end;
-    if old_read.valid & old_read.tag = old_entry.tag then
-      compare.next := old_read.address;
-    else
-      undefine compare.next;
-    end;
   else
     compare.valid := false;
     undefine compare.tag;
@@ -746,7 +734,6 @@ begin
     undefine compare.address;
     undefine compare.first;
     undefine compare.pred;
-    undefine compare.next;
   end;
 
   if start then
@@ -945,14 +932,12 @@ begin
   undefine compare.address;
   undefine compare.first;
   undefine compare.pred;
-  undefine compare.next;
   for tag: tag_bit do
     result[tag].hit := false;
     undefine result[tag].address;
     undefine result[tag].first;
     undefine result[tag].pred;
-    undefine result[tag].next;
-  end;
+    end;
   tail.valid := false;
   undefine tail.req;
   undefine tail.row;

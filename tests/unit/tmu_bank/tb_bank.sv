@@ -284,6 +284,15 @@ module tb_bank;
     end
   end
 
+  // write buffer coverage
+  int both_slots = 0;
+
+  always @(posedge core_clk) begin
+    if (u_bank.buffer_valid == 2'b11) begin
+      both_slots++;
+    end
+  end
+
   // response and statistics checks
   always @(posedge core_clk) begin
     if (rst_n && rsp_valid && rsp_ready) begin
@@ -466,12 +475,18 @@ module tb_bank;
     add_insert(3000, 21);
     run(list);
     list.delete();
-    add_header(3100, 22);
+    add_header(3101, 22);
     add_header(3100, 22);
     add_header(3100, 23);
     add_insert(3100, 22);
-    add_insert(3100, 22);
+    add_insert(3101, 22);
     add_insert(3100, 23);
+    run(list);
+    list.delete();
+    for (int bucket = 26; bucket < 30; bucket++) begin
+      add_insert(3400 + bucket, bucket);
+      add_insert(3500 + bucket, bucket);
+    end
     run(list);
     list.delete();
     add_insert(3200, 24);
@@ -483,6 +498,7 @@ module tb_bank;
     add_header(3200, 24);
     add_header(3201, 25);
     run(list);
+    $display("write buffer: both slots held in %0d cycles so far", both_slots);
     check_tables("after directed pairs");
 
     // long lists: forty postings in one bucket, matched out of order
@@ -591,6 +607,7 @@ module tb_bank;
       fail("responses missing at the end");
     end
 
+    $display("write buffer: both slots held in %0d cycles", both_slots);
     $display("responses %0d, headers queued %0d, postings queued %0d, postings dropped %0d",
              responses_seen, seen_hdr_queued, seen_ins_queued, seen_ins_dropped);
     if (errors != 0) begin
