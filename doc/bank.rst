@@ -536,7 +536,10 @@ next-pointer word and every written entry through the debug port.
      - accepted in 127 cycles
    * - both stores full, rejects and drops, then drained
      - pass
-   * - 60 debug reads during 600 back-to-back requests
+   * - 60 debug reads during 600 back-to-back requests on one-entry lists
      - worst 4 cycles from acceptance to answer
+   * - 20 debug reads during 200 headers walking two-entry lists, which keep
+       the bucket and posted RAMs busy
+     - worst 11 cycles, served through the hold-off
    * - whole run
-     - 2,238 responses, 0 mismatches, fault run fails as it should
+     - 2,510 responses, 0 mismatches, fault run fails as it should

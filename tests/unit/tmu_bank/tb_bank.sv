@@ -597,6 +597,40 @@ module tb_bank;
     settle();
     check_tables("after traffic with debug reads");
 
+    // debug reads while two-entry walks keep the bucket and posted rams busy
+    list.delete();
+    for (int bucket = 150; bucket < 190; bucket++) begin
+      add_insert(9000 + bucket, bucket);
+      add_insert(9300 + bucket, bucket);
+    end
+    run(list);
+    list.delete();
+    for (int index = 0; index < 200; index++) begin
+      add_header(9600 + index, 150 + index % 40);
+    end
+    foreach (list[index]) begin
+      source.push_back(list[index]);
+    end
+    debug_worst = 0;
+    for (int index = 0; index < 20; index++) begin
+      debug_read(3'(index % 2), 150 + index, data);
+    end
+    $display("debug reads under two-entry walks: worst %0d cycles from acceptance to response", debug_worst);
+    if (debug_worst > 16) begin
+      fail("debug read not served within 16 cycles under two-entry walks");
+    end
+    settle();
+    list.delete();
+    for (int bucket = 150; bucket < 190; bucket++) begin
+      add_header(9000 + bucket, bucket);
+      add_header(9300 + bucket, bucket);
+    end
+    for (int index = 0; index < 200; index++) begin
+      add_insert(9600 + index, 150 + index % 40);
+    end
+    run(list);
+    check_tables("after debug reads under two-entry walks");
+
     // statistics
     if (seen_hdr_queued != expected_hdr_queued || seen_ins_queued != expected_ins_queued
         || seen_ins_dropped != expected_ins_dropped) begin
