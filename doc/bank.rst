@@ -416,6 +416,37 @@ to 256. ``init_done`` and ``req_ready`` rise together, 257 cycles after the
 first cycle with ``rst_n`` high. The list RAMs are not cleared. A reset drops
 every request and response in the bank.
 
+Size and timing
+---------------
+
+The figures below come from synthesis of ``tmu_bank`` alone with the project's
+mapping (SS libraries, 1,250 ps) and OpenSTA on the unplaced netlist with
+ideal clocks and no wires, so they are estimates until the bank is placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - standard cells
+     - 31,343 (7,320 um2 with the macros)
+   * - flops
+     - 5,967, of which 4,096 are next pointers
+   * - clock gates
+     - 512
+   * - worst internal path (tail request to the bucket RAM write data)
+     - 596 ps slack
+   * - walker next-pointer mux to the list RAM address
+     - 625 ps slack
+   * - ``rsp_ready`` (750 ps input delay) to the response queue enables
+     - 198 ps slack
+
+Most of the logic is the four 256:1 next-pointer read ports (walk and free,
+one of each per store) and the write decoders. The walk port of each store
+can not be shared with its free port, because a writeback needs the free port
+in the same cycle as the next walk reads through the walk port.
+
 Pipeline model
 --------------
 

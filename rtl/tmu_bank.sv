@@ -264,7 +264,7 @@ module tmu_bank
   // walker
   row_t       row_current;
   list_ends_t entering_list;
-  list_ends_t walking_list;
+  entry_t     walking_tail;
   logic       hit_seen;
   logic       walk_end;
   logic       enter;
@@ -278,7 +278,7 @@ module tmu_bank
 
   assign row_current = row_fresh ? bucket_read_data : row_word;
   assign entering_list = row_list(row_current, row_op);
-  assign walking_list = row_list(walk_row, walk_op);
+  assign walking_tail = walk_op ? walk_row[31:24] : walk_row[15:8];
   assign walk_next = links_walk_next[walk_op];
   assign holdoff = debug_valid && (debug_wait == 4'(DEBUG_PATIENCE));
   assign yield = &buffer_valid;
@@ -609,7 +609,7 @@ module tmu_bank
     end else if (continue_read) begin
       walk_second <= 1'b1;
       walk_address <= walk_next;
-      walk_done <= walk_next == walking_list.tail;
+      walk_done <= walk_next == walking_tail;
     end else if (walk_valid) begin
       walk_second <= 1'b1;
     end
