@@ -444,7 +444,7 @@ ideal clocks and no wires, so they are estimates until the bank is placed.
 
 Most of the logic is the four 256:1 next-pointer read ports (walk and free,
 one of each per store) and the write decoders. The walk port of each store
-can not be shared with its free port, because a writeback needs the free port
+cannot be shared with its free port, because a writeback needs the free port
 in the same cycle as the next walk reads through the walk port.
 
 Pipeline model
