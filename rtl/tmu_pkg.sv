@@ -1,7 +1,7 @@
 package tmu_pkg;
 
   // sizing
-  localparam int NUM_BANKS = 4;
+  localparam int NUM_BANKS = 3;
   localparam int SCAN_CHAINS = 2 * NUM_BANKS + 4;
   localparam int BANK_SCAN_CHAINS = 2;
   localparam int BANK_INDEX_BITS = (NUM_BANKS > 1) ? $clog2(NUM_BANKS) : 1;
