@@ -255,6 +255,10 @@ timing is exact and matching is not modelled.
      - Pass. Latency 8 for the idle hit, h1 and h3, 10 for h2.
        509 flagged commands in the random run, all at 8.
 
+The ``sizes`` target runs the three benches again at three and at five banks,
+from a copy of ``tmu_pkg`` with ``NUM_BANKS`` changed. All pass. The sustained
+header rate is 0.999 per cycle at three banks and 1.000 at five.
+
 The ``faults`` target reruns the benches with the design broken on purpose
 through ``force`` (``req_first`` always set, the grant stuck on headers,
 flagged priority removed) and passes only when each run fails with the

@@ -12,9 +12,9 @@ COLLECT_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_collect
 CORE_PATH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv \
   $(RTL)/tmu_collect.sv tb_bank_model.sv
 
-.PHONY: all run faults clean
+.PHONY: all run faults sizes clean
 
-all: run faults
+all: run faults sizes
 
 $(BUILD)/dispatch/tb_dispatch: $(DISPATCH_SOURCES) tb_dispatch.sv
 	verilator $(VERILATOR_FLAGS) --top-module tb_dispatch -Mdir $(BUILD)/dispatch -o tb_dispatch $^
@@ -42,5 +42,27 @@ faults: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_
 	grep -q "latency is not 8" $(BUILD)/fault_core_path.log
 	@echo "every fault run failed as it should"
 
+# the same benches at three and five banks, from a copy of the package
+SIZES := 3 5
+
+$(BUILD)/banks%/tmu_pkg.sv: $(RTL)/tmu_pkg.sv
+	mkdir -p $(dir $@)
+	sed 's/localparam int NUM_BANKS = [0-9]*;/localparam int NUM_BANKS = $*;/' $< > $@
+	grep -q "NUM_BANKS = $*;" $@
+
+$(BUILD)/banks%/tb_dispatch: $(BUILD)/banks%/tmu_pkg.sv $(filter-out $(RTL)/tmu_pkg.sv,$(DISPATCH_SOURCES)) tb_dispatch.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_dispatch -Mdir $(BUILD)/banks$*/dispatch -o ../tb_dispatch $^
+
+$(BUILD)/banks%/tb_collect: $(BUILD)/banks%/tmu_pkg.sv $(filter-out $(RTL)/tmu_pkg.sv,$(COLLECT_SOURCES)) tb_collect.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_collect -Mdir $(BUILD)/banks$*/collect -o ../tb_collect $^
+
+$(BUILD)/banks%/tb_core_path: $(BUILD)/banks%/tmu_pkg.sv $(filter-out $(RTL)/tmu_pkg.sv,$(CORE_PATH_SOURCES)) tb_core_path.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_core_path -Mdir $(BUILD)/banks$*/core_path -o ../tb_core_path $^
+
+sizes: $(foreach n,$(SIZES),$(BUILD)/banks$(n)/tb_dispatch $(BUILD)/banks$(n)/tb_collect $(BUILD)/banks$(n)/tb_core_path)
+	for n in $(SIZES); do \
+	  $(BUILD)/banks$$n/tb_dispatch && $(BUILD)/banks$$n/tb_collect && $(BUILD)/banks$$n/tb_core_path || exit 1; \
+	done
+
 clean:
-	rm -rf $(BUILD)/dispatch $(BUILD)/collect $(BUILD)/core_path
+	rm -rf $(BUILD)/dispatch $(BUILD)/collect $(BUILD)/core_path $(BUILD)/banks3 $(BUILD)/banks5

@@ -66,7 +66,9 @@ module tb_collect;
     logic [DMA_COMMAND_BITS-1:0] data;
   } response_t;
 
-  response_t source [NUM_BANKS][$];
+  // queue arrays are sized to a power of two, since Verilator 5.046 mixes up the queues of a
+  // three or five element array
+  response_t source [8][$];
   logic      random_full;
   logic      fault_priority;
 
@@ -98,7 +100,7 @@ module tb_collect;
   end
 
   // scoreboard
-  response_t accepted [NUM_BANKS][$];
+  response_t accepted [8][$];
   logic [NUM_BANKS-1:0] presented_before;
   int  written_count;
   int  expected_count;

@@ -182,6 +182,9 @@ module tb_core_path;
 
   task automatic send_header(input int bank, output int slot);
     logic [KEY_BITS-1:0] key;
+    if (bank >= NUM_BANKS) begin
+      $fatal(1, "no bank %0d", bank);
+    end
     do begin
       key = {$urandom(), $urandom()};
     end while (bank >= 0 && bank_of_key(key) != bank);

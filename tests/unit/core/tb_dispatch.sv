@@ -129,7 +129,9 @@ module tb_dispatch;
     longint                  arrival_cycle;
   } expected_t;
 
-  expected_t expected [NUM_BANKS][$];
+  // queue arrays are sized to a power of two, since Verilator 5.046 mixes up the queues of a
+  // three or five element array
+  expected_t expected [8][$];
   string     arrival_log;
   longint    last_arrival_cycle;
   int        arrivals;
@@ -228,6 +230,9 @@ module tb_dispatch;
   // stimulus
   function automatic logic [KEY_BITS-1:0] key_for_bank(input int bank);
     logic [KEY_BITS-1:0] key;
+    if (bank >= NUM_BANKS) begin
+      $fatal(1, "no bank %0d", bank);
+    end
     do begin
       key = {$urandom(), $urandom()};
     end while (bank >= 0 && bank_of_key(key) != bank);
@@ -324,21 +329,21 @@ module tb_dispatch;
 
     // head-of-line stall on a full queue
     bank_every_cycle = 1'b0;
-    bank_blocked[2] = 1'b1;
-    for (int index = 0; index < 7; index++) begin
-      header_source.push_back(make_header(2));
+    bank_blocked[NUM_BANKS - 2] = 1'b1;
+    for (int index = 0; index < QUEUE_DEPTH + 3; index++) begin
+      header_source.push_back(make_header(NUM_BANKS - 2));
     end
-    header_source.push_back(make_header(3));
+    header_source.push_back(make_header(NUM_BANKS - 1));
     repeat (40) @(negedge core_clk);
-    if (expected[3].size() != 0) begin
+    if (expected[NUM_BANKS - 1].size() != 0) begin
       fail("request behind a stalled head reached its bank early");
     end
     if (header_source.size() != 2) begin
       fail($sformatf("%0d headers left in the fifo during the stall, expected 2", header_source.size()));
     end
-    $display("stall: %0d headers read with bank 2 blocked, %0d left in the fifo", 8 - header_source.size(),
-             header_source.size());
-    bank_blocked[2] = 1'b0;
+    $display("stall: %0d headers read with bank %0d blocked, %0d left in the fifo",
+             QUEUE_DEPTH + 4 - header_source.size(), NUM_BANKS - 2, header_source.size());
+    bank_blocked[NUM_BANKS - 2] = 1'b0;
     settle(100);
 
     // sustained rate, random keys, headers only
