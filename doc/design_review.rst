@@ -40,12 +40,16 @@ planned means that the run has not yet been made.
        read on one edge, and A's list write meets B's list reads. Moving the
        write later makes B compare against an entry not yet written, so a
        header and its posting both wait for good.
-     - Fixed access slots whatever the outcome, speculative write of a new
-       entry at the free-list head, a one-entry write buffer that forwards to
-       reads, and a bypass of bucket row, next pointers and new entry to a
-       follower on the same bucket.
-     - Murphi model of the bank pipeline (``make model``), ``test=collide``
-     - planned
+     - The writeback has a fixed slot after the walk whatever the outcome.
+       New entries wait in a two-slot write buffer that drains into idle RAM
+       cycles, and the walker yields when both slots are full. A request on
+       the same bucket as one in flight or in the buffer does not start until
+       that one is written back. This replaces the planned bypass and
+       forwarding.
+     - Murphi model of the bank pipeline (*Models*, *Match bank*), bank unit
+       testbench, ``test=collide``
+     - model run at two sizes with no error, bank unit testbench run,
+       ``test=collide`` planned
    * - R3
      - H
      - A wildcard posting rejected before its slot is written leaves the
@@ -153,7 +157,8 @@ planned means that the run has not yet been made.
        to 50,000 cells.
      - First synthesis, cell counts per level and the ``NUM_BANKS``
        decision recorded in ``runs/``
-     - planned
+     - synthesis run, 31,343 cells per bank, ``NUM_BANKS`` set to 3, record
+       in ``runs/`` not yet written
    * - R13
      - M
      - 526 flop-driven SRAM inputs against 50 ps macro hold, the

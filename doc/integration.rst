@@ -108,7 +108,7 @@ Scan
 ----
 
 The block has ``SCAN_CHAINS`` = 2 x ``NUM_BANKS`` + 4 chains on
-``scan_in`` and ``scan_out``, 12 at four banks. In shift mode ``test_mode``
+``scan_in`` and ``scan_out``, 10 at three banks. In shift mode ``test_mode``
 is 1 and ``scan_en`` is 1, scan_clk drives every flop and macro clock, and
 each reset synchronizer is bypassed by its port reset. In functional mode
 both ``test_mode`` and ``scan_en`` are 0.

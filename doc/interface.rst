@@ -3,7 +3,7 @@ Akutan-TMU interface
 
 This document defines what is seen at the ports and registers of ``tmu_top``.
 A testbench needs nothing else to check the block. Figures marked
-``NUM_BANKS`` scale with the bank count, which is 4 in the present build.
+``NUM_BANKS`` scale with the bank count, which is 3 in the present build.
 
 Every valid and ready pair transfers one word on a rising edge of the port's
 clock at which both are high. The block holds an output word and its valid
@@ -185,7 +185,7 @@ South edge
    * - ``scan_in[SCAN_CHAINS-1:0]``
      - in
      - 4.5 ns
-     - chain inputs, ``SCAN_CHAINS`` = 2 x ``NUM_BANKS`` + 4
+     - chain inputs, ``SCAN_CHAINS`` = 2 x ``NUM_BANKS`` + 4 (10)
    * - ``scan_out[SCAN_CHAINS-1:0]``
      - out
      - 4.5 ns
@@ -306,7 +306,7 @@ Matching
 The routing of a key is fixed. The hash ``h`` is CRC-16/CCITT over the 56 key
 bits, key bit 55 first, with polynomial 0x1021, initial value 0x0000, no
 reflection and no final XOR. The bucket is ``h[7:0]`` and the bank is
-``h[15:8]`` modulo ``NUM_BANKS`` (``h[9:8]`` at four banks).
+``h[15:8]`` modulo ``NUM_BANKS``.
 
 ``tmu_dispatch`` takes at most one request per core cycle, either a header from
 the header FIFO or a released posting. When both are waiting it alternates
@@ -427,7 +427,7 @@ cleared by a core reset and by ``stats_clear``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x544D_0000 plus ``NUM_BANKS`` (0x544D_0004)
+     - 0x544D_0000 plus ``NUM_BANKS`` (0x544D_0003)
    * - 0x004
      - ``CTRL``
      - RW
@@ -523,7 +523,9 @@ bank again and returns one quarter of it. The select field chooses the word.
      - next pointers of entry ``index`` and the free-list heads and counts
 
 The layouts of the bucket row and of select 3 are given in *Match bank*.
-Select values 4 to 7 return 0.
+Select values 4 to 7 return 0. An entry keeps its last word when it is freed,
+and an entry never written since power-up reads as an unspecified value. A
+list that becomes empty has its head and tail fields set to 0.
 
 APB accesses
 ------------
@@ -577,9 +579,12 @@ Where requests meet
    * - APB read of a counter during traffic
      - As a host read.
    * - APB debug read during traffic
-     - Each ``DEBUG_DATA`` read returns the word as it was in one core cycle
-       during the access. The four quarters are fetched separately, so under
-       traffic they may come from different versions of the word.
+     - Each ``DEBUG_DATA`` read returns the word as the matching rules give it
+       after some prefix of the requests the bank has accepted. The four
+       quarters are fetched separately, so under traffic they may come from
+       different prefixes. Once a bank has accepted no request for 800 core
+       cycles with the DMA path flowing, every debug read returns the exact
+       value.
    * - ``stats_clear`` and a counted event in one core cycle
      - The event is cleared with the rest and is not counted.
    * - posting to a full slot

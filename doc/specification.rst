@@ -12,8 +12,9 @@ parser-to-DMA receive bus also crosses the block through two register stages.
 
 The block is built on ASAP7 as one top level (``tmu_top``) that contains
 ``NUM_BANKS`` copies of a hardened match bank (``tmu_bank``). ``NUM_BANKS`` is
-set in ``tmu_pkg``. It is 4 as planned, and the first synthesis may set it to
-3 or 5, with throughput in proportion (Akutan-TMU requirements, Function).
+set in ``tmu_pkg``. Four were planned and 3 to 5 are allowed, with throughput
+in proportion (Akutan-TMU requirements, Function). The first synthesis set it
+to 3 (see Size).
 Everything seen at the ports and registers is specified in *Akutan-TMU
 interface*, and that document is the one to verify from.
 
@@ -119,19 +120,20 @@ section Matching.
 Pipeline and throughput
 -----------------------
 
-Every bank input is registered at the bank edge and every bank output comes
-from a bank register. The bank's bucket RAM is single-ported and needs one
+Every bank input except ``rsp_ready`` is registered at the bank edge, and
+every bank output comes from a bank register. The bank's bucket RAM is single-ported and needs one
 read and one write per request, so a bank accepts a new request every two core
 cycles while the lists it walks are at most two entries deep. Every entry
-walked beyond that costs one more cycle. Each RAM access has a fixed slot
-counted from the start of the request, whatever the outcome, and a new entry is
-written speculatively into the head of the free list it would take. A request
-that follows another to the same bucket receives the bucket row, the next
-pointers and the new entry through a bypass. The bank pipeline is described in
+walked beyond that costs one more cycle. The writeback of a request has a
+fixed slot three edges after its last walk read, whatever the outcome. A new
+list entry waits in a two-slot write buffer until its RAM has an idle cycle. A
+request on the same bucket as one still in flight, or as an entry still in the
+write buffer, does not start until that one has been written back, so no
+forwarding between requests is needed. The bank pipeline is described in
 *Match bank*.
 
-With four banks taking one request every two cycles, the capacity is twice the
-dispatch rate of one request per core cycle. The request queues absorb the
+With three banks taking one request every two cycles, the capacity is 1.5
+times the dispatch rate of one request per core cycle. The request queues absorb the
 bursts that random keys put on one bank. Their depth is ``QUEUE_DEPTH`` in
 ``tmu_pkg``, 4, the smallest at which the throughput model of random keys
 sustains 0.995 requests per cycle at three and at four banks (run record
@@ -139,7 +141,9 @@ sustains 0.995 requests per cycle at three and at four banks (run record
 area decision.
 
 The first-entry schedule below is the path of a header whose bank queue is
-empty and whose key matches the first posted entry in its bucket.
+empty and whose key matches the first posted entry in its bucket. A header on
+the same bucket as a request still in its bank does not meet it, because it
+waits for that request's writeback.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +187,8 @@ holds when all of these are true:
 * the header's bank queue is empty and the bank is ready when the header
   reaches the head of the dispatcher, so the request bypasses the queue and
   carries ``req_first``,
+* no request on the same bucket is in flight in the bank or its write
+  buffer,
 * the match is found at the first entry of the posted list,
 * the DMA FIFO is not full.
 
@@ -218,9 +224,8 @@ with its long side east to west, sized for 52% starting utilization
 Size
 ~~~~
 
-The outline is derived from the instance area. The figures below are the
-estimate before synthesis. The first synthesis replaces them, and the
-outline is fixed at RTL freeze.
+The outline was derived from the planned instance area before synthesis and
+is kept at RTL freeze if the first synthesis still fits it.
 
 .. list-table::
    :header-rows: 1
@@ -229,34 +234,40 @@ outline is fixed at RTL freeze.
    * - Item
      - Cells
      - Area (um²)
-   * - bank standard cells, after scan and repair
+   * - bank standard cells, planned after scan and repair
      - 12,500
      - 3,250
    * - bank macros: 2 fakeram_256x128 (16.72 x 84 um), 1 fakeram7_256x34
        (8.93 x 42 um)
      -
      - 3,184
-   * - top standard cells (about 5,000 flops)
+   * - top standard cells (about 5,000 flops), planned
      - 11,000
      - 2,800
    * - top macros: 1 fakeram_256x128, 2 fakeregfile_64x64 (8.36 x 28 um),
        4 fakeregfile_32x46 (6.08 x 16.8 um)
      -
      - 2,281
-   * - total at four banks
+   * - total at four banks, planned
      - 61,000
      - 30,817
 
 Utilization counts every standard cell at both levels and the macros over
-the core area. At 52% the core needs 30,817 / 0.52 = 59,263 um², which at
-1.4:1 is 288.0 x 205.7 um. Rounded to the placement grid (0.054 um sites,
-0.27 um rows) with a 1.08 um margin, the die is 290.304 x 207.36 um and the
-core 288.14 x 205.20 um, 52.1% at the estimate. The sign-off placement
+the core area. At 52% the planned area needs 30,817 / 0.52 = 59,263 um² of
+core, which at 1.4:1 is 288.0 x 205.7 um. Rounded to the placement grid
+(0.054 um sites, 0.27 um rows) with a 1.08 um margin, the die is
+290.304 x 207.36 um and the core 288.14 x 205.20 um. The sign-off placement
 figure counts a bank by its outline, so the project's utilization script
 measures the flat figure.
 
-The estimate at four banks is above the requirement's figure of about 50,000
-cells, which is why the first synthesis sets ``NUM_BANKS``.
+The first synthesis gave 31,343 cells for a bank, 4,136 um² of cells and
+7,320 um² with its macros, and about 34,000 cells for the top. Four banks came
+to about 158,000 cells, far above the requirement's estimate of about 50,000,
+so ``NUM_BANKS`` was set to 3, the smallest count allowed. Three banks at
+7,320 um² and a top of about 6,800 um² with its macros come to about
+28,800 um², 49% of the core before scan and repair, so the outline is kept.
+The next-pointer structure dominates the bank (see *Match bank*, Size and
+timing).
 
 Banks, band and channel
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,8 +310,9 @@ The sizes follow from the macros and the core:
 
 * A bank is one 84 um macro high plus 4.3 um between the macros and the port
   edge for the pin and halo rows, 88.56 um in all (328 rows). The three
-  macros take 3,184 um² of the 9,392 um² outline, and the remaining
-  6,208 um² hold 3,250 um² of cells, about 52% at the estimate.
+  macros take 3,184 um² of the 9,392 um² outline. The remaining 6,208 um²
+  were planned for 3,250 um² of cells (52%), and the first synthesis puts
+  4,136 um² there (67%) before scan and repair.
 * The band is what two bank rows leave of the core height,
   205.20 - 2 x 88.56 = 28.08 um. The 16.8 um FIFO macros fit upright in it
   with their halos and a few cell rows beside them.
@@ -315,8 +327,8 @@ The sizes follow from the macros and the core:
   channel. The two pass-through stages sit at opposite ends of the band, so
   the stage-to-stage path is long and clears hold without buffers.
 
-With three banks, the south row keeps its west bank and the channel widens
-into the place of the other.
+With three banks, as built, the south row keeps its west bank and the
+south-east corner is left to the channel, which widens into it.
 
 Pins
 ~~~~
@@ -344,7 +356,7 @@ Pins
      - M6, 0.31 um average
    * - south
      - 76, under the channel
-     - 120
+     - 116
      - M5, 0.63 um average, with apb_clk, scan_clk and the resets
 
 Layers and power grid
@@ -430,7 +442,7 @@ modes (Akutan-TMU requirements, Targets). The top tree reaches each bank clock
 pin early by the bank's own insertion delay, which the bank's timing views
 give. The clock pins are placed where the trees start: core_clk and hif_clk
 side by side at the centre of the north edge, with their trees coming down
-the channel to the band and the four bank clock pins, and pkt_clk at the
+the channel to the band and the bank clock pins, and pkt_clk at the
 centre of the west edge with a trunk along the band to its east end.
 
 An RVT tree is estimated at 365 to 385 ps at SS before the 45 to 53 ps of a
@@ -446,7 +458,8 @@ The static IR drop limit of 3% per rail is shared between the levels because
 their drops add. The top takes 2.0% and each bank 1.0%. The analysis uses the
 macro powers of the requirements: 2.0 mW per fakeram_256x128, 0.8 mW per
 fakeram7_256x34 and 0.6 mW per two-clock macro. A bank's macros draw 4.8 mW
-and the top's 5.6 mW, 24.8 mW for 19 macros at four banks.
+and the top's 5.6 mW, 20.0 mW for 16 macros at three banks (24.8 mW for 19
+at four).
 
 Register groups that change rarely are clock-gated through
 ``tmu_clock_gate``, whose test enable is ``scan_en``. These are the bank
@@ -462,8 +475,8 @@ Test
 
 The block is full scan. Every flop becomes a scan flop (SDFHx1) after the
 floorplan placement, and the chains are stitched by location after global
-placement. The top has ``SCAN_CHAINS`` = 2 x ``NUM_BANKS`` + 4 chains, 12 at
-four banks. Each bank has two chains of its own, which leave through the
+placement. The top has ``SCAN_CHAINS`` = 2 x ``NUM_BANKS`` + 4 chains, 10 at
+three banks. Each bank has two chains of its own, which leave through the
 bank's ``scan_in[1:0]`` and ``scan_out[1:0]`` and are joined to top ports at
 the top. The four top chains hold the top's flops. Each chain segment holds
 the flops of one domain, and a DLLx1 lockup latch is placed wherever a chain
@@ -505,7 +518,7 @@ during and after each reset is in *Akutan-TMU interface*, section Resets.
      - Lost or kept
    * - core
      - Bank lists and free lists are rebuilt by the init walk, with
-       ``req_ready`` low for about 260 cycles. The three crossing FIFOs clear
+       ``req_ready`` low for 257 cycles after the reset. The three crossing FIFOs clear
        through their handshakes. The reorder buffer clears and ``ingest_en``
        returns to 0. The counters are zeroed by a walk over 256 rows.
        Statistics and registers return to their reset values.

@@ -29,8 +29,9 @@ Testbench runs
        of each select. Prints ``FIGURE hit_latency_cycles``.
    * - ``test=collide``
      - Back-to-back headers and postings on one key and one bucket, header
-       and insert of one key in one core cycle, followers on one bucket and
-       lists longer than two entries.
+       and insert of one key in one core cycle, followers on one bucket,
+       lists longer than two entries, and the three counterexample cases
+       listed in *Match bank*, Pipeline model.
    * - ``test=full``
      - Filling the unexpected store (no-buffer commands with the reserved
        address, ``STAT_HDR_DROPPED``) and the posted store
