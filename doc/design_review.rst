@@ -28,7 +28,7 @@ planned means that the run has not yet been made.
      - Dispatch is in order into banks that take one request every four
        cycles and have no queue. Random keys then give 0.48 to 0.72 requests
        per cycle at four banks against the required one.
-     - A request queue per bank, 4 to 8 deep and bypassed when empty. A bank
+     - A request queue per bank, 4 deep and bypassed when empty. A bank
        accepts a request every two cycles for lists up to two deep.
      - Throughput model of random keys (run record *Request queue depth*),
        ``test=workload`` (``ops_per_kcycle``, goal ``throughput_ratio``)
