@@ -3,6 +3,7 @@
  "files": [
   "rtl/tmu_pkg.sv",
   "rtl/tmu_bank.sv",
+  "rtl/tmu_bank_links.sv",
   "rtl/tmu_sram_256x128.sv",
   "rtl/tmu_sram_256x34.sv",
   "rtl/tmu_clock_gate.sv"

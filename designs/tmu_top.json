@@ -5,6 +5,7 @@
   "rtl/tmu_apb.sv",
   "rtl/tmu_apb_core.sv",
   "rtl/tmu_bank.sv",
+  "rtl/tmu_bank_links.sv",
   "rtl/tmu_clock_gate.sv",
   "rtl/tmu_clock_mux.sv",
   "rtl/tmu_clock_reset.sv",
