@@ -11,6 +11,7 @@ module tmu_collect
   input  logic [NUM_BANKS-1:0]                        rsp_first,
   input  logic [NUM_BANKS-1:0][RING_BITS-1:0]         rsp_ring,
   input  logic [NUM_BANKS-1:0][DMA_COMMAND_BITS-1:0]  rsp_data,
+  input  logic [NUM_BANKS-1:0]                        req_first_taken,
 
   output logic                                        dma_write,
   output logic [DMA_COMMAND_BITS-1:0]                 dma_data,
@@ -41,26 +42,38 @@ module tmu_collect
     end
   end
 
+  // first-entry schedule, a hit is registered by its bank five edges after the request
+  localparam int HIT_EDGES = 5;
+
+  logic [HIT_EDGES:0][NUM_BANKS-1:0] schedule;
+  logic [NUM_BANKS-1:0]              due;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      schedule <= '0;
+    end else begin
+      schedule <= {schedule[HIT_EDGES-1:0], req_first_taken};
+    end
+  end
+
+  assign due = schedule[HIT_EDGES];
+
   // flagged response, written straight through
   logic [NUM_BANKS-1:0]       flagged;
-  logic [NUM_BANKS-1:0]       flagged_win;
   logic                       flagged_any;
   logic [BANK_INDEX_BITS-1:0] flagged_bank;
 
-  // only a response in its first cycle on the port counts as flagged, which keeps one old flagged
-  // response held through a full fifo from taking the slot of a new one
+  // a late flagged response is treated as any other, so that two flagged responses never meet,
+  // and a response refused in its own slot may not take the slot of a later request
   logic [NUM_BANKS-1:0] refused;
 
-  assign flagged = rsp_valid & rsp_first & ~refused & {NUM_BANKS{!dma_full}};
+  assign flagged = rsp_valid & rsp_first & due & ~refused & {NUM_BANKS{!dma_full}};
   assign flagged_any = |flagged;
 
   always_comb begin
-    flagged_win = '0;
     flagged_bank = '0;
-    for (int b = NUM_BANKS - 1; b >= 0; b--) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
       if (flagged[b]) begin
-        flagged_win = '0;
-        flagged_win[b] = 1'b1;
         flagged_bank = BANK_INDEX_BITS'(b);
       end
     end
@@ -110,7 +123,7 @@ module tmu_collect
   assign dma_data = written.data;
 
   // a flagged response is taken even when its bank's buffer is occupied
-  assign rsp_ready = ~held_valid | flagged_win;
+  assign rsp_ready = ~held_valid | flagged;
 
   // per-bank buffers
   logic [NUM_BANKS-1:0] accepted;
@@ -131,7 +144,7 @@ module tmu_collect
     end
   end
 
-  assign hold = accepted & ~flagged_win;
+  assign hold = accepted & ~flagged;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_buffer
     logic      buffer_clk;
@@ -170,7 +183,7 @@ module tmu_collect
   // flagged latency
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_first_check
     assert property (@(posedge core_clk) disable iff (!rst_n)
-        rsp_valid[b] && rsp_first[b] && !dma_full && !refused[b]
+        rsp_valid[b] && rsp_first[b] && due[b] && !refused[b] && !dma_full
         |-> dma_write && (dma_data == rsp_data[b]))
       else $error("flagged response of bank %0d not written at the next edge", b);
   end

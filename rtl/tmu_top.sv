@@ -250,6 +250,7 @@ module tmu_top
     .rsp_first           (rsp_first),
     .rsp_ring            (rsp_ring),
     .rsp_data            (rsp_data),
+    .req_first_taken     (req_valid & req_ready & req_first),
     .dma_write           (dma_write),
     .dma_data            (dma_data),
     .dma_full            (dma_full),

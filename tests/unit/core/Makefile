@@ -11,6 +11,9 @@ DISPATCH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_reques
 COLLECT_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_collect.sv
 CORE_PATH_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv \
   $(RTL)/tmu_collect.sv tb_bank_model.sv
+CORE_BANKS_SOURCES := $(RTL)/tmu_pkg.sv $(RTL)/tmu_clock_gate.sv $(RTL)/tmu_sram_256x128.sv $(RTL)/tmu_sram_256x34.sv \
+  $(RTL)/macros/fakeram_256x128.sv $(RTL)/macros/fakeram7_256x34.sv $(RTL)/tmu_bank_links.sv $(RTL)/tmu_bank.sv \
+  $(RTL)/tmu_request_queue.sv $(RTL)/tmu_dispatch.sv $(RTL)/tmu_collect.sv
 
 .PHONY: all run faults sizes clean
 
@@ -25,10 +28,15 @@ $(BUILD)/collect/tb_collect: $(COLLECT_SOURCES) tb_collect.sv
 $(BUILD)/core_path/tb_core_path: $(CORE_PATH_SOURCES) tb_core_path.sv
 	verilator $(VERILATOR_FLAGS) --top-module tb_core_path -Mdir $(BUILD)/core_path -o tb_core_path $^
 
-run: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_path/tb_core_path
+$(BUILD)/core_banks/tb_core_banks: $(CORE_BANKS_SOURCES) tb_core_banks.sv
+	verilator $(VERILATOR_FLAGS) --top-module tb_core_banks -Mdir $(BUILD)/core_banks -o tb_core_banks $^
+
+run: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_path/tb_core_path \
+  $(BUILD)/core_banks/tb_core_banks
 	$(BUILD)/dispatch/tb_dispatch
 	$(BUILD)/collect/tb_collect
 	$(BUILD)/core_path/tb_core_path
+	$(BUILD)/core_banks/tb_core_banks
 
 # each run breaks the design on purpose and must fail
 faults: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_path/tb_core_path
@@ -42,8 +50,8 @@ faults: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_
 	grep -q "latency is not 8" $(BUILD)/fault_core_path.log
 	@echo "every fault run failed as it should"
 
-# the same benches at three and five banks, from a copy of the package
-SIZES := 3 5
+# the same benches at every allowed bank count, from a copy of the package
+SIZES := 3 4 5
 
 $(BUILD)/banks%/tmu_pkg.sv: $(RTL)/tmu_pkg.sv
 	mkdir -p $(dir $@)
@@ -65,4 +73,4 @@ sizes: $(foreach n,$(SIZES),$(BUILD)/banks$(n)/tb_dispatch $(BUILD)/banks$(n)/tb
 	done
 
 clean:
-	rm -rf $(BUILD)/dispatch $(BUILD)/collect $(BUILD)/core_path $(BUILD)/banks3 $(BUILD)/banks5
+	rm -rf $(BUILD)/dispatch $(BUILD)/collect $(BUILD)/core_path $(BUILD)/core_banks $(BUILD)/banks*

@@ -14,6 +14,7 @@ module tb_collect;
   logic [NUM_BANKS-1:0]                       rsp_first;
   logic [NUM_BANKS-1:0][RING_BITS-1:0]        rsp_ring;
   logic [NUM_BANKS-1:0][DMA_COMMAND_BITS-1:0] rsp_data;
+  logic [NUM_BANKS-1:0]                       req_first_taken;
   logic                                       dma_write;
   logic [DMA_COMMAND_BITS-1:0]                dma_data;
   logic                                       dma_full;
@@ -32,6 +33,7 @@ module tb_collect;
     .rsp_first           (rsp_first),
     .rsp_ring            (rsp_ring),
     .rsp_data            (rsp_data),
+    .req_first_taken     (req_first_taken),
     .dma_write           (dma_write),
     .dma_data            (dma_data),
     .dma_full            (dma_full),
@@ -72,25 +74,53 @@ module tb_collect;
   logic      random_full;
   logic      fault_priority;
 
-  // a flagged response starts in at most one bank per cycle
+  // a flagged response is announced by its request and leaves six edges later if the output is free,
+  // otherwise it leaves late behind the queued ones
+  localparam int FLAGGED_EDGES = 6;
+
+  response_t timed [8];
+  int        timed_wait [8];
+  logic      announce_pending [8];
+  logic [NUM_BANKS-1:0] on_time;
+
   always_ff @(posedge core_clk) begin
-    logic flagged_started;
+    logic announced;
     if (!rst_n) begin
       rsp_valid <= '0;
+      req_first_taken <= '0;
+      on_time <= '0;
+      for (int b = 0; b < 8; b++) begin
+        timed_wait[b] = -1;
+      end
     end else begin
-      flagged_started = 1'b0;
+      announced = 1'b0;
+      req_first_taken <= '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (announce_pending[b] && !announced && timed_wait[b] < 0) begin
+          announce_pending[b] = 1'b0;
+          announced = 1'b1;
+          req_first_taken[b] <= 1'b1;
+          timed_wait[b] = FLAGGED_EDGES;
+        end else if (timed_wait[b] > 0) begin
+          timed_wait[b]--;
+        end
+      end
+      on_time <= '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (!rsp_valid[b] || rsp_ready[b]) begin
           rsp_valid[b] <= 1'b0;
-          if (source[b].size() > 0 && !(source[b][0].first && flagged_started)) begin
+          if (timed_wait[b] == 0) begin
             rsp_valid[b] <= 1'b1;
-            rsp_kind[b] <= source[b][0].kind;
-            rsp_first[b] <= source[b][0].first;
-            rsp_ring[b] <= source[b][0].ring;
-            rsp_data[b] <= source[b][0].data;
-            flagged_started |= source[b][0].first;
-            void'(source[b].pop_front());
+            {rsp_kind[b], rsp_first[b], rsp_ring[b], rsp_data[b]} <= timed[b];
+            on_time[b] <= 1'b1;
+            timed_wait[b] = -1;
+          end else if (source[b].size() > 0) begin
+            rsp_valid[b] <= 1'b1;
+            {rsp_kind[b], rsp_first[b], rsp_ring[b], rsp_data[b]} <= source[b].pop_front();
           end
+        end else if (timed_wait[b] == 0) begin
+          source[b].push_back(timed[b]);
+          timed_wait[b] = -1;
         end
       end
       if (random_full) begin
@@ -99,9 +129,16 @@ module tb_collect;
     end
   end
 
+  task automatic send_flagged(input int bank);
+    while (announce_pending[bank] || timed_wait[bank] >= 0) begin
+      @(negedge core_clk);
+    end
+    timed[bank] = make_response(1'b1);
+    announce_pending[bank] = 1'b1;
+  endtask
+
   // scoreboard
   response_t accepted [8][$];
-  logic [NUM_BANKS-1:0] presented_before;
   int  written_count;
   int  expected_count;
   int  match_count;
@@ -118,14 +155,12 @@ module tb_collect;
     int found_bank;
     int found_index;
     if (!rst_n) begin
-      presented_before <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (rsp_valid[b] && rsp_ready[b]) begin
           accepted[b].push_back('{kind: rsp_kind[b], first: rsp_first[b], ring: rsp_ring[b], data: rsp_data[b]});
         end
       end
-      presented_before <= rsp_valid & ~rsp_ready;
 
       if (dma_write && dma_full) begin
         fail("dma_write while dma_full");
@@ -133,7 +168,7 @@ module tb_collect;
 
       // flagged and new, with room in the fifo
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (rsp_valid[b] && rsp_first[b] && !dma_full && !presented_before[b]) begin
+        if (rsp_valid[b] && rsp_first[b] && !dma_full && on_time[b]) begin
           if (!dma_write || dma_data != rsp_data[b]) begin
             fail($sformatf("flagged response of bank %0d not written at once", b));
           end else if (u_dut.held_valid[b]) begin
@@ -246,6 +281,9 @@ module tb_collect;
     for (int b = 0; b < NUM_BANKS; b++) begin
       wait_writes[b] = -1;
     end
+    for (int b = 0; b < 8; b++) begin
+      announce_pending[b] = 1'b0;
+    end
     fault_priority = $test$plusargs("fault_priority");
     if (fault_priority) begin
       force u_dut.flagged_any = 1'b0;
@@ -255,41 +293,49 @@ module tb_collect;
     rst_n = 1'b1;
     repeat (2) @(negedge core_clk);
 
-    // held responses in every bank, then a flagged one behind a held one
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      source[b].push_back(make_response(1'b0));
-      source[b].push_back(make_response(1'b0));
+    // held responses in every bank, then a flagged one while its own bank buffer is occupied
+    for (int attempt = 0; attempt < 8 && flagged_over_held == 0; attempt++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int index = 0; index < 4; index++) begin
+          source[b].push_back(make_response(1'b0));
+        end
+      end
+      repeat (attempt + 2) @(negedge core_clk);
+      send_flagged(1);
+      drain(100);
     end
-    @(negedge core_clk);
-    @(negedge core_clk);
-    source[1].push_back(make_response(1'b1));
-    drain(100);
-    if (flagged_over_held != 1) begin
-      fail("the flagged response did not pass the response held for its own bank");
+    if (flagged_over_held == 0) begin
+      fail("no flagged response passed the response held for its own bank");
     end
-    $display("held and flagged: %0d responses written, bank order %p", written_count, write_bank_log);
+    $display("held and flagged: %0d responses written, %0d flagged written over a held one", written_count,
+             flagged_over_held);
 
     // fifo full holds every write, flagged ones included
     dma_full = 1'b1;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      source[b].push_back(make_response(b == 2));
+      source[b].push_back(make_response(1'b0));
       source[b].push_back(make_response(1'b0));
     end
+    send_flagged(2);
     repeat (20) @(negedge core_clk);
-    if (written_count != expected_count - 2 * NUM_BANKS) begin
+    if (written_count != expected_count - 2 * NUM_BANKS - 1) begin
       fail("responses written while the dma fifo was full");
     end
     dma_full = 1'b0;
     drain(100);
-    $display("dma fifo full: nothing written for 20 cycles, %0d written after release", 2 * NUM_BANKS);
+    $display("dma fifo full: nothing written for 20 cycles, %0d written after release", 2 * NUM_BANKS + 1);
 
-    // random load
+    // random load, flagged responses on time or late
     random_full = 1'b1;
     for (int step = 0; step < 4000; step++) begin
       int bank;
       bank = $urandom_range(NUM_BANKS - 1);
       if (source[bank].size() < 3) begin
-        source[bank].push_back(make_response($urandom_range(3) == 0));
+        source[bank].push_back(make_response(1'b0));
+      end
+      bank = $urandom_range(NUM_BANKS - 1);
+      if ($urandom_range(3) == 0 && !announce_pending[bank] && timed_wait[bank] < 0) begin
+        send_flagged(bank);
       end
       @(negedge core_clk);
     end

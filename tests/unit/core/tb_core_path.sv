@@ -83,6 +83,7 @@ module tb_core_path;
     .rsp_first           (rsp_first),
     .rsp_ring            (rsp_ring),
     .rsp_data            (rsp_data),
+    .req_first_taken     (req_valid & req_ready & req_first),
     .dma_write           (dma_write),
     .dma_data            (dma_data),
     .dma_full            (dma_full),
@@ -109,6 +110,10 @@ module tb_core_path;
     $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  longint read_cycle [int];
+  longint first_request_cycle [8];
+  int     first_request_slot [8];
+
   // header fifo model
   logic [HEADER_BITS-1:0] header_source [$];
 
@@ -117,6 +122,7 @@ module tb_core_path;
       header_available <= 1'b0;
     end else begin
       if (header_read) begin
+        read_cycle[int'(header_slot(header_source[0]))] = cycle;
         header_data <= header_source.pop_front();
       end
       header_available <= header_source.size() > 0;
@@ -124,7 +130,6 @@ module tb_core_path;
   end
 
   // latency by packet slot
-  longint read_cycle [int];
   longint latency [int];
   int     written;
   int     issued;
@@ -143,13 +148,16 @@ module tb_core_path;
           && (rsp_first[0] != rsp_first[1])) begin
         both_on_one_edge++;
       end
+      // on schedule, first in the cycle after the bank registers it five edges after the request
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (rsp_valid[b] && rsp_first[b] && !dma_full && !u_collect.refused[b]) begin
+        if (req_valid[b] && req_ready[b] && req_first[b] && req_op[b] == OP_HEADER) begin
+          first_request_cycle[b] = cycle;
+          first_request_slot[b] = int'(req_data[b][65:52]);
+        end
+        if (rsp_valid[b] && rsp_first[b] && !dma_full && cycle == first_request_cycle[b] + 6
+            && int'(rsp_data[b][23:10]) == first_request_slot[b]) begin
           flagged_slot[int'(rsp_data[b][23:10])] = 1'b1;
         end
-      end
-      if (header_read) begin
-        read_cycle[int'(header_slot(header_source[0]))] = cycle;
       end
       if (dma_write && dma_full) begin
         fail("dma_write while dma_full");
