@@ -1,0 +1,2 @@
+read_db $::env(DATABASE)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
