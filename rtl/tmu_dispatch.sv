@@ -50,6 +50,26 @@ module tmu_dispatch
 
   localparam bank_table_t BANK_OF = build_bank_table();
 
+  // key bits feeding each hash bit, so that every hash bit is one balanced xor tree
+  typedef logic [KEY_BITS-1:0] hash_masks_t [16];
+
+  function automatic hash_masks_t build_hash_masks();
+    hash_masks_t masks;
+    logic [KEY_BITS-1:0] mask;
+    logic [15:0] single;
+    for (int hash_bit = 0; hash_bit < 16; hash_bit++) begin
+      mask = '0;
+      for (int key_bit = 0; key_bit < KEY_BITS; key_bit++) begin
+        single = key_hash(KEY_BITS'(1) << key_bit);
+        mask[key_bit] = single[hash_bit];
+      end
+      masks[hash_bit] = mask;
+    end
+    return masks;
+  endfunction
+
+  localparam hash_masks_t HASH_MASKS = build_hash_masks();
+
   // slot owners for the coming edge
   logic header_fetched;
   logic insert_granted;
@@ -80,7 +100,11 @@ module tmu_dispatch
 
   assign arriving_data = header_fetched ? header_request(header_data) : insert_data;
   assign arriving = header_fetched | (insert_granted & insert_valid);
-  assign arriving_hash = key_hash(posting_key(arriving_data));
+  always_comb begin
+    for (int hash_bit = 0; hash_bit < 16; hash_bit++) begin
+      arriving_hash[hash_bit] = ^(posting_key(arriving_data) & HASH_MASKS[hash_bit]);
+    end
+  end
 
   assign arriving_entry.op = header_fetched ? OP_HEADER : OP_INSERT;
   assign arriving_entry.bank = BANK_OF[arriving_hash[15:8]];
