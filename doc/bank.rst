@@ -39,7 +39,7 @@ Storage
      - head (8 bits) and count (9 bits) per store
 
 A posted entry is the insert's request word and an unexpected entry is the
-header's request word, as given in *Interface*, Word formats.
+header's request word, as given in *Akutan-TMU interface*, Word formats.
 
 Each next-pointer entry has its own clock gate (``tmu_clock_gate``, test enable
 on ``scan_en``), so a write enables one gate and the 8 flops behind it take the
@@ -204,7 +204,7 @@ covers every list of at most two entries.
    * - *s* + 8
      - next-pointer write of an unlinked middle entry takes effect
 
-With *s* at edge 2 of the first-entry schedule in *Specification*, the response
+With *s* at edge 2 of the first-entry schedule in *Akutan-TMU specification*, the response
 is registered at edge 7 and ``tmu_collect`` writes it at edge 8.
 
 The walk takes *W* cycles, where *n* is the list length and *k* the position of

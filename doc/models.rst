@@ -158,7 +158,11 @@ The model leaves out:
 Bank pipeline model
 -------------------
 
-``model/murphi/bank_pipeline.m``, run by ``make -C model/murphi bank``.
+``model/murphi/bank_pipeline.m``, run by ``make -C model/murphi bank``, follows
+the bank's pipeline cycle by cycle with its bucket rows, next pointers, free
+lists, write buffer and response queue. Its size, results, what it leaves out
+and the counterexamples that became testbench cases are given in *Match bank*,
+Pipeline model.
 
 Throughput model
 ----------------
