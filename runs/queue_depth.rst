@@ -162,9 +162,11 @@ Open points
 -----------
 
 The 16-entry pending table does not absorb 0.5 tokens per cycle to random
-counters with any margin. Either the table grows to 32 entries or the write
-half of a drain is allowed to wait over the reserved read cycle. The choice
-belongs to the counter unit and is not made here.
+counters with any margin. The counter unit was changed to 32 entries as a
+result, with the write half of a drain allowed to wait over the reserved read
+cycle, which this model does not include. The counter unit bench then saw a
+token wait in 0.2% of cycles at 0.5 random tokens per cycle, against 21% with
+16 entries (*Host-side units*).
 
 The model leaves out APB counter reads, the latency of a host read beyond a
 fixed two cycles, and a token that could merge into a row while that row is
