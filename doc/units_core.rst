@@ -95,21 +95,24 @@ Collect
 
 A bank response is either written straight through or held in a one-entry
 buffer for its bank. A response counts as flagged when ``rsp_first`` is set,
-``dma_full`` is low and the response is in its first cycle on the port. A
-flagged response is accepted even when its bank buffer is occupied and is
-written into the DMA FIFO at the next edge, ahead of every held response.
-Every other response is accepted only into an empty buffer. Held responses are
-written round robin, starting from the bank after the last one served, one per
-cycle while ``dma_full`` is low and no flagged response is being written.
+``dma_full`` is low, the response is in its first cycle on the port, and that
+cycle is its bank's first-entry slot. The slot is the cycle after the bank
+edge that lies five edges after a request with ``req_first`` entered that
+bank. ``tmu_top`` reports each such request to the collector on
+``req_first_taken``, and the collector delays it through a six-stage shift
+register per bank. A flagged response is accepted even when its bank buffer is
+occupied and is written into the DMA FIFO at the next edge, ahead of every
+held response. Every other response is accepted only into an empty buffer.
+Held responses are written round robin, starting from the bank after the last
+one served, one per cycle while ``dma_full`` is low and no flagged response is
+being written.
 
-A flagged response that arrives while ``dma_full`` is high, or that is refused
-for a cycle, loses its priority and is written from its buffer like any
-other. Flagged responses do not meet, because a bank sets ``rsp_first`` only
-on a response registered on the first-entry schedule, five edges after it took
-a flagged request, and at most one flagged request starts per cycle. A bank
-that delays such a response must clear ``rsp_first`` on it. Should two flagged
-responses meet anyway, the lower bank number is written and the other is
-buffered or refused.
+Because at most one request with ``req_first`` enters the banks per cycle, at
+most one bank has its slot in any cycle, and flagged responses never meet. A
+bank can hold back a first-entry hit, for example while its own response
+slots are full, and then presents it late with ``rsp_first`` still set. Such
+a response, and one that arrives while ``dma_full`` is high or is refused for
+a cycle, is written from its buffer like any other.
 
 A response is transferred at an edge where ``rsp_valid`` and ``rsp_ready`` are
 both high, and the bank uses ``rsp_ready`` in the same cycle to advance its
@@ -134,6 +137,10 @@ allowed.
        ``rsp_ring[3:0]``, ``rsp_data[79:0]``
      - in, out, in
      - Bank response, one vector element or word per bank
+   * - ``req_first_taken``
+     - in
+     - Per bank, a request with ``req_first`` is registered by the bank at
+       this edge (``req_valid & req_ready & req_first``)
    * - ``dma_write``, ``dma_data[79:0]``
      - out
      - DMA FIFO write, asserted only while ``dma_full`` is low
@@ -147,9 +154,9 @@ allowed.
      - out
      - One-cycle pulse with the ring of the posting consumed by a match
 
-``rsp_ready`` depends on the same cycle's ``rsp_valid`` and ``rsp_first`` of
-every bank and on ``dma_full``. Bank outputs come from bank registers, so this
-forms no loop.
+``rsp_ready`` of a bank depends on the same cycle's ``rsp_valid`` and
+``rsp_first`` of that bank and on ``dma_full``. Bank outputs come from bank
+registers, so this forms no loop.
 
 Hit latency
 -----------
@@ -160,7 +167,8 @@ section Pipeline and throughput, when all of these hold:
 * no request ahead of it in the issue register waits for a full queue,
 * its bank queue is empty and its bank is ready when the header reaches the
   issue head, so the request carries ``req_first``,
-* the key matches the first entry of the list walked,
+* the key matches the first entry of the list walked, and the bank registers
+  the response at edge 7 without holding it back,
 * ``dma_full`` is low in the cycle before edge 8.
 
 The DMA FIFO then writes the command at edge 8 after the header FIFO read.
@@ -168,8 +176,9 @@ The grant for the read is made only when the issue register has room, so a
 header once read always enters the issue register at edge 1.
 
 An assertion in ``tmu_collect`` checks the last step under any load. For each
-bank, a response with ``rsp_first`` set, in its first cycle on the port and
-with ``dma_full`` low, must be the one written in that cycle. ``tmu_top``
+bank, a response with ``rsp_first`` set, in its first cycle on the port, in
+its bank's slot and with ``dma_full`` low, must be the one written in that
+cycle. ``tmu_top``
 adds three assertions on the core handshakes: ``header_read`` only while
 ``header_available`` is high, ``dma_write`` never while ``dma_full`` is high,
 and at most one request with ``req_first`` taken by the banks per cycle. The
@@ -179,8 +188,8 @@ Size and timing
 ---------------
 
 Each unit was synthesized alone with the project's Yosys settings at the SS
-corner and a 1,250 ps target, then timed with ideal clocks. The figures are
-estimates before placement and scan insertion.
+corner, a 1,250 ps target and three banks, then timed with ideal clocks. The
+figures are estimates before placement and scan insertion.
 
 .. list-table::
    :header-rows: 1
@@ -192,35 +201,39 @@ estimates before placement and scan insertion.
      - Area (um²)
      - Clock gates
    * - ``tmu_dispatch``
-     - 8,802
-     - 2,505
-     - 1,287
-     - 18 (16 queue entries, 2 issue entries)
+     - 6,893
+     - 1,951
+     - 1,012
+     - 14 (12 queue entries, 2 issue entries)
    * - ``tmu_collect``
-     - 1,477
-     - 356
-     - 225
-     - 4 (one per bank buffer)
+     - 1,068
+     - 287
+     - 171
+     - 3 (one per bank buffer)
 
-Queue storage dominates the dispatcher. Four queues of four entries hold
-2,192 flops, and their read multiplexers and bypass multiplexers make up most
-of the remaining cells. Without the entry clock gates the dispatcher came to
-14,211 cells.
+Queue storage dominates the dispatcher. Three queues of four entries hold
+1,644 flops, and their read and bypass multiplexers make up most of the
+remaining cells. The entry clock gates replace one enable multiplexer per
+stored bit (at four banks the dispatcher came to 14,211 cells without them and
+8,802 with them).
 
 The timing run assumed the header FIFO data at 450 ps after the edge (the
-macro's own clock-to-output is 218 ps) and ``req_ready`` at 350 ps. The hash
-and bank select end 370 ps before the next edge. ``header_read`` leaves
-the unit 645 ps after the edge, through the room check, and reaches the
-FIFO macro's read enable in the same cycle.
+macro's own clock-to-output is 218 ps) and ``req_ready`` at 350 ps. Each hash
+bit is one XOR tree over the key bits that feed it, and the hash, the modulo
+3 table and the issue register input end 308 ps before the next edge.
+``header_read`` leaves the unit 636 ps after the edge, through the room check,
+and reaches the FIFO macro's read enable in the same cycle.
 
 Unit benches
 ------------
 
 The benches are in ``tests/unit/core`` and run with ``make -C tests/unit/core``
 (Verilator, ``--binary --timing --assert``, with the kit's cell models for the
-clock gates). Bank behaviour in ``tb_core_path`` comes from a bank model that
-answers every header with a hit five edges after taking it, so the path
-timing is exact and matching is not modelled.
+clock gates). ``tb_core_path`` uses a bank model that answers every header
+with a hit five edges after taking it, so the path timing is exact and
+matching is not modelled. ``tb_core_banks`` places the real ``tmu_bank``
+between the dispatcher and the collector. The results below are at three
+banks.
 
 .. list-table::
    :header-rows: 1
@@ -235,29 +248,37 @@ timing is exact and matching is not modelled.
        with ``req_first``. A second header to a busy bank queued without it.
        ``req_first`` set exactly when a request reaches its bank one edge
        after registering. Strict alternation with both sources waiting.
-       Head-of-line stall with one bank blocked (6 headers read, 2 left in
-       the FIFO, nothing delivered past the stalled head). Random traffic
-       with random bank stalls. Statistics pulses.
-     - Pass. 4,000 random headers took 4,001 cycles (1.000 per cycle).
+       Head-of-line stall with one bank blocked (``QUEUE_DEPTH`` + 2 headers
+       read, 2 left in the FIFO, nothing delivered past the stalled head).
+       Random traffic with random bank stalls. Statistics pulses.
+     - Pass. 4,000 random headers took 4,003 cycles (0.999 per cycle).
    * - ``tb_collect``
      - Every response written once and unflagged ones of a bank in order.
-       A flagged response written at once while its own bank buffer holds an
-       older response. No write while ``dma_full`` is high, with flagged and
-       unflagged responses waiting. A held response passed over at most
-       three times. Statistics and ring pulses under random ``dma_full``.
+       A flagged response in its slot written at once while its own bank
+       buffer holds an older response. No write while ``dma_full`` is high,
+       with flagged and unflagged responses waiting. A held response passed
+       over at most ``NUM_BANKS`` - 1 times. Flagged responses on time and
+       late under random ``dma_full``. Statistics and ring pulses.
      - Pass
    * - ``tb_core_path``
      - Idle first-entry hit from FIFO read to DMA write. Headers h1 and h2
        to one bank and h3 to another, where h2 (from the queue) and h3
        (flagged) respond on one edge. 8 commands held behind a full DMA FIFO.
        3,000 random headers at full rate with ``dma_full`` asserted 3% of
-       cycles, every flagged command checked at 8 cycles.
-     - Pass. Latency 8 for the idle hit, h1 and h3, 10 for h2.
-       509 flagged commands in the random run, all at 8.
+       cycles, every command flagged in its slot checked at 8 cycles.
+     - Pass. Latency 8 for the idle hit, h1 and h3, 10 for h2. 59 flagged
+       commands in the random run, all at 8.
+   * - ``tb_core_banks``
+     - An idle hit through a real bank. 600 postings, then their headers in
+       random order at full rate with ``dma_full`` asserted 3% of cycles.
+       400 pairs in random order, so that matches are found from both sides.
+       Every command field against the posting and header.
+     - Pass. Idle hit at 8 cycles. 1,001 commands, 36 flagged, all at 8.
 
-The ``sizes`` target runs the three benches again at three and at five banks,
-from a copy of ``tmu_pkg`` with ``NUM_BANKS`` changed. All pass. The sustained
-header rate is 0.999 per cycle at three banks and 1.000 at five.
+The ``sizes`` target runs ``tb_dispatch``, ``tb_collect`` and
+``tb_core_path`` again at three, four and five banks, from a copy of
+``tmu_pkg`` with ``NUM_BANKS`` changed. All pass. The sustained header rate is
+0.999 per cycle at three banks and 1.000 at four and five.
 
 The ``faults`` target reruns the benches with the design broken on purpose
 through ``force`` (``req_first`` always set, the grant stuck on headers,
