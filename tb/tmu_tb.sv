@@ -1,0 +1,2068 @@
+`timescale 1ns/1ps
+
+module tmu_tb;
+
+  import tmu_model_pkg::*;
+
+  localparam realtime PKT_HALF = 0.5;
+  localparam realtime PKT_OFFSET = 0.37;
+  localparam realtime APB_HALF = 5.0;
+  localparam realtime APB_OFFSET = 3.1;
+  localparam int APB_TIMEOUT_CYCLES = 1024;
+  localparam int TOKEN_MARGIN_CYCLES = 64;
+  localparam int SLOTS = 16384;
+
+  // clocks
+  realtime core_period = 1.25;
+  logic core_clk = 1'b0;
+  logic hif_clk = 1'b0;
+  logic pkt_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  bit core_clock_running = 1;
+  longint core_cycles = 0;
+  longint hif_cycles = 0;
+  longint pkt_cycles = 0;
+  longint apb_cycles = 0;
+
+  // hif_clk is made in the core clock process so that both rise in one time step
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    forever begin
+      #(core_period / 2.0);
+      if (core_clock_running) begin
+        core_clk = 1'b1;
+        hif_clk = ~hif_clk;
+        core_cycles++;
+        if (hif_clk) begin
+          hif_cycles++;
+        end
+      end
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(PKT_OFFSET);
+    forever begin
+      pkt_clk = 1'b1;
+      pkt_cycles++;
+      #(PKT_HALF);
+      pkt_clk = 1'b0;
+      #(PKT_HALF);
+    end
+  end
+
+  initial begin
+    #(APB_OFFSET);
+    forever begin
+      apb_clk = 1'b1;
+      apb_cycles++;
+      #(APB_HALF);
+      apb_clk = 1'b0;
+      #(APB_HALF);
+    end
+  end
+
+  // ports
+  logic rst_core_n = 1'b0;
+  logic rst_hif_n = 1'b0;
+  logic rst_pkt_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+
+  logic hif_post_valid = 1'b0;
+  logic hif_post_ready;
+  logic [127:0] hif_post_data = '0;
+  logic [3:0] hif_post_ring = '0;
+  logic [15:0] hif_post_seq = '0;
+  logic hif_cnt_req_valid = 1'b0;
+  logic hif_cnt_req_ready;
+  logic [9:0] hif_cnt_req_index = '0;
+  logic hif_cnt_rsp_valid;
+  logic [31:0] hif_cnt_rsp_data;
+
+  logic [575:0] pt_in_data = '0;
+  logic [575:0] pt_out_data;
+  logic hdr_valid = 1'b0;
+  logic hdr_ready;
+  logic [91:0] hdr_data = '0;
+  logic dma_cmd_valid;
+  logic dma_cmd_ready = 1'b0;
+  logic [79:0] dma_cmd_data;
+  logic dma_tok_valid = 1'b0;
+  logic dma_tok_ready;
+  logic [9:0] dma_tok_index = '0;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic apb_pready;
+  logic [31:0] apb_prdata;
+  logic apb_pslverr;
+
+  tmu_top dut (
+    .core_clk          (core_clk),
+    .hif_clk           (hif_clk),
+    .pkt_clk           (pkt_clk),
+    .apb_clk           (apb_clk),
+    .scan_clk          (scan_clk),
+    .rst_core_n        (rst_core_n),
+    .rst_hif_n         (rst_hif_n),
+    .rst_pkt_n         (rst_pkt_n),
+    .rst_apb_n         (rst_apb_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           ('0),
+    .scan_out          (),
+    .hif_post_valid    (hif_post_valid),
+    .hif_post_ready    (hif_post_ready),
+    .hif_post_data     (hif_post_data),
+    .hif_post_ring     (hif_post_ring),
+    .hif_post_seq      (hif_post_seq),
+    .hif_cnt_req_valid (hif_cnt_req_valid),
+    .hif_cnt_req_ready (hif_cnt_req_ready),
+    .hif_cnt_req_index (hif_cnt_req_index),
+    .hif_cnt_rsp_valid (hif_cnt_rsp_valid),
+    .hif_cnt_rsp_data  (hif_cnt_rsp_data),
+    .pt_in_data        (pt_in_data),
+    .pt_out_data       (pt_out_data),
+    .hdr_valid         (hdr_valid),
+    .hdr_ready         (hdr_ready),
+    .hdr_data          (hdr_data),
+    .dma_cmd_valid     (dma_cmd_valid),
+    .dma_cmd_ready     (dma_cmd_ready),
+    .dma_cmd_data      (dma_cmd_data),
+    .dma_tok_valid     (dma_tok_valid),
+    .dma_tok_ready     (dma_tok_ready),
+    .dma_tok_index     (dma_tok_index),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_pstrb         (apb_pstrb),
+    .apb_pprot         (3'b000),
+    .apb_pready        (apb_pready),
+    .apb_prdata        (apb_prdata),
+    .apb_pslverr       (apb_pslverr)
+  );
+
+  // verdict
+  string test_name = "";
+  bit finished = 0;
+  bit checking = 0;
+  realtime watchdog_ns = 60000.0;
+  tmu_model model;
+
+  function automatic void fail(input string reason);
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("[%0.3f ns] %s", $realtime, reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+  endfunction
+
+  function automatic void note(input string text);
+    if (!finished) begin
+      $display("[%0.3f ns] %s", $realtime, text);
+    end
+  endfunction
+
+  always #1000 begin
+    if ($realtime > watchdog_ns) begin
+      fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    end
+  end
+
+  // waiting
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_hif(input int cycles);
+    repeat (cycles) @(posedge hif_clk);
+  endtask
+
+  task automatic wait_pkt(input int cycles);
+    repeat (cycles) @(posedge pkt_clk);
+  endtask
+
+  task automatic wait_apb(input int cycles);
+    repeat (cycles) @(posedge apb_clk);
+  endtask
+
+  // random words
+  function automatic logic [55:0] random_key();
+    logic [63:0] bits;
+    bits = {$urandom(), $urandom()};
+    return bits[55:0];
+  endfunction
+
+  function automatic logic [39:0] random_address();
+    logic [63:0] bits;
+    bits = {$urandom(), $urandom()};
+    bits[39:38] = 2'b01;
+    return bits[39:0];
+  endfunction
+
+  function automatic logic [15:0] random_length();
+    return 16'($urandom_range(65535, 1));
+  endfunction
+
+  function automatic logic [55:0] key_in_bank(input int bank);
+    logic [55:0] key;
+    do begin
+      key = random_key();
+    end while (model.bank_of(key) != bank);
+    return key;
+  endfunction
+
+  function automatic logic [55:0] key_in_bucket(input int bank, input int bucket);
+    logic [55:0] key;
+    do begin
+      key = random_key();
+    end while (model.bank_of(key) != bank || model.bucket_of(key) != bucket);
+    return key;
+  endfunction
+
+  // scoreboard, commands compared by packet slot
+  typedef struct {
+    logic [79:0] command;
+    int epoch;
+  } expectation_t;
+
+  expectation_t expected[int];
+  int epoch = 0;
+  bit slot_busy[SLOTS];
+  logic [55:0] slot_key[SLOTS];
+  int next_slot = 0;
+  int commands_received = 0;
+  int commands_lost = 0;
+  int no_buffer_received = 0;
+  int deferred_slot[int];
+  logic [79:0] held_commands[$];
+  bit hold_unknown_commands = 0;
+
+  function automatic int allocate_slot();
+    for (int tries = 0; tries < SLOTS; tries++) begin
+      int slot;
+      slot = next_slot;
+      next_slot = (next_slot + 1) % SLOTS;
+      if (!slot_busy[slot]) begin
+        slot_busy[slot] = 1;
+        return slot;
+      end
+    end
+    fail("bench: no free packet slot");
+    return 0;
+  endfunction
+
+  function automatic void take_model_commands(input int tag);
+    logic [79:0] command;
+    int slot;
+    while (model.commands.size() > 0) begin
+      command = model.commands.pop_front();
+      slot = int'(command[23:10]);
+      if (expected.exists(slot)) begin
+        fail($sformatf("bench: two commands expected for slot %0d", slot));
+      end
+      expected[slot] = '{command, tag};
+    end
+  endfunction
+
+  function automatic void forget_expected(input int before_epoch);
+    int slots[$];
+    foreach (expected[slot]) begin
+      if (expected[slot].epoch < before_epoch) begin
+        slots.push_back(slot);
+      end
+    end
+    foreach (slots[position]) begin
+      expected.delete(slots[position]);
+      slot_busy[slots[position]] = 0;
+      commands_lost++;
+    end
+  endfunction
+
+  function automatic int expected_in_epoch(input int tag);
+    int count;
+    count = 0;
+    foreach (expected[slot]) begin
+      if (expected[slot].epoch >= tag) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // host postings
+  typedef struct {
+    logic [127:0] data;
+    logic [3:0] ring;
+    logic [15:0] sequence_number;
+  } posting_item_t;
+
+  posting_item_t posting_queue[$];
+  bit posting_pause = 0;
+  int posting_idle_percent = 0;
+  logic [15:0] next_sequence = 0;
+  int postings_accepted = 0;
+  int postings_lost = 0;
+  post_outcome_e last_post_outcome;
+
+  function automatic void posting_accepted(input posting_item_t item);
+    postings_accepted++;
+    if (!rst_core_n || !rst_hif_n) begin
+      postings_lost++;
+      return;
+    end
+    last_post_outcome = model.post(item.data, item.ring, item.sequence_number);
+    if (last_post_outcome == POST_WAIT) begin
+      fail($sformatf("posting seq %0d accepted outside the window, head %0d", item.sequence_number,
+                     model.rob_head));
+    end
+    take_model_commands(epoch);
+  endfunction
+
+  always @(posedge hif_clk) begin
+    if (checking && hif_post_valid && hif_post_ready) begin
+      posting_accepted(posting_queue.pop_front());
+    end
+    if (posting_queue.size() > 0 && !posting_pause &&
+        (hif_post_valid || $urandom_range(99) >= posting_idle_percent)) begin
+      hif_post_valid <= 1'b1;
+      hif_post_data <= posting_queue[0].data;
+      hif_post_ring <= posting_queue[0].ring;
+      hif_post_seq <= posting_queue[0].sequence_number;
+    end else begin
+      hif_post_valid <= 1'b0;
+    end
+  end
+
+  function automatic void post_word(input logic [127:0] data, input logic [3:0] ring,
+                                    input logic [15:0] sequence_number);
+    posting_item_t item;
+    item.data = data;
+    item.ring = ring;
+    item.sequence_number = sequence_number;
+    posting_queue.push_back(item);
+  endfunction
+
+  function automatic logic [127:0] post(input logic [55:0] key, input logic [39:0] address,
+                                        input logic [15:0] length, input logic [9:0] counter);
+    logic [127:0] data;
+    data = make_posting(key, address, length, counter, 6'd0);
+    post_word(data, 4'($urandom_range(15)), next_sequence);
+    next_sequence++;
+    return data;
+  endfunction
+
+  function automatic void post_random(input logic [55:0] key);
+    void'(post(key, random_address(), random_length(), 10'($urandom_range(1023))));
+  endfunction
+
+  // parser headers
+  typedef struct {
+    logic [91:0] data;
+    bit deferred;
+  } header_item_t;
+
+  header_item_t header_queue[$];
+  bit header_pause = 0;
+  int header_idle_percent = 0;
+  bit defer_headers = 0;
+  header_item_t deferred_headers[$];
+  int deferred_header_epoch[$];
+  int headers_accepted = 0;
+  int headers_lost = 0;
+
+  function automatic void header_accepted(input header_item_t item);
+    headers_accepted++;
+    if (!rst_core_n || !rst_pkt_n) begin
+      headers_lost++;
+      slot_busy[int'(item.data[13:0])] = 0;
+      return;
+    end
+    if (defer_headers) begin
+      deferred_headers.push_back(item);
+      deferred_header_epoch.push_back(epoch);
+      deferred_slot[int'(item.data[13:0])] = 1;
+      return;
+    end
+    void'(model.header(item.data));
+    take_model_commands(epoch);
+  endfunction
+
+  always @(posedge pkt_clk) begin
+    if (checking && hdr_valid && hdr_ready) begin
+      header_accepted(header_queue.pop_front());
+    end
+    if (header_queue.size() > 0 && !header_pause &&
+        (hdr_valid || $urandom_range(99) >= header_idle_percent)) begin
+      hdr_valid <= 1'b1;
+      hdr_data <= header_queue[0].data;
+    end else begin
+      hdr_valid <= 1'b0;
+    end
+  end
+
+  function automatic int send_header(input logic [55:0] key, input logic [15:0] length);
+    header_item_t item;
+    int slot;
+    slot = allocate_slot();
+    slot_key[slot] = key;
+    item.data = make_header(key, length, 20'(slot));
+    item.deferred = 0;
+    header_queue.push_back(item);
+    return slot;
+  endfunction
+
+  function automatic void send_header_random(input logic [55:0] key);
+    void'(send_header(key, random_length()));
+  endfunction
+
+  // apply headers whose dispatch was uncertain, in port order
+  function automatic void resolve_headers(input int dispatched);
+    for (int position = 0; position < deferred_headers.size(); position++) begin
+      int slot;
+      slot = int'(deferred_headers[position].data[13:0]);
+      deferred_slot.delete(slot);
+      if (position < dispatched) begin
+        void'(model.header(deferred_headers[position].data));
+        take_model_commands(deferred_header_epoch[position]);
+      end else begin
+        headers_lost++;
+        slot_busy[slot] = 0;
+      end
+    end
+    deferred_headers.delete();
+    deferred_header_epoch.delete();
+    recheck_held_commands();
+  endfunction
+
+  function automatic void recheck_held_commands();
+    logic [79:0] commands_waiting[$];
+    commands_waiting = held_commands;
+    held_commands.delete();
+    foreach (commands_waiting[position]) begin
+      check_command(commands_waiting[position]);
+    end
+  endfunction
+
+  // dma engine
+  typedef struct {
+    logic [9:0] index;
+    longint due;
+  } token_item_t;
+
+  int dma_ready_percent = 100;
+  bit dma_hold = 0;
+  bit return_tokens = 1;
+  int token_delay_min = 8;
+  int token_delay_max = 40;
+  int token_buffer_limit = 16;
+  token_item_t token_queue[$];
+  bit token_pause = 0;
+  logic [79:0] last_command;
+  bit command_waiting = 0;
+  realtime first_command_time = 0.0;
+
+  function automatic void check_command(input logic [79:0] command);
+    int slot;
+    logic [79:0] want;
+    slot = int'(command[23:10]);
+    if (deferred_slot.exists(slot) || (hold_unknown_commands && !expected.exists(slot))) begin
+      held_commands.push_back(command);
+      return;
+    end
+    if (!expected.exists(slot)) begin
+      fail($sformatf("unexpected DMA command: %s", command_text(command)));
+      return;
+    end
+    want = expected[slot].command;
+    if (want != command) begin
+      fail($sformatf("DMA command for slot %0d: expected %s, seen %s", slot, command_text(want),
+                     command_text(command)));
+      return;
+    end
+    expected.delete(slot);
+    traffic_release(slot);
+    slot_busy[slot] = 0;
+    commands_received++;
+    if (command[79:40] == NO_BUFFER_ADDRESS) begin
+      no_buffer_received++;
+    end else if (return_tokens) begin
+      token_item_t token;
+      token.index = command[9:0];
+      token.due = pkt_cycles + longint'($urandom_range(token_delay_max, token_delay_min));
+      token_queue.push_back(token);
+    end
+  endfunction
+
+  always @(posedge pkt_clk) begin
+    if (checking && rst_pkt_n && rst_core_n) begin
+      if (command_waiting && !(dma_cmd_valid && dma_cmd_data == last_command)) begin
+        fail("dma_cmd_valid or dma_cmd_data changed before the command was taken");
+      end
+    end
+    command_waiting = checking && rst_pkt_n && rst_core_n && dma_cmd_valid && !dma_cmd_ready;
+    last_command = dma_cmd_data;
+    if (checking && dma_cmd_valid && dma_cmd_ready) begin
+      if (first_command_time == 0.0) begin
+        first_command_time = $realtime;
+      end
+      check_command(dma_cmd_data);
+    end
+    if (dma_hold || (return_tokens && token_queue.size() >= token_buffer_limit)) begin
+      dma_cmd_ready <= 1'b0;
+    end else begin
+      dma_cmd_ready <= ($urandom_range(99) < dma_ready_percent);
+    end
+  end
+
+  // tokens; times of certain tokens per counter give the bounds of a poll
+  realtime token_times[COUNTERS][$];
+  int token_uncertain[COUNTERS];
+  bit defer_tokens = 0;
+  logic [9:0] deferred_tokens[$];
+  int tokens_accepted = 0;
+  int tokens_lost = 0;
+  realtime last_token_time = 0.0;
+
+  function automatic void token_accepted(input logic [9:0] index);
+    tokens_accepted++;
+    last_token_time = $realtime;
+    if (!rst_core_n || !rst_pkt_n) begin
+      tokens_lost++;
+      return;
+    end
+    if (defer_tokens) begin
+      deferred_tokens.push_back(index);
+      token_uncertain[index]++;
+      return;
+    end
+    model.token(index);
+    token_times[index].push_back($realtime);
+  endfunction
+
+  function automatic void resolve_tokens(input int counted);
+    for (int position = 0; position < deferred_tokens.size(); position++) begin
+      token_uncertain[deferred_tokens[position]]--;
+      if (position < counted) begin
+        model.token(deferred_tokens[position]);
+        token_times[deferred_tokens[position]].push_back($realtime);
+      end else begin
+        tokens_lost++;
+      end
+    end
+    deferred_tokens.delete();
+  endfunction
+
+  function automatic void clear_token_history();
+    for (int index = 0; index < COUNTERS; index++) begin
+      token_times[index].delete();
+      token_uncertain[index] = 0;
+    end
+    deferred_tokens.delete();
+  endfunction
+
+  always @(posedge pkt_clk) begin
+    if (checking && dma_tok_valid && dma_tok_ready) begin
+      token_accepted(token_queue.pop_front().index);
+    end
+    if (token_queue.size() > 0 && !token_pause && token_queue[0].due <= pkt_cycles) begin
+      dma_tok_valid <= 1'b1;
+      dma_tok_index <= token_queue[0].index;
+    end else begin
+      dma_tok_valid <= 1'b0;
+    end
+  end
+
+  // host counter reads
+  typedef struct {
+    logic [9:0] index;
+    bit exact;
+  } poll_request_t;
+
+  typedef struct {
+    logic [9:0] index;
+    int lower;
+    bit exact;
+    longint issued;
+  } poll_t;
+
+  poll_request_t poll_queue[$];
+  poll_t polls_outstanding[$];
+  bit poll_pause = 0;
+  int polls_issued = 0;
+  int polls_answered = 0;
+  int polls_exact = 0;
+  int polls_dropped = 0;
+  int poll_latency_max = 0;
+  logic [31:0] last_poll_value;
+
+  function automatic int tokens_before(input int index, input realtime limit);
+    int count;
+    count = 0;
+    for (int position = 0; position < token_times[index].size(); position++) begin
+      if (token_times[index][position] <= limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void poll_answered(input logic [31:0] value);
+    poll_t poll;
+    int upper;
+    int latency;
+    if (polls_outstanding.size() == 0) begin
+      fail($sformatf("counter response %0d without a request", value));
+      return;
+    end
+    poll = polls_outstanding.pop_front();
+    upper = token_times[poll.index].size() + token_uncertain[poll.index];
+    if (value < 32'(poll.lower) || value > 32'(upper)) begin
+      fail($sformatf("host read of counter %0d returned %0d, expected %0d to %0d", poll.index, value,
+                     poll.lower, upper));
+    end
+    if (poll.exact && poll.lower != upper) begin
+      fail($sformatf("bench: counter %0d was not quiet around its read", poll.index));
+    end
+    if (poll.lower == upper) begin
+      polls_exact++;
+    end
+    latency = int'(hif_cycles - poll.issued);
+    if (latency > poll_latency_max) begin
+      poll_latency_max = latency;
+    end
+    last_poll_value = value;
+    polls_answered++;
+  endfunction
+
+  always @(posedge hif_clk) begin
+    if (checking && hif_cnt_rsp_valid) begin
+      poll_answered(hif_cnt_rsp_data);
+    end
+    if (checking && hif_cnt_req_valid && hif_cnt_req_ready) begin
+      poll_t poll;
+        if (polls_outstanding.size() >= 2) begin
+        fail("hif_cnt_req_ready high with two reads outstanding");
+      end
+      poll.index = poll_queue[0].index;
+      poll.exact = poll_queue[0].exact;
+      poll.lower = tokens_before(int'(poll.index), $realtime - TOKEN_MARGIN_CYCLES * core_period);
+      poll.issued = hif_cycles;
+      void'(poll_queue.pop_front());
+      if (rst_hif_n && rst_core_n) begin
+        polls_outstanding.push_back(poll);
+        polls_issued++;
+      end else begin
+        polls_dropped++;
+      end
+    end
+    if (checking && polls_outstanding.size() > 0 && hif_cycles - polls_outstanding[0].issued > 200) begin
+      fail($sformatf("host read of counter %0d not answered in 200 hif cycles", polls_outstanding[0].index));
+    end
+    if (poll_queue.size() > 0 && !poll_pause) begin
+      hif_cnt_req_valid <= 1'b1;
+      hif_cnt_req_index <= poll_queue[0].index;
+    end else begin
+      hif_cnt_req_valid <= 1'b0;
+    end
+  end
+
+  function automatic void poll(input int index, input bit exact);
+    poll_request_t request;
+    request.index = 10'(index);
+    request.exact = exact;
+    poll_queue.push_back(request);
+  endfunction
+
+  task automatic wait_polls();
+    realtime limit;
+    limit = $realtime + 20000.0;
+    while (poll_queue.size() > 0 || polls_outstanding.size() > 0) begin
+      @(posedge hif_clk);
+      if ($realtime > limit) begin
+        fail("host counter reads did not finish");
+      end
+    end
+  endtask
+
+  // pass-through, two pkt_clk stages
+  logic [575:0] pt_history[3];
+  int pt_cycles = 0;
+
+  always @(posedge pkt_clk) begin
+    logic [575:0] value;
+    if (pt_cycles >= 4 && pt_out_data !== pt_history[2]) begin
+      fail("pt_out_data is not pt_in_data of two cycles before");
+    end
+    for (int word = 0; word < 18; word++) begin
+      value[32 * word +: 32] = $urandom();
+    end
+    pt_history[2] = pt_history[1];
+    pt_history[1] = pt_history[0];
+    pt_history[0] = value;
+    pt_in_data <= value;
+    pt_cycles++;
+  end
+
+  // ports closed during a reset
+  realtime core_reset_since = 0.0;
+  realtime hif_reset_since = 0.0;
+  realtime pkt_reset_since = 0.0;
+  realtime apb_reset_since = 0.0;
+
+  function automatic bit held_in_reset(input logic reset_n, input realtime since, input realtime settle);
+    return checking && !reset_n && ($realtime - since > settle);
+  endfunction
+
+  always @(posedge pkt_clk) begin
+    if (held_in_reset(rst_pkt_n, pkt_reset_since, 5.0) || held_in_reset(rst_core_n, core_reset_since, 15.0)) begin
+      if (hdr_ready || dma_cmd_valid || dma_tok_ready) begin
+        fail($sformatf("pkt port open during reset: hdr_ready %b dma_cmd_valid %b dma_tok_ready %b", hdr_ready,
+                       dma_cmd_valid, dma_tok_ready));
+      end
+    end
+  end
+
+  always @(posedge hif_clk) begin
+    if (held_in_reset(rst_hif_n, hif_reset_since, 12.5) || held_in_reset(rst_core_n, core_reset_since, 15.0)) begin
+      if (hif_post_ready || hif_cnt_req_ready) begin
+        fail($sformatf("hif port open during reset: hif_post_ready %b hif_cnt_req_ready %b", hif_post_ready,
+                       hif_cnt_req_ready));
+      end
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (held_in_reset(rst_apb_n, apb_reset_since, 50.0) && (apb_pready || apb_pslverr)) begin
+      fail("apb_pready or apb_pslverr high during the APB reset");
+    end
+  end
+
+  // apb master
+  bit apb_busy = 0;
+  int apb_wait_cycles = 0;
+  bit apb_aborted = 0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
+    while (apb_busy) begin
+      @(posedge apb_clk);
+    end
+    apb_busy = 1;
+    apb_aborted = 0;
+    @(posedge apb_clk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write ? data : $urandom();
+    apb_pstrb <= write ? strobe : 4'b0000;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    apb_wait_cycles = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (!rst_apb_n) begin
+        apb_aborted = 1;
+        break;
+      end
+      if (apb_pready) begin
+        break;
+      end
+      apb_wait_cycles++;
+      if (apb_wait_cycles > APB_TIMEOUT_CYCLES + 16) begin
+        fail($sformatf("APB access to 0x%03h never ended", address));
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, '0, 4'b0000, data, error);
+    if (error) begin
+      fail($sformatf("APB read of 0x%03h ended with pslverr", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1, address, data, strobe, unused, error);
+    if (error) begin
+      fail($sformatf("APB write of 0x%03h ended with pslverr", address));
+    end
+    model.write_register(address, data, strobe);
+  endtask
+
+  task automatic apb_check(input logic [11:0] address);
+    logic [31:0] data;
+    logic [31:0] want;
+    logic [31:0] mask;
+    bit error;
+    bit want_error;
+    model.read_register(address, want, mask, want_error);
+    apb_access(0, address, '0, 4'b0000, data, error);
+    if (error != want_error) begin
+      fail($sformatf("APB read of 0x%03h: pslverr %b, expected %b", address, error, want_error));
+    end
+    if (((data ^ want) & mask) != 0) begin
+      fail($sformatf("APB read of 0x%03h returned 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, want,
+                     mask));
+    end
+  endtask
+
+  task automatic read_statistic(input int statistic, output logic [31:0] value);
+    apb_read(ADDR_STAT_BASE + 12'(4 * statistic), value);
+  endtask
+
+  // statistics; with the dispatch order unknown only the queued sum is exact
+  task automatic check_statistics();
+    logic [31:0] values[STATISTICS];
+    logic [31:0] value;
+    for (int statistic = 0; statistic < STATISTICS; statistic++) begin
+      read_statistic(statistic, values[statistic]);
+    end
+    for (int statistic = 0; statistic < STATISTICS; statistic++) begin
+      if ((statistic == STAT_HDR_QUEUED || statistic == STAT_INS_QUEUED) && !model.order_known) begin
+        continue;
+      end
+      if (values[statistic] != model.statistics[statistic]) begin
+        fail($sformatf("%s reads %0d, expected %0d", statistic_name(statistic), values[statistic],
+                       model.statistics[statistic]));
+      end
+    end
+    if (values[STAT_HDR_QUEUED] + values[STAT_INS_QUEUED] !=
+        model.statistics[STAT_HDR_QUEUED] + model.statistics[STAT_INS_QUEUED]) begin
+      fail($sformatf("STAT_HDR_QUEUED + STAT_INS_QUEUED read %0d, expected %0d",
+                     values[STAT_HDR_QUEUED] + values[STAT_INS_QUEUED],
+                     model.statistics[STAT_HDR_QUEUED] + model.statistics[STAT_INS_QUEUED]));
+    end
+    for (int ring = 0; ring < RINGS; ring++) begin
+      apb_read(ADDR_RING_BASE + 12'(4 * ring), value);
+      if (value != model.ring_consumed[ring]) begin
+        fail($sformatf("RING_CONSUMED[%0d] reads %0d, expected %0d", ring, value, model.ring_consumed[ring]));
+      end
+    end
+  endtask
+
+  // debug reads of a bank
+  task automatic check_debug(input int bank, input int select, input int index);
+    apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'(bank), 5'd0, 3'(select), 8'(index)});
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      apb_check(ADDR_DEBUG_DATA + 12'(4 * quarter));
+    end
+  endtask
+
+  task automatic check_bank_summary(input int bank);
+    check_debug(bank, DEBUG_NEXT, 0);
+  endtask
+
+  task automatic check_lists(input int bank, input int bucket);
+    int entry;
+    check_debug(bank, DEBUG_BUCKET, bucket);
+    if (model.banks[bank].posted_valid[bucket]) begin
+      entry = model.banks[bank].posted_head[bucket];
+      forever begin
+        check_debug(bank, DEBUG_POSTED, entry);
+        check_debug(bank, DEBUG_NEXT, entry);
+        if (entry == model.banks[bank].posted_tail[bucket]) begin
+          break;
+        end
+        entry = model.banks[bank].posted_next[entry];
+      end
+    end
+    if (model.banks[bank].unexpected_valid[bucket]) begin
+      entry = model.banks[bank].unexpected_head[bucket];
+      forever begin
+        check_debug(bank, DEBUG_UNEXPECTED, entry);
+        check_debug(bank, DEBUG_NEXT, entry);
+        if (entry == model.banks[bank].unexpected_tail[bucket]) begin
+          break;
+        end
+        entry = model.banks[bank].unexpected_next[entry];
+      end
+    end
+  endtask
+
+  // free list walked from its head through the next pointers
+  task automatic check_free_list(input int bank, input int entries);
+    int posted;
+    int unexpected;
+    check_bank_summary(bank);
+    posted = model.banks[bank].posted_free_head;
+    unexpected = model.banks[bank].unexpected_free_head;
+    for (int step = 0; step < entries; step++) begin
+      check_debug(bank, DEBUG_NEXT, posted);
+      if (posted != unexpected) begin
+        check_debug(bank, DEBUG_NEXT, unexpected);
+      end
+      posted = model.banks[bank].posted_next[posted];
+      unexpected = model.banks[bank].unexpected_next[unexpected];
+    end
+  endtask
+
+  // every accepted request ends in exactly one of these statistics, whatever the dispatch order
+  function automatic logic [31:0] outcome_total(input logic [31:0] values[STATISTICS]);
+    return values[STAT_MATCHES] + values[STAT_HDR_QUEUED] + values[STAT_INS_QUEUED] + values[STAT_HDR_DROPPED] +
+           values[STAT_INS_DROPPED] + values[STAT_WILDCARD] + values[STAT_POST_DROPPED] + values[STAT_POST_FLUSHED];
+  endfunction
+
+  // settle: every posting and header taken, every command due seen, every request finished
+  task automatic settle(input int quiet_cycles = 32, input bit by_statistics = 1);
+    realtime limit;
+    logic [31:0] values[STATISTICS];
+    limit = $realtime + 50000.0;
+    while (posting_queue.size() > 0 || header_queue.size() > 0 || expected_in_epoch(epoch) > 0 ||
+           token_queue.size() > 0) begin
+      @(posedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("traffic did not settle: %0d postings, %0d headers, %0d commands, %0d tokens waiting",
+                       posting_queue.size(), header_queue.size(), expected_in_epoch(epoch), token_queue.size()));
+      end
+    end
+    if (by_statistics) begin
+      forever begin
+        foreach (values[statistic]) begin
+          values[statistic] = '0;
+        end
+        foreach (values[statistic]) begin
+          if (statistic == STAT_HEADERS || statistic == STAT_INSERTS || statistic == STAT_TOKENS) begin
+            continue;
+          end
+          read_statistic(statistic, values[statistic]);
+        end
+        if (outcome_total(values) == outcome_total(model.statistics)) begin
+          break;
+        end
+        if ($realtime > limit) begin
+          fail($sformatf("requests unfinished: statistics account for %0d, expected %0d", outcome_total(values),
+                         outcome_total(model.statistics)));
+        end
+      end
+    end else begin
+      wait_core(400);
+    end
+    wait_core(quiet_cycles);
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] status;
+    realtime limit;
+    limit = $realtime + 5000.0;
+    do begin
+      apb_read(ADDR_STATUS, status);
+      if ($realtime > limit) begin
+        fail("STATUS.init_done never set");
+      end
+    end while (!status[0]);
+  endtask
+
+  task automatic enable_ingest();
+    logic [31:0] control;
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_read(ADDR_CTRL, control);
+    if (control != 32'h1) begin
+      fail($sformatf("CTRL reads 0x%08h after writing ingest_en", control));
+    end
+    next_sequence = 0;
+  endtask
+
+  // power-up
+  task automatic start_unit();
+    logic [31:0] identity;
+    rst_core_n = 1'b0;
+    rst_hif_n = 1'b0;
+    rst_pkt_n = 1'b0;
+    rst_apb_n = 1'b0;
+    #100.0;
+    @(posedge apb_clk);
+    rst_core_n = 1'b1;
+    rst_hif_n = 1'b1;
+    rst_pkt_n = 1'b1;
+    rst_apb_n = 1'b1;
+    apb_read(ADDR_ID, identity);
+    if (identity[31:16] != ID_BASE[31:16] || identity[15:0] < 3 || identity[15:0] > 5) begin
+      fail($sformatf("ID reads 0x%08h", identity));
+    end
+    model = new(int'(identity[15:0]));
+    clear_token_history();
+    checking = 1;
+    wait_init_done();
+  endtask
+
+  // domain resets; accesses queued during a reset are presented in its first cycle after
+  function automatic void queue_first_accesses(input bit header, input bit token, input bit counter_read);
+    if (header) begin
+      send_header_random(random_key());
+    end
+    if (token) begin
+      token_queue.push_front('{10'($urandom_range(COUNTERS - 1)), 0});
+    end
+    if (counter_read) begin
+      poll($urandom_range(COUNTERS - 1), 0);
+    end
+  endfunction
+
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge core_clk);
+    rst_core_n <= 1'b0;
+    core_reset_since = $realtime;
+    wait_core(cycles - 1);
+    queue_first_accesses(1, 1, 1);
+    @(posedge core_clk);
+    rst_core_n <= 1'b1;
+    epoch++;
+    model.reset_core();
+    forget_expected(epoch);
+    clear_token_history();
+    deferred_slot.delete();
+    held_commands.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_busy[slot] = 0;
+    end
+    foreach (header_queue[position]) begin
+      slot_busy[int'(header_queue[position].data[13:0])] = 1;
+    end
+  endtask
+
+  task automatic pulse_hif_reset(input int cycles);
+    @(posedge hif_clk);
+    rst_hif_n <= 1'b0;
+    hif_reset_since = $realtime;
+    wait_hif(4);
+    polls_dropped += polls_outstanding.size();
+    polls_outstanding.delete();
+    wait_hif(cycles - 5);
+    queue_first_accesses(0, 0, 1);
+    @(posedge hif_clk);
+    rst_hif_n <= 1'b1;
+    epoch++;
+    model.reset_hif();
+  endtask
+
+  task automatic pulse_pkt_reset(input int cycles);
+    @(posedge pkt_clk);
+    rst_pkt_n <= 1'b0;
+    pkt_reset_since = $realtime;
+    wait_pkt(cycles - 1);
+    queue_first_accesses(1, 1, 0);
+    @(posedge pkt_clk);
+    rst_pkt_n <= 1'b1;
+    epoch++;
+    defer_headers = 0;
+    defer_tokens = 0;
+  endtask
+
+  // first-entry hit latency
+  realtime latency_header_time;
+  int hit_latency_max = 0;
+
+  function automatic realtime next_core_edge(input realtime after);
+    realtime moment;
+    moment = $ceil(after / core_period) * core_period;
+    if (moment <= after) begin
+      moment += core_period;
+    end
+    return moment;
+  endfunction
+
+  function automatic realtime next_pkt_edge(input realtime after);
+    realtime moment;
+    moment = PKT_OFFSET + $ceil((after - PKT_OFFSET) / (2.0 * PKT_HALF)) * (2.0 * PKT_HALF);
+    if (moment <= after) begin
+      moment += 2.0 * PKT_HALF;
+    end
+    return moment;
+  endfunction
+
+  // header accepted on pkt edge p: its FIFO read is core edge CORE_EDGES_TO_READ after the first core edge
+  // following the synchronized write pointer; the command written on core edge w is valid at the port from
+  // pkt edge PKT_EDGES_TO_VALID after the first pkt edge following w
+  localparam int PKT_EDGES_TO_POINTER = 1;
+  localparam int CORE_EDGES_TO_READ = 3;
+  localparam int PKT_EDGES_TO_VALID = 3;
+
+  task automatic measure_hit_latency(input logic [55:0] key);
+    realtime accepted;
+    realtime pointer_edge;
+    realtime read_edge;
+    realtime valid_time;
+    realtime write_edge;
+    int latency;
+    int slot;
+    void'(post(key, random_address(), random_length(), 10'($urandom_range(1023))));
+    settle();
+    slot = send_header(key, random_length());
+    @(posedge pkt_clk);
+    while (!(hdr_valid && hdr_ready)) begin
+      @(posedge pkt_clk);
+    end
+    accepted = $realtime;
+    while (!dma_cmd_valid) begin
+      @(posedge pkt_clk);
+    end
+    valid_time = $realtime;
+    pointer_edge = accepted;
+    repeat (PKT_EDGES_TO_POINTER) pointer_edge = next_pkt_edge(pointer_edge);
+    read_edge = next_core_edge(pointer_edge);
+    repeat (CORE_EDGES_TO_READ - 1) read_edge = next_core_edge(read_edge);
+    write_edge = valid_time;
+    repeat (PKT_EDGES_TO_VALID) write_edge = write_edge - 2.0 * PKT_HALF;
+    write_edge = next_core_edge(write_edge) - core_period;
+    latency = int'($floor((write_edge - read_edge) / core_period + 0.5));
+    note($sformatf("hit latency: header at %0.3f ns, command valid at %0.3f ns, %0d core cycles", accepted,
+                   valid_time, latency));
+    if (latency > hit_latency_max) begin
+      hit_latency_max = latency;
+    end
+    settle();
+  endtask
+
+  // background traffic: every key is posted once and sent once as a header
+  bit traffic_on = 0;
+  bit traffic_depth_limit = 0;
+  int traffic_lag_limit = 64;
+  int traffic_queue_fill = 4;
+  logic [55:0] traffic_posting_keys[$];
+  logic [55:0] traffic_header_keys[$];
+  int bucket_load[int];
+  bit slot_traffic[SLOTS];
+
+  function automatic int bucket_index(input logic [55:0] key);
+    return model.bank_of(key) * BUCKETS + model.bucket_of(key);
+  endfunction
+
+  function automatic logic [55:0] traffic_key();
+    logic [55:0] key;
+    int index;
+    do begin
+      key = random_key();
+      index = bucket_index(key);
+    end while (traffic_depth_limit && bucket_load.exists(index) && bucket_load[index] >= 2);
+    if (!bucket_load.exists(index)) begin
+      bucket_load[index] = 0;
+    end
+    bucket_load[index]++;
+    return key;
+  endfunction
+
+  function automatic void traffic_block();
+    logic [55:0] block[$];
+    for (int position = 0; position < 8; position++) begin
+      block.push_back(traffic_key());
+      traffic_posting_keys.push_back(block[position]);
+    end
+    block.shuffle();
+    for (int position = 0; position < 8; position++) begin
+      traffic_header_keys.push_back(block[position]);
+    end
+  endfunction
+
+  function automatic void traffic_release(input int slot);
+    int index;
+    if (slot_traffic[slot]) begin
+      slot_traffic[slot] = 0;
+      index = bucket_index(slot_key[slot]);
+      if (bucket_load.exists(index) && bucket_load[index] > 0) begin
+        bucket_load[index]--;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (traffic_on && !finished) begin
+      if ((traffic_posting_keys.size() == 0 && traffic_header_keys.size() < traffic_lag_limit) ||
+          (traffic_header_keys.size() == 0 && traffic_posting_keys.size() < traffic_lag_limit)) begin
+        traffic_block();
+      end
+      while (posting_queue.size() < traffic_queue_fill && traffic_posting_keys.size() > 0) begin
+        post_random(traffic_posting_keys.pop_front());
+      end
+      while (header_queue.size() < traffic_queue_fill && traffic_header_keys.size() > 0) begin
+        int slot;
+        slot = send_header(traffic_header_keys.pop_front(), random_length());
+        slot_traffic[slot] = 1;
+      end
+    end
+  end
+
+  // random host reads while traffic runs
+  bit polling_on = 0;
+
+  always @(posedge hif_clk) begin
+    if (polling_on && poll_queue.size() < 2) begin
+      poll($urandom_range(COUNTERS - 1), 0);
+    end
+  end
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    polling_on = 0;
+    traffic_posting_keys.delete();
+    traffic_header_keys.delete();
+  endtask
+
+  task automatic check_counters_exact(input int first, input int count);
+    wait_core(TOKEN_MARGIN_CYCLES + 8);
+    for (int index = first; index < first + count; index++) begin
+      poll(index % COUNTERS, 1);
+    end
+    wait_polls();
+  endtask
+
+  task automatic check_register_reset_values();
+    apb_check(ADDR_ID);
+    apb_check(ADDR_CTRL);
+    apb_check(ADDR_STATUS);
+    apb_check(ADDR_COUNTER_INDEX);
+    apb_check(ADDR_DEBUG_SELECT);
+    check_statistics();
+  endtask
+
+  task automatic print_hit_latency();
+    if (hit_latency_max == 0) begin
+      fail("no first-entry hit was measured");
+    end
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+  endtask
+
+  task automatic test_basic();
+    logic [55:0] posted_first[$];
+    logic [55:0] header_first[$];
+    logic [55:0] key;
+    int bank;
+
+    // registers after reset and access rules
+    check_register_reset_values();
+    apb_write(ADDR_COUNTER_INDEX, 32'h0000_02A5);
+    apb_check(ADDR_COUNTER_INDEX);
+    apb_write(ADDR_COUNTER_INDEX, 32'hFFFF_F1FF, 4'b0010);
+    apb_check(ADDR_COUNTER_INDEX);
+    apb_check(ADDR_COUNTER_DATA);
+    apb_write(ADDR_ID, 32'hFFFF_FFFF);
+    apb_check(ADDR_ID);
+    apb_write(12'h300, 32'h1234_5678);
+    apb_check(12'h300);
+    apb_check(12'hFFC);
+    apb_write(ADDR_DEBUG_SELECT, 32'h0007_0300);
+    apb_check(ADDR_DEBUG_SELECT);
+    apb_check(ADDR_DEBUG_DATA);
+    apb_check(ADDR_DEBUG_DATA + 12'hC);
+    for (int bank_index = 0; bank_index < model.num_banks; bank_index++) begin
+      check_bank_summary(bank_index);
+    end
+    enable_ingest();
+
+    // first-entry hits on an idle unit, one per bank
+    for (int round = 0; round < 2; round++) begin
+      for (int bank_index = 0; bank_index < model.num_banks; bank_index++) begin
+        measure_hit_latency(key_in_bank(bank_index));
+      end
+    end
+
+    // posting first, every length relation, extreme fields
+    for (int position = 0; position < 12; position++) begin
+      posted_first.push_back(random_key());
+    end
+    void'(post(posted_first[0], 40'h00_0000_0000, 16'd100, 10'd0));
+    void'(post(posted_first[1], 40'hFF_FFFF_FFFE, 16'd100, 10'd1023));
+    void'(post(posted_first[2], 40'h55_AAAA_5555, 16'hFFFF, 10'h2AA));
+    void'(post(posted_first[3], 40'hAA_5555_AAAA, 16'd0, 10'h155));
+    for (int position = 4; position < 12; position++) begin
+      post_random(posted_first[position]);
+    end
+    settle();
+    next_slot = SLOTS - 6;
+    void'(send_header(posted_first[0], 16'd99));
+    void'(send_header(posted_first[1], 16'd101));
+    void'(send_header(posted_first[2], 16'hFFFF));
+    void'(send_header(posted_first[3], 16'hFFFF));
+    for (int position = 4; position < 12; position++) begin
+      send_header_random(posted_first[position]);
+    end
+    settle();
+
+    // header first
+    for (int position = 0; position < 12; position++) begin
+      header_first.push_back(random_key());
+      send_header_random(header_first[position]);
+    end
+    settle();
+    for (int position = 0; position < 12; position++) begin
+      post_random(header_first[position]);
+    end
+    settle();
+
+    // one entry of each kind left in place for the debug reads
+    bank = $urandom_range(model.num_banks - 1);
+    key = key_in_bank(bank);
+    post_random(key);
+    settle();
+    key = key_in_bucket(bank, model.bucket_of(key));
+    send_header_random(key);
+    settle();
+    check_lists(bank, model.bucket_of(key));
+    check_bank_summary(bank);
+
+    // counters and statistics
+    check_counters_exact(0, COUNTERS);
+    for (int index = 0; index < 4; index++) begin
+      apb_write(ADDR_COUNTER_INDEX, 32'($urandom_range(COUNTERS - 1)));
+      apb_check(ADDR_COUNTER_DATA);
+    end
+    apb_check(ADDR_STATUS);
+    check_statistics();
+    print_hit_latency();
+  endtask
+
+  task automatic test_collide();
+    logic [55:0] keys[8];
+    logic [55:0] key;
+    int bank;
+    int bucket;
+
+    enable_ingest();
+    bank = $urandom_range(model.num_banks - 1);
+    bucket = $urandom_range(BUCKETS - 1);
+    for (int position = 0; position < 8; position++) begin
+      keys[position] = key_in_bucket(bank, bucket);
+    end
+
+    // followers on one bucket, one stream at a time
+    post_random(keys[0]);
+    post_random(keys[1]);
+    post_random(keys[2]);
+    post_random(keys[1]);
+    post_random(keys[3]);
+    post_random(keys[4]);
+    settle();
+    check_lists(bank, bucket);
+    send_header_random(keys[1]);
+    send_header_random(keys[4]);
+    send_header_random(keys[0]);
+    send_header_random(keys[1]);
+    send_header_random(keys[5]);
+    send_header_random(keys[5]);
+    send_header_random(keys[6]);
+    settle();
+    check_lists(bank, bucket);
+    post_random(keys[5]);
+    post_random(keys[2]);
+    post_random(keys[6]);
+    post_random(keys[7]);
+    post_random(keys[5]);
+    settle();
+    check_lists(bank, bucket);
+    check_free_list(bank, 4);
+    send_header_random(keys[2]);
+    send_header_random(keys[2]);
+    send_header_random(keys[3]);
+    send_header_random(keys[7]);
+    settle();
+    check_lists(bank, bucket);
+    check_free_list(bank, 4);
+    check_statistics();
+
+    // header and insert of one key back to back, then of several keys of one bucket
+    for (int pair = 0; pair < 24; pair++) begin
+      post_random(keys[0]);
+      send_header_random(keys[0]);
+    end
+    settle();
+    for (int pair = 0; pair < 48; pair++) begin
+      key = keys[$urandom_range(7)];
+      post_random(key);
+      send_header_random(key);
+    end
+    settle();
+    for (int pair = 0; pair < 48; pair++) begin
+      key = keys[$urandom_range(7)];
+      send_header_random(key);
+      post_random(key);
+    end
+    settle();
+    model.order_known = 0;
+    check_lists(bank, bucket);
+    check_bank_summary(bank);
+    check_statistics();
+  endtask
+
+  task automatic test_full();
+    logic [55:0] unexpected_keys[$];
+    logic [55:0] posted_keys[$];
+    logic [55:0] key;
+    int bank;
+    int crowded_bucket;
+
+    enable_ingest();
+    bank = $urandom_range(model.num_banks - 1);
+    crowded_bucket = $urandom_range(BUCKETS - 1);
+
+    // unexpected store filled, with one long list
+    for (int position = 0; position < ENTRIES; position++) begin
+      key = (position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(bank);
+      unexpected_keys.push_back(key);
+      send_header_random(key);
+    end
+    settle();
+    check_bank_summary(bank);
+    check_lists(bank, crowded_bucket);
+
+    // no-buffer commands
+    for (int position = 0; position < 3; position++) begin
+      send_header_random(key_in_bank(bank));
+    end
+    send_header_random(key_in_bucket(bank, crowded_bucket));
+    settle();
+
+    // posted store filled, then a posting rejected
+    for (int position = 0; position < ENTRIES; position++) begin
+      key = (position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(bank);
+      posted_keys.push_back(key);
+      post_random(key);
+    end
+    settle();
+    check_bank_summary(bank);
+    check_lists(bank, crowded_bucket);
+    post_random(key_in_bank(bank));
+    post_random(key_in_bucket(bank, crowded_bucket));
+    settle();
+
+    // matches still work with both stores full
+    send_header_random(posted_keys[7]);
+    settle();
+    key = key_in_bank(bank);
+    posted_keys.push_back(key);
+    post_random(key);
+    settle();
+    check_bank_summary(bank);
+    post_random(unexpected_keys[3]);
+    unexpected_keys.delete(3);
+    posted_keys.delete(7);
+    settle();
+    check_bank_summary(bank);
+    check_statistics();
+
+    // drain both stores, one stream at a time
+    posted_keys.shuffle();
+    foreach (posted_keys[position]) begin
+      send_header_random(posted_keys[position]);
+    end
+    settle();
+    check_free_list(bank, 8);
+    unexpected_keys.shuffle();
+    foreach (unexpected_keys[position]) begin
+      post_random(unexpected_keys[position]);
+    end
+    settle();
+    check_free_list(bank, 8);
+    check_lists(bank, crowded_bucket);
+    check_statistics();
+  endtask
+
+  task automatic post_at(input logic [55:0] key, input logic [15:0] sequence_number, input logic [5:0] flags,
+                         output logic [127:0] data);
+    data = make_posting(key, random_address(), random_length(), 10'($urandom_range(1023)), flags);
+    post_word(data, 4'($urandom_range(15)), sequence_number);
+  endtask
+
+  task automatic test_rob();
+    logic [55:0] key;
+    logic [55:0] wildcard_key;
+    logic [127:0] data;
+    logic [15:0] order[8];
+    logic [15:0] head;
+
+    // flushed while ingest_en is 0
+    for (int position = 0; position < 4; position++) begin
+      post_random(random_key());
+    end
+    settle();
+    apb_check(ADDR_STATUS);
+    check_statistics();
+    enable_ingest();
+
+    // out of order within the window: one key, so the commands show the release order
+    key = random_key();
+    order = '{16'd3, 16'd1, 16'd2, 16'd0, 16'd7, 16'd5, 16'd6, 16'd4};
+    foreach (order[position]) begin
+      post_at(key, order[position], 6'd0, data);
+    end
+    settle();
+    for (int position = 0; position < 8; position++) begin
+      send_header_random(key);
+    end
+    settle();
+
+    // wildcards at the head are skipped and never match
+    wildcard_key = random_key();
+    send_header_random(wildcard_key);
+    settle();
+    key = random_key();
+    post_at(key, 16'd9, 6'd0, data);
+    post_at(key, 16'd10, 6'd0, data);
+    settle();
+    post_at(wildcard_key, 16'd8, 6'b000001, data);
+    post_at(wildcard_key, 16'd11, 6'b000010, data);
+    post_at(wildcard_key, 16'd12, 6'b000011, data);
+    settle();
+    apb_check(ADDR_STATUS);
+    post_at(wildcard_key, 16'd13, 6'd0, data);
+    send_header_random(key);
+    send_header_random(key);
+    settle();
+
+    // duplicate of a posting that waits behind a hole, then stale sequences
+    key = random_key();
+    post_at(key, 16'd15, 6'd0, data);
+    settle();
+    post_at(key, 16'd15, 6'd0, data);
+    settle();
+    post_at(key, 16'd14, 6'd0, data);
+    settle();
+    post_at(key, 16'd10, 6'd0, data);
+    post_at(key, 16'd16 + 16'd32768, 6'd0, data);
+    post_at(key, 16'd15, 6'd0, data);
+    settle();
+    send_header_random(key);
+    send_header_random(key);
+    settle();
+    check_statistics();
+
+    // a posting beyond the window waits until the head moves
+    key = random_key();
+    post_at(key, 16'd16 + 16'd64, 6'd0, data);
+    wait_hif(64);
+    posting_pause = 1;
+    wait_hif(2);
+    if (posting_queue.size() != 1) begin
+      fail("bench: the waiting posting left the queue");
+    end
+    void'(posting_queue.pop_front());
+    post_at(key, 16'd16, 6'd0, data);
+    post_word(make_posting(key, random_address(), random_length(), 10'd7, 6'd0), 4'd5, 16'd16 + 16'd64);
+    posting_pause = 0;
+    wait_hif(8);
+    for (int sequence_number = 17; sequence_number < 16 + 64; sequence_number++) begin
+      post_at(random_key(), 16'(sequence_number), 6'b000001, data);
+    end
+    settle();
+    send_header_random(key);
+    send_header_random(key);
+    settle();
+    apb_check(ADDR_STATUS);
+
+    // wildcards at full rate up to the wrap
+    head = 16'd16 + 16'd65;
+    while (head != 16'd65531) begin
+      if (posting_queue.size() < 8) begin
+        post_at(wildcard_key, head, 6'b000010, data);
+        head++;
+      end else begin
+        @(posedge hif_clk);
+      end
+    end
+    settle();
+    apb_check(ADDR_STATUS);
+
+    // out of order across the wrap, then stale sequences behind it
+    key = random_key();
+    order = '{16'd1, 16'd65533, 16'd0, 16'd65531, 16'd2, 16'd65535, 16'd65532, 16'd65534};
+    foreach (order[position]) begin
+      post_at(key, order[position], 6'd0, data);
+    end
+    settle();
+    for (int position = 0; position < 8; position++) begin
+      send_header_random(key);
+    end
+    settle();
+    post_at(key, 16'd65535, 6'd0, data);
+    post_at(key, 16'd32771, 6'd0, data);
+    post_at(key, 16'd3, 6'd0, data);
+    settle();
+    send_header_random(key);
+    settle();
+    apb_check(ADDR_STATUS);
+    check_statistics();
+  endtask
+
+  // lost postings and headers leave their keys waiting, so only pairs are checked afterwards
+  task automatic run_traffic(input int cycles);
+    model.order_known = 0;
+    traffic_on = 1;
+    polling_on = 1;
+    wait_core(cycles);
+  endtask
+
+  task automatic drain_traffic();
+    stop_traffic();
+    settle(TOKEN_MARGIN_CYCLES + 16);
+    wait_polls();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    bit error;
+
+    enable_ingest();
+    run_traffic(600);
+
+    // no host read in flight at the reset, whose outcome the interface leaves open
+    polling_on = 0;
+    wait_polls();
+
+    // an APB access raised with the reset, then one during it
+    fork
+      pulse_core_reset(200 + $urandom_range(40));
+      begin
+        apb_access(0, ADDR_STAT_BASE + 12'(4 * STAT_HEADERS), '0, 4'b0000, data, error);
+        if (!error) begin
+          fail("APB access pending across the core reset ended without pslverr");
+        end
+        apb_access(1, ADDR_COUNTER_INDEX, 32'h155, 4'hF, data, error);
+        if (!error && !rst_core_n) begin
+          fail("APB write during the core reset ended without pslverr");
+        end
+        if (!error) begin
+          model.write_register(ADDR_COUNTER_INDEX, 32'h155, 4'hF);
+        end
+      end
+    join
+    stop_traffic();
+
+    // the held posting is flushed, matching resumes after the init walk
+    wait_polls();
+    wait_init_done();
+    settle();
+    apb_check(ADDR_CTRL);
+    apb_check(ADDR_STATUS);
+    apb_check(ADDR_COUNTER_INDEX);
+    apb_check(ADDR_DEBUG_SELECT);
+    check_statistics();
+    for (int bank = 0; bank < model.num_banks; bank++) begin
+      check_bank_summary(bank);
+    end
+
+    // the host restarts at sequence 0
+    enable_ingest();
+    run_traffic(600);
+    drain_traffic();
+    check_counters_exact($urandom_range(COUNTERS - 1), 64);
+    check_statistics();
+  endtask
+
+  task automatic test_reset_hif();
+    int dispatched;
+    logic [31:0] value;
+    int lost;
+
+    enable_ingest();
+    run_traffic(400);
+
+    // releases near the reset may be lost, so they wait until STAT_INSERTS tells
+    model.defer_inserts = 1;
+    hold_unknown_commands = 1;
+    run_traffic(300 + $urandom_range(100));
+    pulse_hif_reset(8 + $urandom_range(4));
+    traffic_on = 0;
+    polling_on = 0;
+    traffic_posting_keys.delete();
+    traffic_header_keys.delete();
+    wait_polls();
+    settle(32, 0);
+    apb_check(ADDR_STATUS);
+    read_statistic(STAT_INSERTS, value);
+    dispatched = int'(value) - int'(model.statistics[STAT_INSERTS]);
+    lost = model.resolve_inserts(dispatched);
+    note($sformatf("hif reset: %0d held releases reached the banks, %0d were lost", dispatched, lost));
+    take_model_commands(epoch);
+    hold_unknown_commands = 0;
+    recheck_held_commands();
+    model.order_known = 0;
+    settle();
+    check_statistics();
+
+    // the host restarts at sequence 0
+    enable_ingest();
+    run_traffic(600);
+    drain_traffic();
+    check_statistics();
+  endtask
+
+  task automatic test_reset_pkt();
+    logic [31:0] headers;
+    logic [31:0] tokens;
+
+    enable_ingest();
+    run_traffic(400);
+
+    // headers and tokens near the reset may be lost in their FIFOs
+    defer_headers = 1;
+    defer_tokens = 1;
+    run_traffic(200 + $urandom_range(100));
+    pulse_pkt_reset(10 + $urandom_range(6));
+    run_traffic(200);
+    stop_traffic();
+    wait_polls();
+    settle(32, 0);
+    read_statistic(STAT_HEADERS, headers);
+    read_statistic(STAT_TOKENS, tokens);
+    resolve_headers(int'(headers) - int'(model.statistics[STAT_HEADERS]));
+    resolve_tokens(int'(tokens) - int'(model.statistics[STAT_TOKENS]));
+    settle(100, 0);
+    forget_expected(epoch);
+    note($sformatf("pkt reset: %0d headers, %0d commands and %0d tokens lost", headers_lost, commands_lost,
+                   tokens_lost));
+    model.order_known = 0;
+    check_statistics();
+    run_traffic(600);
+    drain_traffic();
+    check_counters_exact($urandom_range(COUNTERS - 1), 64);
+    check_statistics();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic [31:0] first_value;
+    bit error;
+
+    enable_ingest();
+    apb_write(ADDR_COUNTER_INDEX, 32'h123);
+    apb_write(ADDR_DEBUG_SELECT, 32'h0001_0205);
+    run_traffic(300);
+
+    // reset during a read, then an access in its first cycle
+    fork
+      apb_access(0, ADDR_COUNTER_DATA, '0, 4'b0000, data, error);
+      begin
+        wait_apb(2);
+        rst_apb_n <= 1'b0;
+        apb_reset_since = $realtime;
+      end
+    join
+    if (!apb_aborted) begin
+      fail("bench: the APB access ended before the reset");
+    end
+    wait_apb(7);
+    rst_apb_n <= 1'b1;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= ADDR_ID;
+    apb_pstrb <= 4'b0000;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge apb_clk);
+    end while (!apb_pready);
+    first_value = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (error || first_value != (ID_BASE | 32'(model.num_banks))) begin
+      fail($sformatf("first access after the APB reset: 0x%08h pslverr %b", first_value, error));
+    end
+
+    // a write caught by the reset may still execute once
+    fork
+      apb_access(1, ADDR_COUNTER_INDEX, 32'h0F0, 4'hF, data, error);
+      begin
+        wait_apb(2);
+        rst_apb_n <= 1'b0;
+        apb_reset_since = $realtime;
+      end
+    join
+    wait_apb(7);
+    rst_apb_n <= 1'b1;
+    apb_read(ADDR_COUNTER_INDEX, data);
+    if (data != 32'h123 && data != 32'h0F0) begin
+      fail($sformatf("COUNTER_INDEX reads 0x%03h after the APB reset", data));
+    end
+    model.write_register(ADDR_COUNTER_INDEX, data, 4'hF);
+    apb_check(ADDR_DEBUG_SELECT);
+    apb_check(ADDR_CTRL);
+    run_traffic(300);
+    drain_traffic();
+    apb_check(ADDR_COUNTER_DATA);
+    check_statistics();
+  endtask
+
+  task automatic test_stall();
+    logic [55:0] stalled_keys[$];
+    logic [55:0] key;
+    logic [31:0] data;
+    logic [31:0] free_word;
+    int free_before;
+    bit error;
+    realtime started;
+
+    enable_ingest();
+
+    // quiet content in every bank, many postings in bank 0
+    for (int bank = 1; bank < model.num_banks; bank++) begin
+      for (int position = 0; position < 4; position++) begin
+        post_random(key_in_bank(bank));
+        send_header_random(key_in_bank(bank));
+      end
+    end
+    for (int position = 0; position < 120; position++) begin
+      key = key_in_bank(0);
+      stalled_keys.push_back(key);
+      post_random(key);
+    end
+    settle();
+    free_before = model.banks[0].posted_free_count;
+
+    // commands back up into the banks and the header port
+    dma_hold = 1;
+    foreach (stalled_keys[position]) begin
+      send_header_random(stalled_keys[position]);
+    end
+    wait_core(800);
+    if (header_queue.size() == 0) begin
+      fail("the header port still takes headers with dma_cmd_ready held low");
+    end
+    if (hdr_ready) begin
+      fail("hdr_ready high with the DMA path stalled and the header FIFO full");
+    end
+
+    // debug reads of every bank, counter reads
+    for (int bank = 1; bank < model.num_banks; bank++) begin
+      check_bank_summary(bank);
+      check_debug(bank, DEBUG_BUCKET, $urandom_range(BUCKETS - 1));
+    end
+    apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'd0, 5'd0, 3'(DEBUG_NEXT), 8'd0});
+    apb_read(ADDR_DEBUG_DATA + 12'h4, free_word);
+    note($sformatf("bank 0 debug word during the stall: 0x%08h", free_word));
+    apb_write(ADDR_COUNTER_INDEX, 32'($urandom_range(COUNTERS - 1)));
+    apb_check(ADDR_COUNTER_DATA);
+    for (int index = 0; index < 8; index++) begin
+      poll($urandom_range(COUNTERS - 1), 1);
+    end
+    wait_polls();
+    apb_check(ADDR_STAT_BASE + 12'(4 * STAT_TOKENS));
+    if (hdr_ready) begin
+      fail("hdr_ready rose while the DMA path was stalled");
+    end
+
+    // release, nothing lost
+    dma_hold = 0;
+    settle();
+    check_bank_summary(0);
+    check_statistics();
+
+    // timeout: the core clock stops under an access, so the core cannot answer
+    fork
+      apb_access(0, ADDR_ID, '0, 4'b0000, data, error);
+      begin
+        @(posedge apb_clk);
+        core_clock_running = 0;
+      end
+    join
+    if (!error || apb_wait_cycles < APB_TIMEOUT_CYCLES - 4) begin
+      fail($sformatf("APB timeout: pslverr %b after %0d cycles", error, apb_wait_cycles));
+    end
+    started = $realtime;
+    apb_access(1, ADDR_COUNTER_INDEX, 32'h2DB, 4'hF, data, error);
+    if (!error || apb_wait_cycles > 4) begin
+      fail($sformatf("access while stale: pslverr %b after %0d cycles", error, apb_wait_cycles));
+    end
+    apb_access(0, ADDR_STAT_BASE, '0, 4'b0000, data, error);
+    if (!error || apb_wait_cycles > 4) begin
+      fail($sformatf("read while stale: pslverr %b after %0d cycles", error, apb_wait_cycles));
+    end
+    core_clock_running = 1;
+
+    // later accesses never see the old answer
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      apb_access(0, ADDR_COUNTER_INDEX, '0, 4'b0000, data, error);
+      if (!error) begin
+        break;
+      end
+    end
+    if (error) begin
+      fail("APB still stale long after the core clock returned");
+    end
+    if (data != {22'd0, model.counter_index}) begin
+      fail($sformatf("COUNTER_INDEX reads 0x%08h after the timeout, expected 0x%08h", data,
+                     {22'd0, model.counter_index}));
+    end
+    apb_check(ADDR_STAT_BASE + 12'(4 * STAT_MATCHES));
+    check_statistics();
+  endtask
+
+  // counter reads over APB of counters that no token touches
+  bit apb_counter_reads = 0;
+  int apb_counter_first = 0;
+
+  task automatic apb_counter_reader();
+    while (apb_counter_reads) begin
+      apb_write(ADDR_COUNTER_INDEX, 32'(apb_counter_first + $urandom_range(511)));
+      apb_check(ADDR_COUNTER_DATA);
+    end
+  endtask
+
+  task automatic test_counters();
+    int rate;
+    int accepted_before;
+    int row;
+    realtime started;
+
+    enable_ingest();
+    return_tokens = 0;
+
+    // full rate to distinct rows, exact reads of the other half
+    for (int round = 0; round < 4; round++) begin
+      int active_half;
+      active_half = round % 2;
+      accepted_before = tokens_accepted;
+      started = $realtime;
+      apb_counter_first = (1 - active_half) * 512;
+      apb_counter_reads = 1;
+      fork
+        apb_counter_reader();
+      join_none
+      for (int step = 0; step < 2400; step++) begin
+        row = active_half * 128 + ((step * 37) % 128);
+        token_queue.push_back('{10'(row * 4 + (step / 128) % 4), 0});
+        while (token_queue.size() > 4) begin
+          @(posedge pkt_clk);
+        end
+        if (poll_queue.size() < 2) begin
+          poll((1 - active_half) * 512 + $urandom_range(511), 1);
+        end
+      end
+      while (token_queue.size() > 0) begin
+        @(posedge pkt_clk);
+      end
+      rate = int'(1000.0 * (tokens_accepted - accepted_before) * core_period / ($realtime - started));
+      note($sformatf("tokens at full rate: %0d per 1,000 core cycles", rate));
+      apb_counter_reads = 0;
+      wait_polls();
+      while (apb_busy) begin
+        @(posedge apb_clk);
+      end
+      wait_core(TOKEN_MARGIN_CYCLES + 8);
+    end
+
+    // 0.5 per core cycle to random counters while polling
+    started = $realtime;
+    while ($realtime - started < 3000.0 * core_period) begin
+      @(posedge core_clk);
+      if ((core_cycles % 2) == 0) begin
+        token_queue.push_back('{10'($urandom_range(COUNTERS - 1)), 0});
+      end
+      if (poll_queue.size() < 2) begin
+        poll($urandom_range(COUNTERS - 1), 0);
+      end
+    end
+    while (token_queue.size() > 0) begin
+      @(posedge pkt_clk);
+    end
+    wait_polls();
+
+    // no token lost
+    check_counters_exact(0, COUNTERS);
+    check_statistics();
+  endtask
+
+  task automatic test_workload();
+    int window_cycles;
+    int warm_cycles;
+    int accepted_before;
+    int ops;
+    logic [31:0] identity;
+
+    enable_ingest();
+    apb_read(ADDR_ID, identity);
+    $display("FIGURE banks %0d", identity[15:0]);
+
+    // saturated sources, lists at most two deep
+    traffic_depth_limit = 1;
+    traffic_queue_fill = 6;
+    token_delay_min = 16;
+    token_delay_max = 64;
+    token_buffer_limit = 24;
+    warm_cycles = 1500;
+    window_cycles = 8000;
+    run_traffic(warm_cycles);
+    accepted_before = postings_accepted + headers_accepted;
+    fork
+      wait_core(window_cycles);
+      begin
+        for (int read = 0; read < 6; read++) begin
+          logic [31:0] value;
+          wait_core(window_cycles / 8);
+          read_statistic(STAT_MATCHES, value);
+          if (value > model.statistics[STAT_MATCHES]) begin
+            fail($sformatf("STAT_MATCHES reads %0d with %0d matches possible", value,
+                           model.statistics[STAT_MATCHES]));
+          end
+        end
+      end
+    join
+    ops = postings_accepted + headers_accepted - accepted_before;
+    $display("FIGURE ops_per_kcycle %0d", (ops * 1000 + window_cycles / 2) / window_cycles);
+    drain_traffic();
+    check_counters_exact($urandom_range(COUNTERS - 1), 128);
+    check_statistics();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (test_name == "rob") begin
+      watchdog_ns = 250000.0;
+    end
+    start_unit();
+    case (test_name)
+      "basic": test_basic();
+      "collide": test_collide();
+      "full": test_full();
+      "rob": test_rob();
+      "reset_core": test_reset_core();
+      "reset_hif": test_reset_hif();
+      "reset_pkt": test_reset_pkt();
+      "reset_apb": test_reset_apb();
+      "stall": test_stall();
+      "counters": test_counters();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!finished) begin
+      note($sformatf("%0d commands (%0d no-buffer, %0d lost), %0d postings, %0d headers, %0d tokens, %0d polls",
+                     commands_received, no_buffer_received, commands_lost, postings_accepted, headers_accepted,
+                     tokens_accepted, polls_answered));
+      finished = 1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
