@@ -24,9 +24,10 @@ which is the host's own rate of one posting per hif cycle.
 
 The key of the incoming word is hashed in the cycle before the issue register
 loads. The hash is the CRC-16/CCITT of *Akutan-TMU interface*, section
-Matching, built as an XOR tree over the 56 key bits. The bank number is looked
-up in a 256-entry constant table indexed by ``h[15:8]``, so three or five banks
-cost no divider. At four banks the table reduces to ``h[9:8]``.
+Matching. Each hash bit is one XOR tree over the key bits that feed it. The
+bank number is looked up in a 256-entry constant table indexed by
+``h[15:8]``, so three or five banks cost no divider. At four banks the table
+reduces to ``h[9:8]``.
 
 The issue register has two entries. The head is offered to its bank, and the
 second entry only fills when the head could not leave. A grant is made only

@@ -75,7 +75,7 @@ module tmu_dispatch
   logic insert_granted;
   logic insert_turn;
 
-  // issue buffer, entry 0 is the head
+  // issue register
   logic [1:0] issue_valid;
   logic       issue_fresh;
   request_t   issue_head;
@@ -100,6 +100,7 @@ module tmu_dispatch
 
   assign arriving_data = header_fetched ? header_request(header_data) : insert_data;
   assign arriving = header_fetched | (insert_granted & insert_valid);
+
   always_comb begin
     for (int hash_bit = 0; hash_bit < 16; hash_bit++) begin
       arriving_hash[hash_bit] = ^(posting_key(arriving_data) & HASH_MASKS[hash_bit]);
@@ -146,7 +147,7 @@ module tmu_dispatch
     );
   end
 
-  // issue buffer update
+  // issue register update
   logic [1:0] remaining_valid;
   logic       load_head;
   logic       load_second;
@@ -206,7 +207,7 @@ module tmu_dispatch
   logic       grant_header;
   logic       grant_insert;
 
-  // a slot already owned counts as arriving even if the insert withdraws, which keeps room a register-only path
+  // a granted slot counts as arriving even if the insert is withdrawn, so room never waits for insert_valid
   assign occupancy_after = 2'(remaining_valid[0]) + 2'(remaining_valid[1]) + 2'(header_fetched | insert_granted);
   assign room = (occupancy_after <= 2'd1);
   assign header_candidate = header_available && room;
