@@ -28,7 +28,7 @@ module tmu_counters #(
   output logic        stat_tokens
 );
 
-  localparam int LANE_BITS = 8;
+  localparam int LANE_BITS = 4;
   localparam int LANES = 4;
 
   typedef logic [LANES-1:0][LANE_BITS-1:0] lane_counts_t;
