@@ -19,11 +19,15 @@ RTL := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BANK_RTL := rtl/tmu_pkg.sv $(sort $(wildcard rtl/tmu_bank*.sv)) \
   rtl/tmu_sram_256x128.sv rtl/tmu_sram_256x34.sv rtl/tmu_clock_gate.sv
 
+# the top reads the bank's timing view in place of its rtl
+TOP_SYNTH_RTL := $(filter-out rtl/tmu_bank% rtl/tmu_sram_256x34.sv,$(RTL))
+
 FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
-  synth-top floorplan-top scan-top place-top images test model early check-floorplan ci clean-flow
+  synth-top floorplan-top scan-top place-top images test model early check-floorplan \
+  check-floorplan-top ci clean-flow
 
 all: place
 
@@ -100,7 +104,7 @@ $(eval $(call stamp,$(TOP)/scan.hash,$(TOP)/floorplan.hash flow/scan_swap.tcl))
 $(eval $(call stamp,$(TOP)/placed.hash,$(TOP)/scan.hash flow/tmu_top/place.tcl))
 
 $(TOP)/synth.v: $(TOP)/synth.hash | $(LIBS) $(BANK)/tmu_bank_SS.lib $(BANK)/tmu_bank.lef
-	RTL_FILES="$(RTL)" $(YOSYS) flow/tmu_top/synth.tcl -l $(TOP)/synth.log
+	RTL_FILES="$(TOP_SYNTH_RTL)" $(YOSYS) flow/tmu_top/synth.tcl -l $(TOP)/synth.log
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash | $(TOP)/synth.v
 	$(OPENROAD) flow/tmu_top/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
@@ -115,7 +119,7 @@ $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 %/placed.png: %/placed.odb flow/lib/image.tcl
 	BLOCK=$(notdir $*) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/flow \
 	  openroad -exit -no_init flow/lib/image.tcl > $*/image.log 2>&1
-	convert $@ -colors 32 PNG8:$@
+	convert $@ -resize 600x -colors 48 PNG8:$@
 
 # checks
 test:
@@ -132,7 +136,11 @@ early: $(BANK)/placed.odb $(EARLY_TOP)
 	signoff run signoff/tmu_top.toml --early $(EARLY_TOP)
 
 check-floorplan: $(BANK)/placed.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	BLOCK=tmu_bank DB=$(BANK)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/check_floorplan_fault.sh tmu_bank $(BANK)/placed.odb
+
+check-floorplan-top: $(TOP)/placed.odb $(BANK)/placed.odb
+	BLOCK=tmu_top DB=$(TOP)/placed.odb BANK_DB=$(BANK)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 ci: test place-bank early check-floorplan
 

@@ -163,3 +163,70 @@ proc fence {name box} {
   odb::dbBox_create $region [microns $left] [microns $bottom] [microns $right] [microns $top]
   return [odb::dbGroup_create $region $name]
 }
+
+proc on_grid {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc pin_keepouts {ports margin} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set arguments {}
+  foreach port $ports {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box yMax] >= [$die yMax]} {
+      lappend arguments -exclude top:[expr {$x - $margin}]-[expr {$x + $margin}]
+    } elseif {[$box yMin] <= [$die yMin]} {
+      lappend arguments -exclude bottom:[expr {$x - $margin}]-[expr {$x + $margin}]
+    } elseif {[$box xMin] <= [$die xMin]} {
+      lappend arguments -exclude left:[expr {$y - $margin}]-[expr {$y + $margin}]
+    } else {
+      lappend arguments -exclude right:[expr {$y - $margin}]-[expr {$y + $margin}]
+    }
+  }
+  return $arguments
+}
+
+proc place_array {instances box} {
+  set block [ord::get_db_block]
+  set site_width [microns 0.054]
+  set row_height [microns 0.27]
+  lassign $box left bottom right top
+  set x0 [expr {int(ceil([microns $left] / double($site_width))) * $site_width}]
+  set y0 [expr {int(ceil([microns $bottom] / double($row_height))) * $row_height}]
+  set x_limit [microns $right]
+  set y_limit [microns $top]
+  set row_orientation {}
+  foreach row [$block getRows] {
+    dict set row_orientation [[$row getBBox] yMin] [$row getOrient]
+  }
+  set x $x0
+  set y $y0
+  foreach inst $instances {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x_limit} {
+      set x $x0
+      set y [expr {$y + $row_height}]
+    }
+    if {$y + $row_height > $y_limit} {
+      error "[llength $instances] instances do not fit in $box"
+    }
+    $inst setOrient [dict get $row_orientation $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width + $site_width}]
+  }
+}
+
+proc by_bit_index {instances} {
+  set keyed {}
+  foreach inst $instances {
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      error "[$inst getName] has no bit index"
+    }
+    lappend keyed [list $index $inst]
+  }
+  return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+}

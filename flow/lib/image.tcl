@@ -7,4 +7,4 @@ set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 500 {*}$options [file normalize build/$block_name/$stage.png]
+save_image -width 1400 {*}$options [file normalize build/$block_name/$stage.png]

@@ -4,9 +4,8 @@ set macros {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46}
 set blocks [list build/tmu_bank/tmu_bank_SS.lib]
 read_cells SS [concat [kit_macro_liberty $macros] $blocks]
 
-# the bank is hardened: its timing view stands in for the RTL
-read_slang -D SYNTHESIS --ignore-assertions --top tmu_top --blackboxed-module tmu_bank \
-  {*}$::env(RTL_FILES)
+# the bank is hardened: its rtl stays out, and its timing view is the cell that slang finds
+read_slang -D SYNTHESIS --ignore-assertions --top tmu_top {*}$::env(RTL_FILES)
 hierarchy -check -top tmu_top
 
 synth -top tmu_top -flatten -noabc -run :fine \
