@@ -68,6 +68,12 @@ set_input_delay {*}$apb_outside -min 60 $apb_inputs
 set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min -40 $apb_outputs
 
+# the reorder-buffer reset register changes only on core edges that a hif edge shares (assertion
+# rob_reset_on_hif_edges in tmu_clock_reset), so its paths into the hif domain have a whole hif cycle
+set rob_reset [get_cells {u_clock_reset.rob_reset_held*}]
+set_multicycle_path -setup 2 -start -from $rob_reset -to [get_clocks hif_clk]
+set_multicycle_path -hold 1 -start -from $rob_reset -to [get_clocks hif_clk]
+
 # resets are asynchronous at the port and pass two-flop synchronizers
 set reset_ports [get_ports {rst_core_n rst_hif_n rst_pkt_n rst_apb_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports

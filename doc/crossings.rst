@@ -310,17 +310,21 @@ Clocks and resets
        When ``test_mode`` is high the port reset is used directly, so the
        tester controls it.
    * - ``rob_rst_n``
-     - Low in the core cycle after ``core_rst_n`` or ``hif_rst_n`` is low,
-       and held for at least two core cycles. When ``test_mode`` is high it
-       is the AND of the two port resets.
+     - Follows the AND of ``core_rst_n`` and ``hif_rst_n`` at the next core
+       edge that a hif edge shares, and is held for at least two core cycles.
+       When ``test_mode`` is high it is the AND of the two port resets.
 
 A port reset that is low at a rising edge of its domain clock is asserted in
 the domain after the second such edge, and it is released the same way. Every
 flop applies its reset synchronously, because the ASAP7 scan flops have no
 asynchronous reset, so each domain clock must run during its reset. The
 reorder-buffer reset is formed on core_clk from ``hif_rst_n`` over the timed
-core to hif path. Because two consecutive core cycles always contain a rising
-edge of hif_clk, the hif side of ``tmu_ingest`` sees every assertion.
+hif to core path. Its register changes only on core edges that a hif edge
+shares, found from a hif-domain toggle seen in the core domain, so its paths
+into the hif domain have a whole hif cycle. The func constraints take that as a
+multicycle exception, and the assertion ``rob_reset_on_hif_edges`` checks the
+rule in every simulation. The hif side of ``tmu_ingest`` sees every
+assertion at the hif edge on which it starts.
 
 Verification
 ------------
@@ -360,7 +364,8 @@ checked.
        handshake, must each make the ``random`` run fail
    * - ``tb_clock_reset``
      - clock selection in both modes, the two-edge synchronizers, releases
-       only at domain edges, and a hif edge in every ``rob_rst_n`` assertion
+       only at domain edges, ``rob_rst_n`` moving only on hif edges, and a hif
+       edge in every ``rob_rst_n`` assertion
    * - ``tb_passthru``
      - 2,000 random bus words, each out two cycles after it went in
 

@@ -484,9 +484,9 @@ Resets
 No hif port takes a transfer on a hif edge that samples ``hif_rst_n`` or
 ``rob_rst_n`` asserted. ``hif_post_ready`` and ``hif_cnt_req_ready`` are gated
 directly by both resets and stay low until the first hif edge after the reset
-has ended. The gate takes ``rob_rst_n`` from its core register over a
-single-cycle core to hif path. When the reset falls on a mid edge, that path
-has 1.25 ns less the 1.0 ns output delay of the hif ports.
+has ended. The gate takes ``rob_rst_n`` from its core register, which changes only on
+core edges that a hif edge shares (*Clock-domain crossings*), so the path to
+the hif ports has a whole hif cycle less their 1.0 ns output delay.
 
 After a core or hif reset ``ingest_en`` is 0, so every posting presented,
 including one that was waiting at the port across the reset, is accepted,

@@ -93,16 +93,44 @@ module tmu_clock_reset (
   assign pkt_rst_n = test_mode ? rst_pkt_n : pkt_reset_synced;
   assign apb_rst_n = test_mode ? rst_apb_n : apb_reset_synced;
 
+  // hif phase seen from the core domain
+  logic hif_toggle;
+  logic hif_toggle_seen;
+  logic hif_edge_next;
+
+  always_ff @(posedge hif_clk_int) begin
+    if (!hif_rst_n) begin
+      hif_toggle <= 1'b0;
+    end else begin
+      hif_toggle <= !hif_toggle;
+    end
+  end
+
+  always_ff @(posedge core_clk_int) begin
+    hif_toggle_seen <= hif_toggle;
+  end
+
+  assign hif_edge_next = (hif_toggle_seen == hif_toggle);
+
   // reorder-buffer reset
   logic rob_reset_first;
   logic rob_reset_held;
 
-  // every assertion lasts at least two core cycles, so it spans a hif edge
+  // the register moves only on core edges that a hif edge shares, so every path from it into the hif
+  // domain has a whole hif cycle (multicycle exception in the func constraints)
   always_ff @(posedge core_clk_int) begin
     rob_reset_first <= core_rst_n && hif_rst_n;
-    rob_reset_held <= core_rst_n && hif_rst_n && rob_reset_first;
+    if (hif_edge_next) begin
+      rob_reset_held <= core_rst_n && hif_rst_n && rob_reset_first;
+    end
   end
 
   assign rob_rst_n = test_mode ? (rst_core_n && rst_hif_n) : rob_reset_held;
+
+  // the multicycle exception rests on this
+  rob_reset_on_hif_edges : assert property (
+    @(posedge core_clk_int) disable iff (test_mode)
+    $changed(rob_reset_held) |-> $past(hif_edge_next)
+  );
 
 endmodule

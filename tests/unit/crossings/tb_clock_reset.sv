@@ -30,7 +30,12 @@ module tb_clock_reset;
 
   // core_clk and hif_clk rise together on every other core edge
   always #625 core_clk = ~core_clk;
-  always #1250 hif_clk = ~hif_clk;
+
+  initial begin
+    #625;
+    hif_clk = 1'b1;
+    forever #1250 hif_clk = ~hif_clk;
+  end
 
   initial begin
     #1;
@@ -138,17 +143,33 @@ module tb_clock_reset;
     end
   end
 
-  // reorder-buffer reset: follows either reset one core edge later and
+  // reorder-buffer reset: follows either reset at the next hif edge and
   // spans at least one hif edge
   logic   rob_expected_low = 1'b0;
   logic   rob_saw_hif_edge = 1'b0;
   int     rob_assertions = 0;
 
+  // it moves only on core edges that a hif edge shares
   always @(posedge core_clk) begin
     if (!test_mode && rob_expected_low && rob_rst_n) begin
-      fail("rob_rst_n high in the cycle after a core or hif reset");
+      fail("rob_rst_n high after the hif edge that saw a core or hif reset");
     end
+  end
+
+  always @(posedge hif_clk) begin
     rob_expected_low <= !core_rst_n || !hif_rst_n;
+  end
+
+  logic rob_previous = 1'b0;
+  int   core_edges = 0;
+
+  // even core edges are the ones a hif edge shares
+  always @(posedge core_clk) begin
+    if (!test_mode && core_edges % 2 == 0 && core_edges > 0 && rob_rst_n !== rob_previous) begin
+      fail("rob_rst_n moved on a core edge between hif edges");
+    end
+    rob_previous <= rob_rst_n;
+    core_edges <= core_edges + 1;
   end
 
   always @(posedge hif_clk) begin
