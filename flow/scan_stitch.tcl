@@ -177,9 +177,34 @@ dict for {domain flops} $flops_by_domain {
   puts "scan: domain $domain has [llength $flops] flops"
 }
 
+# a macro chain reaches its top ports through buffers at most
+proc port_ahead {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      return ""
+    }
+    set iterm [[[lindex $loads 0] getInst] findITerm Y]
+    set net [$iterm getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc port_behind {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return ""
+    }
+    set net [[input_of [$driver getInst]] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 # chains through macros
 set macro_chains {}
-set macro_ports {}
 if {[info exists scan_macro_reports]} {
   dict for {master report} $scan_macro_reports {
     set lengths {}
@@ -195,24 +220,14 @@ if {[info exists scan_macro_reports]} {
       if {[[$inst getMaster] getName] ne $master} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        if {![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
-          continue
+      set name [string map {\\ ""} [$inst getName]]
+      dict for {chain figures} $lengths {
+        set output [port_ahead [$inst findITerm scan_out\[$chain\]]]
+        set input [port_behind [$inst findITerm scan_in\[$chain\]]]
+        if {![regexp {^scan_out\[(\d+)\]$} $output -> index] || $input ne "scan_in\[$index\]"} {
+          error "$name chain $chain runs from '$input' to '$output'"
         }
-        # follow buffers out to the top port, as the netlist joins them by assignment
-        set net [$iterm getNet]
-        while {[llength [$net getBTerms]] == 0} {
-          set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-          if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
-            error "[$inst getName]/scan_out\[$chain\] does not reach a port through buffers"
-          }
-          set iterm [[[lindex $loads 0] getInst] findITerm Y]
-          set net [$iterm getNet]
-        }
-        set port [[lindex [$net getBTerms] 0] getName]
-        regexp {\[(\d+)\]} $port -> index
-        dict set macro_chains $index [list [$inst getName] $chain {*}[dict get $lengths $chain]]
-        lappend macro_ports $index
+        dict set macro_chains $index [list $name $chain {*}$figures]
       }
     }
   }
@@ -221,7 +236,7 @@ if {[info exists scan_macro_reports]} {
 # own chains take the scan ports that no macro uses
 set own_ports {}
 foreach port [$block getBTerms] {
-  if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> index] && $index ni $macro_ports} {
+  if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> index] && ![dict exists $macro_chains $index]} {
     lappend own_ports $index
   }
 }
@@ -271,6 +286,7 @@ dict for {domain flops} $flops_by_domain {
 # order, stitch and close each chain
 set lockups {}
 set wire_length {}
+set segment_rows {}
 dict for {index domains} $chain_domains {
   set net [[$block findBTerm scan_in\[$index\]] getNet]
   if {$net eq "NULL"} {
@@ -295,7 +311,7 @@ dict for {index domains} $chain_domains {
     # the latch opens on the low phase of the launching tree, so the next tree may clock up to half a period late
     if {$previous ne ""} {
       set lockup_name scan_lockup_${index}_$domain
-      set lockup [odb::dbInst_create $block [$db findMaster $scan_lockup_master] $lockup_name]
+      set lockup [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] $lockup_name]
       [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$lockup findITerm D] connect $net
       set net [odb::dbNet_create $block ${lockup_name}_q]
@@ -313,6 +329,8 @@ dict for {index domains} $chain_domains {
       set location $next
     }
     set previous [lindex $order end]
+    lappend segment_rows [list $index $domain [llength $order] \
+      [string map {\\ ""} [[lindex $order 0] getName]] [string map {\\ ""} [$previous getName]]]
   }
   dict incr wire_length $index [distance $location [port_location scan_out\[$index\]]]
 
@@ -333,11 +351,18 @@ dict for {index domains} $chain_domains {
   if {$buffer ne ""} {
     connect_input $buffer [[[input_of $buffer] getMTerm] getName] $net
   } else {
+    # a buffer of its own keeps the port load off the last flop's functional net
     $port disconnect
-    $port connect $net
     if {[$tie_net getName] eq [$port getName]} {
-      $tie_net rename scan_tie_$index
+      $tie_net rename scan_out_tie
     }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+    set port_net [odb::dbNet_create $block scan_out\[$index\]]
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
   }
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     set tie [[driver_of $tie_net] getInst]
@@ -368,7 +393,6 @@ estimate_parasitics -placement
 
 # walk every chain back from its port to count what it shifts through
 proc walk_chain {index} {
-  global macro_chains
   set block [ord::get_db_block]
   set net [[$block findBTerm scan_out\[$index\]] getNet]
   set flops 0
@@ -412,7 +436,6 @@ proc walk_chain {index} {
 }
 
 set report_file build/$block_name/reports/scan_chains.rpt
-file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report [format "%-6s %7s %9s %-12s %8s  %s" chain length inverting domains wire_um through]
 set chained 0
@@ -436,6 +459,12 @@ foreach port [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]] 
   incr chained $length
   set microns [expr {round([ord::dbu_to_microns [dict get $wire_length $index]])}]
   puts $report [format "%-6d %7d %9d %-12s %8d  %s" $index $length $inverting [join $domains ,] $microns -]
+}
+puts $report ""
+puts $report [format "%-8s %5s %-6s %6s  %s" segment chain domain flops "first and last flop"]
+foreach row $segment_rows {
+  lassign $row index domain count first last
+  puts $report [format "%-8s %5d %-6s %6d  %s %s" segment $index $domain $count $first $last]
 }
 puts $report ""
 puts $report "lockup latches [llength $lockups] [join $lockups]"

@@ -1,15 +1,27 @@
 #!/bin/bash
-# the shift simulation must fail on a bank chain that skips one flop
+# the shift simulation must fail on a chain that skips one flop
 set -euo pipefail
-work=build/scan/sim/fault
-mkdir -p $work
-bank_db=${BANK_DB:-build/tmu_bank/stitched.odb}
 
-DATABASE=$bank_db BROKEN_DATABASE=$work/tmu_bank.broken.odb \
+block=${1:-}
+case $block in
+  tmu_bank) database=${BANK_DB:-build/tmu_bank/stitched.odb} ;;
+  tmu_top) database=${TOP_DB:-build/tmu_top/stitched.odb} ;;
+  *) echo "usage: $0 tmu_bank|tmu_top" >&2; exit 2 ;;
+esac
+work=build/scan/sim/fault_$block
+rm -rf $work
+mkdir -p $work
+
+DATABASE=$database BROKEN_DATABASE=$work/broken.odb \
   openroad -exit -no_init scripts/scan_shift_sim/break_chain.tcl > $work/break.log 2>&1
 grep '^break:' $work/break.log
 
-if BANK_DB=$work/tmu_bank.broken.odb WORK=$work/tmu_bank bash scripts/scan_shift_sim/run.sh tmu_bank > $work/run.log 2>&1; then
+if [[ $block == tmu_bank ]]; then
+  export BANK_DB=$work/broken.odb
+else
+  export TOP_DB=$work/broken.odb
+fi
+if WORK=$work/sim bash scripts/scan_shift_sim/run.sh $block > $work/run.log 2>&1; then
   echo "the shift simulation passed a broken chain" >&2
   exit 1
 fi

@@ -40,6 +40,9 @@ awk '$1 ~ /^[0-9]+$/ { length_of[$1] = $2; inverting[$1] = $3; count++ }
     printf "};\nlocalparam bit INVERTING [CHAINS] = '"'"'{"
     for (chain = 0; chain < count; chain++) printf "%s%d", chain ? ", " : "", inverting[chain]
     printf "};\n"
+    longest = 0
+    for (chain = 0; chain < count; chain++) if (length_of[chain] > longest) longest = length_of[chain]
+    printf "localparam int EXTRA_CYCLES = 256;\nlocalparam int CYCLES = %d + EXTRA_CYCLES;\n", longest
   }' $report > $work/chains.svh
 cat $work/chains.svh
 

@@ -2,8 +2,6 @@ module tb_scan_shift;
 
   `include "chains.svh"
 
-  localparam int EXTRA_CYCLES = 256;
-
   logic scan_clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
@@ -36,32 +34,32 @@ module tb_scan_shift;
   );
 `endif
 
-  int cycles;
-  bit pattern [CHAINS][];
+  bit pattern [CHAINS][CYCLES];
   int compared [CHAINS];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
+  int ones_seen [CHAINS];
   int failed_chains;
+  logic [31:0] state;
 
   initial begin
-    cycles = 0;
+    // xorshift32, one stream per chain
     for (int chain = 0; chain < CHAINS; chain++) begin
-      cycles = (LENGTHS[chain] > cycles) ? LENGTHS[chain] : cycles;
-    end
-    cycles += EXTRA_CYCLES;
-
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      pattern[chain] = new[cycles];
-      foreach (pattern[chain][bit_index]) begin
-        pattern[chain][bit_index] = 1'($urandom);
+      state = 32'h9e37_79b9 ^ (32'(chain) << 8);
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        pattern[chain][cycle] = state[31];
       end
       compared[chain] = 0;
       mismatches[chain] = 0;
       first_mismatch[chain] = -1;
+      ones_seen[chain] = 0;
     end
 
-    // shift one bit per cycle; a chain of n flops returns bit k after the edge of cycle k + n - 1
-    for (int cycle = 0; cycle < cycles; cycle++) begin
+    // a chain of n flops returns the bit shifted in at cycle k after the edge of cycle k + n - 1
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern[chain][cycle];
       end
@@ -70,6 +68,7 @@ module tb_scan_shift;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle + 1 >= LENGTHS[chain]) begin
           compared[chain]++;
+          ones_seen[chain] += int'(scan_out[chain]);
           if (scan_out[chain] !== (pattern[chain][cycle + 1 - LENGTHS[chain]] ^ INVERTING[chain])) begin
             mismatches[chain]++;
             if (first_mismatch[chain] < 0) begin
@@ -80,18 +79,21 @@ module tb_scan_shift;
       end
     end
 
+    // a chain that never toggles proves nothing
     failed_chains = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d length %0d inverting %0d compared %0d mismatches %0d first at cycle %0d",
-               chain, LENGTHS[chain], INVERTING[chain], compared[chain], mismatches[chain], first_mismatch[chain]);
-      if (mismatches[chain] != 0 || compared[chain] < EXTRA_CYCLES) begin
+      $display("chain %0d length %0d inverting %0d compared %0d ones %0d mismatches %0d first at cycle %0d",
+               chain, LENGTHS[chain], INVERTING[chain], compared[chain], ones_seen[chain],
+               mismatches[chain], first_mismatch[chain]);
+      if (mismatches[chain] != 0 || compared[chain] < EXTRA_CYCLES
+          || ones_seen[chain] == 0 || ones_seen[chain] == compared[chain]) begin
         failed_chains++;
       end
     end
     if (failed_chains != 0) begin
       $fatal(1, "scan shift FAIL: %0d of %0d chains", failed_chains, CHAINS);
     end
-    $display("scan shift PASS: %0d chains, %0d cycles", CHAINS, cycles);
+    $display("scan shift PASS: %0d chains, %0d cycles", CHAINS, CYCLES);
     $finish;
   end
 
