@@ -269,9 +269,8 @@ dict for {domain flops} $flops_by_domain {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set keyed [lmap flop $flops {list [lindex [center_of [$flop getBBox]] $axis] $flop}]
   set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set chains [lsort -command [list apply {{axis first second} {
-    expr {[lindex [port_location scan_in\[$first\]] $axis] - [lindex [port_location scan_in\[$second\]] $axis]}
-  }} $axis] $chains]
+  set keyed [lmap index $chains {list [lindex [port_location scan_in\[$index\]] $axis] $index}]
+  set chains [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
   set total [llength $sorted]
   set start 0
   set part 0
@@ -334,7 +333,7 @@ dict for {index domains} $chain_domains {
   }
   dict incr wire_length $index [distance $location [port_location scan_out\[$index\]]]
 
-  # scan_out is tied low in RTL: rewire the buffer next to the tie, or the port itself
+  # scan_out is tied low in RTL, so rewire the buffer next to the tie or give the port one
   set port [$block findBTerm scan_out\[$index\]]
   set port_net [$port getNet]
   set iterm [driver_of $port_net]

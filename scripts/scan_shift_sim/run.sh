@@ -18,7 +18,11 @@ mkdir -p $work
 
 # netlists from the stitched databases
 netlist() {
-  DATABASE=$1 NETLIST=$work/$2.v openroad -exit -no_init $here/netlist.tcl > $work/$2.netlist.log 2>&1
+  if ! DATABASE=$1 NETLIST=$work/$2.v openroad -exit -no_init $here/netlist.tcl > $work/$2.netlist.log 2>&1; then
+    tail -5 $work/$2.netlist.log >&2
+    echo "scan shift FAIL: no netlist from $1" >&2
+    exit 1
+  fi
   # the kit models exist for the RVT cells only, and every flavour has the same function
   sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $work/$2.v > $work/$2.sim.v
 }
