@@ -68,27 +68,27 @@ figure is the Manhattan length from port to port through every flop in order.
    * - 6
      - top flops, western half of the core domain
      - core
-     - 2,596
+     - 2,338
      - no
-     - 3,563
+     - 3,121
    * - 7
      - top flops, eastern half of the core domain
      - core
-     - 2,596
+     - 2,338
      - no
-     - 4,099
+     - 3,715
    * - 8
      - top flops
      - pkt
      - 1,478
      - no
-     - 3,610
+     - 1,697
    * - 9
      - top flops, then a lockup latch, then more top flops
      - apb, hif
      - 80 + 356
      - no
-     - 1,167
+     - 1,154
 
 The shift length is 2,984 cycles, set by the bank chains. SDFHx1 has only a
 ``QN`` output, and every chain is stitched from ``QN`` to ``SI``, so each
@@ -114,7 +114,7 @@ else stops the stitch step.
      - Top flops
    * - ``u_clock_reset.u_core_clock_mux``
      - core
-     - 5,192
+     - 4,676
    * - ``u_clock_reset.u_pkt_clock_mux``
      - pkt
      - 1,478
@@ -131,7 +131,7 @@ handed to the chains in the order of their ``scan_in`` pins. The pkt domain
 fills a chain alone. That leaves one chain for apb and hif, which are the two
 smallest domains, so one lockup latch is needed at the top and none in the
 banks. Giving each domain a chain of its own would have made the core chain
-5,192 flops long and raised the shift length by 74%.
+4,676 flops long and raised the shift length by 57%.
 
 Lockup latch
 ------------
@@ -164,7 +164,7 @@ The stitch step then builds the ``scan_en`` tree, which the placement step
 leaves unbuffered. The functional constraints hold ``scan_en`` at 0 by case
 analysis, which hides its load from repair, so the case analysis is lifted
 for this one ``repair_design``. The tree has 514 buffers for 6,479 sinks in
-the bank and 616 buffers for 7,194 sinks at the top. The new cells are
+the bank and 557 buffers for 6,678 sinks at the top. The new cells are
 legalized by ``detailed_placement``, and the step fails if
 ``check_placement`` then reports a cell that it did not already report on the
 placed database. It finally walks every own chain back from its
@@ -208,22 +208,22 @@ flop, and requires the simulation to fail.
      - Time
    * - ``run.sh tmu_bank``
      - 2 chains, 3,240 cycles, no mismatch
-     - 45 s
+     - 39 s
    * - ``run.sh tmu_top``
      - 10 chains, 3,240 cycles, no mismatch
-     - 2 min 14 s
+     - 2 min 2 s
    * - ``fault.sh tmu_bank``
      - chain 0 fails, 129 of 258 bits differ
-     - 46 s
+     - 47 s
    * - ``fault.sh tmu_top``
-     - chain 7 fails, 318 of 645 bits differ
-     - 2 min 4 s
+     - chain 7 fails, 442 of 903 bits differ
+     - 2 min 27 s
    * - stitch step, bank
      - as in the tables above
      - 1 min 57 s
    * - stitch step, top
      - as in the tables above
-     - 1 min 11 s
+     - 49 s
 
 The times were taken on four threads, and most of a simulation run is the
 Verilator build. The models have no delay, so the simulation checks the

@@ -398,6 +398,7 @@ proc walk_chain {index} {
   set inversions 0
   set domains {}
   set visited {}
+  set segment_end true
   while {true} {
     if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$index\]"} {
       break
@@ -413,6 +414,10 @@ proc walk_chain {index} {
     }
     dict set visited [$inst getName] 1
     if {[string match SDFH* $master]} {
+      if {$segment_end && [string match *first_stage* [$inst getName]]} {
+        error "chain $index has a segment ending on [$inst getName]"
+      }
+      set segment_end false
       incr flops
       incr inversions
       set domain [clock_domain $inst]
@@ -421,6 +426,7 @@ proc walk_chain {index} {
       }
       set net [[$inst findITerm SI] getNet]
     } elseif {[string match DLL* $master]} {
+      set segment_end true
       set net [[$inst findITerm D] getNet]
     } elseif {[is_buffer $inst]} {
       set net [[input_of $inst] getNet]
