@@ -125,8 +125,8 @@ else stops the stitch step.
      - apb
      - 80
 
-Each segment of a chain holds exactly one domain. The core domain is longer
-than a bank chain, so it takes two chains, cut across its longer side and
+Each segment of a chain holds exactly one domain. The core domain has more
+flops than a bank chain, so it takes two chains, cut across its longer side and
 handed to the chains in the order of their ``scan_in`` pins. The pkt domain
 fills a chain alone. That leaves one chain for apb and hif, which are the two
 smallest domains, so one lockup latch is needed at the top and none in the
