@@ -14,6 +14,7 @@ DMA command for every match, and counts completion tokens for the host.
    units_core
    units_host
    crossings
+   scan
    integration
    verification
    models
