@@ -34,7 +34,7 @@ create_blockage -region {104.6 4.0 108.6 88.29} -max_density 50
 # every port on the edge facing the band, the clock at its centre
 place_pin -pin_name core_clk -layer M5 -location {63.372 0.042} -pin_size {0.024 0.084}
 place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude left:* -exclude right:* -exclude top:* -exclude bottom:62-65
+  -exclude left:* -exclude right:* -exclude top:* {*}[pin_keepouts core_clk 1.5]
 
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -7,7 +7,7 @@ set_dont_use $kit_dont_use
 
 global_placement -skip_io -density 0.65
 place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude left:* -exclude right:* -exclude top:* -exclude bottom:62-65
+  -exclude left:* -exclude right:* -exclude top:* {*}[pin_keepouts core_clk 1.5]
 
 global_placement -timing_driven -routability_driven -density 0.65
 estimate_parasitics -placement
