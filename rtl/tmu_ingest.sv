@@ -33,7 +33,10 @@ module tmu_ingest (
   logic         enable_view;
   logic [63:0]  fill_toggle;
 
-  logic [15:0]  port_distance;
+  logic [9:0]   head_block_next;
+  logic         port_borrow;
+  logic         port_in_window;
+  logic         port_stale;
   logic         port_waits;
   logic         accept;
 
@@ -66,14 +69,29 @@ module tmu_ingest (
   logic         load_insert;
   logic         insert_clk;
 
+  // unsigned less-than as a tree of 4-bit compares
+  function automatic logic below(input logic [14:0] left, input logic [14:0] right);
+    logic [3:0] less;
+    logic [3:0] equal;
+    for (int group = 0; group < 4; group++) begin
+      less[group] = 4'(left >> (4 * group)) < 4'(right >> (4 * group));
+      equal[group] = 4'(left >> (4 * group)) == 4'(right >> (4 * group));
+    end
+    return less[3] || (equal[3] && (less[2] || (equal[2] && (less[1] || (equal[1] && less[0])))));
+  endfunction
+
   assign hif_reset = !hif_rst_n || !rob_rst_n;
 
   // window check at the port
   // hif_post_ready follows hif_post_seq in the same cycle, so a posting outside
   // the window waits at the port. This port-to-port path has the 0.5 ns left
   // by the hif input and output delays.
-  assign port_distance = hif_post_seq - head_view;
-  assign port_waits = !port_distance[15] && port_distance[15:6] != '0;
+  // the distance is never formed here: the window and stale tests are split into short compares
+  // against the registered head and its next block, because a 16-bit subtract missed the budget
+  assign port_borrow = hif_post_seq[5:0] < head_view[5:0];
+  assign port_in_window = port_borrow ? (hif_post_seq[15:6] == head_block_next) : (hif_post_seq[15:6] == head_view[15:6]);
+  assign port_stale = hif_post_seq[15] ^ head_view[15] ^ below(hif_post_seq[14:0], head_view[14:0]);
+  assign port_waits = !port_in_window && !port_stale;
 
   // ready takes rob_rst_n from its core register over a single-cycle core to
   // hif path, so it is low before the first hif edge that samples the reset
@@ -102,6 +120,7 @@ module tmu_ingest (
       stage_flush <= 1'b0;
       fill_toggle <= '0;
       head_view <= '0;
+      head_block_next <= 10'd1;
       drain_view <= '0;
       enable_view <= 1'b0;
       dropped_event <= 1'b0;
@@ -114,6 +133,7 @@ module tmu_ingest (
         fill_toggle[stage_seq[5:0]] <= !fill_toggle[stage_seq[5:0]];
       end
       head_view <= head;
+      head_block_next <= head[15:6] + 10'd1;
       drain_view <= drain_toggle;
       enable_view <= enable_published;
       dropped_event <= drop;
