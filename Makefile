@@ -37,7 +37,7 @@ synth-bank: $(BANK)/synth.v
 floorplan-bank: $(BANK)/floorplan.odb
 scan-bank: $(BANK)/scan.odb
 place-bank: $(BANK)/placed.odb
-abstract-bank: $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib
+abstract-bank: $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -93,8 +93,12 @@ $(BANK)/scan.odb: $(BANK)/scan.hash | $(BANK)/floorplan.odb
 $(BANK)/placed.odb: $(BANK)/placed.hash | $(BANK)/scan.odb
 	$(OPENROAD) flow/tmu_bank/place.tcl 2>&1 | tee $(BANK)/place.log
 
+# one corner a session, or every view gets the slow clock-to-output
 $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib &: $(BANK)/abstract.hash | $(BANK)/placed.odb
 	CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_SS.log
+
+$(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)/abstract.hash | $(BANK)/placed.odb
+	CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_$*.log
 
 # top
 $(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(BANK)/abstract.hash))
@@ -131,7 +135,7 @@ model:
 
 EARLY_TOP ?= $(TOP)/synth.v
 
-early: $(BANK)/placed.odb $(EARLY_TOP)
+early: $(BANK)/placed.odb $(EARLY_TOP) abstract-bank
 	signoff run signoff/tmu_bank.toml --early $(BANK)/placed.odb
 	signoff run signoff/tmu_top.toml --early $(EARLY_TOP)
 

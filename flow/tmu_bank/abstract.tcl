@@ -8,4 +8,6 @@ set_wire_estimates
 estimate_parasitics -placement
 
 write_timing_model -library_name tmu_bank_$corner -cell_name tmu_bank build/tmu_bank/tmu_bank_$corner.lib
-write_abstract_lef -bloat_occupied_layers build/tmu_bank/tmu_bank.lef
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers build/tmu_bank/tmu_bank.lef
+}
