@@ -62,8 +62,8 @@ $(LIB_DIR)/%.lib: $(KIT)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each stage has a stamp holding the hashes of its inputs and of the stage before it. The stamp is
-# rewritten only when a hash changes, so a stage reruns on a change of content, never of date.
+# a stage's stamp holds the hashes of its inputs and of the stage before it, and is rewritten only
+# when one changes, so a stage reruns on a change of content and never on a date
 define stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)

@@ -1,0 +1,12 @@
+run,level,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+synth_first,tmu_bank,e5e2767,synthesis,,,,,,4150,synthesis.rst
+synth_first_four_banks,tmu_top,e5e2767,synthesis,,,,,,4950,synthesis.rst
+synth_bank,tmu_bank,8b6ed38,synthesis,,,,,,4159,synthesis.rst
+synth_three_banks,tmu_top,5f546b1,synthesis,,,,,,4521,synthesis.rst
+macros_outer,tmu_bank,8b6ed38,global route,,,,9233,,,bank_macros.rst
+macros_split,tmu_bank,8b6ed38,global route,,,,1682,,,bank_macros.rst
+place_bank,tmu_bank,8b6ed38,global placement,51.3,0,,,,4513,bank_place.rst
+place_top_placer_only,tmu_top,5f546b1,global placement,-177.2,-5066.9,,,,5453,top_place.rst
+place_top_stage_arrays,tmu_top,454987d,global placement,-247.0,-444.9,,,,4600,top_place.rst
+place_top_clean,tmu_top,3b56564,global placement,-146.6,-146.6,,,,4636,top_place.rst
+place_top,tmu_top,19f8a9b,global placement,-86.2,-86.2,,,,4630,top_place.rst
