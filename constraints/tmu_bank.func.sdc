@@ -26,9 +26,16 @@ set_load 4 [all_outputs]
 # partition budget: every bank input and output is a register, and the top's wire, queue bypass and collect
 # logic take 750 ps of the cycle on either side
 set bank_outside [at_mean_arrival core_clk]
-set bank_inputs [get_ports -regexp {rst_n|req_.*|rsp_ready|dbg_req_.*}]
-set bank_outputs [get_ports -regexp {req_ready|rsp_(valid|kind|first|ring|data).*|stat_.*|init_done|dbg_req_ready|dbg_rsp_.*}]
+set bank_inputs [get_ports {rst_n req_valid req_op req_first req_bucket[*] req_data[*] rsp_ready dbg_req_valid dbg_req_address[*]}]
+set bank_outputs [get_ports {req_ready rsp_valid rsp_kind rsp_first rsp_ring[*] rsp_data[*] stat_* init_done dbg_req_ready dbg_rsp_valid dbg_rsp_data[*]}]
 set_input_delay {*}$bank_outside -max 750 $bank_inputs
 set_input_delay {*}$bank_outside -min 60 $bank_inputs
 set_output_delay {*}$bank_outside -max 750 $bank_outputs
 set_output_delay {*}$bank_outside -min -40 $bank_outputs
+
+# scan ports in functional mode: scan_en is held low, so they only reach scan inputs and leave from
+# chain ends, timed at half the period
+set_input_delay {*}$bank_outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay {*}$bank_outside -min 60 [get_ports {scan_in[*]}]
+set_output_delay {*}$bank_outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$bank_outside -min -40 [get_ports {scan_out[*]}]

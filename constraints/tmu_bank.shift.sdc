@@ -25,8 +25,8 @@ set_load 4 [all_outputs]
 
 # functional ports toggle during shift
 set bank_outside [at_mean_arrival scan_clk]
-set bank_inputs [get_ports -regexp {rst_n|req_.*|rsp_ready|dbg_req_.*}]
-set bank_outputs [get_ports -regexp {req_ready|rsp_(valid|kind|first|ring|data).*|stat_.*|init_done|dbg_req_ready|dbg_rsp_.*}]
+set bank_inputs [get_ports {rst_n req_valid req_op req_first req_bucket[*] req_data[*] rsp_ready dbg_req_valid dbg_req_address[*]}]
+set bank_outputs [get_ports {req_ready rsp_valid rsp_kind rsp_first rsp_ring[*] rsp_data[*] stat_* init_done dbg_req_ready dbg_rsp_valid dbg_rsp_data[*]}]
 set_input_delay {*}$bank_outside -max 4500 $bank_inputs
 set_input_delay {*}$bank_outside -min 60 $bank_inputs
 set_output_delay {*}$bank_outside -max 4500 $bank_outputs

@@ -74,6 +74,14 @@ set rob_reset [get_cells {u_clock_reset.rob_reset_held*}]
 set_multicycle_path -setup 2 -start -from $rob_reset -to [get_clocks hif_clk]
 set_multicycle_path -hold 1 -start -from $rob_reset -to [get_clocks hif_clk]
 
+# scan ports in functional mode: scan_en is held low, so they only reach scan inputs and leave from
+# chain ends, timed against core_clk at half its period
+set scan_func_outside [at_mean_arrival core_clk]
+set_input_delay {*}$scan_func_outside -max 625 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_func_outside -min 60 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_func_outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_func_outside -min -40 [get_ports {scan_out[*]}]
+
 # resets are asynchronous at the port and pass two-flop synchronizers
 set reset_ports [get_ports {rst_core_n rst_hif_n rst_pkt_n rst_apb_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports

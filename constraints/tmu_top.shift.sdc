@@ -27,8 +27,11 @@ set_load 4 [all_outputs]
 
 # functional ports toggle during shift and are held to the south edge budget
 set scan_outside [at_mean_arrival scan_clk]
-set functional_inputs [get_ports -regexp {(hif|pt_in|hdr|dma|apb)_.*|rst_.*}]
-set functional_outputs [get_ports -regexp {(hif|pt_out|hdr|dma|apb)_.*}]
+set functional_inputs [get_ports {hif_post_valid hif_post_data[*] hif_post_ring[*] hif_post_seq[*] hif_cnt_req_valid
+  hif_cnt_req_index[*] pt_in_data[*] hdr_valid hdr_data[*] dma_cmd_ready dma_tok_valid dma_tok_index[*] apb_psel
+  apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*] rst_core_n rst_hif_n rst_pkt_n rst_apb_n}]
+set functional_outputs [get_ports {hif_post_ready hif_cnt_req_ready hif_cnt_rsp_valid hif_cnt_rsp_data[*]
+  pt_out_data[*] hdr_ready dma_cmd_valid dma_cmd_data[*] dma_tok_ready apb_pready apb_prdata[*] apb_pslverr}]
 set_input_delay {*}$scan_outside -max 4500 $functional_inputs
 set_input_delay {*}$scan_outside -min 60 $functional_inputs
 set_output_delay {*}$scan_outside -max 4500 $functional_outputs

@@ -75,8 +75,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/tmu_bank.func.sdc",
-   "constraints/tmu_bank.shift.sdc"
+   "constraints/tmu_bank.func.sdc"
   ]
  },
  "goal": null,

@@ -114,8 +114,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/tmu_top.func.sdc",
-   "constraints/tmu_top.shift.sdc"
+   "constraints/tmu_top.func.sdc"
   ]
  },
  "goal": null,

@@ -1,7 +1,7 @@
 # floorplan and scan targets of each level, from the specification's floorplan section
 set floorplan_targets [dict create \
   tmu_bank [dict create \
-    aspect {1.10 1.30} \
+    aspect {1.35 1.50} \
     utilization_pct {55 80} \
     halo 1.0 \
     orientations {default {R0 MY}} \

@@ -41,7 +41,7 @@ top = {
     "macros": MACROS + ["tmu_bank"],
     "platform": "asap7",
     "flow": {"config": "Makefile",
-             "sdc": ["constraints/tmu_top.func.sdc", "constraints/tmu_top.shift.sdc"]},
+             "sdc": ["constraints/tmu_top.func.sdc"]},
     "goal": None,
     "lineage": {"kind": "own", "documents": []},
 }
@@ -61,7 +61,7 @@ bank = {
     "macros": MACROS[:2],
     "platform": "asap7",
     "flow": {"config": "Makefile",
-             "sdc": ["constraints/tmu_bank.func.sdc", "constraints/tmu_bank.shift.sdc"]},
+             "sdc": ["constraints/tmu_bank.func.sdc"]},
     "goal": None,
     "lineage": {"kind": "own", "documents": []},
 }

@@ -43,3 +43,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# functional ports toggle during shift and take the south edge's scan budget
+[[timing.port]]
+name = ["hif_*", "pt_*", "hdr_*", "dma_*", "apb_*", "rst_*"]
+modes = ["shift"]
+input_ns = [0.060, 4.5]
+output_ns = [-0.040, 4.5]
+
+# scan ports in functional mode reach only scan inputs and chain ends
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.060, 0.625]
+output_ns = [-0.040, 0.625]
