@@ -130,6 +130,8 @@ package tmu_model_pkg;
     logic [7:0] unexpected_next[ENTRIES];
     bit posted_used[ENTRIES];
     bit unexpected_used[ENTRIES];
+    bit posted_written[ENTRIES];
+    bit unexpected_written[ENTRIES];
 
     logic [7:0] posted_head[BUCKETS];
     logic [7:0] posted_tail[BUCKETS];
@@ -146,6 +148,12 @@ package tmu_model_pkg;
     int unexpected_free_count;
 
     function new();
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        posted_written[entry] = 0;
+        unexpected_written[entry] = 0;
+        posted_entry[entry] = '0;
+        unexpected_entry[entry] = '0;
+      end
       initialise();
     endfunction
 
@@ -156,8 +164,6 @@ package tmu_model_pkg;
         unexpected_next[entry] = 8'(entry + 1);
         posted_used[entry] = 0;
         unexpected_used[entry] = 0;
-        posted_entry[entry] = '0;
-        unexpected_entry[entry] = '0;
       end
       for (int bucket = 0; bucket < BUCKETS; bucket++) begin
         posted_head[bucket] = '0;
@@ -195,18 +201,20 @@ package tmu_model_pkg;
       end
     endfunction
 
+    // a tail's predecessor keeps its next pointer, an emptied list reads head and tail 0
     function void unlink_posted(input int bucket, input int entry, input int previous);
       if (previous < 0) begin
         if (entry == posted_tail[bucket]) begin
           posted_valid[bucket] = 0;
+          posted_head[bucket] = '0;
+          posted_tail[bucket] = '0;
         end else begin
           posted_head[bucket] = posted_next[entry];
         end
+      end else if (entry == posted_tail[bucket]) begin
+        posted_tail[bucket] = 8'(previous);
       end else begin
         posted_next[previous] = posted_next[entry];
-        if (entry == posted_tail[bucket]) begin
-          posted_tail[bucket] = 8'(previous);
-        end
       end
       posted_next[entry] = posted_free_head;
       posted_free_head = 8'(entry);
@@ -221,6 +229,7 @@ package tmu_model_pkg;
       posted_free_head = posted_next[entry];
       posted_free_count--;
       posted_used[entry] = 1;
+      posted_written[entry] = 1;
       posted_entry[entry] = word;
       if (posted_valid[bucket]) begin
         posted_next[posted_tail[bucket]] = 8'(entry);
@@ -252,18 +261,20 @@ package tmu_model_pkg;
       end
     endfunction
 
+    // a tail's predecessor keeps its next pointer, an emptied list reads head and tail 0
     function void unlink_unexpected(input int bucket, input int entry, input int previous);
       if (previous < 0) begin
         if (entry == unexpected_tail[bucket]) begin
           unexpected_valid[bucket] = 0;
+          unexpected_head[bucket] = '0;
+          unexpected_tail[bucket] = '0;
         end else begin
           unexpected_head[bucket] = unexpected_next[entry];
         end
+      end else if (entry == unexpected_tail[bucket]) begin
+        unexpected_tail[bucket] = 8'(previous);
       end else begin
         unexpected_next[previous] = unexpected_next[entry];
-        if (entry == unexpected_tail[bucket]) begin
-          unexpected_tail[bucket] = 8'(previous);
-        end
       end
       unexpected_next[entry] = unexpected_free_head;
       unexpected_free_head = 8'(entry);
@@ -278,6 +289,7 @@ package tmu_model_pkg;
       unexpected_free_head = unexpected_next[entry];
       unexpected_free_count--;
       unexpected_used[entry] = 1;
+      unexpected_written[entry] = 1;
       unexpected_entry[entry] = word;
       if (unexpected_valid[bucket]) begin
         unexpected_next[unexpected_tail[bucket]] = 8'(entry);
@@ -628,47 +640,51 @@ package tmu_model_pkg;
       end
     endfunction
 
-    // bank debug words
+    // bank debug words; indices are known only while the dispatch order is, list RAM words once written
     function void debug_word(input int bank, input int select, input int index, output logic [127:0] word,
                              output logic [127:0] mask);
       bank_model target;
       target = banks[bank];
       word = '0;
-      mask = '0;
+      mask = '1;
       case (select)
         DEBUG_BUCKET: begin
-          word[33] = target.posted_valid[index];
-          word[32] = target.unexpected_valid[index];
-          word[31:24] = target.posted_head[index];
-          word[23:16] = target.posted_tail[index];
-          word[15:8] = target.unexpected_head[index];
-          word[7:0] = target.unexpected_tail[index];
-          mask[33:32] = '1;
-          if (order_known) begin
-            mask[31:16] = target.posted_valid[index] ? 16'hFFFF : 16'h0000;
-            mask[15:0] = target.unexpected_valid[index] ? 16'hFFFF : 16'h0000;
+          word[7:0] = target.posted_head[index];
+          word[15:8] = target.posted_tail[index];
+          word[23:16] = target.unexpected_head[index];
+          word[31:24] = target.unexpected_tail[index];
+          word[32] = target.posted_valid[index];
+          word[33] = target.unexpected_valid[index];
+          if (!order_known && target.posted_valid[index]) begin
+            mask[15:0] = '0;
+          end
+          if (!order_known && target.unexpected_valid[index]) begin
+            mask[31:16] = '0;
           end
         end
         DEBUG_POSTED: begin
           word = target.posted_entry[index];
-          mask = (order_known && target.posted_used[index]) ? '1 : '0;
+          if (!order_known || !target.posted_written[index]) begin
+            mask = '0;
+          end
         end
         DEBUG_UNEXPECTED: begin
           word = target.unexpected_entry[index];
-          mask = (order_known && target.unexpected_used[index]) ? '1 : '0;
+          if (!order_known || !target.unexpected_written[index]) begin
+            mask = '0;
+          end
         end
         DEBUG_NEXT: begin
-          word[15:8] = target.posted_next[index];
           word[7:0] = target.unexpected_next[index];
+          word[15:8] = target.posted_next[index];
           word[39:32] = target.posted_free_head;
-          word[48:40] = 9'(target.posted_free_count);
-          word[63:56] = target.unexpected_free_head;
-          word[72:64] = 9'(target.unexpected_free_count);
-          mask[48:40] = '1;
-          mask[72:64] = '1;
-          if (order_known) begin
-            mask[39:32] = '1;
-            mask[63:56] = '1;
+          word[56:48] = 9'(target.posted_free_count);
+          word[71:64] = target.unexpected_free_head;
+          word[88:80] = 9'(target.unexpected_free_count);
+          if (!order_known) begin
+            mask[15:0] = '0;
+            mask[39:32] = '0;
+            mask[71:64] = '0;
           end
         end
         default: begin

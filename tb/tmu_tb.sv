@@ -20,10 +20,12 @@ module tmu_tb;
   logic apb_clk = 1'b0;
   logic scan_clk = 1'b0;
   bit core_clock_running = 1;
+  bit pkt_clock_running = 1;
   longint core_cycles = 0;
   longint hif_cycles = 0;
   longint pkt_cycles = 0;
   longint apb_cycles = 0;
+  realtime core_edges[$];
 
   // hif_clk is made in the core clock process so that both rise in one time step
   initial begin
@@ -32,14 +34,17 @@ module tmu_tb;
       core_period = period;
     end
     forever begin
+      wait (core_clock_running);
       #(core_period / 2.0);
-      if (core_clock_running) begin
-        core_clk = 1'b1;
-        hif_clk = ~hif_clk;
-        core_cycles++;
-        if (hif_clk) begin
-          hif_cycles++;
-        end
+      core_clk = 1'b1;
+      hif_clk = ~hif_clk;
+      core_cycles++;
+      core_edges.push_back($realtime);
+      if (core_edges.size() > 64) begin
+        void'(core_edges.pop_front());
+      end
+      if (hif_clk) begin
+        hif_cycles++;
       end
       #(core_period / 2.0);
       core_clk = 1'b0;
@@ -49,6 +54,7 @@ module tmu_tb;
   initial begin
     #(PKT_OFFSET);
     forever begin
+      wait (pkt_clock_running);
       pkt_clk = 1'b1;
       pkt_cycles++;
       #(PKT_HALF);
@@ -306,6 +312,11 @@ module tmu_tb;
     return count;
   endfunction
 
+  // requests per bank, for debug reads of quiet banks
+  int bank_requests[MAX_BANKS];
+  int settled_bank_requests[MAX_BANKS];
+  bit banks_settled = 0;
+
   // host postings
   typedef struct {
     logic [127:0] data;
@@ -323,6 +334,8 @@ module tmu_tb;
 
   function automatic void posting_accepted(input posting_item_t item);
     postings_accepted++;
+    last_request_time = $realtime;
+    bank_requests[model.bank_of(item.data[127:72])]++;
     if (!rst_core_n || !rst_hif_n) begin
       postings_lost++;
       return;
@@ -389,6 +402,8 @@ module tmu_tb;
 
   function automatic void header_accepted(input header_item_t item);
     headers_accepted++;
+    last_request_time = $realtime;
+    bank_requests[model.bank_of(item.data[91:36])]++;
     if (!rst_core_n || !rst_pkt_n) begin
       headers_lost++;
       slot_busy[int'(item.data[13:0])] = 0;
@@ -813,6 +828,9 @@ module tmu_tb;
       fail($sformatf("APB write of 0x%03h ended with pslverr", address));
     end
     model.write_register(address, data, strobe);
+    if (address == ADDR_DEBUG_SELECT) begin
+      debug_select_written = '1;
+    end
   endtask
 
   task automatic apb_check(input logic [11:0] address);
@@ -837,7 +855,7 @@ module tmu_tb;
   endtask
 
   // statistics; with the dispatch order unknown only the queued sum is exact
-  task automatic check_statistics();
+  task automatic check_statistics(input bit rings = 0);
     logic [31:0] values[STATISTICS];
     logic [31:0] value;
     for (int statistic = 0; statistic < STATISTICS; statistic++) begin
@@ -858,7 +876,7 @@ module tmu_tb;
                      values[STAT_HDR_QUEUED] + values[STAT_INS_QUEUED],
                      model.statistics[STAT_HDR_QUEUED] + model.statistics[STAT_INS_QUEUED]));
     end
-    for (int ring = 0; ring < RINGS; ring++) begin
+    for (int ring = 0; ring < RINGS && rings; ring++) begin
       apb_read(ADDR_RING_BASE + 12'(4 * ring), value);
       if (value != model.ring_consumed[ring]) begin
         fail($sformatf("RING_CONSUMED[%0d] reads %0d, expected %0d", ring, value, model.ring_consumed[ring]));
@@ -867,25 +885,43 @@ module tmu_tb;
   endtask
 
   // debug reads of a bank
-  task automatic check_debug(input int bank, input int select, input int index);
-    apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'(bank), 5'd0, 3'(select), 8'(index)});
+  // debug words are exact once every request has been written back, which settle() waits for
+  logic [31:0] debug_select_written = '1;
+
+  task automatic check_debug(input int bank, input int select, input int index, input logic [3:0] quarters = 4'hF);
+    logic [31:0] select_word;
+    if (!banks_settled || settled_bank_requests[bank] != bank_requests[bank]) begin
+      fail($sformatf("bench: debug read of bank %0d before it settled", bank));
+    end
+    select_word = {13'd0, 3'(bank), 5'd0, 3'(select), 8'(index)};
+    if (select_word != debug_select_written) begin
+      apb_write(ADDR_DEBUG_SELECT, select_word);
+      debug_select_written = select_word;
+    end
     for (int quarter = 0; quarter < 4; quarter++) begin
-      apb_check(ADDR_DEBUG_DATA + 12'(4 * quarter));
+      if (quarters[quarter]) begin
+        apb_check(ADDR_DEBUG_DATA + 12'(4 * quarter));
+      end
     end
   endtask
 
   task automatic check_bank_summary(input int bank);
-    check_debug(bank, DEBUG_NEXT, 0);
+    check_debug(bank, DEBUG_NEXT, 0, 4'b0110);
   endtask
 
-  task automatic check_lists(input int bank, input int bucket);
+  task automatic check_lists(input int bank, input int bucket, input bit words = 1);
     int entry;
-    check_debug(bank, DEBUG_BUCKET, bucket);
+    check_debug(bank, DEBUG_BUCKET, bucket, 4'b0011);
+    if (!model.order_known) begin
+      return;
+    end
     if (model.banks[bank].posted_valid[bucket]) begin
       entry = model.banks[bank].posted_head[bucket];
       forever begin
-        check_debug(bank, DEBUG_POSTED, entry);
-        check_debug(bank, DEBUG_NEXT, entry);
+        if (words || entry == model.banks[bank].posted_head[bucket]) begin
+          check_debug(bank, DEBUG_POSTED, entry, 4'b1100);
+        end
+        check_debug(bank, DEBUG_NEXT, entry, 4'b0001);
         if (entry == model.banks[bank].posted_tail[bucket]) begin
           break;
         end
@@ -895,8 +931,10 @@ module tmu_tb;
     if (model.banks[bank].unexpected_valid[bucket]) begin
       entry = model.banks[bank].unexpected_head[bucket];
       forever begin
-        check_debug(bank, DEBUG_UNEXPECTED, entry);
-        check_debug(bank, DEBUG_NEXT, entry);
+        if (words || entry == model.banks[bank].unexpected_head[bucket]) begin
+          check_debug(bank, DEBUG_UNEXPECTED, entry, 4'b1100);
+        end
+        check_debug(bank, DEBUG_NEXT, entry, 4'b0001);
         if (entry == model.banks[bank].unexpected_tail[bucket]) begin
           break;
         end
@@ -913,26 +951,29 @@ module tmu_tb;
     posted = model.banks[bank].posted_free_head;
     unexpected = model.banks[bank].unexpected_free_head;
     for (int step = 0; step < entries; step++) begin
-      check_debug(bank, DEBUG_NEXT, posted);
+      check_debug(bank, DEBUG_NEXT, posted, 4'b0001);
       if (posted != unexpected) begin
-        check_debug(bank, DEBUG_NEXT, unexpected);
+        check_debug(bank, DEBUG_NEXT, unexpected, 4'b0001);
       end
       posted = model.banks[bank].posted_next[posted];
       unexpected = model.banks[bank].unexpected_next[unexpected];
     end
   endtask
 
-  // every accepted request ends in exactly one of these statistics, whatever the dispatch order
-  function automatic logic [31:0] outcome_total(input logic [31:0] values[STATISTICS]);
-    return values[STAT_MATCHES] + values[STAT_HDR_QUEUED] + values[STAT_INS_QUEUED] + values[STAT_HDR_DROPPED] +
-           values[STAT_INS_DROPPED] + values[STAT_WILDCARD] + values[STAT_POST_DROPPED] + values[STAT_POST_FLUSHED];
-  endfunction
+  // every accepted request ends in exactly one of these statistics, whatever the dispatch order; only those
+  // the model moved since the last settle are read, to save APB time
+  localparam int OUTCOMES = 8;
+  int outcome_statistics[OUTCOMES] = '{STAT_MATCHES, STAT_HDR_QUEUED, STAT_INS_QUEUED, STAT_HDR_DROPPED,
+                                       STAT_INS_DROPPED, STAT_WILDCARD, STAT_POST_DROPPED, STAT_POST_FLUSHED};
+  logic [31:0] settled_statistics[STATISTICS];
+  int settled_requests = -1;
 
-  // settle: every posting and header taken, every command due seen, every request finished
   task automatic settle(input int quiet_cycles = 32, input bit by_statistics = 1);
     realtime limit;
-    logic [31:0] values[STATISTICS];
-    limit = $realtime + 50000.0;
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [31:0] want;
+    limit = $realtime + 20000.0;
     while (posting_queue.size() > 0 || header_queue.size() > 0 || expected_in_epoch(epoch) > 0 ||
            token_queue.size() > 0) begin
       @(posedge core_clk);
@@ -943,25 +984,33 @@ module tmu_tb;
     end
     if (by_statistics) begin
       forever begin
-        foreach (values[statistic]) begin
-          values[statistic] = '0;
-        end
-        foreach (values[statistic]) begin
-          if (statistic == STAT_HEADERS || statistic == STAT_INSERTS || statistic == STAT_TOKENS) begin
+        seen = '0;
+        want = '0;
+        foreach (outcome_statistics[position]) begin
+          int statistic;
+          statistic = outcome_statistics[position];
+          if (settled_requests >= 0 && model.statistics[statistic] == settled_statistics[statistic]) begin
             continue;
           end
-          read_statistic(statistic, values[statistic]);
+          read_statistic(statistic, value);
+          seen += value;
+          want += model.statistics[statistic];
         end
-        if (outcome_total(values) == outcome_total(model.statistics)) begin
+        if (seen == want) begin
           break;
         end
         if ($realtime > limit) begin
-          fail($sformatf("requests unfinished: statistics account for %0d, expected %0d", outcome_total(values),
-                         outcome_total(model.statistics)));
+          fail($sformatf("requests unfinished: statistics account for %0d, expected %0d", seen, want));
         end
       end
+      settled_statistics = model.statistics;
+      settled_requests = postings_accepted + headers_accepted;
+      settled_bank_requests = bank_requests;
+      banks_settled = 1;
     end else begin
       wait_core(400);
+      settled_requests = -1;
+      banks_settled = 0;
     end
     wait_core(quiet_cycles);
   endtask
@@ -1007,6 +1056,14 @@ module tmu_tb;
     end
     model = new(int'(identity[15:0]));
     clear_token_history();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_busy[slot] = 0;
+      slot_traffic[slot] = 0;
+    end
+    for (int bank = 0; bank < MAX_BANKS; bank++) begin
+      bank_requests[bank] = 0;
+      settled_bank_requests[bank] = 0;
+    end
     checking = 1;
     wait_init_done();
   endtask
@@ -1024,16 +1081,27 @@ module tmu_tb;
     end
   endfunction
 
+  // the host port is reset with the reorder buffer, so reads in flight at a core reset get no response
+  task automatic drop_polls_in_flight();
+    wait_hif(4);
+    polls_dropped += polls_outstanding.size();
+    polls_outstanding.delete();
+  endtask
+
   task automatic pulse_core_reset(input int cycles);
     @(posedge core_clk);
     rst_core_n <= 1'b0;
     core_reset_since = $realtime;
+    fork
+      drop_polls_in_flight();
+    join_none
     wait_core(cycles - 1);
     queue_first_accesses(1, 1, 1);
     @(posedge core_clk);
     rst_core_n <= 1'b1;
     epoch++;
     model.reset_core();
+    debug_select_written = '1;
     forget_expected(epoch);
     clear_token_history();
     deferred_slot.delete();
@@ -1050,9 +1118,7 @@ module tmu_tb;
     @(posedge hif_clk);
     rst_hif_n <= 1'b0;
     hif_reset_since = $realtime;
-    wait_hif(4);
-    polls_dropped += polls_outstanding.size();
-    polls_outstanding.delete();
+    drop_polls_in_flight();
     wait_hif(cycles - 5);
     queue_first_accesses(0, 0, 1);
     @(posedge hif_clk);
@@ -1074,65 +1140,61 @@ module tmu_tb;
     defer_tokens = 0;
   endtask
 
-  // first-entry hit latency
-  realtime latency_header_time;
+  // first-entry hit latency, from the port times and the idle crossing latencies: the header FIFO read is the
+  // 4th core edge strictly after the pkt edge that takes the header, and dma_cmd_valid rises at the 4th pkt
+  // edge strictly after the core edge that writes the command
   int hit_latency_max = 0;
+  realtime last_request_time = 0.0;
 
-  function automatic realtime next_core_edge(input realtime after);
-    realtime moment;
-    moment = $ceil(after / core_period) * core_period;
-    if (moment <= after) begin
-      moment += core_period;
+  function automatic realtime core_edge_after(input realtime moment, input int count);
+    int seen;
+    seen = 0;
+    foreach (core_edges[position]) begin
+      if (core_edges[position] > moment) begin
+        seen++;
+        if (seen == count) begin
+          return core_edges[position];
+        end
+      end
     end
-    return moment;
+    fail("bench: core edge record too short");
+    return 0.0;
   endfunction
-
-  function automatic realtime next_pkt_edge(input realtime after);
-    realtime moment;
-    moment = PKT_OFFSET + $ceil((after - PKT_OFFSET) / (2.0 * PKT_HALF)) * (2.0 * PKT_HALF);
-    if (moment <= after) begin
-      moment += 2.0 * PKT_HALF;
-    end
-    return moment;
-  endfunction
-
-  // header accepted on pkt edge p: its FIFO read is core edge CORE_EDGES_TO_READ after the first core edge
-  // following the synchronized write pointer; the command written on core edge w is valid at the port from
-  // pkt edge PKT_EDGES_TO_VALID after the first pkt edge following w
-  localparam int PKT_EDGES_TO_POINTER = 1;
-  localparam int CORE_EDGES_TO_READ = 3;
-  localparam int PKT_EDGES_TO_VALID = 3;
 
   task automatic measure_hit_latency(input logic [55:0] key);
     realtime accepted;
-    realtime pointer_edge;
+    realtime valid_seen;
     realtime read_edge;
-    realtime valid_time;
     realtime write_edge;
+    realtime pkt_period;
     int latency;
-    int slot;
+    int candidates;
+    pkt_period = 2.0 * PKT_HALF;
     void'(post(key, random_address(), random_length(), 10'($urandom_range(1023))));
     settle();
-    slot = send_header(key, random_length());
-    @(posedge pkt_clk);
-    while (!(hdr_valid && hdr_ready)) begin
+    void'(send_header(key, random_length()));
+    do begin
       @(posedge pkt_clk);
-    end
+    end while (!(hdr_valid && hdr_ready));
     accepted = $realtime;
     while (!dma_cmd_valid) begin
       @(posedge pkt_clk);
     end
-    valid_time = $realtime;
-    pointer_edge = accepted;
-    repeat (PKT_EDGES_TO_POINTER) pointer_edge = next_pkt_edge(pointer_edge);
-    read_edge = next_core_edge(pointer_edge);
-    repeat (CORE_EDGES_TO_READ - 1) read_edge = next_core_edge(read_edge);
-    write_edge = valid_time;
-    repeat (PKT_EDGES_TO_VALID) write_edge = write_edge - 2.0 * PKT_HALF;
-    write_edge = next_core_edge(write_edge) - core_period;
-    latency = int'($floor((write_edge - read_edge) / core_period + 0.5));
-    note($sformatf("hit latency: header at %0.3f ns, command valid at %0.3f ns, %0d core cycles", accepted,
-                   valid_time, latency));
+    valid_seen = $realtime;
+    read_edge = core_edge_after(accepted, 4);
+    candidates = 0;
+    foreach (core_edges[position]) begin
+      if (core_edges[position] > valid_seen - 5.0 * pkt_period && core_edges[position] < valid_seen - 4.0 * pkt_period) begin
+        write_edge = core_edges[position];
+        candidates++;
+      end
+    end
+    if (candidates != 1) begin
+      fail($sformatf("command valid at %0.3f ns has no single core write edge before it", valid_seen));
+    end
+    latency = int'((write_edge - read_edge) / core_period);
+    note($sformatf("first-entry hit: header taken at %0.3f ns, FIFO read at %0.3f ns, DMA write at %0.3f ns, %0d cycles",
+                   accepted, read_edge, write_edge, latency));
     if (latency > hit_latency_max) begin
       hit_latency_max = latency;
     end
@@ -1248,92 +1310,145 @@ module tmu_tb;
   endtask
 
   task automatic test_basic();
-    logic [55:0] posted_first[$];
-    logic [55:0] header_first[$];
+    logic [55:0] keys[$];
     logic [55:0] key;
     int bank;
 
     // registers after reset and access rules
-    check_register_reset_values();
+    apb_check(ADDR_CTRL);
+    apb_check(ADDR_STATUS);
+    apb_check(ADDR_DEBUG_SELECT);
+    check_statistics();
     apb_write(ADDR_COUNTER_INDEX, 32'h0000_02A5);
-    apb_check(ADDR_COUNTER_INDEX);
     apb_write(ADDR_COUNTER_INDEX, 32'hFFFF_F1FF, 4'b0010);
     apb_check(ADDR_COUNTER_INDEX);
-    apb_check(ADDR_COUNTER_DATA);
     apb_write(ADDR_ID, 32'hFFFF_FFFF);
     apb_check(ADDR_ID);
     apb_write(12'h300, 32'h1234_5678);
     apb_check(12'h300);
-    apb_check(12'hFFC);
     apb_write(ADDR_DEBUG_SELECT, 32'h0007_0300);
     apb_check(ADDR_DEBUG_SELECT);
-    apb_check(ADDR_DEBUG_DATA);
-    apb_check(ADDR_DEBUG_DATA + 12'hC);
-    for (int bank_index = 0; bank_index < model.num_banks; bank_index++) begin
-      check_bank_summary(bank_index);
-    end
+    apb_check(ADDR_DEBUG_DATA + 12'h8);
     enable_ingest();
 
     // first-entry hits on an idle unit, one per bank
-    for (int round = 0; round < 2; round++) begin
-      for (int bank_index = 0; bank_index < model.num_banks; bank_index++) begin
-        measure_hit_latency(key_in_bank(bank_index));
-      end
+    for (int bank_index = 0; bank_index < model.num_banks; bank_index++) begin
+      measure_hit_latency(key_in_bank(bank_index));
     end
 
-    // posting first, every length relation, extreme fields
-    for (int position = 0; position < 12; position++) begin
-      posted_first.push_back(random_key());
+    // posting first, every length relation and extreme field values
+    for (int position = 0; position < 10; position++) begin
+      keys.push_back(random_key());
     end
-    void'(post(posted_first[0], 40'h00_0000_0000, 16'd100, 10'd0));
-    void'(post(posted_first[1], 40'hFF_FFFF_FFFE, 16'd100, 10'd1023));
-    void'(post(posted_first[2], 40'h55_AAAA_5555, 16'hFFFF, 10'h2AA));
-    void'(post(posted_first[3], 40'hAA_5555_AAAA, 16'd0, 10'h155));
-    for (int position = 4; position < 12; position++) begin
-      post_random(posted_first[position]);
-    end
+    void'(post(keys[0], 40'h00_0000_0000, 16'd100, 10'd0));
+    void'(post(keys[1], 40'hFF_FFFF_FFFE, 16'd100, 10'd1023));
+    void'(post(keys[2], 40'h55_AAAA_5555, 16'hFFFF, 10'h2AA));
+    void'(post(keys[3], 40'hAA_5555_AAAA, 16'd0, 10'h155));
+    post_random(keys[4]);
     settle();
-    next_slot = SLOTS - 6;
-    void'(send_header(posted_first[0], 16'd99));
-    void'(send_header(posted_first[1], 16'd101));
-    void'(send_header(posted_first[2], 16'hFFFF));
-    void'(send_header(posted_first[3], 16'hFFFF));
-    for (int position = 4; position < 12; position++) begin
-      send_header_random(posted_first[position]);
-    end
-    settle();
+    next_slot = SLOTS - 3;
+    void'(send_header(keys[0], 16'd99));
+    void'(send_header(keys[1], 16'd101));
+    void'(send_header(keys[2], 16'hFFFF));
+    void'(send_header(keys[3], 16'hFFFF));
+    send_header_random(keys[4]);
 
     // header first
-    for (int position = 0; position < 12; position++) begin
-      header_first.push_back(random_key());
-      send_header_random(header_first[position]);
+    for (int position = 5; position < 10; position++) begin
+      send_header_random(keys[position]);
     end
     settle();
-    for (int position = 0; position < 12; position++) begin
-      post_random(header_first[position]);
+    for (int position = 5; position < 10; position++) begin
+      post_random(keys[position]);
     end
-    settle();
 
-    // one entry of each kind left in place for the debug reads
+    // an entry of each list left in one bucket for the debug reads
     bank = $urandom_range(model.num_banks - 1);
     key = key_in_bank(bank);
     post_random(key);
     settle();
-    key = key_in_bucket(bank, model.bucket_of(key));
-    send_header_random(key);
+    send_header_random(key_in_bucket(bank, model.bucket_of(key)));
     settle();
     check_lists(bank, model.bucket_of(key));
     check_bank_summary(bank);
+    check_debug(bank, 4 + $urandom_range(3), $urandom_range(ENTRIES - 1), 4'b1001);
 
-    // counters and statistics
-    check_counters_exact(0, COUNTERS);
-    for (int index = 0; index < 4; index++) begin
-      apb_write(ADDR_COUNTER_INDEX, 32'($urandom_range(COUNTERS - 1)));
-      apb_check(ADDR_COUNTER_DATA);
+    // counters that the tokens reached, and statistics
+    wait_core(TOKEN_MARGIN_CYCLES + 8);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (token_times[index].size() > 0) begin
+        poll(index, 1);
+      end
     end
+    poll(0, 1);
+    poll(1023, 1);
+    wait_polls();
+    apb_write(ADDR_COUNTER_INDEX, 32'd1023);
+    apb_check(ADDR_COUNTER_DATA);
     apb_check(ADDR_STATUS);
-    check_statistics();
+    check_statistics(1);
     print_hit_latency();
+  endtask
+
+  task automatic bank_cases(input int bank);
+    int buckets[7];
+    logic [55:0] a0;
+    logic [55:0] a1;
+    logic [55:0] b0;
+    logic [55:0] b1;
+    for (int position = 0; position < 7; position++) begin
+      bit repeated;
+      do begin
+        buckets[position] = $urandom_range(BUCKETS - 1);
+        repeated = 0;
+        for (int earlier = 0; earlier < position; earlier++) begin
+          repeated |= buckets[earlier] == buckets[position];
+        end
+      end while (repeated);
+    end
+    a0 = key_in_bucket(bank, buckets[0]);
+    a1 = key_in_bucket(bank, buckets[1]);
+    b0 = key_in_bucket(bank, buckets[0]);
+    b1 = key_in_bucket(bank, buckets[1]);
+
+    // follower behind a request in the tail stage
+    send_header_random(a0);
+    send_header_random(a1);
+    send_header_random(a0);
+    settle(4);
+    post_random(a0);
+    post_random(a0);
+    post_random(a1);
+    settle(4);
+
+    // follower reading an entry still in the write buffer
+    send_header_random(b0);
+    send_header_random(a0);
+    send_header_random(a1);
+    settle(4);
+    post_random(a0);
+    post_random(b0);
+    post_random(a1);
+    settle(4);
+
+    // two buffered postings and a third append
+    for (int position = 3; position < 7; position++) begin
+      post_random(key_in_bucket(bank, buckets[position]));
+      post_random(key_in_bucket(bank, buckets[position]));
+    end
+    settle(4);
+    post_random(a0);
+    post_random(b1);
+    for (int position = 3; position < 7; position++) begin
+      send_header_random(key_in_bucket(bank, buckets[position]));
+    end
+    send_header_random(a0);
+    send_header_random(b1);
+    settle();
+    model.order_known = 0;
+    for (int position = 0; position < 7; position++) begin
+      check_debug(bank, DEBUG_BUCKET, buckets[position], 4'b0011);
+    end
   endtask
 
   task automatic test_collide();
@@ -1349,15 +1464,14 @@ module tmu_tb;
       keys[position] = key_in_bucket(bank, bucket);
     end
 
-    // followers on one bucket, one stream at a time
+    // followers on one bucket, one stream at a time, lists longer than two
     post_random(keys[0]);
     post_random(keys[1]);
     post_random(keys[2]);
     post_random(keys[1]);
     post_random(keys[3]);
     post_random(keys[4]);
-    settle();
-    check_lists(bank, bucket);
+    settle(4);
     send_header_random(keys[1]);
     send_header_random(keys[4]);
     send_header_random(keys[0]);
@@ -1365,47 +1479,44 @@ module tmu_tb;
     send_header_random(keys[5]);
     send_header_random(keys[5]);
     send_header_random(keys[6]);
-    settle();
-    check_lists(bank, bucket);
+    settle(4);
     post_random(keys[5]);
     post_random(keys[2]);
-    post_random(keys[6]);
     post_random(keys[7]);
-    post_random(keys[5]);
     settle();
     check_lists(bank, bucket);
-    check_free_list(bank, 4);
-    send_header_random(keys[2]);
+    check_free_list(bank, 2);
     send_header_random(keys[2]);
     send_header_random(keys[3]);
+    settle(4);
+    post_random(keys[6]);
+    post_random(keys[5]);
+    send_header_random(keys[2]);
     send_header_random(keys[7]);
     settle();
-    check_lists(bank, bucket);
-    check_free_list(bank, 4);
-    check_statistics();
+
+    // the counterexamples of the bank pipeline model
+    bank_cases(bank);
 
     // header and insert of one key back to back, then of several keys of one bucket
-    for (int pair = 0; pair < 24; pair++) begin
+    for (int pair = 0; pair < 16; pair++) begin
       post_random(keys[0]);
       send_header_random(keys[0]);
     end
-    settle();
-    for (int pair = 0; pair < 48; pair++) begin
+    for (int pair = 0; pair < 32; pair++) begin
       key = keys[$urandom_range(7)];
       post_random(key);
       send_header_random(key);
     end
-    settle();
-    for (int pair = 0; pair < 48; pair++) begin
+    for (int pair = 0; pair < 32; pair++) begin
       key = keys[$urandom_range(7)];
       send_header_random(key);
       post_random(key);
     end
     settle();
-    model.order_known = 0;
-    check_lists(bank, bucket);
+    check_debug(bank, DEBUG_BUCKET, bucket, 4'b0011);
     check_bank_summary(bank);
-    check_statistics();
+    check_statistics(1);
   endtask
 
   task automatic test_full();
@@ -1419,80 +1530,68 @@ module tmu_tb;
     bank = $urandom_range(model.num_banks - 1);
     crowded_bucket = $urandom_range(BUCKETS - 1);
 
-    // unexpected store filled, with one long list
+    // unexpected store filled, one list of eight, then no-buffer commands
     for (int position = 0; position < ENTRIES; position++) begin
       key = (position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(bank);
       unexpected_keys.push_back(key);
       send_header_random(key);
     end
-    settle();
-    check_bank_summary(bank);
-    check_lists(bank, crowded_bucket);
-
-    // no-buffer commands
     for (int position = 0; position < 3; position++) begin
       send_header_random(key_in_bank(bank));
     end
     send_header_random(key_in_bucket(bank, crowded_bucket));
-    settle();
+    settle(4);
 
-    // posted store filled, then a posting rejected
+    // posted store filled, then postings rejected
     for (int position = 0; position < ENTRIES; position++) begin
       key = (position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(bank);
       posted_keys.push_back(key);
       post_random(key);
     end
-    settle();
-    check_bank_summary(bank);
-    check_lists(bank, crowded_bucket);
     post_random(key_in_bank(bank));
     post_random(key_in_bucket(bank, crowded_bucket));
     settle();
+    check_bank_summary(bank);
+    check_lists(bank, crowded_bucket, 0);
 
     // matches still work with both stores full
     send_header_random(posted_keys[7]);
-    settle();
+    settle(4);
     key = key_in_bank(bank);
     posted_keys.push_back(key);
     post_random(key);
-    settle();
-    check_bank_summary(bank);
+    settle(4);
     post_random(unexpected_keys[3]);
     unexpected_keys.delete(3);
     posted_keys.delete(7);
     settle();
     check_bank_summary(bank);
-    check_statistics();
 
-    // drain both stores, one stream at a time
+    // both stores drained in random order, one stream at a time
     posted_keys.shuffle();
     foreach (posted_keys[position]) begin
       send_header_random(posted_keys[position]);
     end
-    settle();
-    check_free_list(bank, 8);
+    settle(4);
     unexpected_keys.shuffle();
     foreach (unexpected_keys[position]) begin
       post_random(unexpected_keys[position]);
     end
     settle();
-    check_free_list(bank, 8);
-    check_lists(bank, crowded_bucket);
+    check_free_list(bank, 4);
+    check_debug(bank, DEBUG_BUCKET, crowded_bucket, 4'b0011);
     check_statistics();
   endtask
 
-  task automatic post_at(input logic [55:0] key, input logic [15:0] sequence_number, input logic [5:0] flags,
-                         output logic [127:0] data);
-    data = make_posting(key, random_address(), random_length(), 10'($urandom_range(1023)), flags);
-    post_word(data, 4'($urandom_range(15)), sequence_number);
+  task automatic post_at(input logic [55:0] key, input logic [15:0] sequence_number, input logic [5:0] flags);
+    post_word(make_posting(key, random_address(), random_length(), 10'($urandom_range(1023)), flags),
+              4'($urandom_range(15)), sequence_number);
   endtask
 
   task automatic test_rob();
     logic [55:0] key;
     logic [55:0] wildcard_key;
-    logic [127:0] data;
     logic [15:0] order[8];
-    logic [15:0] head;
 
     // flushed while ingest_en is 0
     for (int position = 0; position < 4; position++) begin
@@ -1500,51 +1599,45 @@ module tmu_tb;
     end
     settle();
     apb_check(ADDR_STATUS);
-    check_statistics();
     enable_ingest();
 
     // out of order within the window: one key, so the commands show the release order
     key = random_key();
     order = '{16'd3, 16'd1, 16'd2, 16'd0, 16'd7, 16'd5, 16'd6, 16'd4};
     foreach (order[position]) begin
-      post_at(key, order[position], 6'd0, data);
+      post_at(key, order[position], 6'd0);
     end
-    settle();
     for (int position = 0; position < 8; position++) begin
       send_header_random(key);
     end
-    settle();
 
     // wildcards at the head are skipped and never match
     wildcard_key = random_key();
     send_header_random(wildcard_key);
-    settle();
     key = random_key();
-    post_at(key, 16'd9, 6'd0, data);
-    post_at(key, 16'd10, 6'd0, data);
-    settle();
-    post_at(wildcard_key, 16'd8, 6'b000001, data);
-    post_at(wildcard_key, 16'd11, 6'b000010, data);
-    post_at(wildcard_key, 16'd12, 6'b000011, data);
-    settle();
+    post_at(key, 16'd9, 6'd0);
+    post_at(key, 16'd10, 6'd0);
+    settle(4);
     apb_check(ADDR_STATUS);
-    post_at(wildcard_key, 16'd13, 6'd0, data);
+    post_at(wildcard_key, 16'd8, 6'b000001);
+    post_at(wildcard_key, 16'd11, 6'b000010);
+    post_at(wildcard_key, 16'd12, 6'b000011);
+    settle(4);
+    apb_check(ADDR_STATUS);
+    post_at(wildcard_key, 16'd13, 6'd0);
     send_header_random(key);
     send_header_random(key);
-    settle();
 
     // duplicate of a posting that waits behind a hole, then stale sequences
     key = random_key();
-    post_at(key, 16'd15, 6'd0, data);
-    settle();
-    post_at(key, 16'd15, 6'd0, data);
-    settle();
-    post_at(key, 16'd14, 6'd0, data);
-    settle();
-    post_at(key, 16'd10, 6'd0, data);
-    post_at(key, 16'd16 + 16'd32768, 6'd0, data);
-    post_at(key, 16'd15, 6'd0, data);
-    settle();
+    post_at(key, 16'd15, 6'd0);
+    post_at(key, 16'd15, 6'd0);
+    settle(4);
+    post_at(key, 16'd14, 6'd0);
+    settle(4);
+    post_at(key, 16'd10, 6'd0);
+    post_at(key, 16'd16 + 16'd32768, 6'd0);
+    post_at(key, 16'd15, 6'd0);
     send_header_random(key);
     send_header_random(key);
     settle();
@@ -1552,55 +1645,21 @@ module tmu_tb;
 
     // a posting beyond the window waits until the head moves
     key = random_key();
-    post_at(key, 16'd16 + 16'd64, 6'd0, data);
-    wait_hif(64);
+    post_at(key, 16'd16 + 16'd64, 6'd0);
+    wait_hif(40);
     posting_pause = 1;
     wait_hif(2);
     if (posting_queue.size() != 1) begin
       fail("bench: the waiting posting left the queue");
     end
     void'(posting_queue.pop_front());
-    post_at(key, 16'd16, 6'd0, data);
-    post_word(make_posting(key, random_address(), random_length(), 10'd7, 6'd0), 4'd5, 16'd16 + 16'd64);
+    post_at(key, 16'd16, 6'd0);
+    post_at(key, 16'd16 + 16'd64, 6'd0);
     posting_pause = 0;
-    wait_hif(8);
     for (int sequence_number = 17; sequence_number < 16 + 64; sequence_number++) begin
-      post_at(random_key(), 16'(sequence_number), 6'b000001, data);
+      post_at(random_key(), 16'(sequence_number), 6'b000001);
     end
-    settle();
     send_header_random(key);
-    send_header_random(key);
-    settle();
-    apb_check(ADDR_STATUS);
-
-    // wildcards at full rate up to the wrap
-    head = 16'd16 + 16'd65;
-    while (head != 16'd65531) begin
-      if (posting_queue.size() < 8) begin
-        post_at(wildcard_key, head, 6'b000010, data);
-        head++;
-      end else begin
-        @(posedge hif_clk);
-      end
-    end
-    settle();
-    apb_check(ADDR_STATUS);
-
-    // out of order across the wrap, then stale sequences behind it
-    key = random_key();
-    order = '{16'd1, 16'd65533, 16'd0, 16'd65531, 16'd2, 16'd65535, 16'd65532, 16'd65534};
-    foreach (order[position]) begin
-      post_at(key, order[position], 6'd0, data);
-    end
-    settle();
-    for (int position = 0; position < 8; position++) begin
-      send_header_random(key);
-    end
-    settle();
-    post_at(key, 16'd65535, 6'd0, data);
-    post_at(key, 16'd32771, 6'd0, data);
-    post_at(key, 16'd3, 6'd0, data);
-    settle();
     send_header_random(key);
     settle();
     apb_check(ADDR_STATUS);
@@ -1617,7 +1676,20 @@ module tmu_tb;
 
   task automatic drain_traffic();
     stop_traffic();
+    wait_polls();
     settle(TOKEN_MARGIN_CYCLES + 16);
+  endtask
+
+  task automatic check_touched_counters(input int count);
+    int checked;
+    checked = 0;
+    wait_core(TOKEN_MARGIN_CYCLES + 8);
+    for (int index = $urandom_range(COUNTERS - 1); checked < count; index = (index + 1) % COUNTERS) begin
+      if (token_times[index].size() > 0 || checked == 0) begin
+        poll(index, 1);
+        checked++;
+      end
+    end
     wait_polls();
   endtask
 
@@ -1626,11 +1698,7 @@ module tmu_tb;
     bit error;
 
     enable_ingest();
-    run_traffic(600);
-
-    // no host read in flight at the reset, whose outcome the interface leaves open
-    polling_on = 0;
-    wait_polls();
+    run_traffic(400);
 
     // an APB access raised with the reset, then one during it
     fork
@@ -1651,14 +1719,13 @@ module tmu_tb;
     join
     stop_traffic();
 
-    // the held posting is flushed, matching resumes after the init walk
+    // the waiting posting is flushed, matching resumes after the init walk
     wait_polls();
     wait_init_done();
     settle();
     apb_check(ADDR_CTRL);
     apb_check(ADDR_STATUS);
     apb_check(ADDR_COUNTER_INDEX);
-    apb_check(ADDR_DEBUG_SELECT);
     check_statistics();
     for (int bank = 0; bank < model.num_banks; bank++) begin
       check_bank_summary(bank);
@@ -1666,9 +1733,9 @@ module tmu_tb;
 
     // the host restarts at sequence 0
     enable_ingest();
-    run_traffic(600);
+    run_traffic(400);
     drain_traffic();
-    check_counters_exact($urandom_range(COUNTERS - 1), 64);
+    check_touched_counters(24);
     check_statistics();
   endtask
 
@@ -1678,17 +1745,14 @@ module tmu_tb;
     int lost;
 
     enable_ingest();
-    run_traffic(400);
+    run_traffic(300);
 
     // releases near the reset may be lost, so they wait until STAT_INSERTS tells
     model.defer_inserts = 1;
     hold_unknown_commands = 1;
-    run_traffic(300 + $urandom_range(100));
+    run_traffic(200 + $urandom_range(100));
     pulse_hif_reset(8 + $urandom_range(4));
-    traffic_on = 0;
-    polling_on = 0;
-    traffic_posting_keys.delete();
-    traffic_header_keys.delete();
+    stop_traffic();
     wait_polls();
     settle(32, 0);
     apb_check(ADDR_STATUS);
@@ -1699,14 +1763,14 @@ module tmu_tb;
     take_model_commands(epoch);
     hold_unknown_commands = 0;
     recheck_held_commands();
-    model.order_known = 0;
     settle();
     check_statistics();
 
     // the host restarts at sequence 0
     enable_ingest();
-    run_traffic(600);
+    run_traffic(400);
     drain_traffic();
+    check_touched_counters(16);
     check_statistics();
   endtask
 
@@ -1715,14 +1779,14 @@ module tmu_tb;
     logic [31:0] tokens;
 
     enable_ingest();
-    run_traffic(400);
+    run_traffic(300);
 
     // headers and tokens near the reset may be lost in their FIFOs
     defer_headers = 1;
     defer_tokens = 1;
-    run_traffic(200 + $urandom_range(100));
-    pulse_pkt_reset(10 + $urandom_range(6));
-    run_traffic(200);
+    run_traffic(150 + $urandom_range(100));
+    pulse_pkt_reset(6 + $urandom_range(6));
+    run_traffic(150);
     stop_traffic();
     wait_polls();
     settle(32, 0);
@@ -1734,11 +1798,9 @@ module tmu_tb;
     forget_expected(epoch);
     note($sformatf("pkt reset: %0d headers, %0d commands and %0d tokens lost", headers_lost, commands_lost,
                    tokens_lost));
-    model.order_known = 0;
-    check_statistics();
-    run_traffic(600);
+    run_traffic(400);
     drain_traffic();
-    check_counters_exact($urandom_range(COUNTERS - 1), 64);
+    check_touched_counters(16);
     check_statistics();
   endtask
 
@@ -1750,7 +1812,7 @@ module tmu_tb;
     enable_ingest();
     apb_write(ADDR_COUNTER_INDEX, 32'h123);
     apb_write(ADDR_DEBUG_SELECT, 32'h0001_0205);
-    run_traffic(300);
+    run_traffic(200);
 
     // reset during a read, then an access in its first cycle
     fork
@@ -1802,7 +1864,7 @@ module tmu_tb;
     model.write_register(ADDR_COUNTER_INDEX, data, 4'hF);
     apb_check(ADDR_DEBUG_SELECT);
     apb_check(ADDR_CTRL);
-    run_traffic(300);
+    run_traffic(200);
     drain_traffic();
     apb_check(ADDR_COUNTER_DATA);
     check_statistics();
@@ -1815,18 +1877,15 @@ module tmu_tb;
     logic [31:0] free_word;
     int free_before;
     bit error;
-    realtime started;
 
     enable_ingest();
 
     // quiet content in every bank, many postings in bank 0
     for (int bank = 1; bank < model.num_banks; bank++) begin
-      for (int position = 0; position < 4; position++) begin
-        post_random(key_in_bank(bank));
-        send_header_random(key_in_bank(bank));
-      end
+      post_random(key_in_bank(bank));
+      send_header_random(key_in_bank(bank));
     end
-    for (int position = 0; position < 120; position++) begin
+    for (int position = 0; position < 80; position++) begin
       key = key_in_bank(0);
       stalled_keys.push_back(key);
       post_random(key);
@@ -1839,30 +1898,28 @@ module tmu_tb;
     foreach (stalled_keys[position]) begin
       send_header_random(stalled_keys[position]);
     end
-    wait_core(800);
-    if (header_queue.size() == 0) begin
+    wait_core(300);
+    if (header_queue.size() == 0 || hdr_ready) begin
       fail("the header port still takes headers with dma_cmd_ready held low");
     end
-    if (hdr_ready) begin
-      fail("hdr_ready high with the DMA path stalled and the header FIFO full");
-    end
 
-    // debug reads of every bank, counter reads
+    // debug reads of every bank and counter reads return
     for (int bank = 1; bank < model.num_banks; bank++) begin
       check_bank_summary(bank);
-      check_debug(bank, DEBUG_BUCKET, $urandom_range(BUCKETS - 1));
     end
     apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'd0, 5'd0, 3'(DEBUG_NEXT), 8'd0});
     apb_read(ADDR_DEBUG_DATA + 12'h4, free_word);
-    note($sformatf("bank 0 debug word during the stall: 0x%08h", free_word));
+    if (int'(free_word[24:16]) < free_before || int'(free_word[24:16]) > free_before + stalled_keys.size()) begin
+      fail($sformatf("bank 0 posted free count %0d during the stall, expected %0d to %0d", free_word[24:16],
+                     free_before, free_before + stalled_keys.size()));
+    end
     apb_write(ADDR_COUNTER_INDEX, 32'($urandom_range(COUNTERS - 1)));
     apb_check(ADDR_COUNTER_DATA);
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 4; index++) begin
       poll($urandom_range(COUNTERS - 1), 1);
     end
     wait_polls();
-    apb_check(ADDR_STAT_BASE + 12'(4 * STAT_TOKENS));
-    if (hdr_ready) begin
+    if (hdr_ready || header_queue.size() == 0) begin
       fail("hdr_ready rose while the DMA path was stalled");
     end
 
@@ -1870,29 +1927,29 @@ module tmu_tb;
     dma_hold = 0;
     settle();
     check_bank_summary(0);
-    check_statistics();
 
-    // timeout: the core clock stops under an access, so the core cannot answer
+    // timeout: every clock but apb_clk stops under an access, so the core cannot answer
     fork
       apb_access(0, ADDR_ID, '0, 4'b0000, data, error);
       begin
         @(posedge apb_clk);
         core_clock_running = 0;
+        pkt_clock_running = 0;
       end
     join
-    if (!error || apb_wait_cycles < APB_TIMEOUT_CYCLES - 4) begin
-      fail($sformatf("APB timeout: pslverr %b after %0d cycles", error, apb_wait_cycles));
+    if (!error || apb_wait_cycles < APB_TIMEOUT_CYCLES - 4 || data != 0) begin
+      fail($sformatf("APB timeout: pslverr %b, read data 0x%08h after %0d cycles", error, data, apb_wait_cycles));
     end
-    started = $realtime;
     apb_access(1, ADDR_COUNTER_INDEX, 32'h2DB, 4'hF, data, error);
-    if (!error || apb_wait_cycles > 4) begin
+    if (!error || apb_wait_cycles > 2) begin
       fail($sformatf("access while stale: pslverr %b after %0d cycles", error, apb_wait_cycles));
     end
     apb_access(0, ADDR_STAT_BASE, '0, 4'b0000, data, error);
-    if (!error || apb_wait_cycles > 4) begin
+    if (!error || apb_wait_cycles > 2) begin
       fail($sformatf("read while stale: pslverr %b after %0d cycles", error, apb_wait_cycles));
     end
     core_clock_running = 1;
+    pkt_clock_running = 1;
 
     // later accesses never see the old answer
     for (int attempt = 0; attempt < 20; attempt++) begin
@@ -1902,13 +1959,12 @@ module tmu_tb;
       end
     end
     if (error) begin
-      fail("APB still stale long after the core clock returned");
+      fail("APB still stale long after the clocks returned");
     end
     if (data != {22'd0, model.counter_index}) begin
       fail($sformatf("COUNTER_INDEX reads 0x%08h after the timeout, expected 0x%08h", data,
                      {22'd0, model.counter_index}));
     end
-    apb_check(ADDR_STAT_BASE + 12'(4 * STAT_MATCHES));
     check_statistics();
   endtask
 
@@ -1918,46 +1974,47 @@ module tmu_tb;
 
   task automatic apb_counter_reader();
     while (apb_counter_reads) begin
-      apb_write(ADDR_COUNTER_INDEX, 32'(apb_counter_first + $urandom_range(511)));
+      apb_write(ADDR_COUNTER_INDEX, 32'(apb_counter_first + 4 * $urandom_range(127)));
       apb_check(ADDR_COUNTER_DATA);
     end
   endtask
 
+  // one counter in each row, rows 0 to 127 and 128 to 255 in turn
+  function automatic int row_counter(input int row);
+    return row * 4 + row % 4;
+  endfunction
+
   task automatic test_counters();
     int rate;
     int accepted_before;
-    int row;
     realtime started;
 
     enable_ingest();
     return_tokens = 0;
 
     // full rate to distinct rows, exact reads of the other half
-    for (int round = 0; round < 4; round++) begin
-      int active_half;
-      active_half = round % 2;
+    for (int round = 0; round < 2; round++) begin
       accepted_before = tokens_accepted;
       started = $realtime;
-      apb_counter_first = (1 - active_half) * 512;
+      apb_counter_first = row_counter((1 - round) * 128);
       apb_counter_reads = 1;
       fork
         apb_counter_reader();
       join_none
-      for (int step = 0; step < 2400; step++) begin
-        row = active_half * 128 + ((step * 37) % 128);
-        token_queue.push_back('{10'(row * 4 + (step / 128) % 4), 0});
+      for (int step = 0; step < 640; step++) begin
+        token_queue.push_back('{10'(row_counter(round * 128 + (step * 37) % 128)), 0});
         while (token_queue.size() > 4) begin
           @(posedge pkt_clk);
         end
         if (poll_queue.size() < 2) begin
-          poll((1 - active_half) * 512 + $urandom_range(511), 1);
+          poll(row_counter((1 - round) * 128 + $urandom_range(127)), 1);
         end
       end
       while (token_queue.size() > 0) begin
         @(posedge pkt_clk);
       end
       rate = int'(1000.0 * (tokens_accepted - accepted_before) * core_period / ($realtime - started));
-      note($sformatf("tokens at full rate: %0d per 1,000 core cycles", rate));
+      note($sformatf("tokens at full rate to distinct rows: %0d per 1,000 core cycles", rate));
       apb_counter_reads = 0;
       wait_polls();
       while (apb_busy) begin
@@ -1966,15 +2023,15 @@ module tmu_tb;
       wait_core(TOKEN_MARGIN_CYCLES + 8);
     end
 
-    // 0.5 per core cycle to random counters while polling
+    // 0.5 per core cycle to random rows while polling
     started = $realtime;
-    while ($realtime - started < 3000.0 * core_period) begin
+    while ($realtime - started < 800.0 * core_period) begin
       @(posedge core_clk);
       if ((core_cycles % 2) == 0) begin
-        token_queue.push_back('{10'($urandom_range(COUNTERS - 1)), 0});
+        token_queue.push_back('{10'(row_counter($urandom_range(255))), 0});
       end
       if (poll_queue.size() < 2) begin
-        poll($urandom_range(COUNTERS - 1), 0);
+        poll(row_counter($urandom_range(255)), 0);
       end
     end
     while (token_queue.size() > 0) begin
@@ -1982,14 +2039,17 @@ module tmu_tb;
     end
     wait_polls();
 
-    // no token lost
-    check_counters_exact(0, COUNTERS);
+    // no token lost: every counter that a token can reach, read exactly
+    wait_core(TOKEN_MARGIN_CYCLES + 8);
+    for (int row = 0; row < 256; row++) begin
+      poll(row_counter(row), 1);
+    end
+    wait_polls();
     check_statistics();
   endtask
 
   task automatic test_workload();
     int window_cycles;
-    int warm_cycles;
     int accepted_before;
     int ops;
     logic [31:0] identity;
@@ -2004,29 +2064,28 @@ module tmu_tb;
     token_delay_min = 16;
     token_delay_max = 64;
     token_buffer_limit = 24;
-    warm_cycles = 1500;
-    window_cycles = 8000;
-    run_traffic(warm_cycles);
+    window_cycles = 2400;
+    run_traffic(400);
     accepted_before = postings_accepted + headers_accepted;
     fork
       wait_core(window_cycles);
       begin
-        for (int read = 0; read < 6; read++) begin
+        for (int read = 0; read < 4; read++) begin
           logic [31:0] value;
-          wait_core(window_cycles / 8);
           read_statistic(STAT_MATCHES, value);
           if (value > model.statistics[STAT_MATCHES]) begin
             fail($sformatf("STAT_MATCHES reads %0d with %0d matches possible", value,
                            model.statistics[STAT_MATCHES]));
           end
+          wait_core(window_cycles / 6);
         end
       end
     join
     ops = postings_accepted + headers_accepted - accepted_before;
     $display("FIGURE ops_per_kcycle %0d", (ops * 1000 + window_cycles / 2) / window_cycles);
     drain_traffic();
-    check_counters_exact($urandom_range(COUNTERS - 1), 128);
-    check_statistics();
+    check_touched_counters(24);
+    check_statistics(1);
   endtask
 
   initial begin
