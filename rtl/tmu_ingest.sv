@@ -69,15 +69,19 @@ module tmu_ingest (
   logic         load_insert;
   logic         insert_clk;
 
-  // unsigned less-than as a tree of 4-bit compares
-  function automatic logic below(input logic [14:0] left, input logic [14:0] right);
-    logic [3:0] less;
-    logic [3:0] equal;
-    for (int group = 0; group < 4; group++) begin
-      less[group] = 4'(left >> (4 * group)) < 4'(right >> (4 * group));
-      equal[group] = 4'(left >> (4 * group)) == 4'(right >> (4 * group));
+  // unsigned less-than as a balanced tree of per-bit terms, so synthesis keeps it shallow
+  function automatic logic below(input logic [15:0] left, input logic [15:0] right);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less = ~left & right;
+    equal = ~(left ^ right);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int index = 0; index + span < 16; index = index + 2 * span) begin
+        less[index] = less[index + span] | (equal[index + span] & less[index]);
+        equal[index] = equal[index + span] & equal[index];
+      end
     end
-    return less[3] || (equal[3] && (less[2] || (equal[2] && (less[1] || (equal[1] && less[0])))));
+    return less[0];
   endfunction
 
   assign hif_reset = !hif_rst_n || !rob_rst_n;
@@ -88,9 +92,9 @@ module tmu_ingest (
   // by the hif input and output delays.
   // the distance is never formed here: the window and stale tests are split into short compares
   // against the registered head and its next block, because a 16-bit subtract missed the budget
-  assign port_borrow = hif_post_seq[5:0] < head_view[5:0];
+  assign port_borrow = below({10'd0, hif_post_seq[5:0]}, {10'd0, head_view[5:0]});
   assign port_in_window = port_borrow ? (hif_post_seq[15:6] == head_block_next) : (hif_post_seq[15:6] == head_view[15:6]);
-  assign port_stale = hif_post_seq[15] ^ head_view[15] ^ below(hif_post_seq[14:0], head_view[14:0]);
+  assign port_stale = hif_post_seq[15] ^ head_view[15] ^ below({1'b0, hif_post_seq[14:0]}, {1'b0, head_view[14:0]});
   assign port_waits = !port_in_window && !port_stale;
 
   // ready takes rob_rst_n from its core register over a single-cycle core to
