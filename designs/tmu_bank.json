@@ -37,6 +37,7 @@
    "rtl/tmu_gray_sync.sv",
    "rtl/tmu_hdr_fifo.sv",
    "rtl/tmu_ingest.sv",
+   "rtl/tmu_ingest_below.sv",
    "rtl/tmu_passthru.sv",
    "rtl/tmu_regfile_32x46.sv",
    "rtl/tmu_regfile_64x64.sv",

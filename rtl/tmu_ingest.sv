@@ -36,6 +36,7 @@ module tmu_ingest (
   logic [9:0]   head_block_next;
   logic         port_borrow;
   logic         port_in_window;
+  logic         port_below;
   logic         port_stale;
   logic         port_waits;
   logic         accept;
@@ -69,32 +70,31 @@ module tmu_ingest (
   logic         load_insert;
   logic         insert_clk;
 
-  // unsigned less-than as a balanced tree of per-bit terms, so synthesis keeps it shallow
-  function automatic logic below(input logic [15:0] left, input logic [15:0] right);
-    logic [15:0] less;
-    logic [15:0] equal;
-    less = ~left & right;
-    equal = ~(left ^ right);
-    for (int span = 1; span < 16; span = span * 2) begin
-      for (int index = 0; index + span < 16; index = index + 2 * span) begin
-        less[index] = less[index + span] | (equal[index + span] & less[index]);
-        equal[index] = equal[index + span] & equal[index];
-      end
-    end
-    return less[0];
-  endfunction
-
   assign hif_reset = !hif_rst_n || !rob_rst_n;
 
   // window check at the port
-  // hif_post_ready follows hif_post_seq in the same cycle, so a posting outside
-  // the window waits at the port. This port-to-port path has the 0.5 ns left
-  // by the hif input and output delays.
-  // the distance is never formed here: the window and stale tests are split into short compares
-  // against the registered head and its next block, because a 16-bit subtract missed the budget
-  assign port_borrow = below({10'd0, hif_post_seq[5:0]}, {10'd0, head_view[5:0]});
+  // hif_post_ready follows hif_post_seq in the same cycle, so a posting outside the window waits at
+  // the port. This port-to-port path has only the 0.5 ns left by the hif input and output delays, so
+  // the distance is never formed: the window and stale tests are short compares against the
+  // registered head and its next 64-entry block.
+  tmu_ingest_below #(
+    .WIDTH (6)
+  ) u_borrow (
+    .left  (hif_post_seq[5:0]),
+    .right (head_view[5:0]),
+    .less  (port_borrow)
+  );
+
+  tmu_ingest_below #(
+    .WIDTH (15)
+  ) u_stale (
+    .left  (hif_post_seq[14:0]),
+    .right (head_view[14:0]),
+    .less  (port_below)
+  );
+
   assign port_in_window = port_borrow ? (hif_post_seq[15:6] == head_block_next) : (hif_post_seq[15:6] == head_view[15:6]);
-  assign port_stale = hif_post_seq[15] ^ head_view[15] ^ below({1'b0, hif_post_seq[14:0]}, {1'b0, head_view[14:0]});
+  assign port_stale = hif_post_seq[15] ^ head_view[15] ^ port_below;
   assign port_waits = !port_in_window && !port_stale;
 
   // ready takes rob_rst_n from its core register over a single-cycle core to

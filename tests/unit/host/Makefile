@@ -4,7 +4,7 @@ CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 RTL := $(ROOT)/rtl
 
 COMMON := $(RTL)/tmu_pkg.sv $(RTL)/tmu_sync.sv $(RTL)/tmu_clock_gate.sv \
-  $(RTL)/tmu_regfile_64x64.sv $(RTL)/tmu_sram_256x128.sv \
+  $(RTL)/tmu_regfile_64x64.sv $(RTL)/tmu_sram_256x128.sv $(RTL)/tmu_ingest_below.sv \
   $(RTL)/macros/fakeregfile_64x64.sv $(RTL)/macros/fakeram_256x128.sv
 
 SOURCES_ingest := $(RTL)/tmu_ingest.sv
