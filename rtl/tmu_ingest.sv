@@ -35,6 +35,8 @@ module tmu_ingest (
 
   logic [9:0]   head_block_next;
   logic         port_borrow;
+  (* keep *) logic port_same_block;
+  (* keep *) logic port_next_block;
   logic         port_in_window;
   logic         port_below;
   logic         port_stale;
@@ -93,7 +95,10 @@ module tmu_ingest (
     .less  (port_below)
   );
 
-  assign port_in_window = port_borrow ? (hif_post_seq[15:6] == head_block_next) : (hif_post_seq[15:6] == head_view[15:6]);
+  // both block compares are kept apart so the borrow selects only their results
+  assign port_same_block = hif_post_seq[15:6] == head_view[15:6];
+  assign port_next_block = hif_post_seq[15:6] == head_block_next;
+  assign port_in_window = port_borrow ? port_next_block : port_same_block;
   assign port_stale = hif_post_seq[15] ^ head_view[15] ^ port_below;
   assign port_waits = !port_in_window && !port_stale;
 
