@@ -26,10 +26,10 @@ foreach ram [list $posted $unexpected $bucket] {
   macro_halo $ram 1.0
 }
 
-# room for hold buffers in front of the ram pins
-create_blockage -region {18.2 4.0 22.2 88.29} -max_density 50
-create_blockage -region {72.9 45.2 76.9 88.29} -max_density 50
-create_blockage -region {104.6 4.0 108.6 88.29} -max_density 50
+# room for hold buffers in front of the ram pins, clear of the row-end caps beside each keep-out
+create_blockage -region {18.5 4.0 22.5 88.29} -max_density 50
+create_blockage -region {73.2 45.2 77.2 88.29} -max_density 50
+create_blockage -region {104.3 4.0 108.3 88.29} -max_density 50
 
 # every port on the edge facing the band, the clock at its centre
 place_pin -pin_name core_clk -layer M5 -location {63.372 0.042} -pin_size {0.024 0.084}
