@@ -47,8 +47,8 @@ edges, so that pins beside a bank reach the band over it.
 Results
 -------
 
-The figures below are from ``make place-top`` at RTL commit 19f8a9b (30,205
-top cells from synthesis), on the bank placed at 8b6ed38.
+The figures below are from ``make place`` at RTL commit 1d201d1 (the bank at
+the same commit, with the floorplan of 6feb750).
 
 .. list-table::
    :header-rows: 1
@@ -61,22 +61,22 @@ top cells from synthesis), on the bank placed at 8b6ed38.
      - Worst path
    * - core_clk
      - 1,250
-     - +90.5
+     - +113.4
      - 0
-     - u_counters.host_serve to u_counters.select_row
+     - inside tmu_counters
    * - hif_clk
      - 2,500
-     - -86.2
-     - -86.2
+     - -26.8
+     - -26.8
      - hif_post_seq[0] to hif_post_ready, port to port
    * - pkt_clk
      - 1,000
-     - +65.7
+     - +22.1
      - 0
-     - hdr_valid to hdr_ready
+     - pass-through port paths
    * - apb_clk
      - 10,000
-     - +4,839
+     - +4,862.7
      - 0
      - apb_penable to apb_prdata
 
@@ -86,18 +86,15 @@ top cells from synthesis), on the bank placed at 8b6ed38.
 
    * - Figure
      - Value
-   * - top cells after placement (taps excluded)
-     - 30,288
-   * - scan flops at the top
-     - 6,602
-   * - top cell area
-     - 4,630 um²
    * - flat utilization (cells and SRAMs of both levels over the core)
-     - 50.8%
-   * - largest legalization move
-     - 13.9 um
+     - 50.7%
+   * - ``scripts/check_floorplan.tcl`` on the placed top
+     - all passed
    * - ``make place-top`` after ``make place-bank``, 8 threads
-     - 7 min 10 s
+     - about 7 min
+
+The earlier run at 19f8a9b had 30,288 top cells after placement, 6,602 scan
+flops and 4,630 um² of cells, with the largest legalization move 13.9 um.
 
 Pass-through stages
 ~~~~~~~~~~~~~~~~~~~
@@ -141,20 +138,9 @@ core_clk register, to hif_post_ready and hif_cnt_req_ready. A core edge falls
 in the middle of each hif cycle, which left 1,250 ps less the 1,000 ps output
 budget. That path is gone at 3b56564.
 
-The remaining miss is combinational from port to port. At 3b56564 the window
-test from hif_post_seq to hif_post_ready was 14 cells deep and missed by
-146.6 ps. At 19f8a9b, without the 16-bit subtract, it is 15 cells and misses
-by 86.2 ps. The input budget of 1,000 ps, the output budget of 1,000 ps and
-75 ps of uncertainty leave 425 ps of the 2,500 ps cycle::
-
-    1000.00 1000.00 v input external delay
-      25.01 1025.01 v hif_post_seq[0] (in)
-       7.66 1511.15 v hif_post_ready (out)
-            1425.00   data required time
-             -86.15   slack (VIOLATED)
-
-No placement closes this. hif_post_ready must be decided from registered
-state, or the window test must fit in about 340 ps at SS.
+The remaining miss is combinational from port to port, and its fixes are
+recorded in *hif port path* (runs/hif_port_path.rst). It is -26.8 ps at
+1d201d1, 1.1% of the hif_clk period.
 
 Not covered
 -----------
