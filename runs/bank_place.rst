@@ -60,6 +60,16 @@ Slack counts scan flops, the per-entry clock gates, 5% derates, 10% on the
 macros and the setup uncertainty of 37.5 ps. The clock is ideal, so nothing
 here includes insertion delay or skew.
 
+Row-end caps
+------------
+
+At 8b6ed38 check_placement failed every stage of the bank with 786 endcaps
+(DPL-0004, placed in rows). Each cap sat inside one of the 50% density strips in
+front of a RAM's pins, which start at the keep-out's edge, and a blockage takes
+its rows from the check. The strips now start 0.3 um past the caps (6feb750).
+At 1d201d1 check_placement is clean and core_clk WNS is +34.1 ps after
+placement.
+
 Not covered
 -----------
 

@@ -11,5 +11,6 @@ place_top_stage_arrays,tmu_top,454987d,global placement,-247.0,-444.9,,,,4600,to
 place_top_clean,tmu_top,3b56564,global placement,-146.6,-146.6,,,,4636,top_place.rst
 place_top,tmu_top,19f8a9b,global placement,-86.2,-86.2,,,,4630,top_place.rst
 place_bank_caps,tmu_bank,1d201d1,global placement,34.1,0,,,,,bank_place.rst
+place_top_function_tree,tmu_top,3ab66d3,global placement,-193.1,-193.1,,,,,hif_port_path.rst
 place_top_tree,tmu_top,36714ca,global placement,-32.4,-32.4,,,,,hif_port_path.rst
 place_top_select,tmu_top,1d201d1,global placement,-26.8,-26.8,,,,,top_place.rst
