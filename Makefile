@@ -27,7 +27,7 @@ SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
   synth-top floorplan-top scan-top place-top images test model early check-floorplan \
-  check-floorplan-top ci clean-flow
+  check-floorplan-top ci clean-flow scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
 
 all: place
 
@@ -126,8 +126,10 @@ $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 	convert $@ -resize 600x -colors 48 PNG8:$@
 
 # checks
+SIGNOFF_CORES ?= 6
+
 test:
-	signoff run signoff/tmu_top.toml --only lock,design,bench
+	signoff run signoff/tmu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
 
 model:
 	$(MAKE) -C model/murphi all
@@ -147,6 +149,27 @@ check-floorplan-top: $(TOP)/placed.odb $(BANK)/placed.odb
 	BLOCK=tmu_top DB=$(TOP)/placed.odb BANK_DB=$(BANK)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 ci: test place-bank early check-floorplan
+
+# scan chains
+scan-stitch-bank: $(BANK)/stitched.odb
+scan-stitch-top: $(TOP)/stitched.odb
+
+$(eval $(call stamp,$(BANK)/stitched.hash,$(BANK)/placed.hash flow/scan_stitch.tcl flow/tmu_bank/scan.tcl))
+$(eval $(call stamp,$(TOP)/stitched.hash,$(TOP)/placed.hash $(BANK)/stitched.hash flow/scan_stitch.tcl flow/tmu_top/scan.tcl))
+
+$(BANK)/stitched.odb: $(BANK)/stitched.hash | $(BANK)/placed.odb
+	BLOCK=tmu_bank $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BANK)/stitch.log
+
+$(TOP)/stitched.odb: $(TOP)/stitched.hash | $(TOP)/placed.odb $(BANK)/stitched.odb
+	BLOCK=tmu_top $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/stitch.log
+
+scan-sim: $(BANK)/stitched.odb $(TOP)/stitched.odb
+	bash scripts/scan_shift_sim/run.sh tmu_bank
+	bash scripts/scan_shift_sim/run.sh tmu_top
+
+scan-sim-fault: $(BANK)/stitched.odb $(TOP)/stitched.odb
+	bash scripts/scan_shift_sim/fault.sh tmu_bank
+	bash scripts/scan_shift_sim/fault.sh tmu_top
 
 clean-flow:
 	rm -rf $(BANK) $(TOP) $(LIB_DIR)
