@@ -189,7 +189,7 @@ package tmu_model_pkg;
         return -1;
       end
       entry = posted_head[bucket];
-      forever begin
+      for (int step = 0; step < ENTRIES; step++) begin
         if (posted_entry[entry][127:72] == key) begin
           return entry;
         end
@@ -199,6 +199,8 @@ package tmu_model_pkg;
         previous = entry;
         entry = posted_next[entry];
       end
+      $fatal(1, "model: posted list of bucket %0d does not end", bucket);
+      return -1;
     endfunction
 
     // a tail's predecessor keeps its next pointer, an emptied list reads head and tail 0
@@ -249,7 +251,7 @@ package tmu_model_pkg;
         return -1;
       end
       entry = unexpected_head[bucket];
-      forever begin
+      for (int step = 0; step < ENTRIES; step++) begin
         if (unexpected_entry[entry][127:72] == key) begin
           return entry;
         end
@@ -259,6 +261,8 @@ package tmu_model_pkg;
         previous = entry;
         entry = unexpected_next[entry];
       end
+      $fatal(1, "model: unexpected list of bucket %0d does not end", bucket);
+      return -1;
     endfunction
 
     // a tail's predecessor keeps its next pointer, an emptied list reads head and tail 0

@@ -771,6 +771,8 @@ module tmu_tb;
 
   // apb master
   bit apb_busy = 0;
+  int apb_accesses = 0;
+  realtime apb_end_time = -1.0;
   int apb_wait_cycles = 0;
   bit apb_aborted = 0;
 
@@ -781,7 +783,10 @@ module tmu_tb;
     end
     apb_busy = 1;
     apb_aborted = 0;
-    @(posedge apb_clk);
+    apb_accesses++;
+    if ($realtime != apb_end_time) begin
+      @(posedge apb_clk);
+    end
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -809,6 +814,7 @@ module tmu_tb;
     error = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+    apb_end_time = $realtime;
     apb_busy = 0;
   endtask
 
@@ -1205,6 +1211,9 @@ module tmu_tb;
   bit traffic_on = 0;
   bit traffic_depth_limit = 0;
   int traffic_lag_limit = 64;
+  int traffic_lead = 0;
+  int traffic_postings_sent = 0;
+  int traffic_headers_sent = 0;
   int traffic_queue_fill = 4;
   logic [55:0] traffic_posting_keys[$];
   logic [55:0] traffic_header_keys[$];
@@ -1254,17 +1263,20 @@ module tmu_tb;
 
   always @(posedge core_clk) begin
     if (traffic_on && !finished) begin
-      if ((traffic_posting_keys.size() == 0 && traffic_header_keys.size() < traffic_lag_limit) ||
+      if ((traffic_posting_keys.size() == 0 && traffic_header_keys.size() < traffic_lag_limit + traffic_lead) ||
           (traffic_header_keys.size() == 0 && traffic_posting_keys.size() < traffic_lag_limit)) begin
         traffic_block();
       end
       while (posting_queue.size() < traffic_queue_fill && traffic_posting_keys.size() > 0) begin
         post_random(traffic_posting_keys.pop_front());
+        traffic_postings_sent++;
       end
-      while (header_queue.size() < traffic_queue_fill && traffic_header_keys.size() > 0) begin
+      while (header_queue.size() < traffic_queue_fill && traffic_header_keys.size() > 0 &&
+             traffic_headers_sent + traffic_lead < traffic_postings_sent) begin
         int slot;
         slot = send_header(traffic_header_keys.pop_front(), random_length());
         slot_traffic[slot] = 1;
+        traffic_headers_sent++;
       end
     end
   end
@@ -2061,9 +2073,10 @@ module tmu_tb;
     // saturated sources, lists at most two deep
     traffic_depth_limit = 1;
     traffic_queue_fill = 6;
-    token_delay_min = 16;
-    token_delay_max = 64;
-    token_buffer_limit = 24;
+    traffic_lead = 64;
+    token_delay_min = 8;
+    token_delay_max = 32;
+    token_buffer_limit = 32;
     window_cycles = 2400;
     run_traffic(400);
     accepted_before = postings_accepted + headers_accepted;
@@ -2115,9 +2128,9 @@ module tmu_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) begin
-      note($sformatf("%0d commands (%0d no-buffer, %0d lost), %0d postings, %0d headers, %0d tokens, %0d polls",
+      note($sformatf("%0d commands (%0d no-buffer, %0d lost), %0d postings, %0d headers, %0d tokens, %0d polls, %0d APB accesses",
                      commands_received, no_buffer_received, commands_lost, postings_accepted, headers_accepted,
-                     tokens_accepted, polls_answered));
+                     tokens_accepted, polls_answered, apb_accesses));
       finished = 1;
       $display("BENCH PASS");
       $finish;
