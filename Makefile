@@ -130,6 +130,7 @@ SIGNOFF_CORES ?= 6
 
 test:
 	signoff run signoff/tmu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/tmu_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES)
 
 model:
 	$(MAKE) -C model/murphi all

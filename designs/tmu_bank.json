@@ -45,6 +45,8 @@
    "rtl/tmu_sync.sv",
    "rtl/tmu_token.sv",
    "rtl/tmu_top.sv",
+   "rtl/macros/fakeregfile_64x64.sv",
+   "rtl/macros/fakeregfile_32x46.sv",
    "model/tmu_model_pkg.sv",
    "tb/tmu_tb.sv"
   ],

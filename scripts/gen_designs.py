@@ -53,7 +53,8 @@ bank = {
     "clocks": [{"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}],
     "reset": {"port": "rst_n", "active": "low", "sync": True},
     "bench": {"top": "tmu_tb",
-              "files": [f for f in rtl if f not in bank_rtl] + BENCH,
+              "files": [f for f in rtl if f not in bank_rtl]
+                       + ["rtl/macros/fakeregfile_64x64.sv", "rtl/macros/fakeregfile_32x46.sv"] + BENCH,
               "inc": [], "data": [], "seconds": 40,
               "instance": "dut.g_bank[0].u_bank", "plusargs": RUNS},
     "spec": "doc/bank.rst",
