@@ -57,3 +57,8 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.060, 0.625]
 output_ns = [-0.040, 0.625]
+
+[[extra_bench]]
+top = "tmu_extra_tb"
+files = ["model/tmu_model_pkg.sv", "tests/extra/tmu_extra_tb.sv"]
+plusargs = ["+test=stores", "+test=latency", "+test=resets", "+test=window"]
