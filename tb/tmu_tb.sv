@@ -915,8 +915,11 @@ module tmu_tb;
     check_debug(bank, DEBUG_NEXT, 0, 4'b0110);
   endtask
 
+  // both lists of a bucket; one select 3 word holds both next pointers of an index
   task automatic check_lists(input int bank, input int bucket, input bit words = 1);
+    int indices[$];
     int entry;
+    bit listed[ENTRIES];
     check_debug(bank, DEBUG_BUCKET, bucket, 4'b0011);
     if (!model.order_known) begin
       return;
@@ -927,7 +930,7 @@ module tmu_tb;
         if (words || entry == model.banks[bank].posted_head[bucket]) begin
           check_debug(bank, DEBUG_POSTED, entry, 4'b1100);
         end
-        check_debug(bank, DEBUG_NEXT, entry, 4'b0001);
+        indices.push_back(entry);
         if (entry == model.banks[bank].posted_tail[bucket]) begin
           break;
         end
@@ -940,11 +943,17 @@ module tmu_tb;
         if (words || entry == model.banks[bank].unexpected_head[bucket]) begin
           check_debug(bank, DEBUG_UNEXPECTED, entry, 4'b1100);
         end
-        check_debug(bank, DEBUG_NEXT, entry, 4'b0001);
+        indices.push_back(entry);
         if (entry == model.banks[bank].unexpected_tail[bucket]) begin
           break;
         end
         entry = model.banks[bank].unexpected_next[entry];
+      end
+    end
+    foreach (indices[position]) begin
+      if (!listed[indices[position]]) begin
+        listed[indices[position]] = 1;
+        check_debug(bank, DEBUG_NEXT, indices[position], 4'b0001);
       end
     end
   endtask
@@ -1074,6 +1083,8 @@ module tmu_tb;
     wait_init_done();
   endtask
 
+  bit posting_waiting_at_release = 0;
+
   // domain resets; accesses queued during a reset are presented in its first cycle after
   function automatic void queue_first_accesses(input bit header, input bit token, input bit counter_read);
     if (header) begin
@@ -1104,6 +1115,7 @@ module tmu_tb;
     wait_core(cycles - 1);
     queue_first_accesses(1, 1, 1);
     @(posedge core_clk);
+    posting_waiting_at_release = hif_post_valid;
     rst_core_n <= 1'b1;
     epoch++;
     model.reset_core();
@@ -1128,6 +1140,7 @@ module tmu_tb;
     wait_hif(cycles - 5);
     queue_first_accesses(0, 0, 1);
     @(posedge hif_clk);
+    posting_waiting_at_release = hif_post_valid;
     rst_hif_n <= 1'b1;
     epoch++;
     model.reset_hif();
@@ -1142,8 +1155,6 @@ module tmu_tb;
     @(posedge pkt_clk);
     rst_pkt_n <= 1'b1;
     epoch++;
-    defer_headers = 0;
-    defer_tokens = 0;
   endtask
 
   // first-entry hit latency, from the port times and the idle crossing latencies: the header FIFO read is the
@@ -1203,6 +1214,9 @@ module tmu_tb;
                    accepted, read_edge, write_edge, latency));
     if (latency > hit_latency_max) begin
       hit_latency_max = latency;
+    end
+    if (latency > 8) begin
+      fail($sformatf("first-entry hit on an idle unit took %0d core cycles from FIFO read to DMA write", latency));
     end
     settle();
   endtask
@@ -1542,44 +1556,50 @@ module tmu_tb;
     bank = $urandom_range(model.num_banks - 1);
     crowded_bucket = $urandom_range(BUCKETS - 1);
 
-    // unexpected store filled, one list of eight, then no-buffer commands
+    // every unexpected store filled, one list of eight, then no-buffer commands
     for (int position = 0; position < ENTRIES; position++) begin
-      key = (position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(bank);
-      unexpected_keys.push_back(key);
-      send_header_random(key);
+      for (int target = 0; target < model.num_banks; target++) begin
+        key = (target == bank && position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(target);
+        unexpected_keys.push_back(key);
+        send_header_random(key);
+      end
     end
-    for (int position = 0; position < 3; position++) begin
-      send_header_random(key_in_bank(bank));
+    for (int target = 0; target < model.num_banks; target++) begin
+      send_header_random(key_in_bank(target));
     end
     send_header_random(key_in_bucket(bank, crowded_bucket));
     settle(4);
 
-    // posted store filled, then postings rejected
+    // every posted store filled, then postings rejected
     for (int position = 0; position < ENTRIES; position++) begin
-      key = (position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(bank);
-      posted_keys.push_back(key);
-      post_random(key);
+      for (int target = 0; target < model.num_banks; target++) begin
+        key = (target == bank && position < 8) ? key_in_bucket(bank, crowded_bucket) : key_in_bank(target);
+        posted_keys.push_back(key);
+        post_random(key);
+      end
     end
-    post_random(key_in_bank(bank));
+    for (int target = 0; target < model.num_banks; target++) begin
+      post_random(key_in_bank(target));
+    end
     post_random(key_in_bucket(bank, crowded_bucket));
     settle();
     check_bank_summary(bank);
     check_lists(bank, crowded_bucket, 0);
 
     // matches still work with both stores full
-    send_header_random(posted_keys[7]);
+    send_header_random(posted_keys[model.num_banks * 7 + bank]);
     settle(4);
     key = key_in_bank(bank);
     posted_keys.push_back(key);
     post_random(key);
     settle(4);
-    post_random(unexpected_keys[3]);
-    unexpected_keys.delete(3);
-    posted_keys.delete(7);
+    post_random(unexpected_keys[model.num_banks * 3 + bank]);
+    unexpected_keys.delete(model.num_banks * 3 + bank);
+    posted_keys.delete(model.num_banks * 7 + bank);
     settle();
     check_bank_summary(bank);
 
-    // both stores drained in random order, one stream at a time
+    // every store drained in random order, one stream at a time
     posted_keys.shuffle();
     foreach (posted_keys[position]) begin
       send_header_random(posted_keys[position]);
@@ -1590,7 +1610,12 @@ module tmu_tb;
       post_random(unexpected_keys[position]);
     end
     settle();
-    check_free_list(bank, 4);
+    check_free_list(bank, 2);
+    for (int target = 0; target < model.num_banks; target++) begin
+      if (target != bank) begin
+        check_bank_summary(target);
+      end
+    end
     check_debug(bank, DEBUG_BUCKET, crowded_bucket, 4'b0011);
     check_statistics();
   endtask
@@ -1714,7 +1739,19 @@ module tmu_tb;
 
     // an APB access raised with the reset, then one during it
     fork
-      pulse_core_reset(200 + $urandom_range(40));
+      begin
+        wait_core(150 + $urandom_range(40));
+        pulse_pkt_reset(20 + $urandom_range(20));
+      end
+      begin
+        pulse_core_reset(180 + $urandom_range(40));
+        @(posedge apb_clk);
+        apb_end_time = $realtime;
+        apb_access(0, ADDR_ID, '0, 4'b0000, data, error);
+        if (error || data != (ID_BASE | 32'(model.num_banks))) begin
+          fail($sformatf("first APB access after the core reset: 0x%08h pslverr %b", data, error));
+        end
+      end
       begin
         apb_access(0, ADDR_STAT_BASE + 12'(4 * STAT_HEADERS), '0, 4'b0000, data, error);
         if (!error) begin
@@ -1735,6 +1772,9 @@ module tmu_tb;
     wait_polls();
     wait_init_done();
     settle();
+    if (!posting_waiting_at_release || model.statistics[STAT_POST_FLUSHED] == 0) begin
+      fail("bench: no posting waited at the port across the core reset");
+    end
     apb_check(ADDR_CTRL);
     apb_check(ADDR_STATUS);
     apb_check(ADDR_COUNTER_INDEX);
@@ -1776,6 +1816,9 @@ module tmu_tb;
     hold_unknown_commands = 0;
     recheck_held_commands();
     settle();
+    if (!posting_waiting_at_release || model.statistics[STAT_POST_FLUSHED] == 0) begin
+      fail("bench: no posting waited at the port across the hif reset");
+    end
     check_statistics();
 
     // the host restarts at sequence 0
@@ -1797,7 +1840,22 @@ module tmu_tb;
     defer_headers = 1;
     defer_tokens = 1;
     run_traffic(150 + $urandom_range(100));
+
+    // a second reset inside the clear handshake of the first, with the pkt sources held between them
     pulse_pkt_reset(6 + $urandom_range(6));
+    header_pause = 1;
+    token_pause = 1;
+    wait_pkt(1 + $urandom_range(3));
+    fork
+      pulse_pkt_reset(4 + $urandom_range(4));
+      begin
+        wait_pkt(2);
+        header_pause = 0;
+        token_pause = 0;
+      end
+    join
+    defer_headers = 0;
+    defer_tokens = 0;
     run_traffic(150);
     stop_traffic();
     wait_polls();
