@@ -11,7 +11,9 @@ target, and M means a degraded figure or a case that needs an unusual
 sequence.
 
 The covering run is a testbench run (``test=NAME``) or a flow run. A status of
-planned means that the run has not yet been made.
+planned means that the run has not yet been made. A testbench run that passes
+does so in ``signoff run signoff/tmu_top.toml --only lock,design,bench``, which
+CI runs at every landing.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ planned means that the run has not yet been made.
      - Throughput model of random keys (run record *Request queue depth*),
        ``test=workload`` (``ops_per_kcycle``, goal ``throughput_ratio``)
      - model run, depth 4 gives 0.9966 at three banks and 0.9998 at four,
-       testbench run planned
+       testbench run passes
    * - R2
      - H
      - The bucket RAM is single-ported. A's bucket write meets B's bucket
@@ -49,7 +51,7 @@ planned means that the run has not yet been made.
      - Murphi model of the bank pipeline (*Models*, *Match bank*), bank unit
        testbench, ``test=collide``
      - model run at two sizes with no error, bank unit testbench run,
-       ``test=collide`` planned
+       ``test=collide`` passes
    * - R3
      - H
      - A wildcard posting rejected before its slot is written leaves the
@@ -62,7 +64,7 @@ planned means that the run has not yet been made.
      - Message model (*Models*), ``test=rob`` (wildcard at the head, wrap
        at 65,535, out of order within the window, duplicate, stale)
      - model run, no error, and the changed copy that drops a wildcard at
-       the port fails, testbench run planned
+       the port fails, testbench run passes
    * - R4
      - H
      - A hif reset alone clears the fill toggles while the drain toggles
@@ -74,7 +76,7 @@ planned means that the run has not yet been made.
        during it. The host restarts at sequence 0.
      - ``test=reset_hif``, ``test=reset_core``, each with a posting in the
        first cycle after the reset
-     - planned
+     - testbench runs pass
    * - R5
      - H
      - A core reset alone moves a Gray write pointer from 001011 to 000000
@@ -86,7 +88,7 @@ planned means that the run has not yet been made.
        not ready until it completes.
      - ``test=reset_pkt``, ``test=reset_core``, with headers, commands and
        tokens in flight and an access in the first cycle after the reset
-     - planned
+     - testbench runs pass
    * - R6
      - H
      - Matches run at 0.5 per cycle, so tokens at 0.5 per cycle fill the
@@ -96,7 +98,7 @@ planned means that the run has not yet been made.
        increments, and RAM cycles are reserved for reads. S2 sets the
        figures.
      - ``test=counters``, ``test=workload`` (polling while matching)
-     - planned
+     - testbench runs pass
    * - R7
      - M
      - With ``dma_cmd_ready`` low the DMA FIFO fills, the banks hold their
@@ -106,7 +108,7 @@ planned means that the run has not yet been made.
        timeout of 1,024 apb_clk cycles that ends with ``apb_pslverr``.
      - ``test=stall`` (debug reads of every bank and a counter read with
        ``dma_cmd_ready`` low)
-     - planned
+     - testbench runs pass
    * - R8
      - M
      - A second-entry response and a first-entry response reach
@@ -116,7 +118,7 @@ planned means that the run has not yet been made.
        a header whose bank queue is empty.
      - ``test=basic`` (``hit_latency_cycles`` on an idle unit),
        ``test=workload`` (RTL assertion under load)
-     - planned
+     - testbench runs pass
    * - R9
      - M
      - Address, counter index, ring, length and a 20-bit slot make 90 bits
@@ -126,7 +128,7 @@ planned means that the run has not yet been made.
        carries slot[13:0], and slots below 16,384 are an interface rule.
      - Every testbench run checks each DMA command field against the
        reference model
-     - planned
+     - testbench runs pass
    * - R10
      - H
      - The 256x128 macro is 16.72 x 84 um with pins on one edge in M4 and
@@ -138,7 +140,7 @@ planned means that the run has not yet been made.
        channel. Macros are placed upright only.
      - Trial placement at both levels with its picture in ``runs/``,
        floorplan check in CI
-     - planned
+     - both levels placed, pictures in ``runs/``, floorplan check passes
    * - R11
      - M
      - An RVT clock tree is estimated at 365 to 386 ps at SS before a 45 to
@@ -190,7 +192,7 @@ planned means that the run has not yet been made.
        ``ingest_en`` once the host's old postings have drained, and the host
        restarts at sequence 0.
      - ``test=reset_core``, ``test=reset_hif``
-     - planned
+     - testbench runs pass
    * - S2
      - H
      - Each token is a read and a write of one row of a single-port RAM, so
@@ -205,7 +207,7 @@ planned means that the run has not yet been made.
        ``test=counters`` (tokens to random counters at 0.5 per core cycle
        with polling, every poll returns, no token lost), ``test=workload``
      - Throughput model run (16 entries at their limit), counter unit bench
-       run at 32 entries (*Host-side units*), ``test=counters`` planned
+       run at 32 entries (*Host-side units*), ``test=counters`` passes
    * - S3
      - H
      - A header rejected because the unexpected store is full produces no
@@ -215,7 +217,7 @@ planned means that the run has not yet been made.
        40'hFF_FFFF_FFFF, and the DMA engine drops the message and frees the
        slot. Hosts never post that address.
      - ``test=full``
-     - planned
+     - testbench runs pass
    * - S4
      - M
      - A first-entry hit of a queued request and the first-entry hit of a
@@ -227,7 +229,7 @@ planned means that the run has not yet been made.
        returns ``rsp_first``. Flagged responses are written at the next
        edge, others wait in a buffer per bank.
      - ``test=basic``, ``test=workload`` (RTL assertion under load)
-     - planned
+     - testbench runs pass
    * - S5
      - H
      - An access times out while its request is still raised. The late
@@ -239,4 +241,4 @@ planned means that the run has not yet been made.
        discarded. During a core reset the core acknowledges with an error
        and never executes a request held across the reset.
      - ``test=reset_core``, ``test=reset_apb``
-     - planned
+     - testbench runs pass
