@@ -17,5 +17,6 @@ DMA command for every match, and counts completion tokens for the host.
    scan
    integration
    verification
+   testbench
    models
    design_review
