@@ -1403,7 +1403,7 @@ module tmu_extra_tb;
     return store == 0 ? int'(model.banks[bank].posted_next[entry]) : int'(model.banks[bank].unexpected_next[entry]);
   endfunction
 
-  // allocation order that makes each entry a head in one round and a tail in the other
+  // head in one round, tail in the other
   function automatic void plan_store(input int bank, input int store, input bit by_role);
     logic [55:0] waiting[$];
     int entry;
@@ -1604,7 +1604,7 @@ module tmu_extra_tb;
 
   int meetings = 0;
 
-  // first-entry hit in bank, optionally behind a deeper hit in another bank sent gap pkt cycles earlier
+  // first-entry hit, optionally behind a deeper hit of another bank
   task automatic hit_case(input int bank, input int other, input int depth, input int gap);
     logic [55:0] key;
     logic [55:0] other_keys[$];
@@ -2054,8 +2054,8 @@ module tmu_extra_tb;
     int steps;
     enable_ingest();
     probe_window();
-    for (int stop = 0; stop < 12; stop++) begin
-      steps = (stop % 4 == 0) ? $urandom_range(40, 1) : $urandom_range(900, 300);
+    for (int stop = 0; stop < 24; stop++) begin
+      steps = (stop % 4 == 0) ? $urandom_range(40, 1) : $urandom_range(480, 160);
       for (int step = 0; step < steps; step++) begin
         post_word(make_posting(random_key(), random_address(), random_length(), 10'($urandom_range(1023)),
                                6'(1 + $urandom_range(2))), 4'($urandom_range(15)), model.rob_head + 16'(step));
