@@ -111,6 +111,7 @@ module tmu_tb;
   logic [11:0] apb_paddr = '0;
   logic [31:0] apb_pwdata = '0;
   logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
   logic apb_pready;
   logic [31:0] apb_prdata;
   logic apb_pslverr;
@@ -156,7 +157,7 @@ module tmu_tb;
     .apb_paddr         (apb_paddr),
     .apb_pwdata        (apb_pwdata),
     .apb_pstrb         (apb_pstrb),
-    .apb_pprot         (3'b000),
+    .apb_pprot         (apb_pprot),
     .apb_pready        (apb_pready),
     .apb_prdata        (apb_prdata),
     .apb_pslverr       (apb_pslverr)
@@ -329,15 +330,12 @@ module tmu_tb;
   int posting_idle_percent = 0;
   logic [15:0] next_sequence = 0;
   int postings_accepted = 0;
-  int postings_lost = 0;
   post_outcome_e last_post_outcome;
 
   function automatic void posting_accepted(input posting_item_t item);
     postings_accepted++;
-    last_request_time = $realtime;
     bank_requests[model.bank_of(item.data[127:72])]++;
     if (!rst_core_n || !rst_hif_n) begin
-      postings_lost++;
       return;
     end
     last_post_outcome = model.post(item.data, item.ring, item.sequence_number);
@@ -388,7 +386,6 @@ module tmu_tb;
   // parser headers
   typedef struct {
     logic [91:0] data;
-    bit deferred;
   } header_item_t;
 
   header_item_t header_queue[$];
@@ -402,7 +399,6 @@ module tmu_tb;
 
   function automatic void header_accepted(input header_item_t item);
     headers_accepted++;
-    last_request_time = $realtime;
     bank_requests[model.bank_of(item.data[91:36])]++;
     if (!rst_core_n || !rst_pkt_n) begin
       headers_lost++;
@@ -438,7 +434,6 @@ module tmu_tb;
     slot = allocate_slot();
     slot_key[slot] = key;
     item.data = make_header(key, length, 20'(slot));
-    item.deferred = 0;
     header_queue.push_back(item);
     return slot;
   endfunction
@@ -491,7 +486,6 @@ module tmu_tb;
   bit token_pause = 0;
   logic [79:0] last_command;
   bit command_waiting = 0;
-  realtime first_command_time = 0.0;
 
   function automatic void check_command(input logic [79:0] command);
     int slot;
@@ -534,9 +528,6 @@ module tmu_tb;
     command_waiting = checking && rst_pkt_n && rst_core_n && dma_cmd_valid && !dma_cmd_ready;
     last_command = dma_cmd_data;
     if (checking && dma_cmd_valid && dma_cmd_ready) begin
-      if (first_command_time == 0.0) begin
-        first_command_time = $realtime;
-      end
       check_command(dma_cmd_data);
     end
     if (dma_hold || (return_tokens && token_queue.size() >= token_buffer_limit)) begin
@@ -553,11 +544,9 @@ module tmu_tb;
   logic [9:0] deferred_tokens[$];
   int tokens_accepted = 0;
   int tokens_lost = 0;
-  realtime last_token_time = 0.0;
 
   function automatic void token_accepted(input logic [9:0] index);
     tokens_accepted++;
-    last_token_time = $realtime;
     if (!rst_core_n || !rst_pkt_n) begin
       tokens_lost++;
       return;
@@ -619,13 +608,7 @@ module tmu_tb;
 
   poll_request_t poll_queue[$];
   poll_t polls_outstanding[$];
-  bit poll_pause = 0;
-  int polls_issued = 0;
   int polls_answered = 0;
-  int polls_exact = 0;
-  int polls_dropped = 0;
-  int poll_latency_max = 0;
-  logic [31:0] last_poll_value;
 
   function automatic int tokens_before(input int index, input realtime limit);
     int count;
@@ -641,7 +624,6 @@ module tmu_tb;
   function automatic void poll_answered(input logic [31:0] value);
     poll_t poll;
     int upper;
-    int latency;
     if (polls_outstanding.size() == 0) begin
       fail($sformatf("counter response %0d without a request", value));
       return;
@@ -655,14 +637,6 @@ module tmu_tb;
     if (poll.exact && poll.lower != upper) begin
       fail($sformatf("bench: counter %0d was not quiet around its read", poll.index));
     end
-    if (poll.lower == upper) begin
-      polls_exact++;
-    end
-    latency = int'(hif_cycles - poll.issued);
-    if (latency > poll_latency_max) begin
-      poll_latency_max = latency;
-    end
-    last_poll_value = value;
     polls_answered++;
   endfunction
 
@@ -682,15 +656,12 @@ module tmu_tb;
       void'(poll_queue.pop_front());
       if (rst_hif_n && rst_core_n) begin
         polls_outstanding.push_back(poll);
-        polls_issued++;
-      end else begin
-        polls_dropped++;
       end
     end
     if (checking && polls_outstanding.size() > 0 && hif_cycles - polls_outstanding[0].issued > 200) begin
       fail($sformatf("host read of counter %0d not answered in 200 hif cycles", polls_outstanding[0].index));
     end
-    if (poll_queue.size() > 0 && !poll_pause) begin
+    if (poll_queue.size() > 0) begin
       hif_cnt_req_valid <= 1'b1;
       hif_cnt_req_index <= poll_queue[0].index;
     end else begin
@@ -793,6 +764,7 @@ module tmu_tb;
     apb_paddr <= address;
     apb_pwdata <= write ? data : $urandom();
     apb_pstrb <= write ? strobe : 4'b0000;
+    apb_pprot <= 3'($urandom_range(7));
     @(posedge apb_clk);
     apb_penable <= 1'b1;
     apb_wait_cycles = 0;
@@ -1101,7 +1073,6 @@ module tmu_tb;
   // the host port is reset with the reorder buffer, so reads in flight at a core reset get no response
   task automatic drop_polls_in_flight();
     wait_hif(4);
-    polls_dropped += polls_outstanding.size();
     polls_outstanding.delete();
   endtask
 
@@ -1161,7 +1132,6 @@ module tmu_tb;
   // 4th core edge strictly after the pkt edge that takes the header, and dma_cmd_valid rises at the 4th pkt
   // edge strictly after the core edge that writes the command
   int hit_latency_max = 0;
-  realtime last_request_time = 0.0;
 
   function automatic realtime core_edge_after(input realtime moment, input int count);
     int seen;
@@ -1412,6 +1382,11 @@ module tmu_tb;
     apb_write(ADDR_COUNTER_INDEX, 32'd1023);
     apb_check(ADDR_COUNTER_DATA);
     apb_check(ADDR_STATUS);
+    check_statistics(1);
+
+    // stats_clear leaves ingest_en and reads as 0
+    apb_write(ADDR_CTRL, 32'h3);
+    apb_check(ADDR_CTRL);
     check_statistics(1);
     print_hit_latency();
   endtask
@@ -1704,7 +1679,13 @@ module tmu_tb;
   endtask
 
   // lost postings and headers leave their keys waiting, so only pairs are checked afterwards
+  // gaps on the sources and a DMA engine that is not always ready, except in the workload
   task automatic run_traffic(input int cycles);
+    if (traffic_lead == 0) begin
+      posting_idle_percent = 10;
+      header_idle_percent = 10;
+      dma_ready_percent = 70;
+    end
     model.order_known = 0;
     traffic_on = 1;
     polling_on = 1;
@@ -2166,9 +2147,6 @@ module tmu_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
-    end
-    if (test_name == "rob") begin
-      watchdog_ns = 250000.0;
     end
     start_unit();
     case (test_name)

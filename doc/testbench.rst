@@ -1,0 +1,328 @@
+Testbench
+=========
+
+The top-level testbench ``tb/tmu_tb.sv`` drives every port of ``tmu_top`` and
+checks every output against the reference model ``model/tmu_model_pkg.sv``. Both
+are written from *Akutan-TMU interface* and from the sections on the match
+bank, the crossings and the host-side units, and not from the RTL. The bench
+uses the top ports only and never looks inside ``dut``, so it runs unchanged on
+the synthesized and final netlists. Each run is chosen by ``+test=NAME`` and
+ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the reason.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Clock
+     - Period
+     - Generation
+   * - ``core_clk``
+     - ``+period_ns`` (1.25 ns)
+     - first rising edge at half a period
+   * - ``hif_clk``
+     - twice ``core_clk``
+     - toggled in the same statement as each ``core_clk`` rising edge, so
+       every hif rising edge falls on a core rising edge in the same time step
+   * - ``pkt_clk``
+     - 1.0 ns
+     - offset 0.37 ns, so no pkt edge ever meets a core edge
+   * - ``apb_clk``
+     - 10 ns
+     - offset 3.1 ns
+   * - ``scan_clk``
+     - held low
+     - ``test_mode`` and ``scan_en`` are 0 in every run
+
+At power-up the four resets are held low together for 100 ns. No output is
+judged before the bench has read ``ID`` after the release, which also gives
+the model its bank count. Inputs are driven with nonblocking assignments on
+the edges of their own clock and outputs are sampled on the same edges.
+
+Reference model
+---------------
+
+The model keeps, for each bank, the bucket rows, both stores, both next-pointer
+arrays and both free lists exactly as *Match bank*, Reference behaviour,
+defines them. It also keeps the reorder buffer with its window rules, the
+1,024 counters, the eleven statistics, the ring counts and the registers.
+
+A posting is applied when the host port takes it. The model releases it at
+once if it completes the sequence from ``head``, so the model's head is never
+behind the block's. A header is applied when the header port takes it. The
+order in which the block interleaves headers and inserts cannot be seen at the
+ports. Every key is matched first in, first out on both sides, so the DMA
+commands and the keys left in the lists do not depend on that order while no
+store is full. The tests that fill a store drive one stream at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Output
+     - Check
+   * - DMA command
+     - Compared with the model's command for the same packet slot, all four
+       fields. A command without an expected slot fails. A command offered
+       and not taken must stay on the port unchanged.
+   * - statistics
+     - Every statistic read is compared exactly. ``STAT_HDR_QUEUED`` and
+       ``STAT_INS_QUEUED`` are compared one by one while the dispatch order
+       is known, and as their sum once headers and postings have run together.
+   * - host counter read
+     - The value must lie between the tokens for that counter accepted at
+       least 64 core cycles before the request and all tokens for it accepted
+       before the response. A read of a counter that no token touches around
+       it must be exact. A read must be answered within 200 hif cycles, and
+       ``hif_cnt_req_ready`` must be low with two reads outstanding.
+   * - APB read
+     - Compared with the model register, including ``apb_pslverr``.
+   * - debug read
+     - Compared with the model word. Entry indices, next pointers and free
+       heads are compared only while the dispatch order is known, and free
+       counts and the non-empty bits always. List RAM words are compared once
+       written, free or not.
+   * - ``pt_out_data``
+     - Equal to ``pt_in_data`` of two cycles before, on every pkt edge,
+       resets included.
+   * - ports in reset
+     - ``hdr_ready``, ``dma_cmd_valid`` and ``dma_tok_ready`` low from 5 ns
+       after ``rst_pkt_n`` falls and 15 ns after ``rst_core_n`` falls,
+       ``hif_post_ready`` and ``hif_cnt_req_ready`` low from 12.5 ns after
+       ``rst_hif_n`` falls and 15 ns after ``rst_core_n`` falls, and
+       ``apb_pready`` and ``apb_pslverr`` low from 50 ns after ``rst_apb_n``
+       falls, for as long as the reset lasts.
+
+Before any debug read the bench waits until the postings and headers taken
+have all been accounted for. Every accepted request ends in exactly one of
+``STAT_MATCHES``, ``STAT_HDR_QUEUED``, ``STAT_INS_QUEUED``,
+``STAT_HDR_DROPPED``, ``STAT_INS_DROPPED``, ``STAT_WILDCARD``,
+``STAT_POST_DROPPED`` and ``STAT_POST_FLUSHED``, whatever the order, so the
+bench reads those until their sum equals the model's.
+
+Where a reset can lose requests, the model holds them back until a statistic
+shows how many got through. Releases are held across a hif reset and resolved
+by ``STAT_INSERTS``, and headers and tokens are held across a pkt reset and
+resolved by ``STAT_HEADERS`` and ``STAT_TOKENS``. Because the FIFOs and the
+reorder buffer deliver in order, the requests that got through are the first
+ones taken. DMA commands of matches made before a pkt reset may be lost, and
+any that is still expected once the block has settled is dropped from the
+scoreboard.
+
+Hit latency
+-----------
+
+``FIGURE hit_latency_cycles`` is measured in the ``basic`` run on an idle
+unit, once for each bank, and the largest value is printed. The bench sees
+the pkt edge that takes the header and the pkt edge at which
+``dma_cmd_valid`` is first high. From the idle crossing latencies of
+*Clock-domain crossings*, the header FIFO read is the 4th core edge strictly
+after the header edge, and the DMA FIFO write is the core edge that lies
+between 5 and 4 pkt periods before the first high ``dma_cmd_valid``. The
+latency is the number of core periods between these two edges. A value above
+8 fails the run.
+
+Workload
+--------
+
+The ``workload`` run offers postings and headers at the full rate of both
+ports. Every key is random, is posted once and arrives once as a header.
+Postings run 64 keys ahead of their headers, as a host posts its receives
+before the messages arrive, and no bucket ever holds more than two keys
+that wait for their other half, so no list is longer than two. The DMA model
+takes every command and returns its token after 8 to 32 pkt cycles, with at
+most 32 tokens waiting. Host reads of random counters run throughout.
+
+The measurement window is 2,400 core cycles after 400 cycles of warm-up.
+``FIGURE ops_per_kcycle`` is the number of postings and headers that the ports
+took in the window per 1,000 core cycles, rounded to an integer.
+``FIGURE banks`` is the bank count read from ``ID``. The run is also the
+activity for the power analysis.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 65 22
+
+   * - Run
+     - Drives and checks
+     - Design review
+   * - ``basic``
+     - Register reset values, byte strobes, writes to read-only and unmapped
+       addresses, a debug read of a bank that does not exist, an idle
+       first-entry hit at every bank, matches from both sides with extreme
+       addresses, lengths, counters and slots, one debug read of each select,
+       counters reached by tokens, statistics and ring counts.
+     - R8, R9, S4
+   * - ``collide``
+     - One bucket with lists of up to six entries, headers and postings that
+       match at the head, in the middle and at the tail, the three cases of
+       the bank pipeline model (*Match bank*, Pipeline model), 80 header and
+       posting pairs on one key and on one bucket, sent back to back.
+     - R2
+   * - ``full``
+     - Every unexpected store and every posted store filled, one list of
+       eight, no-buffer commands, rejected postings, matches with both
+       stores full, every store drained in random order, free-list order by
+       debug reads.
+     - S3
+   * - ``rob``
+     - Postings flushed while ``ingest_en`` is 0, out of order within the
+       window, wildcards at the head, a duplicate behind a hole, stale
+       sequences, a posting at ``head`` + 64 that waits until the head moves.
+     - R3
+   * - ``reset_core``
+     - Core reset in mid-traffic with an APB access raised with it and one
+       during it, a pkt reset over its release, a posting waiting at the port,
+       a header, a token, a counter read and an APB access in the first
+       cycle after it, reset values and empty banks after it.
+     - R4, R5, S1, S5
+   * - ``reset_hif``
+     - hif reset in mid-traffic with reads in flight and a posting waiting,
+       a counter read in its first cycle, lists kept, host restart at
+       sequence 0.
+     - R4, S1
+   * - ``reset_pkt``
+     - pkt reset in mid-traffic, a second one inside the clear handshake of
+       the first, a header and a token in the first cycle after it.
+     - R5
+   * - ``reset_apb``
+     - APB reset during a read and during a write, an access in the first
+       cycle after it, registers kept.
+     - S5
+   * - ``stall``
+     - ``dma_cmd_ready`` held low until the header port stops, debug reads of
+       every bank and APB and host counter reads during the stall, release
+       with nothing lost, then an APB timeout with the core and pkt clocks
+       stopped, accesses while stale, and the first answer after it.
+     - R7, S5
+   * - ``counters``
+     - Tokens to distinct rows at the full rate of the token port with exact
+       host and APB reads of other rows, then tokens at 0.5 per core cycle to
+       random rows, then every counter that a token can reach read back.
+     - R6, S2
+   * - ``workload``
+     - As above.
+     - R1, R14
+
+Results
+-------
+
+At three banks, on RTL with the kit's cell models, every run passes. The
+times are for one run after another on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 45
+
+   * - Run
+     - Result
+     - Simulated
+     - Wall time
+   * - ``basic``
+     - pass
+     - 7 us
+     - 2.6 s
+   * - ``collide``
+     - pass
+     - 10 us
+     - 4.1 s
+   * - ``full``
+     - pass
+     - 12 us
+     - 4.5 s
+   * - ``rob``
+     - pass
+     - 4 us
+     - 1.5 s
+   * - ``reset_core``
+     - pass
+     - 6 us
+     - 2.8 s
+   * - ``reset_hif``
+     - pass
+     - 5 us
+     - 2.2 s
+   * - ``reset_pkt``
+     - pass
+     - 5 us
+     - 2.2 s
+   * - ``reset_apb``
+     - pass
+     - 3 us
+     - 1.4 s
+   * - ``stall``
+     - pass
+     - 14 us
+     - 1.3 s
+   * - ``counters``
+     - pass
+     - 7 us
+     - 2.4 s
+   * - ``workload``
+     - pass
+     - 7 us
+     - 2.2 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - ``hit_latency_cycles``
+     - 8 at every bank
+   * - ``ops_per_kcycle``
+     - 964 to 982 over three seeds
+   * - ``banks``
+     - 3
+
+On the build machine the block simulates at about 3 us per second of run
+time, because each bank clocks its 512 next-pointer entries through their own
+gates and Verilator evaluates every gated clock at every time step. The runs
+are kept short for that reason. The APB timeout of 1,024 apb_clk cycles is
+therefore waited out with the core and pkt clocks stopped, which also stands
+for a core that cannot answer.
+
+Not covered here
+----------------
+
+The wrap of the posting sequence from 65,535 to 0 is not reached by this
+bench. It takes 65,536 postings, about 164 us of simulated time and nearly a
+minute at the present speed. The unit bench ``tb_ingest`` of
+*Host-side units* covers it.
+
+Without the 64-key lead of the workload, each key's posting and header
+reach their bucket within a few cycles, so the second waits for the first
+(*Match bank*, Stalls, start on the same bucket). The same workload then
+gives 756 to 828 operations per 1,000 core cycles at three banks.
+
+Checks seen to fail
+-------------------
+
+The bench was built against a copy of the model that takes the newest
+matching posting instead of the oldest, and the ``collide`` run failed on
+the first command with the wrong buffer address. It was also built with a
+copy of ``tmu_pkg`` whose no-buffer address ends in ``E``, and the ``full``
+run failed on the first no-buffer command. Neither copy is kept.
+
+Running the bench
+-----------------
+
+The bench is built by ``signoff`` from ``designs/tmu_top.json``. By hand:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module tmu_tb \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+     rtl/tmu_pkg.sv rtl/macros/*.sv $(ls rtl/tmu_*.sv | grep -v tmu_pkg) \
+     model/tmu_model_pkg.sv tb/tmu_tb.sv
+   obj_dir/Vtmu_tb +test=basic +period_ns=1.25
+
+``+seed=N`` draws other keys, banks and timings.
