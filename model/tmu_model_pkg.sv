@@ -499,7 +499,7 @@ package tmu_model_pkg;
       return result;
     endfunction
 
-    // posted receives at the host port; every release is dispatched at once
+    // postings at the host port, every release dispatched at once
     function post_outcome_e classify_post(input logic [15:0] sequence_number);
       logic [15:0] distance;
       if (!ingest_en) begin
@@ -606,7 +606,7 @@ package tmu_model_pkg;
       endcase
     endfunction
 
-    // expected read data; mask marks the bits that the model knows
+    // expected read data, with a mask of the bits that the model knows
     function void read_register(input logic [11:0] address, output logic [31:0] data, output logic [31:0] mask,
                                 output bit error);
       logic [127:0] word;
@@ -644,7 +644,7 @@ package tmu_model_pkg;
       end
     endfunction
 
-    // bank debug words; indices are known only while the dispatch order is, list RAM words once written
+    // bank debug words, indices known only while the dispatch order is and list RAM words once written
     function void debug_word(input int bank, input int select, input int index, output logic [127:0] word,
                              output logic [127:0] mask);
       bank_model target;

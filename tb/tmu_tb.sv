@@ -537,7 +537,7 @@ module tmu_tb;
     end
   end
 
-  // tokens; times of certain tokens per counter give the bounds of a poll
+  // tokens, whose times per counter bound a host read
   realtime token_times[COUNTERS][$];
   int token_uncertain[COUNTERS];
   bit defer_tokens = 0;
@@ -832,7 +832,7 @@ module tmu_tb;
     apb_read(ADDR_STAT_BASE + 12'(4 * statistic), value);
   endtask
 
-  // statistics; with the dispatch order unknown only the queued sum is exact
+  // statistics, with only the queued sum exact once the dispatch order is unknown
   task automatic check_statistics(input bit rings = 0);
     logic [31:0] values[STATISTICS];
     logic [31:0] value;
@@ -862,7 +862,6 @@ module tmu_tb;
     end
   endtask
 
-  // debug reads of a bank
   // debug words are exact once every request has been written back, which settle() waits for
   logic [31:0] debug_select_written = '1;
 
@@ -947,8 +946,8 @@ module tmu_tb;
     end
   endtask
 
-  // every accepted request ends in exactly one of these statistics, whatever the dispatch order; only those
-  // the model moved since the last settle are read, to save APB time
+  // every accepted request ends in exactly one of these statistics, whatever the dispatch order, and only
+  // those that the model moved since the last settle are read to save APB time
   localparam int OUTCOMES = 8;
   int outcome_statistics[OUTCOMES] = '{STAT_MATCHES, STAT_HDR_QUEUED, STAT_INS_QUEUED, STAT_HDR_DROPPED,
                                        STAT_INS_DROPPED, STAT_WILDCARD, STAT_POST_DROPPED, STAT_POST_FLUSHED};
@@ -1057,7 +1056,7 @@ module tmu_tb;
 
   bit posting_waiting_at_release = 0;
 
-  // domain resets; accesses queued during a reset are presented in its first cycle after
+  // domain resets, with accesses queued during a reset presented in its first cycle after
   function automatic void queue_first_accesses(input bit header, input bit token, input bit counter_read);
     if (header) begin
       send_header_random(random_key());
@@ -1128,7 +1127,7 @@ module tmu_tb;
     epoch++;
   endtask
 
-  // first-entry hit latency, from the port times and the idle crossing latencies: the header FIFO read is the
+  // first-entry hit latency from the port times and the idle crossing latencies. The header FIFO read is the
   // 4th core edge strictly after the pkt edge that takes the header, and dma_cmd_valid rises at the 4th pkt
   // edge strictly after the core edge that writes the command
   int hit_latency_max = 0;
@@ -1678,7 +1677,6 @@ module tmu_tb;
     check_statistics();
   endtask
 
-  // lost postings and headers leave their keys waiting, so only pairs are checked afterwards
   // gaps on the sources and a DMA engine that is not always ready, except in the workload
   task automatic run_traffic(input int cycles);
     if (traffic_lead == 0) begin
