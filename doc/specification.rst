@@ -260,14 +260,14 @@ core, which at 1.4:1 is 288.0 x 205.7 um. Rounded to the placement grid
 figure counts a bank by its outline, so the project's utilization script
 measures the flat figure.
 
-The first synthesis gave 31,343 cells for a bank, 4,136 um² of cells and
-7,320 um² with its macros, and about 34,000 cells for the top. Four banks came
-to about 158,000 cells, far above the requirement's estimate of about 50,000,
-so ``NUM_BANKS`` was set to 3, the smallest count allowed. Three banks at
-7,320 um² and a top of about 6,800 um² with its macros come to about
-28,800 um², 49% of the core before scan and repair, so the outline is kept.
-The next-pointer structure dominates the bank (see *Match bank*, Size and
-timing).
+The first synthesis gave about 30,400 cells for a bank and about 34,000 for the
+top at four banks. Four banks came to about 158,000 cells, far above the
+requirement's estimate of about 50,000, so ``NUM_BANKS`` was set to 3, the
+smallest count allowed. The bank outline was then sized from its synthesized
+cells, and the die from every level's cells and macros at 52% (runs record
+*Top placement*): the die is 291.438 x 208.17 um and the core
+289.278 x 206.01 um. The next-pointer structure dominates the bank (see *Match
+bank*, Size and timing).
 
 Banks, band and channel
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,51 +284,52 @@ never turned by 90 degrees. The floorplan is built around its height.
      - Size
      - Contents
    * - banks
-     - 106.056 x 88.56 um each
-     - Two rows of two, against the north and south core edges. The posted
-       and unexpected RAMs stand upright at the two ends of the bank and the
-       bucket RAM in its middle, all against the outer edge and with their
-       pin edges facing the logic. Bank ports and the bank clock pin are on
-       the edge facing the band. One abstract is placed R0 and MY in the
-       north row and MX and R180 in the south row.
+     - 126.792 x 88.56 um each
+     - Two rows against the north and south core edges. The posted RAM
+       stands upright at the bank's west end with its pins facing east, the
+       unexpected RAM at the east end with its pins facing west, and the
+       bucket RAM in the middle against the outer edge. Bank ports and the
+       bank clock pin are on the edge facing the band. One abstract is placed
+       R0 and MY in the north row and MX in the south row.
    * - band
-     - 28.08 um high
+     - 28.89 um high
      - Between the bank rows, east to west. From west to east:
        pass-through stage 1, ``tmu_hdr_fifo`` with its two macros,
        ``tmu_dispatch`` and the request queues, ``tmu_collect``,
        ``tmu_dma_fifo`` with its two macros, ``tmu_token``, pass-through
        stage 2.
    * - channel
-     - 76.0 um wide
+     - 35.7 um between the north banks
      - Between the bank columns, north to south. ``tmu_ingest`` with its two
        reorder-buffer macros at the north end under the hif pins,
-       ``tmu_counters`` with its macro upright beside them above the band,
-       ``tmu_apb`` and ``tmu_clock_reset`` at the south end above the APB,
-       scan, test and reset pins.
+       ``tmu_apb`` and ``tmu_clock_reset`` at the south end. With three
+       banks the channel widens into the empty south-east bank place, where
+       ``tmu_counters`` stands with its macro upright.
 
-The sizes follow from the macros and the core:
+The sizes follow from the macros and the cells:
 
 * A bank is one 84 um macro high plus 4.3 um between the macros and the port
-  edge for the pin and halo rows, 88.56 um in all (328 rows). The three
-  macros take 3,184 um² of the 9,392 um² outline. The remaining 6,208 um²
-  were planned for 3,250 um² of cells (52%), and the first synthesis puts
-  4,136 um² there (67%) before scan and repair.
+  edge for the pin and halo rows, 88.56 um in all (328 rows). Its width
+  follows from about 4,590 um² of cells after the scan swap at 60% of the free
+  rows, with the three macros and their 1 um keep-outs taking 3,480 um². The
+  width in sites is 4 modulo 8, so the bank's M5 pins stay on track when the
+  top mirrors it.
+* The list RAMs stand at the two ends rather than side by side at one end.
+  Each RAM blocks M1 to M4 and M5 runs only north to south, so pins behind
+  another macro have no way out. In a global-route trial the side-by-side
+  arrangement overflowed by 9,233 and the one built by 1,682
+  (runs record *Bank macro arrangement*).
 * The band is what two bank rows leave of the core height,
-  205.20 - 2 x 88.56 = 28.08 um. The 16.8 um FIFO macros fit upright in it
+  206.01 - 2 x 88.56 = 28.89 um. The 16.8 um FIFO macros fit upright in it
   with their halos and a few cell rows beside them.
 * The channel is what two bank columns leave of the core width,
-  288.12 - 2 x 106.056 = 76.0 um. The top is sparser than the banks, so the
-  channel width is the adjustment that sets each bank's local utilization.
-  The channel may narrow to 50 um (banks 119 um wide). The counter RAM and
-  the two reorder-buffer macros side by side take about 40 um with their
-  halos, so a narrower channel leaves too little room for its logic.
+  289.278 - 2 x 126.792 = 35.7 um, narrower than the 50 to 73 um of the first
+  plan because the banks came out wider. The reorder-buffer macros fit in it
+  side by side, and the counter unit moved into the place of the fourth bank.
 * The 576-bit bus needs 576 x 0.064 = 36.9 um of M6 tracks, more than the
-  band, so it runs on M6 over the banks and is repeated in the band and the
-  channel. The two pass-through stages sit at opposite ends of the band, so
-  the stage-to-stage path is long and clears hold without buffers.
-
-With three banks, as built, the south row keeps its west bank and the
-south-east corner is left to the channel, which widens into it.
+  band, so it runs on M6 over the banks. The two pass-through stages are
+  placed by script in arrays at opposite ends of the band, so the
+  stage-to-stage path is long and clears hold without buffers.
 
 Pins
 ~~~~
@@ -342,22 +343,22 @@ Pins
      - Pins
      - Placement
    * - north
-     - 76, over the channel
+     - 35.7, over the channel
      - 197
-     - M5, 0.39 um average. core_clk and hif_clk side by side at the
+     - M5, 0.18 um average. core_clk and hif_clk side by side at the
        centre.
    * - west
-     - 207, whole edge
+     - 206, whole edge
      - 671
      - M6, 0.31 um average, about every fifth track. pkt_clk at the centre.
    * - east
-     - 207, whole edge
+     - 206, whole edge
      - 670
      - M6, 0.31 um average
    * - south
-     - 76, under the channel
+     - 162.5, from the channel to the east end
      - 116
-     - M5, 0.63 um average, with apb_clk, scan_clk and the resets
+     - M5, 1.4 um average, with apb_clk, scan_clk and the resets
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
