@@ -213,7 +213,7 @@ Results
 -------
 
 At three banks, on RTL with the kit's cell models, every run passes. The
-times are for one run after another on one thread.
+times are for one run after another on one thread, 30 s for all eleven.
 
 .. list-table::
    :header-rows: 1
@@ -225,24 +225,24 @@ times are for one run after another on one thread.
      - Wall time
    * - ``basic``
      - pass
-     - 7 us
-     - 2.6 s
+     - 9 us
+     - 3.6 s
    * - ``collide``
      - pass
      - 10 us
-     - 4.1 s
+     - 4.2 s
    * - ``full``
      - pass
-     - 12 us
-     - 4.5 s
+     - 13 us
+     - 4.8 s
    * - ``rob``
      - pass
      - 4 us
-     - 1.5 s
+     - 1.8 s
    * - ``reset_core``
      - pass
      - 6 us
-     - 2.8 s
+     - 2.4 s
    * - ``reset_hif``
      - pass
      - 5 us
@@ -254,19 +254,19 @@ times are for one run after another on one thread.
    * - ``reset_apb``
      - pass
      - 3 us
-     - 1.4 s
+     - 1.3 s
    * - ``stall``
      - pass
      - 14 us
-     - 1.3 s
+     - 1.6 s
    * - ``counters``
      - pass
      - 7 us
-     - 2.4 s
+     - 3.0 s
    * - ``workload``
      - pass
      - 7 us
-     - 2.2 s
+     - 2.9 s
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ times are for one run after another on one thread.
    * - ``hit_latency_cycles``
      - 8 at every bank
    * - ``ops_per_kcycle``
-     - 964 to 982 over three seeds
+     - 918 to 982 over four seeds
    * - ``banks``
      - 3
 
