@@ -26,7 +26,7 @@ come from `make place` at commit 1d201d1 and the testbench figures from
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 991 (ratio 1.32) | bench `test=workload` |
+| Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload` |
 | First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic` |
 | Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +34.1 ps, top +113.4 ps, ideal clocks | `place_bank`, `place_top` |
 | Setup at SS, hif_clk 2.5 ns | WNS >= 0 | -26.8 ps (the port-to-port window test), ideal clocks | `place_top` |
@@ -50,7 +50,7 @@ What is closed:
 * Full RTL at full size and the self-checking testbench against the reference model:
   `signoff run signoff/tmu_top.toml --only lock,design,bench` passes all eleven runs,
   and the bank is tested where it stands (`designs/tmu_bank.json`). With the extra
-  bench (`tests/extra/`), MUTANTS_LINE (`runs/mutants.rst`).
+  bench (`tests/extra/`), `make test` catches 29 of 30 mutants over all modules and 19 of 20 in control logic (`runs/mutants.rst`).
 * Unit benches for every unit (`tests/unit/`), each with fault runs that must fail.
 * Constraints for both modes at both levels; `signoff run --early` passes at both
   levels.
