@@ -139,7 +139,7 @@ in the middle of each hif cycle, which left 1,250 ps less the 1,000 ps output
 budget. That path is gone at 3b56564.
 
 The remaining miss is combinational from port to port, and its fixes are
-recorded in *hif port path* (runs/hif_port_path.rst). It is -26.8 ps at
+recorded in *hif port path*. It is -26.8 ps at
 1d201d1, 1.1% of the hif_clk period.
 
 Not covered

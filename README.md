@@ -34,7 +34,7 @@ come from `make place` at commit 1d201d1 and the testbench figures from
 | Setup at SS, apb_clk 10 ns | WNS >= 0 | +4,862.7 ps, ideal clocks | `place_top` |
 | Starting utilization | 52% | 50.7% (cells at both levels and SRAMs over the core) | `make check-floorplan-top` |
 | Outline | 1.4:1, long side east-west | 291.4 x 208.2 um | `place_top` |
-| Cells | about 50,000 (estimate); 20,000 planned per level, at most 30,000 logic cells at the size check | 27,624 logic cells per bank and 27,890 at the top (size check passes at both levels); about 124,800 cells in all at three banks | [runs/synthesis.rst](runs/synthesis.rst), `signoff --only size` |
+| Cells | about 50,000 (estimate); 20,000 planned per level, at most 30,000 logic cells at the size check | 27,624 logic cells per bank and 27,890 at the top (size check passes at both levels); about 124,800 cells in all at three banks | run record *First synthesis and the bank count*, `signoff --only size` |
 | SLVT share | 35% of cells | 11.5% bank, 11.7% top, at synthesis | synthesis reports |
 | Hold at SS, TT, FF in both modes | slack >= 0 | not run (no clock tree) | |
 | Skew, insertion, core/hif insertion match | 80 ps, 350 ps, 30 ps | not run | |
@@ -50,7 +50,7 @@ What is closed:
 * Full RTL at full size and the self-checking testbench against the reference model:
   `signoff run signoff/tmu_top.toml --only lock,design,bench` passes all eleven runs,
   and the bank is tested where it stands (`designs/tmu_bank.json`). With the extra
-  bench (`tests/extra/`), `make test` catches 29 of 30 mutants over all modules and 19 of 20 in control logic (`runs/mutants.rst`).
+  bench (`tests/extra/`), `make test` catches 29 of 30 mutants over all modules and 19 of 20 in control logic (run record *Mutants*).
 * Unit benches for every unit (`tests/unit/`), each with fault runs that must fail.
 * Constraints for both modes at both levels; `signoff run --early` passes at both
   levels.
@@ -61,13 +61,13 @@ What is closed:
 What is open is listed in `signoff/pending` with figures and reasons. The largest
 items: the clock tree, routing, hold repair, GDS and whole sign-off runs are still to
 come; the bank does not yet route on M2-M5 at global route (overflow 1,682 in a
-trial, runs/bank_macros.rst); the hif port-to-port window test is 26.8 ps short at
+trial, run record *Bank macro arrangement*); the hif port-to-port window test is 26.8 ps short at
 placement; the design is about 2.5 times the customer's cell estimate, though each
 level passes the size check; and the project's own flat timing, hold table, clock
 tree, SLVT and four-state reset scripts are not written yet. The bank outline
 (126.8 x 88.6 um with its list RAMs at both ends) and the 35.6 um channel between
-the north banks differ from the first plan, for the reasons in runs/bank_macros.rst
-and runs/top_place.rst.
+the north banks differ from the first plan, for the reasons in the run records
+*Bank macro arrangement* and *Top placement*.
 
 ## Tools
 
