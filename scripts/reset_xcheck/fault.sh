@@ -24,4 +24,4 @@ status=$?
 grep -E '^(FAIL|PASS)' $fault/run.log
 (( status != 0 )) || fail "the check passed a response pointer with no reset"
 grep -qE "$expected" $fault/run.log || fail "the check failed without the expected message, see $fault/run.log"
-echo "PASS"
+echo "PASS reset_xcheck fault: $(grep -m1 -E "$expected" $fault/run.log)"

@@ -403,18 +403,90 @@ module tb_reset_xcheck;
     data = hif_cnt_rsp_data;
   endtask
 
-  localparam logic [KEY_BITS-1:0] KEY = 56'h00_1234_5678_9ABC;
+  // two matching pairs per bank, the header first in one and the posting first in the other
+  localparam int PAIRS = 2 * NUM_BANKS;
+  localparam logic [KEY_BITS-1:0] FIRST_KEY = 56'h00_1234_5678_9A00;
   localparam logic [ADDRESS_BITS-1:0] BUFFER_ADDRESS = 40'h12_3456_7800;
   localparam logic [LENGTH_BITS-1:0] POSTED_LENGTH = 16'h0080;
   localparam logic [LENGTH_BITS-1:0] HEADER_LENGTH = 16'h0040;
-  localparam logic [SLOT_BITS-1:0] PACKET_SLOT = 20'h00123;
-  localparam logic [COUNTER_INDEX_BITS-1:0] COUNTER_INDEX = 10'd5;
-  localparam logic [DMA_COMMAND_BITS-1:0] EXPECTED_COMMAND =
-    {BUFFER_ADDRESS, HEADER_LENGTH, PACKET_SLOT[DMA_SLOT_BITS-1:0], COUNTER_INDEX};
+  localparam logic [SLOT_BITS-1:0] FIRST_SLOT = 20'h00120;
+  localparam logic [COUNTER_INDEX_BITS-1:0] FIRST_COUNTER = 10'd5;
+
+  logic [KEY_BITS-1:0] keys [NUM_BANKS];
+  logic [DMA_COMMAND_BITS-1:0] commands [$];
+
+  function automatic logic [HEADER_BITS-1:0] pair_header(input int pair);
+    return {keys[pair % NUM_BANKS], HEADER_LENGTH, FIRST_SLOT + SLOT_BITS'(pair)};
+  endfunction
+
+  function automatic logic [POSTING_BITS-1:0] pair_posting(input int pair);
+    return {keys[pair % NUM_BANKS], BUFFER_ADDRESS + ADDRESS_BITS'(pair * 'h1000), POSTED_LENGTH,
+            FIRST_COUNTER + COUNTER_INDEX_BITS'(pair), 6'b000000};
+  endfunction
+
+  function automatic logic [DMA_COMMAND_BITS-1:0] pair_command(input int pair);
+    return {BUFFER_ADDRESS + ADDRESS_BITS'(pair * 'h1000), HEADER_LENGTH,
+            DMA_SLOT_BITS'(FIRST_SLOT + SLOT_BITS'(pair)), FIRST_COUNTER + COUNTER_INDEX_BITS'(pair)};
+  endfunction
+
+  always @(posedge pkt_clk) begin
+    if (dma_cmd_valid === 1'b1 && dma_cmd_ready === 1'b1) begin
+      commands.push_back(dma_cmd_data);
+    end
+  end
+
+  task automatic send_header(input logic [HEADER_BITS-1:0] header);
+    int waited = 0;
+    @(posedge pkt_clk);
+    hdr_valid <= 1'b1;
+    hdr_data <= header;
+    do begin
+      @(posedge pkt_clk);
+      waited++;
+    end while (hdr_ready !== 1'b1 && waited < WAIT_LIMIT);
+    hdr_valid <= 1'b0;
+    if (waited >= WAIT_LIMIT) begin
+      fail("header never accepted");
+    end
+  endtask
+
+  task automatic send_posting(input logic [POSTING_BITS-1:0] posting, input logic [SEQUENCE_BITS-1:0] sequence_number);
+    int waited = 0;
+    @(posedge hif_clk);
+    hif_post_valid <= 1'b1;
+    hif_post_data <= posting;
+    hif_post_ring <= 4'd3;
+    hif_post_seq <= sequence_number;
+    do begin
+      @(posedge hif_clk);
+      waited++;
+    end while (hif_post_ready !== 1'b1 && waited < WAIT_LIMIT);
+    hif_post_valid <= 1'b0;
+    if (waited >= WAIT_LIMIT) begin
+      fail("posting never accepted");
+    end
+  endtask
+
+  task automatic send_token(input logic [COUNTER_INDEX_BITS-1:0] index);
+    int waited = 0;
+    @(posedge pkt_clk);
+    dma_tok_valid <= 1'b1;
+    dma_tok_index <= index;
+    do begin
+      @(posedge pkt_clk);
+      waited++;
+    end while (dma_tok_ready !== 1'b1 && waited < WAIT_LIMIT);
+    dma_tok_valid <= 1'b0;
+    if (waited >= WAIT_LIMIT) begin
+      fail("token never accepted");
+    end
+  endtask
 
   task automatic traffic;
     logic [31:0] data;
     logic [COUNTER_BITS-1:0] count;
+    logic [KEY_BITS-1:0] key;
+    bit found;
     int waited;
 
     // registers after reset
@@ -430,84 +502,79 @@ module tb_reset_xcheck;
     if (data[0] !== 1'b1) begin
       fail($sformatf("STATUS reads 0x%08h, init_done never set", data));
     end
-    counter_read(COUNTER_INDEX, count);
+    counter_read(FIRST_COUNTER, count);
     if (count !== '0) begin
-      fail($sformatf("counter %0d reads 0x%08h after reset", COUNTER_INDEX, count));
+      fail($sformatf("counter %0d reads 0x%08h after reset", FIRST_COUNTER, count));
     end
     apb_write(12'h004, 32'h1);
     if (failures != 0) begin
       return;
     end
 
-    // one header and the posting it matches
-    @(posedge pkt_clk);
-    hdr_valid <= 1'b1;
-    hdr_data <= {KEY, HEADER_LENGTH, PACKET_SLOT};
-    waited = 0;
-    do begin
-      @(posedge pkt_clk);
-      waited++;
-    end while (hdr_ready !== 1'b1 && waited < WAIT_LIMIT);
-    hdr_valid <= 1'b0;
-    if (waited >= WAIT_LIMIT) begin
-      fail("header never accepted");
+    // a key for each bank
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      key = FIRST_KEY;
+      while (hash_bank(key_hash(key)) != BANK_INDEX_BITS'(bank)) begin
+        key++;
+      end
+      keys[bank] = key;
+    end
+
+    // headers first in the first round, postings first in the second
+    for (int pair = 0; pair < NUM_BANKS; pair++) begin
+      send_header(pair_header(pair));
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      send_posting(pair_posting(pair), SEQUENCE_BITS'(pair));
+    end
+    for (int pair = NUM_BANKS; pair < PAIRS; pair++) begin
+      send_header(pair_header(pair));
+    end
+    if (failures != 0) begin
       return;
     end
 
-    @(posedge hif_clk);
-    hif_post_valid <= 1'b1;
-    hif_post_data <= {KEY, BUFFER_ADDRESS, POSTED_LENGTH, COUNTER_INDEX, 6'b000000};
-    hif_post_ring <= 4'd3;
-    hif_post_seq <= '0;
+    // the DMA commands in any order, then their tokens
     waited = 0;
-    do begin
-      @(posedge hif_clk);
-      waited++;
-    end while (hif_post_ready !== 1'b1 && waited < WAIT_LIMIT);
-    hif_post_valid <= 1'b0;
-    if (waited >= WAIT_LIMIT) begin
-      fail("posting never accepted");
-      return;
-    end
-
-    // the DMA command and its token
-    waited = 0;
-    while (dma_cmd_valid !== 1'b1 && waited < WAIT_LIMIT) begin
+    while (commands.size() < PAIRS && waited < WAIT_LIMIT) begin
       @(posedge pkt_clk);
       waited++;
     end
-    if (waited >= WAIT_LIMIT) begin
-      fail("no DMA command");
-      return;
-    end else if (dma_cmd_data !== EXPECTED_COMMAND) begin
-      fail($sformatf("DMA command 0x%020h, expected 0x%020h", dma_cmd_data, EXPECTED_COMMAND));
-    end
-    @(posedge pkt_clk);
-
-    dma_tok_valid <= 1'b1;
-    dma_tok_index <= COUNTER_INDEX;
-    waited = 0;
-    do begin
-      @(posedge pkt_clk);
-      waited++;
-    end while (dma_tok_ready !== 1'b1 && waited < WAIT_LIMIT);
-    dma_tok_valid <= 1'b0;
-    if (waited >= WAIT_LIMIT) begin
-      fail("token never accepted");
+    if (commands.size() != PAIRS) begin
+      fail($sformatf("%0d DMA commands for %0d matches", commands.size(), PAIRS));
       return;
     end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      found = 0;
+      foreach (commands[index]) begin
+        if (commands[index] === pair_command(pair)) begin
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("no DMA command 0x%020h", pair_command(pair)));
+      end
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      send_token(FIRST_COUNTER + COUNTER_INDEX_BITS'(pair));
+    end
+    if (failures != 0) begin
+      return;
+    end
 
-    waited = 0;
-    do begin
-      repeat (8) @(posedge hif_clk);
-      counter_read(COUNTER_INDEX, count);
-      waited++;
-    end while (count !== 32'd1 && waited < 16 && failures == 0);
-    if (count !== 32'd1) begin
-      fail($sformatf("counter %0d reads 0x%08h after one token", COUNTER_INDEX, count));
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      waited = 0;
+      do begin
+        repeat (8) @(posedge hif_clk);
+        counter_read(FIRST_COUNTER + COUNTER_INDEX_BITS'(pair), count);
+        waited++;
+      end while (count !== 32'd1 && waited < 16 && failures == 0);
+      if (count !== 32'd1) begin
+        fail($sformatf("counter %0d reads 0x%08h after one token", FIRST_COUNTER + pair, count));
+      end
     end
     apb_read(12'h048, data);
-    if (data !== 32'd1) begin
+    if (data !== PAIRS) begin
       fail($sformatf("STAT_MATCHES reads 0x%08h", data));
     end
   endtask
@@ -520,8 +587,9 @@ module tb_reset_xcheck;
     #1.1;
     $display("INFO resets held for %0d core, %0d hif, %0d pkt and %0d apb edges", core_edges, hif_edges,
              pkt_edges, apb_edges);
-    $display("INFO at release: hif_post_ready %b, hif_cnt_req_ready %b, hif_cnt_rsp_valid %b, hdr_ready %b, dma_cmd_valid %b, dma_tok_ready %b, apb_pready %b, apb_pslverr %b",
-             hif_post_ready, hif_cnt_req_ready, hif_cnt_rsp_valid, hdr_ready, dma_cmd_valid, dma_tok_ready,
+    $display("INFO at release: hif_post_ready %b, hif_cnt_req_ready %b, hif_cnt_rsp_valid %b, hdr_ready %b,",
+             hif_post_ready, hif_cnt_req_ready, hif_cnt_rsp_valid, hdr_ready,
+             " dma_cmd_valid %b, dma_tok_ready %b, apb_pready %b, apb_pslverr %b", dma_cmd_valid, dma_tok_ready,
              apb_pready, apb_pslverr);
     rst_core_n = 1'b1;
     rst_hif_n = 1'b1;
