@@ -162,6 +162,131 @@ colon until it is met.
        degrees and requires the check to fail.
      - as in the specification
 
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_xcheck/tb_reset_xcheck.sv`` runs ``tmu_top`` in Icarus
+Verilog 13 with every flop and every macro word unknown at time zero. Icarus
+initializes nothing, and the testbench fails if a reset synchronizer, a bank's
+``init_done`` or the first or last word of a macro model is known at the
+start. The clock muxes and clock gates use the kit's cell models.
+
+The clocks run at their functional periods with ``test_mode`` at 0. hif_clk
+rises with every other core_clk edge, pkt_clk and apb_clk are offset from the
+core edges, and scan_clk is held low. Every input is held at a known value,
+with every valid low, ``dma_cmd_ready`` high and ``scan_en`` low. The four port
+resets are held low for 16 apb_clk cycles (123 core, 62 hif and 154 pkt edges)
+and released together. The unit then idles for 400 core cycles and carries a
+short traffic phase, which reaches every macro:
+
+* APB reads of ``ID`` and of ``STATUS`` until ``init_done`` is set, a host
+  read of counter 5 and a write of ``CTRL.ingest_en``.
+* Two matching pairs for each bank, the header first in one pair and the
+  posting first in the other, with keys chosen by the hash.
+* Every DMA command compared with its expected word, one token for each, host
+  reads of each counter until it reads 1, and an APB read of
+  ``STAT_MATCHES``.
+
+Each signal below is sampled at every rising edge of its own clock. It may be
+unknown (X or Z) only at its first eight edges, while the resets are held. At
+every later edge, through the reset release, the idle phase and the traffic
+phase, it must be 0 or 1. A data bus is checked only while its valid is not
+low. The top has no init or interrupt output, so ``init_done`` is checked
+inside as each bank's ``init_done`` and ``counters_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Signal
+     - Clock
+     - Checked
+   * - ``hif_post_ready``, ``hif_cnt_req_ready``, ``hif_cnt_rsp_valid``
+     - hif_clk
+     - every edge
+   * - ``hif_cnt_rsp_data``
+     - hif_clk
+     - while ``hif_cnt_rsp_valid`` is high
+   * - ``hdr_ready``, ``dma_cmd_valid``, ``dma_tok_ready``
+     - pkt_clk
+     - every edge
+   * - ``dma_cmd_data``
+     - pkt_clk
+     - while ``dma_cmd_valid`` is high
+   * - ``pt_out_data``
+     - pkt_clk
+     - every edge, its input being held
+   * - ``apb_pready``, ``apb_pslverr``
+     - apb_clk
+     - every edge
+   * - ``apb_prdata``
+     - apb_clk
+     - in the access phase of a read with ``apb_pready`` high
+   * - ``scan_out``
+     - core_clk
+     - every edge
+   * - internal ``core_rst_n``, ``rob_rst_n``, ``bank_init_done``,
+       ``counters_ready``, ``ingest_en``, ``header_available``,
+       ``insert_valid``, ``req_valid``, ``req_ready``, ``rsp_valid``,
+       ``dma_write``, ``dma_full``, ``token_valid``, ``access_ack``
+     - core_clk
+     - every edge
+   * - internal ``hif_rst_n``
+     - hif_clk
+     - every edge
+   * - internal ``pkt_rst_n``
+     - pkt_clk
+     - every edge
+   * - internal ``apb_rst_n``, ``access_req``
+     - apb_clk
+     - every edge
+
+The testbench also watches the sixteen macro instances (the bucket RAM and
+both list RAMs of each bank, the counter RAM, and the two register files each
+of the reorder buffer, the header FIFO and the DMA FIFO). For each it counts
+reads, reads of a word that is still unknown, and reads and writes with an
+unknown enable or address. These counts are printed and do not decide the
+result, because an unknown word that is used reaches a checked signal.
+
+Icarus 13 cannot compile five constructs of the RTL, so ``run.sh`` compiles
+four files from rewritten copies under ``build/reset_xcheck/rtl`` and fails if
+a rewrite does not touch exactly the expected number of lines. The rewrites
+keep the behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - File
+     - Construct
+     - Rewrite
+   * - ``tmu_bank.sv``
+     - struct patterns with member names
+     - member names dropped, the members being in declaration order
+   * - ``tmu_dispatch.sv``
+     - table parameters from functions returning unpacked arrays
+     - packed tables assigned from the same functions
+   * - ``tmu_dispatch.sv``
+     - member select of an indexed element of ``queue_head``
+     - ``queue_head`` as a packed array
+   * - ``tmu_collect.sv``
+     - member writes to an indexed element of ``incoming``
+     - one write of the whole element in member order
+   * - ``tmu_clock_reset.sv`` and the ``SYNTHESIS`` guarded code
+     - concurrent assertions with implication
+     - unguarded assertion removed, ``SYNTHESIS`` defined
+
+``make reset-xcheck`` runs ``scripts/reset_xcheck/run.sh``, which builds in
+``build/reset_xcheck``, prints every signal's last unknown sample and the
+macro counts, and ends with ``PASS`` or ``FAIL``. It exits non-zero on an
+unknown sample, a traffic error, a compile error, a missing file or an
+``iverilog`` on the PATH that is not version 13. ``make reset-xcheck-fault``
+runs ``scripts/reset_xcheck/fault.sh``, which deletes the reset of the
+response pointer ``response_read`` in a copy of ``tmu_counters.sv`` under
+``build/reset_xcheck/fault`` and passes only if the check fails with
+``FAIL unknown hif_cnt_rsp_valid`` after reset. Results are in the run record
+*Four-state reset simulation*.
+
 Status
 ------
 
