@@ -11,6 +11,7 @@ YOSYS := yosys -q -c
 
 BANK := build/tmu_bank
 TOP := build/tmu_top
+EARLY := $(BANK)/early
 
 export BANK_SDC := constraints/tmu_bank.func.sdc
 export TOP_SDC := constraints/tmu_top.func.sdc
@@ -26,7 +27,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
-  synth-top floorplan-top scan-top place-top images test model early check-floorplan \
+  synth-top floorplan-top scan-top place-top images cts-bank route-bank final-bank views-bank cts-top route-top final-top final test model early check-floorplan \
   check-floorplan-top ci clean-flow scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
 
 all: place
@@ -37,12 +38,21 @@ synth-bank: $(BANK)/synth.v
 floorplan-bank: $(BANK)/floorplan.odb
 scan-bank: $(BANK)/scan.odb
 place-bank: $(BANK)/placed.odb
-abstract-bank: $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
+abstract-bank: $(EARLY)/tmu_bank.lef $(foreach corner,SS TT FF,$(EARLY)/tmu_bank_$(corner).lib)
+cts-bank: $(BANK)/cts.odb
+route-bank: $(BANK)/routed.odb
+final-bank: $(BANK)/final.odb
+views-bank: $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
 place-top: $(TOP)/placed.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/routed.odb
+final-top: $(TOP)/final.odb
+
+final: final-bank views-bank final-top
 
 images: $(BANK)/placed.png $(TOP)/placed.png
 
@@ -93,21 +103,46 @@ $(BANK)/scan.odb: $(BANK)/scan.hash | $(BANK)/floorplan.odb
 $(BANK)/placed.odb: $(BANK)/placed.hash | $(BANK)/scan.odb
 	$(OPENROAD) flow/tmu_bank/place.tcl 2>&1 | tee $(BANK)/place.log
 
-# one corner a session, or every view gets the slow clock-to-output
-$(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib &: $(BANK)/abstract.hash | $(BANK)/placed.odb
+# views: one corner a session, or every view gets the slow clock-to-output
+$(EARLY)/tmu_bank.lef $(EARLY)/tmu_bank_SS.lib &: $(BANK)/abstract.hash | $(BANK)/placed.odb
+	@mkdir -p $(EARLY)
+	ABSTRACT_STAGE=placed CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(EARLY)/abstract_SS.log
+
+$(EARLY)/tmu_bank_TT.lib $(EARLY)/tmu_bank_FF.lib: $(EARLY)/tmu_bank_%.lib: $(BANK)/abstract.hash | $(BANK)/placed.odb
+	@mkdir -p $(EARLY)
+	ABSTRACT_STAGE=placed CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(EARLY)/abstract_$*.log
+
+$(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/tmu_bank/cts.tcl))
+$(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/cts.hash flow/route.tcl flow/tmu_bank/route.tcl))
+$(eval $(call stamp,$(BANK)/final.hash,$(BANK)/routed.hash flow/final.tcl flow/gds.sh))
+$(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
+
+$(BANK)/cts.odb: $(BANK)/cts.hash | $(BANK)/stitched.odb
+	CORNERS="SS FF" $(OPENROAD) flow/tmu_bank/cts.tcl 2>&1 | tee $(BANK)/cts.log
+
+$(BANK)/routed.odb: $(BANK)/routed.hash | $(BANK)/cts.odb
+	BLOCK=tmu_bank CORNERS="SS FF" $(OPENROAD) flow/route.tcl 2>&1 | tee $(BANK)/route.log
+
+$(BANK)/final.odb $(BANK)/final.v $(BANK)/final.spef $(BANK)/final.gds &: $(BANK)/final.hash | $(BANK)/routed.odb
+	BLOCK=tmu_bank $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/final.log
+	flow/gds.sh tmu_bank $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef 2>&1 | tee $(BANK)/gds.log
+
+$(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib &: $(BANK)/views.hash | $(BANK)/final.odb
 	CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_SS.log
 
-$(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)/abstract.hash | $(BANK)/placed.odb
+$(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)/views.hash | $(BANK)/final.odb
 	CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_$*.log
 
 # top
 $(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(BANK)/abstract.hash))
-$(eval $(call stamp,$(TOP)/floorplan.hash,$(TOP)/synth.hash $(FLOW_LIB) $(TOP_SDC) \
+BANK_VIEWS := $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
+
+$(eval $(call stamp,$(TOP)/floorplan.hash,$(TOP)/synth.hash $(FLOW_LIB) $(TOP_SDC) $(BANK_VIEWS) \
   flow/tmu_top/setup.tcl flow/tmu_top/floorplan.tcl flow/tmu_top/pdn.tcl))
 $(eval $(call stamp,$(TOP)/scan.hash,$(TOP)/floorplan.hash flow/scan_swap.tcl))
 $(eval $(call stamp,$(TOP)/placed.hash,$(TOP)/scan.hash flow/tmu_top/place.tcl))
 
-$(TOP)/synth.v: $(TOP)/synth.hash | $(LIBS) $(BANK)/tmu_bank_SS.lib $(BANK)/tmu_bank.lef
+$(TOP)/synth.v: $(TOP)/synth.hash | $(LIBS) $(EARLY)/tmu_bank_SS.lib $(EARLY)/tmu_bank.lef
 	RTL_FILES="$(TOP_SYNTH_RTL)" $(YOSYS) flow/tmu_top/synth.tcl -l $(TOP)/synth.log
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash | $(TOP)/synth.v
@@ -118,6 +153,21 @@ $(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP)/floorplan.odb
 
 $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 	$(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
+
+$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash flow/tmu_top/cts.tcl))
+$(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/cts.hash flow/route.tcl flow/tmu_top/route.tcl))
+$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/routed.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash))
+
+$(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb
+	CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
+
+$(TOP)/routed.odb: $(TOP)/routed.hash | $(TOP)/cts.odb
+	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/route.log
+
+$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/routed.odb $(BANK)/final.gds
+	BLOCK=tmu_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
+	flow/gds.sh tmu_top $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef) \
+	  $(BANK)/tmu_bank.lef $(BANK)/final.gds 2>&1 | tee $(TOP)/gds.log
 
 # layout pictures
 %/placed.png: %/placed.odb flow/lib/image.tcl
@@ -140,7 +190,7 @@ EARLY_TOP ?= $(TOP)/synth.v
 
 early: $(BANK)/placed.odb $(EARLY_TOP) abstract-bank
 	signoff run signoff/tmu_bank.toml --early $(BANK)/placed.odb
-	signoff run signoff/tmu_top.toml --early $(EARLY_TOP)
+	signoff run signoff/tmu_top.toml --early $(EARLY_TOP) -D bank_views=$(EARLY)
 
 check-floorplan: $(BANK)/placed.odb
 	BLOCK=tmu_bank DB=$(BANK)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -171,6 +221,8 @@ scan-sim: $(BANK)/stitched.odb $(TOP)/stitched.odb
 scan-sim-fault: $(BANK)/stitched.odb $(TOP)/stitched.odb
 	bash scripts/scan_shift_sim/fault.sh tmu_bank
 	bash scripts/scan_shift_sim/fault.sh tmu_top
+
+include flow/reset_xcheck.mk
 
 clean-flow:
 	rm -rf $(BANK) $(TOP) $(LIB_DIR)

@@ -6,7 +6,7 @@ set floorplan_targets [dict create \
     halo 1.0 \
     orientations {default {R0 MY}} \
     pin_sides {* south} \
-    top_layer M5 \
+    top_layer M6 \
     settings flow/tmu_bank/place.tcl] \
   tmu_top [dict create \
     aspect {1.37 1.43} \

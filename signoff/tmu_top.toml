@@ -3,6 +3,9 @@ design = "designs/tmu_top.json"
 patience = 4
 related_clocks = [["core_clk", "hif_clk"]]
 
+[vars]
+bank_views = "build/tmu_bank"
+
 [files]
 synth = "build/tmu_top/synth.v"
 odb = "build/tmu_top/final.odb"
@@ -34,9 +37,9 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "tmu_bank"
-lef = "build/tmu_bank/tmu_bank.lef"
+lef = "$bank_views/tmu_bank.lef"
 gds = "build/tmu_bank/final.gds"
-lib = { slow = "build/tmu_bank/tmu_bank_SS.lib", typical = "build/tmu_bank/tmu_bank_TT.lib", fast = "build/tmu_bank/tmu_bank_FF.lib" }
+lib = { slow = "$bank_views/tmu_bank_SS.lib", typical = "$bank_views/tmu_bank_TT.lib", fast = "$bank_views/tmu_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,10 +1,21 @@
 source flow/lib/kit.tcl
 
-proc read_libraries {corner masters {extra_libs {}}} {
+proc read_libraries {corners masters {extra_libs {}}} {
   global kit_dir
   source $kit_dir/liberty_suppressions.tcl
-  foreach lib [concat [kit_liberty $corner] [kit_macro_liberty $masters] $extra_libs] {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [concat [kit_liberty $corner] [kit_macro_liberty $masters] \
+      [string map [list CORNER $corner] $extra_libs]]
+    foreach lib $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
@@ -230,3 +241,80 @@ proc by_bit_index {instances} {
   }
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 }
+
+# macro clock pins stay off the tree builder's macro tree and join the register tree afterwards
+proc detach_macro_clocks {masters} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || $net eq "NULL"} {
+        continue
+      }
+      lappend held [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  return $held
+}
+
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF|ICG)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc attach_macro_clocks {held} {
+  foreach pair $held {
+    lassign $pair iterm root
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set best 0
+    foreach leaf [clock_leaves $root] {
+      foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $leaf
+          set best $distance
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      error "no register leaf below [$root getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $nearest
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], driver [ord::dbu_to_microns $best] um away"
+  }
+}
+

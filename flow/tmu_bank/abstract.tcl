@@ -1,13 +1,24 @@
 source flow/tmu_bank/setup.tcl
-load_stage tmu_bank placed
+
+# early views come from the placement with ideal clocks, final views from the routed bank
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+set views [expr {$stage eq "final" ? "build/tmu_bank" : "build/tmu_bank/early"}]
+file mkdir $views
+load_stage tmu_bank $stage
 
 # the timing view leaves out the neighbour's driver, which would add its delay to every arc
 set ::bank_timing_view 1
-read_sdc $sdc_file
-set_wire_estimates
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  read_spef build/tmu_bank/final.spef
+} else {
+  read_sdc $sdc_file
+  set_wire_estimates
+  estimate_parasitics -placement
+}
 
-write_timing_model -library_name tmu_bank_$corner -cell_name tmu_bank build/tmu_bank/tmu_bank_$corner.lib
+write_timing_model -library_name tmu_bank_$corner -cell_name tmu_bank $views/tmu_bank_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers build/tmu_bank/tmu_bank.lef
+  write_abstract_lef -bloat_occupied_layers $views/tmu_bank.lef
 }

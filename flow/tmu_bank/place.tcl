@@ -2,7 +2,7 @@ source flow/tmu_bank/setup.tcl
 load_stage tmu_bank scan
 read_sdc $sdc_file
 set_wire_estimates
-set_routing_layers -signal M2-M5 -clock M4-M5
+set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use $kit_dont_use
 
 global_placement -skip_io -density 0.65

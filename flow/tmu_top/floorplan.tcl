@@ -1,6 +1,6 @@
 source flow/tmu_top/setup.tcl
 
-read_layouts $macros build/tmu_bank/tmu_bank.lef
+read_layouts $macros $bank_views/tmu_bank.lef
 read_verilog build/tmu_top/synth.v
 link_design tmu_top
 read_sdc $sdc_file

@@ -21,9 +21,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# banks join the M6 straps through their M5 supply pins
+# banks join the M7 straps through their M6 supply pins
 define_pdn_grid -name banks -macro -cells tmu_bank -halo {0 0 0 0}
-add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 # macro supply stripes on M4
 define_pdn_grid -name rams -macro -cells {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} \

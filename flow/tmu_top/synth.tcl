@@ -1,7 +1,7 @@
 source flow/lib/yosys.tcl
 
 set macros {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46}
-set blocks [list build/tmu_bank/tmu_bank_SS.lib]
+set blocks [list build/tmu_bank/early/tmu_bank_SS.lib]
 read_cells SS [concat [kit_macro_liberty $macros] $blocks]
 
 # the bank is hardened: its rtl stays out, and its timing view is the cell that slang finds

@@ -1,0 +1,51 @@
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+source flow/$block_name/route.tcl
+load_stage $block_name cts
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_wire_estimates
+set_dont_use $kit_dont_use
+lassign $routing_layers bottom_layer top_layer
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+
+# global route, then repair on its parasitics
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file build/$block_name/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage $block_name global_route_before_repair
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+estimate_parasitics -global_routing
+report_stage $block_name global_route
+save_stage $block_name global_route
+
+# detailed route
+detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file build/$block_name/reports/antennas.rpt
+
+# fill
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement
+
+save_stage $block_name routed

@@ -1,0 +1,34 @@
+source flow/tmu_top/setup.tcl
+load_stage tmu_top stitched
+read_sdc $sdc_file
+
+# scan_en stays free in the flow, so that shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+set_wire_estimates
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $kit_dont_use
+
+# ram clock pins hang on the register tree, so the ram and its flops see one insertion
+set held [detach_macro_clocks $macros]
+clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+attach_macro_clocks $held
+detailed_placement
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage tmu_top cts
+save_stage tmu_top cts

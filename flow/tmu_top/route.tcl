@@ -1,0 +1,2 @@
+set routing_layers {M2 M7}
+set clock_layers {M4 M7}
