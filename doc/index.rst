@@ -17,6 +17,7 @@ DMA command for every match, and counts completion tokens for the host.
    scan
    integration
    verification
+   own_checks
    testbench
    models
    design_review

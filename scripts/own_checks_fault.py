@@ -100,6 +100,18 @@ def truncate(base, target, block, name):
         handle.write(head)
 
 
+def empty_spef(base, target, block):
+    inputs_copy(base, target)
+    path = os.path.join(target, block, "final.spef")
+    header = []
+    with open(os.path.join(base, block, "final.spef")) as handle:
+        for line in handle:
+            if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                break
+            header.append(line)
+    replace(path, "".join(header))
+
+
 def remove(base, target, block, name):
     inputs_copy(base, target)
     os.remove(os.path.join(target, block, name))
@@ -108,4 +120,5 @@ def remove(base, target, block, name):
 if __name__ == "__main__":
     action, *arguments = sys.argv[1:]
     {"inputs": inputs_copy, "cut_period": cut_period, "hold_margin": hold_margin, "drop_bank": drop_bank,
-     "clock_delay": clock_delay, "truncate": truncate, "remove": remove}[action](*arguments)
+     "clock_delay": clock_delay, "truncate": truncate, "empty_spef": empty_spef,
+     "remove": remove}[action](*arguments)

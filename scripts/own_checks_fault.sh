@@ -32,13 +32,16 @@ one_corner() {
   CHECK_CORNERS=SS CHECK_MODES=func "$@"
 }
 
-# flat timing: core_clk cut to 400 ps, then a top netlist without its last bank
+# flat timing: core_clk cut to 400 ps, a top netlist without its last bank, a bank SPEF without nets
 python3 scripts/own_checks_fault.py cut_period $work/constraints_cut
 refuse flat_timing_cut_period "miss: SS func core_clk setup wns -" \
   one_corner env CHECK_INPUTS=$base CHECK_CONSTRAINTS=$work/constraints_cut scripts/flat_timing
 python3 scripts/own_checks_fault.py drop_bank $base $work/drop_bank
 refuse flat_timing_drop_bank "FAIL flat_timing: .*tmu_bank instances in .*expected" \
   one_corner env CHECK_INPUTS=$work/drop_bank scripts/flat_timing
+python3 scripts/own_checks_fault.py empty_spef $base $work/empty_spef tmu_bank
+refuse flat_timing_empty_spef "FAIL flat_timing: .*no parasitics for loaded drivers" \
+  one_corner env CHECK_INPUTS=$work/empty_spef scripts/flat_timing
 
 # hold table: 400 ps of hold uncertainty, then a bank with a fifth of its area named as hold buffers
 python3 scripts/own_checks_fault.py hold_margin $work/constraints_hold

@@ -1,0 +1,172 @@
+Post-route checks
+=================
+
+Akutan-TMU is built in two levels. ``tmu_bank`` is hardened once and placed
+three times in ``tmu_top`` (instances ``g_bank[0].u_bank`` to
+``g_bank[2].u_bank``). Each level is timed alone in sign-off, where the top sees
+the bank through its timing view. The project's own checks read both levels
+together after routing, with the bank's netlist and parasitics at every copy,
+so that paths and clock trees that cross the bank edge are measured as built.
+
+Inputs
+------
+
+Every check reads the final files of both levels. A check that cannot read one
+of them fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``build/BLOCK/final.v``
+     - routed netlist, without fill and tap cells
+   * - ``build/BLOCK/final.spef``
+     - parasitics extracted by OpenRCX with the kit's ``rcx_patterns.rules``.
+       ASAP7 has one RC set, so one SPEF serves every corner.
+   * - ``build/BLOCK/final.odb``
+     - routed and filled database
+   * - ``constraints/tmu_top.func.sdc``, ``constraints/tmu_top.shift.sdc``
+     - constraints of the two modes, in ps and fF
+
+The flat design is linked in OpenSTA from both netlists, so every bank copy is
+a module instance and never a black box. The number of copies must equal
+``NUM_BANKS`` in ``rtl/tmu_pkg.sv``. The top's SPEF is read first and the bank's
+SPEF once per copy with ``read_spef -path``. A driver that has loads but no
+parasitics stops the run. ``::clock_tree_built`` is set before the SDC is
+read, so the port budgets are placed at the mean clock arrival of the built
+tree, and every clock is propagated. Each corner (SS, TT, FF) and mode runs in
+its own session, with the kit Liberty of that corner and the macros' Liberty
+(``fakeram_256x128``, ``fakeram7_256x34``, ``fakeregfile_64x64``,
+``fakeregfile_32x46``). At most four sessions run at once.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Check
+     - Command
+     - Limit
+   * - flat timing
+     - ``make check-flat-timing``
+     - no negative setup or hold slack in any clock group, corner or mode
+   * - hold table
+     - ``make check-hold-table``
+     - no negative hold slack between any pair of clocks, hold buffers at
+       most 10% of the standard-cell area at each level and both together
+   * - clock targets
+     - ``make check-clocks``
+     - skew at most 80 ps and insertion at most 350 ps in every domain,
+       ``core_clk`` and ``hif_clk`` mean and maximum insertion within 30 ps
+   * - SLVT share
+     - ``make check-slvt``
+     - SLVT cells at most 35% of the standard cells at each level and both
+       together
+   * - flat utilization
+     - ``make check-utilization``
+     - reported against the 52% starting target, fails only when it cannot
+       read its inputs or the figure lies outside 0 to 100%
+
+``make check-own`` runs all five and ``make check-own-fault`` runs the fault
+run below. Each check prints one ``PASS`` or ``FAIL`` line and exits non-zero
+on a miss. The scripts can also be run directly (``scripts/flat_timing``,
+``scripts/hold_table``, ``scripts/clock_targets``, ``scripts/slvt_share``,
+``scripts/flat_utilization``) from the repository root.
+
+Flat timing
+~~~~~~~~~~~
+
+The worst and total negative slack of setup and hold are reported per
+capture clock group at each corner and mode into
+``build/checks/flat_timing.txt``. The groups are ``core_clk``, ``hif_clk``,
+``pkt_clk`` and ``apb_clk`` in functional mode and ``scan_clk`` in shift mode.
+Note that a hold path inside a bank can read 4 to 6 ps worse flat than in the
+bank alone, because the flat run sees the top's clock tree ahead of the bank's
+own. The flat figure is the one held to zero.
+
+Hold table
+~~~~~~~~~~
+
+The worst hold slack and its total are tabulated by corner, mode and domain
+pair (launch clock to capture clock) into ``build/checks/hold_table.txt``.
+Pairs between asynchronous domains carry no hold check and are left out.
+Hold buffers are found by the name that ``repair_timing -hold`` gives them
+(``hold`` followed by a number). Their area is compared with the standard-cell
+area, which counts every cell except macros, fill, decap and tap cells. The
+figure for both levels counts the top and three bank copies.
+
+Clock targets
+~~~~~~~~~~~~~
+
+For every register clock pin the latest arrival of its active edge is taken,
+with the late derate of the SDC. Skew is the latest minus the earliest of
+these arrivals in one domain, and insertion is the latest. Clock gates are
+not sinks and are left out. SRAM clock pins are listed separately per domain
+and are not held to a limit. A table is printed for each corner and written
+to ``build/checks/clock_targets.txt``.
+
+SLVT share and flat utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both read ``final.odb`` of each level. An SLVT cell is one whose master name
+ends in ``_SL``, and the share is counted in cells over the standard cells
+defined as above. The share by area is printed beside it. Flat utilization
+adds the standard cells and tap cells of the top and of three banks, and every
+SRAM macro at both levels, over the top's core area.
+
+Fault run
+---------
+
+``scripts/own_checks_fault.sh`` gives each check a bad input under
+``build/checks/fault`` and requires it to fail with the named message. The
+timing checks run at SS in functional mode only for this, and a run over
+fewer corners or modes never passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Bad input
+     - Expected message
+   * - flat timing
+     - ``core_clk`` and ``scan_clk`` period cut to 400 ps
+     - ``miss: SS func core_clk setup``
+   * - flat timing
+     - top netlist without its last bank instance
+     - ``tmu_bank instances in``
+   * - flat timing
+     - bank SPEF with its header only
+     - ``no parasitics for loaded drivers``
+   * - hold table
+     - hold uncertainty of 400 ps
+     - ``miss: SS func core_clk -> core_clk hold``
+   * - hold table
+     - bank database with a fifth of its cell area named as hold buffers
+     - ``miss: tmu_bank: hold buffers take``
+   * - clock targets
+     - eight buffers ahead of ``g_bank[0].u_bank/core_clk``
+     - ``miss: SS core_clk: skew``
+   * - SLVT share
+     - every bank cell with an SLVT twin swapped to it
+     - ``miss: tmu_bank: ... are SLVT``
+   * - flat utilization
+     - bank database missing
+     - ``cannot read``
+   * - flat utilization
+     - bank database cut to its first MiB
+     - ``tmu_bank session ended``
+
+Development inputs
+------------------
+
+Before the final files exist, ``scripts/own_checks_dev.tcl`` builds stand-ins
+under ``build/checks/dev`` from each level's placed database. It builds a
+clock tree, repairs hold at the bank, and writes the netlist, a SPEF estimated
+from placement and the database. The checks read them when ``CHECK_INPUTS`` is
+set to ``build/checks/dev`` and say so on their result line. The make targets
+always set ``CHECK_INPUTS`` to ``build`` and name every corner and mode.
