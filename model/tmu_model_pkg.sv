@@ -615,6 +615,9 @@ package tmu_model_pkg;
       data = '0;
       mask = '1;
       error = 0;
+      if (address[1:0] != 2'd0) begin
+        return;
+      end
       if (address == ADDR_ID) begin
         data = ID_BASE | 32'(num_banks);
       end else if (address == ADDR_CTRL) begin

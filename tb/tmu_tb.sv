@@ -1321,6 +1321,20 @@ module tmu_tb;
     apb_check(ADDR_ID);
     apb_write(12'h300, 32'h1234_5678);
     apb_check(12'h300);
+    apb_write(ADDR_COUNTER_INDEX, 32'h0000_035A, 4'b0001);
+    apb_check(ADDR_COUNTER_INDEX);
+    apb_write(ADDR_DEBUG_SELECT, 32'h0002_0105, 4'b0100);
+    apb_check(ADDR_DEBUG_SELECT);
+    apb_write(ADDR_DEBUG_SELECT, 32'h0006_0633, 4'b0011);
+    apb_check(ADDR_DEBUG_SELECT);
+    apb_write(ADDR_DEBUG_SELECT, 32'h0001_02C4, 4'b0110);
+    apb_check(ADDR_DEBUG_SELECT);
+
+    // a byte address inside a register is unmapped
+    apb_check(ADDR_CTRL + 12'h2);
+    apb_check(ADDR_STAT_BASE + 12'h1);
+    apb_check(ADDR_COUNTER_INDEX + 12'h3);
+    apb_check(ADDR_DEBUG_DATA + 12'h6);
     apb_write(ADDR_DEBUG_SELECT, 32'h0007_0300);
     apb_check(ADDR_DEBUG_SELECT);
     apb_check(ADDR_DEBUG_DATA + 12'h8);

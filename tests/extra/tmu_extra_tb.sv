@@ -4,7 +4,6 @@ module tmu_extra_tb;
 
   import tmu_model_pkg::*;
 
-  localparam realtime PKT_HALF = 0.5;
   localparam realtime PKT_OFFSET = 0.37;
   localparam realtime APB_HALF = 5.0;
   localparam realtime APB_OFFSET = 3.1;
@@ -14,6 +13,7 @@ module tmu_extra_tb;
 
   // clocks
   realtime core_period = 1.25;
+  realtime pkt_half = 0.5;
   logic core_clk = 1'b0;
   logic hif_clk = 1'b0;
   logic pkt_clk = 1'b0;
@@ -51,15 +51,20 @@ module tmu_extra_tb;
     end
   end
 
+  // the pkt clock is asynchronous, so one run takes it at another rate
   initial begin
+    real period;
+    if ($value$plusargs("pkt_ns=%f", period)) begin
+      pkt_half = period / 2.0;
+    end
     #(PKT_OFFSET);
     forever begin
       wait (pkt_clock_running);
       pkt_clk = 1'b1;
       pkt_cycles++;
-      #(PKT_HALF);
+      #(pkt_half);
       pkt_clk = 1'b0;
-      #(PKT_HALF);
+      #(pkt_half);
     end
   end
 
@@ -1186,7 +1191,7 @@ module tmu_extra_tb;
     realtime pkt_period;
     int latency;
     int candidates;
-    pkt_period = 2.0 * PKT_HALF;
+    pkt_period = 2.0 * pkt_half;
     void'(post(key, random_address(), random_length(), 10'($urandom_range(1023))));
     settle();
     void'(send_header(key, random_length()));
@@ -1556,7 +1561,7 @@ module tmu_extra_tb;
     realtime pkt_period;
     realtime found;
     int candidates;
-    pkt_period = 2.0 * PKT_HALF;
+    pkt_period = 2.0 * pkt_half;
     candidates = 0;
     found = 0.0;
     foreach (core_edges[position]) begin
@@ -1660,6 +1665,54 @@ module tmu_extra_tb;
     if (latency > hit_latency_max) begin
       hit_latency_max = latency;
     end
+    settle();
+  endtask
+
+  task automatic wait_posting_taken(input logic [15:0] sequence_number, output realtime taken);
+    realtime limit;
+    limit = $realtime + 2000.0;
+    do begin
+      @(posedge hif_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("posting seq %0d never taken", sequence_number));
+      end
+    end while (!(hif_post_valid && hif_post_ready && hif_post_seq == sequence_number));
+    taken = $realtime;
+  endtask
+
+  // match at a deeper entry of the unexpected list, optionally with a second posting of the same bank
+  // right behind it
+  task automatic late_hit_case(input int bank, input int depth, input bit follower, output int cycles);
+    logic [55:0] keys[$];
+    logic [55:0] key;
+    logic [15:0] sequence_number;
+    realtime taken;
+    realtime seen;
+    int bucket;
+    int slot;
+    int rank;
+
+    bucket = $urandom_range(BUCKETS - 1);
+    while (keys.size() <= depth) begin
+      key = key_in_bucket(bank, bucket);
+      if (!(key inside {keys})) begin
+        keys.push_back(key);
+        slot = send_header(key, random_length());
+      end
+    end
+    settle();
+    command_times.delete();
+    command_words.delete();
+    sequence_number = next_sequence;
+    post_random(keys[depth]);
+    if (follower) begin
+      post_random(key_in_bucket(bank, (bucket + 1 + $urandom_range(BUCKETS - 2)) % BUCKETS));
+    end
+    wait_posting_taken(sequence_number, taken);
+    wait_command(slot, seen, rank);
+    cycles = int'((write_edge_before(seen) - taken) / core_period);
+    note($sformatf("bank %0d match at entry %0d%s: %0d cycles from the posting", bank, depth,
+                   follower ? " with a posting behind" : "", cycles));
     settle();
   endtask
 
@@ -1793,6 +1846,20 @@ module tmu_extra_tb;
         end
       end
     end
+    // a deeper match keeps its time when the next request takes the bank's first-entry slot
+    for (int bank = 0; bank < model.num_banks; bank++) begin
+      for (int depth = 2; depth <= 4; depth++) begin
+        int alone;
+        int behind;
+        late_hit_case(bank, depth, 0, alone);
+        late_hit_case(bank, depth, 1, behind);
+        if (behind != alone) begin
+          fail($sformatf("bank %0d match at entry %0d written after %0d cycles with a posting behind it, %0d alone",
+                         bank, depth, behind, alone));
+        end
+      end
+    end
+
     note($sformatf("%0d first-entry hits met a response of another bank", meetings));
     if (meetings == 0) begin
       fail("bench: no first-entry hit met another response");
@@ -1971,12 +2038,81 @@ module tmu_extra_tb;
     check_statistics();
   endtask
 
+  // a second reset inside the clear handshakes of the first, at every offset up to their end
+  task automatic wait_pkt_ports_open(input string reset_name, input int gap);
+    realtime limit;
+    limit = $realtime + 2000.0;
+    while (!(hdr_ready && dma_tok_ready)) begin
+      @(posedge pkt_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("pkt ports stay closed after two %s resets %0d cycles apart", reset_name, gap));
+        return;
+      end
+    end
+  endtask
+
+  task automatic handshake_resets();
+    settle();
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        @(posedge pkt_clk);
+        rst_pkt_n <= 1'b0;
+        pkt_reset_since = $realtime;
+        wait_pkt(4);
+        rst_pkt_n <= 1'b1;
+        wait_pkt(pulse == 0 ? gap - 1 : 0);
+      end
+      wait_pkt_ports_open("pkt", gap);
+    end
+    epoch++;
+
+    for (int gap = 1; gap <= 12; gap++) begin
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        @(posedge core_clk);
+        rst_core_n <= 1'b0;
+        core_reset_since = $realtime;
+        wait_core(6);
+        rst_core_n <= 1'b1;
+        wait_core(pulse == 0 ? gap - 1 : 0);
+      end
+      wait_pkt_ports_open("core", gap);
+    end
+    epoch++;
+    model.reset_core();
+    debug_select_written = '1;
+    forget_expected(epoch);
+    clear_token_history();
+    wait_init_done();
+    apb_check(ADDR_CTRL);
+    check_statistics();
+
+    // the three crossings carry traffic again
+    enable_ingest();
+    run_traffic(200);
+    drain_traffic();
+    check_touched_counters(4);
+    check_statistics();
+  endtask
+
   task automatic test_resets();
     enable_ingest();
     held_commands_lost(0);
     reset_mid_traffic(0);
     held_commands_lost(1);
     reset_mid_traffic(1);
+    handshake_resets();
+  endtask
+
+  // clear handshakes with the pkt clock well above the core clock, where a pointer cleared late would
+  // still be seen by the restarted read side
+  task automatic test_pkt_rate();
+    enable_ingest();
+    held_commands_lost(1);
+    held_commands_lost(0);
+    run_traffic(300);
+    drain_traffic();
+    check_touched_counters(4);
+    check_statistics();
   endtask
 
   // posting window over a walked head
@@ -2083,6 +2219,7 @@ module tmu_extra_tb;
       "latency": test_latency();
       "resets": test_resets();
       "window": test_window();
+      "pkt_rate": test_pkt_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) begin
