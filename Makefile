@@ -27,7 +27,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
-  synth-top floorplan-top scan-top place-top images cts-bank route-bank final-bank views-bank cts-top route-top final-top final test model early check-floorplan \
+  synth-top floorplan-top scan-top place-top images cts-bank route-bank final-bank views-bank cts-top route-top final-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
   check-floorplan-top ci clean-flow scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
 
 all: place
@@ -112,7 +112,7 @@ $(EARLY)/tmu_bank_TT.lib $(EARLY)/tmu_bank_FF.lib: $(EARLY)/tmu_bank_%.lib: $(BA
 	@mkdir -p $(EARLY)
 	ABSTRACT_STAGE=placed CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(EARLY)/abstract_$*.log
 
-$(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/tmu_bank/cts.tcl))
+$(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl flow/tmu_bank/cts.tcl))
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/cts.hash flow/route.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/final.hash,$(BANK)/routed.hash flow/final.tcl flow/gds.sh))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
@@ -154,7 +154,7 @@ $(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP)/floorplan.odb
 $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 	$(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
 
-$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash flow/tmu_top/cts.tcl))
+$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash flow/lib/clock.tcl flow/tmu_top/cts.tcl))
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/cts.hash flow/route.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/final.hash,$(TOP)/routed.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash))
 
@@ -218,11 +218,29 @@ scan-sim: $(BANK)/stitched.odb $(TOP)/stitched.odb
 	bash scripts/scan_shift_sim/run.sh tmu_bank
 	bash scripts/scan_shift_sim/run.sh tmu_top
 
+scan-sim-final: $(BANK)/final.odb $(TOP)/final.odb
+	BANK_DB=$(BANK)/final.odb TOP_DB=$(TOP)/final.odb WORK=build/scan/final/tmu_bank bash scripts/scan_shift_sim/run.sh tmu_bank
+	BANK_DB=$(BANK)/final.odb TOP_DB=$(TOP)/final.odb WORK=build/scan/final/tmu_top bash scripts/scan_shift_sim/run.sh tmu_top
+
 scan-sim-fault: $(BANK)/stitched.odb $(TOP)/stitched.odb
 	bash scripts/scan_shift_sim/fault.sh tmu_bank
 	bash scripts/scan_shift_sim/fault.sh tmu_top
 
 include flow/reset_xcheck.mk
+
+# every level from a clean checkout to GDS, the sign-off command at each level, then the own checks;
+# every step runs, and the target fails if any did
+SIGNOFF_STEPS := signoff-bank signoff-top scan-sim-final reset-xcheck
+
+signoff: final views-bank
+	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+signoff-bank: $(BANK)/final.odb $(BANK)/final.gds
+	signoff run signoff/tmu_bank.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(TOP)/final.odb $(TOP)/final.gds
+	signoff run signoff/tmu_top.toml -j $(SIGNOFF_CORES)
 
 clean-flow:
 	rm -rf $(BANK) $(TOP) $(LIB_DIR)

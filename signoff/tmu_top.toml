@@ -47,6 +47,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the scan chain across the change from the apb tree to the hif tree in the shared last chain"
+
 # functional ports toggle during shift and take the south edge's scan budget
 [[timing.port]]
 name = ["hif_*", "pt_*", "hdr_*", "dma_*", "apb_*", "rst_*"]

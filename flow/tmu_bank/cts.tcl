@@ -1,4 +1,5 @@
 source flow/tmu_bank/setup.tcl
+source flow/lib/clock.tcl
 load_stage tmu_bank stitched
 read_sdc $sdc_file
 
@@ -19,6 +20,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+balance_macro_clocks $held core_clk SS
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

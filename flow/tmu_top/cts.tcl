@@ -1,4 +1,5 @@
 source flow/tmu_top/setup.tcl
+source flow/lib/clock.tcl
 load_stage tmu_top stitched
 read_sdc $sdc_file
 
@@ -20,8 +21,32 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+foreach clock {core_clk hif_clk pkt_clk} {
+  balance_macro_clocks $held $clock SS
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+
+# hif_clk and core_clk share edges and their registers talk in one cycle, so the earlier tree is
+# delayed at its root until the two mean arrivals at the slow corner lie within 10 ps
+set block [ord::get_db_block]
+for {set step 0} {$step < 12} {incr step} {
+  set core_mean [mean_clock_arrival core_clk SS]
+  set hif_mean [mean_clock_arrival hif_clk SS]
+  puts [format "mean arrival at SS: core_clk %.1f ps, hif_clk %.1f ps" $core_mean $hif_mean]
+  if {abs($core_mean - $hif_mean) <= 10.0} {
+    break
+  }
+  set early [expr {$core_mean < $hif_mean ? "core" : "hif"}]
+  set mux [$block findInst u_clock_reset.u_${early}_clock_mux.u_cell]
+  set root [[$mux findITerm Y] getNet]
+  insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name ${early}_clock_delay_$step -net_name ${early}_clock_delay_net_$step
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
