@@ -27,6 +27,10 @@ seed.
      - 29 of 30 (97%)
      - 19 of 20 (95%)
      - the first and last below
+   * - main and extra bench at 413de47
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - none
 
 The first draw missed mutants that only show when one particular next-pointer
 entry is written and walked, or when a first-entry hit on bank 1 meets another
@@ -39,11 +43,11 @@ alone, which is what binds at a release.
 
 At 098d8a2 three mutants survived. The extra bench's window run then probed the
 posting window at 25 head values, which caught the stale-compare mutant. The
-other two stand as known weaknesses of the benches:
+other two stood until 413de47:
 
 * ``tmu_fifo_clear_master.sv:96``, one constant bit of ``state == CLEARED`` in
   the DMA FIFO's core-side clear handshake. The inverted compare changes when
-  the core side leaves its cleared state, which no run distinguishes.
+  the core side leaves its cleared state, which no run then distinguished.
 * ``tmu_ingest_below.sv:30``, one equal term of the 15-bit stale compare stuck
   at 1, caught at 9a9a316.
 * ``tmu_bank.sv:639``, ``read_valid`` stuck at 0 as the condition that sets
@@ -51,6 +55,28 @@ other two stand as known weaknesses of the benches:
   show only when two requests to one bank collide, a case for which the
   specification promises no latency.
 
-The first survivor changes when the DMA FIFO's core side leaves its cleared
-state; no run found a port-level difference, including resets with commands
-held in the FIFO.
+Both were answered with tests at 413de47. The DMA FIFO mutant clears the
+core-side write pointer one cycle late, in the first cycle of ``RELEASE``
+rather than in ``CLEARED``. At the nominal clocks the pkt side restarts only
+after the cleared pointer has crossed, but with a pkt clock more than twice as
+fast as the core clock the restarted read side still sees the old pointer and
+reads stale words. The extra bench's ``pkt_rate`` run takes the pkt clock at
+0.4 ns and repeats the resets with commands held in the FIFO. The mutant fails
+at the first core reset::
+
+  BENCH FAIL unexpected DMA command: address 60d4c91276 length 60644 slot 0 counter 362
+
+The bank mutant keeps ``entry_first`` at its power-up value, so with all flops
+starting at 1 every match of a flagged request is flagged, including one at the
+third entry. Such a response lands in the first-entry slot of the next flagged
+request to the same bank and is written one cycle early, ahead of the collect
+buffer. The extra bench's ``latency`` run now posts a match at entry 2, 3 and 4
+(counted from 0) of an unexpected list in every bank, once alone and once with a second posting
+of the same bank one hif cycle behind it, and requires the same write edge in
+both::
+
+  BENCH FAIL bank 0 match at entry 2 written after 15 cycles with a posting behind it, 16 alone
+
+Run: ``signoff run signoff/tmu_top.toml --only lock,design,bench,mutants -j 4``
+at 413de47, which passes with 30 of 30 and 20 of 20 caught and one control
+mutant proved equivalent. The main bench alone catches 90% of each draw.

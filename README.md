@@ -50,7 +50,7 @@ What is closed:
 * Full RTL at full size and the self-checking testbench against the reference model:
   `signoff run signoff/tmu_top.toml --only lock,design,bench` passes all eleven runs,
   and the bank is tested where it stands (`designs/tmu_bank.json`). With the extra
-  bench (`tests/extra/`), `make test` catches 29 of 30 mutants over all modules and 19 of 20 in control logic (run record *Mutants*).
+  bench (`tests/extra/`), `make test` catches 30 of 30 mutants over all modules and 20 of 20 in control logic at 413de47 (run record *Mutants*).
 * Unit benches for every unit (`tests/unit/`), each with fault runs that must fail.
 * Constraints for both modes at both levels; `signoff run --early` passes at both
   levels.
