@@ -122,13 +122,14 @@ Fault run
 ---------
 
 ``scripts/own_checks_fault.sh`` gives each check a bad input under
-``build/checks/fault`` and requires it to fail with the named message. The
-timing checks run at SS in functional mode only for this, and a run over
-fewer corners or modes never passes.
+``build/checks/fault`` and requires it to fail with the expected message.
+Every check is also run on the unchanged inputs, and a message that this run
+already prints does not count as a refusal. The timing checks run at SS in
+functional mode only, and a run over fewer corners or modes never passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 20 50 30
 
    * - Check
      - Bad input
@@ -140,8 +141,11 @@ fewer corners or modes never passes.
      - top netlist without its last bank instance
      - ``tmu_bank instances in``
    * - flat timing
-     - bank SPEF with its header only
-     - ``no parasitics for loaded drivers``
+     - bank netlist without the ``tmu_bank`` module
+     - ``is a black box``
+   * - flat timing
+     - bank SPEF cut after its first net
+     - ``partially annotated`` or ``no parasitics``
    * - hold table
      - hold uncertainty of 400 ps
      - ``miss: SS func core_clk -> core_clk hold``
@@ -149,7 +153,8 @@ fewer corners or modes never passes.
      - bank database with a fifth of its cell area named as hold buffers
      - ``miss: tmu_bank: hold buffers take``
    * - clock targets
-     - eight buffers ahead of ``g_bank[0].u_bank/core_clk``
+     - the cell driving ``g_bank[0].u_bank/core_clk`` derated to eight times
+       its delay
      - ``miss: SS core_clk: skew``
    * - SLVT share
      - every bank cell with an SLVT twin swapped to it
@@ -168,5 +173,6 @@ Before the final files exist, ``scripts/own_checks_dev.tcl`` builds stand-ins
 under ``build/checks/dev`` from each level's placed database. It builds a
 clock tree, repairs hold at the bank, and writes the netlist, a SPEF estimated
 from placement and the database. The checks read them when ``CHECK_INPUTS`` is
-set to ``build/checks/dev`` and say so on their result line. The make targets
+set to ``build/checks/dev``, write their tables to ``build/checks/dev/checks``
+and name the inputs on their result line. The make targets
 always set ``CHECK_INPUTS`` to ``build`` and name every corner and mode.

@@ -11,11 +11,14 @@ CORNERS = tuple(os.environ.get("CHECK_CORNERS", " ".join(ALL_CORNERS)).split())
 MODES = tuple(os.environ.get("CHECK_MODES", " ".join(ALL_MODES)).split())
 PARTIAL = CORNERS != ALL_CORNERS or MODES != ALL_MODES
 BLOCKS = ("tmu_bank", "tmu_top")
-WORK = "build/checks"
 
 
 def inputs():
     return os.environ.get("CHECK_INPUTS", "build")
+
+
+# results of other inputs stay beside them
+WORK = "build/checks" if inputs() == "build" else os.path.join(inputs(), "checks")
 
 
 def threads():

@@ -76,6 +76,9 @@ proc load_flat {corner mode} {
     if {![get_property [get_cells $bank] is_hierarchical]} {
       error "$bank is a black box, not the netlist of tmu_bank"
     }
+    if {![llength [get_cells -quiet $bank/*]]} {
+      error "$bank holds no cells"
+    }
   }
 
   read_spef $top_spef

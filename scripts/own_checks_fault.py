@@ -68,26 +68,25 @@ def drop_bank(base, target):
     replace(path, text[:match.start()] + text[match.end():])
 
 
-def clock_delay(base, target, stages=8):
+def black_box(base, target):
     inputs_copy(base, target)
-    path = os.path.join(target, "tmu_top", "final.v")
-    with open(path) as handle:
-        text = handle.read()
-    match = bank_instance(text, 0)
-    body = match.group(0)
-    clock = re.search(r"\.core_clk\(([^)]*)\)", body)
-    net = clock.group(1).strip()
-    chain = []
-    wires = []
-    previous = net
-    for stage in range(stages):
-        output = f"clock_fault_{stage}"
-        wires.append(f"  wire {output};\n")
-        chain.append(f"  BUFx2_ASAP7_75t_R clock_fault_buffer_{stage} (.A({previous}), .Y({output}));\n")
-        previous = output
-    body = body.replace(clock.group(0), f".core_clk({previous})")
-    text = text[:match.start()] + "".join(wires) + "".join(chain) + body + text[match.end():]
-    replace(path, text)
+    replace(os.path.join(target, "tmu_bank", "final.v"), "module tmu_bank_other ();\nendmodule\n")
+
+
+def slow_bank_clock(target):
+    """The cell that drives the first bank's clock pin derated to eight times its delay."""
+    lines = [
+        "",
+        "set fault_net [get_nets -of_objects [get_pins {g_bank[0].u_bank/core_clk}]]",
+        "set fault_driver [get_pins -of_objects $fault_net -filter \"direction == output\"]",
+        "set fault_cell [get_cells -of_objects $fault_driver]",
+        "set_timing_derate -cell_delay -early 8 $fault_cell",
+        "set_timing_derate -cell_delay -late 8 $fault_cell",
+        ""]
+
+    def edit(text):
+        return text + "\n".join(lines)
+    constraints_copy(target, edit)
 
 
 def truncate(base, target, block, name):
@@ -100,16 +99,19 @@ def truncate(base, target, block, name):
         handle.write(head)
 
 
-def empty_spef(base, target, block):
+def one_net_spef(base, target, block):
     inputs_copy(base, target)
     path = os.path.join(target, block, "final.spef")
-    header = []
+    kept = []
+    nets = 0
     with open(os.path.join(base, block, "final.spef")) as handle:
         for line in handle:
-            if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
-                break
-            header.append(line)
-    replace(path, "".join(header))
+            if line.startswith("*D_NET"):
+                nets += 1
+                if nets > 1:
+                    break
+            kept.append(line)
+    replace(path, "".join(kept))
 
 
 def remove(base, target, block, name):
@@ -120,5 +122,6 @@ def remove(base, target, block, name):
 if __name__ == "__main__":
     action, *arguments = sys.argv[1:]
     {"inputs": inputs_copy, "cut_period": cut_period, "hold_margin": hold_margin, "drop_bank": drop_bank,
-     "clock_delay": clock_delay, "truncate": truncate, "empty_spef": empty_spef,
+     "black_box": black_box,
+     "slow_bank_clock": slow_bank_clock, "truncate": truncate, "one_net_spef": one_net_spef,
      "remove": remove}[action](*arguments)
