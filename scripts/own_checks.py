@@ -117,7 +117,7 @@ def finish(name, misses, summary, partial=PARTIAL):
 def main(name, body):
     try:
         body()
-    except CheckError as error:
+    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL {name}: {error}")
         sys.exit(2)
 
