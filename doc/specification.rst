@@ -263,11 +263,40 @@ measures the flat figure.
 The first synthesis gave about 30,400 cells for a bank and about 34,000 for the
 top at four banks. Four banks came to about 158,000 cells, far above the
 requirement's estimate of about 50,000, so ``NUM_BANKS`` was set to 3, the
-smallest count allowed. The bank outline was then sized from its synthesized
-cells, and the die from every level's cells and macros at 52% (runs record
-*Top placement*): the die is 291.438 x 208.17 um and the core
-289.278 x 206.01 um. The next-pointer structure dominates the bank (see *Match
-bank*, Size and timing).
+smallest count allowed. The next-pointer structure dominates the bank (see
+*Match bank*, Size and timing).
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze from the placed areas of the frozen RTL
+(run records *Bank placement* and *Top placement*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Area (um²)
+   * - bank standard cells after placement, three copies (3 x 4,512.3)
+     - 13,536.9
+   * - bank macros, three copies (3 x 3,184.0)
+     - 9,552.1
+   * - top standard cells after placement
+     - 4,619.0
+   * - top macros
+     - 2,281.2
+   * - total
+     - 29,989.2
+
+At 52% the total needs 57,671 um² of core, which at 1.4:1 is 284.2 x 203.0 um.
+The core height cannot go below two bank rows and the band, that is
+2 x 88.56 + 28.89 = 206.01 um, because the band must hold the 28 um high
+fakeregfile_64x64 with its keep-out. The width follows from the two banks and
+the channel between them. The outline is therefore kept at a die of
+291.438 x 208.17 um and a core of 289.278 x 206.01 um (1.40:1), where the same
+areas give a starting utilization of 50.3%. The banks are hardened at
+126.792 x 88.56 um.
 
 Banks, band and channel
 ~~~~~~~~~~~~~~~~~~~~~~~

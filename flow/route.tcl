@@ -9,11 +9,14 @@ set_wire_estimates
 set_dont_use $kit_dont_use
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
 
 # global route, then repair on its parasitics
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file build/$block_name/reports/congestion.rpt -verbose
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file build/$block_name/reports/congestion.rpt -verbose} message]} {
+  save_stage $block_name global_route_failed
+  error "global route: $message"
+}
 estimate_parasitics -global_routing
 report_stage $block_name global_route_before_repair
 
@@ -23,7 +26,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

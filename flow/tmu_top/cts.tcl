@@ -50,7 +50,8 @@ for {set step 0} {$step < 12} {incr step} {
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
+# the margin covers the few ps by which extraction and flat timing read hold worse than placement
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 estimate_parasitics -placement
