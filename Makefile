@@ -227,10 +227,11 @@ scan-sim-fault: $(BANK)/stitched.odb $(TOP)/stitched.odb
 	bash scripts/scan_shift_sim/fault.sh tmu_top
 
 include flow/reset_xcheck.mk
+include flow/checks.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks;
 # every step runs, and the target fails if any did
-SIGNOFF_STEPS := signoff-bank signoff-top scan-sim-final reset-xcheck
+SIGNOFF_STEPS := signoff-bank signoff-top scan-sim-final reset-xcheck check-own
 
 signoff: final views-bank
 	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
