@@ -2111,11 +2111,25 @@ module tmu_tb;
     check_statistics();
   endtask
 
+  task automatic bank_zero_debug_read(input int select, input int index, output int cycles);
+    logic [31:0] data;
+    bit error;
+    apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'd0, 5'd0, 3'(select), 8'(index)});
+    apb_access(0, ADDR_DEBUG_DATA, '0, 4'b0000, data, error);
+    if (error) begin
+      fail("bank 0 debug read ended with pslverr");
+    end
+    cycles = apb_wait_cycles;
+  endtask
+
   task automatic test_workload();
     int window_cycles;
     int accepted_before;
     int ops;
     logic [31:0] identity;
+    int idle_cycles;
+    int worst_cycles;
+    int cycles;
 
     enable_ingest();
     apb_read(ADDR_ID, identity);
@@ -2147,7 +2161,28 @@ module tmu_tb;
     join
     ops = postings_accepted + headers_accepted - accepted_before;
     $display("FIGURE ops_per_kcycle %0d", (ops * 1000 + window_cycles / 2) / window_cycles);
+
+    // bank 0 debug reads under traffic and then idle; the hold-off serves one within two apb cycles of
+    // the idle time, plus one for the crossing
+    worst_cycles = 0;
+    for (int read = 0; read < 12; read++) begin
+      bank_zero_debug_read(read % 2 == 0 ? DEBUG_POSTED : DEBUG_UNEXPECTED, $urandom_range(ENTRIES - 1), cycles);
+      if (cycles > worst_cycles) begin
+        worst_cycles = cycles;
+      end
+    end
     drain_traffic();
+    idle_cycles = 0;
+    for (int read = 0; read < 2; read++) begin
+      bank_zero_debug_read(read == 0 ? DEBUG_POSTED : DEBUG_UNEXPECTED, $urandom_range(ENTRIES - 1), cycles);
+      if (cycles > idle_cycles) begin
+        idle_cycles = cycles;
+      end
+    end
+    note($sformatf("bank 0 debug reads: idle %0d apb cycles, worst %0d under traffic", idle_cycles, worst_cycles));
+    if (worst_cycles > idle_cycles + 3) begin
+      fail($sformatf("bank 0 debug read under traffic took %0d apb cycles, idle %0d", worst_cycles, idle_cycles));
+    end
     check_touched_counters(24);
     check_statistics(1);
   endtask
