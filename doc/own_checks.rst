@@ -172,9 +172,10 @@ Development inputs
 Before the final files exist, ``scripts/own_checks_dev.sh`` builds stand-ins
 under ``build/checks/dev`` from each level's placed database. It builds a
 clock tree, repairs hold at the bank, and writes the netlist, a SPEF estimated
-from placement and the database. The top's hold is not repaired, because its
-timing view of the bank asks for hold times that only the flat netlist
-resolves, so the stand-ins fail the timing checks. The checks read them when
+from placement and the database. The top's hold is not repaired, because
+against the bank's timing view it reads hold violations of more than 1 ns at
+the bank inputs that the flat netlist does not show. The stand-ins therefore
+fail the timing checks. The checks read them when
 ``CHECK_INPUTS`` is set to ``build/checks/dev``, write their tables to
 ``build/checks/dev/checks`` and name the inputs on their result line. The make
 targets always set ``CHECK_INPUTS`` to ``build`` and name every corner and

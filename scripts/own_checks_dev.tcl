@@ -36,7 +36,8 @@ set_wire_estimates
 set_dont_use $kit_dont_use
 estimate_parasitics -placement
 report_worst_slack -min
-# the top's timing view of the bank asks for hold times that only the flat netlist resolves
+# against the bank's timing view the top reads hold misses of over 1 ns at the bank inputs that flat timing
+# does not show, so the top is left unrepaired
 if {$::env(HOLD_MARGIN) ne ""} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
