@@ -27,7 +27,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
-  synth-top floorplan-top scan-top place-top images cts-bank route-bank final-bank views-bank cts-top route-top final-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
+  synth-top floorplan-top scan-top place-top images images-final cts-bank route-bank final-bank views-bank cts-top route-top final-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
   check-floorplan-top ci clean-flow scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
 
 all: place
@@ -55,6 +55,7 @@ final-top: $(TOP)/final.odb
 final: final-bank views-bank final-top
 
 images: $(BANK)/placed.png $(TOP)/placed.png
+images-final: $(BANK)/final.png $(TOP)/final.png
 
 # liberty unpacked for yosys and abc
 LIB_DIR := build/flow/lib
@@ -113,15 +114,19 @@ $(EARLY)/tmu_bank_TT.lib $(EARLY)/tmu_bank_FF.lib: $(EARLY)/tmu_bank_%.lib: $(BA
 	ABSTRACT_STAGE=placed CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(EARLY)/abstract_$*.log
 
 $(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl flow/tmu_bank/cts.tcl))
-$(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/cts.hash flow/route.tcl flow/tmu_bank/route.tcl))
+$(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route.tcl flow/tmu_bank/route.tcl))
+$(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(BANK)/final.hash,$(BANK)/routed.hash flow/final.tcl flow/gds.sh))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
 
 $(BANK)/cts.odb: $(BANK)/cts.hash | $(BANK)/stitched.odb
 	CORNERS="SS FF" $(OPENROAD) flow/tmu_bank/cts.tcl 2>&1 | tee $(BANK)/cts.log
 
-$(BANK)/routed.odb: $(BANK)/routed.hash | $(BANK)/cts.odb
-	BLOCK=tmu_bank CORNERS="SS FF" $(OPENROAD) flow/route.tcl 2>&1 | tee $(BANK)/route.log
+$(BANK)/global_route.odb: $(BANK)/global_route.hash | $(BANK)/cts.odb
+	BLOCK=tmu_bank CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BANK)/global_route.log
+
+$(BANK)/routed.odb: $(BANK)/routed.hash | $(BANK)/global_route.odb
+	BLOCK=tmu_bank $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BANK)/detail_route.log
 
 $(BANK)/final.odb $(BANK)/final.v $(BANK)/final.spef $(BANK)/final.gds &: $(BANK)/final.hash | $(BANK)/routed.odb
 	BLOCK=tmu_bank $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/final.log
@@ -155,14 +160,18 @@ $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 	$(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
 
 $(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash flow/lib/clock.tcl flow/tmu_top/cts.tcl))
-$(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/cts.hash flow/route.tcl flow/tmu_top/route.tcl))
+$(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.tcl flow/tmu_top/route.tcl))
+$(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(TOP)/final.hash,$(TOP)/routed.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb
 	CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
-$(TOP)/routed.odb: $(TOP)/routed.hash | $(TOP)/cts.odb
-	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/route.log
+$(TOP)/global_route.odb: $(TOP)/global_route.hash | $(TOP)/cts.odb
+	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
+
+$(TOP)/routed.odb: $(TOP)/routed.hash | $(TOP)/global_route.odb
+	BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/routed.odb $(BANK)/final.gds
 	BLOCK=tmu_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
@@ -173,6 +182,11 @@ $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/fin
 %/placed.png: %/placed.odb flow/lib/image.tcl
 	BLOCK=$(notdir $*) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/flow \
 	  openroad -exit -no_init flow/lib/image.tcl > $*/image.log 2>&1
+	convert $@ -resize 600x -colors 48 PNG8:$@
+
+%/final.png: %/final.odb flow/lib/image.tcl
+	BLOCK=$(notdir $*) STAGE=final QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/build/flow \
+	  openroad -exit -no_init flow/lib/image.tcl > $*/image_final.log 2>&1
 	convert $@ -resize 600x -colors 48 PNG8:$@
 
 # checks

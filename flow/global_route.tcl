@@ -36,19 +36,3 @@ check_placement
 estimate_parasitics -global_routing
 report_stage $block_name global_route
 save_stage $block_name global_route
-
-# detailed route
-detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file build/$block_name/reports/antennas.rpt
-
-# fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-global_connect
-check_placement
-
-save_stage $block_name routed
