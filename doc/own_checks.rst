@@ -105,8 +105,8 @@ Clock targets
 For every register clock pin the latest arrival of its active edge is taken,
 with the late derate of the SDC. Skew is the latest minus the earliest of
 these arrivals in one domain, and insertion is the latest. Clock gates are
-not sinks and are left out. SRAM clock pins are listed separately per domain
-and are not held to a limit. A table is printed for each corner and written
+not sinks and are left out. Every SRAM clock pin, read and write, is listed
+separately with its latency and is not held to a limit. A table is printed for each corner and written
 to ``build/checks/clock_targets.txt``.
 
 SLVT share and flat utilization
