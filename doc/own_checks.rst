@@ -84,6 +84,8 @@ The worst and total negative slack of setup and hold are reported per
 capture clock group at each corner and mode into
 ``build/checks/flat_timing.txt``. The groups are ``core_clk``, ``hif_clk``,
 ``pkt_clk`` and ``apb_clk`` in functional mode and ``scan_clk`` in shift mode.
+A row ``all`` covers every path group together, so a path moved into a group
+of its own is still held to zero.
 Note that a hold path inside a bank can read 4 to 6 ps worse flat than in the
 bank alone, because the flat run sees the top's clock tree ahead of the bank's
 own. The flat figure is the one held to zero.
