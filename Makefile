@@ -140,9 +140,11 @@ $(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)
 
 # top
 $(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(BANK)/abstract.hash))
+# the top is placed on the bank's early views and clocked and routed on its final ones
 BANK_VIEWS := $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
+EARLY_VIEWS := $(EARLY)/tmu_bank.lef $(foreach corner,SS TT FF,$(EARLY)/tmu_bank_$(corner).lib)
 
-$(eval $(call stamp,$(TOP)/floorplan.hash,$(TOP)/synth.hash $(FLOW_LIB) $(TOP_SDC) $(BANK_VIEWS) \
+$(eval $(call stamp,$(TOP)/floorplan.hash,$(TOP)/synth.hash $(FLOW_LIB) $(TOP_SDC) $(EARLY_VIEWS) \
   flow/tmu_top/setup.tcl flow/tmu_top/floorplan.tcl flow/tmu_top/pdn.tcl))
 $(eval $(call stamp,$(TOP)/scan.hash,$(TOP)/floorplan.hash flow/scan_swap.tcl))
 $(eval $(call stamp,$(TOP)/placed.hash,$(TOP)/scan.hash flow/tmu_top/place.tcl))
@@ -151,15 +153,15 @@ $(TOP)/synth.v: $(TOP)/synth.hash | $(LIBS) $(EARLY)/tmu_bank_SS.lib $(EARLY)/tm
 	RTL_FILES="$(TOP_SYNTH_RTL)" $(YOSYS) flow/tmu_top/synth.tcl -l $(TOP)/synth.log
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash | $(TOP)/synth.v
-	$(OPENROAD) flow/tmu_top/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
+	BANK_VIEWS=$(EARLY) $(OPENROAD) flow/tmu_top/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
 
 $(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP)/floorplan.odb
-	BLOCK=tmu_top $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(TOP)/scan.log
+	BANK_VIEWS=$(EARLY) BLOCK=tmu_top $(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(TOP)/scan.log
 
 $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
-	$(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
+	BANK_VIEWS=$(EARLY) $(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
 
-$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash flow/lib/clock.tcl flow/tmu_top/cts.tcl))
+$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(BANK_VIEWS) flow/lib/clock.tcl flow/tmu_top/cts.tcl))
 $(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(TOP)/final.hash,$(TOP)/routed.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash))
@@ -226,7 +228,7 @@ $(BANK)/stitched.odb: $(BANK)/stitched.hash | $(BANK)/placed.odb
 	BLOCK=tmu_bank $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BANK)/stitch.log
 
 $(TOP)/stitched.odb: $(TOP)/stitched.hash | $(TOP)/placed.odb $(BANK)/stitched.odb
-	BLOCK=tmu_top $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/stitch.log
+	BANK_VIEWS=$(EARLY) BLOCK=tmu_top $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/stitch.log
 
 scan-sim: $(BANK)/stitched.odb $(TOP)/stitched.odb
 	bash scripts/scan_shift_sim/run.sh tmu_bank

@@ -27,6 +27,9 @@ foreach flop [concat $stage_west $stage_east] {
 
 # scan_en keeps its own net until the scan stage builds its tree with the chains
 set_dont_touch [get_nets scan_en]
+
+# a buffer at every switching port, so that the neighbour sees one known load and drive
+buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
