@@ -1330,11 +1330,6 @@ module tmu_tb;
     apb_write(ADDR_DEBUG_SELECT, 32'h0001_02C4, 4'b0110);
     apb_check(ADDR_DEBUG_SELECT);
 
-    // a byte address inside a register is unmapped
-    apb_check(ADDR_CTRL + 12'h2);
-    apb_check(ADDR_STAT_BASE + 12'h1);
-    apb_check(ADDR_COUNTER_INDEX + 12'h3);
-    apb_check(ADDR_DEBUG_DATA + 12'h6);
     apb_write(ADDR_DEBUG_SELECT, 32'h0007_0300);
     apb_check(ADDR_DEBUG_SELECT);
     apb_check(ADDR_DEBUG_DATA + 12'h8);
@@ -1396,6 +1391,13 @@ module tmu_tb;
     apb_check(ADDR_COUNTER_DATA);
     apb_check(ADDR_STATUS);
     check_statistics(1);
+
+    // a byte address inside a register is unmapped
+    apb_check(ADDR_CTRL + 12'h2);
+    apb_check(ADDR_STAT_BASE + 12'h1);
+    apb_check(ADDR_STAT_BASE + 12'(4 * STAT_MATCHES) + 12'h2);
+    apb_check(ADDR_COUNTER_INDEX + 12'h3);
+    apb_check(ADDR_DEBUG_DATA + 12'h6);
 
     // stats_clear leaves ingest_en and reads as 0
     apb_write(ADDR_CTRL, 32'h3);
