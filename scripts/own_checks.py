@@ -40,7 +40,7 @@ class CheckError(Exception):
 
 
 def run_sessions(tool, script, sessions, work):
-    """Each session is (label, extra environment); its rows land in work/label.tsv."""
+    """Each session is a label and its extra environment, and its rows land in work/label.tsv."""
     os.makedirs(work, exist_ok=True)
 
     def one(session):

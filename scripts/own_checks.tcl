@@ -139,7 +139,7 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-# worst slack and total negative slack of a set of paths, in ps; the worst is empty without a path
+# worst and total negative slack of a set of paths in ps, a dash where there is no path
 proc slack_summary {arguments} {
   set worst [find_timing_paths {*}$arguments -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {![llength $worst]} {

@@ -12,7 +12,7 @@ fault="python3 scripts/own_checks_fault.py"
 export THREADS_CHECKS=1
 labels=()
 
-# a case runs its check in the background; its log and exit code are read at the end
+# a case runs its check in the background, and its log and exit code are read at the end
 run() {
   local label=$1
   local check=$2
@@ -27,7 +27,7 @@ run() {
   ( "$@" > $work/$label.log 2>&1; echo $? > $work/$label.code ) &
 }
 
-# the sta checks need one corner and mode to show their miss; such a run never passes
+# the sta checks need one corner and mode to show their miss, and such a run never passes
 one_corner() {
   env CHECK_CORNERS=SS CHECK_MODES=func "$@"
 }
