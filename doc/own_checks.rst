@@ -34,7 +34,8 @@ The flat design is linked in OpenSTA from both netlists, so every bank copy is
 a module instance and never a black box. The number of copies must equal
 ``NUM_BANKS`` in ``rtl/tmu_pkg.sv``. The top's SPEF is read first and the bank's
 SPEF once per copy with ``read_spef -path``. A driver that has loads but no
-parasitics stops the run. ``::clock_tree_built`` is set before the SDC is
+parasitics stops the run, and so does a driver whose parasitics miss some of
+its loads. ``::clock_tree_built`` is set before the SDC is
 read, so the port budgets are placed at the mean clock arrival of the built
 tree, and every clock is propagated. Each corner (SS, TT, FF) and mode runs in
 its own session, with the kit Liberty of that corner and the macros' Liberty
