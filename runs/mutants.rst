@@ -79,4 +79,6 @@ both::
 
 Run: ``signoff run signoff/tmu_top.toml --only lock,design,bench,mutants -j 4``
 at 413de47, which passes with 30 of 30 and 20 of 20 caught and one control
-mutant proved equivalent. The main bench alone catches 90% of each draw.
+mutant proved equivalent. The main bench alone catches 90% of each draw. The
+same run at 281dbb7, with debug reads added to the main bench's workload run,
+gives the same result.

@@ -14,3 +14,9 @@ place_bank_caps,tmu_bank,1d201d1,global placement,34.1,0,,,,,bank_place.rst
 place_top_function_tree,tmu_top,3ab66d3,global placement,-193.1,-193.1,,,,,hif_port_path.rst
 place_top_tree,tmu_top,36714ca,global placement,-32.4,-32.4,,,,,hif_port_path.rst
 place_top_select,tmu_top,1d201d1,global placement,-26.8,-26.8,,,,,top_place.rst
+coverage_top_first,tmu_top,e4c9af3,coverage,,,,,,,coverage.rst
+coverage_bank_first,tmu_bank,e4c9af3,coverage,,,,,,,coverage.rst
+mutants_survivors_answered,tmu_top,413de47,mutants,,,,,,,mutants.rst
+mutants_top,tmu_top,281dbb7,mutants,,,,,,,mutants.rst
+coverage_top,tmu_top,ad0acdf,coverage,,,,,,,coverage.rst
+coverage_bank,tmu_bank,ad0acdf,coverage,,,,,,,coverage.rst
