@@ -80,8 +80,8 @@ New tests
    * - extra ``test=resets``
      - two pkt resets 1 to 8 pkt cycles apart and two core resets 1 to 12 core
        cycles apart, so that the second lands in ``RELEASE`` or ``SETTLE`` of
-       the first clear handshake at both ends of all three crossings; the pkt
-       ports must open again after each pair and traffic must flow afterwards
+       the first clear handshake at both ends of all three crossings. The pkt
+       ports must open again after each pair, and traffic must flow afterwards.
    * - extra ``test=pkt_rate +pkt_ns=0.4``
      - resets with commands held in the DMA FIFO and traffic, with the pkt
        clock 2.5 times as fast as the core clock

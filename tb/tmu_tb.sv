@@ -2164,8 +2164,8 @@ module tmu_tb;
     ops = postings_accepted + headers_accepted - accepted_before;
     $display("FIGURE ops_per_kcycle %0d", (ops * 1000 + window_cycles / 2) / window_cycles);
 
-    // bank 0 debug reads under traffic and then idle; the hold-off serves one within two apb cycles of
-    // the idle time, plus one for the crossing
+    // bank 0 debug reads under traffic, then idle. The hold-off serves one within two apb cycles of the
+    // idle time, plus one for the crossing.
     worst_cycles = 0;
     for (int read = 0; read < 12; read++) begin
       bank_zero_debug_read(read % 2 == 0 ? DEBUG_POSTED : DEBUG_UNEXPECTED, $urandom_range(ENTRIES - 1), cycles);
