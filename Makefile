@@ -195,8 +195,8 @@ $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/fin
 SIGNOFF_CORES ?= 6
 
 test:
-	signoff run signoff/tmu_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
-	signoff run signoff/tmu_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run signoff/tmu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/tmu_bank.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES)
 
 model:
 	$(MAKE) -C model/murphi all
