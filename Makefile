@@ -27,7 +27,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
-  synth-top floorplan-top scan-top place-top images images-final cts-bank route-bank final-bank views-bank cts-top route-top final-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
+  synth-top floorplan-top scan-top place-top images images-final cts-bank route-bank final-bank views-bank cts-top route-top final-top views-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
   check-floorplan-top ci clean-flow scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
 
 all: place
@@ -52,7 +52,9 @@ cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/routed.odb
 final-top: $(TOP)/final.odb
 
-final: final-bank views-bank final-top
+views-top: $(TOP_VIEWS)
+
+final: final-bank views-bank final-top views-top
 
 images: $(BANK)/placed.png $(TOP)/placed.png
 images-final: $(BANK)/final.png $(TOP)/final.png
@@ -179,6 +181,19 @@ $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/fin
 	BLOCK=tmu_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
 	flow/gds.sh tmu_top $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef) \
 	  $(BANK)/tmu_bank.lef $(BANK)/final.gds 2>&1 | tee $(TOP)/gds.log
+
+$(eval $(call stamp,$(TOP)/views.hash,$(TOP)/final.hash constraints/tmu_top.shift.sdc flow/tmu_top/views.tcl))
+TOP_VIEWS := $(TOP)/views/tmu_top.lef $(foreach corner,SS TT FF,$(TOP)/views/tmu_top_$(corner).lib) \
+  $(TOP)/views/tmu_top.func.sdc $(TOP)/views/tmu_top.shift.sdc
+
+$(TOP)/views/tmu_top.lef $(TOP)/views/tmu_top_SS.lib $(TOP)/views/tmu_top.func.sdc &: $(TOP)/views.hash | $(TOP)/final.odb
+	CORNER=SS $(OPENROAD) flow/tmu_top/views.tcl 2>&1 | tee $(TOP)/views_SS.log
+
+$(TOP)/views/tmu_top_TT.lib $(TOP)/views/tmu_top_FF.lib: $(TOP)/views/tmu_top_%.lib: $(TOP)/views.hash | $(TOP)/final.odb
+	CORNER=$* $(OPENROAD) flow/tmu_top/views.tcl 2>&1 | tee $(TOP)/views_$*.log
+
+$(TOP)/views/tmu_top.shift.sdc: $(TOP)/views.hash | $(TOP)/final.odb
+	TOP_SDC=constraints/tmu_top.shift.sdc MODE=shift CORNER=SS $(OPENROAD) flow/tmu_top/views.tcl 2>&1 | tee $(TOP)/views_shift.log
 
 # layout pictures
 %/placed.png: %/placed.odb flow/lib/image.tcl
