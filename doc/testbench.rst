@@ -209,6 +209,38 @@ Runs
      - As above.
      - R1, R14
 
+Extra bench
+~~~~~~~~~~~
+
+A second bench, ``tests/extra/tmu_extra_tb.sv``, runs beside the main one
+under the mutants and coverage checks. It drives the same ports with the same
+reference model and adds cases that the main runs cannot reach in their time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Drives and checks
+   * - ``stores``
+     - Store contents and next pointers after long sequences of inserts and
+       matches, read back by debug reads.
+   * - ``latency``
+     - 36 meeting cases of flagged and unflagged responses at 8 cycles, and
+       matches at entries 2 to 4 of a list, alone and with a second request
+       to the same bank right behind, which must reach the DMA FIFO on the
+       same edge both times.
+   * - ``resets``
+     - Held commands across resets, and pairs of pkt resets 1 to 8 cycles
+       apart and core resets 1 to 12 cycles apart, so that the second lands
+       inside the first one's clear handshake. The ports must reopen and
+       traffic must flow afterwards.
+   * - ``window``
+     - The reorder-buffer window at its edges.
+   * - ``pkt_rate``
+     - The held-command resets and traffic with pkt_clk 2.5 times as fast as
+       core_clk (``+pkt_ns=0.4``), where a clear that ends one cycle late shows.
+
 Results
 -------
 
