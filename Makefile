@@ -120,6 +120,18 @@ $(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(BANK)/final.hash,$(BANK)/routed.hash flow/final.tcl flow/gds.sh))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
+$(eval $(call stamp,$(BANK)/clock_views.hash,$(BANK)/global_route.hash flow/tmu_bank/abstract.tcl))
+CLOCK_VIEWS := $(BANK)/clock/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/clock/tmu_bank_$(corner).lib)
+
+# views of the bank with its tree built, from the global route, so that the top's tree can start
+# while the bank is in detailed routing
+$(BANK)/clock/tmu_bank.lef $(BANK)/clock/tmu_bank_SS.lib &: $(BANK)/clock_views.hash | $(BANK)/global_route.odb
+	@mkdir -p $(BANK)/clock
+	ABSTRACT_STAGE=global_route CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/clock/abstract_SS.log
+
+$(BANK)/clock/tmu_bank_TT.lib $(BANK)/clock/tmu_bank_FF.lib: $(BANK)/clock/tmu_bank_%.lib: $(BANK)/clock_views.hash | $(BANK)/global_route.odb
+	@mkdir -p $(BANK)/clock
+	ABSTRACT_STAGE=global_route CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/clock/abstract_$*.log
 
 $(BANK)/cts.odb: $(BANK)/cts.hash | $(BANK)/stitched.odb
 	CORNERS="SS FF" $(OPENROAD) flow/tmu_bank/cts.tcl 2>&1 | tee $(BANK)/cts.log
@@ -142,7 +154,8 @@ $(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)
 
 # top
 $(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(BANK)/abstract.hash))
-# the top is placed on the bank's early views and clocked and routed on its final ones
+# the top is placed on the bank's early views, clocked and routed on its clock views, and finished
+# and signed off on its final ones
 BANK_VIEWS := $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
 EARLY_VIEWS := $(EARLY)/tmu_bank.lef $(foreach corner,SS TT FF,$(EARLY)/tmu_bank_$(corner).lib)
 
@@ -163,19 +176,19 @@ $(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP)/floorplan.odb
 $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 	BANK_VIEWS=$(EARLY) $(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
 
-$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(BANK_VIEWS) flow/lib/clock.tcl flow/tmu_top/cts.tcl))
+$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(CLOCK_VIEWS) flow/lib/clock.tcl flow/tmu_top/cts.tcl))
 $(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
-$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/routed.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash))
+$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/routed.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb
-	CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
+	BANK_VIEWS=$(BANK)/clock CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
 $(TOP)/global_route.odb: $(TOP)/global_route.hash | $(TOP)/cts.odb
-	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
+	BANK_VIEWS=$(BANK)/clock BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
 
 $(TOP)/routed.odb: $(TOP)/routed.hash | $(TOP)/global_route.odb
-	BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
+	BANK_VIEWS=$(BANK)/clock BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/routed.odb $(BANK)/final.gds
 	BLOCK=tmu_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
