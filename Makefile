@@ -153,7 +153,7 @@ $(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)
 	CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_$*.log
 
 # top
-$(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(BANK)/abstract.hash))
+$(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(EARLY)/tmu_bank_SS.lib))
 # the top is placed on the bank's early views, clocked and routed on its clock views, and finished
 # and signed off on its final ones
 BANK_VIEWS := $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
