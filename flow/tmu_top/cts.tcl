@@ -30,22 +30,32 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # hif_clk and core_clk share edges and their registers talk in one cycle, so the earlier tree is
-# delayed at its root until the two mean arrivals at the slow corner lie within 10 ps
+# delayed at its root by a chain of delay cells until the mean arrivals at SS lie within 10 ps
 set block [ord::get_db_block]
-for {set step 0} {$step < 12} {incr step} {
+set step 0
+set per_cell 0.0
+for {set round 0} {$round < 8} {incr round} {
   set core_mean [mean_clock_arrival core_clk SS]
   set hif_mean [mean_clock_arrival hif_clk SS]
+  set gap [expr {abs($core_mean - $hif_mean)}]
   puts [format "mean arrival at SS: core_clk %.1f ps, hif_clk %.1f ps" $core_mean $hif_mean]
-  if {abs($core_mean - $hif_mean) <= 10.0} {
+  if {$gap <= 10.0} {
     break
   }
   set early [expr {$core_mean < $hif_mean ? "core" : "hif"}]
-  set mux [$block findInst u_clock_reset.u_${early}_clock_mux.u_cell]
-  set root [[$mux findITerm Y] getNet]
-  insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name ${early}_clock_delay_$step -net_name ${early}_clock_delay_net_$step
+  set count [expr {$per_cell > 0.0 ? max(1, int($gap / $per_cell)) : 1}]
+  set before [expr {min($core_mean, $hif_mean)}]
+  for {set cell 0} {$cell < $count} {incr cell} {
+    set mux [$block findInst u_clock_reset.u_${early}_clock_mux.u_cell]
+    set root [[$mux findITerm Y] getNet]
+    insert_buffer -net [$root getName] -buffer_cell HB4xp67_ASAP7_75t_L \
+      -buffer_name ${early}_clock_delay_$step -net_name ${early}_clock_delay_net_$step
+    incr step
+  }
   detailed_placement
   estimate_parasitics -placement
+  set after [mean_clock_arrival ${early}_clk SS]
+  set per_cell [expr {($after - $before) / $count}]
 }
 
 repair_design
