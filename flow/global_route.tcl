@@ -7,9 +7,14 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 set_wire_estimates
 set_dont_use $kit_dont_use
-lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
+if {[info exists layer_adjustments]} {
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
+}
 
 # global route, then repair on its parasitics
 pin_access
