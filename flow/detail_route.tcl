@@ -8,10 +8,10 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 
 # detailed route
 detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 24 -verbose 1
 if {[repair_antennas]} {
   detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 24 -verbose 1
 }
 check_antennas -report_file build/$block_name/reports/antennas.rpt
 

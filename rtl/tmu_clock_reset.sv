@@ -127,9 +127,10 @@ module tmu_clock_reset (
 
   assign rob_rst_n = test_mode ? (rst_core_n && rst_hif_n) : rob_reset_held;
 
-  // the multicycle exception rests on this
+  // the multicycle exception rests on this; it is not checked while a port reset is low, because the
+  // edge-phase flops start from any value at power-up and settle only under reset
   rob_reset_on_hif_edges : assert property (
-    @(posedge core_clk_int) disable iff (test_mode)
+    @(posedge core_clk_int) disable iff (test_mode || !rst_core_n || !rst_hif_n)
     $changed(rob_reset_held) |-> $past(hif_edge_next)
   );
 

@@ -2,9 +2,12 @@ include = "signoff/tmu_bank.limits.toml"
 design = "designs/tmu_bank.json"
 patience = 2
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/tmu_bank/synth.v"
-odb = "build/tmu_bank/final.odb"
+odb = "build/tmu_bank/$stage.odb"
 gds = "build/tmu_bank/final.gds"
 
 [[mode]]

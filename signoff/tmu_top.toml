@@ -5,10 +5,11 @@ related_clocks = [["core_clk", "hif_clk"]]
 
 [vars]
 bank_views = "build/tmu_bank"
+stage = "final"
 
 [files]
 synth = "build/tmu_top/synth.v"
-odb = "build/tmu_top/final.odb"
+odb = "build/tmu_top/$stage.odb"
 gds = "build/tmu_top/final.gds"
 
 [[mode]]
