@@ -8,7 +8,7 @@ read_cells SS [concat [kit_macro_liberty $macros] $blocks]
 read_slang -D SYNTHESIS --ignore-assertions --top tmu_top {*}$::env(RTL_FILES)
 hierarchy -check -top tmu_top
 
-synth -top tmu_top -flatten -noabc -run :fine \
+synth -top tmu_top -flatten -noabc -nofsm -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top tmu_top -noabc -run fine: \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
