@@ -53,6 +53,55 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the scan chain across the change from the apb tree to the hif tree in the shared last chain"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pstrb[3]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "hif_post_data[2]", "hif_post_data[3]", "hif_post_data[4]", "hif_post_data[5]"]
+reason = "apb_pprot is not checked, no writable register field lies under apb_pstrb[3] or these apb_pwdata bits, and posting flag bits 5:2 are reserved and replaced by the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hdr_fifo.u_read_sync.g_bit[*].u_sync.data_in", "u_hdr_fifo.u_write_sync.g_bit[*].u_sync.data_in", "u_dma_fifo.u_read_sync.g_bit[*].u_sync.data_in", "u_dma_fifo.u_write_sync.g_bit[*].u_sync.data_in", "u_token.u_read_sync.g_bit[*].u_sync.data_in", "u_token.u_write_sync.g_bit[*].u_sync.data_in"]
+reason = "Gray read and write pointers of the header, DMA and token FIFOs, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["access_req", "access_ack"]
+reason = "four-phase request and acknowledge levels of the APB bridge, each side taking the other's level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hdr_fifo.core_request", "u_hdr_fifo.pkt_request", "u_hdr_fifo.pkt_acknowledge", "u_dma_fifo.core_request", "u_dma_fifo.pkt_request", "u_dma_fifo.pkt_acknowledge", "u_token.core_request", "u_token.pkt_request", "u_token.pkt_acknowledge"]
+reason = "four-phase clear request and acknowledge levels between the core and pkt sides of the header, DMA and token FIFOs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_hif_n", "rst_pkt_n", "rst_apb_n"]
+to = ["u_clock_reset.u_core_reset_sync.first_stage", "u_clock_reset.u_hif_reset_sync.first_stage", "u_clock_reset.u_pkt_reset_sync.first_stage", "u_clock_reset.u_apb_reset_sync.first_stage"]
+reason = "each port reset is asynchronous and enters only the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_write", "access_address", "access_wdata", "access_strb"]
+reason = "the APB bridge holds the write flag, address, data and strobes steady while access_req is high, and the core uses them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata", "access_error"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "the core holds read data and error steady while access_ack is high, and the APB bridge takes them only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_token.slots"]
+to = ["u_counters.token_head_index", "u_counters.token_spare_index"]
+reason = "the token FIFO is a flop array written on pkt_clk and read by the core only below its synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_passthru.stage_west[569]"]
+to = ["scan_out"]
+reason = "scan_en is held low in functional mode, so this scan_out pin only shows the chain end flop and carries no functional data"
+
 # functional ports toggle during shift and take the south edge's scan budget
 [[timing.port]]
 name = ["hif_*", "pt_*", "hdr_*", "dma_*", "apb_*", "rst_*"]
