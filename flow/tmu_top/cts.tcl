@@ -30,33 +30,42 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # hif_clk and core_clk share edges and their registers talk in one cycle, so the earlier tree is
-# delayed at its root by a chain of delay cells until the mean arrivals at SS lie within 10 ps
-set block [ord::get_db_block]
-set step 0
-set per_cell 0.0
-for {set round 0} {$round < 8} {incr round} {
-  set core_mean [mean_clock_arrival core_clk SS]
-  set hif_mean [mean_clock_arrival hif_clk SS]
-  set gap [expr {abs($core_mean - $hif_mean)}]
-  puts [format "mean arrival at SS: core_clk %.1f ps, hif_clk %.1f ps" $core_mean $hif_mean]
-  if {$gap <= 10.0} {
-    break
-  }
-  set early [expr {$core_mean < $hif_mean ? "core" : "hif"}]
-  set count [expr {$per_cell > 0.0 ? max(1, int($gap / $per_cell)) : 1}]
-  set before [expr {min($core_mean, $hif_mean)}]
-  for {set cell 0} {$cell < $count} {incr cell} {
-    set mux [$block findInst u_clock_reset.u_${early}_clock_mux.u_cell]
-    set root [[$mux findITerm Y] getNet]
-    insert_buffer -net [$root getName] -buffer_cell HB4xp67_ASAP7_75t_L \
-      -buffer_name ${early}_clock_delay_$step -net_name ${early}_clock_delay_net_$step
-    incr step
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set after [mean_clock_arrival ${early}_clk SS]
-  set per_cell [expr {($after - $before) / $count}]
+# delayed at its root, first by delay cells sized from the first one's delay, then by buffers,
+# until the mean arrivals at SS lie within 10 ps
+proc clock_gap {} {
+  return [expr {[mean_clock_arrival core_clk SS] - [mean_clock_arrival hif_clk SS]}]
 }
+
+proc delay_clock_root {clock cell step} {
+  set mux [[ord::get_db_block] findInst u_clock_reset.u_${clock}_clock_mux.u_cell]
+  set root [[$mux findITerm Y] getNet]
+  insert_buffer -net [$root getName] -buffer_cell $cell \
+    -buffer_name ${clock}_clock_delay_$step -net_name ${clock}_clock_delay_net_$step
+}
+
+set gap [clock_gap]
+set early [expr {$gap < 0 ? "core" : "hif"}]
+set sign [expr {$gap < 0 ? -1.0 : 1.0}]
+set step 0
+foreach cell {HB4xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+  set per_cell 0.0
+  for {set round 0} {$round < 6} {incr round} {
+    set remaining [expr {$sign * [clock_gap]}]
+    puts [format "core_clk ahead of hif_clk by %.1f ps at SS" [expr {-$sign * $remaining}]]
+    set count [expr {$per_cell > 0.0 ? int($remaining / $per_cell) : 1}]
+    if {$remaining <= 10.0 || $count < 1} {
+      break
+    }
+    for {set cell_index 0} {$cell_index < $count} {incr cell_index} {
+      delay_clock_root $early $cell $step
+      incr step
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set per_cell [expr {($remaining - $sign * [clock_gap]) / $count}]
+  }
+}
+puts [format "core_clk ahead of hif_clk by %.1f ps at SS after %d delay cells on %s_clk" [expr {-[clock_gap]}] $step $early]
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100

@@ -1,0 +1,87 @@
+Top clock tree and global route
+===============================
+
+tmu_top was taken from its stitched placement through the clock tree and
+repair at SS and FF, and into a global-route trial, on the bank's views from
+the bank's global route (run record *Clock trees* for the tree itself). The
+top did not reach detailed routing. The trial below is at RTL commit 1d201d1
+with the flow of commit 63c7774, whose synthesis still recoded the APB core
+state machine (see Logic checks).
+
+Global route
+------------
+
+With the layer reserves of ``flow/tmu_top/route.tcl`` (0.45 on M2, 0.30 on M3,
+0.20 on M4 and 0.10 above) FastRoute was still in its overflow passes after
+26 of 30 extra iterations and 40 minutes, and was stopped. A trial of two
+passes that allows congestion gave::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              470351        165868           35.26%            20 /  1 / 15822
+    M3              790936        230134           29.10%             1 /  9 / 15859
+    M4              666034        244665           36.73%            17 /  0 / 12275
+    M5              744268        132119           17.75%             0 / 10 / 9032
+    M6              574879        163595           28.46%            15 /  1 / 8505
+    M7              581985         26283            4.52%             0 /  7 / 2427
+    Total          3828453        962664           25.14%            53 / 28 / 63920
+
+Usage is low on every layer, so the overflow is local. Of the 60,306
+overflows that the congestion report lists, 39,693 lie over the south bank
+row, 15,160 over the north row and 5,452 in the band::
+
+    violation type: Horizontal congestion
+        srcs: net:pt_in_data[409] net:pt_in_data[432] net:pt_in_data[457] net:pt_in_data[514]
+        comment: capacity:0 usage:4 overflow:4
+        bbox = (11.9700, 57.5700) - (12.5400, 58.1400) on Layer -
+
+A bank obstructs M1 to M6, because it routes on M6 (run record *Bank clock
+tree and routing*), so the top has only M7, which is vertical, over a bank and
+no horizontal track at all. The pass-through and DMA pins were spread by
+``place_pins`` over 52 to 140 um of the west and east edges, while the band
+spans 89.6 to 118.5 um. About two thirds of the 576 ``pt_in_data`` and
+``pt_out_data`` pins therefore sit beside a bank row, 1.1 um from it, with no
+horizontal path into the band.
+
+Cause and next step
+-------------------
+
+The floorplan of the plan assumed banks that route on M2 to M5 and leave M6
+to the top. With the bank on M2 to M6 the floorplan needs a routing channel
+between each bank row and the west and east die edges, or every west and
+east pin within the band's span, and a taller band for the pass-through bus.
+Either grows the die beyond the outline that 52% starting utilization gives
+(specification, Outline at RTL freeze). The next floorplan keeps the band's
+edge span for the pass-through, header and DMA pins and adds edge channels
+sized from this report.
+
+Clock tree and repair
+---------------------
+
+After the tree and repair (5,841 hold buffers) the top holds 39,594 cells with
+5,602.5 um² of cell area, 69.8% of the core with the macros. Setup at SS with
+placement parasitics is met in every group (core_clk +22.3 ps, hif_clk
++9.3 ps, pkt_clk +14.9 ps).
+
+Logic checks
+------------
+
+``signoff run signoff/tmu_top.toml --only structure,crossings,equiv,rtl,macros``
+on the database after the tree (``-D stage=cts``) found:
+
+* equiv passes against the synthesized netlist.
+* rtl: 938 of 6,608 registers' next states differ from the RTL. Yosys had
+  recoded the two-bit state of ``tmu_apb_core`` into a wider code
+  (``u_apb_core.state[2]`` and ``state[3]`` have no partner), so every register
+  that the state feeds was left without a proof. Top synthesis now runs with
+  ``-nofsm``.
+* structure: 26 inputs are never read, among them ``apb_pprot`` and the
+  strobes and data bits above the narrow registers. They are listed under
+  ``[[allow]]`` with their reasons.
+* crossings: no ``[[crossing]]`` entry existed for the top. The entries were
+  written from the drafts that the run leaves.
+
+Not run
+-------
+
+Detailed routing, fill, GDS and every check after them were not run for the
+top in this pass.
