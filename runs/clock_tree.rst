@@ -5,7 +5,7 @@ The clock stage of both levels (``flow/tmu_bank/cts.tcl``,
 ``flow/tmu_top/cts.tcl``) builds the trees with LVT BUFx8 and BUFx12 at SS and
 FF together, with clock wires estimated on M5, and then repairs setup and hold
 with both corners loaded. The figures below are from those stages, with
-placement parasitics, at RTL commit 1d201d1 and flow commit 5bf9bd4. They are
+placement parasitics, at RTL commit 63c7774 and flow commit 5449fc6. They are
 estimates ahead of extraction.
 
 RAM clock pins
@@ -46,23 +46,30 @@ synthesized.
 Top
 ---
 
-The top's tree reaches the bank clock pins at about 293 ps at SS. The tree
+The top's tree reaches the bank clock pins at about 300 ps at SS. The tree
 builder balances the top's registers against each bank's insertion from its
-timing view (202 to 284 ps at SS), so core_clk reaches the top's registers at
-a mean of 628 ps, and the flops inside the banks at about 575 ps. hif_clk came
-out at a mean of 320 ps. The stage then delays the earlier of core_clk and
-hif_clk at its root with a chain of HB4xp67 delay cells, sized from the delay
-of the first one:
+timing view (about 200 to 285 ps at SS), so core_clk reaches the top's
+registers at a mean of 653 ps, and the flops inside the banks at about 590 ps.
+hif_clk came out about 330 ps earlier. The stage then delays the earlier of
+the two at its root, first with HB4xp67 delay cells sized from the delay of
+the first one, then with BUFx4, and never delays the other:
 
 .. code-block:: text
 
-    mean arrival at SS: core_clk 628.4 ps, hif_clk 320.3 ps
-    mean arrival at SS: core_clk 628.4 ps, hif_clk 387.2 ps
-    mean arrival at SS: core_clk 628.4 ps, hif_clk 570.2 ps
-    mean arrival at SS: core_clk 628.4 ps, hif_clk 633.0 ps
+    core_clk ahead of hif_clk by -329.5 ps at SS
+    core_clk ahead of hif_clk by -262.1 ps at SS
+    core_clk ahead of hif_clk by -80.2 ps at SS
+    core_clk ahead of hif_clk by -16.3 ps at SS
+    core_clk ahead of hif_clk by 9.4 ps at SS
+    core_clk ahead of hif_clk by 9.4 ps at SS after 6 delay cells on hif_clk
 
-Hold repair at the top inserted 5,841 buffers. Setup after repair, SS,
-placement parasitics:
+A first version of the loop delayed whichever clock was earlier in each
+round, overshot with a whole delay cell, and then delayed core_clk in turn
+(core_clk 725.5 ps, then 785.7 ps); it was stopped and replaced.
+
+Hold repair at the top inserted 6,272 buffers. After repair the top holds
+40,112 cells with 5,635.9 um² of cell area. Setup at SS with placement
+parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -71,20 +78,20 @@ placement parasitics:
    * - Clock
      - WNS (ps)
    * - core_clk
-     - +22.3
+     - +76.0
    * - hif_clk
-     - +9.3
+     - +8.3
    * - pkt_clk
-     - +14.9
+     - +20.4
    * - apb_clk
-     - +4,625.7
+     - +4,613.5
 
 Open
 ----
 
 The specification limits insertion to 350 ps. Flat, core_clk and hif_clk
-reach about 630 ps at SS, so the limit is missed by about 280 ps. The causes
-are a bank tree of about 280 ps, a top tree of about 290 ps to the bank pins
+reach about 650 ps at SS, so the limit is missed by about 300 ps. The causes
+are a bank tree of about 280 ps, a top tree of about 300 ps to the bank pins
 over a 291 x 208 um die from a root behind an AO22x1 clock mux, and the
 balancing of every top register to the banks' insertion. A trunk of its own
 to the three bank clock pins and a stronger cell at the clock mux are the

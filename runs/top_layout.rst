@@ -57,10 +57,13 @@ sized from this report.
 Clock tree and repair
 ---------------------
 
-After the tree and repair (5,841 hold buffers) the top holds 39,594 cells with
-5,602.5 um² of cell area, 69.8% of the core with the macros. Setup at SS with
-placement parasitics is met in every group (core_clk +22.3 ps, hif_clk
-+9.3 ps, pkt_clk +14.9 ps).
+The top was then resynthesized without state recoding, placed and stitched
+again, and taken through the tree once more (flow commit 5449fc6). After the
+tree and repair (6,272 hold buffers) it holds 40,112 cells with 5,635.9 um² of
+cell area, 69.8% of the core with the macros. Setup at SS with placement
+parasitics is met in every group (core_clk +76.0 ps, hif_clk +8.3 ps, pkt_clk
++20.4 ps). The global-route trial was not repeated on this netlist, whose
+pins and macros are placed as before.
 
 Logic checks
 ------------
@@ -79,6 +82,12 @@ on the database after the tree (``-D stage=cts``) found:
   ``[[allow]]`` with their reasons.
 * crossings: no ``[[crossing]]`` entry existed for the top. The entries were
   written from the drafts that the run leaves.
+
+On the resynthesized top after its tree (``-D stage=cts``), rtl, crossings,
+structure, equiv and macros each pass, and only their pending rows fail
+because nothing fails under them. The scan_out entry names the whole
+``u_passthru.stage_west`` bus, since the flop that ends the chain moved from
+bit 569 to bit 78 when the top was placed again.
 
 Not run
 -------

@@ -98,9 +98,9 @@ reason = "the token FIFO is a flop array written on pkt_clk and read by the core
 
 [[crossing]]
 scheme = "other"
-from = ["u_passthru.stage_west[569]"]
+from = ["u_passthru.stage_west"]
 to = ["scan_out"]
-reason = "scan_en is held low in functional mode, so this scan_out pin only shows the chain end flop and carries no functional data"
+reason = "scan_en is held low in functional mode, so a scan_out pin only shows the pass-through flop that ends its chain and carries no functional data"
 
 # functional ports toggle during shift and take the south edge's scan budget
 [[timing.port]]
