@@ -149,7 +149,9 @@ CI runs at every landing.
      - Flops and clock buffers start in LVT, clock wires are estimated on
        M5, and clock gates count in the insertion budget.
      - Flat skew and insertion script at every corner after the first tree
-     - planned
+     - script written and seen to fail on bad inputs, not run on final
+       files; after the first trees the bank's flops spread over 59 ps and
+       core_clk reaches about 650 ps at SS (run record *Clock trees*)
    * - R12
      - M
      - The next-pointer structure alone is about 9,200 cells, so a bank is
@@ -171,7 +173,9 @@ CI runs at every landing.
        top's SRAMs early is the option if the top alone grows.
      - Hold table script (corner, mode, domain pair, hold-buffer area per
        level and in total)
-     - planned
+     - script written and seen to fail on bad inputs, not run on final
+       files; hold buffers are 3.4% of the bank's cell area after global
+       route, 8.1% of the top's after its tree and 4.6% over both levels
    * - R14
      - M
      - One register per bank and four cycles per request give 0.613 to 0.702

@@ -298,6 +298,13 @@ the channel between them. The outline is therefore kept at a die of
 areas give a starting utilization of 50.3%. The banks are hardened at
 126.792 x 88.56 um.
 
+The first global route of the top did not route on this outline (run record
+*Top clock tree and global route*). The west and east pins lie beside bank
+rows that leave the top no horizontal track, so the outline must gain a
+routing channel between each bank row and those edges, or the band must hold
+every west and east pin. Either change grows the die beyond the 52% figure and
+is a floorplan change, not an RTL one.
+
 Banks, band and channel
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -393,13 +400,13 @@ Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7, and M8 and M9 carry power. A bank routes its
-signals on M2 to M5 and carries its grid on M1 and M2 rails with M5 straps,
-with its supply pins on M5. M6 and M7 over the banks belong to the top for
-the pass-through bus and the band wiring. If a bank does not route on M2 to
-M5 at global routing, it moves to M2 to M6, and the pass-through bus then runs
-along a wider band. The top grid uses M1 and M2 rails, M5 and M6 straps, M7,
+signals on M2 to M6, the fallback of the plan after a global route on M2 to M5
+overflowed (run record *Bank macro arrangement*). It carries its grid on M1 and
+M2 rails with M5 and M6 straps, and its supply pins are its M6 straps. Over a
+bank the top has M7 only, which is vertical, so no top wire crosses a bank
+from west to east. The top grid uses M1 and M2 rails, M5 and M6 straps, M7,
 and an M8 and M9 mesh whose feed points on M9 stand for the chip grid above
-the block.
+the block. It joins each bank from its M7 straps to the bank's M6 straps.
 
 Clocking
 --------

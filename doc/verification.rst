@@ -291,6 +291,11 @@ Status
 ------
 
 The message model and the throughput model have been run (see *Models* and
-the run record *Request queue depth*). None of the testbench runs and none of
-the own scripts above has been made on ``tmu_top`` yet. Results are recorded
-in ``runs/`` as they are made.
+the run record *Request queue depth*). Every testbench run passes, coverage is
+99.6% of lines and 98.5% of branches at the top and 100% at the bank, and the
+benches catch 30 of 30 mutants and 20 of 20 in control logic (run records
+*Coverage* and *Mutants*). The four-state reset simulation passes and its
+fault run fails (run record *Four-state reset simulation*). The scan shift
+simulation has been run on the stitched netlists of both levels. The own
+post-route checks of *Own checks* are written and fail on their bad inputs,
+but have not run on final files, because neither level is routed yet.

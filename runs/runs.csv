@@ -20,3 +20,12 @@ mutants_survivors_answered,tmu_top,413de47,mutants,,,,,,,mutants.rst
 mutants_top,tmu_top,281dbb7,mutants,,,,,,,mutants.rst
 coverage_top,tmu_top,ad0acdf,coverage,,,,,,,coverage.rst
 coverage_bank,tmu_bank,ad0acdf,coverage,,,,,,,coverage.rst
+place_bank_ports,tmu_bank,63c7774,placement,23.2,0,,,,4540,bank_layout.rst
+cts_bank,tmu_bank,63c7774,clock tree,5.3,0,,,,5284,clock_tree.rst
+grt_bank_flat,tmu_bank,63c7774,global route,7.2,0,,0,,,bank_layout.rst
+drt_bank_flat,tmu_bank,63c7774,detailed route (stopped in pass 1),,,,,21057,,bank_layout.rst
+grt_bank,tmu_bank,63c7774,global route,7.7,0,,0,,5324,bank_layout.rst
+drt_bank,tmu_bank,63c7774,detailed route (pass 1 of 24),,,,,24214,,bank_layout.rst
+place_top_ports,tmu_top,63c7774,placement,-88.0,-88.0,,,,4730,top_layout.rst
+grt_top_trial,tmu_top,63c7774,global route trial,,,,63920,,,top_layout.rst
+cts_top,tmu_top,63c7774,clock tree,8.3,0,,,,5636,clock_tree.rst
