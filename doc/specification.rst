@@ -299,11 +299,11 @@ areas give a starting utilization of 50.3%. The banks are hardened at
 126.792 x 88.56 um.
 
 The first global route of the top did not route on this outline (run record
-*Top clock tree and global route*). The west and east pins lie beside bank
-rows that leave the top no horizontal track, so the outline must gain a
-routing channel between each bank row and those edges, or the band must hold
-every west and east pin. Either change grows the die beyond the 52% figure and
-is a floorplan change, not an RTL one.
+*Top clock tree and global route*). The banks leave the top no horizontal
+track, so every west and east pin must lie within the band's span, and the
+band must grow beyond 28.9 um to carry the bank ports, the pass-through bus
+and the repair buffers. That grows the die beyond the 52% figure and is a
+floorplan change, not an RTL one.
 
 Banks, band and channel
 ~~~~~~~~~~~~~~~~~~~~~~~

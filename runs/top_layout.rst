@@ -42,17 +42,48 @@ spans 89.6 to 118.5 um. About two thirds of the 576 ``pt_in_data`` and
 ``pt_out_data`` pins therefore sit beside a bank row, 1.1 um from it, with no
 horizontal path into the band.
 
+Pin trial
+---------
+
+Two more two-pass trials ran on the resynthesized top after its tree (flow
+commit 5449fc6), one as placed and one with the west and east pins moved by
+``place_pins`` into the band's span (89.8 to 118.4 um) on M4 and M6, cells left
+where they were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Trial
+     - Overflow
+     - Over a bank
+     - Mentions of pt_in_data
+   * - pins as placed
+     - 69,422
+     - 53,934
+     - 24,517
+   * - west and east pins in the band's span
+     - 40,428
+     - 37,921
+     - 874
+
+With the pins in the band the pass-through nets leave the bank rows, but
+94% of what remains still lies over a bank, within 30 um of its edge toward
+the band (18,692 horizontal overflows 10 to 20 um inside it), on bank port
+nets and repair buffers. The band's own traffic spills into gcells that the
+banks leave with no capacity.
+
 Cause and next step
 -------------------
 
 The floorplan of the plan assumed banks that route on M2 to M5 and leave M6
-to the top. With the bank on M2 to M6 the floorplan needs a routing channel
-between each bank row and the west and east die edges, or every west and
-east pin within the band's span, and a taller band for the pass-through bus.
-Either grows the die beyond the outline that 52% starting utilization gives
-(specification, Outline at RTL freeze). The next floorplan keeps the band's
-edge span for the pass-through, header and DMA pins and adds edge channels
-sized from this report.
+to the top. With the bank on M2 to M6 the top has no horizontal track over a
+bank, so every west and east pin must lie within the band's span and the band
+itself, 28.9 um high, is too small for the bank ports, the pass-through bus and
+the repair buffers. The plan foresaw this (the band then grows). Both grow the
+die beyond the outline that 52% starting utilization gives (specification,
+Outline at RTL freeze). The next floorplan puts the west and east pins in the
+band's span and sizes the band from these reports.
 
 Clock tree and repair
 ---------------------

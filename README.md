@@ -95,9 +95,10 @@ What is closed:
   (`make check-own-fault`, document *Own checks*); they have not run on final files.
 
 What is open is listed in `signoff/pending` with figures and reasons. The largest
-items: the top does not route, because its pass-through and DMA pins lie beside bank
-rows that block M1 to M6 once the bank routes on M6 (63,920 overflows in a global-route
-trial); clock insertion is about 650 ps against 350 ps; the bank's detailed route does not
+items: the top does not route, because the banks block M1 to M6 once they route on M6,
+so the pass-through pins beside the bank rows and the band, 28.9 um high, have too
+little room (69,422 overflows in a global-route trial, 40,428 with every west and east
+pin in the band's span); clock insertion is about 650 ps against 350 ps; the bank's detailed route does not
 converge at 76% utilization; the hif port-to-port
 window test is 88 ps short at placement with port buffers; and the design is about
 2.5 times the customer's cell estimate, though each level passes the size check.
