@@ -31,10 +31,13 @@ from one assertion.
 The bank routes on M2 to M6 and passes global route with no overflow, but its
 detailed route did not finish in this pass: the first of its passes took 69 minutes
 and ended with 24,214 violations (run record *Bank clock tree and routing*). So
-neither level has a routed database or GDS yet, and `signoff run` has been made at
-both levels only on the databases that exist: equiv, rtl, structure, crossings,
-macros, placement and gatesim pass on the bank after global route, and rtl,
-crossings, structure, equiv and macros on the top after its tree.
+neither level has a routed database or GDS yet. Whole `signoff run`s at both levels
+end open: lock, design, bench, coverage and mutants pass at both, size at the bank
+and goals at the top, and every layout, decks and timing check waits for a final
+database (run record *First whole sign-off runs*). On the databases that exist,
+equiv, rtl, structure, crossings, macros, placement and gatesim pass on the bank
+after global route, and rtl, crossings, structure, equiv and macros on the top after
+its tree.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
