@@ -24,9 +24,8 @@ The design is not signed off. The RTL is frozen (see below). The bank has been t
 through its clock tree and global route into detailed routing, the top through its
 clock tree and a global-route trial, which does not route (run record *Top clock tree
 and global route*). Figures come from the flow at commit 5449fc6 unless a row names
-another run;
-the testbench figures come from `make test` at commit ad0acdf, on the same RTL apart
-from one assertion.
+another run; the testbench figures come from `make test` at commit ad0acdf, on the
+same RTL apart from one assertion.
 
 The bank routes on M2 to M6 and passes global route with no overflow, but its
 detailed route did not finish in this pass: the first of its passes took 69 minutes
@@ -67,8 +66,9 @@ failing test. The only change after the first full synthesis of this RTL is the
 assertion `rob_reset_on_hif_edges`, which is now not checked while a port reset is
 low, after gate-level simulation from all ones fired it before any reset had
 settled (synthesized netlist unchanged). The first global route of the top shows
-that the outline must grow for routing channels beside the bank rows (run record
-*Top clock tree and global route*), which changes the floorplan and not the RTL.
+that every west and east pin must lie within the band's span and that the band must
+grow (run record *Top clock tree and global route*), which changes the floorplan and
+not the RTL.
 
 What is closed:
 
@@ -101,9 +101,9 @@ What is open is listed in `signoff/pending` with figures and reasons. The larges
 items: the top does not route, because the banks block M1 to M6 once they route on M6,
 so the pass-through pins beside the bank rows and the band, 28.9 um high, have too
 little room (69,422 overflows in a global-route trial, 40,428 with every west and east
-pin in the band's span); clock insertion is about 650 ps against 350 ps; the bank's detailed route does not
-converge at 76% utilization; the hif port-to-port
-window test is 88 ps short at placement with port buffers; and the design is about
+pin in the band's span); clock insertion is about 650 ps against 350 ps; the bank's
+detailed route did not finish at 76% utilization; the hif port-to-port window test
+is 88 ps short at placement with port buffers; and the design is about
 2.5 times the customer's cell estimate, though each level passes the size check.
 
 ## Tools
