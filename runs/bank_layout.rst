@@ -24,7 +24,8 @@ Global route
 ------------
 
 After the tree the bank holds 33,914 cells, 76.4% of the core with the
-macros. Five-pass trials of FastRoute on that database:
+macros. Five-pass trials of FastRoute on the same flow's database after the
+tree, from a placement that did not yet have port buffers:
 
 .. list-table::
    :header-rows: 1
