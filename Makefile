@@ -160,9 +160,9 @@ BANK_VIEWS := $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(
 EARLY_VIEWS := $(EARLY)/tmu_bank.lef $(foreach corner,SS TT FF,$(EARLY)/tmu_bank_$(corner).lib)
 
 $(eval $(call stamp,$(TOP)/floorplan.hash,$(TOP)/synth.hash $(FLOW_LIB) $(TOP_SDC) $(EARLY_VIEWS) \
-  flow/tmu_top/setup.tcl flow/tmu_top/floorplan.tcl flow/tmu_top/pdn.tcl))
+  flow/tmu_top/setup.tcl flow/tmu_top/floorplan.tcl flow/tmu_top/pins.tcl flow/tmu_top/pdn.tcl))
 $(eval $(call stamp,$(TOP)/scan.hash,$(TOP)/floorplan.hash flow/scan_swap.tcl))
-$(eval $(call stamp,$(TOP)/placed.hash,$(TOP)/scan.hash flow/tmu_top/place.tcl))
+$(eval $(call stamp,$(TOP)/placed.hash,$(TOP)/scan.hash flow/tmu_top/place.tcl flow/tmu_top/pins.tcl))
 
 $(TOP)/synth.v: $(TOP)/synth.hash | $(LIBS) $(EARLY)/tmu_bank_SS.lib $(EARLY)/tmu_bank.lef
 	RTL_FILES="$(TOP_SYNTH_RTL)" $(YOSYS) flow/tmu_top/synth.tcl -l $(TOP)/synth.log

@@ -287,7 +287,7 @@ Pass-through
 ``tmu_passthru`` moves ``pt_in_data[575:0]`` to ``pt_out_data[575:0]`` through
 two registers on pkt_clk, with no reset and no enable, so the output follows
 the input after two cycles. The two stages are separate ``always_ff`` blocks
-so that the floorplan can place the first at the west end of the band and the
+so that the floorplan can place the first at the west end of the strip and the
 second at the east end. The long path between them clears hold without
 buffers.
 

@@ -46,13 +46,14 @@ to match the host-interface neighbour.
 Pins
 ----
 
-The die is 290.304 x 207.36 um. The hif ports lie on the north edge over the
-channel, between x = 107.2 and 183.2 um, with core_clk and hif_clk side by
-side near x = 144.7 um. The pkt ports take the whole west and east edges, and
-pkt_clk is at the centre of the west edge. APB, scan, test and reset ports lie
-on the south edge under the channel, in the same x range as the hif ports.
-Pins on the north and south edges are on M5, and those on the west and east
-edges are on M6.
+The die is 291.438 x 208.17 um. The hif ports lie on the north edge between
+x = 41.1 and 249.3 um, with core_clk and hif_clk side by side near
+x = 145.7 um. The pkt ports lie on the west and east edges within the span of
+the strip above the bank row, from y = 158.2 to 206.0 um, and pkt_clk is at
+the strip's centre on the west edge. APB, scan, test and reset ports lie on
+the south edge east of the bank row, from x = 262.1 to 290.4 um. Pins on the
+north and south edges are on M5, and those on the west and east edges are on
+M4 and M6.
 
 Port budgets
 ------------

@@ -290,23 +290,21 @@ The outline is fixed at RTL freeze from the placed areas of the frozen RTL
      - 29,989.2
 
 At 52% the total needs 57,671 um² of core, which at 1.4:1 is 284.2 x 203.0 um.
-The core height cannot go below two bank rows and the band, that is
-2 x 88.56 + 28.89 = 206.01 um, because the band must hold the 28 um high
-fakeregfile_64x64 with its keep-out. The width follows from the two banks and
-the channel between them. The outline is therefore kept at a die of
-291.438 x 208.17 um and a core of 289.278 x 206.01 um (1.40:1), where the same
-areas give a starting utilization of 50.3%. The banks are hardened at
-126.792 x 88.56 um.
+The core height cannot go below the bank row and the strip above it, which
+must hold the 28 um high fakeregfile_64x64 with its keep-out and leave room
+beneath it for the strip's horizontal traffic. The outline is therefore kept at
+a die of 291.438 x 208.17 um and a core of 289.278 x 206.01 um (1.40:1), where
+the same areas give a starting utilization of 50.3%.
 
-The first global route of the top did not route on this outline (run record
-*Top clock tree and global route*). The banks leave the top no horizontal
-track, so every west and east pin must lie within the band's span, and the
-band must grow beyond 28.9 um to carry the bank ports, the pass-through bus
-and the repair buffers. That grows the die beyond the 52% figure and is a
-floorplan change, not an RTL one.
+The first arrangement of this outline, two bank rows of 126.792 x 88.56 um
+with a 28.9 um band between them, did not route at either level (run records
+*Bank clock tree and routing* and *Top clock tree and global route*). The
+banks sat at 76% of their core after the tree, and the band had too few
+horizontal tracks once the banks took M6. The outline stays, and its area is
+shared out again as below.
 
-Banks, band and channel
-~~~~~~~~~~~~~~~~~~~~~~~
+Bank row, strip and column
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fakeram_256x128 macro is 16.72 x 84 um, with every signal pin on its west
 edge in M4 and M4 supply stripes across it. It is placed upright only and
@@ -319,53 +317,56 @@ never turned by 90 degrees. The floorplan is built around its height.
    * - Region
      - Size
      - Contents
-   * - banks
-     - 126.792 x 88.56 um each
-     - Two rows against the north and south core edges. The posted RAM
-       stands upright at the bank's west end with its pins facing east, the
-       unexpected RAM at the east end with its pins facing west, and the
-       bucket RAM in the middle against the outer edge. Bank ports and the
-       bank clock pin are on the edge facing the band. One abstract is placed
-       R0 and MY in the north row and MX in the south row.
-   * - band
-     - 28.89 um high
-     - Between the bank rows, east to west. From west to east:
-       pass-through stage 1, ``tmu_hdr_fifo`` with its two macros,
+   * - bank row
+     - three banks of 85.32 x 155.16 um
+     - One row against the south core edge, every bank placed R0 with its
+       ports and clock pin on its north edge. Inside a bank the posted RAM
+       stands upright at the west side with its pins facing east, the
+       unexpected RAM at the east side with its pins facing west, and the
+       bucket RAM between them, all three against the bank's south edge, so
+       the logic fills the rows between the RAMs and the full width above
+       them toward the ports.
+   * - strip
+     - 289.3 x 49.85 um
+     - Above the bank row, east to west. From west to east: pass-through
+       stage 1, ``tmu_hdr_fifo`` with its two macros, ``tmu_ingest`` with
+       its two reorder-buffer macros under the west half of the hif pins,
        ``tmu_dispatch`` and the request queues, ``tmu_collect``,
        ``tmu_dma_fifo`` with its two macros, ``tmu_token``, pass-through
-       stage 2.
-   * - channel
-     - 35.7 um between the north banks
-     - Between the bank columns, north to south. ``tmu_ingest`` with its two
-       reorder-buffer macros at the north end under the hif pins,
-       ``tmu_apb`` and ``tmu_clock_reset`` at the south end. With three
-       banks the channel widens into the empty south-east bank place, where
-       ``tmu_counters`` stands with its macro upright.
+       stage 2. The macros stand against the north edge.
+   * - column
+     - 28.2 um wide, east of the bank row
+     - ``tmu_counters`` with its macro upright against the strip, pins
+       facing the 10.5 um of rows between it and the east bank. Below the
+       macro only the APB, scan, test and reset port buffers are placed,
+       in the bottom 6 um, because nets from there could leave only over
+       the banks.
 
 The sizes follow from the macros and the cells:
 
-* A bank is one 84 um macro high plus 4.3 um between the macros and the port
-  edge for the pin and halo rows, 88.56 um in all (328 rows). Its width
-  follows from about 4,590 um² of cells after the scan swap at 60% of the free
-  rows, with the three macros and their 1 um keep-outs taking 3,480 um². The
-  width in sites is 4 modulo 8, so the bank's M5 pins stay on track when the
-  top mirrors it.
-* The list RAMs stand at the two ends rather than side by side at one end.
-  Each RAM blocks M1 to M4 and M5 runs only north to south, so pins behind
-  another macro have no way out. In a global-route trial the side-by-side
-  arrangement overflowed by 9,233 and the one built by 1,682
-  (runs record *Bank macro arrangement*).
-* The band is what two bank rows leave of the core height,
-  206.01 - 2 x 88.56 = 28.89 um. The 16.8 um FIFO macros fit upright in it
-  with their halos and a few cell rows beside them.
-* The channel is what two bank columns leave of the core width,
-  289.278 - 2 x 126.792 = 35.7 um, narrower than the 50 to 73 um of the first
-  plan because the banks came out wider. The reorder-buffer macros fit in it
-  side by side, and the counter unit moved into the place of the fourth bank.
-* The 576-bit bus needs 576 x 0.064 = 36.9 um of M6 tracks, more than the
-  band, so it runs on M6 over the banks. The two pass-through stages are
-  placed by script in arrays at opposite ends of the band, so the
-  stage-to-stage path is long and clears hold without buffers.
+* A bank holds about 4,600 um² of cells after placement and 3,634 um² of
+  macros with their 1 um keep-outs. Three banks and the column fill the
+  core width, which gives a bank 85.32 um (1,580 sites). Its height of
+  155.16 um (574 rows) puts the cells at 49% of the free rows after
+  placement, against 61% in the first arrangement, whose detailed routing did
+  not converge. The width in sites is 4 modulo 8, as the first arrangement
+  needed for its mirrored banks.
+* The list RAMs stand at the two sides rather than side by side. Each RAM
+  blocks M1 to M4 and M5 runs only north to south, so pins behind another
+  macro have no way out. In a global-route trial the side-by-side
+  arrangement overflowed by 9,233 and the one built by 1,682 (run record
+  *Bank macro arrangement*).
+* The strip is what the bank row leaves of the core height,
+  206.01 - 155.16 - 1.0 = 49.85 um. A global-route trial of the top with a
+  41.9 um strip and the reorder buffer at its centre still overflowed there
+  (run record *Top floorplan in one bank row*).
+* The column is the counter macro with its keep-outs and one gap of rows for
+  the buffers in front of its pins.
+* The banks take M1 to M6, so the 576-bit pass-through bus and every other
+  east to west net run in the strip. The two pass-through stages are placed
+  by script in narrow arrays at the strip's ends, each as tall as the pins
+  it serves, so the stage-to-stage path is long and clears hold without
+  buffers.
 
 Pins
 ~~~~
@@ -379,22 +380,21 @@ Pins
      - Pins
      - Placement
    * - north
-     - 35.7, over the channel
+     - 208.2, all but 40 um at each end
      - 197
-     - M5, 0.18 um average. core_clk and hif_clk side by side at the
-       centre.
+     - M5. core_clk and hif_clk side by side at the centre.
    * - west
-     - 206, whole edge
+     - 45.9, the strip's span
      - 671
-     - M6, 0.31 um average, about every fifth track. pkt_clk at the centre.
+     - M4 and M6, every track allowed. pkt_clk at the strip's centre on M6.
    * - east
-     - 206, whole edge
+     - 45.9, the strip's span
      - 670
-     - M6, 0.31 um average
+     - M4 and M6, every track allowed
    * - south
-     - 162.5, from the channel to the east end
+     - 28.2, below the column
      - 116
-     - M5, 1.4 um average, with apb_clk, scan_clk and the resets
+     - M5, with apb_clk, scan_clk and the resets
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ signals on M2 to M6, the fallback of the plan after a global route on M2 to M5
 overflowed (run record *Bank macro arrangement*). It carries its grid on M1 and
 M2 rails with M5 and M6 straps, and its supply pins are its M6 straps. Over a
 bank the top has M7 only, which is vertical, so no top wire crosses a bank
-from west to east. The top grid uses M1 and M2 rails, M5 and M6 straps, M7,
+from west to east and every such net runs in the strip. The top grid uses M1 and M2 rails, M5 and M6 straps, M7,
 and an M8 and M9 mesh whose feed points on M9 stand for the chip grid above
 the block. It joins each bank from its M7 straps to the bank's M6 straps.
 
@@ -479,8 +479,9 @@ modes (Akutan-TMU requirements, Targets). The top tree reaches each bank clock
 pin early by the bank's own insertion delay, which the bank's timing views
 give. The clock pins are placed where the trees start: core_clk and hif_clk
 side by side at the centre of the north edge, with their trees coming down
-the channel to the band and the bank clock pins, and pkt_clk at the
-centre of the west edge with a trunk along the band to its east end.
+into the strip and to the bank clock pins on the banks' north edges, and
+pkt_clk at the strip's centre on the west edge with a trunk along the strip
+to its east end.
 
 An RVT tree is estimated at 365 to 385 ps at SS before the 45 to 53 ps of a
 per-entry clock gate, which is over the insertion limit. Flops and clock

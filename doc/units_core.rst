@@ -3,7 +3,7 @@ Dispatch and collection
 
 ``tmu_dispatch`` turns headers and released postings into bank requests, and
 ``tmu_collect`` turns bank responses into DMA commands. Both run on core_clk
-and sit in the band between the bank rows, the dispatcher west of centre and
+and sit in the strip above the bank row, the dispatcher west of centre and
 the collector east of it. The dispatcher keeps one ``tmu_request_queue`` per
 bank. Requests enter the banks in dispatch order, and every bank answers its
 own requests in that order.

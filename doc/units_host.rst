@@ -7,9 +7,10 @@ them to the dispatcher on core_clk. ``tmu_counters`` keeps the 1,024
 completion counters, adds the DMA tokens to them and answers counter reads
 from the host and from APB. ``tmu_apb`` is the APB4 slave on apb_clk, and
 ``tmu_apb_core`` holds the registers and statistics in the core domain. All
-four sit in the channel between the bank columns, ``tmu_ingest`` and
-``tmu_counters`` at its north end under the hif pins and the two APB units at
-its south end.
+four sit in the strip above the bank row and the column east of it,
+``tmu_ingest`` under the west half of the hif pins, ``tmu_counters`` beside
+its macro at the top of the column, and the two APB units where the placer
+puts them between the APB pins and the core.
 
 core_clk and hif_clk are synchronous at 1:2, and every hif rising edge falls on
 a core rising edge. Paths between the two domains are ordinary single-cycle

@@ -376,7 +376,8 @@ unset_dont_touch [get_nets scan_en]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-detailed_placement
+# long-wire buffers of the top can land over a bank, far from any row
+detailed_placement -max_displacement {2000 700}
 set failures_after [placement_failures build/$block_name/reports/stitched.placement.json]
 set new_failures {}
 foreach name $failures_after {

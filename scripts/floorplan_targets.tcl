@@ -1,11 +1,11 @@
 # floorplan and scan targets of each level, from the specification's floorplan section
 set floorplan_targets [dict create \
   tmu_bank [dict create \
-    aspect {1.35 1.50} \
-    utilization_pct {55 80} \
+    aspect {0.45 0.60} \
+    utilization_pct {45 65} \
     halo 1.0 \
     orientations {default {R0 MY}} \
-    pin_sides {* south} \
+    pin_sides {* north} \
     top_layer M6 \
     settings flow/tmu_bank/place.tcl] \
   tmu_top [dict create \

@@ -5,11 +5,11 @@ set_wire_estimates
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use $kit_dont_use
 
-global_placement -skip_io -density 0.65
+global_placement -skip_io -density 0.55
 place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude left:* -exclude right:* -exclude top:* {*}[pin_keepouts core_clk 1.5]
+  -exclude left:* -exclude right:* -exclude bottom:* {*}[pin_keepouts core_clk 1.5]
 
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density 0.55
 estimate_parasitics -placement
 
 # scan_en keeps its own net until the scan stage builds its tree with the chains

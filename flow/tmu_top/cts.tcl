@@ -6,8 +6,15 @@ read_sdc $sdc_file
 # scan_en stays free in the flow, so that shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 set_wire_estimates
+# clock wires run on the upper layers, whose resistance is far below the platform's clock estimate
+set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $kit_dont_use
+
+# each clock mux drives a whole tree, so it takes the stronger low-Vt cell
+foreach clock {core hif pkt apb} {
+  replace_cell u_clock_reset.u_${clock}_clock_mux.u_cell AO22x2_ASAP7_75t_L
+}
 
 # ram clock pins hang on the register tree, so the ram and its flops see one insertion
 set held [detach_macro_clocks $macros]

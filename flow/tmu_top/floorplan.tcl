@@ -10,19 +10,11 @@ remove_buffers
 
 # outline for 52% with the banks' cells and rams counted flat
 set banks [instances_of tmu_bank]
-switch [llength $banks] {
-  3 {
-    set die_width 291.438
-    set die_height 208.17
-  }
-  4 {
-    set die_width 325.836
-    set die_height 232.74
-  }
-  default {
-    error "no floorplan for [llength $banks] banks"
-  }
+if {[llength $banks] != 3} {
+  error "no floorplan for [llength $banks] banks"
 }
+set die_width 291.438
+set die_height 208.17
 set margin 1.08
 set core_left $margin
 set core_bottom $margin
@@ -33,30 +25,27 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $kit_dir/openRoad/make_tracks.tcl
 
-# banks against the north and south core edges, ports toward the band
-set bank_width 126.792
-set bank_height 88.56
+# banks in one row against the south core edge, ports up toward the strip
+set bank_width 85.32
+set bank_height 155.16
+set bank_pitch [expr {[on_grid [expr {$bank_width + 2.0}] 0.048] + 0.048}]
 set west [on_grid $core_left 0.048]
 set west [expr {$west < $core_left ? $west + 0.048 : $west}]
-set east [on_grid [expr {$core_right - $bank_width}] 0.048]
-set north [expr {$core_top - $bank_height}]
-set south $core_bottom
-set bank_places [list \
-  [list $west $north R0] [list $east $north MY] \
-  [list $west $south MX] [list $east $south R180]]
-foreach bank $banks place [lrange $bank_places 0 [expr {[llength $banks] - 1}]] {
-  lassign $place x y orientation
-  place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
+set index 0
+foreach bank $banks {
+  place_macro -macro_name $bank -location [list [expr {$west + $index * $bank_pitch}] $core_bottom] -orientation R0
+  incr index
 }
+set strip_bottom [expr {$core_bottom + $bank_height + 1.0}]
 
-set band_bottom [expr {$south + $bank_height}]
-set band_top $north
-set channel_left [expr {$west + $bank_width}]
-set channel_right $east
-set channel_centre [expr {($channel_left + $channel_right) / 2}]
+# counter ram upright at the east end of the bank row, pins toward the column of top logic beside it
+set counter_x [on_grid [expr {$core_right - 16.72}] 0.048]
+set counter_y [on_grid [expr {$core_bottom + $bank_height - 84.0}] 0.048]
+place_macro -macro_name [only_instance fakeram_256x128 *counters*] \
+  -location [list $counter_x $counter_y] -orientation R0
 
-# header fifo at the west end, dma fifo at the east end, each pair with its pin edges turned apart
-set fifo_y [on_grid [expr {($band_bottom + $band_top) / 2 - 8.4}] 0.048]
+# header fifo at the west end of the strip, dma fifo at its east end, each pair with its pin edges turned apart
+set fifo_y [on_grid [expr {$core_top - 1.0 - 16.8}] 0.048]
 place_macro -macro_name [only_instance fakeregfile_32x46 *hdr_fifo*low*] \
   -location [list 21.12 $fifo_y] -orientation R0
 place_macro -macro_name [only_instance fakeregfile_32x46 *hdr_fifo*high*] \
@@ -66,28 +55,13 @@ place_macro -macro_name [only_instance fakeregfile_32x46 *dma_fifo*low*] \
 place_macro -macro_name [only_instance fakeregfile_32x46 *dma_fifo*high*] \
   -location [list [on_grid [expr {$core_right - 33.04}] 0.048] $fifo_y] -orientation MY
 
-# reorder buffer under the hif pins
-set rob_y [on_grid [expr {$core_top - 29.0}] 0.048]
-set rob_x [on_grid [expr {$channel_centre - 9.4}] 0.048]
-if {[llength $banks] == 4} {
-  set rob_x [on_grid [expr {$channel_left + 12.0}] 0.048]
-}
+# reorder buffer under the west half of the hif pins, clear of the strip's crowded centre
+set rob_y [on_grid [expr {$core_top - 1.0 - 28.0}] 0.048]
+set rob_x [on_grid [expr {$core_left + 58.0}] 0.048]
 place_macro -macro_name [only_instance fakeregfile_64x64 *ingest*low*] \
   -location [list $rob_x $rob_y] -orientation R0
 place_macro -macro_name [only_instance fakeregfile_64x64 *ingest*high*] \
   -location [list [expr {$rob_x + 10.368}] $rob_y] -orientation MY
-
-# counter ram upright, beside the reorder buffer or in the empty bank place
-set counter_ram [only_instance fakeram_256x128 *counters*]
-if {[llength $banks] == 4} {
-  place_macro -macro_name $counter_ram \
-    -location [list [on_grid [expr {$channel_right - 17.72}] 0.048] [on_grid [expr {$core_top - 85.0}] 0.048]] \
-    -orientation R0
-} else {
-  place_macro -macro_name $counter_ram \
-    -location [list [on_grid [expr {$core_right - 60.0}] 0.048] [on_grid [expr {$core_bottom + 1.0}] 0.048]] \
-    -orientation R0
-}
 
 foreach macro [concat $banks [instances_of fakeregfile_32x46] [instances_of fakeregfile_64x64] \
     [instances_of fakeram_256x128]] {
@@ -95,24 +69,36 @@ foreach macro [concat $banks [instances_of fakeregfile_32x46] [instances_of fake
 }
 
 # pins by edge, clocks placed first
-set clock_x [expr {[on_grid $channel_centre 0.048] + 0.012}]
-set pkt_clk_y [expr {[on_grid [expr {($band_bottom + $band_top) / 2}] 0.064] + 0.016}]
+set clock_x [expr {[on_grid [expr {($core_left + $core_right) / 2}] 0.048] + 0.012}]
+set pkt_clk_y [expr {[on_grid [expr {($strip_bottom + $core_top) / 2}] 0.064] + 0.016}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_height - 0.042}]] -pin_size {0.024 0.084}
 place_pin -pin_name hif_clk -layer M5 -location [list [expr {$clock_x + 0.96}] [expr {$die_height - 0.042}]] -pin_size {0.024 0.084}
 place_pin -pin_name pkt_clk -layer M6 -location [list 0.042 $pkt_clk_y] -pin_size {0.084 0.032}
 
-set south_right [expr {[llength $banks] == 3 ? $core_right : $channel_right}]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not [ports_matching {hif_*}] hif_clk] \
-  -region top:$channel_left-$channel_right
-set_io_pin_constraint -pin_names [ports_matching {pt_in_* hdr_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {pt_out_* dma_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {apb_* scan_* test_mode rst_*}] \
-  -region bottom:$channel_left-$south_right
-place_pins -hor_layers M6 -ver_layers M5 {*}[pin_keepouts {core_clk hif_clk pkt_clk} 1.5]
+source flow/tmu_top/pins.tcl
 
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.0 -halo_width_y 1.0
+
+# no rows below the counter ram but the bottom few for the port buffers, since nets from there
+# could leave only over the banks
+set block [ord::get_db_block]
+set column_left [ord::microns_to_dbu [expr {$counter_x - 12.0}]]
+set pocket_top [ord::microns_to_dbu [expr {$core_bottom + 6.0}]]
+set ram_bottom [ord::microns_to_dbu $counter_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $column_left && [$box yMin] >= $pocket_top && [$box yMax] <= $ram_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L" && $x >= $column_left && $y >= $pocket_top && $y < $ram_bottom} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 source flow/tmu_top/pdn.tcl
 

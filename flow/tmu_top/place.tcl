@@ -5,19 +5,24 @@ set_wire_estimates
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $kit_dont_use
 
-# pass-through stages at opposite ends of the band, held while the placer runs
+# pass-through stages at opposite ends of the strip, held while the placer runs
 set core [[ord::get_db_block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
-set band_bottom [expr {[ord::dbu_to_microns [$core yMin]] + 88.56 + 1.0}]
-set band_top [expr {[ord::dbu_to_microns [$core yMax]] - 88.56 - 1.0}]
+set strip_top [ord::dbu_to_microns [$core yMax]]
+set strip_bottom 0
+foreach bank [instances_of tmu_bank] {
+  set strip_bottom [expr {max($strip_bottom, [ord::dbu_to_microns [[[[ord::get_db_block] findInst $bank] getBBox] yMax]] + 1.0)}]
+}
 set stage_west [by_bit_index [instances_matching {u_passthru.stage_west*}]]
 set stage_east [by_bit_index [instances_matching {pt_out_data*}]]
-place_array $stage_west [list $core_left $band_bottom [expr {$core_left + 19.0}] $band_top]
-place_array $stage_east [list [expr {$core_right - 19.0}] $band_bottom $core_right $band_top]
+# narrow arrays that span the pins' height, so that each pin runs straight to its flop
+set array_bottom [expr {$strip_bottom + 6.0}]
+place_array $stage_west [list $core_left $array_bottom [expr {$core_left + 8.0}] $strip_top]
+place_array $stage_east [list [expr {$core_right - 8.0}] $array_bottom $core_right $strip_top]
 
 global_placement -skip_io -density 0.60
-place_pins -hor_layers M6 -ver_layers M5 {*}[pin_keepouts {core_clk hif_clk pkt_clk} 1.5]
+source flow/tmu_top/pins.tcl
 
 global_placement -timing_driven -routability_driven -density 0.60
 estimate_parasitics -placement
