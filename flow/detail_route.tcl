@@ -14,9 +14,16 @@ if {[repair_antennas]} {
     -droute_end_iter 24 -verbose 1
 }
 check_antennas -report_file build/$block_name/reports/antennas.rpt
+save_stage $block_name detail_route
 
-# fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# fill, in every threshold voltage, because a filler must match the implant of the cells beside it
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -100,3 +100,66 @@ once the assertion ``rob_reset_on_hif_edges`` was no longer checked during a
 port reset (it had fired at 1 ns in every run from all ones). grid reported
 13,638 supply pins of cells added after the grid was built with no net; the
 routing stage runs ``global_connect`` after fill, which ties them.
+
+Bank in one row
+---------------
+
+After the first detailed route the bank was redrawn at 85.32 x 155.16 um in
+the one-row floorplan (run record *Top floorplan in one bank row*), so that its
+cells take 48.8% of the free rows after placement instead of 61%. The runs
+below use the flow of commit 9a4b09e on 8 threads.
+
+The tree is now built on the root net only (``-clk_nets core_clk``). Built
+below the gates as well, it had put three buffers under each of the 512 entry
+clock gates, each of which drives eight flops. A trial on the same placement
+compared the two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at SS, placement parasitics
+     - Tree below the gates
+     - Root net only
+   * - clock buffers
+     - 1,913
+     - 377
+   * - flops' mean clock arrival
+     - 326.1 ps
+     - 306.1 ps
+   * - hold buffers after repair
+     - 1,721
+     - 1,869
+   * - setup after repair
+     - +11.9 ps
+     - no violation
+
+A second trial that also clustered the gates more tightly
+(``-macro_clustering_size 10 -macro_clustering_max_diameter 20``) gave the
+same spread (hold skew -123.9 ps against -122.7 ps) and was not taken. The
+spread comes from neighbouring entries' gates, whose flops lie up to 80 ps
+apart; it was not traced further.
+
+After the tree the bank holds 32,921 cells and 4,963.8 um² of cells (52.8% of
+the free rows, against 5,284 um² at 76% of the core before). Global route
+ended with no overflow, and setup at SS was -35.0 ps before repair and
++26.0 ps after it::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              196990         89533           45.45%             0 /  0 /  0
+    M3              343793        200941           58.45%             0 /  0 /  0
+    M4              265568         59025           22.23%             0 /  0 /  0
+    M5              330289        101317           30.68%             0 /  0 /  0
+    M6              295852          7493            2.53%             0 /  0 /  0
+    Total          1432492        458309           31.99%             0 /  0 /  0
+
+The first pass of detailed routing took 12.8 minutes on 8 threads, against
+68.8 minutes on 11, and ended with 12,601 violations, half of them on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    159      0     95      0
+    EOL                  0    656      0    230      0     73      0      4
+    Metal Spacing       24    264      0    591      0     68      0     42
+    Recheck             11   1876      0   1214      0    284      0     29
+    Short                0    819     41    564      9     77     16     62
+    eolKeepOut           0   4302      0    757      0    322      0     12

@@ -53,7 +53,19 @@ proc attach_macro_clocks {held} {
     lassign [$iterm getAvgXY] found x y
     set nearest ""
     set best 0
-    foreach leaf [clock_leaves $root] {
+
+    # the tree builder may clone the root's driver, and the clone's leaves serve as well
+    set roots [list $root]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match "clonenet_*_[$root getName]" [$net getName]]} {
+        lappend roots $net
+      }
+    }
+    set leaves {}
+    foreach tree_root $roots {
+      lappend leaves {*}[clock_leaves $tree_root]
+    }
+    foreach leaf $leaves {
       foreach driver [$leaf getITerms] {
         if {![$driver isOutputSignal]} {
           continue
@@ -75,24 +87,52 @@ proc attach_macro_clocks {held} {
 }
 
 
-# a macro on a leaf ahead of the flops' mean arrival gets delay buffers at its clock pin
+proc clock_pin_arrival {pin clock corner} {
+  # arrivals are read from the timer's paths, which an edit leaves stale until the next update
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+}
+
+# a macro on a leaf behind the flops' mean arrival moves up the tree one buffer at a time, and one
+# ahead of it gets delay buffers at its clock pin
 proc balance_macro_clocks {held clock corner} {
   set target [mean_clock_arrival $clock $corner]
   foreach pair $held {
     set iterm [lindex $pair 0]
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set pin [get_pins $name]
+    for {set step 0} {$step < 3} {incr step} {
+      set arrival [clock_pin_arrival $pin $clock $corner]
+      if {$arrival eq "" || $arrival <= $target + 20.0} {
+        break
+      }
+      set driver ""
+      foreach net_iterm [[$iterm getNet] getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set driver [$net_iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      puts [format "%s arrival %.1f ps, register mean %.1f ps, moved up to %s" $name $arrival $target [$upstream getName]]
+      $iterm disconnect
+      $iterm connect $upstream
+      estimate_parasitics -placement
+    }
     for {set step 0} {$step < 8} {incr step} {
-      # arrivals are read from the timer's paths, which an edit leaves stale until the next update
-      sta::worst_slack_cmd max
-      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      if {![dict exists $arrivals $clock $corner]} {
+      set arrival [clock_pin_arrival $pin $clock $corner]
+      if {$arrival eq ""} {
         if {$step > 0} {
           error "$name lost its $clock arrival after a delay buffer"
         }
         break
       }
-      set arrival [expr {[dict get $arrivals $clock $corner] * 1e12}]
       puts [format "%s arrival %.1f ps, register mean %.1f ps" $name $arrival $target]
       if {$arrival >= $target - 20.0} {
         break

@@ -77,7 +77,8 @@ puts [format "core_clk ahead of hif_clk by %.1f ps at SS after %d delay cells on
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # the margin covers the few ps by which extraction and flat timing read hold worse than placement
-repair_timing -hold -hold_margin 5
+# the macros' data pins and the scan hops take more hold buffers than the default cap of 20% of cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
 check_placement
 estimate_parasitics -placement
