@@ -97,34 +97,14 @@ proc clock_pin_arrival {pin clock corner} {
   return [expr {[dict get $arrivals $clock $corner] * 1e12}]
 }
 
-# a macro on a leaf behind the flops' mean arrival moves up the tree one buffer at a time, and one
-# ahead of it gets delay buffers at its clock pin
+# a macro on a leaf ahead of the flops' mean arrival gets delay buffers at its clock pin; one behind
+# it stays, because moving it up the tree only lengthened its wire in a trial at the top
 proc balance_macro_clocks {held clock corner} {
   set target [mean_clock_arrival $clock $corner]
   foreach pair $held {
     set iterm [lindex $pair 0]
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set pin [get_pins $name]
-    for {set step 0} {$step < 3} {incr step} {
-      set arrival [clock_pin_arrival $pin $clock $corner]
-      if {$arrival eq "" || $arrival <= $target + 20.0} {
-        break
-      }
-      set driver ""
-      foreach net_iterm [[$iterm getNet] getITerms] {
-        if {[$net_iterm isOutputSignal]} {
-          set driver [$net_iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        break
-      }
-      set upstream [[$driver findITerm A] getNet]
-      puts [format "%s arrival %.1f ps, register mean %.1f ps, moved up to %s" $name $arrival $target [$upstream getName]]
-      $iterm disconnect
-      $iterm connect $upstream
-      estimate_parasitics -placement
-    }
     for {set step 0} {$step < 8} {incr step} {
       set arrival [clock_pin_arrival $pin $clock $corner]
       if {$arrival eq ""} {
