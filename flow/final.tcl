@@ -4,14 +4,15 @@ load_stage $block_name routed
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# the database and DEF are written ahead of extraction, which drops the routes' min-area patches
+write_verilog build/$block_name/final.v
+write_def build/$block_name/final.def
+save_stage $block_name final
+
 # one rc set serves every corner on this kit
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef build/$block_name/final.spef
-
-write_verilog build/$block_name/final.v
-write_def build/$block_name/final.def
-save_stage $block_name final
 
 read_spef build/$block_name/final.spef
 report_stage $block_name final

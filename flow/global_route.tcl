@@ -16,9 +16,21 @@ if {[info exists layer_adjustments]} {
   set_global_routing_layer_adjustment [join $routing_layers -] $layer_adjustment
 }
 
+# FastRoute drops one net's non-default rule for each round of iterations that leaves overflow,
+# so a block that routes with overflow clears them all first
+if {[info exists clear_nondefault_rules] && $clear_nondefault_rules} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # global route, then repair on its parasitics
 pin_access
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file build/$block_name/reports/congestion.rpt -verbose} message]} {
+set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 30}]
+set congestion [expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]
+if {[catch {global_route -congestion_iterations $iterations -congestion_report_file build/$block_name/reports/congestion.rpt -verbose {*}$congestion} message]} {
   save_stage $block_name global_route_failed
   error "global route: $message"
 }

@@ -163,3 +163,80 @@ The first pass of detailed routing took 12.8 minutes on 8 threads, against
     Recheck             11   1876      0   1214      0    284      0     29
     Short                0    819     41    564      9     77     16     62
     eolKeepOut           0   4302      0    757      0    322      0     12
+
+Its later passes brought the count to 2,046, 1,536 and finally to none: the
+route converged after 45.7 minutes on 8 threads, with 385,250 vias. Fill then
+stopped the stage (``DPL-0050 No fillers found for LVTN``), because the filler
+list held RVT cells only, and the stage had not saved the routed database
+first, so the route was run again. The stage now saves the database before
+fill and fills with every threshold voltage. The second route repeated the
+first exactly at the same thread count (12,601 violations after its first
+pass, none at the end).
+
+Sign-off of the routed bank
+---------------------------
+
+The first whole ``signoff run signoff/tmu_bank.toml`` on the routed bank
+(with the pending rows of the first pass still in place) found the checks
+that pass on it: placement, grid, structure, equiv, crossings, electrical,
+parasitics, corners, exceptions, constrained, sdc, macros, power, ir, rtl and
+gatesim, besides lock, size, design, bench, coverage and mutants. routing and
+drc then failed on the route itself::
+
+    fail rules/Min_Area/M2: 14305 in .../routing/violations.txt
+    fail rule/V1.M2.EN.2: 9063 of 'enclosure of V1 by M2 on one side : 5nm'
+    note: no wire has a patch: extract_parasitics drops them, so write the
+          database and the DEF before it
+
+``flow/final.tcl`` had extracted parasitics before writing the final
+database, DEF and netlist, and extraction drops the router's min-area
+patches. The stage now writes them first. With only that stage repeated, the
+second whole run passes routing and drc (the deck on 36 of the die's 144
+windows, as the command samples them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - First whole run
+     - Second whole run
+   * - routing
+     - corner spacing on M2 to M5 (3,797), min-area on M2 to M4 (16,522)
+     - passes
+   * - drc
+     - M2.S.6 177, M3.S.6 751, V1.M2.EN.2 9,063, V1.S.3 5, 9 wires
+       missing from the GDS
+     - passes
+   * - lvs
+     - 9 wires missing from the GDS, 80 n-wells with no tap
+     - 80 n-wells with no tap
+   * - slack
+     - hold -9.2 ps at SS on 4 endpoints
+     - the same
+   * - clocks
+     - clock slew 160.3 ps at TT against 60 ps at 4,096 pins
+     - the same
+
+What stays open:
+
+* Hold misses by 9.2 ps at SS, 6.4 ps at TT and 3.5 ps at FF on scan hops
+  from ``result_pred[1][1]`` into the next-pointer flop
+  ``g_store[0].u_links.g_entry[62].pointer[4]`` (4 of 12,766 endpoints at
+  SS). Setup is met by 26.6 ps at SS. An ECO with delay cells at these
+  endpoints is the fix; no ECO stage exists yet.
+* Clock slew reaches 160.3 ps at TT against 60 ps at the 4,096 next-pointer
+  flops. Since the tree is built on the root net only, each entry clock gate
+  (ICGx1) drives its eight flops over their whole spread. The trial that
+  chose this tree compared buffers, insertion and hold, not slew. A tree
+  below the gates again, or larger gates, is the fix.
+* 80 n-well islands near x = 57.6 um reach no tap. They were not traced in
+  this pass.
+
+The bank's scan shift simulation of the final netlist passes (both chains,
+2,983 and 2,984 flops, no mismatch in 3,240 cycles). The bank's clock-tree
+and global-route databases were rebuilt once more by an unintended make call
+after the route had started. The route, final database, GDS and views come
+from the global route described above, made by the flow of commit 9a4b09e,
+whose later changes to ``flow/lib/clock.tcl`` touch only the handling of
+cloned and late macro clocks, which the bank does not use.

@@ -96,3 +96,84 @@ over a 291 x 208 um die from a root behind an AO22x1 clock mux, and the
 balancing of every top register to the banks' insertion. A trunk of its own
 to the three bank clock pins and a stronger cell at the clock mux are the
 next steps. Skew and insertion are measured flat by ``scripts/clock_targets``.
+
+Top tree in the one-row floorplan
+---------------------------------
+
+The top was taken through its tree again in the one-row floorplan (run record
+*Top floorplan in one bank row*), with the flow of commit d4a1a26 on 6 threads,
+the bank's views from its global route, clock wires estimated on M5
+(``set_wire_rc -clock -layer M5``), and each clock mux as AO22x2 in LVT.
+
+The first two attempts stopped in hold repair when the resizer reached its cap
+of buffers (``RSZ-0060 Max buffer count reached`` at 7,346 and 7,348). In the
+first, the tree builder had cloned the pkt_clk mux and built two trees
+(``clonenet_1_pkt_clk_int`` with 606 of the 1,478 sinks). The header FIFO
+macros' write clocks were then hung on a leaf of the original tree 214 to
+228 um away and reached at 762 to 771 ps against a register mean of 363 ps.
+The macro clocks now look for a leaf in the clone's tree as well, and reach
+the header FIFO at 406 and 417 ps. A ``dont_touch`` on the muxes does not
+prevent the clone: the tree builder then stops on it (``ODB-0370``). A trial
+that moved late macro clocks up the tree one buffer at a time made them later
+(the reorder buffer's read clocks from 657 and 691 ps to about 787 ps), since
+every step up lengthened the wire, and was dropped.
+
+The endpoints with hold misses before repair, at SS and FF with placement
+parasitics and scan_en free, come mostly from macro data pins behind late
+macro clocks and from scan hops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Endpoints
+     - Clock
+     - Count
+     - Mean slack (ps)
+   * - ``u_dispatch`` scan inputs
+     - core_clk
+     - 803
+     - -9.7
+   * - ``u_ingest`` data inputs
+     - hif_clk
+     - 180
+     - -37.6
+   * - counter RAM write data
+     - core_clk
+     - 128
+     - -110.7
+   * - reorder-buffer write data
+     - hif_clk
+     - 128
+     - -110.2
+   * - header FIFO write data
+     - pkt_clk
+     - 92
+     - -64.9
+   * - DMA FIFO write data
+     - core_clk
+     - 80
+     - -65.4
+   * - all endpoints
+     -
+     - 1,877
+     -
+
+The macros on core_clk sit on leaves 55 to 106 ps behind the register mean of
+602 ps, because no register tree reaches the edges of the strip where they
+stand, and the balancing adds delay only to early macros. With the cap raised
+to 30% of the cells the third attempt completed with 8,325 hold buffers and
+hold met with its 5 ps margin. The top then holds 42,612 cells with
+5,838.7 um² of cell area. Setup at SS with placement parasitics and scan_en
+free is -57.6 ps for core_clk (12 endpoints, every one a write-data pin of the
+counter RAM, whose hold buffers for its late clock took the setup margin),
++3.5 ps for hif_clk, +6.2 ps for pkt_clk and +4,618.0 ps for apb_clk. Three
+paths from or to scan ports miss their 1 ns bound by up to 465 ps in the
+flow, where scan_en is free; the functional mode holds them off.
+
+The top registers on core_clk reach 602 ps at SS on average. The tree reaches
+the bank clock pins at 257 to 361 ps, and the bank adds about 306 ps inside,
+so the banks' flops and the top's registers meet near 600 ps. hif_clk was
+delayed at its root by 350 ps to match (six delay cells). The insertion limit
+of 350 ps is missed by about 250 ps; meeting it needs a bank tree of about
+200 ps and a top path to the bank pins of about 150 ps.

@@ -1,5 +1,11 @@
 set routing_layers {M2 M7}
 set clock_layers {M4 M7}
 
-# detailed routing slows where M2 is crowded, so the lower layers keep more room in reserve
-set layer_adjustments {M2 0.45 M3 0.30 M4 0.20 M5 0.10 M6 0.10 M7 0.10}
+# lower layers keep some room in reserve for detailed routing; with 0.45 to 0.10, FastRoute was still
+# in its overflow rounds after an hour
+set layer_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
+
+# the last few hundred overflows, around the reorder-buffer pins, are left to detailed routing
+set allow_congestion 1
+set congestion_iterations 5
+set clear_nondefault_rules 1
