@@ -29,3 +29,12 @@ drt_bank,tmu_bank,63c7774,detailed route (pass 1 of 24),,,,,24214,,bank_layout.r
 place_top_ports,tmu_top,63c7774,placement,-88.0,-88.0,,,,4730,top_layout.rst
 grt_top_trial,tmu_top,63c7774,global route trial,,,,63920,,,top_layout.rst
 cts_top,tmu_top,63c7774,clock tree,8.3,0,,,,5636,clock_tree.rst
+gr_trial_top_row_strip42,tmu_top,63c7774,global route trial,,,,24491,,,top_floorplan.rst
+gr_trial_top_row_strip50,tmu_top,63c7774,global route trial,,,,2808,,,top_floorplan.rst
+place_bank_row,tmu_bank,63c7774,placement,50.0,0,,,,4589,top_floorplan.rst
+place_top_row,tmu_top,63c7774,placement,-29.5,-29.5,,,,4773,top_floorplan.rst
+cts_bank_row,tmu_bank,63c7774,clock tree,14.0,0,,,,4964,bank_layout.rst
+grt_bank_row,tmu_bank,63c7774,global route,26.0,0,,0,,4974,bank_layout.rst
+drt_bank_row,tmu_bank,63c7774,detailed route,,,,,0,,bank_layout.rst
+signoff_bank_final,tmu_bank,63c7774,sign-off (whole run),26.6,0,-9.2,,0,4974,bank_layout.rst
+cts_top_row,tmu_top,63c7774,clock tree,-57.6,-358.7,5.0,,,5839,clock_tree.rst

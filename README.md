@@ -9,66 +9,59 @@ holds three copies (`NUM_BANKS`) of the hardened match bank `tmu_bank`, and 16 S
 in all: three per bank, one for the counters, two for the reorder buffer and four for
 the header and DMA FIFOs.
 
-![tmu_top after its clock tree](runs/tmu_top_cts.png)
+![tmu_bank routed and filled](runs/tmu_bank_final.png)
 
-The picture shows `tmu_top` after its clock tree (run `cts_top` in
+The picture shows one `tmu_bank` routed and filled (run `signoff_bank_final` in
 [runs/runs.csv](runs/runs.csv), drawn by `flow/lib/image.tcl` with every layer
-shown): the three banks in two rows with the M5 to M9 grid over them, the band
-between them with the FIFO macros at its ends, the counter RAM in the place of a
-fourth bank, and the pass-through pins on the west and east edges, which reach well
-beyond the band. `runs/tmu_bank_cts.png` shows the bank at the same stage.
+shown): the posted and unexpected list RAMs stand at the two sides against the
+bank's south edge with the bucket RAM between them, the logic fills the rows between
+and above them, and the ports lie on the north edge, which faces the top's strip.
+`runs/tmu_top_placed.png` shows the top's one-row floorplan with its placement.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). The bank has been taken
-through its clock tree and global route into detailed routing, the top through its
-clock tree and a global-route trial, which does not route (run record *Top clock tree
-and global route*). Figures come from the flow at commit 5449fc6 unless a row names
-another run; the testbench figures come from `make test` at commit ad0acdf, on the
-same RTL apart from one assertion.
+The design is not signed off. The RTL is frozen (see below). Figures come from the
+flow at commit 5e683f0 and the runs named in each row; the testbench figures come
+from `make test` at commit ad0acdf, on the same RTL apart from one assertion.
 
-The bank routes on M2 to M6 and passes global route with no overflow, but its
-detailed route did not finish in this pass: the first of its passes took 69 minutes
-and ended with 24,214 violations (run record *Bank clock tree and routing*). So
-neither level has a routed database or GDS yet. Whole `signoff run`s at both levels
-end open: lock, design, bench, coverage and mutants pass at both, size at the bank
-and goals at the top, and every layout, decks and timing check waits for a final
-database (run record *First whole sign-off runs*). On the databases that exist,
-equiv, rtl, structure, crossings, macros, placement and gatesim pass on the bank
-after global route, and rtl, crossings, structure, equiv and macros on the top after
-its tree.
+The three banks now stand in one row under a 49.85 um strip that carries every east
+to west net, on the same 291.4 x 208.2 um outline (run record *Top floorplan in one
+bank row*). The bank is routed, filled and streamed to GDS, and a whole
+`signoff run signoff/tmu_bank.toml` passes 22 checks, among them routing, drc,
+equiv, rtl, gatesim, crossings, power and ir. Three stay open: hold misses by
+9.2 ps at SS on four scan hops, clock slew reaches 160 ps against 60 ps behind the
+entry clock gates, and 80 n-well islands reach no tap (run record *Bank clock tree
+and routing*). The top has been placed, stitched and clocked in the new floorplan and is being routed; it has no routed database, GDS or whole sign-off run yet (run record *Top floorplan in one bank row*).
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload` |
 | First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic` |
 | Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | run record *Coverage* |
-| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +7.7 ps after global route and repair; top +76.0 ps after the tree, placement parasitics | run records *Bank clock tree and routing*, *Clock trees* |
-| Setup at SS, hif_clk 2.5 ns | WNS >= 0 | +8.3 ps after the tree, placement parasitics; -88.0 ps at placement with port buffers | run record *Clock trees* |
-| Setup at SS, pkt_clk 1.0 ns | WNS >= 0 | +20.4 ps after the tree, placement parasitics | run record *Clock trees* |
-| Setup at SS, apb_clk 10 ns | WNS >= 0 | +4,613.5 ps after the tree | run record *Clock trees* |
-| Hold at SS, TT, FF in both modes | slack >= 0 | repaired at SS and FF with a 5 ps margin at both levels; not timed after routing | run record *Clock trees* |
-| Skew per domain | 80 ps | bank 59 ps at SS after the tree; flat not measured | run record *Clock trees* |
-| Insertion | 350 ps | about 650 ps at SS for core_clk and hif_clk, estimate after the tree (miss) | run record *Clock trees* |
-| core_clk against hif_clk, mean insertion | 30 ps | 9.4 ps at SS after the delay chain, top registers | run record *Clock trees* |
-| Hold buffers | 10% of standard-cell area | bank 3.4% after global route, top 8.1% after its tree, 4.6% for both levels with three banks | hold buffers counted by name in the databases |
+| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +26.6 ps, sign-off on the routed bank; top -57.6 ps after the tree on 12 counter RAM write-data pins, placement parasitics | run records *Bank clock tree and routing*, *Top routing* |
+| Setup at SS, hif_clk 2.5 ns and pkt_clk 1.0 ns | WNS >= 0 | top +3.5 ps (hif_clk) and +6.2 ps (pkt_clk) after the tree, placement parasitics | run record *Top routing* |
+| Hold at SS, TT, FF in both modes | slack >= 0 | bank -9.2 ps at SS, -6.4 ps at TT, -3.5 ps at FF on 4 scan hops (miss); top repaired with a 5 ps margin after the tree, not timed after routing | run records *Bank clock tree and routing*, *Top routing* |
+| Skew per domain | 80 ps | not measured flat; the bank's sign-off clock checks pass but for slew | run record *Clock trees* |
+| Insertion | 350 ps | about 600 ps at SS for core_clk at the top registers after the tree (miss) | run record *Clock trees* |
+| core_clk against hif_clk, mean insertion | 30 ps | 2.7 ps at SS after the delay chain, top registers | run record *Clock trees* |
+| Clock slew (sign-off limit) | 60 ps | bank 160.3 ps at TT behind the entry clock gates (miss) | run record *Bank clock tree and routing* |
+| Hold buffers | 10% of standard-cell area | bank 2.9% after routing, top 10.4% after its tree (miss at the top), 5.0% over both levels with three banks | hold buffers counted by name in the databases |
 | Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core) | specification, Outline at RTL freeze |
 | Outline | 1.4:1, long side east-west | 291.4 x 208.2 um | specification, Outline at RTL freeze |
 | Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 27,890 at the top; about 124,800 in all at three banks | run record *First synthesis and the bank count* |
 | SLVT share | 35% of cells | 11.5% bank, 11.7% top, at synthesis | synthesis reports |
-| Static IR drop | 3% (2.0% top, 1.0% bank) | not run (no routed database) | |
+| Static IR drop | 3% (2.0% top, 1.0% bank) | bank passes sign-off's ir check; top not run | run record *Bank clock tree and routing* |
 
 RTL freeze: the RTL is frozen at commit 63c7774. The outline at freeze is a die of
 291.438 x 208.17 um (core 289.278 x 206.01 um, 1.40:1), derived in the specification
-(Outline at RTL freeze) from 52% starting utilization and the bank rows; the banks
-are 126.792 x 88.56 um. Later RTL changes need a reason from a report, a review or a
-failing test. The only change after the first full synthesis of this RTL is the
-assertion `rob_reset_on_hif_edges`, which is now not checked while a port reset is
-low, after gate-level simulation from all ones fired it before any reset had
-settled (synthesized netlist unchanged). The first global route of the top shows
-that every west and east pin must lie within the band's span and that the band must
-grow (run record *Top clock tree and global route*), which changes the floorplan and
-not the RTL.
+(Outline at RTL freeze) from 52% starting utilization. The banks were first
+hardened at 126.792 x 88.56 um in two rows and are now 85.32 x 155.16 um in one row;
+that change moved area between the levels and left the outline and the RTL as they
+were. Later RTL changes need a reason from a report, a review or a failing test.
+The only change after the first full synthesis of this RTL is the assertion
+`rob_reset_on_hif_edges`, which is now not checked while a port reset is low, after
+gate-level simulation from all ones fired it before any reset had settled
+(synthesized netlist unchanged).
 
 What is closed:
 
@@ -86,25 +79,18 @@ What is closed:
   output is known after reset, and the fault run fails (run record *Four-state reset
   simulation*).
 * Constraints for both modes at both levels; `signoff run --early` passes at both
-  levels. The top lists its clock-domain crossings and unread inputs, and crossings,
-  structure, equiv and macros pass on the top's clock-tree database.
+  levels on the one-row floorplan.
 * Floorplans, power grids, scan-flop swap, port buffers and placement at both levels,
   with the floorplan and scan target check (`scripts/check_floorplan.tcl`) and its
-  fault run; scan chains stitched by location and flushed by a shift simulation.
-* Clock trees at both levels with SS and FF loaded together, RAM clock pins on the
-  register tree, and core_clk and hif_clk balanced at the top's root.
+  fault run; scan chains stitched by location and flushed by a shift simulation,
+  which also passes on the bank's final netlist.
+* The bank from synthesis to GDS and its timing views per corner, with a whole
+  sign-off run recorded in `runs/signoff.csv` (written by `signoff run --record`).
 * The own post-route checks (`make check-own`: flat timing, hold table, clock targets,
   SLVT share, flat utilization) are written and each fails on its bad inputs
-  (`make check-own-fault`, document *Own checks*); they have not run on final files.
+  (`make check-own-fault`, document *Own checks*). They have not run on final files, because the top has none yet.
 
-What is open is listed in `signoff/pending` with figures and reasons. The largest
-items: the top does not route, because the banks block M1 to M6 once they route on M6,
-so the pass-through pins beside the bank rows and the band, 28.9 um high, have too
-little room (69,422 overflows in a global-route trial, 40,428 with every west and east
-pin in the band's span); clock insertion is about 650 ps against 350 ps; the bank's
-detailed route did not finish at 76% utilization; the hif port-to-port window test
-is 88 ps short at placement with port buffers; and the design is about
-2.5 times the customer's cell estimate, though each level passes the size check.
+What is open is listed in `signoff/pending` with figures and reasons. The largest items: the top has no routed database yet; clock insertion is about 600 ps against 350 ps; the bank misses hold by 9.2 ps on four scan hops and the 60 ps clock slew limit behind its entry clock gates; the top's hold buffers are 10.4% of its cell area; and the design is about 2.5 times the customer's cell estimate, though each level passes the size check.
 
 ## Tools
 
