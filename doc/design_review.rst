@@ -140,7 +140,11 @@ CI runs at every landing.
        channel. Macros are placed upright only.
      - Trial placement at both levels with its picture in ``runs/``,
        floorplan check in CI
-     - both levels placed, pictures in ``runs/``, floorplan check passes
+     - both levels placed, pictures in ``runs/``, floorplan check passes;
+       the two rows did not route at either level, so the three banks now
+       stand in one 155.16 um row with the macros upright at its south
+       edge, a 49.85 um strip above and the counter macro in a column east
+       of the row (run record *Top floorplan in one bank row*)
    * - R11
      - M
      - An RVT clock tree is estimated at 365 to 386 ps at SS before a 45 to
@@ -150,8 +154,9 @@ CI runs at every landing.
        M5, and clock gates count in the insertion budget.
      - Flat skew and insertion script at every corner after the first tree
      - script written and seen to fail on bad inputs, not run on final
-       files; after the first trees the bank's flops spread over 59 ps and
-       core_clk reaches about 650 ps at SS (run record *Clock trees*)
+       files; clock wires are now estimated on M5, and core_clk reaches
+       about 600 ps at SS at the top registers after the tree (run record
+       *Clock trees*), over the limit
    * - R12
      - M
      - The next-pointer structure alone is about 9,200 cells, so a bank is
@@ -174,8 +179,9 @@ CI runs at every landing.
      - Hold table script (corner, mode, domain pair, hold-buffer area per
        level and in total)
      - script written and seen to fail on bad inputs, not run on final
-       files; hold buffers are 3.4% of the bank's cell area after global
-       route, 8.1% of the top's after its tree and 4.6% over both levels
+       files; counted by name, hold buffers are 2.9% of the routed bank's
+       cell area, 10.4% of the top's after its tree (over the limit at the
+       top) and 5.0% over both levels
    * - R14
      - M
      - One register per bank and four cycles per request give 0.613 to 0.702

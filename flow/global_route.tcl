@@ -36,6 +36,10 @@ if {[catch {global_route -congestion_iterations $iterations -congestion_report_f
 }
 estimate_parasitics -global_routing
 report_stage $block_name global_route_before_repair
+if {[info exists repair_after_global_route] && !$repair_after_global_route} {
+  save_stage $block_name global_route
+  return
+}
 
 repair_design
 global_route -start_incremental

@@ -125,3 +125,35 @@ Not run
 
 Detailed routing, fill, GDS and every check after them were not run for the
 top in this pass.
+
+Global route in one bank row
+----------------------------
+
+The top was routed again after its tree in the one-row floorplan (run records
+*Top floorplan in one bank row* and *Clock trees*), on the bank's views from
+its global route.
+
+The first global route used the stock flow settings of the first pass, 30
+overflow iterations with the reserves 0.45, 0.30, 0.20 and 0.10. It had not
+ended after 64 minutes and 49 iterations. After each round of iterations that
+left overflow, FastRoute took the non-default rule off one clock net and began
+again::
+
+    [INFO GRT-0102] Start extra iteration 7/8
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_dispatch.head_clk
+    [INFO GRT-0102] Start extra iteration 1/8
+
+With 223 nets under a rule that could take hours, so the stage now clears the
+rules before it routes the top, lowers the reserves to 0.30 on M2, 0.20 on
+M3, 0.10 on M4 and 0.05 above, runs five iterations and leaves what overflow
+remains to detailed routing. That route ended in 17 minutes with 893
+overflows, 685 of them within 20 um of the reorder-buffer macros and 156 at
+the west pins::
+
+    M2              465524        151617           32.57%             4 /  0 / 244
+    M4              567939        273608           48.18%             3 /  0 / 414
+    M6              454630        220336           48.46%             3 /  0 / 216
+
+Setup at SS on the global route before repair, with scan_en free, was
+-104.0 ps for core_clk (46 endpoints), -9.8 ps for hif_clk and -22.6 ps for
+pkt_clk.

@@ -9,3 +9,7 @@ set layer_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 set allow_congestion 1
 set congestion_iterations 5
 set clear_nondefault_rules 1
+
+# the incremental route after repair had not ended after 40 minutes on this congestion, so the top
+# goes to detailed routing as globally routed, and its setup misses are left to an eco stage
+set repair_after_global_route 0
