@@ -28,7 +28,7 @@ SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
   synth-top floorplan-top scan-top place-top images images-final cts-bank route-bank final-bank views-bank cts-top route-top final-top views-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
-  check-floorplan-top ci clean-flow scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
+  check-floorplan-top ci clean-flow eco-bank scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
 
 all: place
 
@@ -119,6 +119,7 @@ $(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl fl
 $(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(BANK)/final.hash,$(BANK)/routed.hash flow/final.tcl flow/gds.sh))
+$(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/eco.tcl))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
 $(eval $(call stamp,$(BANK)/clock_views.hash,$(BANK)/global_route.hash flow/tmu_bank/abstract.tcl))
 CLOCK_VIEWS := $(BANK)/clock/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/clock/tmu_bank_$(corner).lib)
@@ -145,6 +146,13 @@ $(BANK)/routed.odb: $(BANK)/routed.hash | $(BANK)/global_route.odb
 $(BANK)/final.odb $(BANK)/final.v $(BANK)/final.spef $(BANK)/final.gds &: $(BANK)/final.hash | $(BANK)/routed.odb
 	BLOCK=tmu_bank $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/final.log
 	flow/gds.sh tmu_bank $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef 2>&1 | tee $(BANK)/gds.log
+
+# eco on the routed bank, repaired on its extracted parasitics; not yet part of final, because its
+# detailed route stops on pins without access points (run record Bank clock tree and routing)
+eco-bank: $(BANK)/eco.odb
+
+$(BANK)/eco.odb: $(BANK)/eco.hash | $(BANK)/final.spef
+	BLOCK=tmu_bank CORNERS="SS FF" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BANK)/eco.log
 
 $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib &: $(BANK)/views.hash | $(BANK)/final.odb
 	CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_SS.log

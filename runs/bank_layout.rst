@@ -233,6 +233,21 @@ What stays open:
 * 80 n-well islands near x = 57.6 um reach no tap. They were not traced in
   this pass.
 
+A first eco stage (``flow/eco.tcl``, ``make eco-bank``) was run on the
+routed bank with the extracted parasitics at SS and FF. It gave every entry
+clock gate the ICGx4 cell, repaired setup (no violation) and hold (139
+endpoints once the gates were larger, 152 hold buffers), legalized, and
+removed the wires of every net on the 1,236 cells that were new, resized or
+moved. Its detailed route then stopped in the third pass on two scan inputs
+that had lost their access points::
+
+    [ERROR DRT-1231] Pin g_store\[0\].u_links.g_entry\[46\].pointer\[4\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin compare_command\[2\]$_DFFE_PP_/SI does not have access point
+
+So the stage is not yet part of ``make final``, and the bank's final files
+are those of the route without it. Removing the wires of the nets around such
+pins as well and routing again is the next step.
+
 The bank's scan shift simulation of the final netlist passes (both chains,
 2,983 and 2,984 flops, no mismatch in 3,240 cycles). The bank's clock-tree
 and global-route databases were rebuilt once more by an unintended make call
