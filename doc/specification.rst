@@ -489,6 +489,16 @@ buffers therefore start in LVT. SLVT first is ruled out because flops are
 about 45% of the cells and SLVT is limited to 35% of cells. Clock wires are
 estimated on M5.
 
+The bank's tree is built on its root net only, so each entry clock gate drives
+its eight flops directly. A tree below the gates as well had put three buffers
+under each of the 512 gates (run record *Bank clock tree and routing*). An
+ICGx1 gate then leaves 160 ps of clock slew at its flops against the 60 ps
+limit, so the gates need a stronger cell (the bank's eco stage gives them
+ICGx4) or a tree of their own. At the top, the clock muxes are AO22x2 in LVT,
+and a macro clock pin is hung on the nearest leaf of its clock's tree or of a
+clone of the tree's root, because the tree builder may clone a clock mux with
+many sinks.
+
 Power
 -----
 
