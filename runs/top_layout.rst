@@ -157,3 +157,24 @@ the west pins::
 Setup at SS on the global route before repair, with scan_en free, was
 -104.0 ps for core_clk (46 endpoints), -9.8 ps for hif_clk and -22.6 ps for
 pkt_clk.
+
+Detailed route in one bank row
+------------------------------
+
+A first detailed route on 8 threads from the global route with its 893
+overflows was restarted on 14 threads after 9 minutes, to finish sooner. Its
+first pass took 12.4 minutes and left 21,318 violations, most of them on M2 to
+M4 (eolKeepOut 4,179 on M2, shorts 1,600 on M2 and 1,242 on M4)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Recheck             11      0   2243      0   1723      0    721      0    180      0     48      0      5
+    Short                0      1   1600     78    723     30   1242     45    330     22    367      6     12
+    eolKeepOut           0      0   4179      0    967      0   1798      0    351      0    151      0      9
+
+The second pass brought them to 6,995 and the third to 6,560. The route had
+not converged when this record was written, so the top has no routed
+database, GDS, extraction or whole sign-off run yet. The slow third pass
+points at a local hot spot; the global route had left 685 of its 893
+overflows around the reorder-buffer macros, whose pin edges face each other
+under the north edge. Moving the reorder buffer away from the strip's edge,
+or turning its macros so that their pins face the strip, is the next step.

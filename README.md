@@ -21,7 +21,7 @@ and above them, and the ports lie on the north edge, which faces the top's strip
 ## Status
 
 The design is not signed off. The RTL is frozen (see below). Figures come from the
-flow at commit 5e683f0 and the runs named in each row; the testbench figures come
+flow at commit b2709fa and the runs named in each row; the testbench figures come
 from `make test` at commit ad0acdf, on the same RTL apart from one assertion.
 
 The three banks now stand in one row under a 49.85 um strip that carries every east
@@ -31,7 +31,11 @@ bank row*). The bank is routed, filled and streamed to GDS, and a whole
 equiv, rtl, gatesim, crossings, power and ir. Three stay open: hold misses by
 9.2 ps at SS on four scan hops, clock slew reaches 160 ps against 60 ps behind the
 entry clock gates, and 80 n-well islands reach no tap (run record *Bank clock tree
-and routing*). The top has been placed, stitched and clocked in the new floorplan and is being routed; it has no routed database, GDS or whole sign-off run yet (run record *Top floorplan in one bank row*).
+and routing*). The top has been placed, stitched, clocked and globally routed in the new floorplan
+(893 overflows left to detailed routing, most at the reorder-buffer macros), but its
+detailed route had not converged in this pass (21,318 violations after the first pass,
+6,560 after the third), so it has no routed database, GDS or whole sign-off run yet
+(run record *Top clock tree and global route*).
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
@@ -90,7 +94,7 @@ What is closed:
   SLVT share, flat utilization) are written and each fails on its bad inputs
   (`make check-own-fault`, document *Own checks*). They have not run on final files, because the top has none yet.
 
-What is open is listed in `signoff/pending` with figures and reasons. The largest items: the top has no routed database yet; clock insertion is about 600 ps against 350 ps; the bank misses hold by 9.2 ps on four scan hops and the 60 ps clock slew limit behind its entry clock gates; the top's hold buffers are 10.4% of its cell area; and the design is about 2.5 times the customer's cell estimate, though each level passes the size check.
+What is open is listed in `signoff/pending` with figures and reasons. The largest items: the top's detailed route has not converged, so it has no routed database, GDS or sign-off run; clock insertion is about 600 ps against 350 ps; the bank misses hold by 9.2 ps on four scan hops and the 60 ps clock slew limit behind its entry clock gates; the top's hold buffers are 10.4% of its cell area; and the design is about 2.5 times the customer's cell estimate, though each level passes the size check.
 
 ## Tools
 
