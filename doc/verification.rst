@@ -296,6 +296,8 @@ the run record *Request queue depth*). Every testbench run passes, coverage is
 benches catch 30 of 30 mutants and 20 of 20 in control logic (run records
 *Coverage* and *Mutants*). The four-state reset simulation passes and its
 fault run fails (run record *Four-state reset simulation*). The scan shift
-simulation has been run on the stitched netlists of both levels. The own
-post-route checks of *Own checks* are written and fail on their bad inputs,
-but have not run on final files, because neither level is routed yet.
+simulation has been run on the stitched netlists of both levels and on the
+bank's final netlist, where it passes. The bank's whole sign-off run is
+recorded in ``runs/signoff.csv`` (run record *Bank clock tree and routing*).
+The own post-route checks of *Own checks* are written and fail on their bad
+inputs, but have not run on final files, because the top is not routed yet.
