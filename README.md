@@ -112,6 +112,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make test` | `signoff run` with lock, design, bench, coverage and mutants on the top, and lock, design, bench and coverage on the bank |
 | `make final` | both levels through routing, GDS and the hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
+| `make eco-bank` | the eco stage on the routed bank (stronger entry clock gates, setup and hold repair, rerouting); not yet part of `make final`, because its detailed route stops on two pins without access points |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
 | `make check-own` | the own post-route checks on the final files, and `make check-own-fault` their fault run |
 | `make place` | both levels through placement (`build/tmu_bank`, `build/tmu_top`) |
@@ -131,5 +132,5 @@ content of its inputs changes.
 | `flow/` | Tcl flow library, per-block setup, floorplan, power, placement, scan, clock and view scripts, and the routing and finishing stages |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
 | `doc/` | the specification (reStructuredText) |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, layout pictures, and `signoff.csv`, written by `signoff run --record` |
 | `scripts/`, `tests/` | own checks and unit benches |
