@@ -42,9 +42,9 @@ detailed route had not converged in this pass (21,318 violations after the first
 | Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload` |
 | First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic` |
 | Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | run record *Coverage* |
-| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +26.6 ps, sign-off on the routed bank; top -57.6 ps after the tree on 12 counter RAM write-data pins, placement parasitics | run records *Bank clock tree and routing*, *Top routing* |
-| Setup at SS, hif_clk 2.5 ns and pkt_clk 1.0 ns | WNS >= 0 | top +3.5 ps (hif_clk) and +6.2 ps (pkt_clk) after the tree, placement parasitics | run record *Top routing* |
-| Hold at SS, TT, FF in both modes | slack >= 0 | bank -9.2 ps at SS, -6.4 ps at TT, -3.5 ps at FF on 4 scan hops (miss); top repaired with a 5 ps margin after the tree, not timed after routing | run records *Bank clock tree and routing*, *Top routing* |
+| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +26.6 ps, sign-off on the routed bank; top -57.6 ps after the tree on 12 counter RAM write-data pins, placement parasitics | run records *Bank clock tree and routing*, *Clock trees* |
+| Setup at SS, hif_clk 2.5 ns and pkt_clk 1.0 ns | WNS >= 0 | top +3.5 ps (hif_clk) and +6.2 ps (pkt_clk) after the tree, placement parasitics | run record *Clock trees* |
+| Hold at SS, TT, FF in both modes | slack >= 0 | bank -9.2 ps at SS, -6.4 ps at TT, -3.5 ps at FF on 4 scan hops (miss); top repaired with a 5 ps margin after the tree, not timed after routing | run records *Bank clock tree and routing*, *Clock trees* |
 | Skew per domain | 80 ps | not measured flat; the bank's sign-off clock checks pass but for slew | run record *Clock trees* |
 | Insertion | 350 ps | about 600 ps at SS for core_clk at the top registers after the tree (miss) | run record *Clock trees* |
 | core_clk against hif_clk, mean insertion | 30 ps | 2.7 ps at SS after the delay chain, top registers | run record *Clock trees* |
