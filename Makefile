@@ -115,7 +115,7 @@ $(EARLY)/tmu_bank_TT.lib $(EARLY)/tmu_bank_FF.lib: $(EARLY)/tmu_bank_%.lib: $(BA
 	@mkdir -p $(EARLY)
 	ABSTRACT_STAGE=placed CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(EARLY)/abstract_$*.log
 
-$(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl flow/tmu_bank/cts.tcl))
+$(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl flow/tmu_bank/cts.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(BANK)/final.hash,$(BANK)/routed.hash flow/final.tcl flow/gds.sh))

@@ -20,7 +20,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# clock gates that drive their flops without a tree get a stronger cell, for the clock slew limit
+# clock gates that drive their flops without a tree get a stronger cell, for the clock slew limit,
+# where the tree stage has not already given it
 if {[info exists eco_gate_cell]} {
   foreach inst [$block getInsts] {
     if {[string match ICGx1_* [[$inst getMaster] getName]]} {
@@ -31,7 +32,7 @@ if {[info exists eco_gate_cell]} {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
 detailed_placement
 check_placement
 

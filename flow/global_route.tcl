@@ -36,24 +36,24 @@ if {[catch {global_route -congestion_iterations $iterations -congestion_report_f
 }
 estimate_parasitics -global_routing
 report_stage $block_name global_route_before_repair
-if {[info exists repair_after_global_route] && !$repair_after_global_route} {
-  save_stage $block_name global_route
-  return
+# a block that goes to detailed routing unrepaired is saved as it is; the script runs at the top
+# level of openroad, where return would stop it with an error
+set repair [expr {!([info exists repair_after_global_route] && !$repair_after_global_route)}]
+if {$repair} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement
+  estimate_parasitics -global_routing
+  report_stage $block_name global_route
 }
-
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement
-estimate_parasitics -global_routing
-report_stage $block_name global_route
 save_stage $block_name global_route

@@ -1,5 +1,6 @@
 source flow/tmu_bank/setup.tcl
 source flow/lib/clock.tcl
+source flow/tmu_bank/route.tcl
 load_stage tmu_bank stitched
 read_sdc $sdc_file
 
@@ -14,8 +15,19 @@ set_dont_use $kit_dont_use
 # ram clock pins hang on the register tree, so the ram and its flops see one insertion
 set held [detach_macro_clocks $macros]
 
-# only the root net gets a tree, so each entry clock gate drives its eight flops directly; built
-# below the gates too, the tree put three buffers under each of the 512 gates
+# only the root net gets a tree, so each entry clock gate drives its eight flops directly and takes
+# a stronger cell first: as ICGx1 it gave a clock slew of 160 ps against the 60 ps limit
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] $gate_cell
+    incr gates
+  }
+}
+puts "entry clock gates resized to $gate_cell: $gates"
+detailed_placement
+
+# built below the gates too, the tree put three buffers under each of the 512 gates
 clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -clk_nets core_clk
 attach_macro_clocks $held
@@ -34,8 +46,8 @@ report_clock_skew -hold
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# the margin covers the few ps by which extraction and flat timing read hold worse than placement
-repair_timing -hold -hold_margin 5
+# the margin covers the ps by which extraction and flat timing read hold worse than placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
