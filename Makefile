@@ -118,8 +118,8 @@ $(EARLY)/tmu_bank_TT.lib $(EARLY)/tmu_bank_FF.lib: $(EARLY)/tmu_bank_%.lib: $(BA
 $(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl flow/tmu_bank/cts.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
-$(eval $(call stamp,$(BANK)/final.hash,$(BANK)/routed.hash flow/final.tcl flow/gds.sh))
-$(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/eco.tcl))
+$(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/extract.tcl flow/eco.tcl))
+$(eval $(call stamp,$(BANK)/final.hash,$(BANK)/eco.hash flow/final.tcl flow/gds.sh))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
 $(eval $(call stamp,$(BANK)/clock_views.hash,$(BANK)/global_route.hash flow/tmu_bank/abstract.tcl))
 CLOCK_VIEWS := $(BANK)/clock/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/clock/tmu_bank_$(corner).lib)
@@ -143,15 +143,15 @@ $(BANK)/global_route.odb: $(BANK)/global_route.hash | $(BANK)/cts.odb
 $(BANK)/routed.odb: $(BANK)/routed.hash | $(BANK)/global_route.odb
 	BLOCK=tmu_bank $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BANK)/detail_route.log
 
-$(BANK)/final.odb $(BANK)/final.v $(BANK)/final.spef $(BANK)/final.gds &: $(BANK)/final.hash | $(BANK)/routed.odb
-	BLOCK=tmu_bank $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/final.log
+$(BANK)/final.odb $(BANK)/final.v $(BANK)/final.spef $(BANK)/final.gds &: $(BANK)/final.hash | $(BANK)/eco.odb
+	BLOCK=tmu_bank FINAL_STAGE=eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/final.log
 	flow/gds.sh tmu_bank $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef 2>&1 | tee $(BANK)/gds.log
 
-# eco on the routed bank, repaired on its extracted parasitics; not yet part of final, because its
-# detailed route stops on pins without access points (run record Bank clock tree and routing)
+# eco on the routed bank, repaired on the parasitics extracted from it in a session of their own
 eco-bank: $(BANK)/eco.odb
 
-$(BANK)/eco.odb: $(BANK)/eco.hash | $(BANK)/final.spef
+$(BANK)/eco.odb: $(BANK)/eco.hash | $(BANK)/routed.odb
+	BLOCK=tmu_bank $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BANK)/extract.log
 	BLOCK=tmu_bank CORNERS="SS FF" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BANK)/eco.log
 
 $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib &: $(BANK)/views.hash | $(BANK)/final.odb

@@ -1,3 +1,6 @@
+# eco on the routed block, timed on its extracted parasitics: port buffers where scan stitching
+# joined a port straight to a flop, slew repair, setup and hold repair, then only the nets of new,
+# resized or moved cells are routed again
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/route.tcl
@@ -7,34 +10,88 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 set_dont_use $kit_dont_use
 set_wire_estimates
-set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 foreach corner $corners {
-  read_spef -corner $corner build/$block_name/final.spef
+  read_spef -corner $corner build/$block_name/routed.spef
 }
 remove_fillers
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the partial blockages in front of the ram pins would keep fill out of their rows again
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# clock gates that drive their flops without a tree get a stronger cell, for the clock slew limit,
-# where the tree stage has not already given it
-if {[info exists eco_gate_cell]} {
-  foreach inst [$block getInsts] {
-    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-      replace_cell [$inst getName] $eco_gate_cell
+global_route -start_incremental
+
+# a scan input port that stitching joined straight to a flop gets a buffer of its own
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [lindex $loads 0]
+  if {[string match BUF* [[[$load getInst] getMaster] getName]] || [string match HB* [[[$load getInst] getMaster] getName]]} {
+    continue
+  }
+  set index $port_buffers
+  set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+  $load disconnect
+  $load connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [[$load getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "eco: scan input port buffers $port_buffers"
+global_connect
+
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
+
+# only new and resized cells move in legalization
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+proc destroy_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
-detailed_placement
-check_placement
 
 # every net of a new, resized or moved cell is routed again
 set changed 0
@@ -44,17 +101,38 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  destroy_wires $inst
 }
 puts "eco: $changed cells new, resized or moved"
 global_route -end_incremental
 
-detailed_route -output_drc build/$block_name/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
+# a pin can lose its access points beside a new cell (DRT-1231); the nets of its cell are then
+# routed again as well, up to three times
+set attempt 0
+while {true} {
+  if {![catch {detailed_route -output_drc build/$block_name/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
+    break
+  }
+  incr attempt
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  puts "eco: detailed route stopped ($message)"
+  if {$attempt > 3 || [llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  global_route -start_incremental
+  foreach {all pin} $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $inst_name"
+    }
+    destroy_wires $inst
+  }
+  global_route -end_incremental
+}
 save_stage $block_name eco_unfilled
 
 set fillers {}
@@ -66,5 +144,6 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
+check_antennas -report_file build/$block_name/reports/eco_antennas.rpt
 
 save_stage $block_name eco

@@ -1,8 +1,34 @@
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
-load_stage $block_name routed
+# a block with an eco stage is finished from it
+load_stage $block_name [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "routed"}]
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# filler placement leaves out the partial blockages that kept placement thin in front of the ram
+# pins, and their empty sites split the rows' n-wells into pieces without a tap; the blockages
+# have served once the cells are placed, so they go and the rows are filled again
+set block [ord::get_db_block]
+set partial 0
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr partial
+  }
+}
+puts "partial blockages removed: $partial"
+if {$partial > 0} {
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+}
 
 # the database and DEF are written ahead of extraction, which drops the routes' min-area patches
 write_verilog build/$block_name/final.v

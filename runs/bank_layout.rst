@@ -255,3 +255,93 @@ after the route had started. The route, final database, GDS and views come
 from the global route described above, made by the flow of commit 9a4b09e,
 whose later changes to ``flow/lib/clock.tcl`` touch only the handling of
 cloned and late macro clocks, which the bank does not use.
+
+Stronger entry clock gates and a larger hold margin
+---------------------------------------------------
+
+The bank was built again from synthesis with the flow of commit a3d4d58 on
+8 threads, on the same RTL and floorplan, for the two timing misses of the
+sign-off run above:
+
+* Every entry clock gate takes ``ICGx4_ASAP7_75t_L`` before the tree (512
+  gates; ``flow/tmu_bank/cts.tcl``). As ``ICGx1`` each drove its eight flops
+  at 160.3 ps of clock slew against the 60 ps limit.
+* The bank's hold repairs after the tree and after global routing keep 15 ps
+  of margin instead of 5 ps (``hold_margin`` in ``flow/tmu_bank/route.tcl``),
+  since the routed bank had missed hold by 9.2 ps on scan hops, and flat
+  timing reads hold inside a block a few ps worse than the block alone.
+
+The larger margin costs buffers: hold repair after the tree found 4,600
+endpoints under 15 ps and inserted 5,294 hold buffers (1,869 before with the
+5 ps margin and the ICGx1 gates), and global routing's repair 80 more. After
+the tree the bank holds 36,344 cells and 5,235.5 um² of cells, against
+32,921 and 4,963.8 um² before. Setup at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage (flow's own report)
+     - Before
+     - This build
+   * - after the tree, placement parasitics
+     - +14.0 ps
+     - +30.4 ps
+   * - global route, before repair
+     - -35.0 ps
+     - -1.1 ps (4 endpoints)
+   * - global route, after repair
+     - +26.0 ps
+     - +7.5 ps
+   * - routed and extracted
+     - not recorded
+     - +17.4 ps
+
+Global route ended with no overflow again (M3 at 58.8% of its resources).
+Detailed routing converged after 53.6 minutes on 8 threads, with the top's
+detailed route running beside it: 12,102, 2,076, 1,614, 37, 6, 2, 2 and no
+violations after its eight passes.
+
+A whole ``signoff run signoff/tmu_bank.toml --record`` on this build
+(``runs/signoff.csv``) passed 23 checks. slack and clocks now pass: hold
++10.2 ps and setup +15.6 ps at the worst corner and mode, and the clock slew
+limit holds at every flop. They failed only on their pending rows, which
+nothing failed under any more. Two checks stayed open:
+
+* electrical: 25 pins over the 320 ps slew limit at SS (20 at FF), by up to
+  7.5 ps, on 5 nets with wide fanout (worst ``_43273_/A``), and ``scan_in[0]``
+  joined straight to a flop's scan input with no port buffer, since scan
+  stitching connects each chain's first flop to its port, and only the other
+  chains had a hold buffer there.
+* lvs: the same 80 n-wells without a tap, now traced. They lie in the rows
+  between the bucket RAM and the unexpected list RAM (x 52.4 to 62.9 um, y up
+  to 47.3 um). The partial placement blockages in front of the two RAMs' pins
+  (x 48.4 to 52.4 and 62.9 to 66.9 um) keep fill out of their sites too, so
+  those rows stay empty there, and the n-well between the two empty strips
+  reaches neither the row-end taps at 48.1 and 67.0 um nor the one at 50.3 um.
+  The final stage now removes the partial blockages and fills the rows again
+  before it writes the database.
+
+Eco stage on the routed bank
+----------------------------
+
+The bank is now finished from an eco stage on its routed database
+(``flow/extract.tcl`` then ``flow/eco.tcl``, the flow after commit a3d4d58 on
+8 threads). Parasitics are extracted in a session of their own, because
+extraction drops the routes' min-area patches from the database it runs on.
+The stage reads them at SS and FF, takes out fill and the partial blockages,
+and then:
+
+* gives ``scan_in[0]`` a port buffer (``scan_in_buffer_0``, BUFx2);
+* repairs slew with a 10% margin: 5 violations, 5 buffers on 5 nets;
+* repairs setup (no violation) and hold with the 15 ps margin: 84 endpoints,
+  88 hold buffers;
+* legalizes with every unchanged cell locked, so only the 94 new, resized or
+  moved cells move, and removes the wires of their nets;
+* routes again: 275, 45, 42, 1, 1 and no violations in six passes, 22.5
+  minutes on 8 threads. No pin lost its access points (DRT-1231), which had
+  stopped the first eco stage when it also resized all 512 gates there;
+* fills every row again, the sites of the former partial blockages too.
+
+The flow's own report on the extracted result gives setup +17.0 ps at SS and
+no slew, capacitance or fanout violation.
