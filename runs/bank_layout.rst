@@ -345,3 +345,27 @@ and then:
 
 The flow's own report on the extracted result gives setup +17.0 ps at SS and
 no slew, capacitance or fanout violation.
+
+The bank signed off
+-------------------
+
+With the three bank rows removed from ``signoff/pending``, a whole
+``signoff run signoff/tmu_bank.toml -j 6 --record`` on the final files from
+the eco stage ended::
+
+    SIGNOFF PASS tmu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It passed lock, placement, grid, size, structure, design, equiv, parasitics,
+electrical, slack, corners, lvs, crossings, exceptions, constrained, clocks,
+sdc, macros, bench, routing, coverage, rtl, power, ir, gatesim, drc and
+mutants, in both modes. Its figures, written to ``runs/signoff.csv``: setup
++15.7 ps and hold +12.7 ps at the worst corner and mode, 5,249.2 um² of
+cells, 271,120 um of wire and 18.6 mW. The drc deck ran on 36 of the die's
+144 windows, as the command samples them, and the RAMs are black boxes taken
+as their LEF pins, as its notes say. The route-retry path of the eco stage
+(pins without access points) was not exercised in this run, since none
+occurred.
+
+The scan shift simulation of the final bank netlist passes (2 chains, 3,240
+cycles) once its netlist step maps the ICGx4 gates onto the local clock-gate
+model, which serves every drive strength of the cell.

@@ -38,3 +38,11 @@ grt_bank_row,tmu_bank,63c7774,global route,26.0,0,,0,,4974,bank_layout.rst
 drt_bank_row,tmu_bank,63c7774,detailed route,,,,,0,,bank_layout.rst
 signoff_bank_final,tmu_bank,63c7774,sign-off (whole run),26.6,0,-9.2,,0,4974,bank_layout.rst
 cts_top_row,tmu_top,63c7774,clock tree,-57.6,-358.7,5.0,,,5839,clock_tree.rst
+cts_bank_icg4,tmu_bank,63c7774,clock tree,30.4,0,,,,5236,bank_layout.rst
+grt_bank_icg4,tmu_bank,63c7774,global route,7.5,0,,0,,,bank_layout.rst
+drt_bank_icg4,tmu_bank,63c7774,detailed route,,,,,0,,bank_layout.rst
+signoff_bank_icg4,tmu_bank,63c7774,sign-off (whole run),15.6,0,10.2,,0,5241,bank_layout.rst
+eco_bank,tmu_bank,63c7774,eco and detailed route,17.0,0,,,0,,bank_layout.rst
+cts_top_row2,tmu_top,63c7774,clock tree,-50.8,-211.4,,,,5798,top_layout.rst
+grt_top_row2,tmu_top,63c7774,global route (before repair),-99.1,-1443.4,,869,,,top_layout.rst
+signoff_bank_eco,tmu_bank,63c7774,sign-off (whole run),15.7,0,12.7,,0,5249,bank_layout.rst

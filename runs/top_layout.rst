@@ -178,3 +178,35 @@ points at a local hot spot; the global route had left 685 of its 893
 overflows around the reorder-buffer macros, whose pin edges face each other
 under the north edge. Moving the reorder buffer away from the strip's edge,
 or turning its macros so that their pins face the strip, is the next step.
+
+Top rebuilt on the bank with stronger gates
+-------------------------------------------
+
+The whole design was built again from synthesis (flow of commit a3d4d58 on
+8 threads), so the top's tree was built on the clock views of the bank with
+ICGx4 entry gates (run record *Bank clock tree and routing*). Placement
+repeated the earlier one exactly (core_clk +188.1 ps, hif_clk -29.5 ps,
+pkt_clk +33.7 ps at SS with ideal clocks).
+
+After the tree the top registers on core_clk reach 559.1 ps at SS on average
+(602 ps before), the macros on core_clk 53 to 105 ps after them, and hif_clk
+was delayed at its root by five delay cells to 17.5 ps behind core_clk. Hold
+repair inserted 7,804 buffers (8,325 before); the top then holds 42,077
+cells and 5,797.5 um² of cells. Setup at SS with placement parasitics and
+scan_en free: core_clk -50.8 ps (8 endpoints, the counter RAM's write data
+again), hif_clk +3.5 ps, pkt_clk +6.2 ps.
+
+The global-route stage stopped under make the first time: it saved the
+unrepaired route and then ran ``return`` at the top level of the script,
+which openroad reports as an error, so make deleted the database. The stage
+now saves without it. The route left 869 overflows, 638 of them horizontal,
+and 631 within x = 60 to 80 um, over and below the two reorder-buffer
+register files. Those block M1 to M4 over their 8.36 x 28 um, so east-west
+nets can cross them only on M6, with 7 to 9 tracks a gcell::
+
+    violation type: Horizontal congestion
+        comment: capacity:7 usage:9 overflow:2
+        bbox = (71.2500, 192.0900) - (71.8200, 192.6600) on Layer -
+
+Setup at SS before any repair on the global route: core_clk -99.1 ps
+(44 endpoints), hif_clk -9.9 ps, pkt_clk -9.3 ps.

@@ -23,8 +23,10 @@ netlist() {
     echo "scan shift FAIL: no netlist from $1" >&2
     exit 1
   fi
-  # the kit models exist for the RVT cells only, and every flavour has the same function
-  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $work/$2.v > $work/$2.sim.v
+  # the kit models exist for the RVT cells only, and every flavour has the same function; the
+  # clock gate's local model serves each of its drive strengths, which have the same pins
+  sed -E -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' -e 's/\bICGx[2-5]_ASAP7_75t_R\b/ICGx1_ASAP7_75t_R/g' \
+    $work/$2.v > $work/$2.sim.v
 }
 netlist $bank_db tmu_bank
 sources=($work/tmu_bank.sim.v)
