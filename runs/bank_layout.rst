@@ -369,3 +369,27 @@ occurred.
 The scan shift simulation of the final bank netlist passes (2 chains, 3,240
 cycles) once its netlist step maps the ICGx4 gates onto the local clock-gate
 model, which serves every drive strength of the cell.
+
+Trial: the bank on M2 to M5
+---------------------------
+
+The top's strip is short of horizontal tracks because a bank obstructs M1 to
+M6 (run record *Top floorplan in one bank row*). In the one-row floorplan the
+routed bank uses M6 for 2.8% of its global-route resources only (8,253 of
+295,852). A global-route trial on the bank's tree database of this build,
+with signal and clock routing held to M2 to M5, the same layer reserves, the
+clock nets' non-default rules cleared and no repair, ended with no overflow
+in 22 seconds (a scratch script on 4 threads, not part of the flow)::
+
+    M2              196991         94390           47.92%             0 /  0 /  0
+    M3              343793        212302           61.75%             0 /  0 /  0
+    M4              265568         66827           25.16%             0 /  0 /  0
+    M5              285123         97819           34.31%             0 /  0 /  0
+    Total          1091475        471338           43.18%             0 /  0 /  0
+
+Setup at SS before repair on that route was -16.8 ps (-1.1 ps on M2 to M6).
+So the bank can leave M6 to the top apart from its supply straps (0.288 um
+pairs every 10.8 um), which would give the top's east-west nets M6 over the
+155 um height of the bank row. The bank's abstract would then need its M6
+obstruction drawn from the straps alone, since ``-bloat_occupied_layers``
+covers every layer that holds a shape. This was not carried further here.
