@@ -492,9 +492,12 @@ estimated on M5.
 The bank's tree is built on its root net only, so each entry clock gate drives
 its eight flops directly. A tree below the gates as well had put three buffers
 under each of the 512 gates (run record *Bank clock tree and routing*). An
-ICGx1 gate then leaves 160 ps of clock slew at its flops against the 60 ps
-limit, so the gates need a stronger cell (the bank's eco stage gives them
-ICGx4) or a tree of their own. At the top, the clock muxes are AO22x2 in LVT,
+ICGx1 gate left 160 ps of clock slew at its flops against the 60 ps limit, so
+the gates take ICGx4 before the tree is built, and the bank's clock checks
+then pass. The bank's hold repairs keep a 15 ps margin, since flat timing and
+extraction read hold a few ps worse than placement, and an eco stage on the
+routed bank repairs slew and hold on extracted parasitics and gives each scan
+input a port buffer. At the top, the clock muxes are AO22x2 in LVT,
 and a macro clock pin is hung on the nearest leaf of its clock's tree or of a
 clone of the tree's root, because the tree builder may clone a clock mux with
 many sinks.

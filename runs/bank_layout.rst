@@ -393,3 +393,13 @@ pairs every 10.8 um), which would give the top's east-west nets M6 over the
 155 um height of the bank row. The bank's abstract would then need its M6
 obstruction drawn from the straps alone, since ``-bloat_occupied_layers``
 covers every layer that holds a shape. This was not carried further here.
+
+A second trial placed the top on an abstract of that M2-to-M5 bank and routed
+it globally, unrepaired and with ideal clocks, beside the same route on the
+placed top of this build. The abstract was written with ``-bloat_factor 10``,
+which leaves gaps between the bank's shapes on M2 to M5 as well, so the trial
+counted 6.9 million resources against 3.2 million and does not model the bank's
+real obstruction. It left 166 overflows against 189, with its hot spot moved
+into bank 0's area at x = 60 to 80 um, y = 120 to 140 um, while the plain route
+keeps its hot spot at the reorder-buffer register files (x = 60 to 80 um,
+y = 160 to 200 um). The trial is not conclusive, and the top was not changed.

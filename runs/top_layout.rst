@@ -210,3 +210,75 @@ nets can cross them only on M6, with 7 to 9 tracks a gcell::
 
 Setup at SS before any repair on the global route: core_clk -99.1 ps
 (44 endpoints), hif_clk -9.9 ps, pkt_clk -9.3 ps.
+
+Detailed route on the new bank
+------------------------------
+
+The top's detailed route (``flow/detail_route.tcl`` on 8 threads, as the flow
+pins it, from the unrepaired global route above) ran beside the bank's route
+and eco stage. Violations after each pass, and each pass's time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20 20 20
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 21,069
+     - 6,616
+     - 6,684
+     - 2,506
+     - 1,780
+     - 1,382
+   * - Minutes
+     - 23.0
+     - 27.5
+     - 18.0
+     - 15.2
+     - 8.5
+     - 5.8
+   * - Pass
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - Violations
+     - 1,247
+     - 1,089
+     - 1,056
+     - 840
+     - 518
+     - 443
+   * - Minutes
+     - 4.8
+     - 6.6
+     - 7.8
+     - 8.2
+     - 15.0
+     - 35.6
+
+The twelfth pass took 35.6 minutes of wall time for 52 minutes of processor
+time: one worker ran alone for most of it. Its 443 violations are shorts on
+M6 (108) and end-of-line keep-outs and shorts spread over M2 to M6::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      7      0     16      0     14      0      6      0
+    EOL                  2      0      4      0      8      0      6      0      5      0      2
+    Metal Spacing        3      0      4      0     10      0      5      0      7      0      2
+    Short               20      2     20      0     26      1      9      0    108      0      0
+    eolKeepOut           9      0     12      0     48      0     36      0     45      0      6
+
+The route was still running when this pass of the work ended, with up to 24
+passes allowed, so the top has no routed database, GDS, extraction or whole
+sign-off run yet. Where the remaining violations lie was not read, since the
+router writes its report only at the end; the global route had put its
+overflows over the reorder-buffer register files, and M6 is the only
+east-west layer there.

@@ -11,7 +11,7 @@ the header and DMA FIFOs.
 
 ![tmu_bank routed and filled](runs/tmu_bank_final.png)
 
-The picture shows one `tmu_bank` routed and filled (run `signoff_bank_final` in
+The picture shows one `tmu_bank` routed and filled (run `signoff_bank_eco` in
 [runs/runs.csv](runs/runs.csv), drawn by `flow/lib/image.tcl` with every layer
 shown): the posted and unexpected list RAMs stand at the two sides against the
 bank's south edge with the bucket RAM between them, the logic fills the rows between
@@ -20,41 +20,51 @@ and above them, and the ports lie on the north edge, which faces the top's strip
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see below). Figures come from the
-flow at commit b2709fa and the runs named in each row; the testbench figures come
-from `make test` at commit ad0acdf, on the same RTL apart from one assertion.
+The design is not signed off: the bank is, the top is not. The RTL is frozen (see
+below). Figures come from the flow at commit 82274c7 and the runs named in each row;
+the testbench figures come from `make test` at commit ad0acdf, on the same RTL apart
+from one assertion.
 
-The three banks now stand in one row under a 49.85 um strip that carries every east
-to west net, on the same 291.4 x 208.2 um outline (run record *Top floorplan in one
-bank row*). The bank is routed, filled and streamed to GDS, and a whole
-`signoff run signoff/tmu_bank.toml` passes 22 checks, among them routing, drc,
-equiv, rtl, gatesim, crossings, power and ir. Three stay open: hold misses by
-9.2 ps at SS on four scan hops, clock slew reaches 160 ps against 60 ps behind the
-entry clock gates, and 80 n-well islands reach no tap (run record *Bank clock tree
-and routing*). The top has been placed, stitched, clocked and globally routed in the new floorplan
-(893 overflows left to detailed routing, most at the reorder-buffer macros), but its
-detailed route had not converged in this pass (21,318 violations after the first pass,
-6,560 after the third), so it has no routed database, GDS or whole sign-off run yet
-(run record *Top clock tree and global route*).
+The three banks stand in one row under a 49.85 um strip that carries every east to
+west net, on the 291.4 x 208.2 um outline (run record *Top floorplan in one bank
+row*). **The bank is signed off**: a whole `signoff run signoff/tmu_bank.toml` on its
+final files ends in SIGNOFF PASS (27 checks pass, both modes; setup +15.7 ps and hold
++12.7 ps at the worst corner; run `signoff_bank_eco`, recorded in
+`runs/signoff.csv`). The entry clock gates take ICGx4 before the tree, hold repair
+keeps a 15 ps margin, an eco stage on the routed bank adds the scan-input port buffer
+and repairs slew and hold on extracted parasitics, and the final stage fills the rows
+that the partial placement blockages had left empty (run record *Bank clock tree and
+routing*).
+
+The top was built again on that bank: placed, stitched, clocked (7,804 hold buffers,
+9.8% of its cell area) and globally routed, with 869 overflows left to detailed
+routing, 631 of them over and beside the reorder-buffer register files, where the
+strip has only M6 for east-west nets. Its detailed route was still coming down when
+this pass ended (21,069 violations after the first pass, 443 after the twelfth), so the top has no routed database, GDS or whole
+sign-off run yet, and the own post-route checks have not run on final files (run
+record *Top clock tree and global route*). A global-route trial holds the bank to M2
+to M5 with no overflow, which would open M6 over the whole bank row to the top's
+east-west nets (run record *Bank clock tree and routing*, section *Trial: the bank on
+M2 to M5*).
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload` |
 | First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic` |
 | Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | run record *Coverage* |
-| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +26.6 ps, sign-off on the routed bank; top -57.6 ps after the tree on 12 counter RAM write-data pins, placement parasitics | run records *Bank clock tree and routing*, *Clock trees* |
-| Setup at SS, hif_clk 2.5 ns and pkt_clk 1.0 ns | WNS >= 0 | top +3.5 ps (hif_clk) and +6.2 ps (pkt_clk) after the tree, placement parasitics | run record *Clock trees* |
-| Hold at SS, TT, FF in both modes | slack >= 0 | bank -9.2 ps at SS, -6.4 ps at TT, -3.5 ps at FF on 4 scan hops (miss); top repaired with a 5 ps margin after the tree, not timed after routing | run records *Bank clock tree and routing*, *Clock trees* |
-| Skew per domain | 80 ps | not measured flat; the bank's sign-off clock checks pass but for slew | run record *Clock trees* |
-| Insertion | 350 ps | about 600 ps at SS for core_clk at the top registers after the tree (miss) | run record *Clock trees* |
-| core_clk against hif_clk, mean insertion | 30 ps | 2.7 ps at SS after the delay chain, top registers | run record *Clock trees* |
-| Clock slew (sign-off limit) | 60 ps | bank 160.3 ps at TT behind the entry clock gates (miss) | run record *Bank clock tree and routing* |
-| Hold buffers | 10% of standard-cell area | bank 2.9% after routing, top 10.4% after its tree (miss at the top), 5.0% over both levels with three banks | hold buffers counted by name in the databases |
+| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +15.7 ps at the worst corner and mode, sign-off on the final bank; top -50.8 ps after the tree on 8 counter RAM write-data pins, placement parasitics,; the top is not timed after routing | run `signoff_bank_eco` (record *Bank clock tree and routing*); run `cts_top_row2` (record *Top clock tree and global route*) |
+| Setup at SS, hif_clk 2.5 ns and pkt_clk 1.0 ns | WNS >= 0 | top +3.5 ps (hif_clk) and +6.2 ps (pkt_clk) after the tree, placement parasitics | run `cts_top_row2` |
+| Hold at SS, TT, FF in both modes | slack >= 0 | bank +12.7 ps at the worst corner and mode, sign-off; top repaired with a 5 ps margin after the tree, not timed after routing | run `signoff_bank_eco`; run `cts_top_row2` |
+| Skew per domain | 80 ps | bank: sign-off's clock checks pass; flat across both levels: not run, the top has no final files | run `signoff_bank_eco`; own check `scripts/clock_targets` |
+| Insertion | 350 ps | about 560 ps at SS for core_clk at the top registers after the tree (miss); flat: not run | run `cts_top_row2` |
+| core_clk against hif_clk, mean insertion | 30 ps | 17.5 ps at SS after five delay cells on hif_clk, top registers | run `cts_top_row2` |
+| Clock slew (sign-off limit) | 60 ps | bank passes (entry gates ICGx4); top not run | run `signoff_bank_eco` |
+| Hold buffers | 10% of standard-cell area | bank 7.6% (5,462 buffers, final), top 9.8% (7,804, after its tree), 8.2% over both levels with three banks | hold buffers counted by name in the databases; own check `scripts/hold_table`, not run on final files |
 | Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core) | specification, Outline at RTL freeze |
 | Outline | 1.4:1, long side east-west | 291.4 x 208.2 um | specification, Outline at RTL freeze |
 | Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 27,890 at the top; about 124,800 in all at three banks | run record *First synthesis and the bank count* |
 | SLVT share | 35% of cells | 11.5% bank, 11.7% top, at synthesis | synthesis reports |
-| Static IR drop | 3% (2.0% top, 1.0% bank) | bank passes sign-off's ir check; top not run | run record *Bank clock tree and routing* |
+| Static IR drop | 3% (2.0% top, 1.0% bank) | bank passes sign-off's ir check; top not run | run `signoff_bank_eco` |
 
 RTL freeze: the RTL is frozen at commit 63c7774. The outline at freeze is a die of
 291.438 x 208.17 um (core 289.278 x 206.01 um, 1.40:1), derived in the specification
@@ -88,13 +98,15 @@ What is closed:
   with the floorplan and scan target check (`scripts/check_floorplan.tcl`) and its
   fault run; scan chains stitched by location and flushed by a shift simulation,
   which also passes on the bank's final netlist.
-* The bank from synthesis to GDS and its timing views per corner, with a whole
-  sign-off run recorded in `runs/signoff.csv` (written by `signoff run --record`).
+* The bank from synthesis through an eco stage to GDS and its timing views per
+  corner, signed off: SIGNOFF PASS in a whole run, recorded in `runs/signoff.csv`
+  (written by `signoff run --record`), and its final netlist flushed by the scan
+  shift simulation.
 * The own post-route checks (`make check-own`: flat timing, hold table, clock targets,
   SLVT share, flat utilization) are written and each fails on its bad inputs
   (`make check-own-fault`, document *Own checks*). They have not run on final files, because the top has none yet.
 
-What is open is listed in `signoff/pending` with figures and reasons. The largest items: the top's detailed route has not converged, so it has no routed database, GDS or sign-off run; clock insertion is about 600 ps against 350 ps; the bank misses hold by 9.2 ps on four scan hops and the 60 ps clock slew limit behind its entry clock gates; the top's hold buffers are 10.4% of its cell area; and the design is about 2.5 times the customer's cell estimate, though each level passes the size check.
+What is open is listed in `signoff/pending` with figures and reasons. The largest items: the top's detailed route has not converged, so it has no routed database, GDS or sign-off run, and the own post-route checks have not run on final files; the strip above the banks is short of east-west tracks around the reorder-buffer register files; clock insertion at the top registers is about 560 ps against 350 ps; and the design is about 2.5 times the customer's cell estimate, though each level passes the size check.
 
 ## Tools
 
@@ -112,7 +124,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make test` | `signoff run` with lock, design, bench, coverage and mutants on the top, and lock, design, bench and coverage on the bank |
 | `make final` | both levels through routing, GDS and the hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
-| `make eco-bank` | the eco stage on the routed bank (stronger entry clock gates, setup and hold repair, rerouting); not yet part of `make final`, because its detailed route stops on two pins without access points |
+| `make eco-bank` | the eco stage on the routed bank (scan-input port buffers, slew, setup and hold repair on extracted parasitics, rerouting of the changed nets), from which `make final` finishes the bank |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
 | `make check-own` | the own post-route checks on the final files, and `make check-own-fault` their fault run |
 | `make place` | both levels through placement (`build/tmu_bank`, `build/tmu_top`) |
