@@ -282,3 +282,16 @@ sign-off run yet. Where the remaining violations lie was not read, since the
 router writes its report only at the end; the global route had put its
 overflows over the reorder-buffer register files, and M6 is the only
 east-west layer there.
+
+The global route's congestion report names the nets in each overflowing
+gcell. Over the 461 gcells with overflow at x = 58 to 80 um and y above
+170 um, the most named are buffer nets of repair and hold repair (2,952
+mentions of ``netN`` and 654 of ``_N_``), the pass-through bus
+``u_passthru.stage_west`` (484), ``req_data`` (140), ``dbg_rsp_data`` (60),
+the ingest stage clock's leaves (58) and the reorder buffer's read data
+(``u_ingest.read_low`` and ``read_high``, 92). The pass-through bus crosses the
+whole strip from its west pins, which span the strip's full height, so part
+of it passes over the register files, where only M6 is free. Keeping that bus
+below the register files, or freeing M6 over the bank row (section *Trial:
+the bank on M2 to M5* of run record *Bank clock tree and routing*), are the
+next steps; neither was tried in a route here.
