@@ -46,4 +46,4 @@ eco_bank,tmu_bank,63c7774,eco and detailed route,17.0,0,,,0,,bank_layout.rst
 cts_top_row2,tmu_top,63c7774,clock tree,-50.8,-211.4,,,,5798,top_layout.rst
 grt_top_row2,tmu_top,63c7774,global route (before repair),-99.1,-1443.4,,869,,,top_layout.rst
 signoff_bank_eco,tmu_bank,63c7774,sign-off (whole run),15.7,0,12.7,,0,5249,bank_layout.rst
-drt_top_row2,tmu_top,63c7774,detailed route (12 of 24 passes; not converged),,,,,443,,top_layout.rst
+drt_top_row2,tmu_top,63c7774,detailed route (stopped in pass 13 of 24),,,,,443,,top_layout.rst

@@ -276,9 +276,11 @@ M6 (108) and end-of-line keep-outs and shorts spread over M2 to M6::
     Short               20      2     20      0     26      1      9      0    108      0      0
     eolKeepOut           9      0     12      0     48      0     36      0     45      0      6
 
-The route was still running when this pass of the work ended, with up to 24
-passes allowed, so the top has no routed database, GDS, extraction or whole
-sign-off run yet. Where the remaining violations lie was not read, since the
+The thirteenth pass again ran on one worker for most of its first 20 minutes,
+and the route, which allows up to 24 passes and saves nothing before its end,
+was stopped there, since it could not end in the time left for this pass of
+the work. So the top has no routed database, GDS, extraction or whole sign-off
+run yet. Where the remaining violations lie was not read, since the
 router writes its report only at the end; the global route had put its
 overflows over the reorder-buffer register files, and M6 is the only
 east-west layer there.

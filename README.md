@@ -40,7 +40,7 @@ The top was built again on that bank: placed, stitched, clocked (7,804 hold buff
 9.8% of its cell area) and globally routed, with 869 overflows left to detailed
 routing, 631 of them over and beside the reorder-buffer register files, where the
 strip has only M6 for east-west nets. Its detailed route was still coming down when
-this pass ended (21,069 violations after the first pass, 443 after the twelfth), so the top has no routed database, GDS or whole
+it was stopped in its thirteenth pass (21,069 violations after the first pass, 443 after the twelfth), so the top has no routed database, GDS or whole
 sign-off run yet, and the own post-route checks have not run on final files (run
 record *Top clock tree and global route*). A global-route trial holds the bank to M2
 to M5 with no overflow, which would open M6 over the whole bank row to the top's
