@@ -297,3 +297,31 @@ of it passes over the register files, where only M6 is free. Keeping that bus
 below the register files, or freeing M6 over the bank row (section *Trial:
 the bank on M2 to M5* of run record *Bank clock tree and routing*), are the
 next steps; neither was tried in a route here.
+
+Timing on a two-pass route
+--------------------------
+
+To time the top on routed wires before its route converges, the same global
+route was taken through a scratch detailed route that stops after its second
+pass (``-droute_end_iter 1``, 14 threads, 6,616 violations left, then fill),
+and the flow's final stage, in a scratch copy of the project; nothing of it
+feeds the flow. ``signoff run signoff/tmu_top.toml --only timing`` on that
+database, with shorts and spacing violations still in the wires, found:
+
+* parasitics and corners pass but for their pending rows.
+* slack, func mode: setup -364.2 ps at SS on ``scan_in[8]`` into the pkt reset
+  synchronizer's scan input (57 of 14,272 endpoints); hold -15.3 ps at SS
+  from the bank's ``rsp_data`` into ``u_collect`` (65 endpoints at SS, 341 at
+  FF), the top having been balanced and repaired on the bank's clock views
+  from its global route, not on its final ones.
+* slack, shift mode: hold -519.2 ps at SS from ``access_req`` into the APB
+  request synchronizer (1,312 endpoints) and output hold -305.1 ps at
+  ``apb_pslverr`` (693 of 738 outputs). These were not traced.
+* electrical: slew up to 2.22 ns against 320 ps on the clock muxes' select
+  and test inputs and their fan-out (176 pins at SS), and 21 outputs over
+  their capacitance limit (worst 36.8 fF against 23.0 fF). The top goes to
+  detailed routing without repair after its global route, so nothing repaired
+  these nets on routed wires.
+
+These figures come from a route with thousands of violations and stand only
+as a first look; the whole run on a converged route is still to come.
