@@ -45,7 +45,11 @@ sign-off run yet, and the own post-route checks have not run on final files (run
 record *Top clock tree and global route*). A global-route trial holds the bank to M2
 to M5 with no overflow, which would open M6 over the whole bank row to the top's
 east-west nets (run record *Bank clock tree and routing*, section *Trial: the bank on
-M2 to M5*).
+M2 to M5*). A scratch two-pass route of the top, timed with `signoff run --only
+timing`, gives a first look at what comes after routing: func hold -15.3 ps from the
+banks' response data, hold misses in shift mode, and 2.2 ns of slew on the clock
+muxes' select nets, which no repair reaches after the top's global route (run record
+*Top clock tree and global route*, section *Timing on a two-pass route*).
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
