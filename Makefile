@@ -28,7 +28,7 @@ SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
   synth-top floorplan-top scan-top place-top images images-final cts-bank route-bank final-bank views-bank cts-top route-top final-top views-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
-  check-floorplan-top ci clean-flow eco-bank scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
+  check-floorplan-top ci clean-flow eco-bank eco-top scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault
 
 all: place
 
@@ -162,8 +162,8 @@ $(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)
 
 # top
 $(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(EARLY)/tmu_bank_SS.lib))
-# the top is placed on the bank's early views, clocked and routed on its clock views, and finished
-# and signed off on its final ones
+# the top is placed on the bank's early views, and clocked, routed and signed off on its final ones:
+# a top tree balanced on views from the bank's global route missed hold on the final views
 BANK_VIEWS := $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
 EARLY_VIEWS := $(EARLY)/tmu_bank.lef $(foreach corner,SS TT FF,$(EARLY)/tmu_bank_$(corner).lib)
 
@@ -184,22 +184,30 @@ $(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP)/floorplan.odb
 $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 	BANK_VIEWS=$(EARLY) $(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
 
-$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(CLOCK_VIEWS) flow/lib/clock.tcl flow/tmu_top/cts.tcl))
+$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(BANK_VIEWS) flow/lib/clock.tcl flow/tmu_top/cts.tcl))
 $(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
-$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/routed.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
+$(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash flow/extract.tcl flow/eco.tcl))
+$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
 
-$(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb
-	BANK_VIEWS=$(BANK)/clock CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
+$(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb $(BANK_VIEWS)
+	BANK_VIEWS=$(BANK) CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
 $(TOP)/global_route.odb: $(TOP)/global_route.hash | $(TOP)/cts.odb
-	BANK_VIEWS=$(BANK)/clock BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
+	BANK_VIEWS=$(BANK) BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
 
 $(TOP)/routed.odb: $(TOP)/routed.hash | $(TOP)/global_route.odb
-	BANK_VIEWS=$(BANK)/clock BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
+	BANK_VIEWS=$(BANK) BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
 
-$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/routed.odb $(BANK)/final.gds
-	BLOCK=tmu_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
+# eco on the routed top, repaired on the parasitics extracted from it in a session of their own
+eco-top: $(TOP)/eco.odb
+
+$(TOP)/eco.odb: $(TOP)/eco.hash | $(TOP)/routed.odb
+	BLOCK=tmu_top $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/extract.log
+	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco.log
+
+$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/eco.odb $(BANK)/final.gds
+	BLOCK=tmu_top FINAL_STAGE=eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
 	flow/gds.sh tmu_top $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef) \
 	  $(BANK)/tmu_bank.lef $(BANK)/final.gds 2>&1 | tee $(TOP)/gds.log
 
