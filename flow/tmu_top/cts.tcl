@@ -28,8 +28,74 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+# a macro's clock pin (25 fF) slowed its leaf and arrived 53 to 105 ps after the registers' mean, so
+# each input then needed five or six hold buffers; the pin now takes a buffer of its own, which
+# climbs the tree until the macro is clocked 20 to 70 ps ahead of the registers
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc lead_macro_clocks {held clock corner} {
+  set block [ord::get_db_block]
+  set target [mean_clock_arrival $clock $corner]
+  foreach pair $held {
+    set iterm [lindex $pair 0]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $name]
+    set arrival [clock_pin_arrival $pin $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set leaf [$iterm getNet]
+    set location [lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}]
+    set buffer_name [string map {/ _ . _ \[ _ \] _ \\ {}} $name]_lead
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer_input [[clock_net_driver [$iterm getNet]] findITerm A]
+    estimate_parasitics -placement
+    set arrival [clock_pin_arrival $pin $clock $corner]
+    puts [format "%s on a buffer of its own at %.1f ps, register mean %.1f ps" $name $arrival $target]
+    set net $leaf
+    for {set level 0} {$level < 6 && $arrival > $target - 20.0} {incr level} {
+      set driver [clock_net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      $buffer_input disconnect
+      $buffer_input connect $upstream
+      estimate_parasitics -placement
+      set moved [clock_pin_arrival $pin $clock $corner]
+      if {$moved eq "" || $moved >= $arrival} {
+        # a longer wire outweighed the level gained: back to the net below
+        $buffer_input disconnect
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set net $upstream
+      set arrival $moved
+      puts [format "%s moved up to %s: %.1f ps" $name [$net getName] $arrival]
+    }
+    for {set step 0} {$step < 8 && $arrival < $target - 70.0} {incr step} {
+      set delay_name ${buffer_name}_delay_$step
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+        -buffer_name $delay_name -net_name ${delay_name}_net
+      estimate_parasitics -placement
+      set arrival [clock_pin_arrival $pin $clock $corner]
+      puts [format "%s delayed to %.1f ps" $name $arrival]
+    }
+    puts [format "%s clocked at %.1f ps, %.1f ps ahead of the register mean" $name $arrival [expr {$target - $arrival}]]
+  }
+}
+
 foreach clock {core_clk hif_clk pkt_clk} {
-  balance_macro_clocks $held $clock SS
+  lead_macro_clocks $held $clock SS
 }
 detailed_placement
 estimate_parasitics -placement
@@ -74,6 +140,11 @@ foreach cell {HB4xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
 }
 puts [format "core_clk ahead of hif_clk by %.1f ps at SS after %d delay cells on %s_clk" [expr {-[clock_gap]}] $step $early]
 
+# test_mode is held by case analysis in the flow's SDC, so the timer gave its nets no slew and they
+# stayed unbuffered (2.2 ns at the clock muxes' select pins on a first route); repaired with it lifted
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # the margin covers the few ps by which extraction and flat timing read hold worse than placement
