@@ -6,12 +6,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
-# detailed route
+# detailed route; a block may end it after fewer passes and go on with the violations left, which
+# the sign-off's drc then counts
+set passes [expr {[info exists route_passes] ? $route_passes : 24}]
 detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
-  -droute_end_iter 24 -verbose 1
+  -droute_end_iter $passes -verbose 1
 if {[repair_antennas]} {
   detailed_route -output_drc build/$block_name/reports/route_drc.rpt \
-    -droute_end_iter 24 -verbose 1
+    -droute_end_iter $passes -verbose 1
 }
 check_antennas -report_file build/$block_name/reports/antennas.rpt
 save_stage $block_name detail_route

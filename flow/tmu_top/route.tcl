@@ -13,3 +13,7 @@ set clear_nondefault_rules 1
 # the incremental route after repair had not ended after 40 minutes on this congestion, so the top
 # goes to detailed routing as globally routed, and its setup misses are left to an eco stage
 set repair_after_global_route 0
+
+# the first top route needed twelve passes of 5 to 36 minutes and still held 443 violations, so the
+# top's route ends after fourteen passes and goes on to the eco and final stages with what is left
+set route_passes 14
