@@ -110,7 +110,7 @@ global_route -end_incremental
 # routed again as well, up to three times
 set attempt 0
 while {true} {
-  if {![catch {detailed_route -output_drc build/$block_name/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc build/$block_name/reports/eco_drc.rpt -droute_end_iter [expr {[info exists route_passes] ? $route_passes : 24}] -verbose 1} message]} {
     break
   }
   incr attempt
