@@ -27,4 +27,35 @@ if {$stage eq "final"} {
 write_timing_model -library_name tmu_bank_$corner -cell_name tmu_bank $views/tmu_bank_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/tmu_bank.lef
+  # M6 holds only the supply straps, which the view gives as pins, so the top may route over the
+  # bank on M6 between them; -bloat_occupied_layers had covered the whole layer
+  # a signal wire on M6 would break that: the routed nets of a DEF are scanned for it
+  write_def $views/tmu_bank_m6_check.def
+  set file [open $views/tmu_bank_m6_check.def]
+  set in_nets 0
+  set wires_on_m6 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets && [regexp {\mM6\M} $line]} {
+      incr wires_on_m6
+    }
+  }
+  close $file
+  file delete $views/tmu_bank_m6_check.def
+  if {$wires_on_m6 > 0} {
+    error "abstract: $wires_on_m6 signal wire segments of the bank lie on M6, which the top routes over"
+  }
+  set file [open $views/tmu_bank.lef]
+  set text [read $file]
+  close $file
+  set cut [regsub {\n    LAYER M6 ;\n( +RECT [^\n]*\n)+} $text "\n" text]
+  if {$cut != 1} {
+    error "abstract: no M6 obstruction found in $views/tmu_bank.lef"
+  }
+  set file [open $views/tmu_bank.lef w]
+  puts -nonewline $file $text
+  close $file
 }

@@ -1,9 +1,11 @@
-set routing_layers {M2 M6}
-set clock_layers {M4 M6}
+# the bank routes on M2 to M5 and leaves M6, apart from its supply straps, to the top's east-west
+# nets over the bank row; a global-route trial on M2 to M5 had no overflow
+set routing_layers {M2 M5}
+set clock_layers {M4 M5}
 
 # a flat 0.10 left no overflow but crowded M2 to M4 so far that detailed routing had 21,000
 # violations after one pass of 80 minutes, so the lower layers keep more room in reserve
-set layer_adjustments {M2 0.35 M3 0.25 M4 0.20 M5 0.10 M6 0.10}
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.20 M5 0.10}
 
 # the tree is built on the root net only, so the entry clock gates drive their eight flops directly
 # and take a stronger cell before the tree
