@@ -76,7 +76,21 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# a new or resized cell keeps a site clear on each side: on the bank routed on M2 to M5, a hold
+# buffer that abutted a flop took the access point of its D pin (DRT-1231), and the detailed route
+# that stopped on it could not be resumed
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED" && ![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+    dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
+  }
+}
+puts "eco: [llength $padded] cells legalized with a site of padding on each side"
 detailed_placement
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus PLACED
@@ -104,6 +118,30 @@ foreach inst [$block getInsts] {
   destroy_wires $inst
 }
 puts "eco: $changed cells new, resized or moved"
+
+# the signal nets that the detailed route left in violation are routed again too
+set left 0
+set report build/$block_name/reports/route_drc.rpt
+if {[file exists $report]} {
+  set file [open $report]
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend names $name
+  }
+  close $file
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr left
+  }
+}
+puts "eco: $left nets left in violation by the detailed route routed again"
 global_route -end_incremental
 
 # a pin can lose its access points beside a new cell (DRT-1231); the nets of its cell are then
