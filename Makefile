@@ -118,7 +118,7 @@ $(EARLY)/tmu_bank_TT.lib $(EARLY)/tmu_bank_FF.lib: $(EARLY)/tmu_bank_%.lib: $(BA
 $(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl flow/tmu_bank/cts.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
-$(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/extract.tcl flow/eco.tcl))
+$(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/extract.tcl flow/eco.tcl flow/eco.sh))
 $(eval $(call stamp,$(BANK)/final.hash,$(BANK)/eco.hash flow/final.tcl flow/gds.sh))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
 $(eval $(call stamp,$(BANK)/clock_views.hash,$(BANK)/global_route.hash flow/tmu_bank/abstract.tcl))
@@ -152,7 +152,7 @@ eco-bank: $(BANK)/eco.odb
 
 $(BANK)/eco.odb: $(BANK)/eco.hash | $(BANK)/routed.odb
 	BLOCK=tmu_bank $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BANK)/extract.log
-	BLOCK=tmu_bank CORNERS="SS FF" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BANK)/eco.log
+	CORNERS="SS FF" OPENROAD="$(OPENROAD)" flow/eco.sh tmu_bank
 
 $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib &: $(BANK)/views.hash | $(BANK)/final.odb
 	CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_SS.log
@@ -162,8 +162,10 @@ $(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)
 
 # top
 $(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(EARLY)/tmu_bank_SS.lib))
-# the top is placed on the bank's early views, and clocked, routed and signed off on its final ones:
-# a top tree balanced on views from the bank's global route missed hold on the final views
+# the top is placed on the bank's early views, clocked and routed on its views from its global route,
+# so that it need not wait for the bank's detailed route, and repaired in its eco stage, finished and
+# signed off on the final ones: a top balanced on the global-route views missed hold on the final
+# views by up to 27 ps, which the eco's hold repair is left to take up
 BANK_VIEWS := $(BANK)/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/tmu_bank_$(corner).lib)
 EARLY_VIEWS := $(EARLY)/tmu_bank.lef $(foreach corner,SS TT FF,$(EARLY)/tmu_bank_$(corner).lib)
 
@@ -184,27 +186,27 @@ $(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP)/floorplan.odb
 $(TOP)/placed.odb: $(TOP)/placed.hash | $(TOP)/scan.odb
 	BANK_VIEWS=$(EARLY) $(OPENROAD) flow/tmu_top/place.tcl 2>&1 | tee $(TOP)/place.log
 
-$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(BANK_VIEWS) flow/lib/clock.tcl flow/tmu_top/cts.tcl))
+$(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(CLOCK_VIEWS) flow/lib/clock.tcl flow/tmu_top/cts.tcl))
 $(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
-$(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash flow/extract.tcl flow/eco.tcl))
+$(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash $(BANK_VIEWS) flow/extract.tcl flow/eco.tcl flow/eco.sh))
 $(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
 
-$(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb $(BANK_VIEWS)
-	BANK_VIEWS=$(BANK) CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
+$(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb $(CLOCK_VIEWS)
+	BANK_VIEWS=$(BANK)/clock CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
 $(TOP)/global_route.odb: $(TOP)/global_route.hash | $(TOP)/cts.odb
-	BANK_VIEWS=$(BANK) BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
+	BANK_VIEWS=$(BANK)/clock BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
 
 $(TOP)/routed.odb: $(TOP)/routed.hash | $(TOP)/global_route.odb
-	BANK_VIEWS=$(BANK) BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
+	BANK_VIEWS=$(BANK)/clock BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
 
 # eco on the routed top, repaired on the parasitics extracted from it in a session of their own
 eco-top: $(TOP)/eco.odb
 
-$(TOP)/eco.odb: $(TOP)/eco.hash | $(TOP)/routed.odb
+$(TOP)/eco.odb: $(TOP)/eco.hash | $(TOP)/routed.odb $(BANK_VIEWS)
 	BLOCK=tmu_top $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/extract.log
-	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/eco.log
+	CORNERS="SS FF" OPENROAD="$(OPENROAD)" flow/eco.sh tmu_top
 
 $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/eco.odb $(BANK)/final.gds
 	BLOCK=tmu_top FINAL_STAGE=eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log

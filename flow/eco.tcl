@@ -76,21 +76,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# a new or resized cell keeps a site clear on each side: on the bank routed on M2 to M5, a hold
-# buffer that abutted a flop took the access point of its D pin (DRT-1231), and the detailed route
-# that stopped on it could not be resumed
-set padded {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED" && ![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
-    dpl::set_padding_inst $inst 1 1
-    lappend padded $inst
-  }
-}
-puts "eco: [llength $padded] cells legalized with a site of padding on each side"
 detailed_placement
-foreach inst $padded {
-  dpl::set_padding_inst $inst 0 0
-}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus PLACED
@@ -142,35 +128,28 @@ if {[file exists $report]} {
   }
 }
 puts "eco: $left nets left in violation by the detailed route routed again"
+
+# the nets of each cell whose pin lost its access point in an earlier attempt are routed again
+set again 0
+foreach pin [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_PINS)] ? $::env(ECO_PINS) : ""}]] {
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell $inst_name"
+  }
+  destroy_wires $inst
+  incr again
+}
+puts "eco: the nets of $again cells whose pins lost their access points routed again"
 global_route -end_incremental
 
-# a pin can lose its access points beside a new cell (DRT-1231); the nets of its cell are then
-# routed again as well, up to three times
-set attempt 0
-while {true} {
-  if {![catch {detailed_route -output_drc build/$block_name/reports/eco_drc.rpt -droute_end_iter [expr {[info exists route_passes] ? $route_passes : 24}] -verbose 1} message]} {
-    break
-  }
-  incr attempt
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-  puts "eco: detailed route stopped ($message)"
-  if {$attempt > 3 || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  global_route -start_incremental
-  foreach {all pin} $pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $inst_name]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no cell $inst_name"
-    }
-    destroy_wires $inst
-  }
-  global_route -end_incremental
-}
+# a detailed route on the routed block can stop on a pin without access point (DRT-1231), on a net
+# that the eco did not touch; flow/eco.sh then runs the stage again with that pin's nets in ECO_PINS
+detailed_route -output_drc build/$block_name/reports/eco_drc.rpt \
+  -droute_end_iter [expr {[info exists route_passes] ? $route_passes : 24}] -verbose 1
 save_stage $block_name eco_unfilled
 
 set fillers {}

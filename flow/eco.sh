@@ -1,0 +1,24 @@
+#!/bin/bash
+# The eco stage of a block (flow/eco.tcl). Its detailed route on the routed block can stop on a pin
+# without access point (DRT-1231) on a net that the eco did not touch, and a route that stopped can
+# not be resumed in the same session; the stage then runs again from the routed database with the
+# nets of that pin's cell routed again too, up to four attempts in all.
+set -o pipefail
+block=$1
+log=build/$block/eco.log
+pins=""
+for attempt in 1 2 3 4; do
+  if ECO_PINS="$pins" BLOCK=$block $OPENROAD flow/eco.tcl 2>&1 | tee $log; then
+    exit 0
+  fi
+  new=$(grep -o 'Pin [^ ]* does not have access point' $log | awk '{print $2}' | sort -u)
+  if [ -z "$new" ]; then
+    echo "eco: attempt $attempt failed, not on a pin without access point"
+    exit 1
+  fi
+  echo "eco: attempt $attempt stopped on" $new
+  pins=$(printf '%s\n' $pins $new | sort -u | tr '\n' ' ')
+  cp $log build/$block/eco_attempt_$attempt.log
+done
+echo "eco: four attempts stopped on pins without access point"
+exit 1
