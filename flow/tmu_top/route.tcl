@@ -15,5 +15,6 @@ set clear_nondefault_rules 1
 set repair_after_global_route 0
 
 # the first top route needed twelve passes of 5 to 36 minutes and still held 443 violations, so the
-# top's route ends after fourteen passes and goes on to the eco and final stages with what is left
-set route_passes 14
+# top's route ends after four passes and is saved; the eco stage's route, which starts from those
+# wires, takes it on for four passes more, and the final stages go on with what is left
+set route_passes 4
