@@ -403,3 +403,95 @@ real obstruction. It left 166 overflows against 189, with its hot spot moved
 into bank 0's area at x = 60 to 80 um, y = 120 to 140 um, while the plain route
 keeps its hot spot at the reorder-buffer register files (x = 60 to 80 um,
 y = 160 to 200 um). The trial is not conclusive, and the top was not changed.
+
+The bank on M2 to M5
+--------------------
+
+The top's strip is short of east-west tracks, and the bank used M6 for 2.8% of
+its resources (section *Trial: the bank on M2 to M5*). The bank now routes
+signals and clocks on M2 to M5 (``flow/tmu_bank/route.tcl``, layer reserves
+0.35, 0.25, 0.20 and 0.10), and its abstract keeps M6 only where the supply
+straps are, which the view gives as the VDD and VSS pins (0.288 um pairs every
+10.8 um): ``flow/tmu_bank/abstract.tcl`` takes the M6 obstruction out of the
+LEF that ``write_abstract_lef -bloat_occupied_layers`` writes. Before it does,
+it writes a DEF and stops if any signal wire of the bank lies on M6. That
+check was run once on the bank routed on M2 to M6 from this pass and stopped
+as it should::
+
+    Error: abstract.tcl, 61 abstract: 668 signal wire segments of the bank lie on M6, which the top routes over
+
+The whole bank was built again from synthesis on this flow (commits 83cc265
+to 7d1beda, 8 threads, beside other runs on the 15 cores). For comparison, the
+same netlist was also routed on M2 to M6 in the same pass; that build was left
+after its detailed route, since the top needs M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage (flow's own report)
+     - M2 to M6 (left)
+     - M2 to M5
+   * - after the tree, placement parasitics
+     - +30.4 ps
+     - +30.4 ps
+   * - global route, before repair
+     - not read
+     - -14.5 ps (1 endpoint)
+   * - global route, after repair
+     - +7.5 ps
+     - +5.6 ps
+   * - global-route overflow
+     - 0
+     - 0 (M2 47.8%, M3 61.9%, M4 25.4%, M5 34.3% of resources)
+   * - detailed route, violations after each pass
+     - 12,102, 2,076, 1,614, 37, 6, 2, 2, 0
+     - 12,749, 2,329, 2,316, 137, 12, 3, 3, then 2 until the 24th pass
+   * - detailed route, time on 8 threads
+     - 65.3 minutes
+     - 65.6 minutes
+
+The two violations that the M2-to-M5 route kept are one short, reported
+twice, of ``bucket_read_data[16]`` on M4 at the bucket RAM's pin, against VSS
+and against the RAM::
+
+    violation type: Short
+        srcs: net:bucket_read_data\[16\] net:VSS
+        bbox = (46.7410, 12.7680) - (47.0420, 12.7920) on Layer M4
+
+The eco stage now also routes again every signal net that the detailed
+route's report names. Its first run stopped in the first pass of its route::
+
+    [ERROR DRT-1231] Pin g_store\[1\].u_links.g_entry\[102\].pointer\[3\]$_DFF_P_/D does not have access point
+
+A probe that ran the stage's steps up to its route showed that neither the
+flop, its D net (``command_data[1][3]``, 19 pins, wires intact) nor any cell
+within 1 um of it had been changed by the eco. A retry inside the same
+session rerouted the whole bank (13,134 violations after its first pass, 164
+after its 24th) and the session then failed, and a site of padding around new
+cells did not prevent the stop either. So ``flow/eco.sh`` now runs the stage
+and, when its route stops on a pin without access point, runs it again from
+the routed database with the nets of that pin's cell routed again too, up to
+four attempts. On this bank the second attempt routed: the stage gave
+``scan_in[0]`` its port buffer, repaired 6 slew violations with 7 buffers
+(10% margin), found no setup violation, inserted 95 hold buffers (15 ps
+margin), and routed 362, 37, 37, 6, 5, 5 and then no violations in seven
+passes, 16.6 minutes on 8 threads.
+
+The final stage and views followed, and a whole ``signoff run
+signoff/tmu_bank.toml -j 6 --record`` on the final files of this build ended::
+
+    SIGNOFF PASS tmu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures, written to ``runs/signoff.csv``: setup +10.3 ps and hold
++13.0 ps at the worst corner and mode (+15.7 and +12.7 ps on M2 to M6),
+5,250.1 um² of cells, 275,400 um of wire and 18.6 mW. The mutants check
+passed with five survivors in its draw, which stand as bench weaknesses
+(``rtl/tmu_bank.sv`` lines 587, 352, 599, 422 and 608: ``reset_n_q`` stuck at
+1 in the logic of ``tag_next``; the tail compare of ``unlink_needed`` stuck at
+1; ``enter`` stuck at 1 in ``walk_first``; ``store_busy[1]`` stuck at 0 in
+``debug_unexpected_go``; ``!entering_list.valid`` stuck at 0 in
+``walk_done``). No better test was written for them in this pass. The scan
+shift simulation of this final bank netlist passes (2 chains, 3,240 cycles).
+The picture ``runs/tmu_bank_final.png`` shows this build: M6 holds only the
+supply straps.

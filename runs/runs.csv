@@ -47,3 +47,11 @@ cts_top_row2,tmu_top,63c7774,clock tree,-50.8,-211.4,,,,5798,top_layout.rst
 grt_top_row2,tmu_top,63c7774,global route (before repair),-99.1,-1443.4,,869,,,top_layout.rst
 signoff_bank_eco,tmu_bank,63c7774,sign-off (whole run),15.7,0,12.7,,0,5249,bank_layout.rst
 drt_top_row2,tmu_top,63c7774,detailed route (stopped in pass 13 of 24),,,,,443,,top_layout.rst
+cts_bank_m5,tmu_bank,63c7774,clock tree,30.4,0,,,,5236,bank_layout.rst
+grt_bank_m5,tmu_bank,63c7774,global route (M2 to M5),5.6,0,,0,,5241,bank_layout.rst
+drt_bank_m5,tmu_bank,63c7774,detailed route (M2 to M5),,,,,2,,bank_layout.rst
+eco_bank_m5,tmu_bank,63c7774,eco and detailed route (second attempt),10.1,0,,,0,,bank_layout.rst
+signoff_bank_m5,tmu_bank,63c7774,sign-off (whole run),10.3,0,13.0,,0,5250,bank_layout.rst
+place_top_m5,tmu_top,63c7774,placement,-41.3,-41.3,,,,4774,top_layout.rst
+cts_top_m5,tmu_top,63c7774,clock tree,-3.6,-3.6,,,,5595,top_layout.rst
+grt_top_m5,tmu_top,63c7774,global route (before repair),-76.8,-866.5,,528,,,top_layout.rst

@@ -325,3 +325,71 @@ database, with shorts and spacing violations still in the wires, found:
 
 These figures come from a route with thousands of violations and stand only
 as a first look; the whole run on a converged route is still to come.
+
+Top over the M2-to-M5 bank
+--------------------------
+
+The whole design was built again from synthesis in this pass. The bank now
+routes on M2 to M5 and leaves M6 to the top between its supply straps (run
+record *Bank clock tree and routing*, section *The bank on M2 to M5*). The
+top's floorplan, placement, scan stitching, tree and global route below ran
+through the flow's own scripts but from scratch scripts in a second work tree,
+on 4 threads, not through make on the 8 threads that the Makefile pins; the
+stamps were written afterwards. A rebuild by make may therefore differ in
+detail. The detailed route ran under make on 8 threads.
+
+Placement on the bank's early views (M6 free over the bank row): the
+placer's weighted routing congestion 1.012, and setup at SS with ideal
+clocks core_clk +170.7 ps, hif_clk -41.3 ps (the port-to-port window path
+from ``hif_post_seq`` to ``hif_post_ready``), pkt_clk +47.9 ps.
+
+A first tree on the bank's early views was stopped: their clock pin carries
+the whole unbuilt clock net of the bank (1,996 fF at SS, against 16.7 fF in
+the views from the bank's global route), and the top registers on core_clk
+came out at about 8.7 ns. The tree is built on the views from the bank's
+global route, and the eco stage repairs on the final ones.
+
+Tree (``flow/tmu_top/cts.tcl``): each macro clock pin now takes a buffer of
+its own that climbs the tree toward the root until it leads the registers'
+mean at SS by 20 ps or a step makes it later. The macros on core_clk ended
+22 to 60 ps ahead of the register mean of 583 ps (counter RAM 28.9 ps,
+reorder buffer read 55 and 60 ps), those on hif_clk and pkt_clk 12 to 37 ps
+ahead. hif_clk took five delay cells at its root, after which core_clk and
+hif_clk met within 1.5 ps at SS. The test_mode nets are repaired with their
+case analysis lifted. Hold repair then found 2,272 endpoints and inserted
+3,710 buffers, against 7,804 in the tree of the first pass. The top then
+holds 39,335 cells with 5,594.8 um² of cell area. Setup at SS with
+placement parasitics: core_clk -3.6 ps (1 endpoint), hif_clk +4.7 ps,
+pkt_clk +8.8 ps; the max-delay group still misses on three scan paths
+(``scan_in[8]`` into the pkt reset synchronizer's scan input -434.6 ps, the
+``apb_pready`` flop's scan input -263.3 ps and ``scan_out[8]`` -219.5 ps),
+which cross the die from the scan ports at the south-east corner.
+
+Global route: 528 overflows, against 869 in the first pass, and M6 gains the
+bank row (706,184 resources against 454,630)::
+
+    M2              465586        147529           31.69%             4 /  0 / 172
+    M3              671535        186709           27.80%             0 /  2 / 16
+    M4              567939        264341           46.54%             4 /  0 / 210
+    M5              622570         96911           15.57%             0 /  1 /  7
+    M6              706184        225831           31.98%             2 /  0 / 123
+    M7             1305030         15426            1.18%             0 /  0 /  0
+
+Of the 390 gcells that the congestion report lists, 277 lie at x = 56 to
+80 um above y = 140 um, and most at x = 68 to 80 um, over the high half of the
+reorder buffer and in front of its pins, from the strip's bottom to its top.
+The nets named most there are buffer nets (2,843 and 1,055 mentions), the
+pass-through bus (``pt_in_data`` 434, ``stage_west`` 416, ``pt_out_data``
+270), ``req_data`` (195) and ``rsp_data`` (96). Freeing M6 over the banks
+did not reach this hot spot, which sits in the strip itself. Setup at SS
+before repair on the global route: core_clk -76.8 ps (30 endpoints), hif_clk
+-12.7 ps, pkt_clk -10.7 ps; the top goes to detailed routing unrepaired and
+its eco stage repairs on extracted parasitics.
+
+Two floorplan trials on the same views were not carried on. With the reorder
+buffer in the east column below the counter RAM, the placer's congestion
+rose to 1.111 and hif_clk fell to -91.0 ps at placement. With cells held to
+half density in front of the reorder buffer's pins and in the band below it,
+placement was like the plain one (1.013, hif_clk -50.9 ps), but the tree
+stage stopped when its legalization left 39 cells outside the rows
+(DPL-0033), and there was no time to trace it.
