@@ -356,8 +356,11 @@ mean at SS by 20 ps or a step makes it later. The macros on core_clk ended
 reorder buffer read 55 and 60 ps), those on hif_clk and pkt_clk 12 to 37 ps
 ahead. hif_clk took five delay cells at its root, after which core_clk and
 hif_clk met within 1.5 ps at SS. The test_mode nets are repaired with their
-case analysis lifted. Hold repair then found 2,272 endpoints and inserted
-3,710 buffers, against 7,804 in the tree of the first pass. The top then
+case analysis lifted. Hold repair then found 2,272 endpoints and reported
+3,710 hold buffers inserted (RSZ-0032), against 7,804 in the tree of the first
+pass; the saved database holds 5,025 cells named ``hold*`` (all BUFx2, 366.3
+um², 6.5% of the top's cell area), so the log's count and the database's
+differ and the comparison is log to log. The top then
 holds 39,335 cells with 5,594.8 um² of cell area. Setup at SS with
 placement parasitics: core_clk -3.6 ps (1 endpoint), hif_clk +4.7 ps,
 pkt_clk +8.8 ps; the max-delay group still misses on three scan paths

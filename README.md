@@ -11,64 +11,66 @@ the header and DMA FIFOs.
 
 ![tmu_bank routed and filled](runs/tmu_bank_final.png)
 
-The picture shows one `tmu_bank` routed and filled (run `signoff_bank_eco` in
-[runs/runs.csv](runs/runs.csv), drawn by `flow/lib/image.tcl` with every layer
+The picture shows one `tmu_bank` routed on M2 to M5 and filled (run `signoff_bank_m5`
+in [runs/runs.csv](runs/runs.csv), drawn by `flow/lib/image.tcl` with every layer
 shown): the posted and unexpected list RAMs stand at the two sides against the
 bank's south edge with the bucket RAM between them, the logic fills the rows between
-and above them, and the ports lie on the north edge, which faces the top's strip.
+and above them, the ports lie on the north edge, which faces the top's strip, and M6
+holds only the supply straps, so the top routes over the bank between them.
 `runs/tmu_top_placed.png` shows the top's one-row floorplan with its placement.
 
 ## Status
 
 The design is not signed off: the bank is, the top is not. The RTL is frozen (see
-below). Figures come from the flow at commit 82274c7 and the runs named in each row;
-the testbench figures come from `make test` at commit ad0acdf, on the same RTL apart
-from one assertion.
+below). Bank figures come from the flow at commit 7d1beda (run `signoff_bank_m5`),
+top figures from the same flow and the runs named in each row; the testbench
+figures come from `make test` at commit ad0acdf, on the same RTL apart from one
+assertion.
 
 The three banks stand in one row under a 49.85 um strip that carries every east to
 west net, on the 291.4 x 208.2 um outline (run record *Top floorplan in one bank
-row*). **The bank is signed off**: a whole `signoff run signoff/tmu_bank.toml` on its
-final files ends in SIGNOFF PASS (27 checks pass, both modes; setup +15.7 ps and hold
-+12.7 ps at the worst corner; run `signoff_bank_eco`, recorded in
-`runs/signoff.csv`). The entry clock gates take ICGx4 before the tree, hold repair
-keeps a 15 ps margin, an eco stage on the routed bank adds the scan-input port buffer
-and repairs slew and hold on extracted parasitics, and the final stage fills the rows
-that the partial placement blockages had left empty (run record *Bank clock tree and
-routing*).
+row*). **The bank is signed off**: it now routes on M2 to M5 and leaves M6 between
+its supply straps to the top, and a whole `signoff run signoff/tmu_bank.toml` on its
+final files ends in SIGNOFF PASS (27 checks pass, both modes; setup +10.3 ps and hold
++13.0 ps at the worst corner; run `signoff_bank_m5`, recorded in `runs/signoff.csv`).
+Its eco stage (`flow/eco.sh`) ran twice: the first route stopped on a pin without
+access point (DRT-1231) on an untouched flop, and the second, with that flop's nets
+routed again, converged (run record *Bank clock tree and routing*, section *The bank
+on M2 to M5*).
 
-The top was built again on that bank: placed, stitched, clocked (7,804 hold buffers,
-9.8% of its cell area) and globally routed, with 869 overflows left to detailed
-routing, 631 of them over and beside the reorder-buffer register files, where the
-strip has only M6 for east-west nets. Its detailed route was still coming down when
-it was stopped in its thirteenth pass (21,069 violations after the first pass, 443 after the twelfth), so the top has no routed database, GDS or whole
-sign-off run yet, and the own post-route checks have not run on final files (run
-record *Top clock tree and global route*). A global-route trial holds the bank to M2
-to M5 with no overflow, which would open M6 over the whole bank row to the top's
-east-west nets (run record *Bank clock tree and routing*, section *Trial: the bank on
-M2 to M5*). A scratch two-pass route of the top, timed with `signoff run --only
-timing`, gives a first look at what comes after routing: func hold -15.3 ps from the
-banks' response data, hold misses in shift mode, and 2.2 ns of slew on the clock
-muxes' select nets, which no repair reaches after the top's global route (run record
-*Top clock tree and global route*, section *Timing on a two-pass route*).
+The top was built again over that bank: placed, stitched, clocked (each macro clock
+pin on a buffer of its own that leads the registers' mean; 3,710 hold buffers in the
+tree stage's log against 7,804 before) and globally routed with 528 overflows
+(869 before), most of them still over and in front of the high half of the reorder
+buffer, in the strip itself. Its placement, tree and global route came from scratch
+runs of the flow's scripts on 4 threads, not from make. Its detailed route runs four
+passes in the routed stage and four more in the eco stage; this pass reached only
+the routed stage (run record *Top clock tree and global route*, section *Top over
+the M2-to-M5 bank*), so the top has no eco, GDS or whole sign-off run yet, and the
+own post-route checks have not run on final files. A scratch two-pass route of the
+first pass, timed with `signoff run --only timing`, gave a first look at what comes
+after routing: func hold -15.3 ps from the banks' response data, hold misses in
+shift mode, and scan paths that cross the die from the south-east scan ports (run
+record *Top clock tree and global route*, section *Timing on a two-pass route*).
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload` |
 | First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic` |
 | Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | run record *Coverage* |
-| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +15.7 ps at the worst corner and mode, sign-off on the final bank; top -50.8 ps after the tree on 8 counter RAM write-data pins, placement parasitics,; the top is not timed after routing | run `signoff_bank_eco` (record *Bank clock tree and routing*); run `cts_top_row2` (record *Top clock tree and global route*) |
-| Setup at SS, hif_clk 2.5 ns and pkt_clk 1.0 ns | WNS >= 0 | top +3.5 ps (hif_clk) and +6.2 ps (pkt_clk) after the tree, placement parasitics | run `cts_top_row2` |
-| Hold at SS, TT, FF in both modes | slack >= 0 | bank +12.7 ps at the worst corner and mode, sign-off; top repaired with a 5 ps margin after the tree, not timed after routing | run `signoff_bank_eco`; run `cts_top_row2` |
-| Skew per domain | 80 ps | bank: sign-off's clock checks pass; flat across both levels: not run, the top has no final files | run `signoff_bank_eco`; own check `scripts/clock_targets` |
-| Insertion | 350 ps | about 560 ps at SS for core_clk at the top registers after the tree (miss); flat: not run | run `cts_top_row2` |
-| core_clk against hif_clk, mean insertion | 30 ps | 17.5 ps at SS after five delay cells on hif_clk, top registers | run `cts_top_row2` |
-| Clock slew (sign-off limit) | 60 ps | bank passes (entry gates ICGx4); top not run | run `signoff_bank_eco` |
-| Hold buffers | 10% of standard-cell area | bank 7.6% (5,462 buffers, final), top 9.8% (7,804, after its tree), 8.2% over both levels with three banks | hold buffers counted by name in the databases; own check `scripts/hold_table`, not run on final files |
+| Setup at SS, core_clk 1.25 ns | WNS >= 0 | bank +10.3 ps at the worst corner and mode, sign-off on the final bank; top -3.6 ps after the tree (1 endpoint, placement parasitics) and -76.8 ps on the global route before repair (30 endpoints); the top is not timed after routing | run `signoff_bank_m5` (record *Bank clock tree and routing*); runs `cts_top_m5`, `grt_top_m5` (record *Top clock tree and global route*) |
+| Setup at SS, hif_clk 2.5 ns and pkt_clk 1.0 ns | WNS >= 0 | top +4.7 ps (hif_clk) and +8.8 ps (pkt_clk) after the tree, placement parasitics; -12.7 and -10.7 ps on the global route before repair | runs `cts_top_m5`, `grt_top_m5` |
+| Hold at SS, TT, FF in both modes | slack >= 0 | bank +13.0 ps at the worst corner and mode, sign-off; top repaired with a 5 ps margin after the tree, not timed after routing | run `signoff_bank_m5`; run `cts_top_m5` |
+| Skew per domain | 80 ps | bank: sign-off's clock checks pass; flat across both levels: not run, the top has no final files | run `signoff_bank_m5`; own check `scripts/clock_targets` |
+| Insertion | 350 ps | 583 ps at SS for core_clk at the top registers on average after the tree (miss); flat: not run | run `cts_top_m5` |
+| core_clk against hif_clk, mean insertion | 30 ps | 1.5 ps at SS after five delay cells on hif_clk, top registers | run `cts_top_m5` |
+| Clock slew (sign-off limit) | 60 ps | bank passes (entry gates ICGx4); top not run | run `signoff_bank_m5` |
+| Hold buffers | 10% of standard-cell area | bank 7.6% (5,469 buffers, final), top 6.5% (5,025 cells named hold* after its tree), 7.3% over both levels with three banks | hold buffers counted by name in the databases; own check `scripts/hold_table`, not run on final files |
 | Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core) | specification, Outline at RTL freeze |
 | Outline | 1.4:1, long side east-west | 291.4 x 208.2 um | specification, Outline at RTL freeze |
 | Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 27,890 at the top; about 124,800 in all at three banks | run record *First synthesis and the bank count* |
 | SLVT share | 35% of cells | 11.5% bank, 11.7% top, at synthesis | synthesis reports |
-| Static IR drop | 3% (2.0% top, 1.0% bank) | bank passes sign-off's ir check; top not run | run `signoff_bank_eco` |
+| Static IR drop | 3% (2.0% top, 1.0% bank) | bank passes sign-off's ir check; top not run | run `signoff_bank_m5` |
 
 RTL freeze: the RTL is frozen at commit 63c7774. The outline at freeze is a die of
 291.438 x 208.17 um (core 289.278 x 206.01 um, 1.40:1), derived in the specification
@@ -102,15 +104,15 @@ What is closed:
   with the floorplan and scan target check (`scripts/check_floorplan.tcl`) and its
   fault run; scan chains stitched by location and flushed by a shift simulation,
   which also passes on the bank's final netlist.
-* The bank from synthesis through an eco stage to GDS and its timing views per
-  corner, signed off: SIGNOFF PASS in a whole run, recorded in `runs/signoff.csv`
-  (written by `signoff run --record`), and its final netlist flushed by the scan
-  shift simulation.
+* The bank, routed on M2 to M5, from synthesis through an eco stage to GDS and its
+  timing views per corner, signed off: SIGNOFF PASS in a whole run, recorded in
+  `runs/signoff.csv` (written by `signoff run --record`), and its final netlist
+  flushed by the scan shift simulation.
 * The own post-route checks (`make check-own`: flat timing, hold table, clock targets,
   SLVT share, flat utilization) are written and each fails on its bad inputs
   (`make check-own-fault`, document *Own checks*). They have not run on final files, because the top has none yet.
 
-What is open is listed in `signoff/pending` with figures and reasons. The largest items: the top's detailed route has not converged, so it has no routed database, GDS or sign-off run, and the own post-route checks have not run on final files; the strip above the banks is short of east-west tracks around the reorder-buffer register files; clock insertion at the top registers is about 560 ps against 350 ps; and the design is about 2.5 times the customer's cell estimate, though each level passes the size check.
+What is open is listed in `signoff/pending` with figures and reasons. The largest items: the top has no eco stage, GDS or sign-off run, and the own post-route checks have not run on final files; the strip above the banks is still short of east-west tracks at the reorder-buffer register files, though M6 over the bank row is now the top's; clock insertion at the top registers is 583 ps against 350 ps; scan paths from the south-east scan ports cross the die and miss their max-delay budget; and the design is about 2.5 times the customer's cell estimate, though each level passes the size check.
 
 ## Tools
 
@@ -128,7 +130,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make test` | `signoff run` with lock, design, bench, coverage and mutants on the top, and lock, design, bench and coverage on the bank |
 | `make final` | both levels through routing, GDS and the hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
-| `make eco-bank` | the eco stage on the routed bank (scan-input port buffers, slew, setup and hold repair on extracted parasitics, rerouting of the changed nets), from which `make final` finishes the bank |
+| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`: scan-input port buffers, slew, setup and hold repair on extracted parasitics, rerouting of the changed nets and of those the route left in violation, run again when its route stops on a pin without access point), from which `make final` finishes the level |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
 | `make check-own` | the own post-route checks on the final files, and `make check-own-fault` their fault run |
 | `make place` | both levels through placement (`build/tmu_bank`, `build/tmu_top`) |
