@@ -55,3 +55,4 @@ signoff_bank_m5,tmu_bank,63c7774,sign-off (whole run),10.3,0,13.0,,0,5250,bank_l
 place_top_m5,tmu_top,63c7774,placement,-41.3,-41.3,,,,4774,top_layout.rst
 cts_top_m5,tmu_top,63c7774,clock tree,-3.6,-3.6,,,,5595,top_layout.rst
 grt_top_m5,tmu_top,63c7774,global route (before repair),-76.8,-866.5,,528,,,top_layout.rst
+drt_top_m5,tmu_top,63c7774,detailed route (routed stage: five passes),,,,,1468,,top_layout.rst

@@ -396,3 +396,24 @@ half density in front of the reorder buffer's pins and in the band below it,
 placement was like the plain one (1.013, hif_clk -50.9 ps), but the tree
 stage stopped when its legalization left 39 cells outside the rows
 (DPL-0033), and there was no time to trace it.
+
+The routed stage (``flow/detail_route.tcl`` under make, 8 threads, four
+passes set in ``flow/tmu_top/route.tcl``) ran five passes, numbered 0 to 4 by
+the router, in 62.1 minutes, with the bank's eco and sign-off running beside
+it for the first half hour, and saved ``build/tmu_top/routed.odb`` with
+fill. Violations after each pass: 19,655, 6,141, 5,792, 1,864 and 1,468
+(21,069, 6,616, 6,684, 2,506 and 1,780 after the same passes of the first
+pass's route). No antenna violation was found. The 1,468 left are
+end-of-line keep-outs (587), shorts (448), cut spacing (141), metal spacing
+(127) and end-of-line spacing (115), on M4 (502), M3 (350), M2 (189), M5 (159)
+and M6 (94). They no longer lie mainly at the reorder buffer (229 at x = 60
+to 80 um) but at the two die edges where the pass-through pins stand: 886 at
+x = 280 to 300 um and 353 at x = 0 to 20 um, y = 160 to 200 um. Each of those
+edges carries 670 pins (``pt_in_data`` and ``hdr_*`` on the west,
+``pt_out_data`` and ``dma_*`` on the east) within the strip's 49 um, on M4
+and M6, because ``flow/tmu_top/pins.tcl`` still keeps them off the bank row,
+which blocked M6 until this pass. With M6 now free over the banks, the next
+step is to spread those pins along the whole edge on M6 over the bank row.
+The eco stage, which would take the route on for four more passes and repair
+on extracted parasitics, did not run in this pass. ``runs/tmu_top_routed.png``
+shows this routed database.

@@ -43,11 +43,13 @@ pin on a buffer of its own that leads the registers' mean; 3,710 hold buffers in
 tree stage's log against 7,804 before) and globally routed with 528 overflows
 (869 before), most of them still over and in front of the high half of the reorder
 buffer, in the strip itself. Its placement, tree and global route came from scratch
-runs of the flow's scripts on 4 threads, not from make. Its detailed route runs four
-passes in the routed stage and four more in the eco stage; this pass reached only
-the routed stage (run record *Top clock tree and global route*, section *Top over
-the M2-to-M5 bank*), so the top has no eco, GDS or whole sign-off run yet, and the
-own post-route checks have not run on final files. A scratch two-pass route of the
+runs of the flow's scripts on 4 threads, not from make. Its routed stage ran five
+passes under make and left 1,468 violations, most of them at the west and east die
+edges, where 670 pass-through and header or DMA pins crowd each edge within the
+strip's 49 um (`runs/tmu_top_routed.png`); the eco stage, which takes the route on,
+did not run in this pass (run record *Top clock tree and global route*, section *Top
+over the M2-to-M5 bank*). So the top has no eco, GDS or whole sign-off run yet, and
+the own post-route checks have not run on final files. A scratch two-pass route of the
 first pass, timed with `signoff run --only timing`, gave a first look at what comes
 after routing: func hold -15.3 ps from the banks' response data, hold misses in
 shift mode, and scan paths that cross the die from the south-east scan ports (run
