@@ -5,24 +5,29 @@ set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/route.tcl
 source flow/lib/clock.tcl
-# a block with shift-mode hold repair starts from its database (flow/eco_shift.tcl)
+# a round starts from the routed database, or from the stage that the shift-mode hold repair saved
+# (flow/eco_shift.tcl), or from the first round's result, and is timed on that database's extracted
+# parasitics; flow/eco.sh names them
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/$block_name/routed.spef"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+set eco_drc [expr {[info exists ::env(ECO_DRC)] ? $::env(ECO_DRC) : "build/$block_name/reports/route_drc.rpt"}]
 set shift_cells {}
-if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
-  load_stage $block_name eco_shift
-  set file [open build/$block_name/eco_shift_cells.txt]
+if {[info exists ::env(ECO_SHIFT_CELLS)] && $::env(ECO_SHIFT_CELLS) ne ""} {
+  set file [open $::env(ECO_SHIFT_CELLS)]
   set shift_cells [regexp -all -inline {\S+} [read $file]]
   close $file
-} else {
-  load_stage $block_name routed
 }
+load_stage $block_name $eco_from
 set ::clock_tree_built 1
 read_sdc $sdc_file
+apply_fanout_limit
 unset_case_analysis [get_ports scan_en]
 set_dont_use $kit_dont_use
 set_wire_estimates
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 foreach corner $corners {
-  read_spef -corner $corner build/$block_name/routed.spef
+  read_spef -corner $corner $eco_spef
 }
 remove_fillers
 
@@ -130,9 +135,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, resized or moved"
 
-# the signal nets that the detailed route left in violation are routed again too
+# the signal nets that the previous route left in violation are routed again too
 set left 0
-set report build/$block_name/reports/route_drc.rpt
+set report $eco_drc
 if {[file exists $report]} {
   set file [open $report]
   set names {}
@@ -269,9 +274,9 @@ global_route -end_incremental
 
 # a wire that this route itself cuts on a gcell line over a pin can still stop a later pass
 # (DRT-1231); flow/eco.sh then runs the stage again with that pin's nets in ECO_PINS
-detailed_route -output_drc build/$block_name/reports/eco_drc.rpt \
+detailed_route -output_drc build/$block_name/reports/${eco_to}_drc.rpt \
   -droute_end_iter [expr {[info exists route_passes] ? $route_passes : 24}] -verbose 1
-save_stage $block_name eco_unfilled
+save_stage $block_name ${eco_to}_unfilled
 
 set fillers {}
 foreach vt {L R SL} {
@@ -282,6 +287,6 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
-check_antennas -report_file build/$block_name/reports/eco_antennas.rpt
+check_antennas -report_file build/$block_name/reports/${eco_to}_antennas.rpt
 
-save_stage $block_name eco
+save_stage $block_name $eco_to

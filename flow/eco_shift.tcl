@@ -4,13 +4,16 @@
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/route.tcl
-load_stage $block_name routed
+# the first eco round starts from the routed database, the second from the first round's result
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/$block_name/routed.spef"}]
+load_stage $block_name $eco_from
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
 set_dont_use $kit_dont_use
 set_wire_estimates
 foreach corner $corners {
-  read_spef -corner $corner build/$block_name/routed.spef
+  read_spef -corner $corner $eco_spef
 }
 remove_fillers
 

@@ -4,6 +4,7 @@ source flow/$block_name/route.tcl
 load_stage $block_name cts
 set ::clock_tree_built 1
 read_sdc $sdc_file
+apply_fanout_limit
 unset_case_analysis [get_ports scan_en]
 set_wire_estimates
 set_dont_use $kit_dont_use

@@ -31,6 +31,14 @@ proc set_wire_estimates {} {
   set_wire_rc -clock -layer M5
 }
 
+# a level's route settings may name a fanout limit for its repairs; it is the flow's own, and the
+# constraints that sign-off reads do not carry it
+proc apply_fanout_limit {} {
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
+}
+
 proc load_stage {block stage} {
   read_db build/$block/$stage.odb
 }

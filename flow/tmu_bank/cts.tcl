@@ -3,6 +3,7 @@ source flow/lib/clock.tcl
 source flow/tmu_bank/route.tcl
 load_stage tmu_bank stitched
 read_sdc $sdc_file
+apply_fanout_limit
 
 # scan_en stays free in the flow, so that shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
@@ -41,6 +42,7 @@ detailed_placement
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
+apply_fanout_limit
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 balance_macro_clocks $held core_clk SS

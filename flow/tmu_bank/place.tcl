@@ -2,6 +2,7 @@ source flow/tmu_bank/setup.tcl
 source flow/tmu_bank/route.tcl
 load_stage tmu_bank scan
 read_sdc $sdc_file
+apply_fanout_limit
 set_wire_estimates
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_dont_use $kit_dont_use

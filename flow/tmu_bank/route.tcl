@@ -17,3 +17,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 # hold margin of the repairs: the routed bank missed hold by 9.2 ps on scan hops after a 5 ps margin,
 # and flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 15
+
+# neither the kit's Liberty nor the constraints limit fanout, so no repair split the net of 65 loads
+# from tail_valid into the bucket RAM's write data (57.7 fF behind a BUFx16f, 142 ps of wire to its
+# far load), which carried the bank's only setup miss at sign-off (-10.2 ps at SS)
+set max_fanout 32
