@@ -10,6 +10,12 @@ set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/$b
 load_stage $block_name $eco_from
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with scan_en
+# under case analysis every register behind a gate was untimed here: the routed top showed no path
+# into u_counters.done_published[1]/SI in this session, where sign-off, which times through the
+# gates, read -63.8 ps at FF on it and 838 shift-mode hold misses in all. scan_en is left free, so
+# the gates pass the clock; the D pins stay out by the shift constraints' own false path
+unset_case_analysis [get_ports scan_en]
 set_dont_use $kit_dont_use
 set_wire_estimates
 foreach corner $corners {
