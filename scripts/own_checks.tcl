@@ -89,6 +89,13 @@ proc load_flat {corner mode} {
 
   set ::clock_tree_built 1
   read_sdc $sdc
+  # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift
+  # mode, with scan_en under case analysis, every register behind a gate would drop out of these
+  # checks (sign-off times through the gates); scan_en is left free, and the shift constraints' own
+  # false path keeps the D pins out
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   set_propagated_clock [all_clocks]
   return $banks
 }
