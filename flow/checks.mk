@@ -1,4 +1,4 @@
-.PHONY: check-flat-timing check-hold-table check-clocks check-slvt check-utilization check-own check-own-fault
+.PHONY: doc-hold-table check-flat-timing check-hold-table check-clocks check-slvt check-utilization check-own check-own-fault
 
 CHECK_FINAL := $(foreach block,tmu_bank tmu_top,$(addprefix build/$(block)/,final.odb final.v final.spef))
 
@@ -25,3 +25,16 @@ check-own: check-flat-timing check-hold-table check-clocks check-slvt check-util
 
 check-own-fault: $(CHECK_FINAL) | $(LIBS)
 	$(CHECK_RUN) scripts/own_checks_fault.sh
+
+# the hold table of the final files as a generated file in doc/, naming the commit and the run it
+# comes from; the check's verdict line is kept, pass or fail, and the target fails only when the
+# check could not write its table
+doc-hold-table: $(CHECK_FINAL) | $(LIBS)
+	@test -n "$(RUN)" || { echo "doc-hold-table: name the run that built the final files, RUN=..."; exit 1; }
+	$(CHECK_RUN) scripts/hold_table > build/checks/hold_table.out 2>&1 || true
+	@grep -q '^level ' build/checks/hold_table.out || { cat build/checks/hold_table.out; echo "doc-hold-table: no table written"; exit 1; }
+	@{ echo "Generated file: written by 'make doc-hold-table RUN=$(RUN)', which runs scripts/hold_table"; \
+	  echo "on the final files of both levels built at commit $$(git rev-parse --short HEAD) (run $(RUN), $$(date -u +%Y-%m-%d))."; \
+	  echo "Do not edit; run the target again."; echo; \
+	  cat build/checks/hold_table.out; } > doc/hold_table.txt
+	@tail -1 doc/hold_table.txt
