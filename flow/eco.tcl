@@ -61,6 +61,45 @@ foreach name [copy_spread_gates 70.0] {
 }
 puts "eco: clock gates copied beside far flops $gate_copies"
 
+# a clock leaf whose far sinks see a slow edge on the extracted parasitics gets a buffer of its own
+# beside them: on the top routed before this step, five leaves of two gated branches
+# (u_apb.field_clk and u_ingest.stage_clk, 7 to 15 sinks each, flops spread along the strip) gave
+# 65.7 to 115.2 ps at TT against sign-off's 60. The eco times SS, where those leaves read 1 to 3 ps
+# slower than at TT, so a flop over 57 ps at SS counts; macro clock pins keep the lead buffers that
+# the tree stage gave them. The buffer is a tree cell, and the hold repair below takes up the delay
+# it adds to those sinks
+proc split_slow_clock_leaves {limit prefix} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  dict for {name pins} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+      set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+    }
+    set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location $location \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
+    puts [format "eco: clock leaf %s: %d sinks up to %.1f ps at SS on a buffer of their own at (%.1f, %.1f)" \
+      $name [llength $pins] $worst {*}$location]
+    incr index
+  }
+  return $index
+}
+set clock_splits [split_slow_clock_leaves 57.0 ${eco_to}_clock_split]
+puts "eco: clock leaves split $clock_splits"
+
 # a scan input port that stitching joined straight to a flop gets a buffer of its own
 set port_buffers 0
 foreach bterm [$block getBTerms] {
