@@ -191,7 +191,7 @@ $(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(CLOCK_VIEWS) flow/lib
 $(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash $(BANK_VIEWS) flow/extract.tcl flow/lib/clock.tcl flow/eco.tcl flow/eco.sh \
-  flow/eco_shift.tcl constraints/tmu_top.shift.sdc))
+  flow/eco_shift.tcl flow/tmu_top/eco_settings.tcl constraints/tmu_top.shift.sdc))
 $(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb $(CLOCK_VIEWS)

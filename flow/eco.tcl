@@ -133,7 +133,20 @@ global_connect
 # a net that this repair creates has no extracted parasitics and is timed on the kit's wire
 # estimate: on the bank, a new buffer's net of 65 loads, repaired to within 10% of the limit there,
 # came out of the route at 332 ps against 320, so new nets get a margin of 20%
+# a level may bar the weakest buffers from this slew repair (flow/BLOCK/eco_settings.tcl): the nets
+# it creates are timed with no wire at all ('EST-0027 no estimated parasitics. Using wire load
+# models'), so the smallest buffer always looks strong enough, and on the top a BUFx2 so placed came
+# out of the route driving 97.6 fF at 632 ps. The hold repair below keeps every buffer
+if {[file exists flow/$block_name/eco_settings.tcl]} {
+  source flow/$block_name/eco_settings.tcl
+}
+if {[info exists eco_repair_dont_use]} {
+  set_dont_use $eco_repair_dont_use
+}
 repair_design -slew_margin 20
+if {[info exists eco_repair_dont_use]} {
+  unset_dont_use $eco_repair_dont_use
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
 

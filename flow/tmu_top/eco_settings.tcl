@@ -1,0 +1,5 @@
+# the top's eco settings (flow/eco.tcl): its slew repair takes BUFx4f or stronger. Its long strip
+# nets (90 to 230 um) got BUFx2 repeaters that the repair timed with no wire and the route then
+# loaded with up to 105.6 fF (1.355 ns at SS); with BUFx2 and BUFx3 barred, a trial of the repair on
+# the previous top's final files chose BUFx4f for all 40 of its new buffers
+set eco_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
