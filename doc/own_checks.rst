@@ -80,6 +80,16 @@ on a miss. The scripts can also be run directly (``scripts/flat_timing``,
 ``scripts/hold_table``, ``scripts/clock_targets``, ``scripts/slvt_share``,
 ``scripts/flat_utilization``) from the repository root.
 
+In shift mode the checks load the shift constraints and then leave
+``scan_en`` free. OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so with ``scan_en`` under case analysis every register
+behind a gate drops out of the timing; sign-off times through the gates. The
+shift constraints' own false path to the scan flops' D pins keeps the
+functional paths out. On the closure pass's final files this took the hold
+table's FF shift row from +2.1 ps on 16,028 endpoints to -63.8 ps on 45,520,
+838 below zero, which is sign-off's own figure for those files (run record
+*Release pass*).
+
 Flat timing
 ~~~~~~~~~~~
 
