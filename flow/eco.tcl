@@ -97,7 +97,16 @@ proc split_slow_clock_leaves {limit prefix} {
   }
   return $index
 }
-set clock_splits [split_slow_clock_leaves 57.0 ${eco_to}_clock_split]
+# a level names the limit in its eco settings (flow/BLOCK/eco_settings.tcl, read here); in the
+# bank, whose gates drive their flops without a tree, the rerouted gate nets came out slower than
+# before (g_entry[67]: 141.8 ps at TT), so the bank splits none
+if {[file exists flow/$block_name/eco_settings.tcl]} {
+  source flow/$block_name/eco_settings.tcl
+}
+set clock_splits 0
+if {[info exists eco_clock_leaf_slew]} {
+  set clock_splits [split_slow_clock_leaves $eco_clock_leaf_slew ${eco_to}_clock_split]
+}
 puts "eco: clock leaves split $clock_splits"
 
 # a scan input port that stitching joined straight to a flop gets a buffer of its own
@@ -133,13 +142,10 @@ global_connect
 # a net that this repair creates has no extracted parasitics and is timed on the kit's wire
 # estimate: on the bank, a new buffer's net of 65 loads, repaired to within 10% of the limit there,
 # came out of the route at 332 ps against 320, so new nets get a margin of 20%
-# a level may bar the weakest buffers from this slew repair (flow/BLOCK/eco_settings.tcl): the nets
-# it creates are timed with no wire at all ('EST-0027 no estimated parasitics. Using wire load
-# models'), so the smallest buffer always looks strong enough, and on the top a BUFx2 so placed came
-# out of the route driving 97.6 fF at 632 ps. The hold repair below keeps every buffer
-if {[file exists flow/$block_name/eco_settings.tcl]} {
-  source flow/$block_name/eco_settings.tcl
-}
+# a level may bar the weakest buffers from this slew repair (its eco settings): the nets it creates
+# are timed with no wire at all ('EST-0027 no estimated parasitics. Using wire load models'), so the
+# smallest buffer always looks strong enough, and on the top a BUFx2 so placed came out of the route
+# driving 97.6 fF at 632 ps. The hold repair below keeps every buffer
 if {[info exists eco_repair_dont_use]} {
   set_dont_use $eco_repair_dont_use
 }

@@ -3,3 +3,7 @@
 # loaded with up to 105.6 fF (1.355 ns at SS); with BUFx2 and BUFx3 barred, a trial of the repair on
 # the previous top's final files chose BUFx4f for all 40 of its new buffers
 set eco_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
+
+# a flop of a clock leaf over this slew at SS gets a tree buffer beside it (flow/eco.tcl): the top's
+# five slow leaves read 1 to 3 ps above their TT figure at SS, against sign-off's 60 ps at TT
+set eco_clock_leaf_slew 57.0
