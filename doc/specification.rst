@@ -655,7 +655,25 @@ since the sign-off's constraint check wants an output's maximum above zero;
 the false paths above leave all of them untimed.
 
 Hold on the scan hops is timed in shift mode only, so hold repair must also
-run against the shift constraints.
+run against the shift constraints. A tool that holds ``scan_en`` at 1 by case
+analysis also holds every clock gate's test enable at 1, and OpenSTA passes no
+clock edge through such a gate; the flow's shift-mode repair and the own flat
+checks therefore load the shift constraints and leave ``scan_en`` free, which
+keeps the registers behind the gates timed. Sign-off times through the gates
+as it is.
+
+Figures that rest on the macros' typical views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four SRAM types have one typical timing view each, which the constraints
+derate by 10% either way at every corner. Every figure that includes an SRAM
+arc is therefore an estimate: setup and hold of the paths into and out of the
+SRAM pins (the bank's bucket RAM and its two list RAMs; the top's counter
+RAM, the two reorder-buffer register files and the four FIFO register files) at SS, TT and FF, in both
+modes; the SRAM pins' share of the hold table; the clock targets' figures for
+the macro clock pins; and the SRAMs' part of the power figure. Register to
+register paths, insertion and skew at register clock pins, slew, capacitance
+and IR drop do not rest on them.
 
 Resets
 ------
