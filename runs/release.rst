@@ -145,3 +145,72 @@ finished result:
    * - clock slew, TT
      - 115.3 ps, 44 pins
      - 116.5 ps, 44 pins
+
+First release build, cut off
+----------------------------
+
+A first release build was started from an empty build folder in a clone of
+commit e71e357 (``make -j2 THREADS=7 SIGNOFF_CORES=8 signoff``). The clone
+was moved forward by ``git pull`` twice while it ran, to 9839bfb and to
+44c8dbb, each time before any stage that reads a changed file had started
+(the changed files were ``flow/eco.tcl``, ``flow/tmu_top/eco_settings.tcl``,
+the top's eco stamp in the ``Makefile``, ``scripts/own_checks.tcl`` and
+``flow/checks.mk``); its stamps therefore carry e71e357's hash of
+``flow/eco.tcl``. It was not a pure clean checkout, and its machine was shut
+down during the top's first eco round, so its ``make signoff`` did not
+finish and its build folder is lost. Its figures stand here because they
+decided the eco settings of commit 5d8d377.
+
+**Bank** (runs ``place_bank_release`` to ``signoff_bank_release_record``).
+Placed at +37.9 ps (4,610.2 um² of cells), +14.3 ps after the tree, -42.1 ps
+at global route before repair and +13.0 ps after it, with no overflow and
+5,396.6 um². Detailed routing went from 14,628 violations to none in nine
+passes. The first eco round split 69 clock leaves, inserted 52 buffers for
+39 slew violations and 285 for 278 hold endpoints, and routed from 4,240
+violations to none; the second split 19 more leaves, mended 7 slew
+violations, inserted 299 buffers for 245 hold endpoints and routed from
+1,469 to none. Synthesis gave a netlist byte-identical to that of the RTL
+before commit 2889314, so the change to the bank's invariants (outside
+synthesis) left the netlist unchanged. The flow's final report read
+-33.7 ps (4 endpoints). The whole sign-off run with ``--record``
+(``signoff_bank_release_record``, from this checkout) gave SIGNOFF FAIL with
+25 checks passed:
+
+- clocks: clock slew 141.8 ps at TT on 7 pins of ``g_entry[67]``'s gate, whose
+  leaf the eco had split and rerouted;
+- slack: setup -33.66 ps at SS on 4 endpoints, ``g_store[0]`` walk address into
+  ``g_store[1].u_list_ram`` ``addr_in[7]`` through the eco's BUFx2 repeaters
+  ``wire12660`` and ``wire12989``; hold -7.8 ps at TT and -20.9 ps at FF in
+  both modes, ``g_entry[64]`` into ``g_entry[67]``'s SI pin, behind the same
+  split leaf;
+- electrical, IR drop, DRC, LVS, gate-level simulation (22 of 22), mutants and
+  the rest passed.
+
+The figures of that run are those in ``runs/signoff.csv`` until a later
+``--record`` replaces them. ``--release`` and ``--record`` cannot be given
+together; a release run is a run of its own.
+
+**Top** (runs ``place_top_release`` to ``eco_top_release``). Placed with
+core_clk at +133.7 ps and hif_clk at -30.3 ps. The tree gave the bank
+registers a mean target of 344.5 ps (156.7 ps to the bank pins and the
+bank's own 187.8 ps); after it core_clk read +101.8 ps, hif_clk +6.0 ps and
+pkt_clk +12.6 ps. At global route, before repair, hif_clk read -7.7 ps and
+pkt_clk -19.9 ps, and every clock was positive after it (core_clk +42.3 ps),
+with 87 overflows (35 on M4, 25 on M6, 21 on M2). Detailed routing left 1
+violation after eight passes. The first eco round repaired shift-mode hold
+on 1,810 endpoints (2,224 cells changed), split 7 clock leaves, buffered 3
+scan ports, inserted 234 buffers in 283 nets for 311 slew violations,
+mended 5 setup endpoints and inserted 143 buffers for 144 hold endpoints;
+its route started at 13,366 violations and was cut off.
+
+**A bank eco trial at 5d8d377** (run ``eco_bank_trial_no_split``), in a work
+tree of its own on the bank's routed database of this build, with no clock
+leaf split and BUFx4f or stronger for slew: the first round changed 291
+cells and routed to no violation; the second round was cut off with the
+machine.
+
+What followed: the bank's eco splits no clock leaf (the split leaf was
+where both its clock slew and its hold misses lay), both levels' slew
+repairs take BUFx4f or stronger (the setup miss ran through BUFx2
+repeaters), and both levels had to be built again from an empty build
+folder at the release commit.

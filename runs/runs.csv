@@ -94,3 +94,17 @@ signoff_top_rebuilt,tmu_top,63c7774,sign-off (whole run; SIGNOFF FAIL: 17 passed
 gatesim_top_reset_seen,tmu_top,63c7774,sign-off gatesim alone with the bank's invariants off until a reset (22 of 22 pass),,,,,,,closure.rst
 crossings_top_scan_in,tmu_top,63c7774,sign-off crossings alone with scan_in into the bank pins listed (10 of 10 pass),,,,,,,closure.rst
 own_checks_rebuilt,both,63c7774,own checks on the final files (flat timing 6 misses; hold table 4 misses, hold buffers 6.27%; clock targets 20 misses; SLVT share and flat utilization pass),-235.6,,-3.2,,,,closure.rst
+eco2_trial_previous_top,tmu_top,2889314,second eco round on the previous top's eco result (own build folder; 4 threads; sign-off slack electrical clocks only),-53.3,,-2.7,,0,,release.rst
+place_bank_release,tmu_bank,2889314,placement (first release build; clone of e71e357),37.9,0,,,,4610.2,release.rst
+cts_bank_release,tmu_bank,2889314,clock tree (first release build),14.3,0,,,,,release.rst
+grt_bank_release,tmu_bank,2889314,global route with repair (first release build; -42.1 ps before repair),13.0,0,,0,,5396.6,release.rst
+drt_bank_release,tmu_bank,2889314,detailed route (first release build; nine passes),,,,,0,,release.rst
+eco_bank_release,tmu_bank,2889314,eco in two rounds with clock-leaf split (first release build; flow of 44c8dbb),,,,,0,,release.rst
+final_bank_release,tmu_bank,2889314,final report (first release build; 4 endpoints below zero),-33.7,,,,,,release.rst
+signoff_bank_release_record,tmu_bank,2889314,sign-off (whole run with --record; SIGNOFF FAIL: 25 passed; open slack clocks),-33.66,,-20.9,,0,5466.84,release.rst
+place_top_release,tmu_top,2889314,placement (first release build),-30.3,,,,,,release.rst
+cts_top_release,tmu_top,2889314,clock tree (first release build),6.0,0,,,,,release.rst
+grt_top_release,tmu_top,2889314,global route with repair (first release build; -19.9 ps before repair),42.3,0,,87,,,release.rst
+drt_top_release,tmu_top,2889314,detailed route (first release build; eight passes),,,,,1,,release.rst
+eco_top_release,tmu_top,2889314,eco round 1 (first release build; cut off in its route at 13366 violations with the machine),,,,,,,release.rst
+eco_bank_trial_no_split,tmu_bank,2889314,eco with no clock-leaf split and BUFx4f or stronger (work tree of 5d8d377; cut off in round 2 with the machine),,,,,0,,release.rst
