@@ -52,6 +52,12 @@ foreach name $shift_cells {
 
 global_route -start_incremental
 
+# a level's eco settings (flow/BLOCK/eco_settings.tcl): buffers barred from the slew repair, and the
+# slew limits for the clock leaves and clock gates below
+if {[file exists flow/$block_name/eco_settings.tcl]} {
+  source flow/$block_name/eco_settings.tcl
+}
+
 # clock gates whose flops lie far apart are copied in the tree stage (flow/lib/clock.tcl); one
 # still spread here is copied too, and its nets are routed again
 set gate_copies 0
@@ -60,6 +66,100 @@ foreach name [copy_spread_gates 70.0] {
   incr gate_copies
 }
 puts "eco: clock gates copied beside far flops $gate_copies"
+
+# a clock gate with a flop over the level's limit at SS on the extracted parasitics gets a copy of
+# itself beside the farther group of its flops, cut at the widest gap along the longer side, as the
+# tree stage cuts gates spread over 70 um: on the bank's final files of the release build, 32 flop
+# clock pins of 8 entry gates read up to 65.7 ps at TT in sign-off against its 60 ps, each gate an
+# ICGx4 driving eight flops spread over 52 to 69 um (g_entry[119]: 12.9 fF of wire, 33.3 ps at the
+# gate and 62.6 ps on the rising edge at the far flop in the flow's own TT timing)
+proc copy_slow_gates {limit prefix} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        dict set gates [[$iterm getInst] getName] $slew
+      }
+    }
+  }
+  set index 0
+  foreach name [lsort [dict keys $gates]] {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ranked [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $ranked]} {incr i} {
+      set gap [expr {[lindex $ranked $i 0] - [lindex $ranked [expr {$i - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set low [lrange $ranked 0 [expr {$cut - 1}]]
+    set high [lrange $ranked $cut end]
+    set gate_at [lindex [[$inst findITerm GCLK] getAvgXY] $axis]
+    set mean {{pairs} {expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 0}]] / double([llength $pairs])}}}
+    set far_high [expr {abs([apply $mean $high] - $gate_at) > abs([apply $mean $low] - $gate_at)}]
+    set far [lmap pair [expr {$far_high ? $high : $low}] {lindex $pair 1}]
+    set near [lmap pair [expr {$far_high ? $low : $high}] {lindex $pair 1}]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] ${prefix}_$index]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_output [odb::dbNet_create $block ${prefix}_${index}_gclk]
+    $copy_output setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_output
+    }
+    # each gate moves to the middle of its own flops; legalization follows
+    foreach {gate group} [list $inst $near $copy $far] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $gate setPlacementStatus PLACED
+    }
+    puts [format "eco: clock gate %s: %d of %d flops, up to %.1f ps at SS, moved to a copy %s" \
+      $name [llength $far] [llength $sinks] [dict get $gates $name] ${prefix}_$index]
+    incr index
+  }
+  return [dict keys $gates]
+}
+set slow_gate_copies 0
+if {[info exists eco_gate_slew]} {
+  foreach name [copy_slow_gates $eco_gate_slew ${eco_to}_gate_copy] {
+    dict unset before $name
+    incr slow_gate_copies
+  }
+}
+puts "eco: clock gates with a slow flop copied $slow_gate_copies"
 
 # a clock leaf whose far sinks see a slow edge on the extracted parasitics gets a buffer of its own
 # beside them: on the top routed before this step, five leaves of two gated branches
@@ -97,12 +197,9 @@ proc split_slow_clock_leaves {limit prefix} {
   }
   return $index
 }
-# a level names the limit in its eco settings (flow/BLOCK/eco_settings.tcl, read here); in the
+# a level names the limit in its eco settings (flow/BLOCK/eco_settings.tcl, read above); in the
 # bank, whose gates drive their flops without a tree, the rerouted gate nets came out slower than
 # before (g_entry[67]: 141.8 ps at TT), so the bank splits none
-if {[file exists flow/$block_name/eco_settings.tcl]} {
-  source flow/$block_name/eco_settings.tcl
-}
 set clock_splits 0
 if {[info exists eco_clock_leaf_slew]} {
   set clock_splits [split_slow_clock_leaves $eco_clock_leaf_slew ${eco_to}_clock_split]
