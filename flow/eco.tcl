@@ -26,6 +26,17 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use $kit_dont_use
 set_wire_estimates
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+# a level that routed with congestion (flow/global_route.tcl) allows it in the eco's incremental
+# global route too, with the same few rounds of overflow removal: with neither, the top's first eco
+# round of the release build rerouted 136 nets at two to six times their bounding box, where its
+# route stage had 27 such nets, all multi-pin (net7918: 88.6 um between its two pins, 424 um of M7
+# down to the die's south edge and back, 83.2 fF behind a BUFx3, -285.9 ps at SS into
+# pt_out_data[203])
+set congestion {}
+if {[info exists allow_congestion] && $allow_congestion} {
+  set congestion [list -allow_congestion -congestion_iterations \
+    [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]]
+}
 foreach corner $corners {
   read_spef -corner $corner $eco_spef
 }
@@ -50,7 +61,7 @@ foreach name $shift_cells {
   dict unset before $name
 }
 
-global_route -start_incremental
+global_route -start_incremental {*}$congestion
 
 # a level's eco settings (flow/BLOCK/eco_settings.tcl): buffers barred from the slew repair, and the
 # slew limits for the clock leaves and clock gates below
@@ -425,7 +436,7 @@ foreach net [$block getNets] {
 odb::delete_dbWirePath $path
 odb::delete_dbWirePathShape $path_shape
 puts "eco: $cut nets whose wires were cut on a gcell line over their own pins routed again"
-global_route -end_incremental
+global_route -end_incremental {*}$congestion
 
 # a wire that this route itself cuts on a gcell line over a pin can still stop a later pass
 # (DRT-1231); flow/eco.sh then runs the stage again with that pin's nets in ECO_PINS
