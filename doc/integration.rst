@@ -146,12 +146,14 @@ Clocks
 
 Every path between core_clk and hif_clk is timed as a synchronous path, so
 the chip must deliver both clocks to their pins with the alignment it
-assumes at the host-interface neighbour. Inside the block the two trees are
-balanced to within 30 ps in mean and in maximum insertion, and insertion is
-limited to 350 ps (the specification's). The host-interface neighbour
-matches the insertion below. No run of the present clock tree has reached
-the final files yet, so the figures will be measured in the closing run by
-the own clock-target check, flat over both levels.
+assumes at the host-interface neighbour. The specification asks the two
+trees inside the block to match within 30 ps in mean and in maximum
+insertion, and limits insertion to 350 ps. The host-interface neighbour
+matches the insertion below. The figures are those of the own clock-target
+check (``scripts/clock_targets``), flat over both levels, on the final files
+of the release build of commit 378473a (run ``own_checks_rel378``), from the
+clock port to every register clock pin; they miss the 350 ps insertion and
+the 30 ps match, as the README's table says, and move with the next build.
 
 .. list-table::
    :header-rows: 1
@@ -160,31 +162,31 @@ the own clock-target check, flat over both levels.
    * - Corner
      - Clock
      - Mean insertion (ps)
-     - Latest register (ps)
+     - Earliest and latest register (ps)
    * - SS
      - core_clk
-     - measured in the closing run
-     - measured in the closing run
+     - 336.7
+     - 301.4 to 431.9
    * - SS
      - hif_clk
-     - measured in the closing run
-     - measured in the closing run
+     - 376.3
+     - 357.9 to 482.1
    * - TT
      - core_clk
-     - measured in the closing run
-     - measured in the closing run
+     - 271.8
+     - 238.7 to 349.1
    * - TT
      - hif_clk
-     - measured in the closing run
-     - measured in the closing run
+     - 300.0
+     - 282.2 to 398.7
    * - FF
      - core_clk
-     - measured in the closing run
-     - measured in the closing run
+     - 238.7
+     - 206.4 to 307.8
    * - FF
      - hif_clk
-     - measured in the closing run
-     - measured in the closing run
+     - 260.9
+     - 243.1 to 355.8
 
 Port budgets
 ------------
@@ -373,8 +375,9 @@ Power
 
 The figures are the sign-off's power check, which runs the workload on the
 final netlist with extracted parasitics, core_clk at its 1.25 ns period, in
-functional mode at TT. They come from the first final layout, before the
-present floorplan, clock tree and power grid.
+functional mode at TT, on the final files of the release build of commit
+378473a. The SRAMs' share (95.2 mW of the top's figure) rests on their
+typical-only views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -386,19 +389,22 @@ present floorplan, clock tree and power grid.
      - Run
    * - ``tmu_top``, three banks included
      - func
-     - 107.6 mW
-     - ``signoff_top_edge``
+     - 117.3 mW
+     - ``signoff_top_rel378``
    * - ``tmu_bank``, one copy
      - func
-     - 18.6 mW
-     - ``signoff_bank_m5``
+     - 20.2 mW
+     - ``signoff_bank_rel378``
    * - both
      - shift
-     - not yet measured
+     - not measured: sign-off's power check runs the functional workload only
      -
 
 The static IR drop limit of 3% per rail is shared between the levels because
-their drops add: 2.0% for the top and 1.0% inside each bank. The analysis
+their drops add: 2.0% for the top and 1.0% inside each bank. In the release
+build of commit 378473a the top dropped 1.32% on VSS and 1.29% on VDD (run
+``signoff_top_rel378``) and a bank 0.50% and 0.43% (run
+``signoff_bank_rel378``). The analysis
 feeds each rail at the block's M9 straps, which stand for the chip grid
 above the block. The chip's own drop down to those straps is not part of
 this limit and must be budgeted by the chip.

@@ -561,7 +561,11 @@ The bank's tree is built on its root net only, so each entry clock gate drives
 its eight flops directly. A tree below the gates as well had put three buffers
 under each of the 512 gates (run record *Bank clock tree and routing*). An
 ICGx1 gate left 160 ps of clock slew at its flops against the 60 ps limit, so
-the gates take ICGx4 before the tree is built. The bank's hold repairs keep a
+the gates take ICGx4 before the tree is built. A gate whose eight flops spread
+over more than 70 um gets a copy beside the farther group in the tree stage,
+and the eco stage copies any gate that still has a flop over 62 ps at SS (on
+the release build's bank, eight gates spread over 52 to 69 um left 65.7 ps at
+TT on 32 flops; run record *Release pass*). The bank's hold repairs keep a
 15 ps margin, since flat timing and extraction read hold a few ps worse than
 placement, and an eco stage on the routed bank repairs slew and hold on
 extracted parasitics and gives each scan input a port buffer.

@@ -214,3 +214,140 @@ where both its clock slew and its hold misses lay), both levels' slew
 repairs take BUFx4f or stronger (the setup miss ran through BUFx2
 repeaters), and both levels had to be built again from an empty build
 folder at the release commit.
+
+Release build at 378473a
+------------------------
+
+Both levels were built from an empty build folder in a fresh clone of
+commit 378473a, by ``make -j2 THREADS=7 SIGNOFF_CORES=8 signoff`` (HOME set
+to an empty folder), from 01:43 to 04:53 on 2026-12-23, with nothing
+changed in the clone while it ran (runs ``*_rel378``). Every stage up to
+the bank's routed database and the top's routed database gave the same
+figures as the first release build, whose flow up to there was the same.
+The figures below are the make run's own, except where a line names the
+whole sign-off run with ``--record`` that was made from this checkout on the
+same bank files (``signoff_bank_rel378_record``), whose figures are in
+``runs/signoff.csv``.
+
+**Bank.** Detailed routing took 14,628 violations to none in nine passes.
+The first eco round inserted 53 buffers for 39 slew violations and 235 for
+228 hold endpoints (291 cells new, resized or moved) and routed from 1,712
+violations to none; the second mended 5 slew violations and 1 hold endpoint
+and routed from 46 to none. The final report read +12.8 ps. Sign-off
+(make's ``signoff-bank``, and the same with ``--record``): SIGNOFF FAIL, 24
+checks passed (25 in the ``--record`` run, whose record check writes):
+
+- clocks: clock slew 65.7 ps at TT against 60 on 32 of 5,967 clock pins,
+  ``g_store[1].u_links.g_entry[119].pointer[4]``, in both modes;
+- slack: setup +12.84 ps and hold +15.0 ps pass; the check fails only
+  because the pending row of the earlier setup miss still stands;
+- record (make's run only): the clone's ``runs/signoff.csv`` held the first
+  release build's figures.
+
+Electrical, IR drop, DRC, LVS, gate-level simulation (22 of 22), mutants
+and the rest passed. The eight gates behind the clock slew misses are ICGx4
+entry gates, each driving eight flops spread over 52 to 69 um (below the
+tree stage's 70 um copy limit): ``g_entry[119]``'s gate drives 12.9 fF of
+wire, with 33.3 ps at its output and 65.7 ps at the far flop at TT, 75.4 ps
+at SS.
+
+**Top.** Detailed routing left 1 violation after eight passes. The first
+eco round found 1,810 shift-mode hold endpoints (2,224 cells changed, 45
+hold buffers), split 7 clock leaves, buffered 3 scan input ports, inserted
+234 buffers in 283 nets for 311 slew violations, mended 5 setup endpoints
+(-5.8 to +6.5 ps) and inserted 143 hold buffers for 144 endpoints; its route
+went from 13,366 violations to none in seven passes. The second round, on
+the parasitics extracted from that result, found 84 shift-mode hold
+endpoints (113 cells changed), 206 slew violations (75 buffers in 201
+nets), 16 setup endpoints from -327.3 ps (left at -195.4 ps on 2) and 322
+hold endpoints (657 buffers), and routed from 6,670 violations to none in
+five passes. The final report read core_clk +7.5 ps, hif_clk +16.0 ps and
+pkt_clk -180.3 ps (3 endpoints). Sign-off (make's ``signoff-top``): SIGNOFF
+FAIL, 24 checks passed, DRC, LVS, IR drop, routing, gate-level simulation,
+mutants and power among them:
+
+- clocks: every item passes, clock slew and port-register skew included;
+  the check fails only because the pending row of the earlier clock slew
+  miss still stands;
+- slack: setup -180.35 ps at SS on 3 of 7,667 endpoints
+  (``u_passthru.stage_west[45]`` into ``pt_out_data[45]``); func hold
+  -30.9 / -40.9 / -47.0 ps at SS / TT / FF on 9 endpoints, ``hif_post_data``
+  inputs into ``u_ingest.stage_data``; shift hold -14.0 / -12.5 / -36.6 ps at
+  SS / TT / FF on 80 / 79 / 68 endpoints (``hdr_data[45]`` into the header
+  FIFO RAM's write data at SS, ``u_ingest.stage_data[101]`` into
+  ``stage_data[34]``'s SI pin at TT and FF);
+- electrical: slew over 320 ps on 88 pins at SS (44 to 47 at TT and FF), worst
+  ``wire11141/A`` at 1.224 ns; capacitance over the limit on 12 outputs,
+  worst ``_44961_/Y`` at 28.8 fF against 23.04;
+- levels: the bank's own verdict is FAIL; record: not written for this top.
+
+The scan shift simulation of both final netlists passed (2 and 10 chains,
+3,240 cycles, ``scan_en`` high at every shift edge), and so did the four-state
+reset simulation (31 signals known after 8 settling edges). The own checks:
+SLVT share (6.8%) and flat utilization (57.5%) pass; flat timing has 7
+misses (the setup and hold misses above, in the flat reading: shift hold
+-45.0 ps at SS on 93 endpoints); the hold table has 6 misses, with hold
+buffers 9.52% of the bank's cell area, 5.77% of the top's and 8.52% over
+both levels, within 10%; the clock targets have 25 misses (insertion at
+SS 431.9 ps core_clk, 482.1 ps hif_clk, 477.1 ps pkt_clk, 421.2 ps apb_clk
+and 509.1 ps scan_clk; skew 130.5 ps core_clk, 124.2 ps hif_clk and
+180.9 ps scan_clk at SS; core against hif -39.7 ps in mean and -50.2 ps in
+maximum). ``make signoff`` ended with ``failed: signoff-bank signoff-top
+check-own``.
+
+Causes traced on the final files
+--------------------------------
+
+**The eco's global route detours the nets it reroutes.** Setup and slew
+misses lie on two-pin nets between the pass-through repeaters. A count of
+routed length against the pins' bounding box (nets longer than twice the box
+plus 40 um) gave 27 such nets on the top's routed database, all multi-pin,
+and 136 after the first eco round, all two-pin and up to six times their box:
+``net7918`` (``place7918`` at (4.4, 115.6) um to the eco's ``wire15862`` at
+(51.4, 157.4) um) had 91.7 um of M6 and 64.2 um of M7 when routed, and
+424.2 um of M7 after the eco, down to the die's south edge and back up over
+the banks, 83.2 fF behind a BUFx3 and -285.9 ps at SS into
+``pt_out_data[203]`` in the second round. Nine of the ten worst slew pins of
+the sign-off run sit on such nets (``wire11141/A``: 168.9 um box, 643.3 um
+routed). The level's global route allows congestion and limits its
+overflow rounds to five (``flow/tmu_top/route.tcl``); the eco's incremental
+global route did neither, and ran the default 50 rounds of overflow removal
+on a design whose global route had left 87 overflows. The bank's eco has no
+such detours (13 nets before, 12 after).
+
+**A clock-leaf split behind a detoured net.** The nine func hold misses are
+``hif_post_data`` inputs into ``u_ingest.stage_data`` flops that the eco's
+split buffer ``eco1_clock_split_6`` (BUFx12f) clocks: in sign-off its leaf
+buffer drives 40.0 fF to that one buffer, whose delay is 96.5 ps at FF, so
+the flops behind it see the clock about 130 ps after the register that the
+input budget counts from (``stage_data[111]``, nearest the mean arrival).
+In the flow's own FF timing on the same files the mean-arrival register was
+one behind the split buffer, and the path read +37.3 ps, so no repair saw
+it. The split also puts up to 97 ps on those flops' insertion (hif_clk
+482.1 ps at SS).
+
+**Outputs lengthened by the last route.** The 12 capacitance misses are
+logic cells driving two-pin nets into the banks' ``req_data`` pins, 62 to
+101 um between their pins and routed 1.0 to 2.4 times that after the last
+repair.
+
+**Bank clock slew.** As above: eight entry gates whose flops spread over
+52 to 69 um, below the tree stage's copy limit.
+
+Fixes put into the flow after this build
+----------------------------------------
+
+- The eco copies a clock gate that has a flop over the level's slew limit
+  at SS (bank: 62 ps, about 54 ps at TT) beside the farther group of its flops
+  (``flow/eco.tcl``, ``flow/tmu_bank/eco_settings.tcl``). A trial on this
+  build's routed bank (``gate_copy_trial``: 37 gates copied in the first round,
+  3 in the second; final report +15.6 ps) passed sign-off's clocks,
+  electrical, DRC, LVS, IR drop, gate-level simulation of the final netlist
+  and every slack item (setup +15.6 ps, hold +10.9 ps); size, equiv and the
+  synthesized-netlist part of gatesim could not run there, since the trial's
+  build folder held no synthesized netlist, and slack and record failed on
+  the stale pending row and the clone's old figures.
+- A level that routes with congestion allows it in the eco's incremental
+  global route, with the same five overflow rounds (``flow/eco.tcl``).
+- The top's eco slew repair keeps 20% of each output's capacitance limit
+  (``flow/tmu_top/eco_settings.tcl``).

@@ -108,3 +108,20 @@ grt_top_release,tmu_top,2889314,global route with repair (first release build; -
 drt_top_release,tmu_top,2889314,detailed route (first release build; eight passes),,,,,1,,release.rst
 eco_top_release,tmu_top,2889314,eco round 1 (first release build; cut off in its route at 13366 violations with the machine),,,,,,,release.rst
 eco_bank_trial_no_split,tmu_bank,2889314,eco with no clock-leaf split and BUFx4f or stronger (work tree of 5d8d377; cut off in round 2 with the machine),,,,,0,,release.rst
+place_bank_rel378,tmu_bank,2889314,placement (release build of 378473a; empty build folder; 7 threads),37.9,0,,,,4610.2,release.rst
+cts_bank_rel378,tmu_bank,2889314,clock tree (release build of 378473a),14.3,0,,,,5293.8,release.rst
+grt_bank_rel378,tmu_bank,2889314,global route with repair (release build of 378473a; -42.1 ps before repair),13.0,0,,0,,5396.6,release.rst
+drt_bank_rel378,tmu_bank,2889314,detailed route (release build of 378473a; nine passes),,,,,0,,release.rst
+eco_bank_rel378,tmu_bank,2889314,eco in two rounds without clock-leaf split (release build of 378473a),,,,,0,,release.rst
+final_bank_rel378,tmu_bank,2889314,final report (release build of 378473a),12.8,0,,,,,release.rst
+signoff_bank_rel378,tmu_bank,2889314,sign-off by make signoff (SIGNOFF FAIL: 24 passed; clock slew 65.7 ps at TT on 32 pins; stale pending row of slack; record),12.84,,15.0,,0,5420.8,release.rst
+signoff_bank_rel378_record,tmu_bank,2889314,sign-off with --record from this checkout on the same files (SIGNOFF FAIL: 25 passed; clocks and stale pending row of slack),12.84,,15.0,,0,5420.8,release.rst
+place_top_rel378,tmu_top,2889314,placement (release build of 378473a),-30.3,-30.3,,,,,release.rst
+cts_top_rel378,tmu_top,2889314,clock tree (release build of 378473a),6.0,0,,,,,release.rst
+grt_top_rel378,tmu_top,2889314,global route with repair (release build of 378473a; -19.9 ps before repair),10.6,0,,87,,,release.rst
+drt_top_rel378,tmu_top,2889314,detailed route (release build of 378473a; eight passes),,,,,1,,release.rst
+eco_top_rel378,tmu_top,2889314,eco in two rounds (release build of 378473a; second round found -327.3 ps from the first round's detoured nets),,,,,0,,release.rst
+final_top_rel378,tmu_top,2889314,final report (release build of 378473a; pkt_clk 3 endpoints),-180.3,-382.1,,,,,release.rst
+signoff_top_rel378,tmu_top,2889314,sign-off by make signoff (SIGNOFF FAIL: 24 passed; open slack electrical levels record; stale pending row of clocks),-180.35,,-47.0,,0,5912.6,release.rst
+own_checks_rel378,both,2889314,own checks by make signoff (flat timing 7 misses; hold table 6 misses with hold buffers 8.52%; clock targets 25 misses; SLVT share 6.8% and flat utilization 57.5% pass; scan shift and reset simulations pass),-180.3,,-47.0,,,,release.rst
+gate_copy_trial,tmu_bank,2889314,eco with the slow-gate copy on the routed bank of 378473a (own build folder without synthesized netlist; sign-off whole run: clocks electrical drc lvs ir pass; size equiv and gatesim synthesis part could not run; stale pending row of slack),15.65,,10.9,,0,5456.2,release.rst

@@ -11,80 +11,75 @@ the header and DMA FIFOs.
 
 ![tmu_top routed and filled](runs/tmu_top_final.png)
 
-The picture shows the final `tmu_top` of this pass, routed through its eco stage with
-no violation and filled (run `signoff_top_rebuilt` in [runs/runs.csv](runs/runs.csv),
-drawn by `flow/lib/image.tcl` with every layer shown): the three banks in one row
-under the top's M6 and M7 routing and the M8/M9 supply straps, the strip above them
-with the reorder-buffer and FIFO register files, the column of pass-through flops
-west of them and the counter RAM in the east column. `runs/tmu_top_placed.png`,
-`runs/tmu_top_routed.png` and `runs/tmu_top_congestion.png` (the global route's
-congestion report over the die) come from the same run; `runs/tmu_bank_final.png`
-shows one bank of the first full pass.
+The picture shows the final `tmu_top` of the release build of commit 378473a, routed
+through its eco stage with no violation and filled (run `signoff_top_rel378` in
+[runs/runs.csv](runs/runs.csv), drawn by `flow/lib/image.tcl` with every layer shown):
+the three banks in one row under the top's M6 and M7 routing and the M8/M9 supply
+straps, the strip above them with the reorder-buffer and FIFO register files, the
+column of pass-through flops west of them and the counter RAM in the east column.
+`runs/tmu_top_placed.png`, `runs/tmu_top_routed.png` (after the eco's route, before
+fill), `runs/tmu_top_congestion.png` (the global route's congestion report over the
+die: 71 overflowing gcells, at the reorder-buffer register file and the west column)
+and `runs/tmu_bank_final.png` come from the same build.
 
 ## Status
 
-The design is not signed off, and neither level passes its sign-off today.
-Both levels were built by make from an empty build folder with the flow and
-RTL of commit 84df1a2 (bank at 7 threads, top at 8; the bank's first eco, run
-`signoff_bank_rebuilt`, had the slew margin of commit 5445324), the bank with
-the gate split from its tree stage with the flow of commit ca830dc, and the
-figures below come from those runs (run record *Closure pass*, sections Flow
-rebuilt, gate copies in the tree stage, and Top routed, finished and judged),
-unless a row names another run. The testbench figures come from `make test`
-at commit ad0acdf and again in continuous integration at this pass.
+The design is not signed off, and neither level passes its sign-off today. Release
+1.0 has not been made.
 
-**Top.** For the first time the top is routed to zero violations: eight
-detailed-route passes left 43, and the eco stage (shift-mode hold repair,
-then slew, setup and hold repair) routed to none in its first attempt, with
-no stop on DRT-1231. Its whole sign-off run (`signoff_top_rebuilt`) passes 17
-checks, and placement, macros, routing, IR drop, DRC and LVS, which all failed
-in the first pass, now pass too (that run still counted them as failed, because
-their pending rows of the first pass were listed; the rows are gone). It fails on setup (-235.6 ps at SS, 22
-endpoints), shift-mode hold on scan inputs (-63.8 ps at FF, 838 endpoints),
-output hold (-2.5 ps at FF, 6 outputs), slew (1.355 ns worst, 205 pins at SS)
-and capacitance (14 outputs), and clock slew (115.3 ps at TT, 44 pins). The
-setup and slew misses share one class: BUFx2 repeaters that the eco's repair
-placed on long nets along the strip, timed on the wire estimate before its
-route. Two more failures of that run are fixed at this commit and each
-passed sign-off's check alone on the same final files: the crossing list
-(scan_in into the bank scan pins, 10 of 10) and gate-level simulation (the
-bank's invariants now wait for a first reset, 22 of 22).
+The figures below come from one `make signoff` of commit 378473a, run end to end in
+a fresh clone with an empty build folder (`make -j2 THREADS=7 SIGNOFF_CORES=8
+signoff`, 01:43 to 04:53 on 2026-12-23; runs `*_rel378`), and from the whole
+sign-off runs with `--record` made from this checkout on the same files
+(`signoff_bank_rel378_record`, `signoff_top_rel378_record`), whose figures are in
+`runs/signoff.csv`. That run ended with `make signoff: failed: signoff-bank
+signoff-top check-own`; the scan shift simulation of both final netlists and the
+four-state reset simulation passed. The run record *Release pass* gives each
+stage's figures and the causes traced on the final files.
 
-**Bank.** The spread clock gates are now copied in the tree stage, split at
-the widest gap between their flops, and the eco's slew repair keeps a 20%
-margin for the nets it creates. Built so (`signoff_bank_split`), the bank
-passes 25 checks, clocks and electrical among them, and misses setup by
-10.2 ps on one endpoint, into the bucket RAM through a 65-load net that no
-fanout limit splits. The top of this pass stands on the bank before the split
-(`signoff_bank_margin`: setup +15.2 ps, clock slew 89.3 ps on 6 pins). The last
-bank that passed is that of the first full pass (run `signoff_bank_m5`,
-commit 7d1beda).
+**Bank.** SIGNOFF FAIL with 24 checks passed (25 in the `--record` run): clock slew
+65.7 ps at TT against 60 on 32 of 5,967 clock pins, behind eight entry gates whose
+flops spread over 52 to 69 um; setup (+12.8 ps), hold (+15.0 ps), electrical, IR
+drop, DRC, LVS, gate-level simulation and mutants pass, and its slack check fails
+only on the stale pending row of the earlier setup miss, since removed.
 
-Own checks on this pass's final files (`make -k check-own`, top of `signoff_top_rebuilt`
-and the bank before the split): flat timing 6 misses, hold table 4 misses, clock
-targets 20 misses, SLVT share and flat utilization pass. The scan shift simulation of
-both final netlists (10 chains, 3,240 cycles, `scan_en` high at every shift edge) and
-the four-state reset simulation (31 signals known after 8 settling edges) pass.
+**Top.** SIGNOFF FAIL with 24 checks passed, DRC, LVS, IR drop (1.32%), routing,
+clocks (clock slew 53.1 ps, port-register skew), gate-level simulation and mutants
+among them (the clocks check failed only on its stale pending row, since removed).
+Open: setup -180.4 ps at SS on 3 endpoints; func hold -47.0 ps at FF on 9
+`hif_post_data` inputs; shift hold -36.6 ps at FF on 68 endpoints; slew over
+320 ps on 88 pins (1.224 ns worst) and capacitance on 12 outputs; the level check,
+which reads the bank's verdict. The setup and slew misses and the hold misses at
+the inputs share one cause: the eco's incremental global route ran 50 rounds of
+overflow removal without allowing congestion and detoured 136 nets to two to six
+times their length (one of them the input net of a clock-leaf split buffer).
+
+**Since that build** the flow has two fixes (commits e07eed7 and 4b01645): the eco
+copies a clock gate with a slow flop beside its far flops, which passed the bank's
+clocks check in a trial on that build's routed bank (`gate_copy_trial`), and the
+eco's incremental global route allows congestion with the level's five rounds,
+which left 31 detoured nets in place of 136 in a trial of the first eco round on the
+same routed top (`eco_congestion_trial`). Neither is in a whole build yet.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload` |
-| First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic` |
-| Coverage, lines and branches | 90% | top 99.1% and 97.8%, bank 100% and 100% | run record *Coverage*; the coverage check passes at both levels in this pass |
-| Setup at SS | WNS >= 0 | bank -10.2 ps on 1 endpoint; top -235.6 ps on 22 endpoints (flat: core_clk -235.6, pkt_clk -192.6) | runs `signoff_bank_split`, `signoff_top_rebuilt`; own check `scripts/flat_timing` |
-| Hold at SS, TT, FF in both modes | slack >= 0 | bank +13.8 ps; top: shift on SI pins -57.9 / -61.2 / -63.8 ps at SS / TT / FF, func output hold -2.5 ps at FF; flat: -3.2 ps at FF func, -2.0 ps at SS shift | runs `signoff_bank_split`, `signoff_top_rebuilt`; own check `scripts/hold_table` |
-| Skew per domain | 80 ps | core_clk 120.4 / 100.7 / 92.4 ps at SS / TT / FF, hif_clk 39.9, pkt_clk 91.1, apb_clk 65.7, scan_clk 120.5 at SS | own check `scripts/clock_targets` on the final files |
-| Insertion | 350 ps | latest register at SS: core_clk 446.5, hif_clk 373.0, pkt_clk 434.4, apb_clk 407.1, scan_clk 473.4; at FF every clock within 350 | own check `scripts/clock_targets` |
-| core_clk against hif_clk, mean and maximum insertion | 30 ps | mean +4.9 / +5.6 / +6.0 ps (pass), maximum +73.5 / +55.8 / +47.7 ps (miss) | own check `scripts/clock_targets` |
-| Clock slew (sign-off limit) | 60 ps | bank passes; top 115.3 ps at TT on 44 pins | runs `signoff_bank_split`, `signoff_top_rebuilt` |
-| Port-register skew (sign-off limit) | 5% of the period | core_clk 49.3 ps against 62.5, every clock passes | run `signoff_top_rebuilt` |
-| Hold buffers | 10% of standard-cell area | bank 7.66%, top 2.42%, 6.27% over both levels | own check `scripts/hold_table` |
-| Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core); 56.4% on the final files | specification, Outline at RTL freeze; own check `scripts/flat_utilization` |
-| Outline | 1.4:1, at most 60,670 um² | 291.4 x 208.2 um, 60,669 um² | specification, Outline at RTL freeze; sign-off's goals check |
-| Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 27,890 at the top; about 146,000 in all on the final files at three banks | run record *First synthesis and the bank count*; own check `scripts/hold_table` |
-| SLVT share | 35% of cells | 7.1% over both levels (bank 6.4%, top 9.4%) | own check `scripts/slvt_share` |
-| Static IR drop | 3% (2.0% top, 1.0% bank) | top 1.30% on VSS and 1.29% on VDD; bank passes its 1.0% | runs `signoff_top_rebuilt`, `signoff_bank_split` |
-| Power, workload at TT | (reported) | top 115.7 mW with its banks | run `signoff_top_rebuilt` |
+| Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload`; goals check, run `signoff_top_rel378` |
+| First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic`; goals check |
+| Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | runs `signoff_top_rel378`, `signoff_bank_rel378` |
+| Setup at SS | WNS >= 0 | bank +12.8 ps; top -180.4 ps on 3 endpoints (pkt_clk, pass-through repeaters on detoured nets) | runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/flat_timing` |
+| Hold at SS, TT, FF in both modes | slack >= 0 | bank +15.0 ps; top func -30.9 / -40.9 / -47.0 ps at SS / TT / FF (9 endpoints), shift -14.0 / -12.5 / -36.6 ps (80 / 79 / 68); flat shift -45.0 ps at SS (93) | runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/hold_table` ([doc/hold_table.txt](doc/hold_table.txt)) |
+| Skew per domain | 80 ps | at SS: core_clk 130.5, hif_clk 124.2, pkt_clk 81.0, scan_clk 180.9 ps; at FF core_clk 101.4, hif_clk 112.7, scan_clk 150.7 ps | own check `scripts/clock_targets`, run `own_checks_rel378` |
+| Insertion | 350 ps | latest register at SS: core_clk 431.9, hif_clk 482.1, pkt_clk 477.1, apb_clk 421.2, scan_clk 509.1 ps; at FF hif_clk 355.8, pkt_clk 357.2, scan_clk 372.4 ps, the rest within 350 | own check `scripts/clock_targets` |
+| core_clk against hif_clk, mean and maximum insertion | 30 ps | mean -39.7 ps at SS (TT and FF pass), maximum -50.2 / -49.6 / -48.0 ps at SS / TT / FF | own check `scripts/clock_targets` |
+| Clock slew (sign-off limit) | 60 ps | bank 65.7 ps at TT on 32 pins; top 53.1 ps (passes) | runs `signoff_bank_rel378`, `signoff_top_rel378` |
+| Port-register skew (sign-off limit) | 5% of the period | every clock passes at both levels (hif_clk 99.3 ps against 125, pkt_clk 44.3 against 50) | runs `signoff_bank_rel378`, `signoff_top_rel378` |
+| Hold buffers | 10% of standard-cell area | bank 9.52%, top 5.77%, 8.52% over both levels | own check `scripts/hold_table` |
+| Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core); 57.5% on the final files | specification, Outline at RTL freeze; own check `scripts/flat_utilization` |
+| Outline | 1.4:1, at most 60,670 um² | 291.4 x 208.2 um, 60,669 um² | specification, Outline at RTL freeze; goals check, run `signoff_top_rel378` |
+| Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 28,107 at the top; 155,314 cells in all on the final files at three banks, fill aside | size check, runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/hold_table` |
+| SLVT share | 35% of cells | 6.8% over both levels | own check `scripts/slvt_share` |
+| Static IR drop | 3% (2.0% top, 1.0% bank) | top 1.32% on VSS and 1.29% on VDD; bank 0.50% and 0.43% | runs `signoff_top_rel378`, `signoff_bank_rel378` |
+| Power, workload at TT | (reported) | top 117.3 mW with its banks; one bank 20.2 mW | runs `signoff_top_rel378`, `signoff_bank_rel378` |
 
 RTL freeze: the RTL is frozen at commit 63c7774. The outline at freeze is a die of
 291.438 x 208.17 um (core 289.278 x 206.01 um, 1.40:1), derived in the specification
@@ -96,9 +91,10 @@ The changes after the first full synthesis of this RTL are all outside synthesis
 (`ifndef SYNTHESIS`), each with a failing gate-level run as its reason: the assertion
 `rob_reset_on_hif_edges` and the bank's 'free count above the store size' are not
 checked while a port reset is low (synthesized netlists unchanged), and the bank's
-pipeline invariants wait until its port reset has been low for three edges (this
-pass; every gate-level run of the final top had stopped at its first edge on 'entry
-with no request'; the netlist has not been synthesized again since).
+pipeline invariants wait until its port reset has been low for three edges (every
+gate-level run of the final top had stopped at its first edge on 'entry with no
+request'; in the first release build the bank's netlist came out byte-identical to
+the one synthesized before that change).
 
 What is closed:
 
@@ -123,33 +119,35 @@ What is closed:
   which also passes on the bank's final netlist.
 * The bank, routed on M2 to M5, from synthesis through an eco stage to GDS and its
   timing views per corner; the bank of the first full pass was signed off (SIGNOFF
-  PASS in a whole run, `signoff_bank_m5`), and this pass's bank passes every check
-  but setup (-10.2 ps on one endpoint); its figures are in `runs/signoff.csv`
+  PASS in a whole run, `signoff_bank_m5`), and the release build's bank passes every
+  check but clock slew (65.7 ps on 32 pins); its figures are in `runs/signoff.csv`
   (written by `signoff run --record`).
 * The own post-route checks (`make -k check-own`: flat timing, hold table, clock targets,
   SLVT share, flat utilization), each seen to fail on its bad inputs (`make
-  check-own-fault`, document *Own checks*), ran on the final files of both levels:
-  SLVT share and flat utilization pass; flat timing, the hold table and the clock
-  targets fail with the misses in the table above.
+  check-own-fault`, document *Own checks*), ran on the release build's final files of
+  both levels: SLVT share and flat utilization pass; flat timing, the hold table and
+  the clock targets fail with the misses in the table above. The hold table of those
+  files is in `doc/hold_table.txt` (generated by `make doc-hold-table`).
 * The top from floorplan to GDS by make, routed to zero violations through its eco
-  stage, with placement, macros, routing, IR drop, DRC and LVS passing sign-off; its
-  final netlist passes the scan shift simulation (10 chains, 3,240 cycles), and the
-  four-state reset simulation passes (31 control outputs known after reset).
+  stage, with placement, macros, routing, clocks, IR drop, DRC, LVS, gate-level
+  simulation and mutants passing sign-off; its final netlist passes the scan shift
+  simulation (10 chains, 3,240 cycles), and the four-state reset simulation passes
+  (31 control outputs known after reset).
 
 What is open is listed in `signoff/pending` with figures and reasons. The largest
-items: the top's timing and electrical misses (setup -235.6 ps and slew up to 1.355 ns,
-both at the eco's BUFx2 repeaters on long strip nets that were timed on the wire
-estimate before the eco's route; shift-mode hold on SI pins down to -63.8 ps; clock
-slew 115.3 ps); the clock targets (insertion 446.5 ps at SS on core_clk against 350,
-skew up to 120.4 ps, core against hif maximum +73.5 ps), after three clock structures;
-the bank's setup miss of 10.2 ps on a 65-load net that no fanout limit splits; the
-top's record of figures, not written in this pass; no capture mode is timed; and the
-design is about 2.4 times the customer's cell estimate at synthesis (about 146,000
-cells on the final files at three banks), though each level passes the size check. The RTL and the clock-gate
-split changed after this pass's top was built, so the next `make` rebuilds both levels
-from synthesis, and the top is built on the bank with the split for the first time.
-The hand-off (`make handoff`), the generated hold table in `doc/` and release 1.0 wait
-for a top that passes.
+items: the top's setup, hold and electrical misses of the release build (setup
+-180.4 ps, func hold -47.0 ps on 9 inputs, shift hold -36.6 ps, slew up to 1.224 ns on
+88 pins, capacitance on 12 outputs), traced to the eco's detoured global route and
+fixed in the flow since, with only the first eco round tried on the fix; the bank's
+clock slew (65.7 ps on 32 pins), fixed in the flow since and passing in a trial; the
+clock targets (insertion 509.1 ps at SS on scan_clk and 482.1 ps on hif_clk against
+350, skew up to 180.9 ps, core against hif -50.2 ps), after three clock structures;
+no capture mode is timed; and the design is about 2.4 times the customer's cell
+estimate at synthesis (155,314 cells on the final files at three banks), though each
+level passes the size check. Both fixes change the eco stage of both levels, so the
+next `make` redoes both levels from their eco stage, and a whole build at the commit
+that holds them has not been made. The hand-off (`make handoff`) and release 1.0 wait
+for a build that passes.
 
 ## Tools
 
@@ -168,7 +166,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make final` | both levels through routing, GDS and the hand-off views |
 | `make handoff` | what `make final` builds and the bank's constraints resolved on its final layout, gathered a level each under `build/handoff/`: database, GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and their checksums; it fails and gathers nothing when a file is missing, and `make final` does not call it |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
-| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result: at the top, shift-mode hold repair with `scan_en` free; then a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (at the top with BUFx4f or stronger), setup and hold repair, and rerouting of the changed nets and of those the previous route left in violation, run again when its route stops on a pin without access point; `make final` finishes both levels from it |
+| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), setup and hold repair, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; `make final` finishes both levels from it |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
 | `make -k check-own` | the own post-route checks on the final files (`-k` runs the rest when one fails, as `make signoff` does), and `make check-own-fault` their fault run |
 | `make doc-hold-table RUN=<run>` | the hold table of the final files written to `doc/hold_table.txt` as a generated file that names its commit and run |
