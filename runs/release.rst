@@ -279,7 +279,14 @@ mutants and power among them:
 - electrical: slew over 320 ps on 88 pins at SS (44 to 47 at TT and FF), worst
   ``wire11141/A`` at 1.224 ns; capacitance over the limit on 12 outputs,
   worst ``_44961_/Y`` at 28.8 fF against 23.04;
-- levels: the bank's own verdict is FAIL; record: not written for this top.
+- levels: the bank's own verdict is FAIL; record: not written for this top
+  by make's run.
+
+The whole sign-off run with ``--record`` from this checkout on the same top
+(``signoff_top_rel378_record``) gave the same figures, 25 checks passed, and
+wrote the top's figures to ``runs/signoff.csv``; its clocks and record
+checks failed only on the pending rows of the earlier misses, which are now
+gone.
 
 The scan shift simulation of both final netlists passed (2 and 10 chains,
 3,240 cycles, ``scan_en`` high at every shift edge), and so did the four-state

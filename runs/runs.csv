@@ -125,3 +125,4 @@ final_top_rel378,tmu_top,2889314,final report (release build of 378473a; pkt_clk
 signoff_top_rel378,tmu_top,2889314,sign-off by make signoff (SIGNOFF FAIL: 24 passed; open slack electrical levels record; stale pending row of clocks),-180.35,,-47.0,,0,5912.6,release.rst
 own_checks_rel378,both,2889314,own checks by make signoff (flat timing 7 misses; hold table 6 misses with hold buffers 8.52%; clock targets 25 misses; SLVT share 6.8% and flat utilization 57.5% pass; scan shift and reset simulations pass),-180.3,,-47.0,,,,release.rst
 gate_copy_trial,tmu_bank,2889314,eco with the slow-gate copy on the routed bank of 378473a (own build folder without synthesized netlist; sign-off whole run: clocks electrical drc lvs ir pass; size equiv and gatesim synthesis part could not run; stale pending row of slack),15.65,,10.9,,0,5456.2,release.rst
+signoff_top_rel378_record,tmu_top,2889314,sign-off with --record from this checkout on the same files (SIGNOFF FAIL: 25 passed; open slack electrical levels; stale pending rows of clocks and record; figures written),-180.35,,-47.0,,0,5912.6,release.rst
