@@ -257,7 +257,9 @@ global_connect
 if {[info exists eco_repair_dont_use]} {
   set_dont_use $eco_repair_dont_use
 }
-repair_design -slew_margin 20
+# a level may keep a capacitance margin too (its eco settings): the top's release build left 12
+# outputs into the banks' req_data pins 1 to 6 fF over their 23 fF after its last route
+repair_design -slew_margin 20 -cap_margin [expr {[info exists eco_cap_margin] ? $eco_cap_margin : 0}]
 if {[info exists eco_repair_dont_use]} {
   unset_dont_use $eco_repair_dont_use
 }

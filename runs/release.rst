@@ -358,3 +358,72 @@ Fixes put into the flow after this build
   global route, with the same five overflow rounds (``flow/eco.tcl``).
 - The top's eco slew repair keeps 20% of each output's capacitance limit
   (``flow/tmu_top/eco_settings.tcl``).
+
+Eco trials after the release build
+----------------------------------
+
+Both trials ran in build folders of their own on this build's routed
+databases, at 7 threads, with the flow of the working tree at the time
+(commits e07eed7 and 4b01645 hold what they tried).
+
+**Slow clock gates copied** (``gate_copy_trial``): the bank's eco in two
+rounds on its routed database, with the gate copy at 62 ps at SS. See the
+list of fixes above for its sign-off figures.
+
+**Congestion allowed in the eco's global route** (``eco_congestion_trial``):
+the top's eco in two rounds on its routed database, on the bank views of
+``gate_copy_trial``. The first round repaired as the release build's did
+(1,810 shift-mode hold endpoints, 7 clock-leaf splits, 311 slew violations,
+144 hold endpoints) and its route went from 11,456 violations to 17 in
+eight passes; the detour count fell from 136 nets to 31, all of them the
+multi-pin nets that the route stage had already, and the input net of the
+split buffer ahead of the ``u_ingest.stage_clk`` flops from 222.3 um to
+68.0 um. The second round found 64 shift-mode hold endpoints (71 buffers),
+78 slew and 15 capacitance violations (18 buffers in 75 nets), 11 setup
+endpoints (mended to +5.6 ps) and 294 hold endpoints (337 buffers); its
+route went from 1,686 violations to 6 in nine passes. The final report read
+core_clk +10.3 ps, hif_clk +23.6 ps and pkt_clk +15.7 ps. The whole sign-off
+run on it, in that folder (whose pending rows were still those of the
+closure pass, and whose bank verdict was the trial's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``signoff_top_rel378``
+     - ``eco_congestion_trial``
+   * - func setup, SS
+     - -180.35 ps, 3 endpoints
+     - passes
+   * - func hold, SS / TT / FF
+     - -30.9 / -40.9 / -47.0 ps, 9 endpoints
+     - passes
+   * - shift hold, SS / TT / FF
+     - -14.0 / -12.5 / -36.6 ps, 80 / 79 / 68 endpoints
+     - -16.2 / -13.0 / -7.6 ps, 84 / 85 / 76 endpoints
+   * - slew, SS / TT / FF
+     - 88 / 47 / 44 pins, up to 1.224 ns
+     - 21 / 1 / 1 pins, up to 451 ps
+   * - capacitance
+     - 12 outputs, up to 28.8 fF
+     - 10 to 11 outputs, up to 28.8 fF
+   * - routing, LVS
+     - pass
+     - 6 violations and 3 shorts at x = 77.5 to 77.8 um, y = 178.6 to 181.6 um
+   * - clocks, IR drop, gate-level simulation
+     - pass
+     - pass
+
+The shift-mode hold misses are input ports into the header FIFO RAM's
+write data (``hdr_data[45]`` into ``u_hdr_fifo.u_low.u_macro/wdata_in[45]``);
+the eco's shift-mode repair reported that it could not mend all of them
+within its margin (RSZ-0064). The capacitance misses are AOI21x1 cells, the
+largest AOI21 of the kit, driving about 100 um into the banks' ``req_data``
+pins (``_44961_`` at (115.8, 167.1) um into bank 2's ``req_data[126]`` at
+(205.4, 156.2) um, 28.8 fF against 23.04); the eco's slew repair reported 13
+and 15 capacitance violations in its two rounds and left them. The route
+violations lie on the east pins of the ingest buffer's register file
+(``u_ingest.u_high``, whose east edge is at x = 77.8 um), in the column of
+overflowed gcells that the congestion map of the global route shows beside
+the strip's register files (``runs/tmu_top_congestion.png``).

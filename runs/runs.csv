@@ -126,3 +126,5 @@ signoff_top_rel378,tmu_top,2889314,sign-off by make signoff (SIGNOFF FAIL: 24 pa
 own_checks_rel378,both,2889314,own checks by make signoff (flat timing 7 misses; hold table 6 misses with hold buffers 8.52%; clock targets 25 misses; SLVT share 6.8% and flat utilization 57.5% pass; scan shift and reset simulations pass),-180.3,,-47.0,,,,release.rst
 gate_copy_trial,tmu_bank,2889314,eco with the slow-gate copy on the routed bank of 378473a (own build folder without synthesized netlist; sign-off whole run: clocks electrical drc lvs ir pass; size equiv and gatesim synthesis part could not run; stale pending row of slack),15.65,,10.9,,0,5456.2,release.rst
 signoff_top_rel378_record,tmu_top,2889314,sign-off with --record from this checkout on the same files (SIGNOFF FAIL: 25 passed; open slack electrical levels; stale pending rows of clocks and record; figures written),-180.35,,-47.0,,0,5912.6,release.rst
+eco_congestion_trial,tmu_top,2889314,eco in two rounds with congestion allowed in its global route on the routed top of 378473a and the bank of gate_copy_trial (own build folder; sign-off whole run: setup and func hold pass; shift hold -16.2 ps; 21 slew and 10 capacitance misses; 6 route violations and 3 shorts),10.3,0,-16.2,,6,,release.rst
+eco_third_round_trial,tmu_top,2889314,a third eco round with a 20% capacitance margin on the result of eco_congestion_trial (own build folder; flow report only: route 628 to 10 violations; capacitance misses 10 to 3; slew misses 21 to 15),10.3,0,,,10,,release.rst

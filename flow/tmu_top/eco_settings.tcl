@@ -7,3 +7,8 @@ set eco_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # a flop of a clock leaf over this slew at SS gets a tree buffer beside it (flow/eco.tcl): the top's
 # five slow leaves read 1 to 3 ps above their TT figure at SS, against sign-off's 60 ps at TT
 set eco_clock_leaf_slew 57.0
+
+# slew repair leaves 20% of each output's capacitance limit for the route that follows: in the
+# release build the last eco route took 12 outputs 1 to 6 fF over their 23.04 fF limit, on nets
+# into the banks' req_data pins of 62 to 101 um between their pins (req_data[382]: 28.8 fF)
+set eco_cap_margin 20
