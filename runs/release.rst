@@ -427,3 +427,37 @@ violations lie on the east pins of the ingest buffer's register file
 (``u_ingest.u_high``, whose east edge is at x = 77.8 um), in the column of
 overflowed gcells that the congestion map of the global route shows beside
 the strip's register files (``runs/tmu_top_congestion.png``).
+
+**A third round** (``eco_third_round_trial``), on the result of
+``eco_congestion_trial`` with the top's 20% capacitance margin: its repair
+found 63 slew and 29 capacitance violations (with the margin) and inserted 7
+buffers; the flow's final report went from 10 capacitance misses to 3 and
+from 21 slew misses to 15, and the route went from 628 violations to 10,
+all on M6 and V6 at x = 76.9 to 78.1 um, y = 180.2 to 182.5 um, the same
+pins. A third round was therefore not added to the eco stage.
+
+**The global route's layer capacities in the eco** (``eco_adjusted_trial``):
+the second round again, on the first round of ``eco_congestion_trial``, with
+the top's layer adjustments set in the eco's global route as well. Its route
+went 1,777, 137, 106, 28, 20 and 20 violations in its first six passes,
+against 1,686, 141, 95, 20, 19 and 19 without them; the change was not kept,
+and the trial was stopped before its route ended, so that this pass could
+land.
+
+Next steps
+----------
+
+- A whole build at the commit that holds the three eco changes, then
+  sign-off at both levels and the own checks.
+- The route at the ingest buffer's register file: its east pins (M4, at
+  x = 77.8 um) face a 1 um gap to the first row; a keep-out of a few um of
+  rows beside that edge, or a placement blockage there, gives the pins room
+  (the floorplan's, not the eco's, fix).
+- Shift-mode hold on ``hdr_data`` inputs into the header FIFO RAM's write
+  data: the shift repair stops within its margin (RSZ-0064); the inputs'
+  shift-mode budget against the RAM's write clock (404.9 ps at SS in shift,
+  against the mean of 369.9 ps) is the first thing to read.
+- Capacitance on AOI21x1 outputs into the banks' ``req_data`` pins: the slew
+  repair reports them and leaves most of them; a buffer at the driver by
+  ``insert_buffer``, or a size-up of the gate ahead of it, is the next try.
+- The clock targets, missed after three structures.

@@ -54,12 +54,18 @@ the inputs share one cause: the eco's incremental global route ran 50 rounds of
 overflow removal without allowing congestion and detoured 136 nets to two to six
 times their length (one of them the input net of a clock-leaf split buffer).
 
-**Since that build** the flow has two fixes (commits e07eed7 and 4b01645): the eco
-copies a clock gate with a slow flop beside its far flops, which passed the bank's
-clocks check in a trial on that build's routed bank (`gate_copy_trial`), and the
-eco's incremental global route allows congestion with the level's five rounds,
-which left 31 detoured nets in place of 136 in a trial of the first eco round on the
-same routed top (`eco_congestion_trial`). Neither is in a whole build yet.
+**Since that build** the flow has three changes (commits e07eed7, 4b01645 and
+3d86f1d), each tried on that build's routed databases in a build folder of its
+own, and none yet in a whole build (run record *Release pass*, section Eco trials
+after the release build): the eco copies a clock gate with a slow flop beside its
+far flops, and the bank then passed sign-off's clocks check (`gate_copy_trial`);
+the eco's incremental global route allows congestion with the level's five rounds,
+and the top then passed setup and functional hold in sign-off, with shift hold at
+-16.2 ps on 84 endpoints, 21 slew and 10 capacitance misses and 6 route violations
+beside the ingest buffer's register file left (`eco_congestion_trial`); and the
+top's eco slew repair keeps 20% of the capacitance limit, which took the flow's
+capacitance misses from 10 to 3 in a third round that left 10 route violations at
+the same pins (`eco_third_round_trial`).
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
@@ -144,10 +150,13 @@ clock targets (insertion 509.1 ps at SS on scan_clk and 482.1 ps on hif_clk agai
 350, skew up to 180.9 ps, core against hif -50.2 ps), after three clock structures;
 no capture mode is timed; and the design is about 2.4 times the customer's cell
 estimate at synthesis (155,314 cells on the final files at three banks), though each
-level passes the size check. Both fixes change the eco stage of both levels, so the
-next `make` redoes both levels from their eco stage, and a whole build at the commit
-that holds them has not been made. The hand-off (`make handoff`) and release 1.0 wait
-for a build that passes.
+level passes the size check. The eco changes since the release build redo both
+levels from their eco stage at the next `make`, and a whole build at the commit that
+holds them has not been made; the trials leave three classes open at the top (route
+violations at the ingest buffer register file's east pins, shift-mode hold on
+`hdr_data` into the header FIFO RAM, capacitance on AOI21x1 outputs into the banks'
+`req_data` pins), with next steps in the run record *Release pass*. The hand-off
+(`make handoff`) and release 1.0 wait for a build that passes.
 
 ## Tools
 
