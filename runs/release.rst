@@ -439,10 +439,8 @@ pins. A third round was therefore not added to the eco stage.
 **The global route's layer capacities in the eco** (``eco_adjusted_trial``):
 the second round again, on the first round of ``eco_congestion_trial``, with
 the top's layer adjustments set in the eco's global route as well. Its route
-went 1,777, 137, 106, 28, 20 and 20 violations in its first six passes,
-against 1,686, 141, 95, 20, 19 and 19 without them; the change was not kept,
-and the trial was stopped before its route ended, so that this pass could
-land.
+went from 1,777 violations to 13 in nine passes (1,777, 137, 106, 28, 20, 20,
+16, 16, 13), against 1,686 to 6 without them; the change was not kept.
 
 Next steps
 ----------
