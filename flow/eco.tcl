@@ -5,6 +5,7 @@ set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/route.tcl
 source flow/lib/clock.tcl
+source flow/lib/eco.tcl
 # a round starts from the routed database, or from the stage that the shift-mode hold repair saved
 # (flow/eco_shift.tcl), or from the first round's result, and is timed on that database's extracted
 # parasitics; flow/eco.sh names them
@@ -19,6 +20,15 @@ if {[info exists ::env(ECO_SHIFT_CELLS)] && $::env(ECO_SHIFT_CELLS) ne ""} {
   close $file
 }
 load_stage $block_name $eco_from
+# the parasitics come before the constraints: the port budgets count from the register nearest the
+# tree's mean arrival (at_mean_arrival), which the constraints choose once, when they are read. Read
+# ahead of the parasitics, they chose u_passthru.stage_west[0] on the top of eco_congestion_trial,
+# 434.1 ps at SS in shift mode once extracted, where sign-off, reading its parasitics first, counted
+# from a register at 355.5 ps; the flow's input hold budgets were 78.6 ps looser than sign-off's,
+# and the hdr_data inputs read +62.4 ps into the header FIFO RAM here and -16.2 ps in sign-off
+foreach corner $corners {
+  read_spef -corner $corner $eco_spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 apply_fanout_limit
@@ -36,9 +46,6 @@ set congestion {}
 if {[info exists allow_congestion] && $allow_congestion} {
   set congestion [list -allow_congestion -congestion_iterations \
     [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]]
-}
-foreach corner $corners {
-  read_spef -corner $corner $eco_spef
 }
 remove_fillers
 
@@ -263,8 +270,19 @@ repair_design -slew_margin 20 -cap_margin [expr {[info exists eco_cap_margin] ? 
 if {[info exists eco_repair_dont_use]} {
   unset_dont_use $eco_repair_dont_use
 }
+
+# a level may buffer the drivers of nets that its slew repair leaves over a share of the limit (its
+# eco settings): on the top of eco_congestion_trial the repair reported 13 and 15 capacitance
+# violations in its two rounds and left them, logic cells (AOI21x1, the kit's largest AOI21) driving
+# 62 to 101 um into the banks' req_data pins, which the last route took to 28.8 fF against 23.04 and
+# 451 ps against 320. Each such net gets a strong buffer beside its driver, which then drives only
+# that buffer; the setup repair below takes up the buffer's delay
+if {[info exists eco_driver_slew]} {
+  puts "eco: drivers buffered over $eco_driver_slew ps [buffer_slow_drivers $eco_driver_slew $eco_driver_buffer ${eco_to}_driver]"
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
+repair_port_hold
 
 # only new and resized cells move in legalization
 foreach inst [$block getInsts] {
@@ -443,7 +461,8 @@ global_route -end_incremental {*}$congestion
 # a wire that this route itself cuts on a gcell line over a pin can still stop a later pass
 # (DRT-1231); flow/eco.sh then runs the stage again with that pin's nets in ECO_PINS
 detailed_route -output_drc build/$block_name/reports/${eco_to}_drc.rpt \
-  -droute_end_iter [expr {[info exists route_passes] ? $route_passes : 24}] -verbose 1
+  -droute_end_iter [expr {[info exists eco_route_passes] ? $eco_route_passes :
+    ([info exists route_passes] ? $route_passes : 24)}] -verbose 1
 save_stage $block_name ${eco_to}_unfilled
 
 set fillers {}

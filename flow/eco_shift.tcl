@@ -4,10 +4,19 @@
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 source flow/$block_name/route.tcl
+source flow/lib/eco.tcl
+if {[file exists flow/$block_name/eco_settings.tcl]} {
+  source flow/$block_name/eco_settings.tcl
+}
 # the first eco round starts from the routed database, the second from the first round's result
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "routed"}]
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "build/$block_name/routed.spef"}]
 load_stage $block_name $eco_from
+# parasitics first, so that the constraints count the port budgets from the register that sign-off
+# counts them from (flow/eco.tcl)
+foreach corner $corners {
+  read_spef -corner $corner $eco_spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SHIFT_SDC)
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with scan_en
@@ -18,9 +27,6 @@ read_sdc $::env(ECO_SHIFT_SDC)
 unset_case_analysis [get_ports scan_en]
 set_dont_use $kit_dont_use
 set_wire_estimates
-foreach corner $corners {
-  read_spef -corner $corner $eco_spef
-}
 remove_fillers
 
 set block [ord::get_db_block]
@@ -30,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
+repair_port_hold
 
 # the eco stage routes the nets of these cells again
 set changed {}

@@ -2,8 +2,6 @@ set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 # a block with an eco stage is finished from it
 load_stage $block_name [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "routed"}]
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 # filler placement leaves out the partial blockages that kept placement thin in front of the ram
 # pins, and their empty sites split the rows' n-wells into pieces without a tap; the blockages
@@ -40,7 +38,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef build/$block_name/final.spef
 
+# the constraints follow the parasitics, so that the port budgets count from the register that
+# sign-off counts them from (flow/eco.tcl)
 read_spef build/$block_name/final.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
 report_stage $block_name final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > build/$block_name/reports/final.electrical.rpt
 report_clock_skew -setup > build/$block_name/reports/final.skew.rpt

@@ -10,9 +10,9 @@ load_stage tmu_bank $stage
 # the timing view leaves out the neighbour's driver, which would add its delay to every arc
 set ::bank_timing_view 1
 if {$stage eq "final"} {
+  read_spef build/tmu_bank/final.spef
   set ::clock_tree_built 1
   read_sdc $sdc_file
-  read_spef build/tmu_bank/final.spef
 } elseif {$stage eq "global_route"} {
   set ::clock_tree_built 1
   read_sdc $sdc_file

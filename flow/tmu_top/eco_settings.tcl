@@ -12,3 +12,19 @@ set eco_clock_leaf_slew 57.0
 # release build the last eco route took 12 outputs 1 to 6 fF over their 23.04 fF limit, on nets
 # into the banks' req_data pins of 62 to 101 um between their pins (req_data[382]: 28.8 fF)
 set eco_cap_margin 20
+
+# a net whose pins read over 256 ps (80% of the kit's 320 ps) after the slew repair gets a strong
+# buffer beside its driver (flow/lib/eco.tcl): the nets into the banks' req_data pins that the
+# repair left
+set eco_driver_slew 256.0
+set eco_driver_buffer BUFx6f_ASAP7_75t_R
+
+# hold from the input ports with 35 ps of margin (flow/lib/eco.tcl): sign-off's port budgets count
+# from a register 27.2 ps earlier than the top's own session chooses (eco_congestion_trial, shift
+# mode at SS)
+set eco_port_hold_margin 35
+
+# the eco's route takes more passes than the route stage's eight: on eco_congestion_trial the second
+# round's route stopped after its eighth pass at 6 violations, still falling (9, 8, 6 in its last
+# three passes), beside the ingest buffer's register file
+set eco_route_passes 16

@@ -3,9 +3,9 @@ load_stage tmu_top final
 
 # the hand-off timing view leaves out the neighbour's driver, one corner a session
 set ::top_timing_view 1
+read_spef build/tmu_top/final.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef build/tmu_top/final.spef
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 file mkdir build/tmu_top/views

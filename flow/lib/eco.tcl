@@ -1,0 +1,87 @@
+# repairs of the eco stage (flow/eco.tcl, flow/eco_shift.tcl) that a level turns on in its eco
+# settings (flow/BLOCK/eco_settings.tcl)
+
+# Hold at the input ports with a margin of the level's own. The top's session times the banks by
+# their views, so the register nearest the mean clock arrival, from which the port budgets count,
+# is chosen among the top's registers only, where sign-off, timing both levels flat, chooses among
+# the banks' registers too: on the top of eco_congestion_trial, with the parasitics read first,
+# the flow counted the shift-mode input budget from u_token.slots[5][0] at 382.7 ps at SS and
+# sign-off from a register at 355.5 ps, so the hdr_data inputs into the header FIFO RAM read
+# +11.0 ps here and -16.2 ps in sign-off. Only the paths that start at a port are repaired with
+# the margin: the paths from registers, latches and macros are set false for hold for this one
+# repair, which is the last timing step of its session
+proc repair_port_hold {} {
+  if {![info exists ::eco_port_hold_margin]} {
+    return
+  }
+  set launchers [all_registers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend launchers [get_cells [$inst getName]]
+    }
+  }
+  set_false_path -hold -from $launchers
+  puts "eco: hold from the input ports with a margin of $::eco_port_hold_margin ps"
+  repair_timing -hold -hold_margin $::eco_port_hold_margin
+}
+
+# A strong buffer beside the driver of each net whose pins read a slew over the limit given (ps), or
+# the strong buffer in place of a driver that is a buffer:
+# the session's design-wide slew limit is lowered to it for one report, whose violators name the
+# nets, and set back to the kit's 320 ps. Returns the number of nets buffered
+proc buffer_slow_drivers {limit cell prefix} {
+  set block [ord::get_db_block]
+  set_max_transition $limit [current_design]
+  set report build/$::block_name/reports/${prefix}_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set_max_transition 320 [current_design]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # a port of the level
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    # a tie cell's net holds a constant; a macro's output is the macro's
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+        || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set nets [$net getName] [$driver getInst]
+  }
+  set index 0
+  set stronger [[ord::get_db] findMaster $cell]
+  dict for {name inst} $nets {
+    # a buffer that drives such a net is swapped for the strong one in its place
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      $inst swapMaster $stronger
+      puts "eco: net $name: its driver [$inst getName] goes from $master to $cell"
+      incr index
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -net $name -buffer_cell $cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
+    puts "eco: net $name gets $cell ${prefix}_$index beside its driver [$inst getName] ([[$inst getMaster] getName])"
+    incr index
+  }
+  return $index
+}
