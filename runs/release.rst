@@ -442,6 +442,43 @@ the top's layer adjustments set in the eco's global route as well. Its route
 went from 1,777 violations to 13 in nine passes (1,777, 137, 106, 28, 20, 20,
 16, 16, 13), against 1,686 to 6 without them; the change was not kept.
 
+The port budgets' reference register
+------------------------------------
+
+The constraints count each port budget from the register nearest the tree's
+mean clock arrival (``at_mean_arrival``), chosen once, when the constraints are
+read. Two OpenROAD sessions on the final top of ``eco_congestion_trial`` read
+the shift-mode hold path from ``hdr_data[45]`` into
+``u_hdr_fifo.u_low.u_macro/wdata_in[45]`` at SS, which sign-off had read at
+-16.2 ps from a reference register at 355.5 ps (``u_dispatch`` entry 231):
+
+- constraints read before the parasitics, as every eco, final and view session
+  of the flow did: reference ``u_passthru.stage_west[0]``, 434.1 ps once the
+  parasitics were in, slack +62.4 ps;
+- parasitics read first: reference ``u_token.slots[5][0]`` at 382.7 ps, slack
+  +11.0 ps.
+
+The first gap (78.6 ps) is the order of the reads, and the flow now reads the
+parasitics first in its eco, final and view sessions. The second (27.2 ps)
+stays, since the top's session times the banks by their views and chooses the
+reference among the top's registers only, where sign-off times both levels
+flat. The release build's func hold misses at the ``hif_post_data`` inputs
+(+37.3 ps in the flow, -47.0 ps in sign-off) fit the same cause. The top's eco
+therefore repairs hold on the paths from its input ports with a margin of
+35 ps, with the paths from registers, latches and macros set false for hold
+in that one repair, its session's last timing step (``flow/lib/eco.tcl``). On
+the same files, with the shift constraints, that repair found 92 endpoints
+under the margin and inserted 94 buffers; the worst went from +11.0 ps to
++35.4 ps (``port_hold_probe``).
+
+On the same files, a net whose pins read over 256 ps (80% of the kit's
+320 ps) after the slew repair counts 126 nets: 53 driven by AOI21x1 cells
+(the nets into the banks' ``req_data``), 52 by BUFx2, BUFx3 and BUFx4
+repeaters, the rest by inverters, NAND2, NOR2, AND4, AO21 and two scan flops,
+and one by a tie cell, which is left out. The eco now puts a BUFx6f beside
+each such driver, or swaps a buffer that drives such a net for a BUFx6f
+(``flow/lib/eco.tcl``, ``eco_driver_slew`` in the top's eco settings).
+
 Next steps
 ----------
 

@@ -129,3 +129,4 @@ signoff_top_rel378_record,tmu_top,2889314,sign-off with --record from this check
 eco_congestion_trial,tmu_top,2889314,eco in two rounds with congestion allowed in its global route on the routed top of 378473a and the bank of gate_copy_trial (own build folder; sign-off whole run: setup and func hold pass; shift hold -16.2 ps; 21 slew and 10 capacitance misses; 6 route violations and 3 shorts),10.3,0,-16.2,,6,,release.rst
 eco_third_round_trial,tmu_top,2889314,a third eco round with a 20% capacitance margin on the result of eco_congestion_trial (own build folder; flow report only: route 628 to 10 violations; capacitance misses 10 to 3; slew misses 21 to 15),10.3,0,,,10,,release.rst
 eco_adjusted_trial,tmu_top,2889314,second eco round again with the layer adjustments in the eco's global route (own build folder; route 1777 to 13 violations in nine passes against 1686 to 6 without; not kept),,,,,13,,release.rst
+port_hold_probe,tmu_top,1262877,input-port hold repair with a 35 ps margin and the shift constraints read after the parasitics on the final top of eco_congestion_trial (OpenROAD session; not routed): 92 endpoints; 94 buffers; hdr_data[45] into the header FIFO RAM from +11.0 to +35.4 ps (sign-off had read -16.2 ps),,,35.4,,,,release.rst
