@@ -1,17 +1,33 @@
 # repairs of the eco stage (flow/eco.tcl, flow/eco_shift.tcl) that a level turns on in its eco
 # settings (flow/BLOCK/eco_settings.tcl)
 
-# Hold at the input ports with a margin of the level's own. The top's session times the banks by
-# their views, so the register nearest the mean clock arrival, from which the port budgets count,
-# is chosen among the top's registers only, where sign-off, timing both levels flat, chooses among
-# the banks' registers too: on the top of eco_congestion_trial, with the parasitics read first,
-# the flow counted the shift-mode input budget from u_token.slots[5][0] at 382.7 ps at SS and
-# sign-off from a register at 355.5 ps, so the hdr_data inputs into the header FIFO RAM read
-# +11.0 ps here and -16.2 ps in sign-off. Only the paths that start at a port are repaired with
-# the margin: the paths from registers, latches and macros are set false for hold for this one
-# repair, which is the last timing step of its session
+# Hold at the input ports with a margin of the level's own, for the clocks that it names. The top's
+# session times the banks by their views, so the register nearest the mean clock arrival, from which
+# the port budgets count, is chosen among the top's registers only, where sign-off, timing both
+# levels flat, chooses among the banks' registers too; that differs only for a clock that reaches
+# the banks' registers (core_clk, and scan_clk in shift mode). On the top of eco_congestion_trial,
+# with the parasitics read first, the flow counted the shift-mode input budget from
+# u_token.slots[5][0] at 382.7 ps at SS and sign-off from a register at 355.5 ps, so the hdr_data
+# inputs into the header FIFO RAM read +11.0 ps here and -16.2 ps in sign-off. Only the paths that
+# start at a port clocked by a named clock are repaired with the margin: the paths from registers,
+# latches, macros and the other clocks' ports are set false for hold for this one repair, which is
+# the last timing step of its session. With every clock's ports in it, the functional repair of
+# that trial found 705 endpoints (the pass-through inputs on pkt_clk among them) and put 1,410
+# buffers into the west column, where 276 of them could not be placed (DPL-0036)
 proc repair_port_hold {} {
   if {![info exists ::eco_port_hold_margin]} {
+    return
+  }
+  set named {}
+  set others {}
+  foreach clock [all_clocks] {
+    if {[get_full_name $clock] in $::eco_port_hold_clocks} {
+      lappend named [get_full_name $clock]
+    } else {
+      lappend others $clock
+    }
+  }
+  if {![llength $named]} {
     return
   }
   set launchers [all_registers]
@@ -21,7 +37,10 @@ proc repair_port_hold {} {
     }
   }
   set_false_path -hold -from $launchers
-  puts "eco: hold from the input ports with a margin of $::eco_port_hold_margin ps"
+  if {[llength $others]} {
+    set_false_path -hold -from $others
+  }
+  puts "eco: hold from the input ports of $named with a margin of $::eco_port_hold_margin ps"
   repair_timing -hold -hold_margin $::eco_port_hold_margin
 }
 
@@ -70,7 +89,12 @@ proc buffer_slow_drivers {limit cell prefix} {
   dict for {name inst} $nets {
     # a buffer that drives such a net is swapped for the strong one in its place
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[regexp {^BUFx(\d+)} $master -> drive]} {
+      # a buffer as strong as the one given or stronger is left to the slew repair
+      regexp {^BUFx(\d+)} $cell -> strong
+      if {$drive >= $strong} {
+        continue
+      }
       $inst swapMaster $stronger
       puts "eco: net $name: its driver [$inst getName] goes from $master to $cell"
       incr index

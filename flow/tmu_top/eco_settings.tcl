@@ -19,10 +19,11 @@ set eco_cap_margin 20
 set eco_driver_slew 256.0
 set eco_driver_buffer BUFx6f_ASAP7_75t_R
 
-# hold from the input ports with 35 ps of margin (flow/lib/eco.tcl): sign-off's port budgets count
-# from a register 27.2 ps earlier than the top's own session chooses (eco_congestion_trial, shift
-# mode at SS)
+# hold from the input ports of the clocks that reach the banks' registers with 35 ps of margin
+# (flow/lib/eco.tcl): sign-off's port budgets count from a register 27.2 ps earlier than the top's
+# own session chooses (eco_congestion_trial, shift mode at SS)
 set eco_port_hold_margin 35
+set eco_port_hold_clocks {core_clk scan_clk}
 
 # the eco's route takes more passes than the route stage's eight: on eco_congestion_trial the second
 # round's route stopped after its eighth pass at 6 violations, still falling (9, 8, 6 in its last
