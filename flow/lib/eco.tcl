@@ -8,7 +8,8 @@
 # the banks' registers (core_clk, and scan_clk in shift mode). On the top of eco_congestion_trial,
 # with the parasitics read first, the flow counted the shift-mode input budget from
 # u_token.slots[5][0] at 382.7 ps at SS and sign-off from a register at 355.5 ps, so the hdr_data
-# inputs into the header FIFO RAM read +11.0 ps here and -16.2 ps in sign-off. Only the paths that
+# inputs into the header FIFO RAM read +11.0 ps here and -16.2 ps in sign-off (and -46.6 ps in the
+# own flat timing check, which counts from a bank register at 325.1 ps). Only the paths that
 # start at a port clocked by a named clock are repaired with the margin: the paths from registers,
 # latches, macros and the other clocks' ports are set false for hold for this one repair, which is
 # the last timing step of its session. With every clock's ports in it, the functional repair of

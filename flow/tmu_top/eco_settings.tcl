@@ -19,10 +19,13 @@ set eco_cap_margin 20
 set eco_driver_slew 256.0
 set eco_driver_buffer BUFx6f_ASAP7_75t_R
 
-# hold from the input ports of the clocks that reach the banks' registers with 35 ps of margin
-# (flow/lib/eco.tcl): sign-off's port budgets count from a register 27.2 ps earlier than the top's
-# own session chooses (eco_congestion_trial, shift mode at SS)
-set eco_port_hold_margin 35
+# hold from the input ports of the clocks that reach the banks' registers with 65 ps of margin
+# (flow/lib/eco.tcl): on the final top of eco_congestion_trial in shift mode at SS, the top's own
+# session counts the port budgets from a register at 382.7 ps, sign-off from one at 355.5 ps, and
+# the own flat timing check (scripts/flat_timing), which times every bank register flat, from a
+# bank register at 325.1 ps, 57.6 ps before the top's; the hdr_data inputs into the header FIFO RAM
+# read +11.0 ps here, -16.2 ps in sign-off and -46.6 ps in the flat check
+set eco_port_hold_margin 65
 set eco_port_hold_clocks {core_clk scan_clk}
 
 # the eco's route takes more passes than the route stage's eight: on eco_congestion_trial the second
