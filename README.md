@@ -175,7 +175,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make final` | both levels through routing, GDS and the hand-off views |
 | `make handoff` | what `make final` builds and the bank's constraints resolved on its final layout, gathered a level each under `build/handoff/`: database, GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and their checksums; it fails and gathers nothing when a file is missing, and `make final` does not call it |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
-| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), setup and hold repair, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; `make final` finishes both levels from it |
+| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result, each session reading the parasitics before the constraints: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), at the top a BUFx6f at the driver of each net still over 256 ps, setup and hold repair, at the top hold repair of the core_clk and scan_clk input ports with 65 ps of margin, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; `make final` finishes both levels from it |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
 | `make -k check-own` | the own post-route checks on the final files (`-k` runs the rest when one fails, as `make signoff` does), and `make check-own-fault` their fault run |
 | `make doc-hold-table RUN=<run>` | the hold table of the final files written to `doc/hold_table.txt` as a generated file that names its commit and run |
