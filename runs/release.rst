@@ -479,20 +479,112 @@ and one by a tie cell, which is left out. The eco now puts a BUFx6f beside
 each such driver, or swaps a buffer that drives such a net for a BUFx6f
 (``flow/lib/eco.tcl``, ``eco_driver_slew`` in the top's eco settings).
 
+Second whole build and the eco trial at 95c3639
+-----------------------------------------------
+
+**Whole build** (``rel95``): ``make -j2 THREADS=7 SIGNOFF_CORES=8 signoff``
+in a fresh clone of commit 95c3639 with an empty build folder, started at
+08:05 on 2026-12-23. Two earlier starts of the same build, at 1262877 and
+6f0352a, were stopped within minutes when the eco trial below showed a fault
+in the change they carried (a port hold repair over every clock's inputs, and
+a strong buffer swapped for a weaker one). The top's detailed route of
+``rel95`` was killed by the kernel for memory (OOM, 19.2 GB resident) at
+09:31, while the bank's eco and the eco trial below ran beside it; ``make``
+then stopped. The same ``make signoff`` was started again in the same folder,
+which redid no stage whose inputs were unchanged, and was stopped at 11:32
+with the bank finished and the top's detailed route under way, since the
+top's route, eco, finishing and sign-off (about two and a half hours) no
+longer fitted in the session. The bank's views and its sign-off were then made
+in that folder (``make views-bank signoff-bank``). So this build gives the
+bank at 95c3639 and no top.
+
+The bank's eco copied 37 clock gates with a flop over 62 ps at SS in its first
+round and 2 in its second. Its whole sign-off run (``signoff_bank_rel95``) failed only on the
+pending row of the bank's clock slew, under which nothing failed any more
+(clock slew 50.7 ps against 60, where the release build read 65.7 ps); setup
++13.9 ps at SS, hold +7.8 ps at FF, IR drop 0.50%, DRC, LVS, gate-level
+simulation and mutants pass. The row was removed and sign-off run again on
+the same files (``signoff_bank_rel95_2``): ``SIGNOFF PASS tmu_bank: 27
+passed``. A run with ``--record`` from this checkout on the same files
+(``signoff_bank_rel95_record``) wrote the bank's figures to
+``runs/signoff.csv``.
+
+**Eco trial** (``eco_fix_trial``): the eco stage of 95c3639 in its own build
+folder on the routed top of the release build of 378473a, with the bank views
+and final files of ``gate_copy_trial``, at 6 threads, then finishing and GDS.
+The first round's shift-mode repair found 95 input endpoints under the 65 ps
+port margin and inserted 376 buffers; its functional repair found none on
+core_clk's ports; 140 nets over 256 ps had their driver buffered or swapped;
+its route went from the incremental start to 0 violations. The second round
+buffered 11 more drivers and its route ended at 0 violations (76, 3, 2, 2, 0
+in its last passes). The flow's final report: core_clk +9.3 ps, hif_clk
++23.4 ps, pkt_clk +4.3 ps; one slew miss (``wire11017/A``, 338.5 ps against
+320), no capacitance miss.
+
+Its whole sign-off run, in that folder, whose bank verdict was that of
+``gate_copy_trial`` (which had failed on the synthesized-netlist items it
+could not run there), and whose pending rows were those of 95c3639:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``eco_congestion_trial``
+     - ``eco_fix_trial``
+   * - func setup, func and shift hold
+     - setup and func hold pass; shift hold -16.2 / -13.0 / -7.6 ps
+     - pass (the run failed only on the pending row of the top's slack)
+   * - slew, capacitance
+     - 21 / 1 / 1 slew pins, up to 451 ps; 10 to 11 capacitance misses
+     - 1 pin at SS in each mode (``wire11017/A``, 338.5 ps); no capacitance miss
+   * - routing, LVS
+     - 6 violations and 3 shorts
+     - pass
+   * - clocks, IR drop, gate-level simulation, equivalence, DRC, mutants
+     - pass
+     - pass (IR drop 1.31%, clock slew 53.0 ps)
+   * - levels, record
+     - levels open
+     - levels open (the bank verdict in that folder was ``gate_copy_trial``'s);
+       record fails, since its setup, hold and wire length differ from the
+       figures recorded for the release build
+
+The run ended ``SIGNOFF FAIL tmu_top: 25 passed; failed: slack, record; open:
+electrical, levels``: setup +4.3 ps at SS, hold +3.2 ps at FF (func) and
++4.9 ps at FF (shift), 16,070 timed endpoints.
+
+The own checks on the same files, run by their scripts in that folder:
+``scripts/flat_timing`` passes (worst setup +4.3 ps at SS on pkt_clk, worst
+hold +3.2 ps at FF on hif_clk, shift hold +4.9 ps at FF, where the release
+build read -180.3, -47.0 and -45.0 ps); ``scripts/hold_table`` passes (hold
+buffers 9.86% of the bank's cell area, 5.44% of the top's, 8.69% over both
+levels); ``scripts/clock_targets`` has 20 misses (25 in the release build): at
+SS latest insertion core_clk 430.8, hif_clk 409.5, pkt_clk 478.7, apb_clk
+442.2 and scan_clk 505.6 ps, skew core_clk 127.8, pkt_clk 80.1, apb_clk 83.9
+and scan_clk 175.8 ps (hif_clk 49.1 passes), core against hif -37.7 ps in mean
+(at FF -19.9 ps, passing). These figures are a trial's, on a routed top of an
+earlier commit; no whole build of the top at 95c3639 exists.
+
 Next steps
 ----------
 
-- A whole build at the commit that holds the three eco changes, then
-  sign-off at both levels and the own checks.
-- The route at the ingest buffer's register file: its east pins (M4, at
-  x = 77.8 um) face a 1 um gap to the first row; a keep-out of a few um of
-  rows beside that edge, or a placement blockage there, gives the pins room
-  (the floorplan's, not the eco's, fix).
-- Shift-mode hold on ``hdr_data`` inputs into the header FIFO RAM's write
-  data: the shift repair stops within its margin (RSZ-0064); the inputs'
-  shift-mode budget against the RAM's write clock (404.9 ps at SS in shift,
-  against the mean of 369.9 ps) is the first thing to read.
-- Capacitance on AOI21x1 outputs into the banks' ``req_data`` pins: the slew
-  repair reports them and leaves most of them; a buffer at the driver by
-  ``insert_buffer``, or a size-up of the gate ahead of it, is the next try.
+- A whole ``make signoff`` at the current commit from an empty build folder,
+  with nothing else beside it that needs more than a few GB (the top's
+  detailed route holds 19 GB), then sign-off at both levels, the own checks,
+  and the README's figures from that run.
+- The slew miss at ``wire11017/A`` (338.5 ps at SS in ``eco_fix_trial``): its
+  net ``net16737`` is a two-pin net from ``wire16737``, a BUFx4f of LVT that
+  the eco's slew repair added, at (5.1, 106.8) um, to the BUFx16f
+  ``wire11017`` at (90.8, 157.8) um, 85.6 by 51.0 um apart, with 37.1 fF of
+  wire on the final parasitics. A buffer that the last round's repair adds is
+  timed with no wire (EST-0027), and no later round sees its routed net; a
+  repeater across that distance needs the strong buffer at the start, or the
+  driver check at 256 ps once more after the last route, as a scripted stage
+  on the routed database.
+- The header FIFO RAM's write clock: its lead buffer (a BUFx4 of LVT driving
+  the 25 fF pin, 95.8 ps at SS) clocks the RAM 50 to 80 ps after the
+  registers' mean, which is why its write-data inputs need about four hold
+  buffers each in shift mode; a stronger lead buffer in the tree stage is the
+  fix at the cause.
 - The clock targets, missed after three structures.

@@ -130,3 +130,8 @@ eco_congestion_trial,tmu_top,2889314,eco in two rounds with congestion allowed i
 eco_third_round_trial,tmu_top,2889314,a third eco round with a 20% capacitance margin on the result of eco_congestion_trial (own build folder; flow report only: route 628 to 10 violations; capacitance misses 10 to 3; slew misses 21 to 15),10.3,0,,,10,,release.rst
 eco_adjusted_trial,tmu_top,2889314,second eco round again with the layer adjustments in the eco's global route (own build folder; route 1777 to 13 violations in nine passes against 1686 to 6 without; not kept),,,,,13,,release.rst
 port_hold_probe,tmu_top,1262877,input-port hold repair with a 35 ps margin and the shift constraints read after the parasitics on the final top of eco_congestion_trial (OpenROAD session; not routed): 92 endpoints; 94 buffers; hdr_data[45] into the header FIFO RAM from +11.0 to +35.4 ps (sign-off had read -16.2 ps),,,35.4,,,,release.rst
+rel95_build,both,95c3639,make signoff from an empty build folder; the top's detailed route killed for memory (OOM) with a trial beside it; started again in the same folder and stopped with the bank finished and the top in detailed route (no top),,,,,,,release.rst
+signoff_bank_rel95,tmu_bank,95c3639,sign-off of the bank of rel95_build (SIGNOFF FAIL: 26 passed; failed only on the stale pending row of its clock slew; clock slew 50.7 ps; IR drop 0.50%),13.9,,7.8,,0,5450.4,release.rst
+signoff_bank_rel95_2,tmu_bank,8c2b0bc,sign-off of the same bank with the clock slew row removed (SIGNOFF PASS: 27 passed),13.9,,7.8,,0,5450.4,release.rst
+eco_fix_trial,tmu_top,95c3639,eco of 95c3639 in two rounds on the routed top of 378473a with the bank of gate_copy_trial (own build folder; sign-off whole run: SIGNOFF FAIL 25 passed; slack failed only on its stale pending row; electrical open on 1 slew pin at 338.5 ps; levels open on the trial bank's verdict; record differs; own flat timing and hold table pass; clock targets 20 misses),4.3,0,3.2,,0,5901.2,release.rst
+signoff_bank_rel95_record,tmu_bank,8c2b0bc,sign-off with --record from this checkout on the bank of rel95_build (SIGNOFF PASS: 27 passed; lock passes; figures written to runs/signoff.csv),13.9,,7.8,,0,5450.4,release.rst

@@ -24,67 +24,61 @@ and `runs/tmu_bank_final.png` come from the same build.
 
 ## Status
 
-The design is not signed off, and neither level passes its sign-off today. Release
-1.0 has not been made.
+The design is not signed off: the bank passes sign-off, the top has no whole
+build of the current flow, and release 1.0 has not been made.
 
-The figures below come from one `make signoff` of commit 378473a, run end to end in
-a fresh clone with an empty build folder (`make -j2 THREADS=7 SIGNOFF_CORES=8
-signoff`, 01:43 to 04:53 on 2026-12-23; runs `*_rel378`), and from the whole
-sign-off runs with `--record` made from this checkout on the same files
-(`signoff_bank_rel378_record`, `signoff_top_rel378_record`), whose figures are in
-`runs/signoff.csv`. That run ended with `make signoff: failed: signoff-bank
-signoff-top check-own`; the scan shift simulation of both final netlists and the
-four-state reset simulation passed. The run record *Release pass* gives each
-stage's figures and the causes traced on the final files.
+**Bank: SIGNOFF PASS** (`signoff_bank_rel95_2`, 27 checks passed) on the bank of
+a `make signoff` of commit 95c3639 begun in a fresh clone with an empty build
+folder (`rel95_build`): setup +13.9 ps at SS, hold +7.8 ps at FF, clock slew
+50.7 ps against 60, IR drop 0.50%, DRC, LVS, gate-level simulation and mutants
+passing. Its figures are in `runs/signoff.csv` (`--record` run from this
+checkout on the same files). That build's top did not finish: its detailed
+route was killed for memory while a trial ran beside it, and the build, started
+again in the same folder, was stopped before the top's route, eco, finishing
+and sign-off, which no longer fitted in the working session (run record
+*Release pass*, section Second whole build and the eco trial at 95c3639).
 
-**Bank.** SIGNOFF FAIL with 24 checks passed (25 in the `--record` run): clock slew
-65.7 ps at TT against 60 on 32 of 5,967 clock pins, behind eight entry gates whose
-flops spread over 52 to 69 um; setup (+12.8 ps), hold (+15.0 ps), electrical, IR
-drop, DRC, LVS, gate-level simulation and mutants pass, and its slack check fails
-only on the stale pending row of the earlier setup miss, since removed.
+**Top: no whole build of the current flow.** The last whole build of the top is
+the release build of 378473a (runs `*_rel378`, table below): SIGNOFF FAIL with
+setup -180.4 ps, func hold -47.0 ps, shift hold -36.6 ps, 88 slew and 12
+capacitance misses. The flow's eco has changed since (commits e07eed7 to
+95c3639): the eco, final and view sessions read the parasitics before the
+constraints, so that the port budgets count from the same register as in
+sign-off; the top repairs hold at its core_clk and scan_clk input ports with a
+65 ps margin, the gap to the register that the flat timing check counts from;
+a net still over 256 ps after slew repair gets a BUFx6f at its driver; the eco's
+global route allows congestion; and its route takes up to 16 passes. A trial of
+that eco on the release build's routed top with a bank of the new eco
+(`eco_fix_trial`, not a whole build) gave `SIGNOFF FAIL tmu_top: 25 passed;
+failed: slack, record; open: electrical, levels`: setup +4.3 ps at SS, hold
++3.2 ps at FF, no capacitance miss, no route violation; slack failed only on
+its stale pending row (since removed), record on figures that differ from the
+release build's, levels on the trial bank's verdict, and electrical on one slew
+pin (`wire11017/A`, 338.5 ps against 320). On the same files the own flat
+timing and hold table checks pass (hold buffers 8.69% over both levels) and
+the clock targets miss 20 times.
 
-**Top.** SIGNOFF FAIL with 24 checks passed, DRC, LVS, IR drop (1.32%), routing,
-clocks (clock slew 53.1 ps, port-register skew), gate-level simulation and mutants
-among them (the clocks check failed only on its stale pending row, since removed).
-Open: setup -180.4 ps at SS on 3 endpoints; func hold -47.0 ps at FF on 9
-`hif_post_data` inputs; shift hold -36.6 ps at FF on 68 endpoints; slew over
-320 ps on 88 pins (1.224 ns worst) and capacitance on 12 outputs; the level check,
-which reads the bank's verdict. The setup and slew misses and the hold misses at
-the inputs share one cause: the eco's incremental global route ran 50 rounds of
-overflow removal without allowing congestion and detoured 136 nets to two to six
-times their length (one of them the input net of a clock-leaf split buffer).
-
-**Since that build** the flow has three changes (commits e07eed7, 4b01645 and
-3d86f1d), each tried on that build's routed databases in a build folder of its
-own, and none yet in a whole build (run record *Release pass*, section Eco trials
-after the release build): the eco copies a clock gate with a slow flop beside its
-far flops, and the bank then passed sign-off's clocks check (`gate_copy_trial`);
-the eco's incremental global route allows congestion with the level's five rounds,
-and the top then passed setup and functional hold in sign-off, with shift hold at
--16.2 ps on 84 endpoints, 21 slew and 10 capacitance misses and 6 route violations
-beside the ingest buffer's register file left (`eco_congestion_trial`); and the
-top's eco slew repair keeps 20% of the capacitance limit, which took the flow's
-capacitance misses from 10 to 3 in a third round that left 10 route violations at
-the same pins (`eco_third_round_trial`).
+The table gives the release build of 378473a where no later whole build exists,
+and names the run of each figure.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload`; goals check, run `signoff_top_rel378` |
 | First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic`; goals check |
 | Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | runs `signoff_top_rel378`, `signoff_bank_rel378` |
-| Setup at SS | WNS >= 0 | bank +12.8 ps; top -180.4 ps on 3 endpoints (pkt_clk, pass-through repeaters on detoured nets) | runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/flat_timing` |
-| Hold at SS, TT, FF in both modes | slack >= 0 | bank +15.0 ps; top func -30.9 / -40.9 / -47.0 ps at SS / TT / FF (9 endpoints), shift -14.0 / -12.5 / -36.6 ps (80 / 79 / 68); flat shift -45.0 ps at SS (93) | runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/hold_table` ([doc/hold_table.txt](doc/hold_table.txt)) |
-| Skew per domain | 80 ps | at SS: core_clk 130.5, hif_clk 124.2, pkt_clk 81.0, scan_clk 180.9 ps; at FF core_clk 101.4, hif_clk 112.7, scan_clk 150.7 ps | own check `scripts/clock_targets`, run `own_checks_rel378` |
-| Insertion | 350 ps | latest register at SS: core_clk 431.9, hif_clk 482.1, pkt_clk 477.1, apb_clk 421.2, scan_clk 509.1 ps; at FF hif_clk 355.8, pkt_clk 357.2, scan_clk 372.4 ps, the rest within 350 | own check `scripts/clock_targets` |
-| core_clk against hif_clk, mean and maximum insertion | 30 ps | mean -39.7 ps at SS (TT and FF pass), maximum -50.2 / -49.6 / -48.0 ps at SS / TT / FF | own check `scripts/clock_targets` |
-| Clock slew (sign-off limit) | 60 ps | bank 65.7 ps at TT on 32 pins; top 53.1 ps (passes) | runs `signoff_bank_rel378`, `signoff_top_rel378` |
+| Setup at SS | WNS >= 0 | bank +13.9 ps; top -180.4 ps on 3 endpoints (pkt_clk, pass-through repeaters on detoured nets); eco trial of the current flow +4.3 ps | runs `signoff_bank_rel95_2`, `signoff_top_rel378`, `eco_fix_trial`; own check `scripts/flat_timing` |
+| Hold at SS, TT, FF in both modes | slack >= 0 | bank +7.8 ps (`signoff_bank_rel95_2`); top func -30.9 / -40.9 / -47.0 ps at SS / TT / FF (9 endpoints), shift -14.0 / -12.5 / -36.6 ps (80 / 79 / 68); flat shift -45.0 ps at SS (93); eco trial of the current flow: top +3.2 ps, flat +3.2 ps (`eco_fix_trial`) | runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/hold_table` ([doc/hold_table.txt](doc/hold_table.txt)) |
+| Skew per domain | 80 ps | at SS: core_clk 130.5, hif_clk 124.2, pkt_clk 81.0, scan_clk 180.9 ps; at FF core_clk 101.4, hif_clk 112.7, scan_clk 150.7 ps; eco trial: core_clk 127.8, hif_clk 49.1, pkt_clk 80.1, apb_clk 83.9, scan_clk 175.8 ps at SS | own check `scripts/clock_targets` (release build; `eco_fix_trial`), run `own_checks_rel378` |
+| Insertion | 350 ps | latest register at SS: core_clk 431.9, hif_clk 482.1, pkt_clk 477.1, apb_clk 421.2, scan_clk 509.1 ps; at FF hif_clk 355.8, pkt_clk 357.2, scan_clk 372.4 ps, the rest within 350; eco trial at SS: core_clk 430.8, hif_clk 409.5, pkt_clk 478.7, apb_clk 442.2, scan_clk 505.6 ps | own check `scripts/clock_targets` (release build; `eco_fix_trial`) |
+| core_clk against hif_clk, mean and maximum insertion | 30 ps | mean -39.7 ps at SS (TT and FF pass), maximum -50.2 / -49.6 / -48.0 ps at SS / TT / FF; eco trial: mean -37.7 ps at SS, -19.9 ps at FF | own check `scripts/clock_targets` (release build; `eco_fix_trial`) |
+| Clock slew (sign-off limit) | 60 ps | bank 50.7 ps; top 53.1 ps (both pass) | runs `signoff_bank_rel95_2`, `signoff_top_rel378` |
 | Port-register skew (sign-off limit) | 5% of the period | every clock passes at both levels (hif_clk 99.3 ps against 125, pkt_clk 44.3 against 50) | runs `signoff_bank_rel378`, `signoff_top_rel378` |
-| Hold buffers | 10% of standard-cell area | bank 9.52%, top 5.77%, 8.52% over both levels | own check `scripts/hold_table` |
+| Hold buffers | 10% of standard-cell area | bank 9.52%, top 5.77%, 8.52% over both levels; eco trial: bank 9.86%, top 5.44%, 8.69% | own check `scripts/hold_table` |
 | Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core); 57.5% on the final files | specification, Outline at RTL freeze; own check `scripts/flat_utilization` |
 | Outline | 1.4:1, at most 60,670 um² | 291.4 x 208.2 um, 60,669 um² | specification, Outline at RTL freeze; goals check, run `signoff_top_rel378` |
 | Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 28,107 at the top; 155,314 cells in all on the final files at three banks, fill aside | size check, runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/hold_table` |
 | SLVT share | 35% of cells | 6.8% over both levels | own check `scripts/slvt_share` |
-| Static IR drop | 3% (2.0% top, 1.0% bank) | top 1.32% on VSS and 1.29% on VDD; bank 0.50% and 0.43% | runs `signoff_top_rel378`, `signoff_bank_rel378` |
+| Static IR drop | 3% (2.0% top, 1.0% bank) | top 1.32% on VSS and 1.29% on VDD; bank 0.50% (`signoff_bank_rel95_2`) | runs `signoff_top_rel378`, `signoff_bank_rel378` |
 | Power, workload at TT | (reported) | top 117.3 mW with its banks; one bank 20.2 mW | runs `signoff_top_rel378`, `signoff_bank_rel378` |
 
 RTL freeze: the RTL is frozen at commit 63c7774. The outline at freeze is a die of
@@ -124,10 +118,9 @@ What is closed:
   fault run; scan chains stitched by location and flushed by a shift simulation,
   which also passes on the bank's final netlist.
 * The bank, routed on M2 to M5, from synthesis through an eco stage to GDS and its
-  timing views per corner; the bank of the first full pass was signed off (SIGNOFF
-  PASS in a whole run, `signoff_bank_m5`), and the release build's bank passes every
-  check but clock slew (65.7 ps on 32 pins); its figures are in `runs/signoff.csv`
-  (written by `signoff run --record`).
+  timing views per corner; the bank of commit 95c3639, built from an empty
+  folder, is signed off (SIGNOFF PASS, `signoff_bank_rel95_2`); its figures are in
+  `runs/signoff.csv` (written by `signoff run --record`).
 * The own post-route checks (`make -k check-own`: flat timing, hold table, clock targets,
   SLVT share, flat utilization), each seen to fail on its bad inputs (`make
   check-own-fault`, document *Own checks*), ran on the release build's final files of
@@ -141,22 +134,18 @@ What is closed:
   (31 control outputs known after reset).
 
 What is open is listed in `signoff/pending` with figures and reasons. The largest
-items: the top's setup, hold and electrical misses of the release build (setup
--180.4 ps, func hold -47.0 ps on 9 inputs, shift hold -36.6 ps, slew up to 1.224 ns on
-88 pins, capacitance on 12 outputs), traced to the eco's detoured global route and
-fixed in the flow since, with only the first eco round tried on the fix; the bank's
-clock slew (65.7 ps on 32 pins), fixed in the flow since and passing in a trial; the
-clock targets (insertion 509.1 ps at SS on scan_clk and 482.1 ps on hif_clk against
-350, skew up to 180.9 ps, core against hif -50.2 ps), after three clock structures;
-no capture mode is timed; and the design is about 2.4 times the customer's cell
-estimate at synthesis (155,314 cells on the final files at three banks), though each
-level passes the size check. The eco changes since the release build redo both
-levels from their eco stage at the next `make`, and a whole build at the commit that
-holds them has not been made; the trials leave three classes open at the top (route
-violations at the ingest buffer register file's east pins, shift-mode hold on
-`hdr_data` into the header FIFO RAM, capacitance on AOI21x1 outputs into the banks'
-`req_data` pins), with next steps in the run record *Release pass*. The hand-off
-(`make handoff`) and release 1.0 wait for a build that passes.
+items: a whole build of the top with the current flow, which has not been made (the
+eco trial of the current flow, `eco_fix_trial`, left one slew pin at 338.5 ps
+against 320, on a repeater net that the eco's last slew repair added and timed with
+no wire); the clock targets (in that trial at SS insertion up to 505.6 ps on scan_clk
+and 478.7 ps on pkt_clk against 350, skew up to 175.8 ps, core against hif -37.7 ps
+in mean), after three clock structures; the header FIFO RAM's write clock, whose weak
+lead buffer clocks it 50 to 80 ps late, so that its write-data inputs take about four
+hold buffers each in shift mode; no capture mode is timed; and the design is about
+2.4 times the customer's cell estimate at synthesis (155,314 cells on the final files
+at three banks), though each level passes the size check. Next steps are in the run
+record *Release pass*. The hand-off (`make handoff`) and release 1.0 wait for a
+build that passes.
 
 ## Tools
 
