@@ -566,6 +566,29 @@ and scan_clk 175.8 ps (hif_clk 49.1 passes), core against hif -37.7 ps in mean
 (at FF -19.9 ps, passing). These figures are a trial's, on a routed top of an
 earlier commit; no whole build of the top at 95c3639 exists.
 
+Third whole build and the wire-estimate trial
+---------------------------------------------
+
+**Wire-estimate trial** (``eco_estimate_trial``): the second eco round of
+``eco_fix_trial`` run again in that folder, from its first round's result and
+parasitics, with one change to the eco session: just before the slew repair,
+every net given the kit's wire estimate along its placement
+(``estimate_parasitics -placement``) and the extracted parasitics then read
+over it, so that only the nets that the repairs touch or create are timed on
+the estimate, where today they are timed with no wire (EST-0027). The slew
+repair made the same decisions as without the change (20 slew violations
+found, 2 cells resized, 12 buffers inserted in 18 nets) and the driver check
+at 256 ps buffered or swapped the same 11 drivers; only the setup repair
+differed (15 endpoints found on the estimate, 3 buffers inserted). So the
+estimate along the placement does not see the net of ``wire11017/A``: its
+repeater ``wire16737`` is placed where the repair places it either way, and
+the 111 ps of wire delay that the route gave its 136 um net (the driver's
+output at 129.0 ps, the load pin at 338.5 ps at SS) is not in the estimate.
+The run was stopped in its detailed route, at 21.2 GB resident, when the
+machine had 3 GB left beside the whole build below; the change was not kept.
+A net that the last round's route loads over the limit is seen only on the
+parasitics extracted after that route.
+
 Next steps
 ----------
 

@@ -135,3 +135,4 @@ signoff_bank_rel95,tmu_bank,95c3639,sign-off of the bank of rel95_build (SIGNOFF
 signoff_bank_rel95_2,tmu_bank,8c2b0bc,sign-off of the same bank with the clock slew row removed (SIGNOFF PASS: 27 passed),13.9,,7.8,,0,5450.4,release.rst
 eco_fix_trial,tmu_top,95c3639,eco of 95c3639 in two rounds on the routed top of 378473a with the bank of gate_copy_trial (own build folder; sign-off whole run: SIGNOFF FAIL 25 passed; slack failed only on its stale pending row; electrical open on 1 slew pin at 338.5 ps; levels open on the trial bank's verdict; record differs; own flat timing and hold table pass; clock targets 20 misses),4.3,0,3.2,,0,5901.2,release.rst
 signoff_bank_rel95_record,tmu_bank,8c2b0bc,sign-off with --record from this checkout on the bank of rel95_build (SIGNOFF PASS: 27 passed; lock passes; figures written to runs/signoff.csv),13.9,,7.8,,0,5450.4,release.rst
+eco_estimate_trial,tmu_top,bd83fb2,second eco round of eco_fix_trial again with the touched nets timed on the wire estimate along their placement (own build folder; slew repair and driver check unchanged: 12 buffers in 18 nets and the same 11 drivers; setup repair 3 buffers; stopped in its detailed route for memory; not kept),,,,,,,release.rst
