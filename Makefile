@@ -193,7 +193,8 @@ $(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.t
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash $(BANK_VIEWS) flow/extract.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/eco.tcl flow/eco.sh \
   flow/eco_shift.tcl flow/tmu_top/eco_settings.tcl constraints/tmu_top.shift.sdc))
-$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
+$(eval $(call stamp,$(TOP)/eco_wire.hash,$(TOP)/eco.hash flow/extract.tcl flow/eco_wire.tcl flow/lib/eco_route.tcl))
+$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco_wire.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb $(CLOCK_VIEWS)
 	BANK_VIEWS=$(BANK)/clock CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
@@ -205,14 +206,20 @@ $(TOP)/routed.odb: $(TOP)/routed.hash | $(TOP)/global_route.odb
 	BANK_VIEWS=$(BANK)/clock BLOCK=tmu_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/detail_route.log
 
 # eco on the routed top, repaired on the parasitics extracted from it in a session of their own
-eco-top: $(TOP)/eco.odb
+eco-top: $(TOP)/eco_wire.odb
 
 $(TOP)/eco.odb: $(TOP)/eco.hash | $(TOP)/routed.odb $(BANK_VIEWS)
 	BLOCK=tmu_top $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/extract.log
 	ECO_SHIFT_SDC=constraints/tmu_top.shift.sdc CORNERS="SS FF" OPENROAD="$(OPENROAD)" flow/eco.sh tmu_top
 
-$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/eco.odb $(BANK)/final.gds
-	BLOCK=tmu_top FINAL_STAGE=eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
+# repeaters along the long wires that the eco's last route left over their slew limit, on the parasitics
+# extracted from the eco's result (flow/eco_wire.tcl)
+$(TOP)/eco_wire.odb: $(TOP)/eco_wire.hash | $(TOP)/eco.odb
+	EXTRACT_STAGE=eco BLOCK=tmu_top $(OPENROAD) flow/extract.tcl 2>&1 | tee $(TOP)/extract_eco.log
+	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/eco_wire.tcl 2>&1 | tee $(TOP)/eco_wire.log
+
+$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/eco_wire.odb $(BANK)/final.gds
+	BLOCK=tmu_top FINAL_STAGE=eco_wire $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
 	flow/gds.sh tmu_top $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef) \
 	  $(BANK)/tmu_bank.lef $(BANK)/final.gds 2>&1 | tee $(TOP)/gds.log
 
