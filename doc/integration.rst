@@ -151,9 +151,9 @@ trees inside the block to match within 30 ps in mean and in maximum
 insertion, and limits insertion to 350 ps. The host-interface neighbour
 matches the insertion below. The figures are those of the own clock-target
 check (``scripts/clock_targets``), flat over both levels, on the final files
-of the release build of commit 378473a (run ``own_checks_rel378``), from the
-clock port to every register clock pin; they miss the 350 ps insertion and
-the 30 ps match, as the README's table says, and move with the next build.
+of the third whole build, commit d972125 (run ``rel3b_build``), from the
+clock port to every register clock pin; they miss the 350 ps insertion at SS
+and the 30 ps match in mean at SS, as the README's table says.
 
 .. list-table::
    :header-rows: 1
@@ -165,28 +165,28 @@ the 30 ps match, as the README's table says, and move with the next build.
      - Earliest and latest register (ps)
    * - SS
      - core_clk
-     - 336.7
-     - 301.4 to 431.9
+     - 336.4
+     - 300.7 to 430.8
    * - SS
      - hif_clk
-     - 376.3
-     - 357.9 to 482.1
+     - 375.9
+     - 360.4 to 409.5
    * - TT
      - core_clk
-     - 271.8
-     - 238.7 to 349.1
+     - 271.7
+     - 238.3 to 348.5
    * - TT
      - hif_clk
-     - 300.0
-     - 282.2 to 398.7
+     - 299.3
+     - 284.3 to 329.2
    * - FF
      - core_clk
      - 238.7
-     - 206.4 to 307.8
+     - 206.2 to 307.4
    * - FF
      - hif_clk
-     - 260.9
-     - 243.1 to 355.8
+     - 260.1
+     - 244.9 to 287.9
 
 Port budgets
 ------------
@@ -375,8 +375,8 @@ Power
 
 The figures are the sign-off's power check, which runs the workload on the
 final netlist with extracted parasitics, core_clk at its 1.25 ns period, in
-functional mode at TT, on the final files of the release build of commit
-378473a. The SRAMs' share (95.2 mW of the top's figure) rests on their
+functional mode at TT, on the final files of the third whole build, commit
+d972125 (run ``rel3c_build``). The SRAMs' share (95.7 mW of the top's figure) rests on their
 typical-only views and is an estimate.
 
 .. list-table::
@@ -390,21 +390,20 @@ typical-only views and is an estimate.
    * - ``tmu_top``, three banks included
      - func
      - 117.3 mW
-     - ``signoff_top_rel378``
+     - ``rel3c_build``
    * - ``tmu_bank``, one copy
      - func
-     - 20.2 mW
-     - ``signoff_bank_rel378``
+     - 20.4 mW
+     - ``rel3c_build``
    * - both
      - shift
      - not measured: sign-off's power check runs the functional workload only
      -
 
 The static IR drop limit of 3% per rail is shared between the levels because
-their drops add: 2.0% for the top and 1.0% inside each bank. In the release
-build of commit 378473a the top dropped 1.32% on VSS and 1.29% on VDD (run
-``signoff_top_rel378``) and a bank 0.50% and 0.43% (run
-``signoff_bank_rel378``). The analysis
+their drops add: 2.0% for the top and 1.0% inside each bank. In the third
+whole build, commit d972125, the top dropped 1.31% on VSS and 1.29% on VDD
+and a bank 0.50% (run ``rel3c_build``). The analysis
 feeds each rail at the block's M9 straps, which stand for the chip grid
 above the block. The chip's own drop down to those straps is not part of
 this limit and must be budgeted by the chip.

@@ -566,8 +566,8 @@ and scan_clk 175.8 ps (hif_clk 49.1 passes), core against hif -37.7 ps in mean
 (at FF -19.9 ps, passing). These figures are a trial's, on a routed top of an
 earlier commit; no whole build of the top at 95c3639 exists.
 
-Third whole build and the wire-estimate trial
----------------------------------------------
+Third whole build, the wire-estimate trial and the eco_wire stage
+-----------------------------------------------------------------
 
 **Wire-estimate trial** (``eco_estimate_trial``): the second eco round of
 ``eco_fix_trial`` run again in that folder, from its first round's result and
@@ -589,25 +589,243 @@ machine had 3 GB left beside the whole build below; the change was not kept.
 A net that the last round's route loads over the limit is seen only on the
 parasitics extracted after that route.
 
+**Whole build** (``rel3_build``): ``make -j2 THREADS=7 SIGNOFF_CORES=8
+signoff`` in a fresh clone of commit bd83fb2 with an empty build folder,
+started at 12:44 on 2026-12-23 and ended at 15:50, with nothing beside it but
+the trial above and the one below. Its bank came out with the same netlist and
+parasitics as the bank of ``rel95`` (``final.v`` and ``final.spef``
+identical but for the SPEF's date line) and passed sign-off again
+(``SIGNOFF PASS tmu_bank: 27 passed``). The top's detailed route ended at 1
+violation, its eco rounds at 0 and 0. Its sign-off: ``SIGNOFF FAIL tmu_top
+(not signed off): 27 passed; failed: record; open: electrical``. Setup +6.7 ps
+at SS, hold +3.2 ps at FF; electrical open under its pending row on one pin,
+``wire11017/A`` at 335.8 ps at SS in both modes against 320; record failed on
+setup, hold and wire length, which differ from the figures recorded for the
+release build of 378473a. The own checks: flat timing, the hold table, SLVT
+share, flat utilization, the scan shift simulation of both final netlists and
+the four-state reset simulation pass; the clock targets miss 20 times.
+
+The slew pin is the one that ``eco_fix_trial`` left, with the same cells:
+the BUFx4f ``wire16736`` at (5.1, 106.8) um drives 136.6 um to the BUFx16f
+``wire11017`` at (90.8, 157.8) um, 32.7 fF of wire, 108.8 ps at its output
+and 335.8 ps at the far pin. The route stage's repair put ``wire11017`` and
+``wire11018`` on this pass-through net (``u_passthru.stage_west[107]`` to
+``pt_out_data[107]``); the first eco round added the BUFx4f ``wire16190``
+and the second the BUFx4f ``wire16736``, each beside the driver (neither is in
+the parasitics of the stage before it). The slew repair sees from the
+extracted parasitics that the net is slow, not where its wire runs, and
+isolates the load at the driver, so that each round leaves one weak buffer
+driving the whole wire; a further round would do the same.
+
+**The eco_wire stage** (``flow/eco_wire.tcl``, commit d972125): after the
+eco, the eco's result is extracted, and each load pin over its own slew limit
+on those parasitics gets a BUFx6f halfway between its net's driver and
+itself, legalized with every other cell locked; only that buffer's two nets
+are routed again (with the nets whose kept wires end on a gcell line over
+their own pins, as in the eco), and the rows are filled again. A first
+version compared every pin with 288 ps set on the design and listed 344 pins,
+among them the 64 write-mask inputs of the high DMA FIFO register file at
+2,758.7 ps: a constant net from one driver, which no check judges, since the
+SRAM models' pins carry no slew limit; the stage now uses each pin's own
+limit. **Trial** (``eco_wire_trial``): on a copy of ``rel3_build``'s eco
+result, at 4 threads, the stage inserted one repeater, placed 25.7 um from the
+halfway point at (48.0, 132.3) um where legalization found room; its route went
+80, 10, 0 violations in three passes (33 minutes); on the parasitics extracted
+after it, the flow's own session read no slew or capacitance violation,
+setup +6.7 ps and hold +3.6 ps.
+
+**Resumed build** (``rel3b_build``): the clone pulled d972125 and ``make
+signoff`` ran again in the same folder; by the content of their inputs no stage
+before eco_wire was redone at either level. eco_wire inserted the same
+repeater and routed to 0 violations, and finishing, views, both sign-off runs
+and the own checks followed. Bank: ``SIGNOFF PASS tmu_bank: 27 passed``. Top:
+``SIGNOFF FAIL tmu_top (not signed off): 28 passed; failed: record``, the
+electrical check passing (worst slew 279.2 ps at SS, worst capacitance 15.4 fF
+against 23.04); record failed on the release build's recorded figures as
+before. ``signoff run --record`` from this checkout on the same files
+(``signoff_top_rel3b_record``, lock check included): ``SIGNOFF PASS tmu_top:
+29 passed``, figures written to ``runs/signoff.csv``. ``make signoff`` in
+the same folder at commit 2974dd4, which holds that record (``rel3c_build``),
+redid only the sign-off runs and the own checks, ending at 18:16:
+``SIGNOFF PASS tmu_bank: 27 passed`` and ``SIGNOFF PASS tmu_top: 29
+passed``; the scan shift simulation of both final netlists, the four-state
+reset simulation, flat timing (worst +3.2 ps), the hold table (8.63%), SLVT
+share (6.9%) and flat utilization (57.7%) pass; the clock targets miss 20
+times, as in ``rel3_build``, so ``make signoff`` ends failed on
+``check-own``. This is the build that closes sign-off at both levels.
+
+Top figures of these runs (the bank's are those of ``rel95``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - release build of 378473a (``signoff_top_rel378``)
+     - ``rel3b_build``
+   * - setup at SS
+     - -180.4 ps
+     - +6.7 ps
+   * - hold func at SS / TT / FF
+     - -30.9 / -40.9 / -47.0 ps
+     - +8.2 / +11.1 / +3.2 ps
+   * - hold shift at SS / TT / FF
+     - -14.0 / -12.5 / -36.6 ps
+     - +16.4 / +9.9 / +5.0 ps
+   * - slew and capacitance misses
+     - 88 and 12
+     - 0 and 0
+   * - route violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - clock slew, IR drop (VSS)
+     - 53.1 ps, 1.32%
+     - 53.0 ps, 1.31%
+   * - power, workload at TT
+     - 117.3 mW
+     - 117.3 mW
+   * - wire length
+     - 634,467 um
+     - 617,335 um
+
+Clock insertion, flat from each clock port to every register clock pin, by
+``scripts/clock_targets`` on the final files of ``rel3b_build`` (ps; skew is
+latest minus earliest; the 350 ps insertion, 80 ps skew and 30 ps core to hif
+limits are the specification's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 14 14 14 14
+
+   * - Corner
+     - Clock
+     - Registers
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - SS
+     - core_clk
+     - 22,576
+     - 300.7
+     - 336.4
+     - 430.8
+     - 130.1
+   * - SS
+     - hif_clk
+     - 367
+     - 360.4
+     - 375.9
+     - 409.5
+     - 49.1
+   * - SS
+     - pkt_clk
+     - 1,478
+     - 398.6
+     - 431.2
+     - 478.7
+     - 80.1
+   * - SS
+     - apb_clk
+     - 81
+     - 358.2
+     - 377.4
+     - 442.1
+     - 83.9
+   * - SS
+     - scan_clk (shift)
+     - 24,502
+     - 327.6
+     - 369.7
+     - 505.6
+     - 178.0
+   * - TT
+     - core_clk
+     - 22,576
+     - 238.3
+     - 271.7
+     - 348.5
+     - 110.2
+   * - TT
+     - hif_clk
+     - 367
+     - 284.3
+     - 299.3
+     - 329.2
+     - 44.9
+   * - TT
+     - pkt_clk
+     - 1,478
+     - 323.0
+     - 355.5
+     - 398.1
+     - 75.1
+   * - TT
+     - apb_clk
+     - 81
+     - 281.7
+     - 301.2
+     - 363.0
+     - 81.3
+   * - TT
+     - scan_clk (shift)
+     - 24,502
+     - 257.7
+     - 296.6
+     - 417.3
+     - 159.6
+   * - FF
+     - core_clk
+     - 22,576
+     - 206.2
+     - 238.7
+     - 307.4
+     - 101.2
+   * - FF
+     - hif_clk
+     - 367
+     - 244.9
+     - 260.1
+     - 287.9
+     - 43.0
+   * - FF
+     - pkt_clk
+     - 1,478
+     - 283.1
+     - 317.5
+     - 358.1
+     - 75.0
+   * - FF
+     - apb_clk
+     - 81
+     - 242.8
+     - 262.2
+     - 321.6
+     - 78.8
+   * - FF
+     - scan_clk (shift)
+     - 24,502
+     - 221.5
+     - 259.2
+     - 373.3
+     - 151.8
+
+core_clk against hif_clk: mean -39.5 / -27.6 / -21.4 ps and latest +21.3 /
++19.3 / +19.5 ps at SS / TT / FF; the mean misses the 30 ps limit at SS.
+
 Next steps
 ----------
 
-- A whole ``make signoff`` at the current commit from an empty build folder,
-  with nothing else beside it that needs more than a few GB (the top's
-  detailed route holds 19 GB), then sign-off at both levels, the own checks,
-  and the README's figures from that run.
-- The slew miss at ``wire11017/A`` (338.5 ps at SS in ``eco_fix_trial``): its
-  net ``net16737`` is a two-pin net from ``wire16737``, a BUFx4f of LVT that
-  the eco's slew repair added, at (5.1, 106.8) um, to the BUFx16f
-  ``wire11017`` at (90.8, 157.8) um, 85.6 by 51.0 um apart, with 37.1 fF of
-  wire on the final parasitics. A buffer that the last round's repair adds is
-  timed with no wire (EST-0027), and no later round sees its routed net; a
-  repeater across that distance needs the strong buffer at the start, or the
-  driver check at 256 ps once more after the last route, as a scripted stage
-  on the routed database.
+- Release 1.0: ``make signoff`` at the release commit from a clean checkout
+  with an empty build folder and nothing heavy beside it (the top's detailed
+  route and each eco session hold about 20 GB), then ``signoff run
+  --release`` at each level in runs of their own, and ``make handoff``.
 - The header FIFO RAM's write clock: its lead buffer (a BUFx4 of LVT driving
   the 25 fF pin, 95.8 ps at SS) clocks the RAM 50 to 80 ps after the
   registers' mean, which is why its write-data inputs need about four hold
   buffers each in shift mode; a stronger lead buffer in the tree stage is the
   fix at the cause.
 - The clock targets, missed after three structures.
+- ``flow/eco.tcl`` to use the search for wires cut on gcell lines from
+  ``flow/lib/eco_route.tcl`` when it next changes (the change reruns both
+  levels' eco).

@@ -136,3 +136,8 @@ signoff_bank_rel95_2,tmu_bank,8c2b0bc,sign-off of the same bank with the clock s
 eco_fix_trial,tmu_top,95c3639,eco of 95c3639 in two rounds on the routed top of 378473a with the bank of gate_copy_trial (own build folder; sign-off whole run: SIGNOFF FAIL 25 passed; slack failed only on its stale pending row; electrical open on 1 slew pin at 338.5 ps; levels open on the trial bank's verdict; record differs; own flat timing and hold table pass; clock targets 20 misses),4.3,0,3.2,,0,5901.2,release.rst
 signoff_bank_rel95_record,tmu_bank,8c2b0bc,sign-off with --record from this checkout on the bank of rel95_build (SIGNOFF PASS: 27 passed; lock passes; figures written to runs/signoff.csv),13.9,,7.8,,0,5450.4,release.rst
 eco_estimate_trial,tmu_top,bd83fb2,second eco round of eco_fix_trial again with the touched nets timed on the wire estimate along their placement (own build folder; slew repair and driver check unchanged: 12 buffers in 18 nets and the same 11 drivers; setup repair 3 buffers; stopped in its detailed route for memory; not kept),,,,,,,release.rst
+rel3_build,both,bd83fb2,make signoff from an empty build folder (bank SIGNOFF PASS 27 passed; top SIGNOFF FAIL 27 passed: record on the release build's figures and electrical open on wire11017/A at 335.8 ps; own checks pass but the clock targets: 20 misses),6.7,,3.2,,0,5901.3,release.rst
+eco_wire_trial,tmu_top,d972125,eco_wire stage on a copy of rel3_build's eco result before it was committed (own build folder; 1 repeater; route 80 to 0 violations in three passes; flow session: no slew or capacitance violation; setup +6.7 ps; hold +3.6 ps),6.7,,3.6,,0,,release.rst
+rel3b_build,both,d972125,make signoff in rel3_build's folder after pulling d972125 (only eco_wire onward redone; bank SIGNOFF PASS 27 passed; top SIGNOFF FAIL 28 passed: record only; own checks as rel3_build),6.7,,3.2,,0,5901.5,release.rst
+signoff_top_rel3b_record,tmu_top,d972125,sign-off with --record from this checkout on the top of rel3b_build (SIGNOFF PASS: 29 passed; lock passes; figures written to runs/signoff.csv),6.7,,3.2,,0,5901.5,release.rst
+rel3c_build,both,2974dd4,make signoff in the same folder at the commit that holds the top's record (only sign-off and own checks redone; SIGNOFF PASS tmu_bank 27 passed and SIGNOFF PASS tmu_top 29 passed; own checks pass but the clock targets: 20 misses),6.7,,3.2,,0,5901.5,release.rst

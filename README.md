@@ -11,75 +11,67 @@ the header and DMA FIFOs.
 
 ![tmu_top routed and filled](runs/tmu_top_final.png)
 
-The picture shows the final `tmu_top` of the release build of commit 378473a, routed
-through its eco stage with no violation and filled (run `signoff_top_rel378` in
-[runs/runs.csv](runs/runs.csv), drawn by `flow/lib/image.tcl` with every layer shown):
-the three banks in one row under the top's M6 and M7 routing and the M8/M9 supply
-straps, the strip above them with the reorder-buffer and FIFO register files, the
-column of pass-through flops west of them and the counter RAM in the east column.
-`runs/tmu_top_placed.png`, `runs/tmu_top_routed.png` (after the eco's route, before
-fill), `runs/tmu_top_congestion.png` (the global route's congestion report over the
-die: 71 overflowing gcells, at the reorder-buffer register file and the west column)
-and `runs/tmu_bank_final.png` come from the same build.
+The picture shows the final `tmu_top` of the third whole build, commit d972125
+(runs `rel3_build` and `rel3b_build` in [runs/runs.csv](runs/runs.csv)), routed
+through its eco stages with no violation and filled, drawn by `flow/lib/image.tcl`
+with every layer shown: the three banks in one row under the top's M6 and M7
+routing and the M8/M9 supply straps, the strip above them with the reorder-buffer
+and FIFO register files, the column of pass-through flops west of them and the
+counter RAM in the east column. `runs/tmu_top_placed.png`, `runs/tmu_top_routed.png`
+(the route stage's result, before the eco), `runs/tmu_top_congestion.png` (the
+global route's congestion report over the die: 71 overflowing gcells, 75 tracks
+over, at the reorder-buffer register file and the west column),
+`runs/tmu_bank_placed.png` and `runs/tmu_bank_final.png` come from the same build.
 
 ## Status
 
-The design is not signed off: the bank passes sign-off, the top has no whole
-build of the current flow, and release 1.0 has not been made.
+**Both levels pass sign-off (SIGNOFF PASS) on one build from an empty folder;
+the specification's clock targets are not met (own check `scripts/clock_targets`,
+20 misses), and release 1.0 has not been made.**
 
-**Bank: SIGNOFF PASS** (`signoff_bank_rel95_2`, 27 checks passed) on the bank of
-a `make signoff` of commit 95c3639 begun in a fresh clone with an empty build
-folder (`rel95_build`): setup +13.9 ps at SS, hold +7.8 ps at FF, clock slew
-50.7 ps against 60, IR drop 0.50%, DRC, LVS, gate-level simulation and mutants
-passing. Its figures are in `runs/signoff.csv` (`--record` run from this
-checkout on the same files). That build's top did not finish: its detailed
-route was killed for memory while a trial ran beside it, and the build, started
-again in the same folder, was stopped before the top's route, eco, finishing
-and sign-off, which no longer fitted in the working session (run record
-*Release pass*, section Second whole build and the eco trial at 95c3639).
+The build: `make signoff` in a fresh clone of commit bd83fb2 with an empty build
+folder (`rel3_build`) gave the bank SIGNOFF PASS and the top SIGNOFF FAIL on one
+slew pin (`wire11017/A`, 335.8 ps against 320) and on its record of the earlier
+release build's figures. The eco_wire stage (commit d972125) puts a repeater
+halfway along such a net; `make signoff` in the same folder at d972125
+(`rel3b_build`) redid only the top from that stage on, and the top then failed
+only on the record; `signoff run --record` on those files
+(`signoff_top_rel3b_record`) gave `SIGNOFF PASS tmu_top: 29 passed` and wrote
+the figures to `runs/signoff.csv`. `make signoff` once more in the same folder
+at commit 2974dd4 (`rel3c_build`), which holds that record, redid the sign-off
+runs and the own checks only: `SIGNOFF PASS tmu_bank: 27 passed` and `SIGNOFF
+PASS tmu_top: 29 passed`; the scan shift simulation of both final netlists, the
+four-state reset simulation, flat timing, the hold table, SLVT share and flat
+utilization pass, and `make signoff` ends failed on `check-own` for the clock
+targets alone (run record *Release pass*, section Third whole build, the
+wire-estimate trial and the eco_wire stage). No stage of the flow ran
+from files of another commit: every stage of the top before eco_wire, and the
+whole bank, have the same inputs at bd83fb2, d972125 and 2974dd4.
 
-**Top: no whole build of the current flow.** The last whole build of the top is
-the release build of 378473a (runs `*_rel378`, table below): SIGNOFF FAIL with
-setup -180.4 ps, func hold -47.0 ps, shift hold -36.6 ps, 88 slew and 12
-capacitance misses. The flow's eco has changed since (commits e07eed7 to
-95c3639): the eco, final and view sessions read the parasitics before the
-constraints, so that the port budgets count from the same register as in
-sign-off; the top repairs hold at its core_clk and scan_clk input ports with a
-65 ps margin, the gap to the register that the flat timing check counts from;
-a net still over 256 ps after slew repair gets a BUFx6f at its driver; the eco's
-global route allows congestion; and its route takes up to 16 passes. A trial of
-that eco on the release build's routed top with a bank of the new eco
-(`eco_fix_trial`, not a whole build) gave `SIGNOFF FAIL tmu_top: 25 passed;
-failed: slack, record; open: electrical, levels`: setup +4.3 ps at SS, hold
-+3.2 ps at FF, no capacitance miss, no route violation; slack failed only on
-its stale pending row (since removed), record on figures that differ from the
-release build's, levels on the trial bank's verdict, and electrical on one slew
-pin (`wire11017/A`, 338.5 ps against 320). On the same files the own flat
-timing and hold table checks pass (hold buffers 8.69% over both levels) and
-the clock targets miss 20 times.
-
-The table gives the release build of 378473a where no later whole build exists,
-and names the run of each figure.
+The table's figures come from `rel3b_build` and `rel3c_build` (final files of
+commit d972125) unless another run is named.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload`; goals check, run `signoff_top_rel378` |
+| Throughput, headers and inserts | 750 per 1,000 core cycles at three banks | 969 (ratio 1.29) | bench `test=workload`; goals check |
 | First-entry hit, header FIFO read to DMA FIFO write | 8 core cycles | 8 | bench `test=basic`; goals check |
-| Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | runs `signoff_top_rel378`, `signoff_bank_rel378` |
-| Setup at SS | WNS >= 0 | bank +13.9 ps; top -180.4 ps on 3 endpoints (pkt_clk, pass-through repeaters on detoured nets); eco trial of the current flow +4.3 ps | runs `signoff_bank_rel95_2`, `signoff_top_rel378`, `eco_fix_trial`; own check `scripts/flat_timing` |
-| Hold at SS, TT, FF in both modes | slack >= 0 | bank +7.8 ps (`signoff_bank_rel95_2`); top func -30.9 / -40.9 / -47.0 ps at SS / TT / FF (9 endpoints), shift -14.0 / -12.5 / -36.6 ps (80 / 79 / 68); flat shift -45.0 ps at SS (93); eco trial of the current flow: top +3.2 ps, flat +3.2 ps (`eco_fix_trial`) | runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/hold_table` ([doc/hold_table.txt](doc/hold_table.txt)) |
-| Skew per domain | 80 ps | at SS: core_clk 130.5, hif_clk 124.2, pkt_clk 81.0, scan_clk 180.9 ps; at FF core_clk 101.4, hif_clk 112.7, scan_clk 150.7 ps; eco trial: core_clk 127.8, hif_clk 49.1, pkt_clk 80.1, apb_clk 83.9, scan_clk 175.8 ps at SS | own check `scripts/clock_targets` (release build; `eco_fix_trial`), run `own_checks_rel378` |
-| Insertion | 350 ps | latest register at SS: core_clk 431.9, hif_clk 482.1, pkt_clk 477.1, apb_clk 421.2, scan_clk 509.1 ps; at FF hif_clk 355.8, pkt_clk 357.2, scan_clk 372.4 ps, the rest within 350; eco trial at SS: core_clk 430.8, hif_clk 409.5, pkt_clk 478.7, apb_clk 442.2, scan_clk 505.6 ps | own check `scripts/clock_targets` (release build; `eco_fix_trial`) |
-| core_clk against hif_clk, mean and maximum insertion | 30 ps | mean -39.7 ps at SS (TT and FF pass), maximum -50.2 / -49.6 / -48.0 ps at SS / TT / FF; eco trial: mean -37.7 ps at SS, -19.9 ps at FF | own check `scripts/clock_targets` (release build; `eco_fix_trial`) |
-| Clock slew (sign-off limit) | 60 ps | bank 50.7 ps; top 53.1 ps (both pass) | runs `signoff_bank_rel95_2`, `signoff_top_rel378` |
-| Port-register skew (sign-off limit) | 5% of the period | every clock passes at both levels (hif_clk 99.3 ps against 125, pkt_clk 44.3 against 50) | runs `signoff_bank_rel378`, `signoff_top_rel378` |
-| Hold buffers | 10% of standard-cell area | bank 9.52%, top 5.77%, 8.52% over both levels; eco trial: bank 9.86%, top 5.44%, 8.69% | own check `scripts/hold_table` |
-| Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core); 57.5% on the final files | specification, Outline at RTL freeze; own check `scripts/flat_utilization` |
-| Outline | 1.4:1, at most 60,670 um² | 291.4 x 208.2 um, 60,669 um² | specification, Outline at RTL freeze; goals check, run `signoff_top_rel378` |
-| Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 28,107 at the top; 155,314 cells in all on the final files at three banks, fill aside | size check, runs `signoff_bank_rel378`, `signoff_top_rel378`; own check `scripts/hold_table` |
-| SLVT share | 35% of cells | 6.8% over both levels | own check `scripts/slvt_share` |
-| Static IR drop | 3% (2.0% top, 1.0% bank) | top 1.32% on VSS and 1.29% on VDD; bank 0.50% (`signoff_bank_rel95_2`) | runs `signoff_top_rel378`, `signoff_bank_rel378` |
-| Power, workload at TT | (reported) | top 117.3 mW with its banks; one bank 20.2 mW | runs `signoff_top_rel378`, `signoff_bank_rel378` |
+| Coverage, lines and branches | 90% | top 99.6% and 98.5%, bank 100% and 100% | coverage check at both levels |
+| Setup at SS | WNS >= 0 | bank +13.9 ps; top +6.7 ps (func); flat over both levels +6.7 ps | sign-off at both levels; own check `scripts/flat_timing` |
+| Hold at SS, TT, FF in both modes | slack >= 0 | bank +7.8 ps; top func +8.2 / +11.1 / +3.2 ps at SS / TT / FF, shift +16.4 / +9.9 / +5.0 ps; flat worst +3.2 ps | sign-off; own check `scripts/hold_table` ([doc/hold_table.txt](doc/hold_table.txt)) |
+| Skew per domain | 80 ps | **missed** at SS: core_clk 130.1, pkt_clk 80.1, apb_clk 83.9, scan_clk 178.0 ps (hif_clk 49.1 passes); at TT core_clk 110.2, apb_clk 81.3, scan_clk 159.6 ps; at FF core_clk 101.2, scan_clk 151.8 ps | own check `scripts/clock_targets` |
+| Insertion | 350 ps | **missed**, latest register at SS: core_clk 430.8, hif_clk 409.5, pkt_clk 478.7, apb_clk 442.1, scan_clk 505.6 ps; at TT pkt_clk 398.1, apb_clk 363.0, scan_clk 417.3 ps; at FF pkt_clk 358.1, scan_clk 373.3 ps; the rest within 350 | own check `scripts/clock_targets` |
+| core_clk against hif_clk, mean and maximum insertion | 30 ps | **missed** in mean at SS: -39.5 ps (TT -27.6, FF -21.4 pass); maximum +21.3 / +19.3 / +19.5 ps | own check `scripts/clock_targets` |
+| Clock slew (sign-off limit) | 60 ps | bank 50.7 ps; top 53.0 ps | sign-off, clocks check |
+| Port-register skew (sign-off limit) | 5% of the period | top at SS: core_clk 53.0 ps against 62.5, pkt_clk 43.9 against 50, hif_clk 31.1 against 125, apb_clk 60.9 against 500; bank passes | sign-off, clocks check |
+| Slew and capacitance (sign-off limits) | 320 ps, 23.04 fF | top worst 279.2 ps and 15.4 fF; bank passes | sign-off, electrical check |
+| Hold buffers | 10% of standard-cell area | bank 9.78%, top 5.44%, 8.63% over both levels | own check `scripts/hold_table` |
+| Starting utilization | 52% | 50.3% (cells at both levels and SRAMs over the core); 57.7% on the final files | specification, Outline at RTL freeze; own check `scripts/flat_utilization` |
+| Outline | 1.4:1, at most 60,670 um² | 291.4 x 208.2 um, 60,669 um² | specification, Outline at RTL freeze; goals check |
+| Cells | about 50,000 (estimate); at most 30,000 logic cells per level at the size check | 27,624 logic cells per bank and 28,107 at the top; 155,905 cells in all on the final files at three banks, fill aside | size check; own check `scripts/hold_table` |
+| SLVT share | 35% of cells | 6.9% over both levels | own check `scripts/slvt_share` |
+| Static IR drop | 3% (2.0% top, 1.0% bank) | top 1.31% on VSS and 1.29% on VDD; bank 0.50% | sign-off, ir check |
+| Routing, DRC, LVS | no violation | 0 route violations, DRC and LVS pass at both levels | sign-off |
+| Power, workload at TT | (reported) | top 117.3 mW with its banks (SRAMs 95.7 mW of it, an estimate on their typical-only models); one bank 20.4 mW | sign-off, power check |
 
 RTL freeze: the RTL is frozen at commit 63c7774. The outline at freeze is a die of
 291.438 x 208.17 um (core 289.278 x 206.01 um, 1.40:1), derived in the specification
@@ -117,35 +109,47 @@ What is closed:
   with the floorplan and scan target check (`scripts/check_floorplan.tcl`) and its
   fault run; scan chains stitched by location and flushed by a shift simulation,
   which also passes on the bank's final netlist.
-* The bank, routed on M2 to M5, from synthesis through an eco stage to GDS and its
-  timing views per corner; the bank of commit 95c3639, built from an empty
-  folder, is signed off (SIGNOFF PASS, `signoff_bank_rel95_2`); its figures are in
-  `runs/signoff.csv` (written by `signoff run --record`).
+* Both levels from an empty build folder to GDS, timing views and sign-off by
+  `make signoff`: the bank routed on M2 to M5 through its eco stage, the top through
+  its eco stage and the eco_wire stage to zero route violations; SIGNOFF PASS at both
+  levels (run `rel3c_build`, table above), the top's figures in `runs/signoff.csv`
+  (written by `signoff run --record`, run `signoff_top_rel3b_record`).
 * The own post-route checks (`make -k check-own`: flat timing, hold table, clock targets,
   SLVT share, flat utilization), each seen to fail on its bad inputs (`make
-  check-own-fault`, document *Own checks*), ran on the release build's final files of
-  both levels: SLVT share and flat utilization pass; flat timing, the hold table and
-  the clock targets fail with the misses in the table above. The hold table of those
-  files is in `doc/hold_table.txt` (generated by `make doc-hold-table`).
-* The top from floorplan to GDS by make, routed to zero violations through its eco
-  stage, with placement, macros, routing, clocks, IR drop, DRC, LVS, gate-level
-  simulation and mutants passing sign-off; its final netlist passes the scan shift
-  simulation (10 chains, 3,240 cycles), and the four-state reset simulation passes
-  (31 control outputs known after reset).
+  check-own-fault`, document *Own checks*), on the final files of that build: flat
+  timing (worst +3.2 ps over six corner and mode runs), the hold table, SLVT share
+  and flat utilization pass; the clock targets fail with the 20 misses in the table
+  above. The hold table of those files is `doc/hold_table.txt` (generated by `make
+  doc-hold-table`, run `rel3b_build`).
+* The scan shift simulation of both final netlists (bank 2 chains, top 10 chains,
+  3,240 cycles each) and the four-state reset simulation of the top (31 control
+  outputs known after reset) pass in the same build.
 
-What is open is listed in `signoff/pending` with figures and reasons. The largest
-items: a whole build of the top with the current flow, which has not been made (the
-eco trial of the current flow, `eco_fix_trial`, left one slew pin at 338.5 ps
-against 320, on a repeater net that the eco's last slew repair added and timed with
-no wire); the clock targets (in that trial at SS insertion up to 505.6 ps on scan_clk
-and 478.7 ps on pkt_clk against 350, skew up to 175.8 ps, core against hif -37.7 ps
-in mean), after three clock structures; the header FIFO RAM's write clock, whose weak
-lead buffer clocks it 50 to 80 ps late, so that its write-data inputs take about four
-hold buffers each in shift mode; no capture mode is timed; and the design is about
-2.4 times the customer's cell estimate at synthesis (155,314 cells on the final files
-at three banks), though each level passes the size check. Next steps are in the run
-record *Release pass*. The hand-off (`make handoff`) and release 1.0 wait for a
-build that passes.
+What is open is listed in `signoff/pending` with figures and reasons:
+
+* The clock targets (own check `scripts/clock_targets`, 20 misses): at SS insertion
+  up to 505.6 ps on scan_clk and 478.7 ps on pkt_clk against 350, skew up to
+  178.0 ps against 80, core_clk against hif_clk -39.5 ps in mean against 30. Three
+  clock structures were tried (run records *Closure pass* and *Release pass*); the
+  miss stays with its cause: about 155 ps from the port to a bank's clock pin, the
+  bank's own tree, and the latency-balancing buffers at the top.
+* The top-level bench does not reach the 16-bit sequence wrap (the ingest unit bench
+  covers it).
+* Release 1.0 (`make signoff` at the release commit from a clean checkout, `signoff
+  run --release` at each level) has not been made; `make handoff` has not been run on
+  these final files.
+
+Weaknesses noticed and left: the header FIFO RAM's write clock, whose weak lead
+buffer clocks it 50 to 80 ps late, so that its write-data inputs take about four hold
+buffers each in shift mode; the 64 write-mask inputs of the high DMA FIFO register
+file, a constant net from one driver, read 2,758.7 ps of slew at SS, which no check
+judges since the SRAM models' pins carry no slew limit; eco_wire placed its one
+repeater 25.7 um from the halfway point, where legalization found room; no capture
+mode is timed; `flow/lib/eco_route.tcl` repeats the search for wires cut on gcell
+lines that `flow/eco.tcl` carries inline; and the design is about 2.4 times the
+customer's cell estimate at synthesis (155,905 cells on the final files at three
+banks), though each level passes the size check. Next steps are in the run record
+*Release pass*.
 
 ## Tools
 
@@ -164,7 +168,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make final` | both levels through routing, GDS and the hand-off views |
 | `make handoff` | what `make final` builds and the bank's constraints resolved on its final layout, gathered a level each under `build/handoff/`: database, GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and their checksums; it fails and gathers nothing when a file is missing, and `make final` does not call it |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
-| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result, each session reading the parasitics before the constraints: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), at the top a BUFx6f at the driver of each net still over 256 ps, setup and hold repair, at the top hold repair of the core_clk and scan_clk input ports with 65 ps of margin, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; `make final` finishes both levels from it |
+| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result, each session reading the parasitics before the constraints: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), at the top a BUFx6f at the driver of each net still over 256 ps, setup and hold repair, at the top hold repair of the core_clk and scan_clk input ports with 65 ps of margin, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; at the top, the eco_wire stage then (`flow/eco_wire.tcl`) puts a BUFx6f halfway along each net whose load pin is over its slew limit on the parasitics extracted from the eco's result and routes that net again; `make final` finishes both levels from these |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
 | `make -k check-own` | the own post-route checks on the final files (`-k` runs the rest when one fails, as `make signoff` does), and `make check-own-fault` their fault run |
 | `make doc-hold-table RUN=<run>` | the hold table of the final files written to `doc/hold_table.txt` as a generated file that names its commit and run |
