@@ -117,7 +117,7 @@ $(EARLY)/tmu_bank_TT.lib $(EARLY)/tmu_bank_FF.lib: $(EARLY)/tmu_bank_%.lib: $(BA
 $(eval $(call stamp,$(BANK)/cts.hash,$(BANK)/stitched.hash flow/lib/clock.tcl flow/tmu_bank/cts.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route.tcl flow/tmu_bank/route.tcl))
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
-$(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/extract.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/eco.tcl flow/eco.sh \
+$(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/extract.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/eco.tcl flow/eco.sh \
   flow/eco_shift.tcl flow/tmu_bank/eco_settings.tcl))
 $(eval $(call stamp,$(BANK)/final.hash,$(BANK)/eco.hash flow/final.tcl flow/gds.sh))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
@@ -191,7 +191,7 @@ $(eval $(call stamp,$(TOP)/cts.hash,$(TOP)/stitched.hash $(CLOCK_VIEWS) flow/lib
   flow/tmu_top/clock_trunk.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/global_route.hash,$(TOP)/cts.hash flow/global_route.tcl flow/tmu_top/route.tcl))
 $(eval $(call stamp,$(TOP)/routed.hash,$(TOP)/global_route.hash flow/detail_route.tcl))
-$(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash $(BANK_VIEWS) flow/extract.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/eco.tcl flow/eco.sh \
+$(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash $(BANK_VIEWS) flow/extract.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/eco.tcl flow/eco.sh \
   flow/eco_shift.tcl flow/tmu_top/eco_settings.tcl constraints/tmu_top.shift.sdc))
 $(eval $(call stamp,$(TOP)/eco_wire.hash,$(TOP)/eco.hash flow/extract.tcl flow/eco_wire.tcl flow/lib/eco_route.tcl))
 $(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco_wire.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))

@@ -826,6 +826,3 @@ Next steps
   buffers each in shift mode; a stronger lead buffer in the tree stage is the
   fix at the cause.
 - The clock targets, missed after three structures.
-- ``flow/eco.tcl`` to use the search for wires cut on gcell lines from
-  ``flow/lib/eco_route.tcl`` when it next changes (the change reruns both
-  levels' eco).

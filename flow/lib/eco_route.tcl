@@ -1,4 +1,4 @@
-# Routing helpers of the eco stages that change a routed database (flow/eco_wire.tcl).
+# Routing helpers of the eco stages that change a routed database (flow/eco.tcl, flow/eco_wire.tcl).
 
 # the wires of every net of a cell go, so that the detailed route routes them again
 proc destroy_cell_wires {inst} {
@@ -16,7 +16,6 @@ proc destroy_cell_wires {inst} {
 # A kept wire cut on a gcell line that crosses its own pin stops the detailed route (DRT-1231),
 # because the window on the cut's side takes in the pin while all its access points lie in the next
 # window: such a net's wire goes and the net is routed again. Returns the number of nets.
-# flow/eco.tcl carries the same search inline.
 proc destroy_wires_cut_on_pins {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
@@ -95,6 +94,7 @@ proc destroy_wires_cut_on_pins {} {
             lassign $end layer x y
             if {$layer eq [[$pin_box getTechLayer] getName]
                 && $x >= $origin_x + $x0 && $x <= $origin_x + $x1 && $y >= $origin_y + $y0 && $y <= $origin_y + $y1} {
+              puts "eco: wire of [$net getName] cut on a gcell line over [$inst getName]/[[$iterm getMTerm] getName] ($layer $x $y)"
               set on_pin 1
             }
           }

@@ -145,8 +145,7 @@ buffers each in shift mode; the 64 write-mask inputs of the high DMA FIFO regist
 file, a constant net from one driver, read 2,758.7 ps of slew at SS, which no check
 judges since the SRAM models' pins carry no slew limit; eco_wire placed its one
 repeater 25.7 um from the halfway point, where legalization found room; no capture
-mode is timed; `flow/lib/eco_route.tcl` repeats the search for wires cut on gcell
-lines that `flow/eco.tcl` carries inline; and the design is about 2.4 times the
+mode is timed; and the design is about 2.4 times the
 customer's cell estimate at synthesis (155,905 cells on the final files at three
 banks), though each level passes the size check. Next steps are in the run record
 *Release pass*.
