@@ -27,7 +27,7 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl
 SYNTH_LIB := flow/lib/kit.tcl flow/lib/yosys.tcl
 
 .PHONY: all place synth-bank floorplan-bank scan-bank place-bank abstract-bank \
-  synth-top floorplan-top scan-top place-top images images-final images-congestion cts-bank route-bank final-bank views-bank cts-top route-top final-top views-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
+  synth-top floorplan-top scan-top place-top images images-final images-congestion cts-bank route-bank final-bank views-bank views-bank-shift cts-top route-top final-top views-top final signoff signoff-bank signoff-top scan-sim-final test model early check-floorplan \
   check-floorplan-top ci clean-flow eco-bank eco-top scan-stitch-bank scan-stitch-top scan-sim scan-sim-fault clock-trial
 
 all: place
@@ -53,7 +53,7 @@ route-top: $(TOP)/routed.odb
 final-top: $(TOP)/final.odb
 
 
-final: final-bank views-bank final-top views-top
+final: final-bank views-bank views-bank-shift final-top views-top
 
 images: $(BANK)/placed.png $(TOP)/placed.png
 images-final: $(BANK)/final.png $(TOP)/final.png
@@ -161,6 +161,16 @@ $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib $(BANK)/tmu_bank_SS_clock.rpt &: $(
 $(BANK)/tmu_bank_TT.lib $(BANK)/tmu_bank_FF.lib: $(BANK)/tmu_bank_%.lib: $(BANK)/views.hash | $(BANK)/final.odb
 	CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_$*.log
 
+# shift-mode timing views of the bank, a corner a session, for the hand-off only
+$(eval $(call stamp,$(BANK)/shift_views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl constraints/tmu_bank.shift.sdc \
+  constraints/tmu_bank.scan.sdc))
+BANK_SHIFT_VIEWS := $(foreach corner,SS TT FF,$(BANK)/tmu_bank_shift_$(corner).lib)
+views-bank-shift: $(BANK_SHIFT_VIEWS)
+
+$(BANK_SHIFT_VIEWS): $(BANK)/tmu_bank_shift_%.lib: $(BANK)/shift_views.hash | $(BANK)/final.odb
+	BANK_SDC=constraints/tmu_bank.shift.sdc MODE=shift CORNER=$* $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 \
+	  | tee $(BANK)/abstract_shift_$*.log
+
 # top
 $(eval $(call stamp,$(TOP)/synth.hash,$(RTL) $(SYNTH_LIB) flow/tmu_top/synth.tcl $(EARLY)/tmu_bank_SS.lib))
 # the top is placed on the bank's early views, clocked and routed on its views from its global route,
@@ -225,7 +235,8 @@ $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/fin
 
 $(eval $(call stamp,$(TOP)/views.hash,$(TOP)/final.hash constraints/tmu_top.shift.sdc flow/tmu_top/views.tcl))
 TOP_VIEWS := $(TOP)/views/tmu_top.lef $(foreach corner,SS TT FF,$(TOP)/views/tmu_top_$(corner).lib) \
-  $(TOP)/views/tmu_top.func.sdc $(TOP)/views/tmu_top.shift.sdc
+  $(TOP)/views/tmu_top.func.sdc $(TOP)/views/tmu_top.shift.sdc \
+  $(foreach corner,SS TT FF,$(TOP)/views/tmu_top_shift_$(corner).lib)
 # declared after TOP_VIEWS is set: a prerequisite list is expanded when its rule is read
 views-top: $(TOP_VIEWS)
 
@@ -235,8 +246,11 @@ $(TOP)/views/tmu_top.lef $(TOP)/views/tmu_top_SS.lib $(TOP)/views/tmu_top.func.s
 $(TOP)/views/tmu_top_TT.lib $(TOP)/views/tmu_top_FF.lib: $(TOP)/views/tmu_top_%.lib: $(TOP)/views.hash | $(TOP)/final.odb
 	CORNER=$* $(OPENROAD) flow/tmu_top/views.tcl 2>&1 | tee $(TOP)/views_$*.log
 
-$(TOP)/views/tmu_top.shift.sdc: $(TOP)/views.hash | $(TOP)/final.odb
+$(TOP)/views/tmu_top.shift.sdc $(TOP)/views/tmu_top_shift_SS.lib &: $(TOP)/views.hash | $(TOP)/final.odb
 	TOP_SDC=constraints/tmu_top.shift.sdc MODE=shift CORNER=SS $(OPENROAD) flow/tmu_top/views.tcl 2>&1 | tee $(TOP)/views_shift.log
+
+$(TOP)/views/tmu_top_shift_TT.lib $(TOP)/views/tmu_top_shift_FF.lib: $(TOP)/views/tmu_top_shift_%.lib: $(TOP)/views.hash | $(TOP)/final.odb
+	TOP_SDC=constraints/tmu_top.shift.sdc MODE=shift CORNER=$* $(OPENROAD) flow/tmu_top/views.tcl 2>&1 | tee $(TOP)/views_shift_$*.log
 
 # layout pictures
 %/placed.png: %/placed.odb flow/lib/image.tcl

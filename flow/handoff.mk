@@ -5,15 +5,19 @@ HANDOFF_FROM ?= build
 HANDOFF ?= $(HANDOFF_FROM)/handoff
 
 # name in the hand-off = file in the tree
+# the kit's extraction rules hold one process corner, so each corner's SPEF is the one extraction,
+# as in sign-off, where the three corners read the same parasitics
 handoff_level = $(1)/$(1).odb=$(1)/final.odb $(1)/$(1).gds=$(1)/final.gds $(1)/$(1).v=$(1)/final.v \
-  $(1)/$(1).spef=$(1)/final.spef
+  $(foreach corner,SS TT FF,$(1)/$(1)_$(corner).spef=$(1)/final.spef)
 HANDOFF_FILES := $(call handoff_level,tmu_bank) \
   tmu_bank/tmu_bank.lef=tmu_bank/tmu_bank.lef \
   $(foreach corner,SS TT FF,tmu_bank/tmu_bank_$(corner).lib=tmu_bank/tmu_bank_$(corner).lib) \
+  $(foreach corner,SS TT FF,tmu_bank/tmu_bank_shift_$(corner).lib=tmu_bank/tmu_bank_shift_$(corner).lib) \
   $(foreach mode,func shift,tmu_bank/tmu_bank.$(mode).sdc=tmu_bank/tmu_bank.$(mode).sdc) \
   $(call handoff_level,tmu_top) \
   tmu_top/tmu_top.lef=tmu_top/views/tmu_top.lef \
   $(foreach corner,SS TT FF,tmu_top/tmu_top_$(corner).lib=tmu_top/views/tmu_top_$(corner).lib) \
+  $(foreach corner,SS TT FF,tmu_top/tmu_top_shift_$(corner).lib=tmu_top/views/tmu_top_shift_$(corner).lib) \
   $(foreach mode,func shift,tmu_top/tmu_top.$(mode).sdc=tmu_top/views/tmu_top.$(mode).sdc)
 HANDOFF_SOURCES := $(foreach pair,$(HANDOFF_FILES),$(HANDOFF_FROM)/$(lastword $(subst =, ,$(pair))))
 

@@ -24,6 +24,16 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
+# the shift-mode view (MODE=shift, with the shift constraints as BANK_SDC) is for the hand-off
+# only: the top is built and judged on the functional views, and sign-off times both modes flat
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode eq "shift"} {
+  if {$stage ne "final"} {
+    error "abstract: a shift-mode view is written from the final bank only"
+  }
+  write_timing_model -library_name tmu_bank_shift_$corner -cell_name tmu_bank $views/tmu_bank_shift_$corner.lib
+  exit
+}
 write_timing_model -library_name tmu_bank_$corner -cell_name tmu_bank $views/tmu_bank_$corner.lib
 
 # insertion from the clock pin to the registers and rams, which the top's trunk allows for

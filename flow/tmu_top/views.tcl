@@ -14,6 +14,9 @@ if {$corner eq "SS"} {
 }
 if {$mode eq "func"} {
   write_timing_model -library_name tmu_top_$corner -cell_name tmu_top build/tmu_top/views/tmu_top_$corner.lib
+} else {
+  write_timing_model -library_name tmu_top_${mode}_$corner -cell_name tmu_top \
+    build/tmu_top/views/tmu_top_${mode}_$corner.lib
 }
 if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers build/tmu_top/views/tmu_top.lef
