@@ -36,22 +36,26 @@ is missing. The GDS of ``tmu_top`` contains the three banks.
      - ``<level>.lef``
      - outline, pins and obstructions
    * - Liberty
-     - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of the functional mode, one corner a file
+     - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``;
+       ``<level>_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
+     - timing model of the functional mode and of shift mode, one corner
+       and mode a file, each written in a timer session of its own
    * - netlist
      - ``<level>.v``
      - the final Verilog netlist with the scan chains
    * - SPEF
-     - ``<level>.spef``
+     - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics extracted from the final layout
    * - SDC
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - constraints of each mode, as the timer resolves them on the final
        layout
 
-ASAP7 has one set of RC extraction rules, so one SPEF serves every corner.
-Shift mode has no Liberty model and is timed on the netlist, the SPEF and
-the shift SDC. The SDC of ``tmu_top`` leaves out the neighbour's driving
+ASAP7 has one set of RC extraction rules, with one process corner, so the
+three SPEF files of a level are one extraction, as the sign-off's are. The
+top is built and signed off on the bank's functional timing views; the
+shift-mode views are for the chip's own shift timing, and sign-off times
+both modes flat on the netlists and the SPEF. The SDC of ``tmu_top`` leaves out the neighbour's driving
 cell, and that of ``tmu_bank`` keeps the driver it is signed off with. The
 hold table by corner, mode and clock pair, with the hold-buffer area of each
 level, is written by ``make check-hold-table`` (document *Own checks*).
