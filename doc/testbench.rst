@@ -179,7 +179,12 @@ Runs
      - Core reset in mid-traffic with an APB access raised with it and one
        during it, a pkt reset over its release, a posting waiting at the port,
        a header, a token, a counter read and an APB access in the first
-       cycle after it, reset values and empty banks after it.
+       cycle after it, reset values and empty banks after it. Then four
+       eight-entry unexpected lists in one bank, a match at a list tail with
+       the next pointer of the new tail read back, unexpected entries read
+       while postings that match nothing walk those lists, and a core reset
+       of four cycles in the middle of a 60-entry walk, after which the
+       bank's posted free list must be whole.
      - R4, R5, S1, S5
    * - ``reset_hif``
      - hif reset in mid-traffic with reads in flight and a posting waiting,
@@ -273,8 +278,8 @@ times are for one run after another on one thread, 30 s for all eleven.
      - 1.8 s
    * - ``reset_core``
      - pass
-     - 6 us
-     - 2.4 s
+     - 13 us
+     - not measured since the walked-list phase was added
    * - ``reset_hif``
      - pass
      - 5 us

@@ -82,3 +82,69 @@ at 413de47, which passes with 30 of 30 and 20 of 20 caught and one control
 mutant proved equivalent. The main bench alone catches 90% of each draw. The
 same run at 281dbb7, with debug reads added to the main bench's workload run,
 gives the same result.
+
+Bank draw survivors
+-------------------
+
+``signoff run signoff/tmu_bank.toml`` draws its mutants in ``rtl/tmu_bank.sv``
+and runs the main bench alone. Five of them survived the whole run before the
+``reset_core`` run gained a walked-list phase. That phase builds four
+eight-entry unexpected lists in one bank, matches the tail of one of them,
+reads unexpected entries while postings that match nothing walk the lists, and
+resets the core for four cycles in the middle of a 60-entry walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Survivor
+     - Scenario
+     - Failing line
+     - Run
+   * - 94, ``tmu_bank.sv:352``, tail term of ``unlink_needed`` stuck at 1
+     - a posting matches the tail of an eight-entry unexpected list, then the
+       next pointer of the new tail is read through select 3
+     - ``BENCH FAIL APB read of 0x210 returned 0x0000272b, expected 0x0000272a (mask 0xffffffff)``
+     - ``mutants_bank_tests``
+   * - 104, ``tmu_bank.sv:422``, ``store_busy[1]`` stuck at 0 in
+       ``debug_unexpected_go``
+     - unexpected entries read through select 2 while the walker reads the
+       unexpected RAM in nearly every cycle
+     - ``BENCH FAIL APB read of 0x21c returned 0xb84d06d6, expected 0x6be901c6 (mask 0xffffffff)``
+     - ``mutants_bank_tests``
+
+Three mutants still survive:
+
+* 7, ``tmu_bank.sv:587``, the reset of ``tag_next`` lost. The two tag values
+  are interchangeable. Every register indexed by a tag (``result_hit``) is
+  reset, and every other tag register is only compared with another tag, so a
+  request that starts with the other value behaves the same at every port.
+  The reset in mid-walk does not change this, and no test can catch it.
+* 111, ``tmu_bank.sv:608``, ``!entering_list.valid`` stuck at 0 in the load
+  of ``walk_done``. An empty list always has head and tail 0, because the init
+  walk writes zero rows and a list that empties is written back with head and
+  tail 0. The mutant compares head with tail, which are then equal, so it sets
+  ``walk_done`` exactly when the correct logic does.
+* 103, ``tmu_bank.sv:599``, ``walk_first`` loaded in every cycle. A request
+  that starts on schedule enters the walker before the next request can reach
+  the row stage, so its first-entry compare still sees its own ``req_first``.
+  The mutant shows only for a request that waited in the row stage behind a
+  longer walk, without ``req_first``, while a request with ``req_first`` was
+  accepted exactly two edges before it entered the walker. Its head match is
+  then flagged in that request's slot and reaches the DMA FIFO one edge
+  early. A test would compare that write edge with and without the flagged
+  request behind it, as the extra bench's ``latency`` run does for entries 2
+  to 4. It is not yet written.
+
+The phase resets the core for four cycles rather than one. After a
+one-cycle core reset, with postings waiting in the reorder buffer, a posting
+still reached its bank once the init walk had ended (the posted free count
+read 255 with no request taken). The reorder-buffer reset follows the core
+reset by one or two cycles, and a release in between passes the dispatcher
+after its reset. That run is not part of the bench.
+
+Runs: ``signoff run signoff/tmu_bank.toml --only design,bench,mutants -j 3
+--out mutants_bank_tests`` gives 29 of 30 caught over all modules and 18 of 20
+in control logic, the survivors being 7, 103 and 111 above. ``signoff run signoff/tmu_top.toml --only
+design,bench,coverage,mutants --out mutants_top_tests`` was started with the
+same bench.

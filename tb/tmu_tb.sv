@@ -1075,7 +1075,7 @@ module tmu_tb;
     polls_outstanding.delete();
   endtask
 
-  task automatic pulse_core_reset(input int cycles);
+  task automatic pulse_core_reset(input int cycles, input bit first_accesses = 1);
     @(posedge core_clk);
     rst_core_n <= 1'b0;
     core_reset_since = $realtime;
@@ -1083,7 +1083,7 @@ module tmu_tb;
       drop_polls_in_flight();
     join_none
     wait_core(cycles - 1);
-    queue_first_accesses(1, 1, 1);
+    queue_first_accesses(first_accesses, first_accesses, first_accesses);
     @(posedge core_clk);
     posting_waiting_at_release = hif_post_valid;
     rst_core_n <= 1'b1;
@@ -1725,6 +1725,95 @@ module tmu_tb;
     wait_polls();
   endtask
 
+  bit feeding = 0;
+
+  // eight-entry unexpected lists in four buckets of one bank, then postings that match none of them, so
+  // that the walker reads the unexpected RAM in nearly every cycle
+  task automatic walked_lists_and_short_reset();
+    int bank;
+    int buckets[4];
+    logic [55:0] tail_key;
+    int entry;
+    logic [31:0] select_word;
+
+    bank = $urandom_range(model.num_banks - 1);
+    for (int position = 0; position < 4; position++) begin
+      bit repeated;
+      do begin
+        buckets[position] = $urandom_range(BUCKETS - 1);
+        repeated = 0;
+        for (int earlier = 0; earlier < position; earlier++) begin
+          repeated |= buckets[earlier] == buckets[position];
+        end
+      end while (repeated);
+    end
+    for (int position = 0; position < 8; position++) begin
+      foreach (buckets[list]) begin
+        logic [55:0] key;
+        key = key_in_bucket(bank, buckets[list]);
+        if (list == 0) begin
+          tail_key = key;
+        end
+        send_header_random(key);
+      end
+    end
+    settle(4);
+
+    // a match at the tail leaves the next pointer of its predecessor alone
+    post_random(tail_key);
+    settle();
+    entry = model.banks[bank].unexpected_tail[buckets[0]];
+    check_debug(bank, DEBUG_BUCKET, buckets[0], 4'b0001);
+    check_debug(bank, DEBUG_NEXT, entry, 4'b0001);
+
+    // unexpected entries read while postings walk their lists. The reorder buffer takes 64 postings ahead
+    // of the bank, so the port is kept busy and the walker still has a backlog when the reads end.
+    feeding = 1;
+    fork
+      for (int posting = 0; feeding; posting++) begin
+        if (posting_queue.size() < 2) begin
+          post_random(key_in_bucket(bank, buckets[posting % 4]));
+        end
+        @(posedge hif_clk);
+      end
+    join_none
+    wait_core(160);
+    for (int read = 0; read < 4; read++) begin
+      entry = model.banks[bank].unexpected_head[buckets[read]];
+      for (int step = $urandom_range(6); step > 0; step--) begin
+        entry = model.banks[bank].unexpected_next[entry];
+      end
+      select_word = {13'd0, 3'(bank), 5'd0, 3'(DEBUG_UNEXPECTED), 8'(entry)};
+      apb_write(ADDR_DEBUG_SELECT, select_word);
+      apb_check(ADDR_DEBUG_DATA + 12'd12);
+    end
+    feeding = 0;
+    settle(4);
+
+    // a core reset in the middle of a 60-entry walk drops the walk, so the posted free list is whole after
+    // the init walk. The reset lasts four cycles so that it overlaps the reorder-buffer reset, which starts
+    // a cycle or two later and lets a release of the first cycle through. Nothing is offered right after
+    // it, because a FIFO clear that ends after so short a reset still loses what its far port took.
+    for (int position = 8; position < 60; position++) begin
+      send_header_random(key_in_bucket(bank, buckets[1]));
+    end
+    settle(4);
+    post_random(key_in_bucket(bank, buckets[1]));
+    while (posting_queue.size() > 0) begin
+      @(posedge hif_clk);
+    end
+    wait_core(30);
+    pulse_core_reset(4, 0);
+    wait_init_done();
+    apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'(bank), 5'd0, 3'(DEBUG_NEXT), 8'd0});
+    apb_check(ADDR_DEBUG_DATA + 12'd4);
+    settle();
+    check_statistics();
+    for (int target = 0; target < model.num_banks; target++) begin
+      check_bank_summary(target);
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     bit error;
@@ -1777,6 +1866,8 @@ module tmu_tb;
     for (int bank = 0; bank < model.num_banks; bank++) begin
       check_bank_summary(bank);
     end
+    enable_ingest();
+    walked_lists_and_short_reset();
 
     // the host restarts at sequence 0
     enable_ingest();
