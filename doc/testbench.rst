@@ -186,6 +186,12 @@ Runs
        of four cycles in the middle of a 60-entry walk, after which the
        bank's posted free list must be whole.
      - R4, R5, S1, S5
+   * - ``reset_short``
+     - A one-cycle core reset while 30 postings wait behind a 60-entry walk,
+       once after an even and once after an odd core edge (the two hif
+       phases), with every queued posting lost and the banks empty after the
+       init walk. It is not one of the sign-off's runs (see below).
+     - R4
    * - ``reset_hif``
      - hif reset in mid-traffic with reads in flight and a posting waiting,
        a counter read in its first cycle, lists kept, host restart at
@@ -332,6 +338,21 @@ The wrap of the posting sequence from 65,535 to 0 is not reached by this
 bench. It takes 65,536 postings, about 164 us of simulated time and nearly a
 minute at the present speed. The unit bench ``tb_ingest`` of
 *Host-side units* covers it.
+
+The ``reset_short`` run fails on the present RTL and is therefore run by
+``make reset-short`` (``scripts/reset_short/run.sh``, seeds 1 to 3) rather
+than by the sign-off. After the odd core edge one posting still reaches its
+bank once the init walk ends::
+
+  BENCH FAIL STAT_INSERTS reads 1, expected 0
+
+The reorder-buffer reset (``rob_rst_n``, from ``tmu_clock_reset``) follows
+``core_rst_n`` by one or two core cycles, because it moves only on core
+edges that a hif edge shares. After a one-cycle core reset on the later
+phase, the dispatcher has left reset while the reorder buffer's output
+register still holds a posting, and the dispatcher takes it. With the reset
+two cycles long the same run passes on both phases. The main bench's own
+core resets are four cycles long, so it does not show the fault.
 
 Without the 64-key lead of the workload, each key's posting and header
 reach their bucket within a few cycles, so the second waits for the first

@@ -139,12 +139,24 @@ Three mutants still survive:
 The phase resets the core for four cycles rather than one. After a
 one-cycle core reset, with postings waiting in the reorder buffer, a posting
 still reached its bank once the init walk had ended (the posted free count
-read 255 with no request taken). The reorder-buffer reset follows the core
-reset by one or two cycles, and a release in between passes the dispatcher
-after its reset. That run is not part of the bench.
+read 255 with no request taken). A sweep of that case (180 runs over seven
+seeds, resets of one to four cycles, 8 or 30 postings queued and delays of 0
+to 21 core cycles) failed only with a one-cycle reset, and then exactly when
+the reorder buffer's output register held a posting and the reset fell on a
+core cycle with no hif edge next. With 30 postings queued all 25 such runs
+failed. The reorder-buffer reset (``rob_rst_n``) moves only on
+core edges that a hif edge shares, so it follows ``core_rst_n`` by one or two
+cycles, and on the later phase the dispatcher, already out of reset, takes
+the posting held in the reorder buffer's output register. The main bench's
+``reset_short`` run now shows it, and fails, under ``make reset-short``
+(seeds 1 to 3, ``BENCH FAIL STAT_INSERTS reads 1, expected 0``); a copy of the
+run with a two-cycle reset passes at seeds 1 and 2. It stands in
+``signoff/pending`` as ``core_reset_one_cycle``, and the RTL is not changed.
 
 Runs: ``signoff run signoff/tmu_bank.toml --only design,bench,mutants -j 3
 --out mutants_bank_tests`` gives 29 of 30 caught over all modules and 18 of 20
 in control logic, the survivors being 7, 103 and 111 above. ``signoff run signoff/tmu_top.toml --only
-design,bench,coverage,mutants --out mutants_top_tests`` was started with the
-same bench.
+design,bench,coverage,mutants -j 4 --out mutants_top_tests`` with the same
+bench passes design, bench (18 runs), coverage and mutants, 30 of 30 caught
+over all modules and 20 of 20 in control logic, 90% of each by the main bench
+alone.

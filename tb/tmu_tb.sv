@@ -1814,6 +1814,40 @@ module tmu_tb;
     end
   endtask
 
+  // a one-cycle core reset while postings wait behind a 60-entry walk, once on each hif phase; every
+  // queued posting must be lost, so the banks come out of the init walk empty
+  task automatic test_reset_short();
+    int bank;
+    int bucket;
+
+    bank = $urandom_range(model.num_banks - 1);
+    bucket = $urandom_range(BUCKETS - 1);
+    for (int phase = 0; phase < 2; phase++) begin
+      enable_ingest();
+      for (int position = 0; position < 60; position++) begin
+        send_header_random(key_in_bucket(bank, bucket));
+      end
+      settle(4);
+      for (int posting = 0; posting < 30; posting++) begin
+        post_random(key_in_bucket(bank, bucket));
+      end
+      while (posting_queue.size() > 0) begin
+        @(posedge hif_clk);
+      end
+      while ((core_cycles % 2) != phase) begin
+        @(posedge core_clk);
+      end
+      note($sformatf("one-cycle core reset after core edge %0d, bank %0d bucket %0d", core_cycles, bank, bucket));
+      pulse_core_reset(1, 0);
+      wait_init_done();
+      settle();
+      check_statistics();
+      for (int target = 0; target < model.num_banks; target++) begin
+        check_bank_summary(target);
+      end
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     bit error;
@@ -2295,6 +2329,7 @@ module tmu_tb;
       "full": test_full();
       "rob": test_rob();
       "reset_core": test_reset_core();
+      "reset_short": test_reset_short();
       "reset_hif": test_reset_hif();
       "reset_pkt": test_reset_pkt();
       "reset_apb": test_reset_apb();
