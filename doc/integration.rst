@@ -18,6 +18,11 @@ Hand-off views
 ``SHA256SUMS`` file over them. It fails, and gathers nothing, when any view
 is missing. The GDS of ``tmu_top`` contains the three banks.
 
+The figures in these notes name the runs of the third whole build
+(``rel3b_build`` and ``rel3c_build``, commit d972125). The release run of
+1.0 (``release_1_0_build``, commit 69f4fec) produced the same final netlists,
+DEF and SPEF at both levels, so they hold for the release.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 30 48

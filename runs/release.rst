@@ -813,13 +813,62 @@ limits are the specification's):
 core_clk against hif_clk: mean -39.5 / -27.6 / -21.4 ps and latest +21.3 /
 +19.3 / +19.5 ps at SS / TT / FF; the mean misses the 30 ps limit at SS.
 
+Release 1.0
+-----------
+
+**Release build** (``release_1_0_build``): ``make -j2 THREADS=7
+SIGNOFF_CORES=8 signoff`` in a fresh clone of commit 69f4fec with an empty
+build folder, started at 19:06 on 2026-12-23 and ended at 23:58. Between it
+and the third whole build the eco's gcell-cut search moved into
+``flow/lib/eco_route.tcl`` (the same code) and the hand-off gained shift-mode
+Liberty. Both levels' eco rounds made the same decisions (the bank's cut
+search found the same six nets), and the final netlists, DEF and SPEF of both
+levels equal those of ``rel3b_build`` but for their date lines. The run
+ended::
+
+    SIGNOFF PASS tmu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tmu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS hold_table: worst hold 3.2 ps, hold buffers 8.63% of both levels' cell area
+    PASS flat_timing: no negative slack over 6 corner and mode runs, worst 3.2 ps
+    FAIL clock_targets: 20 misses
+    make signoff: failed: check-own
+
+The scan shift simulation of both final netlists, the four-state reset
+simulation, SLVT share (6.9%) and flat utilization (57.7%) passed as well.
+The lock check is not applicable from the clone's folder; the ``--release``
+runs below, from a checkout beside the locked limits, pass it.
+
+**Release sign-off** (``signoff_bank_release_1_0`` and
+``signoff_top_release_1_0``, from a checkout of 69f4fec on the same build
+folder, each with its own output folder)::
+
+    SIGNOFF PASS tmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At a release only the main bench counts for mutants. It caught 90% of each
+top draw (survivors 8, 18, 20, 97 and 109, which the extra bench catches) and
+left five survivors in the bank's draw (7, 94, 103, 104 and 111). Tests for
+94 and 104 were added to the main bench after the release commit (run record
+*Mutants*). The figures: setup +6.7 ps at the top and +13.9 ps at the bank,
+hold +3.2 ps (top, FF) and +7.8 ps (bank, FF), worst slew 279.2 ps at the
+top and 302.3 ps at the bank (limit 320), capacitance 15.5 fF, IR drop 1.31% on VSS at the top and 0.50% at the bank,
+power 117.3 mW (SRAMs an estimate).
+
+**One-cycle core reset.** While the release build ran, a probe of the main
+bench found that a one-cycle core reset on the later hif phase lets a posting
+held in the reorder buffer reach its bank (run record *Mutants*,
+``reset_short_sweep``). The ``reset_short`` run of the main bench shows it
+and fails under ``make reset-short``; it stands in ``signoff/pending`` and is
+not in the release commit's ``make signoff``. The RTL was not changed.
+
 Next steps
 ----------
 
-- Release 1.0: ``make signoff`` at the release commit from a clean checkout
-  with an empty build folder and nothing heavy beside it (the top's detailed
-  route and each eco session hold about 20 GB), then ``signoff run
-  --release`` at each level in runs of their own, and ``make handoff``.
+- The one-cycle core reset: clear the reorder buffer's output register on
+  ``core_rst_n`` as well, or hold the dispatcher in reset until the
+  reorder-buffer reset has been applied; then a whole build and sign-off.
+- A main-bench test for bank mutant 103 (a first-entry flag taken from the
+  request accepted two edges before a waiting request entered the walker).
 - The header FIFO RAM's write clock: its lead buffer (a BUFx4 of LVT driving
   the 25 fF pin, 95.8 ps at SS) clocks the RAM 50 to 80 ps after the
   registers' mean, which is why its write-data inputs need about four hold

@@ -141,3 +141,9 @@ eco_wire_trial,tmu_top,d972125,eco_wire stage on a copy of rel3_build's eco resu
 rel3b_build,both,d972125,make signoff in rel3_build's folder after pulling d972125 (only eco_wire onward redone; bank SIGNOFF PASS 27 passed; top SIGNOFF FAIL 28 passed: record only; own checks as rel3_build),6.7,,3.2,,0,5901.5,release.rst
 signoff_top_rel3b_record,tmu_top,d972125,sign-off with --record from this checkout on the top of rel3b_build (SIGNOFF PASS: 29 passed; lock passes; figures written to runs/signoff.csv),6.7,,3.2,,0,5901.5,release.rst
 rel3c_build,both,2974dd4,make signoff in the same folder at the commit that holds the top's record (only sign-off and own checks redone; SIGNOFF PASS tmu_bank 27 passed and SIGNOFF PASS tmu_top 29 passed; own checks pass but the clock targets: 20 misses),6.7,,3.2,,0,5901.5,release.rst
+release_1_0_build,both,69f4fec,make signoff from an empty build folder at the release commit (final netlists DEF and SPEF identical to rel3b_build; SIGNOFF PASS tmu_bank 27 passed and SIGNOFF PASS tmu_top 29 passed; own checks pass but the clock targets: 20 misses),6.7,,3.2,,0,5901.5,release.rst
+signoff_bank_release_1_0,tmu_bank,69f4fec,sign-off with --release on the bank of release_1_0_build (SIGNOFF PASS: 28 passed; main-bench mutant survivors 7 94 103 104 111),13.9,,7.8,,0,5450.4,release.rst
+signoff_top_release_1_0,tmu_top,69f4fec,sign-off with --release on the top of release_1_0_build (SIGNOFF PASS: 30 passed; main-bench mutant survivors 8 18 20 97 109),6.7,,3.2,,0,5901.5,release.rst
+mutants_bank_tests,tmu_bank,cd13d1a,design bench and mutants on the bank with the bank tests in reset_core (29 of 30 and 18 of 20 caught; survivors 7 103 111),,,,,,,mutants.rst
+mutants_top_tests,tmu_top,69434b6,design bench coverage and mutants on the top with the same bench (30 of 30 and 20 of 20 caught),,,,,,,mutants.rst
+reset_short_sweep,tmu_top,cd13d1a,one-cycle core reset probe of the main bench (180 runs; fails only with a one-cycle reset on the later hif phase while the reorder buffer holds a posting),,,,,,,mutants.rst

@@ -25,31 +25,48 @@ over, at the reorder-buffer register file and the west column),
 
 ## Status
 
-**Both levels pass sign-off (SIGNOFF PASS) on one build from an empty folder;
-the specification's clock targets are not met (own check `scripts/clock_targets`,
-20 misses), and release 1.0 has not been made.**
+**Release 1.0 (tag `v1.0`, commit 69f4fec) is not signed off.** Sign-off passes
+at both levels, with `--release` too, but the specification's clock targets are
+missed (own check `scripts/clock_targets`, 20 misses) and a one-cycle core reset
+on one hif phase lets a queued posting reach its bank (own bench run
+`reset_short`, a fault in the RTL found after the release build).
 
-The build: `make signoff` in a fresh clone of commit bd83fb2 with an empty build
-folder (`rel3_build`) gave the bank SIGNOFF PASS and the top SIGNOFF FAIL on one
-slew pin (`wire11017/A`, 335.8 ps against 320) and on its record of the earlier
-release build's figures. The eco_wire stage (commit d972125) puts a repeater
-halfway along such a net; `make signoff` in the same folder at d972125
-(`rel3b_build`) redid only the top from that stage on, and the top then failed
-only on the record; `signoff run --record` on those files
-(`signoff_top_rel3b_record`) gave `SIGNOFF PASS tmu_top: 29 passed` and wrote
-the figures to `runs/signoff.csv`. `make signoff` once more in the same folder
-at commit 2974dd4 (`rel3c_build`), which holds that record, redid the sign-off
-runs and the own checks only: `SIGNOFF PASS tmu_bank: 27 passed` and `SIGNOFF
-PASS tmu_top: 29 passed`; the scan shift simulation of both final netlists, the
-four-state reset simulation, flat timing, the hold table, SLVT share and flat
-utilization pass, and `make signoff` ends failed on `check-own` for the clock
-targets alone (run record *Release pass*, section Third whole build, the
-wire-estimate trial and the eco_wire stage). No stage of the flow ran
-from files of another commit: every stage of the top before eco_wire, and the
-whole bank, have the same inputs at bd83fb2, d972125 and 2974dd4.
+## Release 1.0
 
-The table's figures come from `rel3b_build` and `rel3c_build` (final files of
-commit d972125) unless another run is named.
+| Item | Result |
+|---|---|
+| Commit | 69f4fec (tag `v1.0`) |
+| Run | `release_1_0_build`: `make -j2 THREADS=7 SIGNOFF_CORES=8 signoff` in a fresh clone with an empty build folder, 2026-12-23, 19:06 to 23:58 |
+| tmu_bank | `SIGNOFF PASS tmu_bank: 27 passed` in the run; `signoff run --release`: `SIGNOFF PASS tmu_bank: 28 passed` (run `signoff_bank_release_1_0`) |
+| tmu_top | `SIGNOFF PASS tmu_top: 29 passed` in the run; `signoff run --release`: `SIGNOFF PASS tmu_top: 30 passed` (run `signoff_top_release_1_0`) |
+| Own checks | scan shift simulation (2 and 10 chains), four-state reset simulation, flat timing (+3.2 ps), hold table, SLVT share and flat utilization pass; clock targets fail (20 misses), so `make signoff` ends failed on `check-own` |
+| Hold table | `PASS hold_table: worst hold 3.2 ps, hold buffers 8.63% of both levels' cell area` ([doc/hold_table.txt](doc/hold_table.txt)) |
+| Hand-off | `make handoff` in the release run's folder (views listed under Use) |
+
+The final files of this run equal those of the third whole build (`rel3b_build`,
+commit d972125): the final netlists, DEF and SPEF of both levels are identical
+but for their date lines, so the figures below hold for both.
+
+Open at release, each in `signoff/pending` with its figure and cause:
+
+* Clock targets (`clock_tree_targets`): insertion at SS up to 505.6 ps (scan_clk)
+  and 478.7 ps (pkt_clk) against 350, skew up to 178.0 ps against 80, core_clk
+  against hif_clk -39.5 ps in mean against 30. Cause: about 155 ps from the port to
+  a bank's clock pin, the bank's own tree and the top's latency-balancing buffers;
+  three clock structures tried.
+* One-cycle core reset (`core_reset_one_cycle`): `make reset-short` fails at seeds
+  1 to 3 with `BENCH FAIL STAT_INSERTS reads 1, expected 0`. Cause: the
+  reorder-buffer reset follows `core_rst_n` by one or two core cycles, so on the
+  later hif phase the dispatcher leaves reset while the reorder buffer still holds
+  a posting. A two-cycle reset passes. The RTL is not changed in this release; the
+  fix needs a new build. The run was added after 69f4fec and was run on the same
+  RTL.
+* The top-level bench does not reach the 16-bit sequence wrap
+  (`bench_sequence_wrap`).
+
+The table's figures come from `release_1_0_build` and its `--release` runs (commit
+69f4fec), the same as `rel3b_build` and `rel3c_build` (commit d972125), unless
+another run is named.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
@@ -112,18 +129,22 @@ What is closed:
 * Both levels from an empty build folder to GDS, timing views and sign-off by
   `make signoff`: the bank routed on M2 to M5 through its eco stage, the top through
   its eco stage and the eco_wire stage to zero route violations; SIGNOFF PASS at both
-  levels (run `rel3c_build`, table above), the top's figures in `runs/signoff.csv`
-  (written by `signoff run --record`, run `signoff_top_rel3b_record`).
+  levels, with `--release` too (runs `release_1_0_build`, `signoff_bank_release_1_0`
+  and `signoff_top_release_1_0`), the top's figures in `runs/signoff.csv` (written by
+  `signoff run --record`, run `signoff_top_rel3b_record`, on final files identical to
+  the release run's).
 * The own post-route checks (`make -k check-own`: flat timing, hold table, clock targets,
   SLVT share, flat utilization), each seen to fail on its bad inputs (`make
-  check-own-fault`, document *Own checks*), on the final files of that build: flat
+  check-own-fault`, document *Own checks*), on the release run's final files: flat
   timing (worst +3.2 ps over six corner and mode runs), the hold table, SLVT share
   and flat utilization pass; the clock targets fail with the 20 misses in the table
   above. The hold table of those files is `doc/hold_table.txt` (generated by `make
-  doc-hold-table`, run `rel3b_build`).
+  doc-hold-table`, run `release_1_0_build`).
 * The scan shift simulation of both final netlists (bank 2 chains, top 10 chains,
   3,240 cycles each) and the four-state reset simulation of the top (31 control
-  outputs known after reset) pass in the same build.
+  outputs known after reset) pass in the same run.
+* The hand-off views of both levels (`make handoff`), including Liberty per corner in
+  both modes.
 
 What is open is listed in `signoff/pending` with figures and reasons:
 
@@ -135,9 +156,13 @@ What is open is listed in `signoff/pending` with figures and reasons:
   bank's own tree, and the latency-balancing buffers at the top.
 * The top-level bench does not reach the 16-bit sequence wrap (the ingest unit bench
   covers it).
-* Release 1.0 (`make signoff` at the release commit from a clean checkout, `signoff
-  run --release` at each level) has not been made; `make handoff` has not been run on
-  these final files.
+* A one-cycle core reset on the later hif phase lets a queued posting reach its bank
+  (`make reset-short`, `core_reset_one_cycle`; section Release 1.0 above).
+* At `--release` only the main bench counts for mutants: it catches 90% of each draw
+  at the top (survivors 8, 18, 20, 97 and 109, each caught by the extra bench), and
+  the bank's draw leaves 7, 103 and 111 after the bank tests of the run record
+  *Mutants* (7 and 111 change no port, by the reasoning there; no test for 103 is
+  written).
 
 Weaknesses noticed and left: the header FIFO RAM's write clock, whose weak lead
 buffer clocks it 50 to 80 ps late, so that its write-data inputs take about four hold
