@@ -62,8 +62,9 @@ top is built and signed off on the bank's functional timing views; the
 shift-mode views are for the chip's own shift timing, and sign-off times
 both modes flat on the netlists and the SPEF. The SDC of ``tmu_top`` leaves out the neighbour's driving
 cell, and that of ``tmu_bank`` keeps the driver it is signed off with. The
-hold table by corner, mode and clock pair, with the hold-buffer area of each
-level, is written by ``make check-hold-table`` (document *Own checks*).
+hold table by corner, mode and clock pair, with the shift rows split by the
+clock tree at each end and the hold-buffer area of each level, is written by
+``make check-hold-table`` (document *Own checks*, section *Hold table*).
 
 The macros have a typical timing view only, which the constraints derate by
 10% in each direction, so every figure that depends on a macro is an

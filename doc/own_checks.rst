@@ -59,8 +59,9 @@ Checks
      - no negative setup or hold slack in any clock group, corner or mode
    * - hold table
      - ``make check-hold-table``
-     - no negative hold slack between any pair of clocks, hold buffers at
-       most 10% of the standard-cell area at each level and both together
+     - no negative hold slack between any pair of clocks, or of clock trees
+       in shift mode, hold buffers at most 10% of the standard-cell area at
+       each level and both together
    * - clock targets
      - ``make check-clocks``
      - skew at most 80 ps and insertion at most 350 ps in every domain,
@@ -117,6 +118,48 @@ left out. Every clock of the mode must capture at least one endpoint
 (``core_clk``, ``hif_clk``, ``pkt_clk`` and ``apb_clk`` in functional mode,
 ``scan_clk`` in shift mode), so a domain whose checks were cut away fails
 the table.
+
+In shift mode ``scan_clk`` clocks every register and macro, so a single
+``scan_clk`` row would hide the hops between the functional trees and the
+register files whose two clock pins sit on different trees. The shift rows are
+therefore split by tree, and read for example ``scan_clk/core`` to
+``scan_clk/hif``. ``test_mode`` selects ``scan_clk`` into each tree through
+one of four test clock muxes. Each shift session walks the clock network
+forward from the output of each mux, through buffers, inverters and clock
+gates (``ICG`` cells, from ``CLK`` to ``GCLK``) and into the bank instances,
+and notes the tree of every pin it reaches. The launch side of an endpoint's
+worst path takes the tree of the clock pin that launches its start point. The
+capture side takes the tree of the clock pin of its hold check, so a register
+file's input counts under ``rclk`` or ``wclk`` as its check arc says. Ports
+form a class of their own, although their budgets count from the clock pin of
+a register on one of the trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Class
+     - Start and end points
+   * - ``core``
+     - behind ``u_clock_reset.u_core_clock_mux.u_cell``, with every register
+       and SRAM of the banks
+   * - ``hif``
+     - behind ``u_clock_reset.u_hif_clock_mux.u_cell``
+   * - ``pkt``
+     - behind ``u_clock_reset.u_pkt_clock_mux.u_cell``
+   * - ``apb``
+     - behind ``u_clock_reset.u_apb_clock_mux.u_cell``
+   * - ``port``
+     - input and output ports
+
+The session stops when a register or macro clock pin lies on no tree or on
+two, when a register inside a bank lies off the ``core`` tree, or when a
+path's start or end point has no clock pin on a tree, so no endpoint is left
+out of the table unseen. Each of the four trees must capture
+at least one endpoint in shift mode, as each clock must. The classification
+reads the paths that the loaded constraints give and changes no timing, and
+the session log gives the number of register and macro clock pins on each
+tree. Functional rows stay per clock.
 
 Hold buffers are found by the name that ``repair_timing -hold`` gives them
 (``hold`` followed by a number). Their count and area are given for each

@@ -142,8 +142,8 @@ colon until it is met.
      - Setup and hold across both levels, at every corner and mode.
      - no negative slack
    * - hold table
-     - Hold slack by corner, mode and domain pair, and hold-buffer area per
-       level and in total.
+     - Hold slack by corner, mode and domain pair, in shift mode by the pair
+       of clock trees, and hold-buffer area per level and in total.
      - 10% of standard-cell area, whole block
    * - clock skew and insertion
      - Skew and insertion per domain, flat across both levels, at each

@@ -229,3 +229,140 @@ proc census {database} {
   }
   return $totals
 }
+
+# test clock trees in shift mode
+
+# test_mode selects scan_clk through these four cells into the functional trees
+set test_clock_muxes {
+  core u_clock_reset.u_core_clock_mux.u_cell
+  hif u_clock_reset.u_hif_clock_mux.u_cell
+  pkt u_clock_reset.u_pkt_clock_mux.u_cell
+  apb u_clock_reset.u_apb_clock_mux.u_cell
+}
+
+proc edge_targets {pin roles} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] in $roles} {
+        lappend found [$edge to_pin]
+      }
+    }
+    $edges finish
+  }
+  return $found
+}
+
+proc edge_sources {pin roles} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] in $roles} {
+        lappend found [$edge from_pin]
+      }
+    }
+    $edges finish
+  }
+  return [lsort -unique $found]
+}
+
+# outputs that carry a clock arriving at this input, through buffers, inverters and clock gates only
+proc clock_passes {pin} {
+  set cell [[$pin instance] liberty_cell]
+  if {$cell eq "NULL" || $cell eq ""} {
+    return {}
+  }
+  if {[$cell is_buffer] || [$cell is_inverter]
+      || ([string match ICG* [$cell name]] && [get_property $pin lib_pin_name] eq "CLK")} {
+    return [edge_targets $pin combinational]
+  }
+  return {}
+}
+
+# all_registers leaves out the register files' wclk, which launches nothing, so macro clock pins are
+# found by their check arcs
+proc clock_sinks {} {
+  global check_macros
+  set sinks [all_registers -clock_pins]
+  foreach master $check_macros {
+    foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name == $master" *] \
+        -filter "direction == input"] {
+      if {[llength [edge_targets $pin {setup hold "Reg Clk to Q"}]]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return [lsort -unique $sinks]
+}
+
+# tree of every pin that a test clock mux reaches, through the wires into the bank instances. A
+# register or macro clock pin on no tree or on two stops the session, and so does a bank register off
+# the core tree.
+proc test_clock_trees {} {
+  global test_clock_muxes
+  set tree_of [dict create]
+  set clash {}
+  foreach {tree name} $test_clock_muxes {
+    set mux [get_cells -quiet $name]
+    if {[llength $mux] != 1} {
+      error "no test clock mux $name"
+    }
+    set queue [get_pins -of_objects $mux -filter "direction == output"]
+    if {[llength $queue] != 1} {
+      error "test clock mux $name has [llength $queue] outputs"
+    }
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+      foreach load [edge_targets [lindex $queue $index] wire] {
+        set load_name [get_full_name $load]
+        if {[dict exists $tree_of $load_name]} {
+          if {[dict get $tree_of $load_name] ne $tree} {
+            lappend clash "$load_name ([dict get $tree_of $load_name] and $tree)"
+          }
+          continue
+        }
+        dict set tree_of $load_name $tree
+        lappend queue {*}[clock_passes $load]
+      }
+    }
+  }
+  if {[llength $clash]} {
+    error "[llength $clash] pins on two test clock trees: [join [lrange $clash 0 9] {, }]"
+  }
+
+  set banks [bank_instances]
+  set missing {}
+  set misplaced {}
+  set counts [dict create]
+  foreach sink [clock_sinks] {
+    set sink_name [get_full_name $sink]
+    if {![dict exists $tree_of $sink_name]} {
+      lappend missing $sink_name
+      continue
+    }
+    set tree [dict get $tree_of $sink_name]
+    dict incr counts $tree
+    if {$tree ne "core" && [lindex [split $sink_name /] 0] in $banks} {
+      lappend misplaced "$sink_name ($tree)"
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] register clock pins on no test clock tree: [join [lrange $missing 0 9] {, }]"
+  }
+  if {[llength $misplaced]} {
+    error "[llength $misplaced] bank register clock pins off the core tree: [join [lrange $misplaced 0 9] {, }]"
+  }
+  foreach {tree name} $test_clock_muxes {
+    puts "test clock tree $tree: [expr {[dict exists $counts $tree] ? [dict get $counts $tree] : 0}] register and macro clock pins"
+  }
+  return $tree_of
+}
