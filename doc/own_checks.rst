@@ -194,7 +194,8 @@ Fault run
 ``build/checks/fault`` and requires it to fail with the expected message.
 Every check is also run on the unchanged inputs, and a message that this run
 already prints does not count as a refusal. The timing checks run at SS in
-functional mode only, and a run over fewer corners or modes never passes.
+functional mode, and the hold table's cases for the clock trees at SS in
+shift mode. A run over fewer corners or modes never passes.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +225,13 @@ functional mode only, and a run over fewer corners or modes never passes.
    * - hold table
      - functional constraints with every hold check into ``hif_clk`` cut
      - ``miss: SS_func: no hold endpoint captured by hif_clk``
+   * - hold table
+     - shift constraints with every hold check behind the ``apb`` test clock
+       mux cut
+     - ``miss: SS_shift: no hold endpoint captured by scan_clk/apb``
+   * - hold table
+     - top netlist with the clock pin of its first flop tied low
+     - ``on no test clock tree``
    * - clock targets
      - the cell driving ``g_bank[0].u_bank/core_clk`` derated to eight times
        its delay

@@ -60,6 +60,33 @@ def hide_hif_hold(target):
     constraints_copy(target, edit)
 
 
+def hide_apb_tree_hold(target):
+    """Every hold check captured behind the apb test clock mux cut in shift mode."""
+    lines = [
+        "",
+        "set fault_tree [get_fanout -from [get_pins u_clock_reset.u_apb_clock_mux.u_cell/Y] -flat -only_cells]",
+        "set_false_path -hold -to $fault_tree",
+        ""]
+
+    def edit(text):
+        if "set_case_analysis 1 [get_ports test_mode]" not in text:
+            return text
+        return text + "\n".join(lines)
+    constraints_copy(target, edit)
+
+
+def tied_clock(base, target):
+    """The first flop of the top netlist with its clock pin tied low."""
+    inputs_copy(base, target)
+    path = os.path.join(target, "tmu_top", "final.v")
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^\s*(?:DFF|SDF)\w*\s+\S+\s*\([^;]*?\.CLK\s*\(([^()]*)\)", text, re.M)
+    if not match:
+        raise SystemExit("no flop with a CLK pin in the top netlist")
+    replace(path, text[:match.start(1)] + "1'b0" + text[match.end(1):])
+
+
 def bank_instance(text, index):
     match = re.search(r"^\s*tmu_bank \\g_bank\[%d\]\.u_bank\s+\((.*?)\);\n" % index, text, re.M | re.S)
     if not match:
@@ -130,7 +157,7 @@ def remove(base, target, block, name):
 if __name__ == "__main__":
     action, *arguments = sys.argv[1:]
     {"inputs": inputs_copy, "cut_period": cut_period, "hold_margin": hold_margin, "hide_hif_hold": hide_hif_hold,
-     "drop_bank": drop_bank,
+     "hide_apb_tree_hold": hide_apb_tree_hold, "tied_clock": tied_clock, "drop_bank": drop_bank,
      "black_box": black_box,
      "slow_bank_clock": slow_bank_clock, "truncate": truncate, "one_net_spef": one_net_spef,
      "remove": remove}[action](*arguments)

@@ -33,6 +33,11 @@ one_corner() {
   env CHECK_CORNERS=SS CHECK_MODES=func "$@"
 }
 
+# the shift-mode cases, at SS
+one_shift() {
+  env CHECK_CORNERS=SS CHECK_MODES=shift "$@"
+}
+
 # database faults
 $fault inputs $base $work/hold_area
 rm $work/hold_area/tmu_bank/final.odb
@@ -80,6 +85,16 @@ $fault inputs $base $work/hide_hif_hold
 $fault hide_hif_hold $work/hide_hif_hold_constraints
 run hold_table_hidden_clock hold_table "miss: SS_func: no hold endpoint captured by hif_clk" \
   one_corner CHECK_INPUTS=$work/hide_hif_hold CHECK_CONSTRAINTS=$work/hide_hif_hold_constraints scripts/hold_table
+
+# hold table in shift mode: every hold check behind the apb test clock mux cut, then a top flop with its
+# clock tied low, which no test clock tree reaches
+$fault inputs $base $work/hide_apb_tree
+$fault hide_apb_tree_hold $work/hide_apb_tree_constraints
+run hold_table_hidden_tree hold_table "miss: SS_shift: no hold endpoint captured by scan_clk/apb" \
+  one_shift CHECK_INPUTS=$work/hide_apb_tree CHECK_CONSTRAINTS=$work/hide_apb_tree_constraints scripts/hold_table
+$fault tied_clock $base $work/tied_clock
+run hold_table_tied_clock hold_table "FAIL hold_table: .*on no test clock tree" \
+  one_shift CHECK_INPUTS=$work/tied_clock scripts/hold_table
 
 # clock targets: the cell that drives the first bank's clock pin eight times slower
 $fault inputs $base $work/slow_clock
