@@ -249,3 +249,86 @@ proc by_bit_index {instances} {
   }
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 }
+
+# macro inputs held constant take tie cells of their own beside the macro, one for each group of up
+# to max_pins neighbouring pins, so that no constant net crosses the block: synthesis leaves one tie
+# cell a value for the whole design, and at the top that one cell drove the write masks of six
+# register files (184 and 128 pins), with an edge of 2,758.7 ps at SS on the high DMA FIFO's
+proc tie_macro_inputs {max_pins} {
+  set block [ord::get_db_block]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    }
+  }
+  set created 0
+  foreach tie $ties {
+    set master [$tie getMaster]
+    set output ""
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set net [$output getNet]
+    set by_macro [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend by_macro [[$iterm getInst] getName] $iterm
+      }
+    }
+    dict for {macro_name pins} $by_macro {
+      set box [[$block findInst $macro_name] getBBox]
+      set ranked [lsort -integer -index 0 [lmap iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        list $y $x $iterm
+      }]]
+      for {set first 0} {$first < [llength $ranked]} {incr first $max_pins} {
+        set group [lrange $ranked $first [expr {$first + $max_pins - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+          set sum_y [expr {$sum_y + [lindex $item 0]}]
+          set sum_x [expr {$sum_x + [lindex $item 1]}]
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        # beside the edge that holds the pins, outside the keep-out
+        set outside [microns 1.5]
+        if {abs($x - [$box xMin]) <= abs($x - [$box xMax])} {
+          set x [expr {[$box xMin] - $outside - [$master getWidth]}]
+        } else {
+          set x [expr {[$box xMax] + $outside}]
+        }
+        set value [string tolower [[$output getMTerm] getName]]
+        set name [string map {. _ \[ _ \] _ \\ {}} $macro_name]_tie_${value}_[expr {$first / $max_pins}]
+        set cell [odb::dbInst_create $block $master $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        [$cell findITerm [[$output getMTerm] getName]] connect $tie_net
+        foreach item $group {
+          set iterm [lindex $item 2]
+          $iterm disconnect
+          $iterm connect $tie_net
+        }
+        $cell setLocation [expr {int($x)}] [expr {int($y)}]
+        $cell setPlacementStatus PLACED
+        incr created
+      }
+    }
+    set left 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr left
+      }
+    }
+    if {$left == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "tie cells beside macro inputs: $created"
+}

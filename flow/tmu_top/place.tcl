@@ -35,6 +35,7 @@ global_placement -skip_io -density 0.60
 source flow/tmu_top/pins.tcl
 
 global_placement -timing_driven -routability_driven -density 0.60
+tie_macro_inputs 8
 estimate_parasitics -placement
 foreach flop [concat $stage_west $stage_east] {
   $flop setPlacementStatus PLACED
