@@ -225,6 +225,20 @@ if {[info exists eco_clock_leaf_slew]} {
 }
 puts "eco: clock leaves split $clock_splits"
 
+# a level may bring each of its trees back to the bank registers' mean on the extracted parasitics
+# and the bank's final views (its eco settings): the tree stage pads the trees on placement
+# estimates and the bank's views from its global route, and on the release build the final hif_clk
+# mean came out 39.5 ps after core_clk's at SS, where the trial had it 19.4 ps before
+if {[info exists eco_relevel_clocks]} {
+  set target [bank_register_mean $bank_views/tmu_bank_SS_clock.rpt core_clk SS]
+  foreach clock $eco_relevel_clocks {
+    foreach name [relevel_clock_pads $clock $target SS $eco_pad_cell 30.0 3.0] {
+      dict unset before $name
+      puts "eco: $clock pad stage $name added or taken off"
+    }
+  }
+}
+
 # a scan input port that stitching joined straight to a flop gets a buffer of its own
 set port_buffers 0
 foreach bterm [$block getBTerms] {

@@ -98,7 +98,9 @@ proc clock_pin_arrival {pin clock corner} {
 }
 
 # a macro on a leaf ahead of the flops' mean arrival gets delay buffers at its clock pin; one behind
-# it stays, because moving it up the tree only lengthened its wire in a trial at the top
+# it stays, because moving it up the tree only lengthened its wire in a trial at the top; the delay
+# buffer is SLVT like the tree, since a BUFx4 in LVT took a list RAM from 20 ps ahead of the mean
+# to 26 ps behind it in one step
 proc balance_macro_clocks {held clock corner} {
   set target [mean_clock_arrival $clock $corner]
   foreach pair $held {
@@ -119,7 +121,7 @@ proc balance_macro_clocks {held clock corner} {
       }
       set location [lrange [$iterm getAvgXY] 1 2]
       set buffer_name [string map {/ _ . _ \[ _ \] _ \\ {}} $name]_delay_$step
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $pin \
         -location [lmap value $location {ord::dbu_to_microns $value}] \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
       estimate_parasitics -placement
@@ -217,3 +219,173 @@ proc copy_spread_gates {limit} {
   }
   return $copied
 }
+
+# groups of {x y iterm} split in two along the longer side at the median until each has at most
+# max_sinks members within max_span um (width plus height)
+proc split_sink_groups {items max_sinks max_span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max_sinks && $width + $height <= $max_span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ranked [lsort -real -index $axis $items]
+  set half [expr {[llength $ranked] / 2}]
+  return [concat [split_sink_groups [lrange $ranked 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [split_sink_groups [lrange $ranked $half end] $max_sinks $max_span]]
+}
+
+# every clock gate whose flops number more than max_sinks or spread over more than max_span um is
+# copied until each copy drives at most max_sinks flops close together, each copy at the middle of
+# its own flops, so that no gated net needs a tree of its own and every gated flop lies one gate
+# below the tree's leaves, as in the bank; the copies are named <gate>_split_<n>; a gate that
+# drives anything but flops is left as it is and its net is returned, to be given a tree
+proc split_clock_gates {max_sinks max_span} {
+  set block [ord::get_db_block]
+  set copies 0
+  set gates 0
+  set unsplit {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set items {}
+    set flops_only 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set flops_only 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    }
+    if {!$flops_only} {
+      lappend unsplit $output
+      continue
+    }
+    if {[llength $items] == 0} {
+      continue
+    }
+    set groups [split_sink_groups $items $max_sinks $max_span]
+    set name [$inst getName]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] ${name}_split_$index]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_split_${index}_gclk]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach item $group {
+          set iterm [lindex $item 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+      }
+      $gate setLocation [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    if {[llength $groups] > 1} {
+      incr gates
+    }
+  }
+  puts "clock gates split: $gates gates, $copies copies"
+  return $unsplit
+}
+
+# the bank registers' mean arrival at a corner: each bank clock pin's arrival plus the bank's own
+# mean from its views' clock report
+proc bank_register_mean {report clock corner} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp {mean ([0-9.]+)} $text -> inside]} {
+    error "no mean insertion in $report"
+  }
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tmu_bank"} {
+      lappend arrivals [clock_pin_arrival [get_pins [$inst getName]/$clock] $clock $corner]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no bank clock pin reached by $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+}
+
+# a top tree's pad stages are added or taken off at its root until its registers' mean lies within
+# half a stage of the target; a pad taken off hands its loads back to the stage before it, whose
+# wire is then routed again
+proc relevel_clock_pads {clock target corner cell spacing y_offset} {
+  set block [ord::get_db_block]
+  set changed {}
+  for {set round 0} {$round < 4} {incr round} {
+    set pads {}
+    while {[set pad [$block findInst ${clock}_clock_pad_[llength $pads]]] ne "NULL"} {
+      lappend pads $pad
+    }
+    set mean [mean_clock_arrival ${clock}_clk $corner]
+    puts [format "%s_clk register mean %.1f ps with %d pad stages, target %.1f ps at %s" $clock $mean \
+      [llength $pads] $target $corner]
+    if {$mean < $target - 12.0} {
+      set mux [[ord::get_db_block] findInst u_clock_reset.u_${clock}_clock_mux.u_cell]
+      set box [$mux getBBox]
+      set mux_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set mux_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set last [expr {[llength $pads] ? [lindex $pads end] : [$block findInst ${clock}_clock_root]}]
+      set loads {}
+      foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "bank_clock_trunk"} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      set name ${clock}_clock_pad_[llength $pads]
+      set x [expr {$mux_x + (([llength $pads] + 1) % 2) * $spacing}]
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x [expr {$mux_y - $y_offset}]] \
+        -buffer_name $name -net_name ${name}_net
+      lappend changed $name
+    } elseif {$mean > $target + 12.0 && [llength $pads]} {
+      set pad [lindex $pads end]
+      set name [$pad getName]
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      lappend changed $name
+    } else {
+      break
+    }
+  }
+  return $changed
+}
+

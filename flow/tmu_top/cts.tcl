@@ -20,11 +20,35 @@ set gate_cell ICGx4_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_mux_buffer BUFx6f_ASAP7_75t_SL
-set clock_branch_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_branch_cells {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_pad_cell BUFx12f_ASAP7_75t_SL
 set clock_pad_spacing 30.0
+# an SRAM clock pin (about 25 fF) takes a lead buffer of the tree's own kind: the BUFx4 in LVT of
+# the earlier builds clocked the header FIFO RAM 50 to 80 ps after the registers' mean
+set clock_lead_cell BUFx12f_ASAP7_75t_SL
+set clock_delay_cell BUFx4_ASAP7_75t_SL
 foreach clock {core hif pkt apb} {
   replace_cell u_clock_reset.u_${clock}_clock_mux.u_cell $clock_mux_cell
+}
+
+# the scan clock port drives its four muxes straight, as each functional clock port drives its own
+# mux; the port buffer that placement gave it, an LVT BUFx2, put 27 ps on every shift-mode clock path
+set scan_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+foreach iterm [$scan_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $scan_net
+    }
+  }
+  puts "scan_clk port buffer [$inst getName] taken out"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -35,12 +59,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock gates resized to $gate_cell: $gates"
 
+# each gate is copied until every copy drives at most eight flops within 40 um, as the bank's entry
+# gates do, and the tree is built on the four root nets only; built on every clock net, the tree
+# builder gave each gated net a tree of its own and balanced the deepest of them with five BUFx24
+# delay buffers (about 125 ps) ahead of the ungated registers
+set unsplit [split_clock_gates 8 40.0]
+detailed_placement
+
 # ram clock pins hang on the register tree, so the ram and its flops see one insertion, and the
 # bank clock pins take a trunk of their own
 set held [detach_macro_clocks $macros]
 set banks [detach_bank_clocks]
+set root_nets [lmap clock {core hif pkt apb} {[clock_mux_net $clock] getName}]
+foreach net $unsplit {
+  lappend root_nets [$net getName]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -clk_nets $root_nets \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 40 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 60
 attach_macro_clocks $held
 
 set strip_bottom 0
@@ -81,7 +118,7 @@ proc lead_macro_clocks {held clock corner} {
     set leaf [$iterm getNet]
     set location [lmap value [lrange [$iterm getAvgXY] 1 2] {ord::dbu_to_microns $value}]
     set buffer_name [string map {/ _ . _ \[ _ \] _ \\ {}} $name]_lead
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+    insert_buffer -buffer_cell $::clock_lead_cell -load_pins $pin -location $location \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
     set buffer_input [[clock_net_driver [$iterm getNet]] findITerm A]
     estimate_parasitics -placement
@@ -111,7 +148,7 @@ proc lead_macro_clocks {held clock corner} {
     }
     for {set step 0} {$step < 8 && $arrival < $target - 70.0} {incr step} {
       set delay_name ${buffer_name}_delay_$step
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+      insert_buffer -buffer_cell $::clock_delay_cell -load_pins $pin -location $location \
         -buffer_name $delay_name -net_name ${delay_name}_net
       estimate_parasitics -placement
       set arrival [clock_pin_arrival $pin $clock $corner]
@@ -124,6 +161,12 @@ proc lead_macro_clocks {held clock corner} {
 foreach clock {core_clk hif_clk pkt_clk} {
   lead_macro_clocks $held $clock SS
 }
+
+# late leaves and gates move up the tree until every group of registers lies within 15 ps after
+# its tree's mean
+foreach clock {core_clk hif_clk pkt_clk apb_clk} {
+  puts "$clock: [lead_late_branches $clock SS 15.0] leaves and gates moved up"
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup
@@ -132,7 +175,7 @@ report_clock_skew -hold
 # the bank pins within a few ps of each other, then every other tree built up to the bank
 # registers' mean: the top's core registers, hif_clk, which shares edges with core_clk, and pkt_clk
 # and apb_clk, which scan_clk drives with the rest in shift mode
-set bank_arrivals [level_bank_branches $branches $clock_branch_cells SS 5.0]
+set bank_arrivals [level_bank_branches $branches $clock_branch_cells SS 10.0]
 set bank_mean [mean_bank_insertion $bank_views/tmu_bank_SS_clock.rpt]
 set target [expr {[tcl::mathop::+ {*}$bank_arrivals] / [llength $bank_arrivals] + $bank_mean}]
 puts [format "bank registers' mean at %.1f ps at SS: pins %.1f ps, inside the bank %.1f ps" $target \

@@ -32,3 +32,12 @@ set eco_port_hold_clocks {core_clk scan_clk}
 # round's route stopped after its eighth pass at 6 violations, still falling (9, 8, 6 in its last
 # three passes), beside the ingest buffer's register file
 set eco_route_passes 16
+
+# each tree's pad stages are added or taken off until its register mean lies within 12 ps of the
+# bank registers' mean on the extracted parasitics and the bank's final views (flow/eco.tcl)
+set eco_relevel_clocks {core hif pkt apb}
+set eco_pad_cell BUFx12f_ASAP7_75t_SL
+
+# a gated flop over this slew at SS gets a copy of its gate beside it (flow/eco.tcl), which keeps
+# the flop one gate below the tree, where a leaf split puts a buffer ahead of it
+set eco_gate_slew 57.0
