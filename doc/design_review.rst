@@ -5,9 +5,10 @@ The plan of Akutan-TMU was checked before design work by working concrete
 cases through it: throughput, the bank pipeline, the reorder buffer, resets of
 one domain, field widths, floorplan and pin counts, clock insertion and the
 hold budget. Findings R1 to R14 come from that check, S1 to S5 from a
-second reading of the fixed plan, and V1 to V5 from a reading of the plan's
+second reading of the fixed plan, V1 to V5 from a reading of the plan's
 revision after the first full pass, which moved the clock structure and the
-shift-mode timing. Every fix below is part of the
+shift-mode timing, and W1 to W6 from a reading of the fourth clock structure,
+given the requirements and the specification only. Every fix below is part of the
 specification. Severity H means lost or wrong data, a deadlock or a missed
 target, and M means a degraded figure or a case that needs an unusual
 sequence.
@@ -155,10 +156,10 @@ CI runs at every landing.
      - Flops and clock buffers start in LVT, clock wires are estimated on
        M5, and clock gates count in the insertion budget.
      - Flat skew and insertion script at every corner after the first tree
-     - script written and seen to fail on bad inputs, not run on final
-       files; clock wires are now estimated on M5, and core_clk reaches
-       about 600 ps at SS at the top registers after the tree (run record
-       *Clock trees*), over the limit
+     - miss listed: on release 1.0's final files core_clk reaches
+       430.8 ps at SS (``scripts/clock_targets``, run
+       ``release_1_0_build``); the fourth structure reaches 393.7 ps on the
+       trial's estimates (run ``clock_trial_2``)
    * - R12
      - M
      - The next-pointer structure alone is about 9,200 cells, so a bank is
@@ -168,8 +169,8 @@ CI runs at every landing.
        to 50,000 cells.
      - First synthesis, cell counts per level and the ``NUM_BANKS``
        decision recorded in ``runs/``
-     - synthesis run, 31,343 cells per bank, ``NUM_BANKS`` set to 3, record
-       in ``runs/`` not yet written
+     - synthesis run, 31,343 cells per bank, ``NUM_BANKS`` set to 3 (run
+       record *First synthesis and the bank count*)
    * - R13
      - M
      - 526 flop-driven SRAM inputs against 50 ps macro hold, the
@@ -180,10 +181,8 @@ CI runs at every landing.
        top's SRAMs early is the option if the top alone grows.
      - Hold table script (corner, mode, domain pair, hold-buffer area per
        level and in total)
-     - script written and seen to fail on bad inputs, not run on final
-       files; counted by name, hold buffers are 2.9% of the routed bank's
-       cell area, 10.4% of the top's after its tree (over the limit at the
-       top) and 5.0% over both levels
+     - passes on release 1.0's final files: 8.63% over both levels, bank
+       9.78% and top 5.44% (run ``release_1_0_build``)
    * - R14
      - M
      - One register per bank and four cycles per request give 0.613 to 0.702
@@ -269,7 +268,9 @@ CI runs at every landing.
      - Specification *Clock structure*; run record *Closure pass*, sections
        Bank tree trial, Top tree and Tree figures (``scripts/clock_targets``
        at SS, TT and FF on ``make clock-trial``)
-     - miss listed: 446.7 ps at SS on estimates after three structures
+     - miss listed: 430.8 ps at SS on release 1.0's final files after
+       three structures (run ``release_1_0_build``); the fourth structure
+       reaches 393.7 ps on the trial's estimates (run ``clock_trial_2``)
    * - V2
      - H
      - scan_clk entered on the south edge far from every test clock mux, so
@@ -281,10 +282,12 @@ CI runs at every landing.
        ports stay on the south edge.
      - ``scripts/clock_targets`` on scan_clk in shift mode; sign-off's
        shift-mode timing of the top
-     - miss listed: on the final files scan_clk reaches its latest register
-       at 473.4 ps at SS with 120.5 ps of skew (``scripts/clock_targets``);
-       sign-off's shift-mode timing of the final top misses hold on SI pins
-       (-63.8 ps at FF), run ``signoff_top_rebuilt``
+     - miss listed: on release 1.0's final files scan_clk reaches its
+       latest register at 505.6 ps at SS with 178.0 ps of skew
+       (``scripts/clock_targets``, run ``release_1_0_build``), and 428.2 ps
+       with 120.3 ps in the fourth structure's trial (run
+       ``clock_trial_2``); sign-off's shift-mode timing of the release top
+       passes (hold +5.0 ps at FF, run ``signoff_top_release_1_0``)
    * - V3
      - H
      - hif_clk matched to core_clk by delay cells tuned at SS does not track:
@@ -297,8 +300,11 @@ CI runs at every landing.
        wire as core_clk.
      - ``scripts/clock_targets``, core against hif gaps at SS, TT and FF
        (``make clock-trial``)
-     - mean gaps pass at every corner (+19.4, +20.5 and +21.4 ps); the
-       latest-register gap misses (+81.8 ps at SS)
+     - miss listed on release 1.0's final files: mean -39.5 ps at SS
+       (-27.6 and -21.4 ps at TT and FF pass), latest +21.3 ps (run
+       ``release_1_0_build``); the fourth structure's trial passes both at
+       every corner (mean -10.8, -2.7 and +1.6 ps, latest +26.9, +23.8 and
+       +20.9 ps, run ``clock_trial_2``)
    * - V4
      - M
      - The SRAMs are not scan cells and capture their pins on scan_clk in
@@ -314,10 +320,9 @@ CI runs at every landing.
        edge, which fails on a bad input (``make scan-sim-fault``).
      - Sign-off's shift-mode slack of the top; the scan shift simulation and
        its fault run
-     - scan simulation check and fault run pass; sign-off's shift-mode slack
-       of the final top misses hold on SI pins by up to 63.8 ps at FF, the
-       SRAM pins and the D-pin exceptions give no miss (run
-       ``signoff_top_rebuilt``)
+     - scan simulation check and fault run pass; sign-off's shift-mode
+       slack of the release top passes (setup and hold in both modes,
+       worst shift hold +5.0 ps at FF, run ``signoff_top_release_1_0``)
    * - V5
      - M
      - The corrected size did not add up (about 121,400 cells at three
@@ -329,5 +334,78 @@ CI runs at every landing.
        as a deviation in the specification (*Outline at RTL freeze*).
      - Sign-off's size check in every whole run; specification *Size* and
        *Outline at RTL freeze*
-     - size check passes at both levels (27,624 logic cells a bank, 27,890
-       at the top); deviation recorded
+     - size check passes at both levels (27,624 logic cells a bank, 28,107
+       at the top, run ``release_1_0_build``); deviation recorded
+   * - W1
+     - H
+     - The skew shares do not close across the levels. The bank shares fill
+       the 80 ps exactly (10 between pins, 45 inside, 25 of margin), and a
+       top tree held only to a 50 ps spread and a mean within 12 ps of the
+       bank registers' mean can reach below the bank's window: a core tree
+       at 208 to 258 ps beside bank registers at 243 to 265 ps gives 57 ps,
+       82 ps with the margin. In shift mode a pkt tree and an apb tree
+       placed apart inside their own shares give 99 ps on scan_clk.
+     - Every register of every tree is held to the bank registers' window:
+       the top trees are padded to the bank registers' mean, their late
+       leaves and gates are moved up until no group of registers lies more
+       than 15 ps after its tree's mean, and the eco stage pads or unpads
+       each tree again on extracted parasitics and the bank's final views.
+     - ``scripts/clock_targets`` at SS, TT and FF in both modes on
+       ``make clock-trial`` and on the final files
+     - planned
+   * - W2
+     - H
+     - SRAM clock pins clocked 20 to 70 ps ahead of their tree's mean would
+       break the 80 ps skew if counted: a bank SRAM at 175 ps beside the
+       latest bank register at 265 ps gives 90 ps.
+     - None to the structure. Skew and insertion are judged at register
+       clock pins, and the SRAM pins' lead is a designed offset whose paths
+       are timed at every corner in both modes; the SRAM pins are listed
+       with their insertion, which stays inside 350 ps. The specification
+       (*Clocking*) now says so.
+     - ``scripts/clock_targets`` lists every SRAM clock pin; sign-off's
+       setup and hold of the SRAM pins
+     - reason recorded
+   * - W3
+     - H
+     - Nothing bounded the core and hif maximum insertion against each
+       other: a hif tree at 250 to 300 ps beside a core maximum of 265 ps
+       gives 35 ps against 30.
+     - As W1, with hif_clk built of the same cells as core_clk's top tree
+       and its late gates moved up; the core against hif maximum is judged
+       at each corner.
+     - ``scripts/clock_targets``, core against hif at SS, TT and FF
+     - planned
+   * - W4
+     - M
+     - The stage table had no row for the bank's ungated registers; if the
+       tree builder balanced the gates' clock pins against them, gated
+       flops would land 35 to 45 ps after the ungated ones, 57 ps of spread
+       in the bank.
+     - The tree builder takes the entry gates as macro sinks and allows for
+       the gate's own delay; in the tree trial the gated and ungated means
+       came within 9 ps (165.7 and 157.2 ps behind a strong pin driver).
+       The stage table now has the row.
+     - Bank tree trials (run record *Fourth clock structure*), ``scripts/clock_targets``
+     - trial run
+   * - W5
+     - H
+     - The bank's eco copies a gate only for a flop over 62 ps, above the
+       60 ps clock slew limit.
+     - None. The limit is judged at TT, and the bank's gate nets read 10 to
+       12 ps slower at SS, where the eco times them, so 62 ps at SS takes
+       every gate over about 54 ps at TT (release build, g_entry[119]:
+       65.7 ps at TT and 75.4 ps at SS).
+     - Sign-off's clocks check of the bank
+     - reason recorded
+   * - W6
+     - M
+     - If the trunk stood on the core mux net while the top's tree is
+       built, the tree builder would balance the bank pins as ordinary
+       sinks and every top pad would delay the banks too (about 415 ps).
+     - The bank clock pins and the SRAM clock pins are taken off the mux
+       nets before the tree is built; the trunk, the mux buffers and the
+       pads are added after it, and the pads drive the tree's root only.
+     - Tree stage log (bank pins' drivers), ``scripts/clock_targets``
+     - planned
+

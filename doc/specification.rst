@@ -476,12 +476,16 @@ ordinary synchronous path. The doorbell of the reorder buffer, the host
 counter port and the reorder-buffer macros depend on it, so the two trees are
 built and balanced together. Crossings to pkt_clk and apb_clk go through
 Gray-pointer FIFOs or the APB handshake, and each is bounded by
-``set_max_delay -ignore_clock_latency`` of 1.0 ns, the shortest period of the
-clocks that cross, with ``set_false_path -hold``. The block uses no clock
+``set_max_delay -ignore_clock_latency`` of 1.0 ns, the shortest period in
+the block, with ``set_false_path -hold``. The block uses no clock
 groups.
 
-Clock tree targets are measured flat across both levels at every corner by
-the project's own script.
+Clock tree targets are measured flat across both levels at every corner and
+in both modes by the project's own script, at every register clock pin. In
+shift mode scan_clk is one domain made of all four trees. The SRAM clock
+pins are listed with their insertion but are left out of the skew figure,
+because each is clocked ahead of its tree's registers on purpose and every
+path into and out of it is timed.
 
 .. list-table::
    :header-rows: 1
@@ -510,65 +514,175 @@ The insertion limit runs flat from each clock port to every register and
 macro clock pin, through a bank where the path enters one. Every clock port
 stands at the centre of the north edge, each test clock mux is fixed beneath
 its port, and every cell on a clock path is SLVT: the muxes (AO22x2), the
-clock gates (ICGx4) and the tree buffers (BUFx12f, BUFx16f, BUFx24), about
-1,000 cells a bank and a few hundred at the top, well inside the 35% share.
+clock gates (ICGx4) and the tree buffers (BUFx6f, BUFx12f, BUFx16f, BUFx24),
+about 860 cells a bank and about 1,000 at the top, well inside the 35% share.
+
+The 350 ps and the 80 ps are shared out between the levels as below, at SS
+on the tree stage's estimates. The margin is left for the route, the
+extraction and the eco stage, which moved the trees by up to 40 ps in the
+earlier builds. The last column is the clock trial of this structure (run
+record *Fourth clock structure*, run ``clock_trial_2``), flat over both levels
+on estimated parasitics, and shows where the plan is not yet met.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 34 22 22 22
+
+   * - Share
+     - Latest (ps)
+     - Spread (ps)
+     - Trial
+   * - port to the bank clock pins
+     - 110
+     - 10 between the pins
+     - 125 in the tree stage, pins within 1.3
+   * - bank clock pin to the bank's registers (the bank's views)
+     - 200
+     - 45
+     - 230.0 latest, 205.5 mean, 54 spread (global route)
+   * - every register of every tree, flat
+     - 310
+     - 55, inside one window for all four trees
+     - bank 296.9 to 362.7, top core 314.6 to 393.7
+   * - SRAM clock pins
+     - 20 to 70 ahead of their tree's register mean
+     -
+     - 22 to 52 ahead
+   * - margin for route, extraction and eco
+     - 40
+     - 25
+     -
+
+The stages along core_clk are as follows, with their delays at SS in the tree
+stage's own estimate after its repairs. Inside the bank they come from the
+bank's tree trials with a strong driver at the pin (run record *Fourth clock
+structure*, Bank tree trials), to which the global route adds about 20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 38 12 12
 
    * - Stage
-     - Cell and load
-     - Delay at SS (ps)
+     - Cell
+     - Load and wire
+     - Delay (ps)
+     - Arrival (ps)
    * - port
-     - the neighbour's BUFx2 driving the mux beneath the port
-     - 3.8
-   * - mux and root
-     - AO22x2 driving one BUFx6f beside it (1.3 fF), which drives the
-       tree's root buffers and the bank trunk (15.4 fF)
-     - 47.0
+     - the neighbour's BUFx2
+     - the mux beneath the port, 1 um of M5
+     - 3
+     - 3
+   * - test clock mux
+     - AO22x2
+     - the mux buffer beside it
+     - 20
+     - 23
+   * - mux buffer
+     - BUFx6f
+     - the top tree's first pad stage and 50 um down to the bank trunk
+     - 31
+     - 54
    * - bank trunk
-     - one BUFx12f pad and a BUFx24 beside the mux driving 40 to 145 um of
-       wire to three branch buffers (42 fF)
-     - about 95, of which 45.5 is the wire to the west branch
+     - BUFx24 at the strip's lower edge, midway between the outer banks'
+       clock pins
+     - the outer banks' clock pins, 86 um each way on the clock layers
+       (M4 to M7), and the middle bank's branch buffer
+     - 56
+     - 110 at the outer pins
    * - bank branch
-     - BUFx16f just above the bank's clock pin, 2 um of wire, entered with a
-       138 ps edge
-     - 49.0, pin at 189.3
-   * - inside the bank
-     - BUFx24 root, three BUFx16f levels, ICGx4 entry gate driving its
-       eight flops
-     - 173.4 mean, 223.4 latest (final views)
+     - the one of BUFx6f to BUFx24 that levels the middle pin with the outer
+       ones (BUFx10)
+     - the middle bank's clock pin, 2 um
+     - 15
+     - 110
+   * - bank pin buffer
+     - BUFx24 beside the pin, inside the bank
+     - 50 um on M4 and M5 to the bank tree's two roots
+     - 20
+     - 130
+   * - bank tree
+     - BUFx24 roots and two levels of BUFx16f or BUFx24, a buffer every
+       60 um at most
+     - entry gates in clusters of up to 16 within 40 um, flops in clusters
+       of up to 24 within 40 um
+     - 105 to 130
+     - 152 to 167 at the entry gates
+   * - entry gate
+     - ICGx4 (the wrapper's ICGx1, resized before the tree)
+     - the entry's eight flops, copied beside any group of them spread over
+       40 um
+     - 25 to 40
+     - 187 mean, 206 latest from the pin
+   * - bank ungated flops
+     - on the tree's register leaves, which the tree builder sets one gate's
+       delay later than the gates' leaves
+     - clusters of up to 24 flops within 40 um
+     -
+     - 179 mean from the pin
+   * - top pads
+     - BUFx12f, each placed a stage further from the mux toward the tree's
+       root
+     - the next pad or the tree's root buffer
+     - 13 to 20 each
+     - as many as bring the tree's mean to the bank registers' mean
+   * - top tree
+     - BUFx24 roots and BUFx16f or BUFx24 levels, a buffer every 40 um at
+       most
+     - clock gates in clusters of up to 16 within 40 um, flops in
+       clusters of up to 24 within 40 um
+     - 120 to 190
+     -
+   * - top clock gate
+     - ICGx4, copied until each copy drives at most eight flops within
+       40 um
+     - up to eight flops
+     - 25 to 35
+     - the bank registers' mean, within 12
+   * - SRAM clock pin
+     - BUFx12f lead buffer on the tree, moved up or given delay stages
+     - the macro's clock pin (about 25 fF)
+     - 20 to 30
+     - 20 to 70 ahead of the tree's register mean
 
-These figures are from the tree stage with placement parasitics (run record
-*Closure pass*). The latest bank register lands near 413 ps at SS, over the
-350 ps limit, and the bank's registers set the target for every other tree. The
-top's trees are built by the tree builder on their own sinks, with the bank
-clock pins and the SRAM clock pins taken off, and each is then padded at its
-root with BUFx12f stages, each driving about 30 um of wire, until its
-registers' mean reaches the bank registers' mean. core_clk's top registers,
-hif_clk, pkt_clk and apb_clk are built up to the same mean: hif_clk shares
-edges with core_clk, and in shift mode scan_clk drives all four trees
-through the muxes as one clock. The pad stages are the trees' own cells and
-wire, so they scale across corners as the trees do, where delay cells tuned
-at SS did not (about 65 ps of core_clk's path is wire, which does not speed
-up at FF). A branch that reaches its bank pin more than 5 ps before the
-latest one takes the next weaker cell. Each SRAM clock pin takes a buffer of
-its own and is hung 20 to 70 ps ahead of its tree's register mean. Run record
-*Closure pass* gives the trials and the measured figures at each corner.
+hif_clk, pkt_clk and apb_clk have the same port, mux, mux buffer, pads,
+tree and gates as core_clk's top tree, without the trunk. scan_clk enters
+the four muxes straight from its port in shift mode and drives the four
+trees, so the shift-mode paths are the functional ones with the port of
+scan_clk in front.
 
-The bank's tree is built on its root net only, so each entry clock gate drives
-its eight flops directly. A tree below the gates as well had put three buffers
-under each of the 512 gates (run record *Bank clock tree and routing*). An
-ICGx1 gate left 160 ps of clock slew at its flops against the 60 ps limit, so
-the gates take ICGx4 before the tree is built. A gate whose eight flops spread
-over more than 70 um gets a copy beside the farther group in the tree stage,
-and the eco stage copies any gate that still has a flop over 62 ps at SS (on
-the release build's bank, eight gates spread over 52 to 69 um left 65.7 ps at
-TT on 32 flops; run record *Release pass*). The bank's hold repairs keep a
-15 ps margin, since flat timing and extraction read hold a few ps worse than
-placement, and an eco stage on the routed bank repairs slew and hold on
-extracted parasitics and gives each scan input a port buffer.
+The bank's tree is built on its clock pin's net only, so each entry clock
+gate drives its flops directly. A tree below the gates as well had put three
+buffers under each of the 512 gates (run record *Bank clock tree and
+routing*). An ICGx1 gate left 160 ps of clock slew at its flops against the
+60 ps limit, so the gates take ICGx4 before the tree is built. A BUFx24 then
+goes in beside the pin and drives the wire to the tree's roots, because the
+pin read 20.6 fF without it and the trunk could not drive three such pins
+over 86 um. The bank's hold repairs keep a 15 ps margin, since flat timing
+and extraction read hold a few ps worse than placement. An eco stage on the
+routed bank repairs slew and hold on extracted parasitics, gives each scan
+input a port buffer and copies any gate that still has a flop over 62 ps at
+SS. The clock slew limit is judged at TT, and the gate nets read 10 to 12 ps
+slower at SS, so 62 ps there stands for about 54 ps at TT.
+
+The top's clock gates are copied to the leaves before its tree is built, and
+the tree is built on the four mux nets only. Built on every clock net, the
+tree builder had given each gated net a tree of its own and balanced the
+deepest of them with five BUFx24 delay buffers ahead of the ungated
+registers. The tree builder takes the gates as macro sinks and allows for a
+gate's own delay, so gated and ungated registers land together. The bank
+clock pins and the SRAM clock pins are taken off the mux nets before the tree
+is built, so the builder never balances the trunk. The trunk, the mux
+buffers, the SRAM lead buffers and the pads are added after the tree, and a
+leaf buffer or gate whose registers arrive more than 15 ps after its tree's
+mean is moved up to the net above its driver, or further where that helps.
+hif_clk shares edges with core_clk, and in shift mode scan_clk drives all
+four trees as one clock, so every top tree is padded up to the bank
+registers' mean and no higher. The pads are the trees' own cells, so they
+scale across corners as the trees do, where delay cells tuned at SS did not.
+The eco stage pads or unpads each top tree again on the extracted parasitics
+and the bank's final views, copies a gate that has a flop over 57 ps at SS,
+and leaves a clock leaf split only where no gate serves. Run record *Fourth
+clock structure* gives the trials and the measured figures at each corner.
 
 Power
 -----
@@ -585,9 +699,9 @@ Register groups that change rarely are clock-gated through
 next-pointer entries, the request-queue entries, the collect buffers, the
 pending-table entries of the counters and the statistics. Hold buffers may take at most 10% of the standard-cell area of
 the whole block, both levels together, and the figure is also reported for
-each level. If the top alone grows past its share, the top's SRAM clocks can
-be taken slightly early, because their inputs have over 700 ps of setup slack
-at SS.
+each level. The SRAM clocks are taken ahead of their registers (*Clock
+structure*) to hold that share, because the SRAM inputs have over 700 ps of
+setup slack at SS.
 
 Test
 ----

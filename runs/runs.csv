@@ -147,3 +147,6 @@ signoff_top_release_1_0,tmu_top,69f4fec,sign-off with --release on the top of re
 mutants_bank_tests,tmu_bank,cd13d1a,design bench and mutants on the bank with the bank tests in reset_core (29 of 30 and 18 of 20 caught; survivors 7 103 111),,,,,,,mutants.rst
 mutants_top_tests,tmu_top,69434b6,design bench coverage and mutants on the top with the same bench (30 of 30 and 20 of 20 caught),,,,,,,mutants.rst
 reset_short_sweep,tmu_top,cd13d1a,one-cycle core reset probe of the main bench (180 runs; fails only with a one-cycle reset on the later hif phase while the reorder buffer holds a posting),,,,,,,mutants.rst
+bank_tree_trials,tmu_bank,fd6a03a,tree stage variants on the placed bank with a BUFx24 at the clock pin (latest register 195.6 ps at SS with the release 1.0 settings and 184.4 ps with gate clusters of 16 and flop clusters of 24 within 40 um and gates copied beyond 40 um),,,,,,,clock_structure.rst
+clock_trial_1,tmu_top,fd6a03a,make clock-trial on the first form of the fourth structure (flow changes later committed in b5d1596) (a branch buffer at every bank pin): 9 misses; bank pins 148 ps at SS with the bank pin at 20.6 fF and one trunk pad,,,,,,,clock_structure.rst
+clock_trial_2,tmu_top,b5d1596,clock trial of the fourth structure as committed: 14 misses on estimates; latest at SS core_clk 393.7 hif_clk 366.8 pkt_clk 392.6 apb_clk 418.3 scan_clk 428.2 ps; core against hif within 27 ps at every corner,,,,,,,clock_structure.rst

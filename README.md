@@ -25,11 +25,27 @@ over, at the reorder-buffer register file and the west column),
 
 ## Status
 
-**Release 1.0 (tag `v1.0`, commit 69f4fec) is not signed off.** Sign-off passes
-at both levels, with `--release` too, but the specification's clock targets are
-missed (own check `scripts/clock_targets`, 20 misses) and a one-cycle core reset
-on one hif phase lets a queued posting reach its bank (own bench run
-`reset_short`, a fault in the RTL found after the release build).
+**Release 1.0 (tag `v1.0`, commit 69f4fec) is not signed off and stays the
+release.** Sign-off passes at both levels, with `--release` too, but the
+specification's clock targets are missed (own check `scripts/clock_targets`, 20
+misses) and a one-cycle core reset on one hif phase lets a queued posting reach its
+bank (own bench run `reset_short`, a fault in the RTL found after the release build).
+
+A fourth clock structure is in the flow on `main` (specification *Clock structure*,
+run record *Fourth clock structure*). Its clock trial (run `clock_trial_2`, flow of
+commit b5d1596, netlists with estimated parasitics) misses 14 times against 20 on
+release 1.0's final files, and it has not yet been built to final files at both
+levels and signed off, so there is no release 1.1. The trial's figures against
+release 1.0's, latest register and skew at SS:
+
+| Clock | Release 1.0 final files | Fourth structure, trial estimates |
+|---|---|---|
+| core_clk | 430.8 ps, 130.1 ps | 393.7 ps, 96.8 ps |
+| hif_clk | 409.5 ps, 49.1 ps | 366.8 ps, 42.1 ps |
+| pkt_clk | 478.7 ps, 80.1 ps | 392.6 ps, 91.7 ps |
+| apb_clk | 442.1 ps, 83.9 ps | 418.3 ps, 91.1 ps |
+| scan_clk (shift) | 505.6 ps, 178.0 ps | 428.2 ps, 120.3 ps |
+| core_clk against hif_clk, mean and latest | -39.5 ps, +21.3 ps | -10.8 ps, +26.9 ps |
 
 ## Release 1.0
 
@@ -148,12 +164,15 @@ What is closed:
 
 What is open is listed in `signoff/pending` with figures and reasons:
 
-* The clock targets (own check `scripts/clock_targets`, 20 misses): at SS insertion
-  up to 505.6 ps on scan_clk and 478.7 ps on pkt_clk against 350, skew up to
-  178.0 ps against 80, core_clk against hif_clk -39.5 ps in mean against 30. Three
-  clock structures were tried (run records *Closure pass* and *Release pass*); the
-  miss stays with its cause: about 155 ps from the port to a bank's clock pin, the
-  bank's own tree, and the latency-balancing buffers at the top.
+* The clock targets (own check `scripts/clock_targets`, 20 misses on release 1.0):
+  at SS insertion up to 505.6 ps on scan_clk and 478.7 ps on pkt_clk against 350,
+  skew up to 178.0 ps against 80, core_clk against hif_clk -39.5 ps in mean against
+  30. Three clock structures were tried (run records *Closure pass* and *Release
+  pass*). The fourth, now in the flow, misses 14 times in its trial (table above):
+  the bank clock pins at 125 ps at SS, the bank's own tree at 205.5 ps mean and
+  230.0 ps latest on its global route, about 60 ps a stage in the top's register
+  trees across the strip, and repair buffers on the branch to the west pass-through
+  column and on apb_clk's gated branch (run record *Fourth clock structure*).
 * The top-level bench does not reach the 16-bit sequence wrap (the ingest unit bench
   covers it).
 * A one-cycle core reset on the later hif phase lets a queued posting reach its bank
@@ -164,11 +183,13 @@ What is open is listed in `signoff/pending` with figures and reasons:
   *Mutants* (7 and 111 change no port, by the reasoning there; no test for 103 is
   written).
 
-Weaknesses noticed and left: the header FIFO RAM's write clock, whose weak lead
-buffer clocks it 50 to 80 ps late, so that its write-data inputs take about four hold
-buffers each in shift mode; the 64 write-mask inputs of the high DMA FIFO register
-file, a constant net from one driver, read 2,758.7 ps of slew at SS, which no check
-judges since the SRAM models' pins carry no slew limit; eco_wire placed its one
+Weaknesses noticed and left in release 1.0, both mended in the flow on `main` but
+not yet in a release: the header FIFO RAM's write clock, whose weak lead buffer
+clocks it 50 to 80 ps late, so that its write-data inputs take about four hold
+buffers each in shift mode (now a BUFx12f lead buffer in SLVT); and the 64 write-mask
+inputs of the high DMA FIFO register file, a constant net from one driver, which
+read 2,758.7 ps of slew at SS, judged by no check since the SRAM models' pins carry
+no slew limit (now a tie cell beside the macro for every eight pins). Left: eco_wire placed its one
 repeater 25.7 um from the halfway point, where legalization found room; no capture
 mode is timed; and the design is about 2.4 times the
 customer's cell estimate at synthesis (155,905 cells on the final files at three
@@ -197,6 +218,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make reset-short` | the main bench's `reset_short` run (a one-cycle core reset on each hif phase) at seeds 1 to 3; it fails on the present RTL (`signoff/pending`, `core_reset_one_cycle`) |
 | `make -k check-own` | the own post-route checks on the final files (`-k` runs the rest when one fails, as `make signoff` does), and `make check-own-fault` their fault run |
 | `make doc-hold-table RUN=<run>` | the hold table of the final files written to `doc/hold_table.txt` as a generated file that names its commit and run |
+| `make clock-trial` | the bank through its global route and the top through its tree stage, then `scripts/clock_targets` on their netlists with estimated parasitics at SS, TT and FF in both modes |
 | `make images-congestion` | the top's congestion map, its global route's congestion report drawn over the die (`build/tmu_top/congestion.png`) |
 | `make place` | both levels through placement (`build/tmu_bank`, `build/tmu_top`) |
 | `make model` | both Murphi models and the throughput model, outside CI |
