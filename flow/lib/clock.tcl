@@ -340,20 +340,41 @@ proc bank_register_mean {report clock corner} {
 proc relevel_clock_pads {clock target corner cell spacing y_offset} {
   set block [ord::get_db_block]
   set changed {}
+  set mux [$block findInst u_clock_reset.u_${clock}_clock_mux.u_cell]
   for {set round 0} {$round < 4} {incr round} {
+    # the chain from the mux's own buffer, pad by pad; insert_buffer numbers the names it is given
+    set root ""
+    foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match ${clock}_clock_root* [[$iterm getInst] getName]]} {
+        set root [$iterm getInst]
+      }
+    }
+    if {$root eq ""} {
+      error "no root buffer on the $clock mux"
+    }
     set pads {}
-    while {[set pad [$block findInst ${clock}_clock_pad_[llength $pads]]] ne "NULL"} {
-      lappend pads $pad
+    set stage $root
+    while {1} {
+      set next ""
+      foreach iterm [[[$stage findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match ${clock}_clock_pad_* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend pads $next
+      set stage $next
     }
     set mean [mean_clock_arrival ${clock}_clk $corner]
     puts [format "%s_clk register mean %.1f ps with %d pad stages, target %.1f ps at %s" $clock $mean \
       [llength $pads] $target $corner]
     if {$mean < $target - 12.0} {
-      set mux [[ord::get_db_block] findInst u_clock_reset.u_${clock}_clock_mux.u_cell]
       set box [$mux getBBox]
       set mux_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set mux_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set last [expr {[llength $pads] ? [lindex $pads end] : [$block findInst ${clock}_clock_root]}]
+      set last [expr {[llength $pads] ? [lindex $pads end] : $root}]
       set loads {}
       foreach iterm [[[$last findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "bank_clock_trunk"} {
