@@ -341,7 +341,7 @@ proc relevel_clock_pads {clock target corner cell spacing y_offset} {
   set block [ord::get_db_block]
   set changed {}
   set mux [$block findInst u_clock_reset.u_${clock}_clock_mux.u_cell]
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     # the chain from the mux's own buffer, pad by pad; insert_buffer numbers the names it is given
     set root ""
     foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
