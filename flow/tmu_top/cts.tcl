@@ -74,12 +74,13 @@ set root_nets [lmap clock {core hif pkt apb} {[clock_mux_net $clock] getName}]
 foreach net $unsplit {
   lappend root_nets [$net getName]
 }
-# a buffer every 40 um: in trials of the tree stage the top's core registers spread from 308.0 to
-# 385.5 ps at SS at 60 um and from 312.4 to 352.4 ps at 40 um
+# a buffer every 60 um: at 40 um the tree stage's own estimate of the top's core registers was
+# tighter (312.4 to 352.4 ps at SS against 308.0 to 385.5 ps), but the clock trial, flat over both
+# levels, read 16 misses against 14 and pkt_clk up to 401.6 ps against 392.6 ps
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -clk_nets $root_nets \
   -macro_clustering_size 16 -macro_clustering_max_diameter 40 \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 40
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers 60
 attach_macro_clocks $held
 
 set strip_bottom 0
