@@ -119,7 +119,9 @@ $(eval $(call stamp,$(BANK)/global_route.hash,$(BANK)/cts.hash flow/global_route
 $(eval $(call stamp,$(BANK)/routed.hash,$(BANK)/global_route.hash flow/detail_route.tcl))
 $(eval $(call stamp,$(BANK)/eco.hash,$(BANK)/routed.hash flow/extract.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/eco.tcl flow/eco.sh \
   flow/eco_shift.tcl flow/tmu_bank/eco_settings.tcl))
-$(eval $(call stamp,$(BANK)/final.hash,$(BANK)/eco.hash flow/final.tcl flow/gds.sh))
+$(eval $(call stamp,$(BANK)/eco_wire.hash,$(BANK)/eco.hash flow/extract.tcl flow/eco_wire.tcl flow/lib/eco_route.tcl \
+  flow/tmu_bank/eco_settings.tcl))
+$(eval $(call stamp,$(BANK)/final.hash,$(BANK)/eco_wire.hash flow/final.tcl flow/gds.sh))
 $(eval $(call stamp,$(BANK)/views.hash,$(BANK)/final.hash flow/tmu_bank/abstract.tcl))
 $(eval $(call stamp,$(BANK)/clock_views.hash,$(BANK)/global_route.hash flow/tmu_bank/abstract.tcl))
 CLOCK_VIEWS := $(BANK)/clock/tmu_bank.lef $(foreach corner,SS TT FF,$(BANK)/clock/tmu_bank_$(corner).lib) \
@@ -144,8 +146,8 @@ $(BANK)/global_route.odb: $(BANK)/global_route.hash | $(BANK)/cts.odb
 $(BANK)/routed.odb: $(BANK)/routed.hash | $(BANK)/global_route.odb
 	BLOCK=tmu_bank $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BANK)/detail_route.log
 
-$(BANK)/final.odb $(BANK)/final.v $(BANK)/final.spef $(BANK)/final.gds &: $(BANK)/final.hash | $(BANK)/eco.odb
-	BLOCK=tmu_bank FINAL_STAGE=eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/final.log
+$(BANK)/final.odb $(BANK)/final.v $(BANK)/final.spef $(BANK)/final.gds &: $(BANK)/final.hash | $(BANK)/eco_wire.odb
+	BLOCK=tmu_bank FINAL_STAGE=eco_wire $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/final.log
 	flow/gds.sh tmu_bank $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef 2>&1 | tee $(BANK)/gds.log
 
 # eco on the routed bank, repaired on the parasitics extracted from it in a session of their own
@@ -154,6 +156,13 @@ eco-bank: $(BANK)/eco.odb
 $(BANK)/eco.odb: $(BANK)/eco.hash | $(BANK)/routed.odb
 	BLOCK=tmu_bank $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BANK)/extract.log
 	CORNERS="SS FF" OPENROAD="$(OPENROAD)" flow/eco.sh tmu_bank
+
+# repeaters along the long wires that the bank's eco left over their slew limit, as at the top: the
+# bank of clock_structure_route kept 13 pins over 320 ps (0.454 ns at SS) on two nets of placement
+# repeaters
+$(BANK)/eco_wire.odb: $(BANK)/eco_wire.hash | $(BANK)/eco.odb
+	EXTRACT_STAGE=eco BLOCK=tmu_bank $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BANK)/extract_eco.log
+	BLOCK=tmu_bank CORNERS="SS FF" $(OPENROAD) flow/eco_wire.tcl 2>&1 | tee $(BANK)/eco_wire.log
 
 $(BANK)/tmu_bank.lef $(BANK)/tmu_bank_SS.lib $(BANK)/tmu_bank_SS_clock.rpt &: $(BANK)/views.hash | $(BANK)/final.odb
 	CORNER=SS $(OPENROAD) flow/tmu_bank/abstract.tcl 2>&1 | tee $(BANK)/abstract_SS.log

@@ -92,6 +92,12 @@ foreach item $loads {
     puts "eco_wire: $name at $slew ps has no cell driver, left"
     continue
   }
+  # one repeater a net: on the bank's 18-pin net from place3954, a repeater for each slow pin in
+  # turn had strung ten buffers one behind the other
+  if {[lsearch -exact $new [[$driver getInst] getName]] >= 0} {
+    puts "eco_wire: $name at $slew ps is behind the repeater [[$driver getInst] getName] already"
+    continue
+  }
   lassign [$driver getAvgXY] found dx dy
   lassign [$iterm getAvgXY] found lx ly
   set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]

@@ -249,3 +249,70 @@ The trials' figures are estimates before routing. On release 1.0 the final
 files read core_clk's mean 33 ps earlier than its trial had (336.4 against
 369.4 ps), so the structure was not judged on the trial alone; a route of the
 second trial's top follows below.
+
+A third trial with the top's tree buffered every 40 um in place of 60 um
+(``clock_trial_3``) looked tighter in the tree stage's own estimate (the top's
+core registers at 312.4 to 352.4 ps at SS against 308.0 to 385.5 ps), but the
+flat trial missed 16 times against 14: pkt_clk reached 401.6 ps, and the core
+against hif latest came to +31.1 and +32.1 ps at TT and FF. The flow went back
+to 60 um.
+
+Routed build of the second trial
+--------------------------------
+
+To see how far the trial's estimates move once routed, the bank of the
+second trial and its top were taken through the rest of the flow in a
+working build folder (run ``clock_structure_route``: the bank and the top's
+tree at commit b5d1596, the top's eco stage at a9f7972). This is not a build
+from an empty folder and is not a release candidate.
+
+The bank routed through its eco stage, and its final views give 170.6 ps
+earliest, 194.6 ps mean and 221.1 ps latest from the clock pin at SS (139.5,
+159.4 and 186.9 ps at TT, 123.4, 142.3 and 174.2 ps at FF), 11 ps below its
+global-route views' mean. Sign-off of that bank alone (``signoff run
+signoff/tmu_bank.toml``, run ``signoff_bank_structure``) passed 26 checks,
+clocks among them, with setup +8.0 ps and hold +15.0 ps, and failed two::
+
+    fail slew/func/SS: 13 pins over; worst _51008_/B 0.454 ns (at most 0.32), _41887_/A1 0.3463 ns (at most 0.32)
+    fail power_mw: 19.242, recorded as 20.383 (within 0.408)
+
+The slew misses lie on two nets that the bank's eco did not repair: a
+two-pin net from the placement repeater ``wire11814`` (BUFx4f) and an
+18-pin net from ``place3954`` (BUFx5). The top's eco_wire stage, which puts a
+repeater on such nets after the eco, has no bank counterpart yet. The record
+check fails because the power figure differs from the one recorded for
+release 1.0.
+
+The top's first eco round levelled its trees on the extracted parasitics and
+the bank's final views::
+
+    core_clk register mean 358.7 ps with 8 pad stages, target 316.2 ps at SS
+    core_clk register mean 326.5 ps with 6 pad stages, target 316.2 ps at SS
+    hif_clk register mean 320.1 ps with 12 pad stages, target 316.2 ps at SS
+    pkt_clk register mean 371.0 ps with 6 pad stages, target 316.2 ps at SS
+    pkt_clk register mean 330.6 ps with 3 pad stages, target 316.2 ps at SS
+    apb_clk register mean 326.9 ps with 11 pad stages, target 316.2 ps at SS
+
+Routed, the top's core and pkt trees came out 42 and 55 ps after the bank
+registers' mean, which the trial had shown on estimates too; the eco took two
+and three pad stages off them. pkt_clk stopped 14 ps above the target because
+the step allowed only four changes a tree; it now allows eight. A first
+attempt of this eco had found no pads at all, since insert_buffer numbers the
+names it is given; the step now walks the chain from the mux's buffer. The
+same round split two register leaves of core_clk's tree, one with 121.2 ps of
+clock slew at SS on ten sinks.
+
+The bank now has the eco_wire stage too. Tried on the same bank
+(``bank_eco_wire_trial``, a copy of the working build folder), it put one
+BUFx6f on each of the two nets, halfway to the slowest load::
+
+    eco_wire: _51008_/B at 454.0 ps, 86.8 um from its driver wire11814: eco_wire_012049 at (4.7, 46.1)
+    eco_wire: _41887_/A1 at 346.3 ps, 65.9 um from its driver place3954: eco_wire_112050 at (51.4, 19.0)
+    eco_wire: repeaters 2
+
+and ``signoff run signoff/tmu_bank.toml --only electrical,timing`` then passed
+electrical, slack, corners and clocks (setup +8.1 ps, hold +15.0 ps); the rest
+of sign-off was not run on it. Its first attempt had put a repeater for each
+slow pin of the 18-pin net in turn, ten buffers one behind the other; the
+stage now gives a net one repeater. The route of those two nets took 27
+minutes on four threads, since detailed routing passes over the whole bank.

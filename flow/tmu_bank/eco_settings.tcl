@@ -11,3 +11,6 @@ set eco_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 # 12 ps slower at SS (g_entry[119]: 65.7 ps at TT, 75.4 ps at SS), so 62 ps at SS takes every gate
 # over about 54 ps at TT, 35 gates on those files
 set eco_gate_slew 62.0
+
+# the eco_wire stage's repeater (flow/eco_wire.tcl), as at the top
+set eco_driver_buffer BUFx6f_ASAP7_75t_R
