@@ -316,3 +316,49 @@ of sign-off was not run on it. Its first attempt had put a repeater for each
 slow pin of the 18-pin net in turn, ten buffers one behind the other; the
 stage now gives a net one repeater. The route of those two nets took 27
 minutes on four threads, since detailed routing passes over the whole bank.
+
+The top then went through its second eco round, which levelled the trees to
+within 8 ps of the bank registers' mean (315.1 ps), its eco_wire stage and its
+final files. Two final sessions ran at once on this folder, one from the eco
+stage and one from eco_wire, so the final files come from one of the two; they
+differ only by eco_wire's two data repeaters, and two runs of
+``scripts/clock_targets`` on them read the same figures (run
+``clock_structure_route``, 16 misses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 20 28
+
+   * - Corner
+     - core_clk
+     - hif_clk
+     - pkt_clk / apb_clk
+     - scan_clk (shift)
+   * - SS
+     - 275.5 to 409.9, skew 134.4
+     - 317.8 to 384.5, skew 66.7
+     - 300.1 to 380.7 / 320.0 to 412.2
+     - 285.3 to 422.0, skew 136.7
+   * - TT
+     - 219.6 to 342.4, skew 122.8
+     - 247.0 to 301.9
+     - 245.2 to 321.8 / 253.6 to 336.0
+     - 226.5 to 349.3, skew 122.8
+   * - FF
+     - 191.3 to 309.4, skew 118.1
+     - 210.6 to 259.6
+     - 217.0 to 292.8 / 219.8 to 297.2
+     - 196.7 to 314.9, skew 118.2
+
+core_clk against hif_clk: mean -6.4, +2.5 and +7.3 ps and latest +25.4, +40.5
+and +49.8 ps at SS, TT and FF, so the mean now passes at every corner and the
+latest misses at TT and FF. Routed, the routes did not come out faster than
+the estimates, unlike release 1.0's. The bank registers lie at 288.8 to
+387.9 ps at SS (mean 340.3 ps), which puts the bank pins near 146 ps against
+125 ps in the trial, and the top's core registers at 275.5 to 409.9 ps; the
+latest is again ``u_counters.drain_entry[*]`` behind the strip's slow register
+tree. The insertion is 20 to 70 ps better than release 1.0's at SS on every
+clock, and the skew is not yet better on core_clk. Not traced in this pass:
+where the bank pins lose the 21 ps once routed, and the register leaves of
+the strip tree that the eco had to split. Not run: sign-off of this top, the
+hold table and the other own checks.

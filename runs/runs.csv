@@ -151,6 +151,6 @@ bank_tree_trials,tmu_bank,fd6a03a,tree stage variants on the placed bank with a 
 clock_trial_1,tmu_top,fd6a03a,make clock-trial on the first form of the fourth structure (flow changes later committed in b5d1596) (a branch buffer at every bank pin): 9 misses; bank pins 148 ps at SS with the bank pin at 20.6 fF and one trunk pad,,,,,,,clock_structure.rst
 clock_trial_2,tmu_top,b5d1596,clock trial of the fourth structure as committed: 14 misses on estimates; latest at SS core_clk 393.7 hif_clk 366.8 pkt_clk 392.6 apb_clk 418.3 scan_clk 428.2 ps; core against hif within 27 ps at every corner,,,,,,,clock_structure.rst
 clock_trial_3,tmu_top,c7e541a,clock trial with a top tree buffer every 40 um: 16 misses; latest at SS core_clk 392.8 pkt_clk 401.6 apb_clk 418.1 scan_clk 427.9 ps; core against hif latest +31.1 and +32.1 ps at TT and FF; reverted in the next commit,,,,,,,clock_structure.rst
-clock_structure_route,tmu_top,a9f7972,bank and top of clock_trial_2 routed through the eco stage in a working build folder (bank and top tree at b5d1596 and the eco at a9f7972),,,,,,,clock_structure.rst
+clock_structure_route,tmu_top,a9f7972,bank and top of clock_trial_2 routed to final files in a working build folder (bank and top tree at b5d1596 and the eco at a9f7972); clock targets 16 misses: latest at SS core_clk 409.9 hif_clk 384.5 pkt_clk 380.7 apb_clk 412.2 scan_clk 422.0 ps,,,,,,,clock_structure.rst
 signoff_bank_structure,tmu_bank,b5d1596,signoff run on the bank of clock_structure_route: 26 passed; electrical fails on 13 slew pins (0.454 ns) and record on power,8.0,,15.0,,,5368.3,clock_structure.rst
 bank_eco_wire_trial,tmu_bank,a9f7972,eco_wire stage on the bank of clock_structure_route in a copy of its folder (2 repeaters); signoff --only electrical and timing: electrical slack corners and clocks pass,8.1,,15.0,,,,clock_structure.rst

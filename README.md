@@ -47,6 +47,16 @@ release 1.0's, latest register and skew at SS:
 | scan_clk (shift) | 505.6 ps, 178.0 ps | 428.2 ps, 120.3 ps |
 | core_clk against hif_clk, mean and latest | -39.5 ps, +21.3 ps | -10.8 ps, +26.9 ps |
 
+Routed to final files in a working build folder (run `clock_structure_route`, not a
+build from an empty folder and not signed off), the fourth structure reads 16 misses:
+latest register at SS core_clk 409.9 ps (skew 134.4), hif_clk 384.5, pkt_clk 380.7,
+apb_clk 412.2 and scan_clk 422.0 ps (skew 136.7); core against hif passes in mean at
+every corner and misses its latest at TT and FF (+40.5 and +49.8 ps). The routes did
+not come out faster than the trial's estimates; the bank pins reach about 146 ps at
+SS and the strip's register tree is slow (run record *Fourth clock structure*). The
+bank of that run, with the eco_wire stage added since, passes sign-off's electrical,
+slack and clocks checks.
+
 ## Release 1.0
 
 | Item | Result |
