@@ -358,14 +358,13 @@ CI runs at every landing.
      - SRAM clock pins clocked 20 to 70 ps ahead of their tree's mean would
        break the 80 ps skew if counted: a bank SRAM at 175 ps beside the
        latest bank register at 265 ps gives 90 ps.
-     - None to the structure. Skew and insertion are judged at register
-       clock pins, and the SRAM pins' lead is a designed offset whose paths
-       are timed at every corner in both modes; the SRAM pins are listed
-       with their insertion, which stays inside 350 ps. The specification
-       (*Clocking*) now says so.
-     - ``scripts/clock_targets`` lists every SRAM clock pin; sign-off's
-       setup and hold of the SRAM pins
-     - reason recorded
+     - None to the structure. The SRAM clock pins count in skew and
+       insertion as register pins do, so a lead that takes a pin out of its
+       domain's 80 ps is reported as a skew miss (specification,
+       *Clocking*).
+     - ``scripts/clock_targets`` at SS, TT and FF in both modes on the final
+       files; sign-off's setup and hold of the SRAM pins
+     - planned
    * - W3
      - H
      - Nothing bounded the core and hif maximum insertion against each

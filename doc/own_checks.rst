@@ -65,7 +65,8 @@ Checks
    * - clock targets
      - ``make check-clocks``
      - skew at most 80 ps and insertion at most 350 ps in every domain,
-       ``core_clk`` and ``hif_clk`` mean and maximum insertion within 30 ps
+       register and SRAM clock pins alike, ``core_clk`` and ``hif_clk`` mean
+       and maximum insertion within 30 ps
    * - SLVT share
      - ``make check-slvt``
      - SLVT cells at most 35% of the standard cells at each level and both
@@ -171,12 +172,22 @@ the top and three bank copies.
 Clock targets
 ~~~~~~~~~~~~~
 
-For every register clock pin the latest arrival of its active edge is taken,
-with the late derate of the SDC. Skew is the latest minus the earliest of
-these arrivals in one domain, and insertion is the latest. Clock gates are
-not sinks and are left out. Every SRAM clock pin, read and write, is listed
-separately with its latency and is not held to a limit. A table is printed for each corner and written
-to ``build/checks/clock_targets.txt``.
+The sinks are every register clock pin and every SRAM clock pin, read and
+write, of the top and of each bank copy. For each sink the latest arrival of
+its active edge is taken, with the late derate of the SDC. A write clock
+launches nothing, so its rising edge is taken. Skew is the latest minus the
+earliest of these arrivals in one domain, insertion is the latest, and the
+``core_clk`` against ``hif_clk`` figures use the mean and the latest of the
+same sinks. Every SRAM clock pin over 350 ps is also named in a miss of its
+own. An SRAM clock pin that no clock reaches stops the session. Clock gates
+are not sinks and are left out.
+
+A table is printed for each corner and written to
+``build/checks/clock_targets.txt``. It gives each domain's register and SRAM
+pin counts and its figures, and lists every SRAM clock pin with its latency
+and its offset from the mean of its domain's registers. A skew miss names its
+earliest and latest sink, so a miss set by an SRAM clock held ahead of its
+tree on purpose reads as such.
 
 SLVT share and flat utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,6 +247,10 @@ shift mode. A run over fewer corners or modes never passes.
      - the cell driving ``g_bank[0].u_bank/core_clk`` derated to eight times
        its delay
      - ``miss: SS core_clk: skew``
+   * - clock targets
+     - the cell driving the clock pin of ``g_bank[0].u_bank``'s bucket RAM
+       derated to twenty times its delay
+     - ``miss: SS func core_clk: SRAM clock pin ... limit 350 ps``
    * - SLVT share
      - every bank cell with an SLVT twin swapped to it
      - ``miss: tmu_bank: ... are SLVT``

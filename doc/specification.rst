@@ -481,11 +481,12 @@ the block, with ``set_false_path -hold``. The block uses no clock
 groups.
 
 Clock tree targets are measured flat across both levels at every corner and
-in both modes by the project's own script, at every register clock pin. In
-shift mode scan_clk is one domain made of all four trees. The SRAM clock
-pins are listed with their insertion but are left out of the skew figure,
-because each is clocked ahead of its tree's registers on purpose and every
-path into and out of it is timed.
+in both modes by the project's own script, at every register clock pin and
+every SRAM clock pin, read and write. In shift mode scan_clk is one domain
+made of all four trees. An SRAM clock pin counts in its domain's skew and is
+held to the insertion limit as a register pin is, so the lead that the clock
+structure gives the SRAM clocks is a skew miss wherever it takes a pin out of
+its domain's 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +511,8 @@ modes (Akutan-TMU requirements, Targets).
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The insertion limit runs flat from each clock port to every register and
-macro clock pin, through a bank where the path enters one. Every clock port
+Insertion is counted flat from each clock port, through a bank where the
+path enters one. Every clock port
 stands at the centre of the north edge, each test clock mux is fixed beneath
 its port, and every cell on a clock path is SLVT: the muxes (AO22x2), the
 clock gates (ICGx4) and the tree buffers (BUFx6f, BUFx12f, BUFx16f, BUFx24),

@@ -42,6 +42,9 @@ foreach pin [dict values $clock_pins] {
       dict set latest $clock $time
     }
   }
+  if {![dict size $latest] && $kind eq "sram"} {
+    error "SRAM clock pin [get_full_name $pin] reached by no clock"
+  }
   dict for {clock time} $latest {
     lappend rows [list $clock $kind [get_full_name $pin] [ps $time]]
   }

@@ -124,6 +124,27 @@ def slow_bank_clock(target):
     constraints_copy(target, edit)
 
 
+def late_sram_clock(target):
+    """The cell that drives the first bank bucket RAM's clock pin derated to twenty times its delay."""
+    lines = [
+        "",
+        "set fault_macros {}",
+        "foreach cell [get_cells -hierarchical -filter \"ref_name == fakeram7_256x34\" *] {",
+        "  lappend fault_macros [get_full_name $cell]",
+        "}",
+        "set fault_pin [get_pins [lindex [lsort $fault_macros] 0]/clk]",
+        "set fault_net [get_nets -of_objects $fault_pin]",
+        "set fault_driver [get_pins -of_objects $fault_net -filter \"direction == output\"]",
+        "set fault_cell [get_cells -of_objects $fault_driver]",
+        "set_timing_derate -cell_delay -early 20 $fault_cell",
+        "set_timing_derate -cell_delay -late 20 $fault_cell",
+        ""]
+
+    def edit(text):
+        return text + "\n".join(lines)
+    constraints_copy(target, edit)
+
+
 def truncate(base, target, block, name):
     inputs_copy(base, target)
     path = os.path.join(target, block, name)
@@ -159,5 +180,6 @@ if __name__ == "__main__":
     {"inputs": inputs_copy, "cut_period": cut_period, "hold_margin": hold_margin, "hide_hif_hold": hide_hif_hold,
      "hide_apb_tree_hold": hide_apb_tree_hold, "tied_clock": tied_clock, "drop_bank": drop_bank,
      "black_box": black_box,
-     "slow_bank_clock": slow_bank_clock, "truncate": truncate, "one_net_spef": one_net_spef,
+     "slow_bank_clock": slow_bank_clock, "late_sram_clock": late_sram_clock, "truncate": truncate,
+     "one_net_spef": one_net_spef,
      "remove": remove}[action](*arguments)

@@ -102,6 +102,12 @@ $fault slow_bank_clock $work/slow_clock_constraints
 run clock_targets_slow_bank clock_targets "miss: SS core_clk: skew" \
   one_corner CHECK_INPUTS=$work/slow_clock CHECK_CONSTRAINTS=$work/slow_clock_constraints scripts/clock_targets
 
+# clock targets: the cell that drives the first bank bucket RAM's clock pin twenty times slower
+$fault inputs $base $work/late_sram
+$fault late_sram_clock $work/late_sram_constraints
+run clock_targets_late_sram clock_targets "miss: SS func core_clk: SRAM clock pin .* at [0-9.]+ ps, limit 350 ps" \
+  one_corner CHECK_INPUTS=$work/late_sram CHECK_CONSTRAINTS=$work/late_sram_constraints scripts/clock_targets
+
 # slvt share: every bank cell with an SLVT twin swapped to it
 run slvt_share_swapped slvt_share "miss: tmu_bank: .* are SLVT" env CHECK_INPUTS=$work/slvt scripts/slvt_share
 
