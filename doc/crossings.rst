@@ -243,10 +243,12 @@ without a reset, and no word accepted before a clear is delivered after it.
 How long the ports stay low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A side's port is low from the first edge that samples its own reset or from
-the edge at which it sees the request. The table gives the number of edges of
-each clock, counted from the first edge that samples both resets high, up to
-and including the edge after which the port may be high again. The figures are
+A side's port is low from the edge at which its own synchronized reset is
+applied or from the edge at which it sees the request. The table gives the
+number of edges of each clock, counted from the first edge that samples both
+synchronized resets high, up to and including the edge after which the port
+may be high again. For a domain's own reset that first edge is the second
+edge after the first one that samples its pin high. The figures are
 the range measured by the unit bench at 1.0 ns and 1.25 ns over 40 random
 clock phases, with resets long enough for the handshake to wait on their
 release.

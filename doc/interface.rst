@@ -385,6 +385,9 @@ the core by a few cycles, so a waiting posting can be held for a few cycles
 after the head has moved. ``hif_post_ready`` is decided in the same cycle from
 the presented ``hif_post_seq``, and the host must not derive
 ``hif_post_valid`` or ``hif_post_seq`` from ``hif_post_ready`` in that cycle.
+The window and the slot state are judged on a view of one moment, so a
+re-sent posting that has already been released is always dropped and never
+written into its freed slot.
 
 Postings are released from ``head`` in sequence. A released posting with flag
 bit 0 or bit 1 set is a wildcard. It is rejected, counted in
@@ -397,10 +400,15 @@ Host counter reads
 A request names a counter in ``hif_cnt_req_index``. Each response is one
 cycle of ``hif_cnt_rsp_valid`` with the value in ``hif_cnt_rsp_data``.
 Responses come in request order and have no ready. At most two requests are
-outstanding, and ``hif_cnt_req_ready`` is low while two are. The latency is
+outstanding, and ``hif_cnt_req_ready`` is low while two are. A request stops
+being outstanding in the cycle of its response, so ``hif_cnt_req_ready`` can
+be high in that cycle. The latency is
 not fixed. One counter RAM cycle in 32 is reserved for reads, and host reads
 take it before APB reads, so a request that has reached the core first in
 line waits at most 32 core cycles for the RAM.
+With the crossing both ways, a request is answered within 19 hif cycles of the
+edge at which it becomes first in line, or of the end of the zeroing walk when
+it was accepted during the walk.
 
 A read returns the counter's RAM value plus the increments still pending for
 it. It includes every token counted before the read executes. Whether a token
@@ -413,8 +421,10 @@ Registers
 Registers are 32 bits wide at byte addresses on the APB. Reads of unmapped
 addresses return 0, and writes to unmapped addresses or to read-only registers
 are ignored, without an error. A write changes only the bytes whose
-``apb_pstrb`` bit is set. Statistics are 32-bit counts that wrap, and they are
-cleared by a core reset and by ``stats_clear``.
+``apb_pstrb`` bit is set. Bits that a register does not list read as 0, and
+writes to them are ignored. The statistics and the 16 ``RING_CONSUMED``
+counts are 32-bit counts that wrap, and a core reset and ``stats_clear``
+clear both.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +442,12 @@ cleared by a core reset and by ``stats_clear``.
      - ``CTRL``
      - RW
      - bit 0 ``ingest_en``, 0 after a core or hif reset. Bit 1
-       ``stats_clear``, writing 1 clears every statistic, reads as 0.
+       ``stats_clear``, writing 1 clears every statistic and every
+       ``RING_CONSUMED`` count, reads as 0. A write of ``ingest_en`` applies
+       to every posting accepted after the write's ``apb_pready``. A posting
+       accepted earlier is written or flushed as decided at its acceptance,
+       postings already in the reorder buffer are released as usual, and
+       flushed postings leave ``head`` unchanged.
    * - 0x008
      - ``STATUS``
      - RO
@@ -490,7 +505,7 @@ cleared by a core reset and by ``stats_clear``.
    * - 0x100
      - ``COUNTER_INDEX``
      - RW
-     - bits [9:0], counter that ``COUNTER_DATA`` reads
+     - bits [9:0], counter that ``COUNTER_DATA`` reads, 0 after a core reset
    * - 0x104
      - ``COUNTER_DATA``
      - RO
@@ -498,7 +513,8 @@ cleared by a core reset and by ``stats_clear``.
    * - 0x200
      - ``DEBUG_SELECT``
      - RW
-     - bits [18:16] bank, bits [10:8] select, bits [7:0] index
+     - bits [18:16] bank, bits [10:8] select, bits [7:0] index, 0 after a
+       core reset
    * - 0x210 to 0x21C
      - ``DEBUG_DATA0`` to ``DEBUG_DATA3``
      - RO
@@ -523,8 +539,9 @@ bank again and returns one quarter of it. The select field chooses the word.
      - next pointers of entry ``index`` and the free-list heads and counts
 
 The layouts of the bucket row and of select 3 are given in *Match bank*.
-Select values 4 to 7 return 0. An entry keeps its last word when it is freed,
-and an entry never written since power-up reads as an unspecified value. A
+Select values 4 to 7 return 0. A core reset does not clear the list RAMs, so
+an entry keeps the last word written to it, also when it is freed, and an
+entry never written since power-up reads as an unspecified value. A
 list that becomes empty has its head and tail fields set to 0.
 
 APB accesses
@@ -550,7 +567,9 @@ access ends with ``apb_pslverr`` in these cases:
      - not executed
 
 After a timeout the late answer of the old access is discarded when it
-arrives, and the next access after that executes normally. Debug reads use
+arrives, and the next access after that executes normally. After an apb reset,
+an access waits until the core has finished any access it still holds, and
+ends with ``apb_pslverr`` if that takes 1,024 apb_clk cycles. Debug reads use
 idle RAM cycles of the bank and never wait for ``dma_cmd_ready``, so they
 complete while the DMA path is stalled.
 
@@ -630,13 +649,15 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. A port is
-low in every cycle after an edge of its clock that samples its own domain's
-reset, and a hif port also after an edge that samples the reorder-buffer
-reset. The far port of a crossing FIFO closes when it sees the clear request,
-within four cycles of its own clock after the reset has reached the other
-side, and a word it accepts in that time is lost with the FIFO contents. Both
-stay low until the clear handshake is complete. Once a reset has ended, a
-port accepts a transfer in the first cycle in which its ready is high.
+low in every cycle after the edge at which its domain's synchronized reset is
+applied, and a hif port also after an edge that samples the reorder-buffer
+reset. That edge is the second edge of the port's clock after the first one
+that samples the reset pin low. The far port of a crossing FIFO closes when it
+sees the clear request, within four cycles of its own clock after the reset
+has reached the other side, and a word it accepts in that time is lost with
+the FIFO contents. Both stay low until the clear handshake is complete. Once a
+reset has ended, a port accepts a transfer in the first cycle in which its
+ready is high.
 
 At power-up the four resets must be asserted together for at least 16
 core_clk cycles, so that every clear handshake starts from a known state.

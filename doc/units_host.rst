@@ -228,9 +228,10 @@ Host port
 ~~~~~~~~~
 
 The hif side keeps a two-entry request buffer and a response pointer.
-``hif_cnt_req_ready`` is high while fewer than two requests are outstanding,
-counting a request from its acceptance to the cycle of its response. The core
-serves the requests in order, one at a time, and writes each result into a
+``hif_cnt_req_ready`` is high while fewer than two requests are outstanding.
+A request stops being outstanding in the cycle of its response, so
+``hif_cnt_req_ready`` can be high in that cycle. The core serves the requests
+in order, one at a time, and writes each result into a
 two-entry response buffer. A pointer to the served requests is copied for the
 hif side on mid edges. The hif side answers with a registered
 ``hif_cnt_rsp_valid`` and ``hif_cnt_rsp_data`` at most once per hif cycle. The
