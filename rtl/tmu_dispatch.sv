@@ -1,6 +1,10 @@
 module tmu_dispatch
   import tmu_pkg::*;
-(
+#(
+  parameter int QUEUE_ENTRIES = QUEUE_DEPTH,
+  parameter int HOLD_RECORDS = 4,
+  parameter int HOLD_CYCLES = 5
+) (
   input  logic                                    core_clk,
   input  logic                                    rst_n,
   input  logic                                    scan_en,
@@ -78,12 +82,14 @@ module tmu_dispatch
   // issue register
   logic [1:0] issue_valid;
   logic       issue_fresh;
+  logic       issue_held;
   request_t   issue_head;
   request_t   issue_second;
 
   // per-bank queues
-  logic [NUM_BANKS-1:0] queue_empty;
+  logic [NUM_BANKS-1:0] queue_offers;
   logic [NUM_BANKS-1:0] queue_full;
+  logic [NUM_BANKS-1:0] queue_probe_held;
   logic [NUM_BANKS-1:0] queue_push;
   logic [NUM_BANKS-1:0] queue_pop;
   queued_t              queue_head [NUM_BANKS];
@@ -116,34 +122,46 @@ module tmu_dispatch
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       head_to_bank[b] = issue_valid[0] && (issue_head.bank == BANK_INDEX_BITS'(b));
-      bypass[b] = head_to_bank[b] && queue_empty[b] && req_ready[b];
-      queue_pop[b] = !queue_empty[b] && req_ready[b];
+      bypass[b] = head_to_bank[b] && !issue_held && !queue_offers[b] && req_ready[b];
+      queue_pop[b] = queue_offers[b] && req_ready[b];
       queue_push[b] = head_to_bank[b] && !bypass[b] && (!queue_full[b] || queue_pop[b]);
 
-      req_valid[b] = !queue_empty[b] || head_to_bank[b];
-      req_first[b] = queue_empty[b] && issue_fresh;
-      req_op[b] = queue_empty[b] ? issue_head.op : queue_head[b].op;
-      req_bucket[b] = queue_empty[b] ? issue_head.bucket : queue_head[b].bucket;
-      req_data[b] = queue_empty[b] ? issue_head.data : queue_head[b].data;
+      req_valid[b] = queue_offers[b] || (head_to_bank[b] && !issue_held);
+      req_first[b] = !queue_offers[b] && issue_fresh;
+      req_op[b] = queue_offers[b] ? queue_head[b].op : issue_head.op;
+      req_bucket[b] = queue_offers[b] ? queue_head[b].bucket : issue_head.bucket;
+      req_data[b] = queue_offers[b] ? queue_head[b].data : issue_head.data;
     end
   end
 
   assign head_leaves = |(bypass | queue_push);
 
+  // bucket of the coming issue head, checked against each bank's held buckets
+  logic [BUCKET_BITS-1:0]     probe_bucket;
+  logic [BANK_INDEX_BITS-1:0] probe_bank;
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_queue
     tmu_request_queue #(
-      .WIDTH ($bits(queued_t)),
-      .DEPTH (QUEUE_DEPTH)
+      .WIDTH       ($bits(queued_t)),
+      .DEPTH       (QUEUE_ENTRIES),
+      .BUCKET_LSB  (POSTING_BITS),
+      .RECORDS     (HOLD_RECORDS),
+      .HOLD_CYCLES (HOLD_CYCLES)
     ) u_queue (
-      .core_clk  (core_clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .push      (queue_push[b]),
-      .push_data ({issue_head.op, issue_head.bucket, issue_head.data}),
-      .pop       (queue_pop[b]),
-      .head_data (queue_head[b]),
-      .empty     (queue_empty[b]),
-      .full      (queue_full[b])
+      .core_clk     (core_clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .push         (queue_push[b]),
+      .push_data    ({issue_head.op, issue_head.bucket, issue_head.data}),
+      .pop          (queue_pop[b]),
+      .head_data    (queue_head[b]),
+      .head_valid   (queue_offers[b]),
+      .full         (queue_full[b]),
+      .taken        (req_valid[b] && req_ready[b]),
+      .taken_bucket (req_bucket[b]),
+      .bank_ready   (req_ready[b]),
+      .probe_bucket (probe_bucket),
+      .probe_held   (queue_probe_held[b])
     );
   end
 
@@ -170,10 +188,25 @@ module tmu_dispatch
     if (!rst_n) begin
       issue_valid <= '0;
       issue_fresh <= 1'b0;
+      issue_held <= 1'b0;
     end else begin
       issue_valid[0] <= remaining_valid[0] || arriving;
       issue_valid[1] <= remaining_valid[1] || load_second;
       issue_fresh <= arriving && !remaining_valid[0];
+      issue_held <= queue_probe_held[probe_bank];
+    end
+  end
+
+  always_comb begin
+    if (!load_head) begin
+      probe_bucket = issue_head.bucket;
+      probe_bank = issue_head.bank;
+    end else if (remaining_valid[0]) begin
+      probe_bucket = issue_second.bucket;
+      probe_bank = issue_second.bank;
+    end else begin
+      probe_bucket = arriving_entry.bucket;
+      probe_bank = arriving_entry.bank;
     end
   end
 

@@ -1,55 +1,167 @@
-module tmu_request_queue #(
+module tmu_request_queue
+  import tmu_pkg::*;
+#(
   parameter int WIDTH = 137,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int BUCKET_LSB = 128,
+  parameter int RECORDS = 4,
+  parameter int HOLD_CYCLES = 5
 ) (
-  input  logic             core_clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  output logic [WIDTH-1:0] head_data,
-  output logic             empty,
-  output logic             full
+  input  logic                   core_clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   push,
+  input  logic [WIDTH-1:0]       push_data,
+  input  logic                   pop,
+  output logic [WIDTH-1:0]       head_data,
+  output logic                   head_valid,
+  output logic                   full,
+
+  input  logic                   taken,
+  input  logic [BUCKET_BITS-1:0] taken_bucket,
+  input  logic                   bank_ready,
+  input  logic [BUCKET_BITS-1:0] probe_bucket,
+  output logic                   probe_held
 );
 
-  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int TIMER_BITS = $clog2(HOLD_CYCLES + 1);
+  localparam int RECORD_BITS = (RECORDS > 1) ? $clog2(RECORDS) : 1;
 
-  logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0] count;
+  logic [DEPTH-1:0]             valid;
+  logic [DEPTH-1:0]             choice;
+  logic [DEPTH-1:0][DEPTH-1:0]  older;
+  logic [DEPTH-1:0][WIDTH-1:0]  entries;
 
-  function automatic logic [POINTER_BITS-1:0] next_pointer(input logic [POINTER_BITS-1:0] pointer);
-    if (pointer == POINTER_BITS'(DEPTH - 1)) begin
-      return '0;
+  // buckets recently taken by the bank
+  logic [BUCKET_BITS-1:0] record_bucket [RECORDS];
+  logic [TIMER_BITS-1:0]  record_timer [RECORDS];
+  logic [RECORD_BITS-1:0] record_pointer;
+  logic [RECORD_BITS-1:0] record_newest;
+
+  logic [BUCKET_BITS-1:0] record_bucket_next [RECORDS];
+  logic [TIMER_BITS-1:0]  record_timer_next [RECORDS];
+  logic [RECORDS-1:0]     record_live_next;
+
+  // the newest record waits while the bank input still holds its request
+  always_comb begin
+    for (int r = 0; r < RECORDS; r++) begin
+      record_bucket_next[r] = record_bucket[r];
+      record_timer_next[r] = record_timer[r];
+      if (taken && (record_pointer == RECORD_BITS'(r))) begin
+        record_bucket_next[r] = taken_bucket;
+        record_timer_next[r] = TIMER_BITS'(HOLD_CYCLES);
+      end else if ((record_timer[r] != '0) && (bank_ready || (record_newest != RECORD_BITS'(r)))) begin
+        record_timer_next[r] = record_timer[r] - 1'b1;
+      end
+      record_live_next[r] = record_timer_next[r] != '0;
     end
-    return pointer + 1'b1;
+  end
+
+  function automatic logic held(input logic [BUCKET_BITS-1:0] bucket, input logic [RECORDS-1:0] live,
+                                input logic [BUCKET_BITS-1:0] buckets [RECORDS]);
+    logic result;
+    result = 1'b0;
+    for (int r = 0; r < RECORDS; r++) begin
+      result = result || (live[r] && (buckets[r] == bucket));
+    end
+    return result;
   endfunction
 
-  assign empty = (count == '0);
-  assign full = (count == COUNT_BITS'(DEPTH));
-  assign head_data = entries[read_pointer];
+  assign probe_held = held(probe_bucket, record_live_next, record_bucket_next);
 
-  // pointers and count
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      record_pointer <= '0;
+      record_newest <= '0;
+      for (int r = 0; r < RECORDS; r++) begin
+        record_timer[r] <= '0;
+      end
     end else begin
-      if (push) begin
-        write_pointer <= next_pointer(write_pointer);
+      if (taken) begin
+        record_newest <= record_pointer;
+        record_pointer <= (record_pointer == RECORD_BITS'(RECORDS - 1)) ? '0 : record_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= next_pointer(read_pointer);
+      for (int r = 0; r < RECORDS; r++) begin
+        record_timer[r] <= record_timer_next[r];
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      record_bucket[r] <= record_bucket_next[r];
+    end
+  end
+
+  // slot for a push, lowest free
+  logic [DEPTH-1:0] leaving;
+  logic [DEPTH-1:0] free_slots;
+  logic [DEPTH-1:0] push_slot;
+
+  assign leaving = pop ? choice : '0;
+  assign free_slots = ~valid | leaving;
+  assign full = &valid;
+
+  always_comb begin
+    push_slot = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (free_slots[index]) begin
+        push_slot = '0;
+        push_slot[index] = push;
       end
+    end
+  end
+
+  // next state and the entry to offer in the coming cycle, the oldest whose bucket is not held
+  logic [DEPTH-1:0]            valid_next;
+  logic [DEPTH-1:0][DEPTH-1:0] older_next;
+  logic [DEPTH-1:0]            eligible_next;
+  logic [DEPTH-1:0]            choice_next;
+  logic [BUCKET_BITS-1:0]      bucket_next;
+
+  always_comb begin
+    valid_next = (valid & ~leaving) | push_slot;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (push_slot[j]) begin
+          older_next[i][j] = (i != j);
+        end else if (push_slot[i]) begin
+          older_next[i][j] = 1'b0;
+        end else begin
+          older_next[i][j] = older[i][j];
+        end
+      end
+      bucket_next = push_slot[i] ? push_data[BUCKET_LSB +: BUCKET_BITS] : entries[i][BUCKET_LSB +: BUCKET_BITS];
+      eligible_next[i] = valid_next[i] && !held(bucket_next, record_live_next, record_bucket_next);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      choice_next[i] = eligible_next[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (eligible_next[j] && older_next[j][i]) begin
+          choice_next[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      choice <= '0;
+      older <= '0;
+    end else begin
+      valid <= valid_next;
+      choice <= choice_next;
+      older <= older_next;
+    end
+  end
+
+  assign head_valid = |choice;
+
+  always_comb begin
+    head_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_data = head_data | ({WIDTH{choice[index]}} & entries[index]);
     end
   end
 
@@ -60,7 +172,7 @@ module tmu_request_queue #(
 
     tmu_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (push && (write_pointer == POINTER_BITS'(index))),
+      .enable      (push_slot[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
