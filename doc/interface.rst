@@ -311,7 +311,8 @@ reflection and no final XOR. The bucket is ``h[7:0]`` and the bank is
 ``tmu_dispatch`` takes at most one request per core cycle, either a header from
 the header FIFO or a released posting. When both are waiting it alternates
 between them. A bank behaves exactly as if it processed its requests one at a
-time in dispatch order. Keys are compared exactly over 56 bits.
+time, those of each bucket in dispatch order. Requests on different buckets of
+one bank can be processed out of dispatch order. Keys are compared exactly over 56 bits.
 
 .. list-table::
    :header-rows: 1

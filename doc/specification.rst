@@ -103,9 +103,9 @@ alternates between headers and inserts when both are waiting. Inserts enter
 at most every second core cycle, which is the host's rate of one posting per
 hif cycle. It hashes the
 56-bit key to a bank and a bucket and places the request in that bank's queue.
-A queue is bypassed when it is empty and its bank is ready.
+A queue is bypassed when it has no request to offer and its bank is ready.
 
-A bank processes its requests in dispatch order. A match produces a response
+A bank processes the requests of each bucket in dispatch order. A match produces a response
 that ``tmu_collect`` writes into ``tmu_dma_fifo``, and the command leaves on the
 east edge on pkt_clk. Tokens come back on the east edge, cross in ``tmu_token``
 and are added to the counters in ``tmu_counters``. The host reads counters
@@ -139,6 +139,14 @@ bursts that random keys put on one bank. Their depth is ``QUEUE_DEPTH`` in
 sustains 0.995 requests per cycle at three and at four banks (run record
 *Request queue depth*). Each entry holds 137 flops, so the depth is also an
 area decision.
+
+A request on the same bucket as one that its bank took in the last
+``HOLD_CYCLES`` (5) cycles after the bank input emptied is held in its queue,
+and the bank is offered the oldest queued request on another bucket
+meanwhile. The five cycles cover the start, walk and writeback of the earlier
+request and the drain of its new entry. A header close behind its posting
+therefore waits in the queue rather than in the bank input, where it would
+stop every later request to that bank for about five cycles.
 
 The first-entry schedule below is the path of a header whose bank queue is
 empty and whose key matches the first posted entry in its bucket. A header on
@@ -184,9 +192,10 @@ The bound of 8 core cycles from the header FIFO read to the DMA FIFO write
 holds when all of these are true:
 
 * no request ahead of the header waits in the dispatcher for a full queue,
-* the header's bank queue is empty and the bank is ready when the header
-  reaches the head of the dispatcher, so the request bypasses the queue and
-  carries ``req_first``,
+* the header's bank queue offers no request, no request on its bucket was
+  taken by the bank in the last ``HOLD_CYCLES`` cycles, and the bank is ready
+  when the header reaches the head of the dispatcher, so the request bypasses
+  the queue and carries ``req_first``,
 * no request on the same bucket is in flight in the bank or its write
   buffer,
 * the match is found at the first entry of the posted list,

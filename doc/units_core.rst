@@ -5,8 +5,8 @@ Dispatch and collection
 ``tmu_collect`` turns bank responses into DMA commands. Both run on core_clk
 and sit in the strip above the bank row, the dispatcher west of centre and
 the collector east of it. The dispatcher keeps one ``tmu_request_queue`` per
-bank. Requests enter the banks in dispatch order, and every bank answers its
-own requests in that order.
+bank. Requests on one bucket enter their bank in dispatch order, and every bank
+answers its requests in the order it takes them.
 
 Dispatch
 --------
@@ -73,17 +73,34 @@ Request queues
 Each bank has a queue of ``QUEUE_DEPTH`` entries (4, set in ``tmu_pkg`` from
 the throughput model). An entry holds the operation, the bucket and the
 128-bit request word. Each entry has its own clock gate, so an entry is
-clocked only when it is written. The queue is a ring with read and write
-pointers, and it accepts a push in the same cycle as a pop when full.
+clocked only when it is written. A push takes the lowest free entry, an age
+matrix keeps the order of the entries, and a full queue accepts a push in the
+same cycle as a pop.
 
-The bank sees its queue head when the queue holds a request, and otherwise
-sees the issue head directly if that head is addressed to it. When the queue
-is empty and the bank is ready, the head bypasses the queue and is registered
-by the bank at the next edge. When the queue is empty and the bank is busy,
-the head enters the queue. When the queue is full and does not pop, the head
-waits in the issue register and every request behind it waits too. This
-head-of-line stall keeps dispatch order across banks and stops header reads
-within one cycle.
+The queue also keeps the buckets that its bank took recently, in four records
+per bank. A record is written when the bank takes a request, from the queue
+or by bypass, and lives for ``HOLD_CYCLES`` (5) cycles. Its count does not run
+while the bank input still holds that request, so the five cycles are counted
+from the start, which lets a request on the same bucket reach the bank input
+just after the earlier one has been written back. An entry whose bucket
+matches a live record is held.
+
+The entry offered to the bank is chosen one cycle ahead and registered as a
+one-hot select: the oldest entry that is not held. The bank port therefore
+sees a register-selected multiplexer, as with a ring. Entries on one bucket
+are held or offered together, so they leave in dispatch order, while an
+entry on another bucket can pass a held one.
+
+The bank sees the offered entry when there is one, and otherwise sees the
+issue head directly if that head is addressed to it and not held. The head
+is checked against the records of its bank as it loads, from the hash of the
+arriving word or from the register it moves from, and the result is
+registered with it. When no entry is offered, the head is not held and the
+bank is ready, the head bypasses the queue and is registered by the bank at
+the next edge. Otherwise the head enters the queue. When the queue is full
+and does not pop, the head waits in the issue register and every request
+behind it waits too. This head-of-line stall stops header reads within one
+cycle.
 
 ``req_first`` is asserted only for a request that bypasses its queue at the
 first edge after it entered the issue register. A request held behind a
@@ -166,8 +183,9 @@ A header meets the first-entry schedule of *Akutan-TMU specification*,
 section Pipeline and throughput, when all of these hold:
 
 * no request ahead of it in the issue register waits for a full queue,
-* its bank queue is empty and its bank is ready when the header reaches the
-  issue head, so the request carries ``req_first``,
+* its bank queue offers no request, its bucket is not held, and its bank is
+  ready when the header reaches the issue head, so the request carries
+  ``req_first``,
 * the key matches the first entry of the list walked, and the bank registers
   the response at edge 7 without holding it back,
 * ``dma_full`` is low in the cycle before edge 8.
