@@ -211,9 +211,10 @@ CI runs at every landing.
        reserved for reads the RAM takes at most 0.375 tokens per cycle and
        ``dma_tok_ready`` falls.
      - A pending table combines tokens by row, each drain is one
-       read-modify-write of a row, and one RAM cycle in 32 is reserved for
-       reads. ``dma_tok_ready`` falls only when the table is full. The table
-       was first sized at 16 entries, which ran at its limit, and has 32.
+       read-modify-write of a row, and two RAM cycles in 32 are reserved for
+       reads, one of them for APB alone. ``dma_tok_ready`` falls only when
+       the table is full. The table was first sized at 16 entries, which ran
+       at its limit, and has 32.
      - Throughput model (run record *Request queue depth*),
        ``test=counters`` (tokens to random counters at 0.5 per core cycle
        with polling, every poll returns, no token lost), ``test=workload``

@@ -398,9 +398,12 @@ A request names a counter in ``hif_cnt_req_index``. Each response is one
 cycle of ``hif_cnt_rsp_valid`` with the value in ``hif_cnt_rsp_data``.
 Responses come in request order and have no ready. At most two requests are
 outstanding, and ``hif_cnt_req_ready`` is low while two are. The latency is
-not fixed. One counter RAM cycle in 32 is reserved for reads, and host reads
-take it before APB reads, so a request that has reached the core first in
-line waits at most 32 core cycles for the RAM.
+not fixed. Two counter RAM cycles in 32 are reserved for reads. Host reads
+take the first before APB reads, so a request that has reached the core first
+in line waits at most 32 core cycles for the RAM. The second is kept for APB
+reads, so a ``COUNTER_DATA`` read after the zeroing walk ends within 9
+apb_clk cycles of its access phase at the nominal clocks, whatever the token
+rate and the host reads.
 
 A read returns the counter's RAM value plus the increments still pending for
 it. It includes every token counted before the read executes. Whether a token

@@ -167,8 +167,9 @@ in flight at a time.
 RAM cycles
 ~~~~~~~~~~
 
-Every 32nd core cycle is reserved for a counter read. The RAM serves one
-request per cycle in this order:
+Two core cycles in every 32 are reserved for counter reads. The host cycle is
+the last of the 32, and the APB cycle falls halfway between two host cycles.
+The RAM serves one request per cycle in this order:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +183,8 @@ request per cycle in this order:
      - during the walk of rows 0 to 255 after the core reset
    * - 2
      - reserved read
-     - in the reserved cycle when a read waits, host before APB
+     - in the host cycle when a read waits, host before APB, and in the APB
+       cycle when an APB read waits
    * - 3
      - drain write
      - one drain read is waiting for its write
@@ -193,9 +195,14 @@ request per cycle in this order:
      - idle read
      - nothing else wants the cycle, APB before host
 
+A host keeping two reads outstanding has a read waiting in nearly every host
+cycle, so the APB cycle is kept for APB reads alone. Otherwise an APB read
+would get the RAM only when the pending table had emptied, which at the rated
+token rate can take longer than the APB timeout.
+
 A reserved read that falls between a drain read and its write would replace
 the RAM output, so the row read by the drain is then held in a 128-bit
-register and written one cycle later. In this way the reserved cycle costs
+register and written one cycle later. In this way a reserved cycle costs
 the drains one cycle and no more. An idle reserved cycle goes to the drains.
 
 A read returns the RAM word for its row plus the pending count for its
@@ -208,21 +215,30 @@ included.
 Sustained rate
 ~~~~~~~~~~~~~~
 
-A drain needs two RAM cycles. With a read in every reserved cycle, 31 cycles
-in 32 are left for drains, so the table drains at most 31/64 rows per core
-cycle (0.484). Without reads it drains half a row per cycle. This is the
-sustained rate for tokens to distinct rows.
+A drain needs two RAM cycles. With a read in both reserved cycles, 30 cycles
+in 32 are left for drains, so the table drains 15/32 rows per core cycle
+(0.469). With host reads alone it drains 31/64 rows per cycle (0.484), and
+without reads half a row. This is the sustained rate for tokens to distinct
+rows.
 
 Tokens at 0.5 per core cycle to uniformly random counters need fewer drains
 than tokens, because a token whose row is pending costs no drain. With ``n``
 rows pending, the drains needed are 0.5 x (1 - n/256) per cycle. This is 0.469
-at ``n`` = 16, only 0.015 below the drain rate, and a table of 16 entries
-therefore runs full. At ``n`` = 32 it is 0.438, and a table of 32 entries
-settles with rows to spare. In the unit bench a token waits for
-``token_ready`` in 0.2% of the cycles at this rate, against 18.7% when the
-same bench is built with 16 entries. The bench fails when tokens wait in 5%
-of the cycles or more. Tokens to one counter or to one row combine in one
-entry and are taken at one per cycle without a stall.
+at ``n`` = 16, as much as the table drains with both reserved cycles read, and
+a table of 16 entries therefore runs full. At ``n`` = 32 it is 0.438, 0.031
+below the lowest drain rate, so a table of 32 entries settles near 16 rows
+with rows to spare even when every reserved cycle is read.
+
+Through APB the reads cannot come that often. A ``COUNTER_DATA`` access lasts
+at least six apb_clk cycles with its setup cycle, 48 core cycles at the
+nominal clocks, so APB reads take at most one RAM cycle in 48, and the drains
+get at least 0.474 rows per cycle. The unit bench drives the counter read
+port directly, takes the APB cycle in most turns, and so comes close to the
+lowest drain rate. There a token waits for ``token_ready`` in 1.7% of the
+cycles at this rate, against 48.8% when the same bench is built with 16
+entries. The bench fails when tokens wait in 5% of the cycles or more.
+Tokens to one counter or to one row combine in one entry and are taken at one
+per cycle without a stall.
 
 Host port
 ~~~~~~~~~
@@ -247,7 +263,20 @@ APB port
 ``tmu_apb_core`` reads one counter at a time through ``cnt_read_valid``,
 ``cnt_read_ready`` and ``cnt_read_index``. The result comes back as a
 one-cycle ``cnt_read_rsp_valid`` with ``cnt_read_rsp_data``, two core edges
-after the edge that starts the RAM read.
+after the edge that starts the RAM read. A read taken at the port after the
+zeroing walk starts its RAM read within 32 core cycles, in the APB cycle at
+the latest.
+
+A ``COUNTER_DATA`` access therefore has a bound. ``tmu_apb`` raises
+``access_req`` on the second apb_clk edge of the access phase. From the first
+core edge that sees it, the request synchronizer and the decode take two core
+edges and the port handshake one more. The read then waits at most 31 cycles,
+and ``access_ack`` rises three edges after its RAM read starts, so at most 38
+core cycles after ``access_req``. The ``access_ack`` synchronizer and the
+``apb_pready`` register take three apb_clk edges from the first apb_clk edge
+after the acknowledge. The access phase lasts at most 4 apb_clk cycles plus
+38 core_clk cycles rounded up to whole apb_clk cycles, which is 9 apb_clk
+cycles at the nominal clocks, against the timeout of 1,024.
 
 .. list-table:: ``tmu_counters`` ports
    :header-rows: 1
@@ -548,29 +577,29 @@ every run that each offered token was accepted and counted.
      - Largest backlog
      - Host polls
    * - random, 100,000 cycles
-     - 0.502
-     - 50,249
-     - 225
-     - 8
-     - 3,456
+     - 0.501
+     - 50,123
+     - 1,688
+     - 26
+     - 3,297
    * - bursts of 64 at 1.0, 20,000 cycles
      - 0.501
      - 10,016
-     - 11
-     - 2
-     - 900
+     - 257
+     - 8
+     - 743
    * - one counter at 1.0, 4,000 cycles
      - 1.000
      - 4,000
      - 0
      - 1
-     - 928
+     - 906
    * - one row at 1.0, 4,000 cycles
      - 1.000
      - 4,000
      - 0
      - 1
-     - 902
+     - 897
 
 .. list-table:: Fault runs
    :header-rows: 1
@@ -593,4 +622,4 @@ every run that each offered token was accepted and counted.
      - ``high on a hif edge in reset``
    * - ``tb_counters`` with ``PENDING`` = 16
      - table of 16 entries
-     - ``tokens waited``, 18.7% of cycles
+     - ``tokens waited``, 48.8% of cycles

@@ -38,6 +38,7 @@ module tmu_counters #(
   logic         zeroing;
   logic [4:0]   slot_count;
   logic         reserved;
+  logic         reserved_apb;
 
   // token input buffer
   logic         token_head_valid;
@@ -144,6 +145,7 @@ module tmu_counters #(
   assign zeroing = !zero_row[8];
   assign counters_ready = zero_row[8];
   assign reserved = slot_count == 5'd31;
+  assign reserved_apb = slot_count == 5'd15;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -301,13 +303,15 @@ module tmu_counters #(
   end
 
   // ram cycle: zeroing, reserved read, drain write, drain read, idle read
+  // The apb read has a reserved cycle of its own half way between the host
+  // ones, because two host reads outstanding take every host reserved cycle.
   assign read_waiting = host_waiting || apb_waiting;
-  assign reserved_read = !zeroing && reserved && read_waiting;
+  assign reserved_read = !zeroing && (reserved ? read_waiting : reserved_apb && apb_waiting);
   assign drain_write = !zeroing && !reserved_read && drain_busy;
   assign drain_read = !zeroing && !reserved_read && !drain_busy && select_valid;
   assign idle_read = !zeroing && !reserved_read && !drain_busy && !select_valid && read_waiting;
   assign read_issue = reserved_read || idle_read;
-  assign read_host = reserved_read ? host_waiting : (idle_read && !apb_waiting);
+  assign read_host = reserved_read ? reserved && host_waiting : (idle_read && !apb_waiting);
   assign read_apb = read_issue && !read_host;
   assign read_index = read_host ? request_index[host_serve[0]] : apb_index;
 
