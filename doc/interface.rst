@@ -403,13 +403,15 @@ cycle of ``hif_cnt_rsp_valid`` with the value in ``hif_cnt_rsp_data``.
 Responses come in request order and have no ready. At most two requests are
 outstanding, and ``hif_cnt_req_ready`` is low while two are. A request stops
 being outstanding in the cycle of its response, so ``hif_cnt_req_ready`` can
-be high in that cycle. The latency is
-not fixed. One counter RAM cycle in 32 is reserved for reads, and host reads
-take it before APB reads, so a request that has reached the core first in
-line waits at most 32 core cycles for the RAM.
-With the crossing both ways, a request is answered within 19 hif cycles of the
-edge at which it becomes first in line, or of the end of the zeroing walk when
-it was accepted during the walk.
+be high in that cycle. The latency is not fixed. Two counter RAM cycles in 32
+are reserved for reads. Host reads take the first before APB reads, so a
+request that has reached the core first in line waits at most 32 core cycles
+for the RAM. With the crossing both ways, a request is answered within 19 hif
+cycles of the edge at which it becomes first in line, or of the end of the
+zeroing walk when it was accepted during the walk. The second reserved cycle
+is kept for APB reads, so a ``COUNTER_DATA`` read after the zeroing walk ends
+within 9 apb_clk cycles of its access phase at the nominal clocks, whatever
+the token rate and the host reads.
 
 A read returns the counter's RAM value plus the increments still pending for
 it. It includes every token counted before the read executes. Whether a token
