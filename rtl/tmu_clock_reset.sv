@@ -87,12 +87,6 @@ module tmu_clock_reset (
     .data_out (apb_reset_synced)
   );
 
-  // the tester drives the port resets directly in test mode
-  assign core_rst_n = test_mode ? rst_core_n : core_reset_synced;
-  assign hif_rst_n = test_mode ? rst_hif_n : hif_reset_synced;
-  assign pkt_rst_n = test_mode ? rst_pkt_n : pkt_reset_synced;
-  assign apb_rst_n = test_mode ? rst_apb_n : apb_reset_synced;
-
   // hif phase seen from the core domain
   logic hif_toggle;
   logic hif_toggle_seen;
@@ -112,19 +106,31 @@ module tmu_clock_reset (
 
   assign hif_edge_next = (hif_toggle_seen == hif_toggle);
 
-  // reorder-buffer reset
+  // core and reorder-buffer resets
+  // Both move only on core edges that a hif edge shares, so a core reset reaches the core logic, the
+  // reorder buffer and the host port at the same edge, always one core cycle ahead of the next hif
+  // edge. The reorder-buffer reset alone reaches the hif domain, and its paths there have a whole hif
+  // cycle (multicycle exception in the func constraints). The first registers keep a one-cycle reset
+  // that falls between two hif edges.
+  logic core_reset_first;
+  logic core_reset_held;
   logic rob_reset_first;
   logic rob_reset_held;
 
-  // the register moves only on core edges that a hif edge shares, so every path from it into the hif
-  // domain has a whole hif cycle (multicycle exception in the func constraints)
   always_ff @(posedge core_clk_int) begin
-    rob_reset_first <= core_rst_n && hif_rst_n;
+    core_reset_first <= core_reset_synced;
+    rob_reset_first <= core_reset_synced && hif_rst_n;
     if (hif_edge_next) begin
-      rob_reset_held <= core_rst_n && hif_rst_n && rob_reset_first;
+      core_reset_held <= core_reset_synced && core_reset_first;
+      rob_reset_held <= core_reset_synced && hif_rst_n && rob_reset_first;
     end
   end
 
+  // the tester drives the port resets directly in test mode
+  assign core_rst_n = test_mode ? rst_core_n : core_reset_held;
+  assign hif_rst_n = test_mode ? rst_hif_n : hif_reset_synced;
+  assign pkt_rst_n = test_mode ? rst_pkt_n : pkt_reset_synced;
+  assign apb_rst_n = test_mode ? rst_apb_n : apb_reset_synced;
   assign rob_rst_n = test_mode ? (rst_core_n && rst_hif_n) : rob_reset_held;
 
   // the multicycle exception rests on this; it is not checked while a port reset is low, because the
