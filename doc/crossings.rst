@@ -305,23 +305,32 @@ Clocks and resets
    * - ``core_clk_int``, ``hif_clk_int``, ``pkt_clk_int``, ``apb_clk_int``
      - The port clock through ``tmu_clock_mux``, or ``scan_clk`` when
        ``test_mode`` is high.
-   * - ``core_rst_n``, ``hif_rst_n``, ``pkt_rst_n``, ``apb_rst_n``
+   * - ``hif_rst_n``, ``pkt_rst_n``, ``apb_rst_n``
      - The port reset through a two-flop ``tmu_sync`` on the domain clock.
        When ``test_mode`` is high the port reset is used directly, so the
        tester controls it.
+   * - ``core_rst_n``
+     - The synchronized core reset at the next core edge that a hif edge
+       shares, held for at least two core cycles. When ``test_mode`` is high
+       it is ``rst_core_n``.
    * - ``rob_rst_n``
-     - Follows the AND of ``core_rst_n`` and ``hif_rst_n`` at the next core
-       edge that a hif edge shares, and is held for at least two core cycles.
+     - The AND of the synchronized core reset and ``hif_rst_n`` at the next
+       core edge that a hif edge shares, held for at least two core cycles.
        When ``test_mode`` is high it is the AND of the two port resets.
 
 A port reset that is low at a rising edge of its domain clock is asserted in
-the domain after the second such edge, and it is released the same way. Every
+the domain after the second such edge, and it is released the same way. The
+core reset then waits for the next core edge that a hif edge shares, so it
+is asserted after the third or fourth core edge, and a core reset of one
+cycle lasts two. ``core_rst_n`` and ``rob_rst_n`` therefore start and end on
+the same core edge when only the core reset is low. Every
 flop applies its reset synchronously, because the ASAP7 scan flops have no
 asynchronous reset, so each domain clock must run during its reset. The
 reorder-buffer reset is formed on core_clk from ``hif_rst_n`` over the timed
-hif to core path. Its register changes only on core edges that a hif edge
-shares, found from a hif-domain toggle seen in the core domain, so its paths
-into the hif domain have a whole hif cycle. The func constraints take that as a
+hif to core path. Its register and that of ``core_rst_n`` change only on core
+edges that a hif edge shares, found from a hif-domain toggle seen in the core
+domain. Only the reorder-buffer reset enters the hif domain, and its paths
+there have a whole hif cycle. The func constraints take that as a
 multicycle exception, and the assertion ``rob_reset_on_hif_edges`` checks the
 rule in every simulation. The hif side of ``tmu_ingest`` sees every
 assertion at the hif edge on which it starts.

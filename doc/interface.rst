@@ -658,8 +658,10 @@ crossings*, section How long the ports stay low.
        the FIFO handshakes complete. ``hif_post_ready`` is low during the
        reorder-buffer reset, and postings are then accepted and counted in
        ``STAT_POST_FLUSHED`` until ``ingest_en`` is set. ``hif_cnt_req_ready``
-       is low during the reset, counter reads in flight get no response, and
-       reads accepted during the zeroing walk answer after it. A pending APB access ends with ``apb_pslverr``.
+       is low during the reset. A counter read accepted before the first hif
+       edge after the core logic enters reset is in flight and gets no
+       response after that edge. Reads accepted during the zeroing walk answer
+       after it. A pending APB access ends with ``apb_pslverr``.
        Registers read their reset values, ``STATUS.init_done`` is 0 until the
        init walks end, and matching resumes once it is 1.
    * - hif

@@ -799,10 +799,12 @@ Resets
 Each domain has its own reset (``rst_core_n``, ``rst_hif_n``, ``rst_pkt_n``,
 ``rst_apb_n``). A reset is asserted low at the port, synchronized inside its
 domain by two flops and applied synchronously, because the ASAP7 scan flops
-have no asynchronous reset. The core reset synchronizer of the top drives
-every bank's ``rst_n``. The reorder buffer has one reset of its own, the OR of
-the core and hif resets formed on core_clk and held for at least one hif
-cycle, so the toggles, the head and ``ingest_en`` clear together.
+have no asynchronous reset. The synchronized core reset is applied on the
+next core edge that a hif edge shares and held for at least one hif cycle,
+and it drives every bank's ``rst_n``. The reorder buffer has one reset of its
+own, the OR of the core and hif resets formed on core_clk in the same way, so
+the toggles, the head and ``ingest_en`` clear together and a core reset
+reaches them at the same core edge as the rest of the core logic.
 
 No reset moves a pointer that another domain synchronizes. Each crossing FIFO
 is cleared through a four-phase handshake in which the side entering reset

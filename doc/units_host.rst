@@ -234,8 +234,9 @@ serves the requests in order, one at a time, and writes each result into a
 two-entry response buffer. A pointer to the served requests is copied for the
 hif side on mid edges. The hif side answers with a registered
 ``hif_cnt_rsp_valid`` and ``hif_cnt_rsp_data`` at most once per hif cycle. The
-host port is reset by ``rob_rst_n``, so a core reset or a hif reset drops the
-reads in flight on both sides together.
+host port is reset by ``rob_rst_n``, which a core reset asserts at the same
+core edge as ``core_rst_n``, so a core reset or a hif reset drops the reads in
+flight on both sides together.
 
 A request that has reached the core waits at most 32 core cycles for a
 reserved cycle when it is first in line. Requests accepted during the zeroing
