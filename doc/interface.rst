@@ -655,7 +655,11 @@ No port accepts a transfer while the logic behind it is in reset. A port is
 low in every cycle after the edge at which its domain's synchronized reset is
 applied, and a hif port also after an edge that samples the reorder-buffer
 reset. That edge is the second edge of the port's clock after the first one
-that samples the reset pin low. The far port of a crossing FIFO closes when it
+that samples the reset pin low. The core reset then passes through a register
+that changes only on hif edges, so the core logic, the reorder buffer and the
+host port take it together at the third or the fourth core edge after the
+first one that samples ``rst_core_n`` low, whichever falls between two hif
+edges, and a one-cycle core reset holds them for two core cycles. The far port of a crossing FIFO closes when it
 sees the clear request, within four cycles of its own clock after the reset
 has reached the other side, and a word it accepts in that time is lost with
 the FIFO contents. Both stay low until the clear handshake is complete. Once a

@@ -107,11 +107,10 @@ module tmu_clock_reset (
   assign hif_edge_next = (hif_toggle_seen == hif_toggle);
 
   // core and reorder-buffer resets
-  // Both move only on core edges that a hif edge shares, so a core reset reaches the core logic, the
-  // reorder buffer and the host port at the same edge, always one core cycle ahead of the next hif
-  // edge. The reorder-buffer reset alone reaches the hif domain, and its paths there have a whole hif
-  // cycle (multicycle exception in the func constraints). The first registers keep a one-cycle reset
-  // that falls between two hif edges.
+  // Both change only on core edges that a hif edge shares, so the core logic, the reorder buffer and
+  // the host port enter and leave reset at one edge. The first registers keep a one-cycle reset that
+  // falls between two hif edges. Paths from rob_reset_held into the hif domain have a whole hif cycle
+  // (multicycle exception in the func constraints).
   logic core_reset_first;
   logic core_reset_held;
   logic rob_reset_first;
