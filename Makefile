@@ -336,7 +336,7 @@ include flow/handoff.mk
 
 # every level from a clean checkout to GDS, the sign-off command at each level, then the own checks;
 # every step runs, and the target fails if any did
-SIGNOFF_STEPS := signoff-bank signoff-top scan-sim-final reset-xcheck reset-short check-own
+SIGNOFF_STEPS := signoff-bank signoff-top scan-sim-final reset-xcheck check-own
 
 signoff: final views-bank
 	@failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step"; done; \

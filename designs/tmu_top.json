@@ -94,6 +94,7 @@
    "+test=full",
    "+test=rob",
    "+test=reset_core",
+   "+test=reset_short",
    "+test=reset_hif",
    "+test=reset_pkt",
    "+test=reset_apb",

@@ -28,7 +28,9 @@ Clocks and resets
        every hif rising edge falls on a core rising edge in the same time step
    * - ``pkt_clk``
      - 1.0 ns
-     - offset 0.37 ns, so no pkt edge ever meets a core edge
+     - offset 0.37 ns, so no pkt edge ever meets a core edge. The
+       ``workload`` run stretches single low phases to move it (see
+       Workload).
    * - ``apb_clk``
      - 10 ns
      - offset 3.1 ns
@@ -94,6 +96,13 @@ store is full. The tests that fill a store drive one stream at a time.
        ``rst_hif_n`` falls and 15 ns after ``rst_core_n`` falls, and
        ``apb_pready`` and ``apb_pslverr`` low from 50 ns after ``rst_apb_n``
        falls, for as long as the reset lasts.
+   * - short core reset
+     - The core logic takes a core reset at the third core edge after
+       ``rst_core_n`` falls, behind the two synchronizer flops. From that
+       edge, ``hif_post_ready`` and ``hif_cnt_req_ready`` must be low at the
+       next hif edge and at every hif edge up to the last core edge in reset.
+       A read taken up to that edge may be answered at the next hif edge and
+       never later, and every later read is answered once.
 
 Before any debug read the bench waits until the postings and headers taken
 have all been accounted for. Every accepted request ends in exactly one of
@@ -128,18 +137,24 @@ Workload
 --------
 
 The ``workload`` run offers postings and headers at the full rate of both
-ports. Every key is random, is posted once and arrives once as a header.
-Postings run 64 keys ahead of their headers, as a host posts its receives
-before the messages arrive, and no bucket ever holds more than two keys
-that wait for their other half, so no list is longer than two. The DMA model
-takes every command and returns its token after 8 to 32 pkt cycles, with at
-most 32 tokens waiting. Host reads of random counters run throughout.
+ports. Its keys are random, each is posted once and matched by one header, at
+any spacing between a posting and its header, and lists are at most two deep.
+The host posts in sequence order whenever ``hif_post_ready`` allows, and each
+header is handed to the parser as its posting is handed to the host, or 100
+core cycles later. ``dma_cmd_ready`` stays high and each command's token
+returns after 8 to 40 pkt cycles. Host reads of random counters run
+throughout.
 
-The measurement window is 2,400 core cycles after 400 cycles of warm-up.
-``FIGURE ops_per_kcycle`` is the number of postings and headers that the ports
-took in the window per 1,000 core cycles, rounded to an integer.
-``FIGURE banks`` is the bank count read from ``ID``. The run is also the
-activity for the power analysis.
+After 300 core cycles of warm-up the run measures six windows of 1,200 core
+cycles, with the header delay 0 in even windows and 100 in odd ones. Before
+each later window one low phase of pkt_clk is stretched by 0.15 ns and the
+traffic runs another 300 cycles, so the six windows see pkt edges 0.37, 0.02,
+0.17, 0.32, 0.47 and 0.12 ns after a hif edge, modulo 0.5 ns. None of these
+puts a pkt edge on a core edge. ``FIGURE ops_per_kcycle`` is the lowest count
+of postings and headers taken by the ports in one window, per 1,000 core
+cycles and rounded to an integer. The run fails when it is below 250 per bank
+(750 at three banks). ``FIGURE banks`` is the bank count read from ``ID``.
+The run is also the activity for the power analysis.
 
 Runs
 ----
@@ -187,10 +202,13 @@ Runs
        bank's posted free list must be whole.
      - R4, R5, S1, S5
    * - ``reset_short``
-     - A one-cycle core reset while 30 postings wait behind a 60-entry walk,
-       once after an even and once after an odd core edge (the two hif
-       phases), with every queued posting lost and the banks empty after the
-       init walk. It is not one of the sign-off's runs (see below).
+     - Core resets of 1, 2 and 3 cycles started 1 to 4 core edges after the
+       host's posting at ``head`` is taken with one posting waiting behind
+       it, and 2 and 3 edges after with five waiting (one a wildcard), so
+       each length starts on both hif phases. Host reads of eight counters
+       that hold one token each run at full rate. After each reset and init
+       walk, with ``ingest_en`` 0, ``STAT_INSERTS`` and ``STAT_WILDCARD``
+       read 0 and every bank has all 256 posted entries free.
      - R4
    * - ``reset_hif``
      - hif reset in mid-traffic with reads in flight and a posting waiting,
@@ -251,12 +269,31 @@ reference model and adds cases that the main runs cannot reach in their time.
    * - ``pkt_rate``
      - The held-command resets and traffic with pkt_clk 2.5 times as fast as
        core_clk (``+pkt_ns=0.4``), where a clear that ends one cycle late shows.
+   * - ``apb_counters``
+     - Tokens to random counters every other core cycle (0.5 per core cycle,
+       0.4 per pkt cycle) and two host reads outstanding throughout, with 300
+       back-to-back ``COUNTER_DATA`` reads after one ``COUNTER_INDEX`` write
+       (``+reads=N`` for another count). Every read must end without
+       ``apb_pslverr`` within ``APB_COUNTER_READ_LIMIT``, which is the
+       1,024 apb_clk cycles of the APB timeout, and return a value within the
+       bounds of a host read.
 
 Results
 -------
 
-At three banks, on RTL with the kit's cell models, every run passes. The
-times are for one run after another on one thread, 30 s for all eleven.
+At three banks, on RTL with the kit's cell models, ``reset_short`` and
+``workload`` fail, and every other run of the main bench passes. The times
+are for one run after another on one thread. ``reset_short`` stops at its
+third reset, a one-cycle reset three core edges after the head posting was
+taken, and ``workload`` stops after its windows::
+
+  BENCH FAIL STAT_INSERTS reads 1 after a 1-cycle core reset 3 core edges after the head posting was taken, 1 waiting, expected 0
+  BENCH FAIL throughput 653 per 1,000 core cycles in window 5, below 750
+
+In the extra bench ``apb_counters`` fails at its first read at every seed
+tried, and the other runs pass::
+
+  BENCH FAIL APB read 0 of COUNTER_DATA (counter 849) ended with pslverr after 1024 apb cycles
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +322,11 @@ times are for one run after another on one thread, 30 s for all eleven.
    * - ``reset_core``
      - pass
      - 13 us
-     - not measured since the walked-list phase was added
+     - 3.4 s
+   * - ``reset_short``
+     - fail
+     - 3 us
+     - 0.8 s
    * - ``reset_hif``
      - pass
      - 5 us
@@ -307,9 +348,9 @@ times are for one run after another on one thread, 30 s for all eleven.
      - 7 us
      - 3.0 s
    * - ``workload``
-     - pass
-     - 7 us
-     - 2.9 s
+     - fail
+     - 12 us
+     - 2.5 s
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +361,7 @@ times are for one run after another on one thread, 30 s for all eleven.
    * - ``hit_latency_cycles``
      - 8 at every bank
    * - ``ops_per_kcycle``
-     - 918 to 982 over four seeds
+     - 653, windows from 653 to 689
    * - ``banks``
      - 3
 
@@ -338,26 +379,6 @@ The wrap of the posting sequence from 65,535 to 0 is not reached by this
 bench. It takes 65,536 postings, about 164 us of simulated time and nearly a
 minute at the present speed. The unit bench ``tb_ingest`` of
 *Host-side units* covers it.
-
-The ``reset_short`` run fails on the present RTL and is therefore run by
-``make reset-short`` (``scripts/reset_short/run.sh``, seeds 1 to 3) rather
-than by the sign-off. After the odd core edge one posting still reaches its
-bank once the init walk ends::
-
-  BENCH FAIL STAT_INSERTS reads 1, expected 0
-
-The reorder-buffer reset (``rob_rst_n``, from ``tmu_clock_reset``) follows
-``core_rst_n`` by one or two core cycles, because it moves only on core
-edges that a hif edge shares. After a one-cycle core reset on the later
-phase, the dispatcher has left reset while the reorder buffer's output
-register still holds a posting, and the dispatcher takes it. With the reset
-two cycles long the same run passes on both phases. The main bench's own
-core resets are four cycles long, so it does not show the fault.
-
-Without the 64-key lead of the workload, each key's posting and header
-reach their bucket within a few cycles, so the second waits for the first
-(*Match bank*, Stalls, start on the same bucket). The same workload then
-gives 756 to 828 operations per 1,000 core cycles at three banks.
 
 Checks seen to fail
 -------------------
@@ -383,4 +404,7 @@ The bench is built by ``signoff`` from ``designs/tmu_top.json``. By hand:
      model/tmu_model_pkg.sv tb/tmu_tb.sv
    obj_dir/Vtmu_tb +test=basic +period_ns=1.25
 
-``+seed=N`` draws other keys, banks and timings.
+``+seed=N`` draws other keys, banks and timings. The ``workload`` run takes
+``+windows``, ``+window_cycles``, ``+warm_cycles``, ``+step_ps`` (the stretch
+of pkt_clk between windows) and ``+header_delay`` (one delay for every
+window).

@@ -1,4 +1,4 @@
-.PHONY: reset-xcheck reset-xcheck-fault reset-short
+.PHONY: reset-xcheck reset-xcheck-fault
 
 # four-state reset simulation of tmu_top in Icarus
 reset-xcheck:
@@ -6,7 +6,3 @@ reset-xcheck:
 
 reset-xcheck-fault:
 	bash scripts/reset_xcheck/fault.sh
-
-# the main bench's one-cycle core reset run, which fails on the present RTL
-reset-short:
-	bash scripts/reset_short/run.sh

@@ -51,6 +51,9 @@ module tmu_tb;
     end
   end
 
+  // a shift stretches one low phase, which moves every later pkt edge against the core edges
+  realtime pkt_shift = 0.0;
+
   initial begin
     #(PKT_OFFSET);
     forever begin
@@ -59,7 +62,8 @@ module tmu_tb;
       pkt_cycles++;
       #(PKT_HALF);
       pkt_clk = 1'b0;
-      #(PKT_HALF);
+      #(PKT_HALF + pkt_shift);
+      pkt_shift = 0.0;
     end
   end
 
@@ -330,10 +334,12 @@ module tmu_tb;
   int posting_idle_percent = 0;
   logic [15:0] next_sequence = 0;
   int postings_accepted = 0;
+  longint last_posting_edge = 0;
   post_outcome_e last_post_outcome;
 
   function automatic void posting_accepted(input posting_item_t item);
     postings_accepted++;
+    last_posting_edge = core_cycles;
     bank_requests[model.bank_of(item.data[127:72])]++;
     if (!rst_core_n || !rst_hif_n) begin
       return;
@@ -609,6 +615,7 @@ module tmu_tb;
   poll_request_t poll_queue[$];
   poll_t polls_outstanding[$];
   int polls_answered = 0;
+  bit reads_kept_in_reset = 0;
 
   function automatic int tokens_before(input int index, input realtime limit);
     int count;
@@ -654,7 +661,7 @@ module tmu_tb;
       poll.lower = tokens_before(int'(poll.index), $realtime - TOKEN_MARGIN_CYCLES * core_period);
       poll.issued = hif_cycles;
       void'(poll_queue.pop_front());
-      if (rst_hif_n && rst_core_n) begin
+      if (rst_hif_n && (rst_core_n || reads_kept_in_reset)) begin
         polls_outstanding.push_back(poll);
       end
     end
@@ -731,6 +738,18 @@ module tmu_tb;
         fail($sformatf("hif port open during reset: hif_post_ready %b hif_cnt_req_ready %b", hif_post_ready,
                        hif_cnt_req_ready));
       end
+    end
+  end
+
+  // hif edges of a short core reset, by core edge number, at which both hif readies must be low
+  longint hif_closed_after = 0;
+  longint hif_closed_until = 0;
+
+  always @(posedge hif_clk) begin
+    if (checking && core_cycles > hif_closed_after && core_cycles <= hif_closed_until &&
+        (hif_post_ready || hif_cnt_req_ready)) begin
+      fail($sformatf("hif port open at core edge %0d inside a core reset (core logic in reset from edge %0d): hif_post_ready %b hif_cnt_req_ready %b",
+                     core_cycles, hif_closed_after, hif_post_ready, hif_cnt_req_ready));
     end
   end
 
@@ -1194,12 +1213,20 @@ module tmu_tb;
   bit traffic_on = 0;
   bit traffic_depth_limit = 0;
   int traffic_lag_limit = 64;
-  int traffic_lead = 0;
   int traffic_postings_sent = 0;
   int traffic_headers_sent = 0;
   int traffic_queue_fill = 4;
   logic [55:0] traffic_posting_keys[$];
   logic [55:0] traffic_header_keys[$];
+
+  // with a header delay set, each key's header follows its posting by that many core cycles
+  typedef struct {
+    logic [55:0] key;
+    longint due;
+  } follower_t;
+
+  int traffic_header_delay = -1;
+  follower_t traffic_followers[$];
   int bucket_load[int];
   bit slot_traffic[SLOTS];
 
@@ -1245,8 +1272,22 @@ module tmu_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (traffic_on && !finished) begin
-      if ((traffic_posting_keys.size() == 0 && traffic_header_keys.size() < traffic_lag_limit + traffic_lead) ||
+    if (traffic_on && !finished && traffic_header_delay >= 0) begin
+      while (posting_queue.size() < traffic_queue_fill) begin
+        logic [55:0] key;
+        key = traffic_key();
+        post_random(key);
+        traffic_postings_sent++;
+        traffic_followers.push_back('{key, core_cycles + traffic_header_delay});
+      end
+      while (traffic_followers.size() > 0 && traffic_followers[0].due <= core_cycles) begin
+        int slot;
+        slot = send_header(traffic_followers.pop_front().key, random_length());
+        slot_traffic[slot] = 1;
+        traffic_headers_sent++;
+      end
+    end else if (traffic_on && !finished) begin
+      if ((traffic_posting_keys.size() == 0 && traffic_header_keys.size() < traffic_lag_limit) ||
           (traffic_header_keys.size() == 0 && traffic_posting_keys.size() < traffic_lag_limit)) begin
         traffic_block();
       end
@@ -1255,7 +1296,7 @@ module tmu_tb;
         traffic_postings_sent++;
       end
       while (header_queue.size() < traffic_queue_fill && traffic_header_keys.size() > 0 &&
-             traffic_headers_sent + traffic_lead < traffic_postings_sent) begin
+             traffic_headers_sent < traffic_postings_sent) begin
         int slot;
         slot = send_header(traffic_header_keys.pop_front(), random_length());
         slot_traffic[slot] = 1;
@@ -1266,10 +1307,11 @@ module tmu_tb;
 
   // random host reads while traffic runs
   bit polling_on = 0;
+  int polling_range = COUNTERS;
 
   always @(posedge hif_clk) begin
     if (polling_on && poll_queue.size() < 2) begin
-      poll($urandom_range(COUNTERS - 1), 0);
+      poll($urandom_range(polling_range - 1), 0);
     end
   end
 
@@ -1278,6 +1320,11 @@ module tmu_tb;
     polling_on = 0;
     traffic_posting_keys.delete();
     traffic_header_keys.delete();
+    while (traffic_followers.size() > 0) begin
+      int slot;
+      slot = send_header(traffic_followers.pop_front().key, random_length());
+      slot_traffic[slot] = 1;
+    end
   endtask
 
   task automatic check_counters_exact(input int first, input int count);
@@ -1695,7 +1742,7 @@ module tmu_tb;
 
   // gaps on the sources and a DMA engine that is not always ready, except in the workload
   task automatic run_traffic(input int cycles);
-    if (traffic_lead == 0) begin
+    if (traffic_header_delay < 0) begin
       posting_idle_percent = 10;
       header_idle_percent = 10;
       dma_ready_percent = 70;
@@ -1814,38 +1861,104 @@ module tmu_tb;
     end
   endtask
 
-  // a one-cycle core reset while postings wait behind a 60-entry walk, once on each hif phase; every
-  // queued posting must be lost, so the banks come out of the init walk empty
-  task automatic test_reset_short();
-    int bank;
-    int bucket;
+  // postings released behind one just taken and host reads at full rate, then a core reset of one to three
+  // cycles. The core logic takes the reset at the third core edge after the port falls, behind the two
+  // synchronizer flops. Reads taken up to that edge may be answered up to the next hif edge and no later.
+  task automatic short_core_reset(input int cycles, input int offset, input int waiting);
+    string round;
+    longint taken_edge;
+    longint reset_edge;
+    longint last_edge;
+    longint first_hif_edge;
+    logic [31:0] value;
 
-    bank = $urandom_range(model.num_banks - 1);
-    bucket = $urandom_range(BUCKETS - 1);
-    for (int phase = 0; phase < 2; phase++) begin
-      enable_ingest();
-      for (int position = 0; position < 60; position++) begin
-        send_header_random(key_in_bucket(bank, bucket));
-      end
-      settle(4);
-      for (int posting = 0; posting < 30; posting++) begin
-        post_random(key_in_bucket(bank, bucket));
-      end
-      while (posting_queue.size() > 0) begin
-        @(posedge hif_clk);
-      end
-      while ((core_cycles % 2) != phase) begin
-        @(posedge core_clk);
-      end
-      note($sformatf("one-cycle core reset after core edge %0d, bank %0d bucket %0d", core_cycles, bank, bucket));
-      pulse_core_reset(1, 0);
-      wait_init_done();
-      settle();
-      check_statistics();
-      for (int target = 0; target < model.num_banks; target++) begin
-        check_bank_summary(target);
+    round = $sformatf("%0d-cycle core reset %0d core edges after the head posting was taken, %0d waiting", cycles,
+                      offset, waiting);
+    enable_ingest();
+    for (int index = 0; index < polling_range; index++) begin
+      token_queue.push_back('{10'(index), 0});
+    end
+    while (token_queue.size() > 0) begin
+      @(posedge pkt_clk);
+    end
+    wait_core(40);
+
+    // sequence 0 goes last, so the others wait in the reorder buffer until it is taken
+    for (int sequence_number = 1; sequence_number <= waiting; sequence_number++) begin
+      post_word(make_posting(random_key(), random_address(), random_length(), 10'($urandom_range(1023)),
+                             sequence_number == 2 ? 6'b000001 : 6'b000000), 4'($urandom_range(15)),
+                16'(sequence_number));
+    end
+    post_word(make_posting(random_key(), random_address(), random_length(), 10'($urandom_range(1023)), 6'd0),
+              4'($urandom_range(15)), 16'd0);
+    while (posting_queue.size() > 0) begin
+      @(posedge core_clk);
+    end
+    taken_edge = last_posting_edge;
+    if (taken_edge % 2 != 1) begin
+      fail("bench: a posting was taken on an even core edge");
+    end
+    while (core_cycles < taken_edge + offset) begin
+      @(posedge core_clk);
+    end
+
+    rst_core_n <= 1'b0;
+    core_reset_since = $realtime;
+    reset_edge = core_cycles + 3;
+    last_edge = core_cycles + cycles + 2;
+    first_hif_edge = reset_edge + ((reset_edge % 2 == 1) ? 2 : 1);
+    hif_closed_after = reset_edge;
+    hif_closed_until = last_edge > first_hif_edge ? last_edge : first_hif_edge;
+    reads_kept_in_reset = 1;
+    note($sformatf("%s, core logic in reset at edges %0d to %0d", round, reset_edge, last_edge));
+    repeat (cycles) @(posedge core_clk);
+    rst_core_n <= 1'b1;
+
+    while (core_cycles <= first_hif_edge) begin
+      @(posedge core_clk);
+    end
+    polls_outstanding.delete();
+    reads_kept_in_reset = 0;
+    clear_token_history();
+    model.reset_core();
+    debug_select_written = '1;
+
+    // nothing released from before the reset, so no bank holds an entry
+    wait_core(4);
+    wait_init_done();
+    wait_core(64);
+    read_statistic(STAT_INSERTS, value);
+    if (value != 0) begin
+      fail($sformatf("STAT_INSERTS reads %0d after a %s, expected 0", value, round));
+    end
+    read_statistic(STAT_WILDCARD, value);
+    if (value != 0) begin
+      fail($sformatf("STAT_WILDCARD reads %0d after a %s, expected 0", value, round));
+    end
+    for (int bank = 0; bank < model.num_banks; bank++) begin
+      apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'(bank), 5'd0, 3'(DEBUG_NEXT), 8'd0});
+      apb_read(ADDR_DEBUG_DATA + 12'd4, value);
+      if (value[24:16] != 9'd256) begin
+        fail($sformatf("bank %0d holds %0d posted entries after a %s, expected none", bank, 256 - int'(value[24:16]),
+                       round));
       end
     end
+  endtask
+
+  task automatic test_reset_short();
+    polling_range = 8;
+    polling_on = 1;
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      for (int offset = 1; offset <= 4; offset++) begin
+        short_core_reset(cycles, offset, 1);
+      end
+      for (int offset = 2; offset <= 3; offset++) begin
+        short_core_reset(cycles, offset, 5);
+      end
+    end
+    polling_on = 0;
+    wait_polls();
+    check_statistics();
   endtask
 
   task automatic test_reset_core();
@@ -2251,8 +2364,17 @@ module tmu_tb;
 
   task automatic test_workload();
     int window_cycles;
+    int warm_cycles;
+    int windows;
+    int step_ps;
+    int fixed_delay;
     int accepted_before;
     int ops;
+    int rate;
+    int lowest;
+    int lowest_window;
+    int target;
+    realtime pkt_offset;
     logic [31:0] identity;
     int idle_cycles;
     int worst_cycles;
@@ -2261,33 +2383,73 @@ module tmu_tb;
     enable_ingest();
     apb_read(ADDR_ID, identity);
     $display("FIGURE banks %0d", identity[15:0]);
+    target = 250 * int'(identity[15:0]);
+    if (target > 1000) begin
+      target = 1000;
+    end
 
-    // saturated sources, lists at most two deep
+    // saturated sources, each header right behind its posting, lists at most two deep
+    windows = 6;
+    window_cycles = 1200;
+    warm_cycles = 300;
+    step_ps = 150;
+    fixed_delay = -1;
+    void'($value$plusargs("windows=%d", windows));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
+    void'($value$plusargs("warm_cycles=%d", warm_cycles));
+    void'($value$plusargs("step_ps=%d", step_ps));
+    void'($value$plusargs("header_delay=%d", fixed_delay));
+    watchdog_ns = $realtime + 40000.0 + windows * (window_cycles + warm_cycles) * core_period;
     traffic_depth_limit = 1;
-    traffic_queue_fill = 6;
-    traffic_lead = 64;
+    traffic_queue_fill = 2;
+    traffic_header_delay = 0;
     token_delay_min = 8;
-    token_delay_max = 32;
-    token_buffer_limit = 32;
-    window_cycles = 2400;
-    run_traffic(400);
-    accepted_before = postings_accepted + headers_accepted;
-    fork
-      wait_core(window_cycles);
-      begin
-        for (int read = 0; read < 4; read++) begin
-          logic [31:0] value;
-          read_statistic(STAT_MATCHES, value);
-          if (value > model.statistics[STAT_MATCHES]) begin
-            fail($sformatf("STAT_MATCHES reads %0d with %0d matches possible", value,
-                           model.statistics[STAT_MATCHES]));
-          end
-          wait_core(window_cycles / 6);
-        end
+    token_delay_max = 40;
+    token_buffer_limit = 64;
+    dma_ready_percent = 100;
+    posting_idle_percent = 0;
+    header_idle_percent = 0;
+    run_traffic(warm_cycles);
+
+    // each window at another phase of pkt_clk against core_clk and hif_clk
+    lowest = 1000000;
+    lowest_window = 0;
+    pkt_offset = PKT_OFFSET;
+    for (int window = 0; window < windows; window++) begin
+      traffic_header_delay = fixed_delay >= 0 ? fixed_delay : 100 * (window % 2);
+      if (window > 0) begin
+        pkt_shift = step_ps / 1000.0;
+        pkt_offset += step_ps / 1000.0;
+        wait_core(warm_cycles);
       end
-    join
-    ops = postings_accepted + headers_accepted - accepted_before;
-    $display("FIGURE ops_per_kcycle %0d", (ops * 1000 + window_cycles / 2) / window_cycles);
+      accepted_before = postings_accepted + headers_accepted;
+      fork
+        wait_core(window_cycles);
+        begin
+          for (int read = 0; read < 3; read++) begin
+            logic [31:0] value;
+            read_statistic(STAT_MATCHES, value);
+            if (value > model.statistics[STAT_MATCHES]) begin
+              fail($sformatf("STAT_MATCHES reads %0d with %0d matches possible", value,
+                             model.statistics[STAT_MATCHES]));
+            end
+            wait_core(window_cycles / 4);
+          end
+        end
+      join
+      ops = postings_accepted + headers_accepted - accepted_before;
+      rate = (ops * 1000 + window_cycles / 2) / window_cycles;
+      note($sformatf("window %0d: pkt edges %0.2f ns after the core edges (mod 0.5 ns), header delay %0d core cycles, %0d per 1,000 core cycles",
+                     window, pkt_offset - 0.5 * $floor(pkt_offset / 0.5), traffic_header_delay, rate));
+      if (rate < lowest) begin
+        lowest = rate;
+        lowest_window = window;
+      end
+    end
+    $display("FIGURE ops_per_kcycle %0d", lowest);
+    if (lowest < target) begin
+      fail($sformatf("throughput %0d per 1,000 core cycles in window %0d, below %0d", lowest, lowest_window, target));
+    end
 
     // bank 0 debug reads under traffic, then idle. The hold-off serves one within two apb cycles of the
     // idle time, plus one for the crossing.

@@ -2115,6 +2115,81 @@ module tmu_extra_tb;
     check_statistics();
   endtask
 
+  // COUNTER_DATA reads back to back while tokens arrive at the rated 0.5 per core cycle to random counters
+  // and the host keeps two reads outstanding. The interface bounds an APB access only by its timeout.
+  localparam int APB_COUNTER_READ_LIMIT = APB_TIMEOUT_CYCLES;
+
+  bit token_load_on = 0;
+
+  always @(posedge core_clk) begin
+    if (token_load_on && core_cycles % 2 == 0 && token_queue.size() < 8) begin
+      token_queue.push_back('{10'($urandom_range(COUNTERS - 1)), 0});
+    end
+  end
+
+  task automatic test_apb_counters();
+    int reads;
+    int index;
+    int lower;
+    int upper;
+    int longest;
+    int over_half;
+    longint total;
+    realtime started;
+    logic [31:0] data;
+    bit error;
+
+    reads = 300;
+    void'($value$plusargs("reads=%d", reads));
+    watchdog_ns = $realtime + 20000.0 + reads * 11000.0;
+    return_tokens = 0;
+    token_load_on = 1;
+    polling_on = 1;
+    wait_core(600);
+
+    index = $urandom_range(COUNTERS - 1);
+    apb_write(ADDR_COUNTER_INDEX, 32'(index));
+    longest = 0;
+    over_half = 0;
+    total = 0;
+    for (int read = 0; read < reads; read++) begin
+      started = $realtime;
+      apb_access(0, ADDR_COUNTER_DATA, '0, 4'b0000, data, error);
+      if (error) begin
+        fail($sformatf("APB read %0d of COUNTER_DATA (counter %0d) ended with pslverr after %0d apb cycles", read,
+                       index, apb_wait_cycles));
+      end
+      if (apb_wait_cycles > APB_COUNTER_READ_LIMIT) begin
+        fail($sformatf("APB read %0d of COUNTER_DATA (counter %0d) took %0d apb cycles, limit %0d", read, index,
+                       apb_wait_cycles, APB_COUNTER_READ_LIMIT));
+      end
+      lower = tokens_before(index, started - TOKEN_MARGIN_CYCLES * core_period);
+      upper = token_times[index].size() + token_uncertain[index];
+      if (data < 32'(lower) || data > 32'(upper)) begin
+        fail($sformatf("APB read of counter %0d returned %0d, expected %0d to %0d", index, data, lower, upper));
+      end
+      if (apb_wait_cycles > longest) begin
+        longest = apb_wait_cycles;
+      end
+      if (apb_wait_cycles > APB_COUNTER_READ_LIMIT / 2) begin
+        over_half++;
+      end
+      total += apb_wait_cycles;
+    end
+    note($sformatf("%0d COUNTER_DATA reads: mean %0d apb cycles, longest %0d, %0d over %0d", reads,
+                   int'(total / reads), longest, over_half, APB_COUNTER_READ_LIMIT / 2));
+
+    token_load_on = 0;
+    polling_on = 0;
+    while (token_queue.size() > 0) begin
+      @(posedge pkt_clk);
+    end
+    wait_polls();
+    wait_core(TOKEN_MARGIN_CYCLES + 8);
+    apb_check(ADDR_COUNTER_DATA);
+    check_statistics();
+  endtask
+
   // posting window over a walked head
   int probes = 0;
   int probes_waiting = 0;
@@ -2220,6 +2295,7 @@ module tmu_extra_tb;
       "resets": test_resets();
       "window": test_window();
       "pkt_rate": test_pkt_rate();
+      "apb_counters": test_apb_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) begin

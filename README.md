@@ -222,10 +222,9 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make test` | `signoff run` with lock, design, bench, coverage and mutants on the top, and lock, design, bench and coverage on the bank |
 | `make final` | both levels through routing, GDS and the hand-off views (functional and shift Liberty per corner at both levels) |
 | `make handoff` | what `make final` builds and the bank's constraints resolved on its final layout, gathered a level each under `build/handoff/`: database, GDS, LEF, Liberty per corner and mode (`<level>_<corner>.lib` functional, `<level>_shift_<corner>.lib` shift; the top is built and signed off on the bank's functional views, and sign-off times both modes flat), netlist, SPEF per corner (the kit's extraction rules hold one process corner, so the three are one extraction, as in sign-off), the SDC of each mode and their checksums; it fails and gathers nothing when a file is missing, and `make final` does not call it |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation, the `reset_short` run and the own post-route checks |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
 | `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result, each session reading the parasitics before the constraints: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), at the top a BUFx6f at the driver of each net still over 256 ps, setup and hold repair, at the top hold repair of the core_clk and scan_clk input ports with 65 ps of margin, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; at both levels the eco_wire stage then (`flow/eco_wire.tcl`) puts a BUFx6f halfway between the driver and the slowest load of each net whose load pin is over its slew limit on the parasitics extracted from the eco's result, one a net, and routes that net again; at the top, each tree's pad stages are added or taken off in the eco until its register mean lies within 12 ps of the bank registers' mean; `make final` finishes both levels from these |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
-| `make reset-short` | the main bench's `reset_short` run (a one-cycle core reset on each hif phase) at seeds 1 to 3; it fails on the present RTL (`signoff/pending`, `core_reset_one_cycle`) |
 | `make -k check-own` | the own post-route checks on the final files (`-k` runs the rest when one fails, as `make signoff` does), and `make check-own-fault` their fault run |
 | `make doc-hold-table RUN=<run>` | the hold table of the final files written to `doc/hold_table.txt` as a generated file that names its commit and run |
 | `make clock-trial` | the bank through its global route and the top through its tree stage, then `scripts/clock_targets` on their netlists with estimated parasitics at SS, TT and FF in both modes |
