@@ -311,8 +311,10 @@ reflection and no final XOR. The bucket is ``h[7:0]`` and the bank is
 ``tmu_dispatch`` takes at most one request per core cycle, either a header from
 the header FIFO or a released posting. When both are waiting it alternates
 between them. A bank behaves exactly as if it processed its requests one at a
-time, those of each bucket in dispatch order. Requests on different buckets of
-one bank can be processed out of dispatch order. Keys are compared exactly over 56 bits.
+time, those of each bucket in dispatch order. A request whose bucket its bank
+took within the last five core cycles waits, and a later request on another
+bucket of that bank can go ahead of it. Keys are compared exactly over 56
+bits.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +351,10 @@ bank (see Postings).
 Each store of 256 entries keeps its free entries in a list. After the init
 walk the list holds entries 0, 1, 2 up to 255 in that order, with entry 0 at
 the head. An allocation takes the head, and a freed entry is pushed back at
-the head. Allocation and freeing happen in request order, so the entry index
-that a debug read shows follows from the request sequence alone.
+the head. Allocation and freeing happen in the order in which the bank takes
+the requests. Requests on different buckets of one bank can be taken in
+either order, so the entry index that a debug read shows is free when such
+requests meet, and so is the request that gets a store's last free entry.
 
 The order in which DMA commands leave is free. Every match and every
 no-buffer reject gives exactly one command, and a testbench compares them by
@@ -595,6 +599,11 @@ Where requests meet
    * - two requests to one bucket in flight
      - Processed in dispatch order. The second sees every change made by the
        first.
+   * - two requests to different buckets of one bank in flight
+     - The order is free. While the stores have free entries, the lists, the
+       DMA commands and the statistics are the same either way, and only the
+       entry indices seen by debug reads differ. When one store has a single
+       free entry, either request may take it.
    * - token increment and host read of one counter
      - The order is free for a token in flight when the read is issued (see
        Host counter reads).
