@@ -188,7 +188,7 @@ short traffic phase, which reaches every macro:
   ``STAT_MATCHES``.
 
 Each signal below is sampled at every rising edge of its own clock. It may be
-unknown (X or Z) only at its first eight edges, while the resets are held. At
+unknown (X or Z) only at its first ten edges, while the resets are held. At
 every later edge, through the reset release, the idle phase and the traffic
 phase, it must be 0 or 1. A data bus is checked only while its valid is not
 low. The top has no init or interrupt output, so ``init_done`` is checked

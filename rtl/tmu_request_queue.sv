@@ -27,42 +27,44 @@ module tmu_request_queue
   localparam int TIMER_BITS = $clog2(HOLD_CYCLES + 1);
   localparam int RECORD_BITS = (RECORDS > 1) ? $clog2(RECORDS) : 1;
 
+  // flat vectors, entry i's row of older at [i*DEPTH +: DEPTH], so that every simulator takes the indexing
   logic [DEPTH-1:0]             valid;
   logic [DEPTH-1:0]             choice;
-  logic [DEPTH-1:0][DEPTH-1:0]  older;
-  logic [DEPTH-1:0][WIDTH-1:0]  entries;
+  logic [DEPTH*DEPTH-1:0]       older;
+  logic [DEPTH*WIDTH-1:0]       entries;
 
   // buckets recently taken by the bank
-  logic [BUCKET_BITS-1:0] record_bucket [RECORDS];
-  logic [TIMER_BITS-1:0]  record_timer [RECORDS];
-  logic [RECORD_BITS-1:0] record_pointer;
-  logic [RECORD_BITS-1:0] record_newest;
+  logic [RECORDS*BUCKET_BITS-1:0] record_bucket;
+  logic [RECORDS*TIMER_BITS-1:0]  record_timer;
+  logic [RECORD_BITS-1:0]         record_pointer;
+  logic [RECORD_BITS-1:0]         record_newest;
 
-  logic [BUCKET_BITS-1:0] record_bucket_next [RECORDS];
-  logic [TIMER_BITS-1:0]  record_timer_next [RECORDS];
-  logic [RECORDS-1:0]     record_live_next;
+  logic [RECORDS*BUCKET_BITS-1:0] record_bucket_next;
+  logic [RECORDS*TIMER_BITS-1:0]  record_timer_next;
+  logic [RECORDS-1:0]             record_live_next;
 
   // the newest record waits while the bank input still holds its request
   always_comb begin
     for (int r = 0; r < RECORDS; r++) begin
-      record_bucket_next[r] = record_bucket[r];
-      record_timer_next[r] = record_timer[r];
+      record_bucket_next[r*BUCKET_BITS +: BUCKET_BITS] = record_bucket[r*BUCKET_BITS +: BUCKET_BITS];
+      record_timer_next[r*TIMER_BITS +: TIMER_BITS] = record_timer[r*TIMER_BITS +: TIMER_BITS];
       if (taken && (record_pointer == RECORD_BITS'(r))) begin
-        record_bucket_next[r] = taken_bucket;
-        record_timer_next[r] = TIMER_BITS'(HOLD_CYCLES);
-      end else if ((record_timer[r] != '0) && (bank_ready || (record_newest != RECORD_BITS'(r)))) begin
-        record_timer_next[r] = record_timer[r] - 1'b1;
+        record_bucket_next[r*BUCKET_BITS +: BUCKET_BITS] = taken_bucket;
+        record_timer_next[r*TIMER_BITS +: TIMER_BITS] = TIMER_BITS'(HOLD_CYCLES);
+      end else if ((record_timer[r*TIMER_BITS +: TIMER_BITS] != '0)
+                   && (bank_ready || (record_newest != RECORD_BITS'(r)))) begin
+        record_timer_next[r*TIMER_BITS +: TIMER_BITS] = record_timer[r*TIMER_BITS +: TIMER_BITS] - 1'b1;
       end
-      record_live_next[r] = record_timer_next[r] != '0;
+      record_live_next[r] = record_timer_next[r*TIMER_BITS +: TIMER_BITS] != '0;
     end
   end
 
   function automatic logic held(input logic [BUCKET_BITS-1:0] bucket, input logic [RECORDS-1:0] live,
-                                input logic [BUCKET_BITS-1:0] buckets [RECORDS]);
+                                input logic [RECORDS*BUCKET_BITS-1:0] buckets);
     logic result;
     result = 1'b0;
     for (int r = 0; r < RECORDS; r++) begin
-      result = result || (live[r] && (buckets[r] == bucket));
+      result = result || (live[r] && (buckets[r*BUCKET_BITS +: BUCKET_BITS] == bucket));
     end
     return result;
   endfunction
@@ -73,24 +75,18 @@ module tmu_request_queue
     if (!rst_n) begin
       record_pointer <= '0;
       record_newest <= '0;
-      for (int r = 0; r < RECORDS; r++) begin
-        record_timer[r] <= '0;
-      end
+      record_timer <= '0;
     end else begin
       if (taken) begin
         record_newest <= record_pointer;
         record_pointer <= (record_pointer == RECORD_BITS'(RECORDS - 1)) ? '0 : record_pointer + 1'b1;
       end
-      for (int r = 0; r < RECORDS; r++) begin
-        record_timer[r] <= record_timer_next[r];
-      end
+      record_timer <= record_timer_next;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int r = 0; r < RECORDS; r++) begin
-      record_bucket[r] <= record_bucket_next[r];
-    end
+    record_bucket <= record_bucket_next;
   end
 
   // slot for a push, lowest free
@@ -114,7 +110,7 @@ module tmu_request_queue
 
   // next state and the entry to offer in the coming cycle, the oldest whose bucket is not held
   logic [DEPTH-1:0]            valid_next;
-  logic [DEPTH-1:0][DEPTH-1:0] older_next;
+  logic [DEPTH*DEPTH-1:0]      older_next;
   logic [DEPTH-1:0]            eligible_next;
   logic [DEPTH-1:0]            choice_next;
   logic [BUCKET_BITS-1:0]      bucket_next;
@@ -124,20 +120,20 @@ module tmu_request_queue
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = 0; j < DEPTH; j++) begin
         if (push_slot[j]) begin
-          older_next[i][j] = (i != j);
+          older_next[i*DEPTH + j] = (i != j);
         end else if (push_slot[i]) begin
-          older_next[i][j] = 1'b0;
+          older_next[i*DEPTH + j] = 1'b0;
         end else begin
-          older_next[i][j] = older[i][j];
+          older_next[i*DEPTH + j] = older[i*DEPTH + j];
         end
       end
-      bucket_next = push_slot[i] ? push_data[BUCKET_LSB +: BUCKET_BITS] : entries[i][BUCKET_LSB +: BUCKET_BITS];
+      bucket_next = push_slot[i] ? push_data[BUCKET_LSB +: BUCKET_BITS] : entries[i*WIDTH + BUCKET_LSB +: BUCKET_BITS];
       eligible_next[i] = valid_next[i] && !held(bucket_next, record_live_next, record_bucket_next);
     end
     for (int i = 0; i < DEPTH; i++) begin
       choice_next[i] = eligible_next[i];
       for (int j = 0; j < DEPTH; j++) begin
-        if (eligible_next[j] && older_next[j][i]) begin
+        if (eligible_next[j] && older_next[j*DEPTH + i]) begin
           choice_next[i] = 1'b0;
         end
       end
@@ -161,7 +157,7 @@ module tmu_request_queue
   always_comb begin
     head_data = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      head_data = head_data | ({WIDTH{choice[index]}} & entries[index]);
+      head_data = head_data | ({WIDTH{choice[index]}} & entries[index*WIDTH +: WIDTH]);
     end
   end
 
@@ -181,7 +177,7 @@ module tmu_request_queue
       value <= push_data;
     end
 
-    assign entries[index] = value;
+    assign entries[index*WIDTH +: WIDTH] = value;
   end
 
 endmodule

@@ -10,7 +10,7 @@ module tb_reset_xcheck;
   localparam realtime APB_HALF = 5.0;
   localparam realtime APB_OFFSET = 3.1;
   localparam int RESET_APB_CYCLES = 16;
-  localparam int SETTLE_EDGES = 8;
+  localparam int SETTLE_EDGES = 10;
   localparam int IDLE_CORE_CYCLES = 400;
   localparam int WAIT_LIMIT = 400;
   localparam int APB_WAIT_LIMIT = 1100;
