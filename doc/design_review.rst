@@ -8,10 +8,14 @@ hold budget. Findings R1 to R14 come from that check, S1 to S5 from a
 second reading of the fixed plan, V1 to V5 from a reading of the plan's
 revision after the first full pass, which moved the clock structure and the
 shift-mode timing, and W1 to W6 from a reading of the fourth clock structure,
-given the requirements and the specification only. Every fix below is part of the
+given the requirements and the specification only. X1 to X4 come from a
+reading of three later changes: the core reset held to hif-shared core edges,
+the dispatcher's hold on recently taken buckets, and the counters' second
+reserved RAM cycle for APB reads. Every fix below is part of the
 specification. Severity H means lost or wrong data, a deadlock or a missed
-target, and M means a degraded figure or a case that needs an unusual
-sequence.
+target, M means a degraded figure or a case that needs an unusual
+sequence, and L means a document or record that disagrees with the RTL or a
+stated bound that no run checks.
 
 The covering run is a testbench run (``test=NAME``) or a flow run. A status of
 planned means that the run has not yet been made. A testbench run that passes
@@ -408,4 +412,55 @@ CI runs at every landing.
        pads are added after it, and the pads drive the tree's root only.
      - Tree stage log (bank pins' drivers), ``scripts/clock_targets``
      - planned
-
+   * - X1
+     - L
+     - The interface (*Akutan-TMU interface*, Matching) says that a request
+       waits while its bucket was taken by its bank within the last five core
+       cycles. ``tmu_request_queue`` stops the newest record's count while
+       ``req_ready`` is low, and the bank drops ``req_ready`` for at least
+       the cycle after every take. A queue run with bucket 0x2A taken and
+       ``req_ready`` then low for four cycles still reports the bucket held
+       seven cycles after the take.
+     - The interface states the rule as the specification does, five
+       cycles counted once the bank input no longer holds the earlier
+       request.
+     - A ``tb_dispatch`` case with a stalled bank, not yet written
+     - open
+   * - X2
+     - L
+     - *Clock-domain crossings*, How long the ports stay low, counts from the
+       second edge after the first one that samples the reset pin high. The
+       core logic now leaves reset through ``core_reset_held``, so for
+       ``rst_core_n`` that edge is the third or fourth, and a check at the
+       top that counts from the second finds the core ports low one or two
+       core edges longer than the table allows.
+     - The section names the core reset's own edge, the third or fourth
+       after the first one that samples ``rst_core_n`` high, as in
+       *Akutan-TMU interface*, Resets.
+     - ``test=reset_short``, ``test=reset_core``
+     - open
+   * - X3
+     - L
+     - The testbench document (Results) lists ``reset_short`` and
+       ``workload`` as failing, and ``signoff/pending`` and the README keep
+       ``core_reset_one_cycle`` with the RTL unchanged. On the present RTL
+       both runs pass (``reset_short`` BENCH PASS, ``workload`` BENCH PASS
+       with ``ops_per_kcycle`` 869).
+     - The testbench document, the README and the pending row follow the
+       next bench run of the sign-off, and ``core_reset_one_cycle`` leaves
+       ``signoff/pending`` once that run passes.
+     - ``signoff run signoff/tmu_top.toml --only lock,design,bench``
+     - open
+   * - X4
+     - L
+     - The interface gives a ``COUNTER_DATA`` read bound of 9 apb_clk
+       cycles and a host read bound of 19 hif cycles, but no run checks
+       either. The extra bench's ``apb_counters`` fails a read only above
+       ``APB_COUNTER_READ_LIMIT``, which is the 1,024-cycle APB timeout, so
+       an APB slot that came every 64 core cycles, or a host read that took
+       30 hif cycles, would still pass.
+     - ``apb_counters`` fails an access phase over 9 apb_clk cycles and a
+       host response later than 19 hif cycles after its request became
+       first in line.
+     - ``apb_counters`` in the extra bench, ``test=counters``
+     - open
