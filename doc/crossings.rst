@@ -248,7 +248,10 @@ applied or from the edge at which it sees the request. The table gives the
 number of edges of each clock, counted from the first edge that samples both
 synchronized resets high, up to and including the edge after which the port
 may be high again. For a domain's own reset that first edge is the second
-edge after the first one that samples its pin high. The figures are
+edge after the first one that samples its pin high, and for the core reset
+the third or the fourth, whichever falls between two hif edges, since the
+core logic takes its reset through a register that changes only on hif
+edges. The figures are
 the range measured by the unit bench at 1.0 ns and 1.25 ns over 40 random
 clock phases, with resets long enough for the handshake to wait on their
 release.

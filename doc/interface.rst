@@ -311,10 +311,10 @@ reflection and no final XOR. The bucket is ``h[7:0]`` and the bank is
 ``tmu_dispatch`` takes at most one request per core cycle, either a header from
 the header FIFO or a released posting. When both are waiting it alternates
 between them. A bank behaves exactly as if it processed its requests one at a
-time, those of each bucket in dispatch order. A request whose bucket its bank
-took within the last five core cycles waits, and a later request on another
-bucket of that bank can go ahead of it. Keys are compared exactly over 56
-bits.
+time, those of each bucket in dispatch order. A request on a bucket that its
+bank has just taken can wait while a later request on another bucket of that
+bank goes ahead of it (*Akutan-TMU specification*, Pipeline and throughput,
+gives the rule). Keys are compared exactly over 56 bits.
 
 .. list-table::
    :header-rows: 1
