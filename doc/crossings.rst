@@ -249,7 +249,7 @@ number of edges of each clock, counted from the first edge that samples both
 synchronized resets high, up to and including the edge after which the port
 may be high again. For a domain's own reset that first edge is the second
 edge after the first one that samples its pin high, and for the core reset
-the third or the fourth, whichever falls between two hif edges, since the
+the fourth or the fifth, whichever falls between two hif edges, since the
 core logic takes its reset through a register that changes only on hif
 edges. The figures are
 the range measured by the unit bench at 1.0 ns and 1.25 ns over 40 random
