@@ -380,6 +380,11 @@ package tmu_model_pkg;
     // indices of entries are exact only while the dispatch order is known
     bit order_known;
 
+    // requests on different buckets of one bank met, so the entries they took are unknown, and once such
+    // requests also freed entries the free-list heads are unknown as well
+    bit entries_known;
+    bit free_known;
+
     // output of the matching, in model order
     logic [79:0] commands[$];
 
@@ -424,6 +429,8 @@ package tmu_model_pkg;
       counter_index = '0;
       debug_select = '0;
       order_known = 1;
+      entries_known = 1;
+      free_known = 1;
       defer_inserts = 0;
       deferred_inserts.delete();
       reset_rob();
@@ -651,7 +658,11 @@ package tmu_model_pkg;
     function void debug_word(input int bank, input int select, input int index, output logic [127:0] word,
                              output logic [127:0] mask);
       bank_model target;
+      bit indices_known;
+      bit heads_known;
       target = banks[bank];
+      indices_known = order_known && entries_known;
+      heads_known = order_known && free_known;
       word = '0;
       mask = '1;
       case (select)
@@ -662,22 +673,22 @@ package tmu_model_pkg;
           word[31:24] = target.unexpected_tail[index];
           word[32] = target.posted_valid[index];
           word[33] = target.unexpected_valid[index];
-          if (!order_known && target.posted_valid[index]) begin
+          if (!indices_known && target.posted_valid[index]) begin
             mask[15:0] = '0;
           end
-          if (!order_known && target.unexpected_valid[index]) begin
+          if (!indices_known && target.unexpected_valid[index]) begin
             mask[31:16] = '0;
           end
         end
         DEBUG_POSTED: begin
           word = target.posted_entry[index];
-          if (!order_known || !target.posted_written[index]) begin
+          if (!indices_known || !target.posted_written[index]) begin
             mask = '0;
           end
         end
         DEBUG_UNEXPECTED: begin
           word = target.unexpected_entry[index];
-          if (!order_known || !target.unexpected_written[index]) begin
+          if (!indices_known || !target.unexpected_written[index]) begin
             mask = '0;
           end
         end
@@ -688,8 +699,10 @@ package tmu_model_pkg;
           word[56:48] = 9'(target.posted_free_count);
           word[71:64] = target.unexpected_free_head;
           word[88:80] = 9'(target.unexpected_free_count);
-          if (!order_known) begin
+          if (!indices_known) begin
             mask[15:0] = '0;
+          end
+          if (!heads_known) begin
             mask[39:32] = '0;
             mask[71:64] = '0;
           end

@@ -911,7 +911,7 @@ module tmu_tb;
     int entry;
     bit listed[ENTRIES];
     check_debug(bank, DEBUG_BUCKET, bucket, 4'b0011);
-    if (!model.order_known) begin
+    if (!model.order_known || !model.entries_known) begin
       return;
     end
     if (model.banks[bank].posted_valid[bucket]) begin
@@ -962,6 +962,138 @@ module tmu_tb;
       end
       posted = model.banks[bank].posted_next[posted];
       unexpected = model.banks[bank].unexpected_next[unexpected];
+    end
+  endtask
+
+  // one quarter of a debug word, read without the model
+  task automatic debug_quarter(input int bank, input int select, input int index, input int quarter,
+                               output logic [31:0] data);
+    logic [31:0] select_word;
+    select_word = {13'd0, 3'(bank), 5'd0, 3'(select), 8'(index)};
+    if (select_word != debug_select_written) begin
+      apb_write(ADDR_DEBUG_SELECT, select_word);
+      debug_select_written = select_word;
+    end
+    apb_read(ADDR_DEBUG_DATA + 12'(4 * quarter), data);
+  endtask
+
+  // one list of a bucket followed through the bank's own pointers and compared with the model's list by the
+  // words of its entries, for lists whose entry indices are free; entries gets the bank's index of each
+  task automatic check_list_words(input int bank, input int bucket, input bit posted, ref int entries[$]);
+    logic [127:0] words[$];
+    logic [127:0] word;
+    logic [31:0] row[2];
+    logic [31:0] data;
+    bit valid;
+    bit seen[ENTRIES];
+    int entry;
+    int tail;
+    int select;
+    string store;
+    bank_model target;
+
+    // model list in order
+    target = model.banks[bank];
+    store = posted ? "posted" : "unexpected";
+    select = posted ? DEBUG_POSTED : DEBUG_UNEXPECTED;
+    valid = posted ? target.posted_valid[bucket] : target.unexpected_valid[bucket];
+    entry = posted ? target.posted_head[bucket] : target.unexpected_head[bucket];
+    while (valid) begin
+      words.push_back(posted ? target.posted_entry[entry] : target.unexpected_entry[entry]);
+      if (entry == (posted ? target.posted_tail[bucket] : target.unexpected_tail[bucket])) begin
+        break;
+      end
+      entry = posted ? target.posted_next[entry] : target.unexpected_next[entry];
+    end
+
+    // bank list from its bucket row
+    debug_quarter(bank, DEBUG_BUCKET, bucket, 0, row[0]);
+    debug_quarter(bank, DEBUG_BUCKET, bucket, 1, row[1]);
+    if ((posted ? row[1][0] : row[1][1]) != valid) begin
+      fail($sformatf("bank %0d bucket %0d %s list valid %b, expected %b", bank, bucket, store,
+                     posted ? row[1][0] : row[1][1], valid));
+    end
+    entries.delete();
+    if (!valid) begin
+      return;
+    end
+    entry = posted ? row[0][7:0] : row[0][23:16];
+    tail = posted ? row[0][15:8] : row[0][31:24];
+    foreach (words[position]) begin
+      if (seen[entry]) begin
+        fail($sformatf("bank %0d bucket %0d %s list meets entry %0d twice", bank, bucket, store, entry));
+      end
+      seen[entry] = 1;
+      entries.push_back(entry);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        debug_quarter(bank, select, entry, quarter, data);
+        word[32 * quarter +: 32] = data;
+      end
+      if (word != words[position]) begin
+        fail($sformatf("bank %0d bucket %0d %s list position %0d (entry %0d) holds %h, expected %h", bank,
+                       bucket, store, position, entry, word, words[position]));
+      end
+      if ((entry == tail) != (position == words.size() - 1)) begin
+        fail($sformatf("bank %0d bucket %0d %s list has its tail %0d at position %0d of %0d", bank, bucket,
+                       store, tail, position, words.size()));
+      end
+      if (entry != tail) begin
+        debug_quarter(bank, DEBUG_NEXT, entry, 0, data);
+        entry = posted ? data[15:8] : data[7:0];
+      end
+    end
+  endtask
+
+  // bank's index of a key in a list that check_list_words has followed
+  function automatic int bank_entry_of(input int bank, input int bucket, input bit posted, input logic [55:0] key,
+                                       input int entries[$]);
+    bank_model target;
+    int entry;
+    target = model.banks[bank];
+    entry = posted ? target.posted_head[bucket] : target.unexpected_head[bucket];
+    foreach (entries[position]) begin
+      if ((posted ? target.posted_entry[entry][127:72] : target.unexpected_entry[entry][127:72]) == key) begin
+        return entries[position];
+      end
+      entry = posted ? target.posted_next[entry] : target.unexpected_next[entry];
+    end
+    fail($sformatf("bench: key %h is not in bank %0d bucket %0d", key, bank, bucket));
+    return -1;
+  endfunction
+
+  // both free lists followed from their heads through every entry, each entry met once
+  task automatic check_free_walk(input int bank);
+    logic [7:0] posted_next[ENTRIES];
+    logic [7:0] unexpected_next[ENTRIES];
+    logic [31:0] data;
+    int posted;
+    int unexpected;
+    bit posted_seen[ENTRIES];
+    bit unexpected_seen[ENTRIES];
+
+    check_bank_summary(bank);
+    debug_quarter(bank, DEBUG_NEXT, 0, 1, data);
+    posted = data[7:0];
+    debug_quarter(bank, DEBUG_NEXT, 0, 2, data);
+    unexpected = data[7:0];
+    for (int index = 0; index < ENTRIES; index++) begin
+      debug_quarter(bank, DEBUG_NEXT, index, 0, data);
+      unexpected_next[index] = data[7:0];
+      posted_next[index] = data[15:8];
+    end
+    for (int step = 0; step < model.banks[bank].posted_free_count; step++) begin
+      if (posted_seen[posted]) begin
+        fail($sformatf("bank %0d posted free list meets entry %0d twice", bank, posted));
+      end
+      posted_seen[posted] = 1;
+      posted = posted_next[posted];
+    end
+    for (int step = 0; step < model.banks[bank].unexpected_free_count; step++) begin
+      if (unexpected_seen[unexpected]) begin
+        fail($sformatf("bank %0d unexpected free list meets entry %0d twice", bank, unexpected));
+      end
+      unexpected_seen[unexpected] = 1;
+      unexpected = unexpected_next[unexpected];
     end
   endtask
 
@@ -1586,12 +1718,25 @@ module tmu_tb;
     logic [55:0] unexpected_keys[$];
     logic [55:0] posted_keys[$];
     logic [55:0] key;
+    logic [55:0] taken_key;
+    logic [55:0] freed_key;
+    logic [31:0] data;
+    int posted_entries[$];
+    int unexpected_entries[$];
+    int posted_freed;
+    int unexpected_freed;
+    int full_head;
     int bank;
     int crowded_bucket;
 
+    watchdog_ns = 120000.0;
     enable_ingest();
     bank = $urandom_range(model.num_banks - 1);
     crowded_bucket = $urandom_range(BUCKETS - 1);
+
+    // the fill takes entries in an order that the bank chooses across buckets, but frees none, so the free
+    // lists stay exact
+    model.entries_known = 0;
 
     // every unexpected store filled, one list of eight, then no-buffer commands
     for (int position = 0; position < ENTRIES; position++) begin
@@ -1601,6 +1746,10 @@ module tmu_tb;
         send_header_random(key);
       end
     end
+
+    // the rejected headers only after the stores have filled, so that none of them can pass a held header to
+    // the last free entry
+    settle(4);
     for (int target = 0; target < model.num_banks; target++) begin
       send_header_random(key_in_bank(target));
     end
@@ -1615,26 +1764,58 @@ module tmu_tb;
         post_random(key);
       end
     end
+    settle(4);
     for (int target = 0; target < model.num_banks; target++) begin
       post_random(key_in_bank(target));
     end
     post_random(key_in_bucket(bank, crowded_bucket));
     settle();
     check_bank_summary(bank);
-    check_lists(bank, crowded_bucket, 0);
+    check_list_words(bank, crowded_bucket, 1, posted_entries);
+    check_list_words(bank, crowded_bucket, 0, unexpected_entries);
 
-    // matches still work with both stores full
-    send_header_random(posted_keys[model.num_banks * 7 + bank]);
+    // matches still work with both stores full, one request at a time, and each freed entry is the one
+    // that held the matched key
+    freed_key = posted_keys[model.num_banks * 7 + bank];
+    debug_quarter(bank, DEBUG_NEXT, 0, 1, data);
+    full_head = data[7:0];
+    posted_freed = bank_entry_of(bank, crowded_bucket, 1, freed_key, posted_entries);
+    send_header_random(freed_key);
     settle(4);
-    key = key_in_bank(bank);
-    posted_keys.push_back(key);
-    post_random(key);
+    debug_quarter(bank, DEBUG_NEXT, 0, 1, data);
+    if (data[7:0] != posted_freed || data[24:16] != 1) begin
+      fail($sformatf("bank %0d posted free head %0d count %0d after a match, expected entry %0d count 1", bank,
+                     data[7:0], data[24:16], posted_freed));
+    end
+    taken_key = key_in_bank(bank);
+    posted_keys.push_back(taken_key);
+    post_random(taken_key);
     settle(4);
-    post_random(unexpected_keys[model.num_banks * 3 + bank]);
+    check_list_words(bank, model.bucket_of(taken_key), 1, posted_entries);
+    if (posted_entries[posted_entries.size() - 1] != posted_freed) begin
+      fail($sformatf("bank %0d posting appended at entry %0d, expected the freed entry %0d", bank,
+                     posted_entries[posted_entries.size() - 1], posted_freed));
+    end
+    debug_quarter(bank, DEBUG_NEXT, 0, 1, data);
+    if (data[7:0] != full_head || data[24:16] != 0) begin
+      fail($sformatf("bank %0d posted free head %0d count %0d after the freed entry was taken, expected %0d count 0",
+                     bank, data[7:0], data[24:16], full_head));
+    end
+    freed_key = unexpected_keys[model.num_banks * 3 + bank];
+    unexpected_freed = bank_entry_of(bank, crowded_bucket, 0, freed_key, unexpected_entries);
+    post_random(freed_key);
     unexpected_keys.delete(model.num_banks * 3 + bank);
     posted_keys.delete(model.num_banks * 7 + bank);
     settle();
+    debug_quarter(bank, DEBUG_NEXT, 0, 2, data);
+    if (data[7:0] != unexpected_freed || data[24:16] != 1) begin
+      fail($sformatf("bank %0d unexpected free head %0d count %0d after a match, expected entry %0d count 1",
+                     bank, data[7:0], data[24:16], unexpected_freed));
+    end
+    model.free_known = 0;
     check_bank_summary(bank);
+    check_list_words(bank, crowded_bucket, 1, posted_entries);
+    check_list_words(bank, crowded_bucket, 0, unexpected_entries);
 
     // every store drained in random order, one stream at a time
     posted_keys.shuffle();
@@ -1647,7 +1828,7 @@ module tmu_tb;
       post_random(unexpected_keys[position]);
     end
     settle();
-    check_free_list(bank, 2);
+    check_free_walk(bank);
     for (int target = 0; target < model.num_banks; target++) begin
       if (target != bank) begin
         check_bank_summary(target);

@@ -150,9 +150,23 @@ module tb_dispatch;
     return int'(hash_bank(key_hash(key)));
   endfunction
 
+  // a bank takes a bucket again six edges later at the earliest, and a request passes only older ones whose
+  // bucket the bank took within its last five ready cycles, since the hold does not count while the bank
+  // input still holds the request
+  localparam longint HOLD_GAP = 6;
+  localparam longint HOLD_READY = 5;
+  bit     taken_once [8][256];
+  longint taken_cycle [8][256];
+  longint taken_ready [8][256];
+  longint ready_cycles [8];
+  longint shortest_gap = 1000;
+  int     passes = 0;
+
   always_ff @(posedge core_clk) begin
     expected_t entry;
     logic [KEY_BITS-1:0] key;
+    int position;
+    logic [BUCKET_BITS-1:0] older_bucket;
     if (!rst_n) begin
       header_read_last <= 1'b0;
     end else begin
@@ -191,15 +205,48 @@ module tb_dispatch;
       end
 
       for (int b = 0; b < NUM_BANKS; b++) begin
+        if (req_ready[b]) begin
+          ready_cycles[b]++;
+        end
         if (req_valid[b] && req_ready[b]) begin
-          if (expected[b].size() == 0) begin
-            fail($sformatf("bank %0d got an unexpected request", b));
-          end else begin
-            entry = expected[b].pop_front();
-            if (req_op[b] !== entry.op || req_bucket[b] !== entry.bucket || req_data[b] !== entry.data) begin
-              fail($sformatf("bank %0d request differs: op %0b bucket %0h data %032h, expected op %0b bucket %0h data %032h",
-                             b, req_op[b], req_bucket[b], req_data[b], entry.op, entry.bucket, entry.data));
+          position = -1;
+          foreach (expected[b][index]) begin
+            if (position < 0 && expected[b][index].bucket == req_bucket[b]) begin
+              position = index;
             end
+          end
+          if (position < 0) begin
+            fail($sformatf("bank %0d got a request on bucket %0h with none expected there", b, req_bucket[b]));
+          end else begin
+            entry = expected[b][position];
+            if (req_op[b] !== entry.op || req_data[b] !== entry.data) begin
+              fail($sformatf("bank %0d bucket %0h request differs: op %0b data %032h, expected op %0b data %032h",
+                             b, req_bucket[b], req_op[b], req_data[b], entry.op, entry.data));
+            end
+
+            // the same bucket again only after the hold, and a pass only of requests whose bucket is held
+            if (taken_once[b][req_bucket[b]] && cycle - taken_cycle[b][req_bucket[b]] < HOLD_GAP) begin
+              fail($sformatf("bank %0d took bucket %0h again %0d edges after the last time, expected at least %0d",
+                             b, req_bucket[b], cycle - taken_cycle[b][req_bucket[b]], HOLD_GAP));
+            end
+            for (int index = 0; index < position; index++) begin
+              older_bucket = expected[b][index].bucket;
+              if (!taken_once[b][older_bucket] || ready_cycles[b] - taken_ready[b][older_bucket] > HOLD_READY) begin
+                fail($sformatf("bank %0d bucket %0h passed an older request on bucket %0h that was not held",
+                               b, req_bucket[b], older_bucket));
+              end
+            end
+            if (position > 0) begin
+              passes++;
+            end
+            if (taken_once[b][req_bucket[b]] && cycle - taken_cycle[b][req_bucket[b]] < shortest_gap) begin
+              shortest_gap = cycle - taken_cycle[b][req_bucket[b]];
+            end
+            taken_once[b][req_bucket[b]] = 1'b1;
+            taken_cycle[b][req_bucket[b]] = cycle;
+            taken_ready[b][req_bucket[b]] = ready_cycles[b];
+
+            expected[b].delete(position);
             if (req_first[b] != (cycle == entry.arrival_cycle + 1)) begin
               fail($sformatf("bank %0d request with req_first %0b reached its bank %0d edges after registering",
                              b, req_first[b], cycle - entry.arrival_cycle));
@@ -244,6 +291,15 @@ module tb_dispatch;
     return {key_for_bank(bank), 16'($urandom()), 6'd0, 14'($urandom())};
   endfunction
 
+  function automatic logic [HEADER_BITS-1:0] header_in_bucket(input int bank, input int bucket);
+    logic [KEY_BITS-1:0] key;
+    injected++;
+    do begin
+      key = key_for_bank(bank);
+    end while (hash_bucket(key_hash(key)) != BUCKET_BITS'(bucket));
+    return {key, 16'($urandom()), 6'd0, 14'($urandom())};
+  endfunction
+
   function automatic logic [POSTING_BITS-1:0] make_insert(input int bank);
     injected++;
     return {key_for_bank(bank), 40'({$urandom(), $urandom()}), 16'($urandom()), 10'($urandom()), 6'd0};
@@ -263,6 +319,7 @@ module tb_dispatch;
   endtask
 
   int     first_before;
+  int     held_bucket;
   longint start_cycle;
   int     start_arrivals;
   real    rate;
@@ -286,6 +343,9 @@ module tb_dispatch;
     end
     if ($test$plusargs("fault_turn")) begin
       force u_dut.insert_turn = 1'b0;
+    end
+    if ($test$plusargs("fault_hold")) begin
+      force u_dut.g_queue[0].u_queue.taken = 1'b0;
     end
     repeat (5) @(negedge core_clk);
     rst_n = 1'b1;
@@ -311,6 +371,19 @@ module tb_dispatch;
       fail($sformatf("queued header reached its bank %0d edges after its read, expected 3", last_latency));
     end
     $display("queued: second header at edge %0d, req_first %0b", last_latency, last_first);
+
+    // a later request on another bucket passes one whose bucket was just taken
+    bank_every_cycle = 1'b1;
+    first_before = passes;
+    held_bucket = $urandom_range(255);
+    header_source.push_back(header_in_bucket(0, held_bucket));
+    header_source.push_back(header_in_bucket(0, held_bucket));
+    header_source.push_back(header_in_bucket(0, (held_bucket + 1) % 256));
+    settle(50);
+    if (passes == first_before) begin
+      fail("a request on another bucket did not pass a held one");
+    end
+    $display("hold: the third header passed the second, %0d pass", passes - first_before);
 
     // alternation with both sources waiting
     bank_every_cycle = 1'b1;
@@ -383,6 +456,8 @@ module tb_dispatch;
                      insert_stat_count, header_arrivals, insert_arrivals));
     end
     $display("random: %0d headers and %0d inserts delivered", header_arrivals, insert_arrivals);
+    $display("order: %0d passes of a held bucket, a bucket taken again after %0d edges at the least", passes,
+             shortest_gap);
 
     if (errors == 0) begin
       $display("PASS tb_dispatch");
