@@ -58,6 +58,8 @@ faults: build
 	  done; \
 	done
 	@vvp -n $(BUILD)/xcheck +fault_unknown | grep -q "^FAIL" || { echo "xcheck passed with an unknown output"; exit 1; }
+	@$(BUILD)/clock_reset/sim +seed=1 +fault_phase | grep -q "^FAIL" \
+	  || { echo "tb_clock_reset passed with the core reset off the hif edges"; exit 1; }
 	@echo "every fault was caught"
 
 clean:

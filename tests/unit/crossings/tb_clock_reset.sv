@@ -111,8 +111,8 @@ module tb_clock_reset;
     end
   end
 
-  // a domain reset equals its port reset as sampled two own edges earlier
-  // and changes only at its own edges
+  // the hif, pkt and apb resets equal their port reset as sampled two own edges earlier, and every domain
+  // reset changes only at its own edges
   logic [3:0] port_resets;
   logic [3:0] domain_resets;
   logic [3:0] domain_clocks;
@@ -127,7 +127,7 @@ module tb_clock_reset;
     longint edge_time = 0;
 
     always @(posedge domain_clocks[domain]) begin
-      if (!test_mode && edges >= 2 && domain_resets[domain] !== second) begin
+      if (domain != 0 && !test_mode && edges >= 2 && domain_resets[domain] !== second) begin
         fail($sformatf("domain %0d reset %b, expected %b", domain, domain_resets[domain], second));
       end
       first <= port_resets[domain];
@@ -143,8 +143,8 @@ module tb_clock_reset;
     end
   end
 
-  // reorder-buffer reset: follows either reset at the next hif edge and
-  // spans at least one hif edge
+  // reorder-buffer reset: follows a hif reset at the next hif edge, is low whenever the core logic takes a
+  // core reset, and spans at least one hif edge
   logic   rob_expected_low = 1'b0;
   logic   rob_saw_hif_edge = 1'b0;
   int     rob_assertions = 0;
@@ -152,12 +152,12 @@ module tb_clock_reset;
   // it moves only on core edges that a hif edge shares
   always @(posedge core_clk) begin
     if (!test_mode && rob_expected_low && rob_rst_n) begin
-      fail("rob_rst_n high after the hif edge that saw a core or hif reset");
+      fail("rob_rst_n high after the hif edge that saw a hif reset");
     end
   end
 
   always @(posedge hif_clk) begin
-    rob_expected_low <= !core_rst_n || !hif_rst_n;
+    rob_expected_low <= !hif_rst_n;
   end
 
   logic rob_previous = 1'b0;
@@ -170,6 +170,43 @@ module tb_clock_reset;
     end
     rob_previous <= rob_rst_n;
     core_edges <= core_edges + 1;
+  end
+
+  // core reset as the core logic takes it: from the first core edge that samples rst_core_n low, at the third
+  // or fourth edge, whichever falls between two hif edges, and held to hif-shared edges after that, so a pin
+  // low at one core edge is taken at two. While the hif domain is in reset its edges are not tracked and the
+  // core reset may move at any core edge, so those edges are only counted.
+  logic [4:0] core_samples = '1;
+  logic [5:0] hif_reset_samples = '0;
+  int         core_resets_taken = 0;
+  int         untracked_moves = 0;
+  logic       core_taken_previous = 1'b1;
+
+  always @(posedge core_clk) begin
+    logic expected;
+    if (core_edges % 2 == 0) begin
+      expected = core_samples[3] && core_samples[4];
+    end else begin
+      expected = core_samples[2] && core_samples[3];
+    end
+    if (!test_mode && core_edges >= 6) begin
+      if (core_rst_n !== expected && !(&hif_reset_samples)) begin
+        untracked_moves++;
+      end else if (core_rst_n !== expected) begin
+        fail($sformatf("core reset %b at core edge %0d, expected %b (pin at the last five edges %b)", core_rst_n,
+                       core_edges, expected, core_samples));
+      end
+      if (!core_rst_n && rob_rst_n !== 1'b0) begin
+        fail($sformatf("reorder-buffer reset high at core edge %0d, where the core logic takes a core reset",
+                       core_edges));
+      end
+      if (!expected && core_taken_previous) begin
+        core_resets_taken++;
+      end
+    end
+    core_taken_previous = expected;
+    core_samples <= {core_samples[3:0], rst_core_n};
+    hif_reset_samples <= {hif_reset_samples[4:0], hif_rst_n === 1'b1};
   end
 
   always @(posedge hif_clk) begin
@@ -216,6 +253,9 @@ module tb_clock_reset;
   endtask
 
   initial begin
+    if ($test$plusargs("fault_phase")) begin
+      force u_dut.hif_edge_next = 1'b1;
+    end
     #50000;
     rst_core_n = 1'b1;
     rst_hif_n = 1'b1;
@@ -247,11 +287,12 @@ module tb_clock_reset;
     end
     #20000;
 
-    if (rob_assertions < 50) begin
-      fail($sformatf("only %0d reorder-buffer resets seen", rob_assertions));
+    if (rob_assertions < 50 || core_resets_taken < 50) begin
+      fail($sformatf("only %0d reorder-buffer and %0d core resets seen", rob_assertions, core_resets_taken));
     end
     if (errors == 0) begin
-      $display("PASS tb_clock_reset seed %0d (%0d reorder-buffer resets)", seed, rob_assertions);
+      $display("PASS tb_clock_reset seed %0d (%0d reorder-buffer and %0d core resets, %0d core reset edges off the hif pattern during a hif reset)",
+               seed, rob_assertions, core_resets_taken, untracked_moves);
     end else begin
       $display("FAIL tb_clock_reset seed %0d: %0d errors", seed, errors);
     end
