@@ -150,6 +150,7 @@ module tb_apb;
   // bank debug ports: a word made of bank and address, answered after a set delay
   int debug_delay [NUM_BANKS];
   int debug_requests [NUM_BANKS];
+  bit held_answered;
 
   function automatic logic [127:0] debug_word(input int bank, input logic [10:0] address);
     return {8'(bank), 5'd0, address, 16'hD0D0, 32'hCAFE_0000 | 32'(address), 32'h1111_1111 * 32'(bank + 1),
@@ -171,6 +172,7 @@ module tb_apb;
         held_address <= dbg_req_address[bank];
         debug_requests[bank]++;
       end else if (countdown == 0) begin
+        held_answered = 1;
         dbg_rsp_valid[bank] <= 1'b1;
         dbg_rsp_data[bank] <= debug_word(bank, held_address);
         countdown <= -1;
@@ -426,10 +428,12 @@ module tb_apb;
     expect_read("DEBUG_SELECT after core reset", 12'h200, 32'h0);
     expect_read("STAT_HEADERS after core reset", 12'h040, 0);
 
-    // apb reset during an access: registers kept, the old answer discarded
-    apb_write(12'h200, 32'h0003_0209, 4'h7);
+    // apb reset during a bank read: registers kept, the next access waits for the core to finish the old
+    // one, whose answer is discarded
+    apb_write(12'h200, 32'((3 % NUM_BANKS) << 16) | 32'h0209, 4'h7);
     apb_write(12'h100, 32'h0000_0021, 4'h3);
     debug_delay[3 % NUM_BANKS] = 300;
+    held_answered = 0;
     fork
       apb_read(12'h218);
       begin
@@ -441,10 +445,40 @@ module tb_apb;
     access_abort = 0;
     repeat (2) @(posedge apb_clk);
     #0.1 apb_rst_n = 1'b1;
+    check("bank read held over the apb reset", held_answered, 0);
     expect_read("first access after apb reset", 12'h100, 32'h021);
-    expect_read("DEBUG_SELECT kept over apb reset", 12'h200, 32'h0003_0209);
+    check("first access after apb reset waits for the held bank read", held_answered, 1);
+    expect_read("DEBUG_SELECT kept over apb reset", 12'h200, 32'((3 % NUM_BANKS) << 16) | 32'h0209);
     debug_delay[3 % NUM_BANKS] = 5;
     expect_read("debug read after apb reset", 12'h21C, debug_word(3 % NUM_BANKS, 11'h209)[127:96]);
+
+    // a held access that outlasts the timeout ends the first access after the apb reset with an error
+    debug_delay[3 % NUM_BANKS] = 9000;
+    held_answered = 0;
+    fork
+      apb_read(12'h214);
+      begin
+        repeat (5) @(posedge apb_clk);
+        #0.1 apb_rst_n = 1'b0;
+        access_abort = 1;
+      end
+    join
+    access_abort = 0;
+    repeat (2) @(posedge apb_clk);
+    #0.1 apb_rst_n = 1'b1;
+    apb_read(12'h100);
+    check("access after apb reset behind a held read error", read_error, 1);
+    if (wait_cycles < 1024 || wait_cycles > 1026 || held_answered) begin
+      $display("ERROR access after apb reset behind a held read ended after %0d apb cycles, held read answered %0d",
+               wait_cycles, held_answered);
+      errors++;
+    end else begin
+      $display("ok    access after apb reset behind a held read ended after %0d apb cycles", wait_cycles);
+    end
+    while (!held_answered) @(posedge core_clk);
+    repeat (8) @(posedge apb_clk);
+    debug_delay[3 % NUM_BANKS] = 5;
+    expect_read("access after the held read's late answer", 12'h100, 32'h021);
 
     if (errors == 0) begin
       $display("PASS tb_apb");
