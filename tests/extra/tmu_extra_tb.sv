@@ -930,7 +930,7 @@ module tmu_extra_tb;
   task automatic check_lists(input int bank, input int bucket, input bit words = 1);
     int entry;
     check_debug(bank, DEBUG_BUCKET, bucket, 4'b0011);
-    if (!model.order_known) begin
+    if (!model.order_known || !model.entries_known) begin
       return;
     end
     if (model.banks[bank].posted_valid[bucket]) begin
@@ -1738,18 +1738,15 @@ module tmu_extra_tb;
     end
   end
 
-  task automatic timed_debug_read(input int bank, input int select, input int index, input logic [31:0] mask,
-                                  output int cycles);
+  task automatic timed_debug_read(input int bank, input int select, input int index, input logic [127:0] word,
+                                  input logic [31:0] mask, output int cycles);
     logic [31:0] data;
-    logic [127:0] word;
-    logic [127:0] unused;
     int quarter;
     bit error;
     quarter = select == DEBUG_BUCKET ? 0 : 3;
     apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'(bank), 5'd0, 3'(select), 8'(index)});
     apb_access(0, ADDR_DEBUG_DATA + 12'(4 * quarter), '0, 4'b0000, data, error);
     cycles = apb_wait_cycles;
-    model.debug_word(bank, select, index, word, unused);
     if (error || ((data ^ word[32 * quarter +: 32]) & mask) != 0) begin
       fail($sformatf("debug read of bank %0d select %0d index %0d: 0x%08h pslverr %b, expected 0x%08h", bank,
                      select, index, data, error, word[32 * quarter +: 32]));
@@ -1759,12 +1756,17 @@ module tmu_extra_tb;
   task automatic debug_under_walks(input int bank);
     int buckets[$];
     int entries[$];
+    logic [127:0] words[$];
+    logic [127:0] rows[$];
+    logic [31:0] data;
+    bit error;
     int idle_cycles;
     int cycles;
     int worst;
     int bucket;
     int bound;
     int reads;
+    int pick;
     int backpressure_before;
 
     // two-entry posted lists, stable while the headers walk them without a match
@@ -1778,15 +1780,31 @@ module tmu_extra_tb;
       stream_keys.push_back(key_in_bucket(bank, bucket));
     end
     settle();
+
+    // the postings of different buckets met, so the entries they took are read from the bank's bucket rows
+    // and each entry is then expected to hold its bucket's first or second posting
+    model.entries_known = 0;
     foreach (buckets[position]) begin
-      entries.push_back(model.banks[bank].posted_head[buckets[position]]);
-      entries.push_back(model.banks[bank].posted_tail[buckets[position]]);
+      apb_write(ADDR_DEBUG_SELECT, {13'd0, 3'(bank), 5'd0, 3'(DEBUG_BUCKET), 8'(buckets[position])});
+      apb_access(0, ADDR_DEBUG_DATA, '0, 4'b0000, data, error);
+      rows.push_back(128'(data));
+      entries.push_back(data[7:0]);
+      entries.push_back(data[15:8]);
+      words.push_back(model.banks[bank].posted_entry[model.banks[bank].posted_head[buckets[position]]]);
+      words.push_back(model.banks[bank].posted_entry[model.banks[bank].posted_tail[buckets[position]]]);
+      if (data[7:0] == data[15:8]) begin
+        fail($sformatf("bank %0d bucket %0d posted list of two has head and tail %0d", bank, buckets[position],
+                       data[7:0]));
+      end
     end
 
     idle_cycles = 0;
     for (int read = 0; read < 4; read++) begin
-      timed_debug_read(bank, read % 2 == 0 ? DEBUG_POSTED : DEBUG_BUCKET,
-                       read % 2 == 0 ? entries[read] : buckets[read], '1, cycles);
+      if (read % 2 == 0) begin
+        timed_debug_read(bank, DEBUG_POSTED, entries[read], words[read], '1, cycles);
+      end else begin
+        timed_debug_read(bank, DEBUG_BUCKET, buckets[read], rows[read], '1, cycles);
+      end
       if (cycles > idle_cycles) begin
         idle_cycles = cycles;
       end
@@ -1801,9 +1819,11 @@ module tmu_extra_tb;
     reads = 0;
     for (int read = 0; read < 10; read++) begin
       if (read % 2 == 0) begin
-        timed_debug_read(bank, DEBUG_POSTED, entries[$urandom_range(entries.size() - 1)], '1, cycles);
+        pick = $urandom_range(entries.size() - 1);
+        timed_debug_read(bank, DEBUG_POSTED, entries[pick], words[pick], '1, cycles);
       end else begin
-        timed_debug_read(bank, DEBUG_BUCKET, buckets[$urandom_range(buckets.size() - 1)], 32'h0000_FFFF, cycles);
+        pick = $urandom_range(buckets.size() - 1);
+        timed_debug_read(bank, DEBUG_BUCKET, buckets[pick], rows[pick], 32'h0000_FFFF, cycles);
       end
       if (header_backpressure == backpressure_before) begin
         fail("bench: the header port never pushed back during a debug read");
@@ -2116,8 +2136,9 @@ module tmu_extra_tb;
   endtask
 
   // COUNTER_DATA reads back to back while tokens arrive at the rated 0.5 per core cycle to random counters
-  // and the host keeps two reads outstanding. The interface bounds an APB access only by its timeout.
-  localparam int APB_COUNTER_READ_LIMIT = APB_TIMEOUT_CYCLES;
+  // and the host keeps two reads outstanding, each read held to 9 apb_clk cycles of access phase, the
+  // cycle in which apb_pready is sampled high included
+  localparam int APB_COUNTER_READ_LIMIT = 9;
 
   bit token_load_on = 0;
 
@@ -2133,7 +2154,8 @@ module tmu_extra_tb;
     int lower;
     int upper;
     int longest;
-    int over_half;
+    int at_limit;
+    int phase_cycles;
     longint total;
     realtime started;
     logic [31:0] data;
@@ -2150,7 +2172,7 @@ module tmu_extra_tb;
     index = $urandom_range(COUNTERS - 1);
     apb_write(ADDR_COUNTER_INDEX, 32'(index));
     longest = 0;
-    over_half = 0;
+    at_limit = 0;
     total = 0;
     for (int read = 0; read < reads; read++) begin
       started = $realtime;
@@ -2159,25 +2181,26 @@ module tmu_extra_tb;
         fail($sformatf("APB read %0d of COUNTER_DATA (counter %0d) ended with pslverr after %0d apb cycles", read,
                        index, apb_wait_cycles));
       end
-      if (apb_wait_cycles > APB_COUNTER_READ_LIMIT) begin
-        fail($sformatf("APB read %0d of COUNTER_DATA (counter %0d) took %0d apb cycles, limit %0d", read, index,
-                       apb_wait_cycles, APB_COUNTER_READ_LIMIT));
+      phase_cycles = apb_wait_cycles + 1;
+      if (phase_cycles > APB_COUNTER_READ_LIMIT) begin
+        fail($sformatf("APB read %0d of COUNTER_DATA (counter %0d) took %0d apb cycles of access phase, limit %0d",
+                       read, index, phase_cycles, APB_COUNTER_READ_LIMIT));
       end
       lower = tokens_before(index, started - TOKEN_MARGIN_CYCLES * core_period);
       upper = token_times[index].size() + token_uncertain[index];
       if (data < 32'(lower) || data > 32'(upper)) begin
         fail($sformatf("APB read of counter %0d returned %0d, expected %0d to %0d", index, data, lower, upper));
       end
-      if (apb_wait_cycles > longest) begin
-        longest = apb_wait_cycles;
+      if (phase_cycles > longest) begin
+        longest = phase_cycles;
       end
-      if (apb_wait_cycles > APB_COUNTER_READ_LIMIT / 2) begin
-        over_half++;
+      if (phase_cycles == APB_COUNTER_READ_LIMIT) begin
+        at_limit++;
       end
-      total += apb_wait_cycles;
+      total += phase_cycles;
     end
-    note($sformatf("%0d COUNTER_DATA reads: mean %0d apb cycles, longest %0d, %0d over %0d", reads,
-                   int'(total / reads), longest, over_half, APB_COUNTER_READ_LIMIT / 2));
+    note($sformatf("%0d COUNTER_DATA reads: access phase mean %0.1f apb cycles, longest %0d, %0d at the limit of %0d",
+                   reads, real'(total) / reads, longest, at_limit, APB_COUNTER_READ_LIMIT));
 
     token_load_on = 0;
     polling_on = 0;
