@@ -59,6 +59,15 @@ ports. Every key is matched first in, first out on both sides, so the DMA
 commands and the keys left in the lists do not depend on that order while no
 store is full. The tests that fill a store drive one stream at a time.
 
+A bank may take requests on different buckets in either order, so the entry
+that such a request takes is not known to the model. Where requests on
+different buckets of one bank meet, the model marks its entry indices as
+unknown, and the bench follows a list through the bank's own bucket row and
+next pointers and compares the words of its entries, in order, with the
+model's list. While no entry has been freed the free lists are still exact,
+and a request that could take a store's last free entry is sent only after
+the store has filled.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74
@@ -181,9 +190,12 @@ Runs
      - R2
    * - ``full``
      - Every unexpected store and every posted store filled, one list of
-       eight, no-buffer commands, rejected postings, matches with both
-       stores full, every store drained in random order, free-list order by
-       debug reads.
+       eight, then the rejected headers and postings once the stores are
+       full. Both lists of the crowded bucket compared by their entry words,
+       one match at a time with both stores full, each freed entry checked
+       as the one that held the matched key and taken again by the next
+       posting, every store drained in random order, and both free lists of
+       the bank followed through all 256 entries.
      - S3
    * - ``rob``
      - Postings flushed while ``ingest_en`` is 0, out of order within the
@@ -274,24 +286,23 @@ reference model and adds cases that the main runs cannot reach in their time.
        0.4 per pkt cycle) and two host reads outstanding throughout, with 300
        back-to-back ``COUNTER_DATA`` reads after one ``COUNTER_INDEX`` write
        (``+reads=N`` for another count). Every read must end without
-       ``apb_pslverr`` within ``APB_COUNTER_READ_LIMIT``, which is the
-       1,024 apb_clk cycles of the APB timeout, and return a value within the
-       bounds of a host read.
+       ``apb_pslverr`` within ``APB_COUNTER_READ_LIMIT`` (9 apb_clk cycles of
+       access phase, the cycle with ``apb_pready`` included) and return a
+       value within the bounds of a host read. The longest read is printed.
 
 Results
 -------
 
-At three banks, on RTL with the kit's cell models, ``reset_short`` and
-``workload`` fail, and every other run of the main bench passes. The times
-are for one run after another on one thread. ``reset_short`` stops at its
-third reset, a one-cycle reset three core edges after the head posting was
-taken, and ``workload`` stops after its windows::
+At three banks, on RTL with the kit's cell models, every run of the main
+bench passes. The wall times are those of ``signoff run --only design,bench
+-j 4``, 11.2 s for the twelve runs together against the limit of 40 s.
+``full`` is the longest because it follows both free lists of one bank
+through all 256 entries, 512 APB accesses.
 
-  BENCH FAIL STAT_INSERTS reads 1 after a 1-cycle core reset 3 core edges after the head posting was taken, 1 waiting, expected 0
-  BENCH FAIL throughput 653 per 1,000 core cycles in window 5, below 750
-
-In the extra bench ``apb_counters`` fails at its first read at every seed
-tried, and the other runs pass::
+Every run of the extra bench passes. In ``apb_counters`` the longest of 300
+``COUNTER_DATA`` reads takes 7 apb_clk cycles of access phase (mean 7.0)
+against the limit of 9. With the counters as they were before the APB slot
+(``tmu_counters`` without ``reserved_apb``), the run fails at its first read::
 
   BENCH FAIL APB read 0 of COUNTER_DATA (counter 849) ended with pslverr after 1024 apb cycles
 
@@ -305,52 +316,52 @@ tried, and the other runs pass::
      - Wall time
    * - ``basic``
      - pass
-     - 9 us
-     - 3.6 s
+     - 10 us
+     - 0.6 s
    * - ``collide``
      - pass
      - 10 us
-     - 4.2 s
+     - 0.8 s
    * - ``full``
      - pass
-     - 13 us
-     - 4.8 s
+     - 58 us
+     - 3.7 s
    * - ``rob``
      - pass
      - 4 us
-     - 1.8 s
+     - 0.3 s
    * - ``reset_core``
      - pass
      - 13 us
-     - 3.4 s
+     - 1.0 s
    * - ``reset_short``
-     - fail
-     - 3 us
-     - 0.8 s
+     - pass
+     - 21 us
+     - 1.5 s
    * - ``reset_hif``
      - pass
      - 5 us
-     - 2.2 s
+     - 0.4 s
    * - ``reset_pkt``
      - pass
      - 5 us
-     - 2.2 s
+     - 0.5 s
    * - ``reset_apb``
      - pass
      - 3 us
-     - 1.3 s
+     - 0.3 s
    * - ``stall``
      - pass
      - 14 us
-     - 1.6 s
+     - 0.3 s
    * - ``counters``
      - pass
      - 7 us
-     - 3.0 s
+     - 0.5 s
    * - ``workload``
-     - fail
-     - 12 us
-     - 2.5 s
+     - pass
+     - 16 us
+     - 1.2 s
 
 .. list-table::
    :header-rows: 1
@@ -361,12 +372,12 @@ tried, and the other runs pass::
    * - ``hit_latency_cycles``
      - 8 at every bank
    * - ``ops_per_kcycle``
-     - 653, windows from 653 to 689
+     - 863, windows from 863 to 936
    * - ``banks``
      - 3
 
-On the build machine the block simulates at about 3 us per second of run
-time, because each bank clocks its 512 next-pointer entries through their own
+On the build machine the block simulates at about 10 to 15 us per second of
+run time, because each bank clocks its 512 next-pointer entries through their own
 gates and Verilator evaluates every gated clock at every time step. The runs
 are kept short for that reason. The APB timeout of 1,024 apb_clk cycles is
 therefore waited out with the core and pkt clocks stopped, which also stands

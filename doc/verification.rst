@@ -35,8 +35,9 @@ Testbench runs
    * - ``test=full``
      - Filling the unexpected store (no-buffer commands with the reserved
        address, ``STAT_HDR_DROPPED``) and the posted store
-       (``STAT_INS_DROPPED``), then draining both. Debug reads check the
-       free-list order.
+       (``STAT_INS_DROPPED``), then draining both. Debug reads compare the
+       lists by their entry words, since entry indices are free across
+       buckets of one bank, and follow both free lists through every entry.
    * - ``test=rob``
      - A wildcard at the head, the wrap from 65,535 to 0, postings out of
        order within the window, a duplicate, a stale sequence, a posting that
@@ -292,7 +293,7 @@ Status
 
 The message model and the throughput model have been run (see *Models* and
 the run record *Request queue depth*). Every testbench run passes, coverage is
-99.6% of lines and 98.5% of branches at the top and 100% at the bank, and the
+99.7% of lines and 98.6% of branches at the top and 100% at the bank, and the
 benches catch 30 of 30 mutants and 20 of 20 in control logic (run records
 *Coverage* and *Mutants*). The four-state reset simulation passes and its
 fault run fails (run record *Four-state reset simulation*). The scan shift
