@@ -668,7 +668,8 @@ that samples the reset pin low. The core reset then passes through a register
 that changes only on hif edges, so the core logic, the reorder buffer and the
 host port take it together at the third or the fourth core edge after the
 first one that samples ``rst_core_n`` low, whichever falls between two hif
-edges, and a one-cycle core reset holds them for two core cycles. The far port of a crossing FIFO closes when it
+edges, and a one-cycle core reset holds them for two core cycles. While the
+hif domain is itself in reset, the core reset is taken at the third edge. The far port of a crossing FIFO closes when it
 sees the clear request, within four cycles of its own clock after the reset
 has reached the other side, and a word it accepts in that time is lost with
 the FIFO contents. Both stay low until the clear handshake is complete. Once a
