@@ -377,9 +377,18 @@ checked.
      - pointers that are not cleared, and a port left open during the
        handshake, must each make the ``random`` run fail
    * - ``tb_clock_reset``
-     - clock selection in both modes, the two-edge synchronizers, releases
-       only at domain edges, ``rob_rst_n`` moving only on hif edges, and a hif
-       edge in every ``rob_rst_n`` assertion
+     - clock selection in both modes, the two-edge synchronizers of the
+       hif, pkt and apb resets, resets moving only at their domain edges,
+       ``rob_rst_n`` moving only on hif edges, low whenever the core logic
+       takes a core reset and seen by a hif edge in every assertion. The
+       core reset must be taken at the third or fourth core edge after the
+       first low sample of ``rst_core_n``, whichever falls between two hif
+       edges, and at the third edge when the hif reset is sampled low at
+       the two hif edges before that core edge and at the one after it.
+       Core pulses inside 24 long hif resets exercise that case. At the
+       first and last hif edges of a hif reset either edge is allowed, and
+       the edges off the hif pattern are counted. With the hif phase flag
+       forced high (``+fault_phase``) the run must fail.
    * - ``tb_passthru``
      - 2,000 random bus words, each out two cycles after it went in
 

@@ -174,27 +174,46 @@ module tb_clock_reset;
 
   // core reset as the core logic takes it: from the first core edge that samples rst_core_n low, at the third
   // or fourth edge, whichever falls between two hif edges, and held to hif-shared edges after that, so a pin
-  // low at one core edge is taken at two. While the hif domain is in reset its edges are not tracked and the
-  // core reset may move at any core edge, so those edges are only counted.
+  // low at one core edge is taken at two. Where the hif reset was sampled low at the hif edges before and after
+  // an odd core edge, the hif domain is in reset throughout and the core reset is taken at the third edge. At
+  // the first and last hif edges of a hif reset either pattern is allowed, and the edges that leave the hif
+  // pattern there are counted.
   logic [4:0] core_samples = '1;
   logic [5:0] hif_reset_samples = '0;
   int         core_resets_taken = 0;
-  int         untracked_moves = 0;
+  int         third_edge_checks = 0;
+  int         boundary_moves = 0;
   logic       core_taken_previous = 1'b1;
 
   always @(posedge core_clk) begin
     logic expected;
+    logic third_edge;
+    logic hif_in_reset;
+    logic hif_boundary;
     if (core_edges % 2 == 0) begin
       expected = core_samples[3] && core_samples[4];
     end else begin
       expected = core_samples[2] && core_samples[3];
     end
+    third_edge = core_samples[2] && core_samples[3];
+
+    // hif reset at the hif edges around the odd core edge just passed
+    hif_in_reset = core_edges % 2 == 0 && !hif_reset_samples[3] && !hif_reset_samples[1] && hif_rst_n !== 1'b1;
+    hif_boundary = core_edges % 2 == 0 && !hif_in_reset
+                   && (!hif_reset_samples[3] || !hif_reset_samples[1] || hif_rst_n !== 1'b1);
+    if (hif_in_reset) begin
+      expected = third_edge;
+    end
+
     if (!test_mode && core_edges >= 6) begin
-      if (core_rst_n !== expected && !(&hif_reset_samples)) begin
-        untracked_moves++;
+      if (hif_boundary && core_rst_n === third_edge && third_edge !== expected) begin
+        boundary_moves++;
       end else if (core_rst_n !== expected) begin
-        fail($sformatf("core reset %b at core edge %0d, expected %b (pin at the last five edges %b)", core_rst_n,
-                       core_edges, expected, core_samples));
+        fail($sformatf("core reset %b at core edge %0d, expected %b (pin at the last five edges %b, hif reset %b)",
+                       core_rst_n, core_edges, expected, core_samples, hif_reset_samples));
+      end
+      if (hif_in_reset && third_edge !== (core_samples[3] && core_samples[4])) begin
+        third_edge_checks++;
       end
       if (!core_rst_n && rob_rst_n !== 1'b0) begin
         fail($sformatf("reorder-buffer reset high at core edge %0d, where the core logic takes a core reset",
@@ -279,6 +298,16 @@ module tb_clock_reset;
     end
     #40000;
 
+    // core pulses inside long hif resets, at every core phase
+    for (int trial = 0; trial < 24; trial++) begin
+      rst_hif_n = 1'b0;
+      #(12000 + $urandom_range(0, 2500));
+      pulse(0, $urandom_range(1300, 6000));
+      #($urandom_range(8000, 12000));
+      rst_hif_n = 1'b1;
+      #($urandom_range(10000, 20000));
+    end
+
     // test mode
     test_mode = 1'b1;
     for (int trial = 0; trial < 50; trial++) begin
@@ -290,9 +319,12 @@ module tb_clock_reset;
     if (rob_assertions < 50 || core_resets_taken < 50) begin
       fail($sformatf("only %0d reorder-buffer and %0d core resets seen", rob_assertions, core_resets_taken));
     end
+    if (third_edge_checks < 10) begin
+      fail($sformatf("only %0d core reset edges seen where a hif reset sets the third edge", third_edge_checks));
+    end
     if (errors == 0) begin
-      $display("PASS tb_clock_reset seed %0d (%0d reorder-buffer and %0d core resets, %0d core reset edges off the hif pattern during a hif reset)",
-               seed, rob_assertions, core_resets_taken, untracked_moves);
+      $display("PASS tb_clock_reset seed %0d (%0d reorder-buffer and %0d core resets, %0d core reset edges held to the third edge in a hif reset, %0d off the hif pattern at its first or last hif edge)",
+               seed, rob_assertions, core_resets_taken, third_edge_checks, boundary_moves);
     end else begin
       $display("FAIL tb_clock_reset seed %0d: %0d errors", seed, errors);
     end
