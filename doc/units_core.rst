@@ -263,14 +263,19 @@ banks.
      - Result
    * - ``tb_dispatch``
      - Bank, bucket, operation and word of every request against the hash.
-       Dispatch order per bank. An idle header reaching its bank at edge 2
+       Request order on each bucket of a bank. A bucket taken again no
+       sooner than six edges after the bank last took it. A request passing
+       an older one only if the bank took the older one's bucket within its
+       last five ready cycles, and a later header on another bucket passing
+       a held one. An idle header reaching its bank at edge 2
        with ``req_first``. A second header to a busy bank queued without it.
        ``req_first`` set exactly when a request reaches its bank one edge
        after registering. Strict alternation with both sources waiting.
        Head-of-line stall with one bank blocked (``QUEUE_DEPTH`` + 2 headers
        read, 2 left in the FIFO, nothing delivered past the stalled head).
        Random traffic with random bank stalls. Statistics pulses.
-     - Pass. 4,000 random headers took 4,003 cycles (0.999 per cycle).
+     - Pass. 4,000 random headers took 4,005 cycles (0.999 per cycle).
+       54 passes of a held bucket in the random traffic.
    * - ``tb_collect``
      - Every response written once and unflagged ones of a bank in order.
        A flagged response in its slot written at once while its own bank
@@ -301,5 +306,5 @@ The ``sizes`` target runs ``tb_dispatch``, ``tb_collect`` and
 
 The ``faults`` target reruns the benches with the design broken on purpose
 through ``force`` (``req_first`` always set, the grant stuck on headers,
-flagged priority removed) and passes only when each run fails with the
+the bucket hold removed, flagged priority removed) and passes only when each run fails with the
 expected message.

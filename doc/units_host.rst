@@ -560,7 +560,9 @@ fail with the error named below.
      - register map, strobes, statistics and ``stats_clear``, debug reads of
        every bank, bank out of range, counter read, timeout then stale
        accesses and the late answer, core reset during an access, apb reset
-       during an access, first access after each reset
+       during a bank read, after which the next access waits for that read
+       and ends with ``apb_pslverr`` after 1,024 cycles when the read
+       outlasts the timeout, first access after each reset
      - pass, timeout after 1,024 cycles
 
 Both hif benches check on every hif edge that ready is low when either reset
