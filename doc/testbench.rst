@@ -245,6 +245,8 @@ Runs
      - Tokens to distinct rows at the full rate of the token port with exact
        host and APB reads of other rows, then tokens at 0.5 per core cycle to
        random rows, then every counter that a token can reach read back.
+       Every host read must be answered within 19 hif cycles of the hif edge
+       at which it became first in line.
      - R6, S2
    * - ``workload``
      - As above.
@@ -284,11 +286,15 @@ reference model and adds cases that the main runs cannot reach in their time.
    * - ``apb_counters``
      - Tokens to random counters every other core cycle (0.5 per core cycle,
        0.4 per pkt cycle) and two host reads outstanding throughout, with 300
-       back-to-back ``COUNTER_DATA`` reads after one ``COUNTER_INDEX`` write
-       (``+reads=N`` for another count). Every read must end without
+       ``COUNTER_DATA`` reads after one ``COUNTER_INDEX`` write
+       (``+reads=N`` for another count). Each read follows a random idle gap
+       of up to five apb_clk cycles, so the reads meet the counter RAM's read
+       slots at each of the four apb_clk phases. Every read must end without
        ``apb_pslverr`` within ``APB_COUNTER_READ_LIMIT`` (9 apb_clk cycles of
        access phase, the cycle with ``apb_pready`` included) and return a
-       value within the bounds of a host read. The longest read is printed.
+       value within the bounds of a host read. Every host read must be
+       answered within ``HOST_READ_LIMIT`` (19 hif cycles) of the hif edge at
+       which it became first in line. The longest of each is printed.
 
 Results
 -------
@@ -300,8 +306,14 @@ bench passes. The wall times are those of ``signoff run --only design,bench
 through all 256 entries, 512 APB accesses.
 
 Every run of the extra bench passes. In ``apb_counters`` the longest of 300
-``COUNTER_DATA`` reads takes 7 apb_clk cycles of access phase (mean 7.0)
-against the limit of 9. With the counters as they were before the APB slot
+``COUNTER_DATA`` reads takes 9 apb_clk cycles of access phase (mean 7.3, 52
+reads at the limit of 9), and the longest of 859 host reads is answered 16
+hif cycles after it became first in line, against the limit of 19. In
+``counters`` the longest of 376 host reads takes 16 hif cycles. Host reads
+that lose the first reserved cycle to APB reads, or a host slot every 64
+cycles, fail the run::
+
+  BENCH FAIL host read of counter 918 answered 32 hif cycles after it became first in line, limit 19 With the counters as they were before the APB slot
 (``tmu_counters`` without ``reserved_apb``), the run fails at its first read::
 
   BENCH FAIL APB read 0 of COUNTER_DATA (counter 849) ended with pslverr after 1024 apb cycles

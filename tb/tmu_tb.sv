@@ -617,6 +617,13 @@ module tmu_tb;
   int polls_answered = 0;
   bit reads_kept_in_reset = 0;
 
+  // hif edge at which the oldest outstanding read became first in line
+  localparam int HOST_READ_LIMIT = 19;
+  bit poll_bound_on = 0;
+  longint poll_first_in_line = 0;
+  int poll_wait_max = 0;
+  int polls_bounded = 0;
+
   function automatic int tokens_before(input int index, input realtime limit);
     int count;
     count = 0;
@@ -644,6 +651,19 @@ module tmu_tb;
     if (poll.exact && poll.lower != upper) begin
       fail($sformatf("bench: counter %0d was not quiet around its read", poll.index));
     end
+    if (poll_bound_on) begin
+      int latency;
+      latency = int'(hif_cycles - poll_first_in_line);
+      if (latency > HOST_READ_LIMIT) begin
+        fail($sformatf("host read of counter %0d answered %0d hif cycles after it became first in line, limit %0d",
+                       poll.index, latency, HOST_READ_LIMIT));
+      end
+      if (latency > poll_wait_max) begin
+        poll_wait_max = latency;
+      end
+      polls_bounded++;
+    end
+    poll_first_in_line = hif_cycles;
     polls_answered++;
   endfunction
 
@@ -662,6 +682,9 @@ module tmu_tb;
       poll.issued = hif_cycles;
       void'(poll_queue.pop_front());
       if (rst_hif_n && (rst_core_n || reads_kept_in_reset)) begin
+        if (polls_outstanding.size() == 0) begin
+          poll_first_in_line = hif_cycles;
+        end
         polls_outstanding.push_back(poll);
       end
     end
@@ -2475,6 +2498,7 @@ module tmu_tb;
 
     enable_ingest();
     return_tokens = 0;
+    poll_bound_on = 1;
 
     // full rate to distinct rows, exact reads of the other half
     for (int round = 0; round < 2; round++) begin
@@ -2529,6 +2553,11 @@ module tmu_tb;
       poll(row_counter(row), 1);
     end
     wait_polls();
+    note($sformatf("%0d host reads: longest %0d hif cycles from first in line, limit %0d", polls_bounded,
+                   poll_wait_max, HOST_READ_LIMIT));
+    if (polls_bounded < 100) begin
+      fail($sformatf("only %0d host reads answered under the token load", polls_bounded));
+    end
     check_statistics();
   endtask
 

@@ -639,6 +639,13 @@ module tmu_extra_tb;
   int poll_latency_max = 0;
   logic [31:0] last_poll_value;
 
+  // hif edge at which the oldest outstanding read became first in line
+  localparam int HOST_READ_LIMIT = 19;
+  bit poll_bound_on = 0;
+  longint poll_first_in_line = 0;
+  int poll_wait_max = 0;
+  int polls_bounded = 0;
+
   function automatic int tokens_before(input int index, input realtime limit);
     int count;
     count = 0;
@@ -674,6 +681,18 @@ module tmu_extra_tb;
     if (latency > poll_latency_max) begin
       poll_latency_max = latency;
     end
+    if (poll_bound_on) begin
+      latency = int'(hif_cycles - poll_first_in_line);
+      if (latency > HOST_READ_LIMIT) begin
+        fail($sformatf("host read of counter %0d answered %0d hif cycles after it became first in line, limit %0d",
+                       poll.index, latency, HOST_READ_LIMIT));
+      end
+      if (latency > poll_wait_max) begin
+        poll_wait_max = latency;
+      end
+      polls_bounded++;
+    end
+    poll_first_in_line = hif_cycles;
     last_poll_value = value;
     polls_answered++;
   endfunction
@@ -693,6 +712,9 @@ module tmu_extra_tb;
       poll.issued = hif_cycles;
       void'(poll_queue.pop_front());
       if (rst_hif_n && rst_core_n) begin
+        if (polls_outstanding.size() == 0) begin
+          poll_first_in_line = hif_cycles;
+        end
         polls_outstanding.push_back(poll);
         polls_issued++;
       end else begin
@@ -2135,9 +2157,10 @@ module tmu_extra_tb;
     check_statistics();
   endtask
 
-  // COUNTER_DATA reads back to back while tokens arrive at the rated 0.5 per core cycle to random counters
-  // and the host keeps two reads outstanding, each read held to 9 apb_clk cycles of access phase, the
-  // cycle in which apb_pready is sampled high included
+  // COUNTER_DATA reads, each after an idle gap of up to five apb_clk cycles, while tokens arrive at the
+  // rated 0.5 per core cycle to random counters and the host keeps two reads outstanding, each read held
+  // to 9 apb_clk cycles of access phase, the cycle in which apb_pready is sampled high included, and each
+  // host read to 19 hif cycles from the edge at which it became first in line
   localparam int APB_COUNTER_READ_LIMIT = 9;
 
   bit token_load_on = 0;
@@ -2167,6 +2190,7 @@ module tmu_extra_tb;
     return_tokens = 0;
     token_load_on = 1;
     polling_on = 1;
+    poll_bound_on = 1;
     wait_core(600);
 
     index = $urandom_range(COUNTERS - 1);
@@ -2175,6 +2199,9 @@ module tmu_extra_tb;
     at_limit = 0;
     total = 0;
     for (int read = 0; read < reads; read++) begin
+      // back-to-back reads keep one phase against the 32-cycle read slots, so a random
+      // gap moves each read to another of the four apb_clk phases
+      repeat ($urandom_range(0, 4)) @(posedge apb_clk);
       started = $realtime;
       apb_access(0, ADDR_COUNTER_DATA, '0, 4'b0000, data, error);
       if (error) begin
@@ -2201,6 +2228,11 @@ module tmu_extra_tb;
     end
     note($sformatf("%0d COUNTER_DATA reads: access phase mean %0.1f apb cycles, longest %0d, %0d at the limit of %0d",
                    reads, real'(total) / reads, longest, at_limit, APB_COUNTER_READ_LIMIT));
+    note($sformatf("%0d host reads: longest %0d hif cycles from first in line, limit %0d", polls_bounded,
+                   poll_wait_max, HOST_READ_LIMIT));
+    if (polls_bounded < 100) begin
+      fail($sformatf("only %0d host reads answered under the APB reads", polls_bounded));
+    end
 
     token_load_on = 0;
     polling_on = 0;
