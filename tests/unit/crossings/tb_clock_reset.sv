@@ -174,10 +174,10 @@ module tb_clock_reset;
 
   // core reset as the core logic takes it: from the first core edge that samples rst_core_n low, at the third
   // or fourth edge, whichever falls between two hif edges, and held to hif-shared edges after that, so a pin
-  // low at one core edge is taken at two. Where the hif reset was sampled low at the hif edges before and after
-  // an odd core edge, the hif domain is in reset throughout and the core reset is taken at the third edge. At
-  // the first and last hif edges of a hif reset either pattern is allowed, and the edges that leave the hif
-  // pattern there are counted.
+  // low at one core edge is taken at two. Where the hif reset was sampled low at the two hif edges before an odd
+  // core edge and at the one after it, the hif domain is in reset throughout and the core reset is taken at the
+  // third edge. At the first and last hif edges of a hif reset either pattern is allowed, and the edges that
+  // leave the hif pattern there are counted.
   logic [4:0] core_samples = '1;
   logic [5:0] hif_reset_samples = '0;
   int         core_resets_taken = 0;
