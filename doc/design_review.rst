@@ -425,7 +425,7 @@ CI runs at every landing.
        cycles counted once the bank input no longer holds the earlier
        request.
      - A ``tb_dispatch`` case with a stalled bank, not yet written
-     - open
+     - interface fixed, test open
    * - X2
      - L
      - *Clock-domain crossings*, How long the ports stay low, counts from the
@@ -434,11 +434,12 @@ CI runs at every landing.
        ``rst_core_n`` that edge is the third or fourth, and a check at the
        top that counts from the second finds the core ports low one or two
        core edges longer than the table allows.
-     - The section names the core reset's own edge, the third or fourth
-       after the first one that samples ``rst_core_n`` high, as in
-       *Akutan-TMU interface*, Resets.
-     - ``test=reset_short``, ``test=reset_core``
-     - open
+     - The section names the core reset's own edge, the fourth or fifth
+       after the first one that samples ``rst_core_n`` high, whichever
+       falls between two hif edges.
+     - ``tests/unit/crossings`` (``tb_clock_reset``), ``test=reset_short``,
+       ``test=reset_core``
+     - closed
    * - X3
      - L
      - The testbench document (Results) lists ``reset_short`` and
@@ -450,7 +451,7 @@ CI runs at every landing.
        next bench run of the sign-off, and ``core_reset_one_cycle`` leaves
        ``signoff/pending`` once that run passes.
      - ``signoff run signoff/tmu_top.toml --only lock,design,bench``
-     - open
+     - closed
    * - X4
      - L
      - The interface gives a ``COUNTER_DATA`` read bound of 9 apb_clk
@@ -462,5 +463,7 @@ CI runs at every landing.
      - ``apb_counters`` fails an access phase over 9 apb_clk cycles and a
        host response later than 19 hif cycles after its request became
        first in line.
-     - ``apb_counters`` in the extra bench, ``test=counters``
-     - open
+     - ``apb_counters`` in the extra bench, ``test=counters``; both fail
+       when the host loses the reserved cycle or the slot comes every 64
+       core cycles
+     - closed
