@@ -424,8 +424,8 @@ CI runs at every landing.
      - The interface states the rule as the specification does, five
        cycles counted once the bank input no longer holds the earlier
        request.
-     - A ``tb_dispatch`` case with a stalled bank, not yet written
-     - interface fixed, test open
+     - ``tests/unit/core`` (``tb_dispatch``), stalled bank case
+     - closed
    * - X2
      - L
      - *Clock-domain crossings*, How long the ports stay low, counts from the

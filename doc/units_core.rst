@@ -264,18 +264,23 @@ banks.
    * - ``tb_dispatch``
      - Bank, bucket, operation and word of every request against the hash.
        Request order on each bucket of a bank. A bucket taken again no
-       sooner than six edges after the bank last took it. A request passing
-       an older one only if the bank took the older one's bucket within its
-       last five ready cycles, and a later header on another bucket passing
-       a held one. An idle header reaching its bank at edge 2
+       sooner than six edges after the bank last took it, and offered no
+       sooner than five cycles after the bank input emptied of it. A request
+       passing an older one only if the bank took the older one's bucket
+       within its last five ready cycles, and a later header on another
+       bucket passing a held one. A bank not ready for four cycles after a
+       take, with its held bucket offered exactly five cycles after the
+       input emptied, another bucket offered and taken first, and the held
+       bucket's requests taken in order. An idle header reaching its bank at edge 2
        with ``req_first``. A second header to a busy bank queued without it.
        ``req_first`` set exactly when a request reaches its bank one edge
        after registering. Strict alternation with both sources waiting.
        Head-of-line stall with one bank blocked (``QUEUE_DEPTH`` + 2 headers
        read, 2 left in the FIFO, nothing delivered past the stalled head).
        Random traffic with random bank stalls. Statistics pulses.
-     - Pass. 4,000 random headers took 4,005 cycles (0.999 per cycle).
-       54 passes of a held bucket in the random traffic.
+     - Pass. 4,000 random headers took 4,007 cycles (0.998 per cycle).
+       48 passes of a held bucket in the random traffic. The stalled bank's
+       other bucket was offered 8 cycles before its held one.
    * - ``tb_collect``
      - Every response written once and unflagged ones of a bank in order.
        A flagged response in its slot written at once while its own bank
@@ -302,9 +307,10 @@ banks.
 The ``sizes`` target runs ``tb_dispatch``, ``tb_collect`` and
 ``tb_core_path`` again at three, four and five banks, from a copy of
 ``tmu_pkg`` with ``NUM_BANKS`` changed. All pass. The sustained header rate is
-0.999 per cycle at three banks and 1.000 at four and five.
+0.998 per cycle at three banks and 1.000 at four and five.
 
 The ``faults`` target reruns the benches with the design broken on purpose
 through ``force`` (``req_first`` always set, the grant stuck on headers,
-the bucket hold removed, flagged priority removed) and passes only when each run fails with the
+the bucket hold removed, the hold counting while ``req_ready`` is low,
+flagged priority removed) and passes only when each run fails with the
 expected message.

@@ -46,6 +46,8 @@ faults: $(BUILD)/dispatch/tb_dispatch $(BUILD)/collect/tb_collect $(BUILD)/core_
 	grep -q "does not alternate" $(BUILD)/fault_turn.log
 	! $(BUILD)/dispatch/tb_dispatch +fault_hold > $(BUILD)/fault_hold.log 2>&1
 	grep -q "again" $(BUILD)/fault_hold.log
+	! $(BUILD)/dispatch/tb_dispatch +fault_stall > $(BUILD)/fault_stall.log 2>&1
+	grep -q "stalled bank offered its held bucket" $(BUILD)/fault_stall.log
 	! $(BUILD)/collect/tb_collect +fault_priority > $(BUILD)/fault_collect.log 2>&1
 	grep -q "Assertion failed" $(BUILD)/fault_collect.log
 	! $(BUILD)/core_path/tb_core_path +fault_priority +verilator+error+limit+100 > $(BUILD)/fault_core_path.log 2>&1

@@ -162,6 +162,24 @@ module tb_dispatch;
   longint shortest_gap = 1000;
   int     passes = 0;
 
+  // first ready edge after each take, the edge by which the bank input has emptied
+  localparam longint HOLD_EMPTY = 5;
+  longint emptied_cycle [8][256];
+  bit     input_full [8];
+  logic [BUCKET_BITS-1:0] input_bucket [8];
+
+  // every edge of one bank while the stalled bank case runs
+  typedef struct {
+    longint                  cycle;
+    logic                    valid;
+    logic                    ready;
+    logic [BUCKET_BITS-1:0]  bucket;
+    logic [POSTING_BITS-1:0] data;
+  } edge_t;
+
+  logic   stall_watch;
+  edge_t  stall_edges [$];
+
   always_ff @(posedge core_clk) begin
     expected_t entry;
     logic [KEY_BITS-1:0] key;
@@ -208,6 +226,24 @@ module tb_dispatch;
         if (req_ready[b]) begin
           ready_cycles[b]++;
         end
+
+        // no offer on a bucket within five cycles of the bank input emptying of it
+        if (input_full[b] && req_ready[b]) begin
+          input_full[b] = 1'b0;
+          emptied_cycle[b][input_bucket[b]] = cycle;
+        end
+        if (req_valid[b] && taken_once[b][req_bucket[b]]) begin
+          if (input_full[b] && input_bucket[b] == req_bucket[b]) begin
+            fail($sformatf("bank %0d offered bucket %0h while its input still held that bucket", b, req_bucket[b]));
+          end else if (cycle - emptied_cycle[b][req_bucket[b]] < HOLD_EMPTY) begin
+            fail($sformatf("bank %0d offered bucket %0h %0d cycles after its input emptied, expected at least %0d",
+                           b, req_bucket[b], cycle - emptied_cycle[b][req_bucket[b]], HOLD_EMPTY));
+          end
+        end
+        if (b == 0 && stall_watch) begin
+          stall_edges.push_back('{cycle, req_valid[b], req_ready[b], req_bucket[b], req_data[b]});
+        end
+
         if (req_valid[b] && req_ready[b]) begin
           position = -1;
           foreach (expected[b][index]) begin
@@ -245,6 +281,8 @@ module tb_dispatch;
             taken_once[b][req_bucket[b]] = 1'b1;
             taken_cycle[b][req_bucket[b]] = cycle;
             taken_ready[b][req_bucket[b]] = ready_cycles[b];
+            input_full[b] = 1'b1;
+            input_bucket[b] = req_bucket[b];
 
             expected[b].delete(position);
             if (req_first[b] != (cycle == entry.arrival_cycle + 1)) begin
@@ -320,6 +358,15 @@ module tb_dispatch;
 
   int     first_before;
   int     held_bucket;
+  logic [HEADER_BITS-1:0] stall_headers [4];
+  logic [BUCKET_BITS-1:0] stall_buckets [4];
+  logic [POSTING_BITS-1:0] same_order [$];
+  longint stall_take;
+  longint stall_empty;
+  longint same_offer;
+  longint other_offer;
+  longint other_take;
+  longint same_take;
   longint start_cycle;
   int     start_arrivals;
   real    rate;
@@ -328,6 +375,7 @@ module tb_dispatch;
     bank_blocked = '0;
     bank_every_cycle = 1'b0;
     random_blocking = 1'b0;
+    stall_watch = 1'b0;
     arrival_log = "";
     arrivals = 0;
     header_arrivals = 0;
@@ -346,6 +394,9 @@ module tb_dispatch;
     end
     if ($test$plusargs("fault_hold")) begin
       force u_dut.g_queue[0].u_queue.taken = 1'b0;
+    end
+    if ($test$plusargs("fault_stall")) begin
+      force u_dut.g_queue[0].u_queue.bank_ready = 1'b1;
     end
     repeat (5) @(negedge core_clk);
     rst_n = 1'b1;
@@ -384,6 +435,84 @@ module tb_dispatch;
       fail("a request on another bucket did not pass a held one");
     end
     $display("hold: the third header passed the second, %0d pass", passes - first_before);
+
+    // bank 0 stalled for four cycles after a take, with the same bucket twice and another bucket queued behind it
+    bank_every_cycle = 1'b0;
+    repeat (4) @(negedge core_clk);
+    stall_buckets = '{BUCKET_BITS'(held_bucket + 7), BUCKET_BITS'(held_bucket + 7), BUCKET_BITS'(held_bucket + 8),
+                      BUCKET_BITS'(held_bucket + 7)};
+    foreach (stall_buckets[index]) begin
+      stall_headers[index] = header_in_bucket(0, int'(stall_buckets[index]));
+      header_source.push_back(stall_headers[index]);
+    end
+    stall_edges.delete();
+    stall_watch = 1'b1;
+    while (!bank_busy[0]) begin
+      @(negedge core_clk);
+    end
+    bank_blocked[0] = 1'b1;
+    repeat (4) @(negedge core_clk);
+    bank_blocked[0] = 1'b0;
+    settle(50);
+    stall_watch = 1'b0;
+
+    stall_take = -1;
+    stall_empty = -1;
+    same_offer = -1;
+    other_offer = -1;
+    other_take = -1;
+    same_take = -1;
+    same_order.delete();
+    foreach (stall_edges[index]) begin
+      if (stall_edges[index].valid && stall_edges[index].ready && stall_edges[index].bucket == stall_buckets[0]) begin
+        same_order.push_back(stall_edges[index].data);
+      end
+      if (stall_take < 0) begin
+        if (stall_edges[index].valid && stall_edges[index].ready) begin
+          stall_take = stall_edges[index].cycle;
+        end
+        continue;
+      end
+      if (stall_empty < 0 && stall_edges[index].ready) begin
+        stall_empty = stall_edges[index].cycle;
+      end
+      if (stall_edges[index].valid) begin
+        if (stall_edges[index].bucket == stall_buckets[0]) begin
+          if (same_offer < 0) begin
+            same_offer = stall_edges[index].cycle;
+          end
+          if (same_take < 0 && stall_edges[index].ready) begin
+            same_take = stall_edges[index].cycle;
+          end
+        end else begin
+          if (other_offer < 0) begin
+            other_offer = stall_edges[index].cycle;
+          end
+          if (other_take < 0 && stall_edges[index].ready) begin
+            other_take = stall_edges[index].cycle;
+          end
+        end
+      end
+    end
+    if (stall_take < 0 || stall_empty - stall_take != 5) begin
+      fail($sformatf("stalled bank took at edge %0d and was ready again at edge %0d, expected 5 edges apart",
+                     stall_take, stall_empty));
+    end
+    if (same_offer < 0 || same_offer - stall_empty != HOLD_EMPTY) begin
+      fail($sformatf("stalled bank offered its held bucket %0d cycles after its input emptied, expected %0d",
+                     same_offer - stall_empty, HOLD_EMPTY));
+    end
+    if (other_offer < 0 || other_offer >= same_offer || other_take < 0 || other_take >= same_take) begin
+      fail($sformatf("stalled bank offered another bucket at edge %0d and took it at %0d, expected before %0d and %0d",
+                     other_offer, other_take, same_offer, same_take));
+    end
+    if (same_order.size() != 3 || same_order[0] != header_request(stall_headers[0])
+        || same_order[1] != header_request(stall_headers[1]) || same_order[2] != header_request(stall_headers[3])) begin
+      fail("stalled bank took its held bucket out of order");
+    end
+    $display("stalled bank: ready %0d edges after the take, held bucket offered %0d cycles after the input emptied, %s",
+             stall_empty - stall_take, same_offer - stall_empty,
+             $sformatf("other bucket %0d cycles before it", same_offer - other_offer));
 
     // alternation with both sources waiting
     bank_every_cycle = 1'b1;
