@@ -1,7 +1,7 @@
 name,figure,value
 tmu_bank,bench_banks,3
 tmu_bank,bench_hit_latency_cycles,8
-tmu_bank,bench_ops_per_kcycle,969
+tmu_bank,bench_ops_per_kcycle,863
 tmu_bank,cell_area_um2,5450.35
 tmu_bank,core_area_um2,13043.4
 tmu_bank,die_area_um2,13238.3
@@ -9,7 +9,7 @@ tmu_bank,excepted_endpoints,0
 tmu_bank,exceptions,2
 tmu_bank,hold_slack_ns,0.007762
 tmu_bank,period_ns,1.25
-tmu_bank,power_mw,20.3831
+tmu_bank,power_mw,19.2629
 tmu_bank,setup_slack_ns,0.013864
 tmu_bank,synth_cells,30378
 tmu_bank,timed_endpoints,26110
