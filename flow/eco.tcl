@@ -307,11 +307,19 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
+}
+
+# A new cell with no free site within the placer's reach fails legalization while its
+# neighbours are locked. The other cells may then move too, and every moved cell's nets are
+# routed again below.
+if {!$legal} {
+  puts "eco: new cells alone not legalized ($message), every cell may move"
+  detailed_placement
 }
 check_placement
 
