@@ -154,3 +154,11 @@ clock_trial_3,tmu_top,c7e541a,clock trial with a top tree buffer every 40 um: 16
 clock_structure_route,tmu_top,a9f7972,bank and top of clock_trial_2 routed to final files in a working build folder (bank and top tree at b5d1596 and the eco at a9f7972); clock targets 16 misses: latest at SS core_clk 409.9 hif_clk 384.5 pkt_clk 380.7 apb_clk 412.2 scan_clk 422.0 ps,,,,,,,clock_structure.rst
 signoff_bank_structure,tmu_bank,b5d1596,signoff run on the bank of clock_structure_route: 26 passed; electrical fails on 13 slew pins (0.454 ns) and record on power,8.0,,15.0,,,5368.3,clock_structure.rst
 bank_eco_wire_trial,tmu_bank,a9f7972,eco_wire stage on the bank of clock_structure_route in a copy of its folder (2 repeaters); signoff --only electrical and timing: electrical slack corners and clocks pass,8.1,,15.0,,,,clock_structure.rst
+bench_before_mends,tmu_top,887b3a6,main bench and extra bench with the new runs on the release RTL (reset_short fails STAT_INSERTS reads 1 after a 1-cycle core reset; workload 653 per 1000 core cycles in its slowest window; apb_counters read 0 ends with pslverr after 1024 apb cycles),,,,,,,mended_rtl.rst
+bench_mends,tmu_top,8e24200,signoff run --only design bench on the mended RTL (every run passes but full which still checked entry indices in dispatch order; workload 863 in its slowest window),,,,,,,mended_rtl.rst
+test_mends,both,3d886c0,make test on the mended RTL with the bench checking what the interface fixes across buckets (design bench coverage and mutants pass; 30 of 30 and 20 of 20 mutants caught; lines 99.7% branches 98.6%),,,,,,,mended_rtl.rst
+signoff_bank_record_mends,tmu_bank,417dcd4,signoff run --record --only bench power on the bank of this build (ops per 1000 core cycles 863 and power 19.263 mW written to runs/signoff.csv),,,,,,,mended_rtl.rst
+ci_local_mends,both,417dcd4,.ci/run in a fresh clone with an empty HOME (make test place-bank early check-floorplan: 4 passed 0 failed),,,,,,,mended_rtl.rst
+signoff_bank_release_mends,tmu_bank,2d26f4d,sign-off with --release on the bank of this build from a checkout beside the locked limits (SIGNOFF PASS: 28 passed; main-bench mutant survivors 7 12 20 103 111),8.1,,15.0,,0,5368.6,mended_rtl.rst
+mended_build,both,2d26f4d,both levels from an empty build folder in a fresh clone (bank at a06ff47 and again from its eco at 2d26f4d with identical results; top from 8e24200 and its eco at 2d26f4d) to final files with 0 route violations; clock targets 34 misses at register and SRAM pins; hold table fails flat FF hold -3.5 ps on 3 endpoints; hold buffers 7.97% of both levels,,,-3.5,,0,22146.0,mended_rtl.rst
+signoff_top_record_mends,tmu_top,2d26f4d,sign-off with --record on the top of mended_build: fails port_buffers (scan_clk with no port buffer) and setup at SS by 0.9 ps on access_rdata[3],-0.9,,,,,,mended_rtl.rst

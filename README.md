@@ -11,51 +11,67 @@ the header and DMA FIFOs.
 
 ![tmu_top routed and filled](runs/tmu_top_final.png)
 
-The picture shows the final `tmu_top` of the third whole build, commit d972125
-(runs `rel3_build` and `rel3b_build` in [runs/runs.csv](runs/runs.csv)), routed
-through its eco stages with no violation and filled, drawn by `flow/lib/image.tcl`
-with every layer shown: the three banks in one row under the top's M6 and M7
-routing and the M8/M9 supply straps, the strip above them with the reorder-buffer
-and FIFO register files, the column of pass-through flops west of them and the
-counter RAM in the east column. `runs/tmu_top_placed.png`, `runs/tmu_top_routed.png`
-(the route stage's result, before the eco), `runs/tmu_top_congestion.png` (the
-global route's congestion report over the die: 71 overflowing gcells, 75 tracks
-over, at the reorder-buffer register file and the west column),
-`runs/tmu_bank_placed.png` and `runs/tmu_bank_final.png` come from the same build.
+The picture shows the final `tmu_top` of the mended build, commit 2d26f4d (run
+`mended_build` in [runs/runs.csv](runs/runs.csv)), routed through its eco stages
+with no violation and filled, drawn by `flow/lib/image.tcl` with every layer shown:
+the three banks in one row under the top's M6 and M7 routing and the M8/M9 supply
+straps, and the strip and columns around them. The other pictures in `runs/` come
+from release 1.0's build (commit d972125).
 
 ## Status
 
-**Release 1.0 (tag `v1.0`, commit 69f4fec) is not signed off and stays the
-release.** Sign-off passes at both levels, with `--release` too, but the
-specification's clock targets are missed (own check `scripts/clock_targets`, 20
-misses) and a one-cycle core reset on one hif phase lets a queued posting reach its
-bank (own bench run `reset_short`, a fault in the RTL found after the release build).
+**Release 1.0 (tag `v1.0`, commit 69f4fec) stays the release.** It passes
+sign-off at both levels, with `--release` too, but misses the specification's
+clock targets (own check `scripts/clock_targets`, 20 misses counted at register
+clock pins) and has three faults in its RTL, each shown after the release by a
+top-level run with legal input: a core reset of one or two cycles lets a queued
+posting into its bank and answers host reads out of turn, headers close behind
+their postings reach only 653 to 689 of the 750 operations per 1,000 core cycles,
+and an APB counter read at the rated token rate can time out.
 
-A fourth clock structure is in the flow on `main` (specification *Clock structure*,
-run record *Fourth clock structure*). Its clock trial (run `clock_trial_2`, flow of
-commit b5d1596, netlists with estimated parasitics) misses 14 times against 20 on
-release 1.0's final files, and it has not yet been built to final files at both
-levels and signed off, so there is no release 1.1. The trial's figures against
-release 1.0's, latest register and skew at SS:
+`main` holds the mended RTL (run record *Mended RTL build*): the core logic, the
+reorder buffer and the host port take a core reset at one edge, each bank's
+request queue lets a request on another bucket pass one whose bucket its bank has
+just taken, and the counters keep a second RAM cycle in 32 for APB reads. The
+bench's `reset_short`, `workload` and `apb_counters` runs fail on the release
+RTL and pass on `main`; the workload runs without the lead that it had before,
+each header right behind its posting, and reads 863 operations per 1,000
+core cycles in its slowest clock phase. `make test` passes with 30 of 30 and 20
+of 20 mutants caught. The clock targets now count every SRAM clock pin, read and
+write, as register pins are.
 
-| Clock | Release 1.0 final files | Fourth structure, trial estimates |
+Both levels of the mended RTL were laid out with the flow on `main` (the fourth
+clock structure) in a clone whose build folder started empty, to final files
+with 0 route violations (run `mended_build`, commit 2d26f4d; the top's eco needed
+a fallback in its legalization, run record *Mended RTL build*). The bank signs
+off: `SIGNOFF PASS tmu_bank: 28 passed` with `--release` (run
+`signoff_bank_release_mends`). The top does not: its sign-off (run
+`signoff_top_record_mends`) fails the electrical check's port buffers, since the
+fourth structure took out the scan_clk port buffer, and setup at SS by 0.9 ps on
+one APB register (`access_address[2]` to `access_rdata[3]`). The own checks on these final files: clock targets 34 misses counted at
+register and SRAM clock pins (`scripts/clock_targets`), and the hold table fails
+on flat hold at FF of -3.5 ps on 3 core_clk endpoints, which the top's sign-off
+session, with the bank's views, does not see; hold buffers are 8.50% of the
+bank's cell area, 6.54% of the top's and 7.97% over both levels. So
+there is no release 1.1, `make signoff` has not been run on these files, and the
+top's `--release` run has not been made.
+
+Clock targets of `mended_build` at SS, latest register or SRAM clock pin and skew,
+against release 1.0's final files (register pins only):
+
+| Clock | Release 1.0 | Mended build, register and SRAM pins |
 |---|---|---|
-| core_clk | 430.8 ps, 130.1 ps | 393.7 ps, 96.8 ps |
-| hif_clk | 409.5 ps, 49.1 ps | 366.8 ps, 42.1 ps |
-| pkt_clk | 478.7 ps, 80.1 ps | 392.6 ps, 91.7 ps |
-| apb_clk | 442.1 ps, 83.9 ps | 418.3 ps, 91.1 ps |
-| scan_clk (shift) | 505.6 ps, 178.0 ps | 428.2 ps, 120.3 ps |
-| core_clk against hif_clk, mean and latest | -39.5 ps, +21.3 ps | -10.8 ps, +26.9 ps |
+| core_clk | 430.8 ps, 130.1 ps | 418.8 ps, 145.4 ps |
+| hif_clk | 409.5 ps, 49.1 ps | 398.3 ps, 76.5 ps |
+| pkt_clk | 478.7 ps, 80.1 ps | 419.5 ps, 166.8 ps |
+| apb_clk | 442.1 ps, 83.9 ps | 493.8 ps, 201.1 ps |
+| scan_clk (shift) | 505.6 ps, 178.0 ps | 496.5 ps, 233.4 ps |
+| core_clk against hif_clk, mean and latest | -39.5 ps, +21.3 ps | -6.8 ps, +20.5 ps (FF +30.7 ps, a miss) |
 
-Routed to final files in a working build folder (run `clock_structure_route`, not a
-build from an empty folder and not signed off), the fourth structure reads 16 misses:
-latest register at SS core_clk 409.9 ps (skew 134.4), hif_clk 384.5, pkt_clk 380.7,
-apb_clk 412.2 and scan_clk 422.0 ps (skew 136.7); core against hif passes in mean at
-every corner and misses its latest at TT and FF (+40.5 and +49.8 ps). The routes did
-not come out faster than the trial's estimates; the bank pins reach about 146 ps at
-SS and the strip's register tree is slow (run record *Fourth clock structure*). The
-bank of that run, with the eco_wire stage added since, passes sign-off's electrical,
-slack and clocks checks.
+The earliest pin of the skew figures of core_clk, pkt_clk and scan_clk is an SRAM
+clock pin (a DMA FIFO register file's), and the first bank's list and bucket
+RAMs reach 363 to 381 ps on core_clk. The apb_clk and scan_clk maxima are the
+lockup latch `scan_lockup_9_hif`.
 
 ## Release 1.0
 
@@ -80,13 +96,12 @@ Open at release, each in `signoff/pending` with its figure and cause:
   against hif_clk -39.5 ps in mean against 30. Cause: about 155 ps from the port to
   a bank's clock pin, the bank's own tree and the top's latency-balancing buffers;
   three clock structures tried.
-* One-cycle core reset (`core_reset_one_cycle`): `make reset-short` fails at seeds
-  1 to 3 with `BENCH FAIL STAT_INSERTS reads 1, expected 0`. Cause: the
-  reorder-buffer reset follows `core_rst_n` by one or two core cycles, so on the
-  later hif phase the dispatcher leaves reset while the reorder buffer still holds
-  a posting. A two-cycle reset passes. The RTL is not changed in this release; the
-  fix needs a new build. The run was added after 69f4fec and was run on the same
-  RTL.
+* One-cycle core reset (`core_reset_one_cycle`, since mended on `main`): the
+  main bench's `reset_short` run failed at seeds 1 to 3 with `BENCH FAIL
+  STAT_INSERTS reads 1, expected 0`. Cause: the reorder-buffer reset followed
+  `core_rst_n` by one or two core cycles, so on the later hif phase the
+  dispatcher left reset while the reorder buffer still held a posting. The run
+  was added after 69f4fec and was run on the same RTL.
 * The top-level bench does not reach the 16-bit sequence wrap
   (`bench_sequence_wrap`).
 
@@ -185,13 +200,11 @@ What is open is listed in `signoff/pending` with figures and reasons:
   column and on apb_clk's gated branch (run record *Fourth clock structure*).
 * The top-level bench does not reach the 16-bit sequence wrap (the ingest unit bench
   covers it).
-* A one-cycle core reset on the later hif phase lets a queued posting reach its bank
-  (`make reset-short`, `core_reset_one_cycle`; section Release 1.0 above).
 * At `--release` only the main bench counts for mutants: it catches 90% of each draw
   at the top (survivors 8, 18, 20, 97 and 109, each caught by the extra bench), and
-  the bank's draw leaves 7, 103 and 111 after the bank tests of the run record
-  *Mutants* (7 and 111 change no port, by the reasoning there; no test for 103 is
-  written).
+  the bank's draw on the mended build leaves 7, 12, 20, 103 and 111 (7 and 111
+  change no port, by the reasoning in run record *Mutants*; no tests for 12, 20
+  and 103 are written yet).
 
 Weaknesses noticed and left in release 1.0, both mended in the flow on `main` but
 not yet in a release: the header FIFO RAM's write clock, whose weak lead buffer
