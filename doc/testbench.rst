@@ -186,7 +186,12 @@ Runs
      - One bucket with lists of up to six entries, headers and postings that
        match at the head, in the middle and at the tail, the three cases of
        the bank pipeline model (*Match bank*, Pipeline model), 80 header and
-       posting pairs on one key and on one bucket, sent back to back.
+       posting pairs on one key and on one bucket, sent back to back. Eight
+       postings on an empty bucket, each taken while headers walk posted
+       lists of 12 and 6 entries on other buckets of its bank, so that its
+       new entry waits in the write buffer, with its header one or two walks
+       behind it. ``STAT_MATCHES`` must count each match once all requests
+       have ended.
      - R2
    * - ``full``
      - Every unexpected store and every posted store filled, one list of
@@ -301,7 +306,7 @@ Results
 
 At three banks, on RTL with the kit's cell models, every run of the main
 bench passes. The wall times are those of ``signoff run --only design,bench
--j 4``, 11.2 s for the twelve runs together against the limit of 40 s.
+-j 4``, 12.9 s for the twelve runs together against the limit of 40 s.
 ``full`` is the longest because it follows both free lists of one bank
 through all 256 entries, 512 APB accesses.
 
@@ -332,8 +337,8 @@ cycles, fail the run::
      - 0.6 s
    * - ``collide``
      - pass
-     - 10 us
-     - 0.8 s
+     - 15 us
+     - 1.6 s
    * - ``full``
      - pass
      - 58 us
@@ -341,11 +346,11 @@ cycles, fail the run::
    * - ``rob``
      - pass
      - 4 us
-     - 0.3 s
+     - 0.5 s
    * - ``reset_core``
      - pass
      - 13 us
-     - 1.0 s
+     - 1.3 s
    * - ``reset_short``
      - pass
      - 21 us
@@ -353,11 +358,11 @@ cycles, fail the run::
    * - ``reset_hif``
      - pass
      - 5 us
-     - 0.4 s
+     - 0.7 s
    * - ``reset_pkt``
      - pass
      - 5 us
-     - 0.5 s
+     - 0.4 s
    * - ``reset_apb``
      - pass
      - 3 us
@@ -373,7 +378,7 @@ cycles, fail the run::
    * - ``workload``
      - pass
      - 16 us
-     - 1.2 s
+     - 1.7 s
 
 .. list-table::
    :header-rows: 1

@@ -136,6 +136,40 @@ Three mutants still survive:
   request behind it, as the extra bench's ``latency`` run does for entries 2
   to 4. It is not yet written.
 
+Two more bank mutants survived a later release run of the bank draw:
+
+* 12, ``tmu_bank.sv:406``, ``slot_draining[0]`` inverted in ``insert_slot``.
+  An append made while slot 0 holds an entry whose store the walker is
+  reading overwrites that entry, so its list RAM word is never written.
+* 20, bit 5 of ``tail_bucket`` inverted where ``buffer_bucket`` is written.
+  A request on the bucket of an entry still in the write buffer then starts
+  at once and can read the entry before it is written.
+
+Both need an entry that stays in the write buffer because the walker reads
+its store in every cycle, which only a posting taken between header walks of
+other buckets of one bank gives. No run sent the two streams that way. The
+``collide`` run now takes eight postings on an empty bucket between header
+walks of posted lists of 12 and 6 entries on three other buckets, with the
+posting's header one walk behind it in four of them and two walks behind in
+the other four, and compares ``STAT_MATCHES`` once every request has ended.
+With each mutation applied by hand to a copy of ``tmu_bank.sv``, ``collide``
+fails and the other eleven runs pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mutant
+     - Failing line
+   * - 12
+     - ``BENCH FAIL bank 2 bucket 198 header behind its posting: STAT_MATCHES reads 23, expected 24``
+   * - 20
+     - ``BENCH FAIL bank 2 bucket 198 header behind its posting: STAT_MATCHES reads 19, expected 20``
+
+Mutant 20 fails at the first posting, whose header follows one walk.
+Mutant 12 fails at the fifth, the first whose header follows two walks, where
+the first walk's header is appended while the posting's entry still waits.
+
 The phase resets the core for four cycles rather than one. After a
 one-cycle core reset, with postings waiting in the reorder buffer, a posting
 still reached its bank once the init walk had ended (the posted free count
@@ -155,7 +189,12 @@ run with a two-cycle reset passes at seeds 1 and 2. It stands in
 
 Runs: ``signoff run signoff/tmu_bank.toml --only design,bench,mutants -j 3
 --out mutants_bank_tests`` gives 29 of 30 caught over all modules and 18 of 20
-in control logic, the survivors being 7, 103 and 111 above. ``signoff run signoff/tmu_top.toml --only
+in control logic, the survivors being 7, 103 and 111 above. With the
+``collide`` cases above, ``signoff run signoff/tmu_bank.toml --only
+design,bench,mutants -j 4`` again gives 29 of 30 and 18 of 20, mutants 12 and
+20 caught by ``collide`` and 7, 103 and 111 surviving, and ``signoff run
+signoff/tmu_top.toml --only design,bench -j 4`` passes its twelve runs in
+12.9 s. ``signoff run signoff/tmu_top.toml --only
 design,bench,coverage,mutants -j 4 --out mutants_top_tests`` with the same
 bench passes design, bench (18 runs), coverage and mutants, 30 of 30 caught
 over all modules and 20 of 20 in control logic, 90% of each by the main bench

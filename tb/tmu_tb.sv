@@ -1121,18 +1121,44 @@ module tmu_tb;
   endtask
 
   // every accepted request ends in exactly one of these statistics, whatever the dispatch order, and only
-  // those that the model moved since the last settle are read to save APB time
+  // those that the model moved since the last settle are read to save APB time. While the dispatch order is
+  // unknown both queued counts are read, because the block may queue the header of a pair where the model
+  // queued the insert.
   localparam int OUTCOMES = 8;
   int outcome_statistics[OUTCOMES] = '{STAT_MATCHES, STAT_HDR_QUEUED, STAT_INS_QUEUED, STAT_HDR_DROPPED,
                                        STAT_INS_DROPPED, STAT_WILDCARD, STAT_POST_DROPPED, STAT_POST_FLUSHED};
   logic [31:0] settled_statistics[STATISTICS];
   int settled_requests = -1;
 
-  task automatic settle(input int quiet_cycles = 32, input bit by_statistics = 1);
-    realtime limit;
+  task automatic wait_outcomes(input realtime limit);
     logic [31:0] value;
     logic [31:0] seen;
     logic [31:0] want;
+    forever begin
+      seen = '0;
+      want = '0;
+      foreach (outcome_statistics[position]) begin
+        int statistic;
+        statistic = outcome_statistics[position];
+        if (settled_requests >= 0 && model.statistics[statistic] == settled_statistics[statistic] &&
+            (model.order_known || (statistic != STAT_HDR_QUEUED && statistic != STAT_INS_QUEUED))) begin
+          continue;
+        end
+        read_statistic(statistic, value);
+        seen += value;
+        want += model.statistics[statistic];
+      end
+      if (seen == want) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("requests unfinished: statistics account for %0d, expected %0d", seen, want));
+      end
+    end
+  endtask
+
+  task automatic settle(input int quiet_cycles = 32, input bit by_statistics = 1);
+    realtime limit;
     limit = $realtime + 20000.0;
     while (posting_queue.size() > 0 || header_queue.size() > 0 || expected_in_epoch(epoch) > 0 ||
            token_queue.size() > 0) begin
@@ -1143,26 +1169,7 @@ module tmu_tb;
       end
     end
     if (by_statistics) begin
-      forever begin
-        seen = '0;
-        want = '0;
-        foreach (outcome_statistics[position]) begin
-          int statistic;
-          statistic = outcome_statistics[position];
-          if (settled_requests >= 0 && model.statistics[statistic] == settled_statistics[statistic]) begin
-            continue;
-          end
-          read_statistic(statistic, value);
-          seen += value;
-          want += model.statistics[statistic];
-        end
-        if (seen == want) begin
-          break;
-        end
-        if ($realtime > limit) begin
-          fail($sformatf("requests unfinished: statistics account for %0d, expected %0d", seen, want));
-        end
-      end
+      wait_outcomes(limit);
       settled_statistics = model.statistics;
       settled_requests = postings_accepted + headers_accepted;
       settled_bank_requests = bank_requests;
@@ -1669,6 +1676,59 @@ module tmu_tb;
     end
   endtask
 
+  // a posting on an empty bucket taken between header walks of long posted lists on other buckets, so that
+  // its new entry waits in the write buffer, and its own header one or two walks behind it
+  task automatic buffered_entry_cases(input int bank, input int avoided_bucket);
+    int buckets[4];
+    logic [55:0] key;
+    logic [31:0] match_count;
+    for (int position = 0; position < 4; position++) begin
+      bit repeated;
+      do begin
+        buckets[position] = $urandom_range(BUCKETS - 1);
+        repeated = buckets[position] == avoided_bucket;
+        for (int earlier = 0; earlier < position; earlier++) begin
+          repeated |= buckets[earlier] == buckets[position];
+        end
+      end while (repeated);
+    end
+
+    // posted lists for the headers to walk
+    for (int walked = 0; walked < 3; walked++) begin
+      repeat (walked == 0 ? 12 : 6) begin
+        post_random(key_in_bucket(bank, buckets[walked]));
+      end
+    end
+    settle(4);
+
+    // the posting reaches the bank during the first walk
+    for (int trial = 0; trial < 8; trial++) begin
+      key = key_in_bucket(bank, buckets[3]);
+      send_header_random(key_in_bucket(bank, buckets[0]));
+      wait_core(trial % 4);
+      post_random(key);
+      wait_core(5);
+      send_header_random(key_in_bucket(bank, buckets[1]));
+      if (trial < 4) begin
+        send_header_random(key);
+      end
+      send_header_random(key_in_bucket(bank, buckets[2]));
+      if (trial >= 4) begin
+        send_header_random(key);
+      end
+
+      // a lost match shows in STAT_MATCHES once every request has ended, long before settle() would time out
+      wait (posting_queue.size() == 0 && header_queue.size() == 0);
+      wait_outcomes($realtime + 2000.0);
+      read_statistic(STAT_MATCHES, match_count);
+      if (match_count != model.statistics[STAT_MATCHES]) begin
+        fail($sformatf("bank %0d bucket %0d header behind its posting: STAT_MATCHES reads %0d, expected %0d", bank,
+                       buckets[3], match_count, model.statistics[STAT_MATCHES]));
+      end
+      settle(4);
+    end
+  endtask
+
   task automatic test_collide();
     logic [55:0] keys[8];
     logic [55:0] key;
@@ -1715,6 +1775,7 @@ module tmu_tb;
 
     // the counterexamples of the bank pipeline model
     bank_cases(bank);
+    buffered_entry_cases(bank, bucket);
 
     // header and insert of one key back to back, then of several keys of one bucket
     for (int pair = 0; pair < 16; pair++) begin
