@@ -123,7 +123,8 @@ locked limits)::
     SIGNOFF PASS tmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 At a release only the main bench counts for mutants; its draw left 7, 12, 20,
-103 and 111 (12 and 20 are new). The top's sign-off with ``--record``
+103 and 111. The main bench's ``collide`` run catches 12 and 20 since
+1a87041, a bench change made after this run. The top's sign-off with ``--record``
 (``signoff_top_record_mends``) fails two items::
 
     fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk

@@ -202,9 +202,10 @@ What is open is listed in `signoff/pending` with figures and reasons:
   covers it).
 * At `--release` only the main bench counts for mutants: it catches 90% of each draw
   at the top (survivors 8, 18, 20, 97 and 109, each caught by the extra bench), and
-  the bank's draw on the mended build leaves 7, 12, 20, 103 and 111 (7 and 111
-  change no port, by the reasoning in run record *Mutants*; no tests for 12, 20
-  and 103 are written yet).
+  the bank's draw on the mended build's release run left 7, 12, 20, 103 and 111.
+  The main bench's `collide` run has since caught 12 and 20 (commit 1a87041, after
+  that run; run record *Mutants*); 7 and 111 change no port, by the reasoning
+  there, and no test for 103 is written.
 
 Weaknesses noticed and left in release 1.0, both mended in the flow on `main` but
 not yet in a release: the header FIFO RAM's write clock, whose weak lead buffer
