@@ -198,21 +198,28 @@ proc split_slow_clock_leaves {limit prefix} {
   }
   set index 0
   dict for {name pins} $leaves {
-    set sum_x 0.0
-    set sum_y 0.0
+    # the slow sinks of one leaf may lie in groups far apart, and each group gets a buffer of its
+    # own: on the top of the mended RTL build, the 22 slow sinks of one core_clk leaf stood in two
+    # groups 110 um apart (the collect unit at x 182 to 188 um, the first dispatch queue's hold
+    # records at x 69 to 77 um); one buffer at their middle, put there by each of the two rounds,
+    # left all 22 at 76.6 to 109.4 ps at TT in sign-off against its 60 ps
+    set items {}
     foreach pin $pins {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
-      set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+      lappend items [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
     }
-    set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location $location \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
-    puts [format "eco: clock leaf %s: %d sinks up to %.1f ps at SS on a buffer of their own at (%.1f, %.1f)" \
-      $name [llength $pins] $worst {*}$location]
-    incr index
+    foreach group [split_sink_groups $items 1000 40.0] {
+      set group_pins [lmap item $group {lindex $item 2}]
+      set location [list [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]]
+      set worst [tcl::mathfunc::max {*}[lmap pin $group_pins {get_property $pin slew_max}]]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $group_pins -location $location \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
+      puts [format "eco: clock leaf %s: %d sinks up to %.1f ps at SS on a buffer of their own at (%.1f, %.1f)" \
+        $name [llength $group_pins] $worst {*}$location]
+      incr index
+    }
   }
   return $index
 }
@@ -236,6 +243,15 @@ if {[info exists eco_relevel_clocks]} {
       dict unset before $name
       puts "eco: $clock pad stage $name added or taken off"
     }
+  }
+}
+
+# a level may bring the registers on each named clock's port paths within a window of their mean
+# (its eco settings), by delay buffers ahead of the early leaves (flow/lib/clock.tcl)
+if {[info exists eco_port_level_clocks]} {
+  foreach clock $eco_port_level_clocks {
+    puts "eco: $clock port registers: [level_port_registers $clock $corners $eco_port_level_window $eco_port_level_cell \
+      ${eco_to}_${clock}_port_delay] delay buffers"
   }
 }
 
@@ -267,6 +283,50 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: scan input port buffers $port_buffers"
+
+# a clock port that the level names in its eco settings, with the cell to use, gets a buffer beside
+# the port ahead of its loads when none is there: the top's tree stage takes the scan clock port's
+# placement buffer out (an LVT BUFx2, 27 ps on every shift-mode clock path), and sign-off wants a
+# buffer between each switching port and the logic
+set clock_port_buffers 0
+if {[info exists eco_clock_port_buffers]} {
+  set core [$block getCoreArea]
+  foreach {port cell} $eco_clock_port_buffers {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "eco: no port $port"
+    }
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffered [odb::dbNet_create $block ${port}_port_net]
+    $buffered setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] ${port}_port_buffer]
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    # at the port, inside the core; legalization finds the site
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: clock port %s: %s at (%.1f, %.1f) ahead of %d loads" $port $cell \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $loads]]
+    incr clock_port_buffers
+  }
+}
+puts "eco: clock port buffers $clock_port_buffers"
 global_connect
 
 # a net that this repair creates has no extracted parasitics and is timed on the kit's wire
@@ -295,8 +355,10 @@ if {[info exists eco_repair_dont_use]} {
 if {[info exists eco_driver_slew]} {
   puts "eco: drivers buffered over $eco_driver_slew ps [buffer_slow_drivers $eco_driver_slew $eco_driver_buffer ${eco_to}_driver]"
 }
-repair_timing -setup -setup_margin 5
+# a level may keep more setup margin (its eco settings): the routes after the repair can cost a few ps
+repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
 repair_timing -hold -hold_margin [expr {[info exists hold_margin] ? $hold_margin : 5}]
+repair_block_output_hold
 repair_port_hold
 
 # only new and resized cells move in legalization

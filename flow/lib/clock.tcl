@@ -410,3 +410,117 @@ proc relevel_clock_pads {clock target corner cell spacing y_offset} {
   return $changed
 }
 
+
+# the clock pins of the registers of a clock that lie on a port path: a data input port reaches
+# them, or they reach an output port, through logic only; on the top of the mended RTL build this
+# gave 1,416 on pkt_clk, where sign-off counted 1,415 port registers
+proc port_register_pins {clock} {
+  set cells [dict create]
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10000000 \
+      -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {![$pin is_top_level_port]} {
+      dict set cells [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000 \
+      -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    set pin [[[$end path] start_path] pin]
+    if {![$pin is_top_level_port]} {
+      dict set cells [get_full_name [$pin instance]] 1
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The registers on a clock's port paths are brought within window ps of their mean at each corner
+# given, by delay buffers between the leaf buffers and gates that clock the early ones and their
+# sinks; sign-off holds them to 5% of the period (50 ps on pkt_clk). A round gives one delay buffer
+# to each leaf whose port registers' mean lies more than window - 5 ps before the latest port
+# register at some corner, until at every corner the latest lies within window of the mean and the
+# earliest too, or eight rounds have passed; a delay buffer adds less at FF than at SS, where the
+# wires that make the late leaves late do not scale with the corner. The buffer goes below the leaf, not ahead of it: a net that an edit touches loses its
+# extracted parasitics, and with the buffers ahead of the leaves the long nets above them lost
+# theirs, which took the registers' mean 14.5 ps earlier instead of later in a trial on the final
+# files of the mended RTL build. The tree builder's pkt_clk tree there clocked the pass-through flops
+# at the south of the west column about 100 ps after those at its north end (the leaves there hang
+# from the strip's tree 100 to 170 um away) and half the east column's output flops 60 ps before
+# the other half; sign-off read 67.3 ps after the mean at SS. Returns the number of new buffers
+proc level_port_registers {clock corners window cell prefix} {
+  set block [ord::get_db_block]
+  set pins [port_register_pins $clock]
+  if {![llength $pins]} {
+    error "no register on a port path of $clock"
+  }
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set early [dict create]
+    set level 1
+    foreach corner $corners {
+      set arrivals {}
+      set groups [dict create]
+      foreach pin $pins {
+        set arrival [clock_pin_arrival $pin $clock $corner]
+        if {$arrival eq ""} {
+          continue
+        }
+        lappend arrivals $arrival
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $arrival
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      puts [format "%s port registers: %d, mean %.1f ps, earliest %.1f, latest %.1f at %s" $clock \
+        [llength $arrivals] $mean $earliest $latest $corner]
+      if {$latest - $mean > $window || $mean - $earliest > $window} {
+        set level 0
+      }
+      dict for {name group} $groups {
+        if {[tcl::mathop::+ {*}$group] / [llength $group] < $latest - $window + 5.0} {
+          dict set early $name 1
+        }
+      }
+    }
+    if {$level} {
+      break
+    }
+    set index 0
+    foreach name [dict keys $early] {
+      set net [sta::sta_to_db_net [get_nets $name]]
+      set driver ""
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set buffer_name ${prefix}_${round}_$index
+      insert_buffer -buffer_cell $cell -load_pins $sinks -location [instance_center $driver] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      incr added
+      incr index
+    }
+    puts "$clock: $index leaves delayed in round $round"
+    if {$index == 0} {
+      break
+    }
+  }
+  return $added
+}
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}

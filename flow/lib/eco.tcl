@@ -110,3 +110,49 @@ proc buffer_slow_drivers {limit cell prefix} {
   }
   return $index
 }
+
+# Hold from the outputs of the level's hardened blocks with a margin of the level's own: the top's
+# session times a bank by its timing view, and flat timing of both levels reads some of those paths
+# worse (on the final files of the mended RTL build, 17.4 ps worse from bank 1's rsp_data[62] into
+# the collect unit's buffer: -3.5 ps at FF flat, +13.9 ps here). Each endpoint that a block output
+# reaches with less hold slack than the margin, and that has setup slack to spare, gets the level's
+# delay cell at its input
+proc repair_block_output_hold {} {
+  if {![info exists ::eco_block_hold_margin]} {
+    return
+  }
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::eco_block_hold_masters} {
+      lappend blocks [get_cells [$inst getName]]
+    }
+  }
+  if {![llength $blocks]} {
+    error "eco: no instance of $::eco_block_hold_masters"
+  }
+  set ends [dict create]
+  foreach end [find_timing_paths -from $blocks -path_delay min -slack_max $::eco_block_hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set ends [get_full_name $pin] [expr {[$end slack] * 1e12}]
+  }
+  set index 0
+  set short 0
+  dict for {name slack} $ends {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $::eco_block_hold_setup_reserve} {
+      incr short
+      puts [format "eco: block output hold at %s: %.1f ps, setup slack %s ps too small for a delay cell" $name $slack $setup]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    insert_buffer -buffer_cell $::eco_block_hold_cell -load_pins $pin -location [instance_center $inst] \
+      -buffer_name block_hold_$index -net_name block_hold_${index}_net
+    incr index
+  }
+  puts "eco: block output hold under $::eco_block_hold_margin ps: $index endpoints given a delay cell, $short left"
+}

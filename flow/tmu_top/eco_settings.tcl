@@ -41,3 +41,27 @@ set eco_pad_cell BUFx12f_ASAP7_75t_SL
 # a gated flop over this slew at SS gets a copy of its gate beside it (flow/eco.tcl), which keeps
 # the flop one gate below the tree, where a leaf split puts a buffer ahead of it
 set eco_gate_slew 57.0
+
+# the scan clock port gets a strong SLVT buffer beside it (flow/eco.tcl), since the tree stage takes
+# its placement buffer out and sign-off wants a buffer at every switching port
+set eco_clock_port_buffers {scan_clk BUFx16f_ASAP7_75t_SL}
+
+# the pkt_clk registers on port paths are brought within 35 ps of their mean at SS by delay buffers
+# below the early leaves (flow/lib/clock.tcl), against sign-off's 50 ps; on the final files of
+# the mended RTL build they spread from 262.4 to 390.1 ps in the eco session at SS, mean 324.9 ps
+set eco_port_level_clocks {pkt_clk}
+set eco_port_level_window 35.0
+set eco_port_level_cell BUFx12f_ASAP7_75t_SL
+
+# setup is repaired with 10 ps of margin: on the mended RTL build the routes after a repair with 5 ps
+# left access_address[2] to access_rdata[3] (apb_clk to core_clk under its 1 ns bound) at -0.9 ps
+set eco_setup_margin 10
+
+# paths from the bank outputs keep 22 ps of hold margin in the top's session (flow/lib/eco.tcl): on
+# the final files of the mended RTL build, bank 1's rsp_data[62] into the collect unit's buffer read
+# +13.9 ps at FF here, with the bank's view, and -3.5 ps in flat timing of both levels, whose data
+# arrived 17.3 ps sooner; an endpoint with less than 60 ps of setup slack gets no delay cell
+set eco_block_hold_margin 22.0
+set eco_block_hold_masters {tmu_bank}
+set eco_block_hold_cell BUFx2_ASAP7_75t_R
+set eco_block_hold_setup_reserve 60.0
