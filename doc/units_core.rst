@@ -220,21 +220,21 @@ figures are estimates before placement and scan insertion.
      - Area (um²)
      - Clock gates
    * - ``tmu_dispatch``
-     - 6,893
-     - 1,951
-     - 1,012
+     - 7,256
+     - 2,147
+     - 1,181
      - 14 (12 queue entries, 2 issue entries)
    * - ``tmu_collect``
      - 1,068
      - 287
-     - 171
+     - 169
      - 3 (one per bank buffer)
 
-Queue storage dominates the dispatcher. Three queues of four entries hold
-1,644 flops, and their read and bypass multiplexers make up most of the
-remaining cells. The entry clock gates replace one enable multiplexer per
-stored bit (at four banks the dispatcher came to 14,211 cells without them and
-8,802 with them).
+Queue storage dominates the dispatcher. The three queues hold 1,860 flops,
+1,644 of them in their four entries and 144 in their hold records, and the
+logic of the queues makes up about three quarters of the remaining cells. The
+entry clock gates replace one enable multiplexer per stored bit (at four banks
+the dispatcher comes to 14,137 cells without them and 9,248 with them).
 
 The timing run assumed the header FIFO data at 450 ps after the edge (the
 macro's own clock-to-output is 218 ps) and ``req_ready`` at 350 ps. Each hash
