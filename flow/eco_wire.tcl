@@ -62,13 +62,39 @@ if {$unread > 0} {
   error "eco_wire: $unread lines of $report not read"
 }
 
-if {[llength $loads] == 0} {
-  puts "eco_wire: no load pin over its slew limit; the database is saved unchanged"
+# the violations that the eco's last route left; their nets are routed again here with the rest
+set eco_drc build/$block_name/reports/${eco_from}_drc.rpt
+if {![file exists $eco_drc]} {
+  error "eco_wire: no route report $eco_drc"
+}
+set file [open $eco_drc]
+set text [read $file]
+close $file
+set left [regexp -all {violation type:} $text]
+set left_nets [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+puts "eco_wire: $left violations left by the eco's route on [llength $left_nets] nets"
+
+if {[llength $loads] == 0 && $left == 0} {
+  puts "eco_wire: no load pin over its slew limit and no route violation; the database is saved unchanged"
   save_stage $block_name $eco_to
   exit
 }
 remove_fillers
 global_route -start_incremental {*}$congestion
+
+# the eco's second round on the mended RTL build ended its 16 passes at 193 violations, all at the
+# east edge (x 260 to 300 um, y 160 to 200 um) among the pkt_clk delay buffers and output flops, with
+# no slew repair to do here; their nets' wires are taken off and the route runs on
+foreach name $left_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+}
 
 set index 0
 set master [[ord::get_db] findMaster $eco_driver_buffer]
@@ -155,7 +181,7 @@ if {$index > 0} {
   puts "eco_wire: [destroy_wires_cut_on_pins] nets whose wires were cut on a gcell line over their own pins routed again"
 }
 global_route -end_incremental {*}$congestion
-if {$index > 0} {
+if {$index > 0 || $left > 0} {
   detailed_route -output_drc build/$block_name/reports/${eco_to}_drc.rpt \
     -droute_end_iter [expr {[info exists eco_route_passes] ? $eco_route_passes : 16}] -verbose 1
 }
@@ -169,7 +195,7 @@ foreach vt {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
-if {$index > 0} {
+if {$index > 0 || $left > 0} {
   check_antennas -report_file build/$block_name/reports/${eco_to}_antennas.rpt
 }
 save_stage $block_name $eco_to
