@@ -161,4 +161,8 @@ signoff_bank_record_mends,tmu_bank,417dcd4,signoff run --record --only bench pow
 ci_local_mends,both,417dcd4,.ci/run in a fresh clone with an empty HOME (make test place-bank early check-floorplan: 4 passed 0 failed),,,,,,,mended_rtl.rst
 signoff_bank_release_mends,tmu_bank,2d26f4d,sign-off with --release on the bank of this build from a checkout beside the locked limits (SIGNOFF PASS: 28 passed; main-bench mutant survivors 7 12 20 103 111),8.1,,15.0,,0,5368.6,mended_rtl.rst
 mended_build,both,2d26f4d,both levels from an empty build folder in a fresh clone (bank at a06ff47 and again from its eco at 2d26f4d with identical results; top from 8e24200 and its eco at 2d26f4d) to final files with 0 route violations; clock targets 34 misses at register and SRAM pins; hold table fails flat FF hold -3.5 ps on 3 endpoints; hold buffers 7.97% of both levels,,,-3.5,,0,22146.0,mended_rtl.rst
-signoff_top_record_mends,tmu_top,2d26f4d,sign-off with --record on the top of mended_build: fails port_buffers (scan_clk with no port buffer) and setup at SS by 0.9 ps on access_rdata[3],-0.9,,,,,,mended_rtl.rst
+signoff_top_record_mends,tmu_top,2d26f4d,sign-off with --record on the top of mended_build cut short by the end of its session before drc levels and record: fails port_buffers (scan_clk with no port buffer) and setup at SS by 0.9 ps on access_rdata[3] and clocks (pkt_clk port skew 67.3 ps at SS and clock slew at TT 109.4 ps on 22 pins),-0.9,,,,,,mended_rtl.rst
+signoff_bank_release_eco,tmu_bank,361e889,sign-off with --release on the bank of mended_build from a checkout beside the locked limits (SIGNOFF PASS: 28 passed; main-bench mutant survivors 7 103 111),8.1,,15.0,,0,5368.6,mended_rtl.rst
+eco_sign_off_trial,tmu_top,0d9c0df,top eco (361e889) and eco_wire (0d9c0df) again from the routed top of mended_build in its build folder by make with the bank stamps and the top tree stamp held (pkt_clk port registers levelled by 236 delay buffers; route ends at 152 and 193 violations and eco_wire at 134; output setup at SS -89.3 ps),-89.3,,-16.6,,134,,mended_rtl.rst
+signoff_top_eco_trial,tmu_top,0d9c0df,signoff run --only slack clocks electrical routing on the top of eco_sign_off_trial (SIGNOFF FAIL: electrical passes; routing fails; setup -0.9 ps and output setup -89.3 ps at SS; hold -4.4 ps at FF and -16.6 ps in shift mode; clock slew 85.4 ps at TT on 55 pins; port skew passes),-89.3,,-16.6,,,,mended_rtl.rst
+hold_table_eco_trial,both,0d9c0df,scripts/hold_table on the final files of eco_sign_off_trial (6 misses: pkt_clk func FF -4.4 ps and shift mode on the pkt and core trees down to -16.6 ps; core_clk func passes; hold buffers 7.93% of both levels),,,-16.6,,,22211.8,mended_rtl.rst

@@ -40,21 +40,40 @@ core cycles in its slowest clock phase. `make test` passes with 30 of 30 and 20
 of 20 mutants caught. The clock targets now count every SRAM clock pin, read and
 write, as register pins are.
 
-Both levels of the mended RTL were laid out with the flow on `main` (the fourth
-clock structure) in a clone whose build folder started empty, to final files
-with 0 route violations (run `mended_build`, commit 2d26f4d; the top's eco needed
-a fallback in its legalization, run record *Mended RTL build*). The bank signs
-off: `SIGNOFF PASS tmu_bank: 28 passed` with `--release` (run
-`signoff_bank_release_mends`). The top does not: its sign-off (run
-`signoff_top_record_mends`) fails the electrical check's port buffers, since the
-fourth structure took out the scan_clk port buffer, and setup at SS by 0.9 ps on
-one APB register (`access_address[2]` to `access_rdata[3]`). The own checks on these final files: clock targets 34 misses counted at
-register and SRAM clock pins (`scripts/clock_targets`), and the hold table fails
-on flat hold at FF of -3.5 ps on 3 core_clk endpoints, which the top's sign-off
-session, with the bank's views, does not see; hold buffers are 8.50% of the
-bank's cell area, 6.54% of the top's and 7.97% over both levels. So
-there is no release 1.1, `make signoff` has not been run on these files, and the
-top's `--release` run has not been made.
+Both levels of the mended RTL were laid out with the flow as it stood at
+2d26f4d (the fourth clock structure) in a clone whose build folder started
+empty, to final files with 0 route violations (run `mended_build`; the top's
+eco needed a fallback in its legalization, run record *Mended RTL build*).
+The bank signs off: `SIGNOFF PASS tmu_bank: 28 passed` with `--release` (runs
+`signoff_bank_release_mends` and, at 361e889, `signoff_bank_release_eco`). The
+top does not. Its sign-off (run `signoff_top_record_mends`, cut short before
+`drc` and `record`) fails the scan_clk port buffer, which the fourth
+structure takes out, setup at SS by 0.9 ps on `access_address[2]` to
+`access_rdata[3]`, port skew on pkt_clk (67.3 ps at SS against 50) and clock
+slew at TT (109.4 ps on 22 pins against 60). The own checks on these final
+files: clock targets 34 misses counted at register and SRAM clock pins
+(`scripts/clock_targets`), and the hold table fails on flat hold at FF of
+-3.5 ps on 3 core_clk endpoints, which the top's session with the bank's
+views reads at +13.9 ps; hold buffers are 8.50% of the bank's cell area,
+6.54% of the top's and 7.97% over both levels.
+
+The top's eco on `main` (361e889 and 0d9c0df) puts a strong buffer at the
+scan_clk port, splits slow clock leaves by location, keeps more setup and
+bank-output hold margin, levels the pkt_clk port registers with delay
+buffers below the early leaves, and routes again what the eco's route
+left. Run again from the routed top of `mended_build` (run
+`eco_sign_off_trial`), it brings the pkt_clk port registers within 42.0 ps
+of their mean at SS and 34.2 ps at FF in the flow's own timing, but its 236 delay buffers crowd the
+east edge: the route ends with violations there, the output flops, now
+clocked at the mean instead of up to 60 ps before it, miss setup by up to
+89.3 ps, and `access_rdata[3]` still misses by 0.9 ps. Sign-off of its
+final files (run `signoff_top_eco_trial`, slack, clocks, electrical and
+routing only) passes the port buffers and port skew, and fails routing,
+setup, hold at FF and in shift mode, and clock slew at TT (85.4 ps on 55
+pins of the east column's output flops).
+So there is no release 1.1, `make signoff` has not been run on the mended
+RTL, and the top's `--release` run has not been made. The pkt_clk tree
+needs levelling in the tree stage, where placement can make room for it.
 
 Clock targets of `mended_build` at SS, latest register or SRAM clock pin and skew,
 against release 1.0's final files (register pins only):
