@@ -251,8 +251,13 @@ passes at every corner, and so does the scan_clk port buffer. The own hold
 table on these files passes core_clk in func mode, where the bank-output
 margin went in, and misses on pkt_clk at FF (-4.4 ps, 2 endpoints) and in
 shift mode on the pkt and core trees (down to -16.6 ps at FF); hold
-buffers are 7.93% of both levels' cell area. The rest of sign-off and the
-other own checks were not run on these files.
+buffers are 7.93% of both levels' cell area. The own clock targets
+(``clock_targets_eco_trial``) read 36 misses: at SS pkt_clk's latest pin
+is 430.4 ps and its skew 205.1 ps (419.5 and 166.8 on ``mended_build``),
+since the delay buffers lengthen the early branches and the SRAM read
+clock of the DMA FIFO stays earliest, and scan_clk's latest is 519.6 ps
+with the port buffer (496.5). The rest of sign-off and the other own
+checks were not run on these files.
 
 The levelling works on the skew but not in the eco: 236 BUFx12f, placed
 where the east column's output flops and their hold buffers already
@@ -271,7 +276,7 @@ simulation of the final netlists, flat timing, SLVT share, flat
 utilization and the own checks' fault runs were not run (the clock
 targets' new fault case, a late SRAM clock pin, has not yet been run on
 final files). On those of ``eco_sign_off_trial`` only the sign-off checks
-named above and the hold table were run. The top's recorded figures in
+named above, the hold table and the clock targets were run. The top's recorded figures in
 ``runs/signoff.csv`` are those of release 1.0. The build folder of
 ``eco_sign_off_trial`` is that of ``mended_build``, whose top final files
 it replaced.

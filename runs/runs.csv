@@ -166,3 +166,4 @@ signoff_bank_release_eco,tmu_bank,361e889,sign-off with --release on the bank of
 eco_sign_off_trial,tmu_top,0d9c0df,top eco (361e889) and eco_wire (0d9c0df) again from the routed top of mended_build in its build folder by make with the bank stamps and the top tree stamp held (pkt_clk port registers levelled by 236 delay buffers; route ends at 152 and 193 violations and eco_wire at 134; output setup at SS -89.3 ps),-89.3,,-16.6,,134,,mended_rtl.rst
 signoff_top_eco_trial,tmu_top,0d9c0df,signoff run --only slack clocks electrical routing on the top of eco_sign_off_trial (SIGNOFF FAIL: electrical passes; routing fails; setup -0.9 ps and output setup -89.3 ps at SS; hold -4.4 ps at FF and -16.6 ps in shift mode; clock slew 85.4 ps at TT on 55 pins; port skew passes),-89.3,,-16.6,,,,mended_rtl.rst
 hold_table_eco_trial,both,0d9c0df,scripts/hold_table on the final files of eco_sign_off_trial (6 misses: pkt_clk func FF -4.4 ps and shift mode on the pkt and core trees down to -16.6 ps; core_clk func passes; hold buffers 7.93% of both levels),,,-16.6,,,22211.8,mended_rtl.rst
+clock_targets_eco_trial,both,0d9c0df,scripts/clock_targets on the final files of eco_sign_off_trial (36 misses; at SS pkt_clk latest 430.4 ps and skew 205.1 ps; scan_clk latest 519.6 ps; core_clk 417.6 ps and 147.3 ps),,,,,,,mended_rtl.rst
