@@ -1,6 +1,7 @@
 module tmu_ingest (
   input  logic         core_clk,
   input  logic         hif_clk,
+  input  logic         core_rst_n,
   input  logic         hif_rst_n,
   input  logic         rob_rst_n,
   input  logic         scan_en,
@@ -198,7 +199,11 @@ module tmu_ingest (
   assign output_free = !insert_valid || insert_ready;
   assign read_moves = read_pending && (read_wildcard || output_free);
   assign load_insert = read_moves && !read_wildcard;
-  assign release_slot = publish && head_full && (!read_pending || read_moves);
+
+  // a hif reset clears the fill toggles one core edge before the drain toggles, so head_full can be
+  // wrongly true on that edge. No slot is read while rob_rst_n is low, because such a read would
+  // replace or add a posting in the read stage, which the hif reset keeps.
+  assign release_slot = rob_rst_n && publish && head_full && (!read_pending || read_moves);
 
   always_ff @(posedge core_clk) begin
     if (!rob_rst_n) begin
@@ -206,9 +211,6 @@ module tmu_ingest (
       head <= '0;
       drain_toggle <= '0;
       enable_published <= 1'b0;
-      read_pending <= 1'b0;
-      insert_valid <= 1'b0;
-      stat_wildcard <= 1'b0;
       stat_post_dropped <= 1'b0;
       stat_post_flushed <= 1'b0;
     end else begin
@@ -220,6 +222,20 @@ module tmu_ingest (
         head <= head + 16'd1;
         drain_toggle[head[5:0]] <= !drain_toggle[head[5:0]];
       end
+      stat_post_dropped <= publish && dropped_event;
+      stat_post_flushed <= publish && flushed_event;
+    end
+  end
+
+  // read stage and insert register
+  // these hold postings already past head, so only the core reset, which also empties the
+  // dispatcher, clears them. Across a hif reset they drain to the dispatcher.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_pending <= 1'b0;
+      insert_valid <= 1'b0;
+      stat_wildcard <= 1'b0;
+    end else begin
       read_pending <= release_slot || (read_pending && !read_moves);
       if (load_insert) begin
         insert_valid <= 1'b1;
@@ -227,8 +243,6 @@ module tmu_ingest (
         insert_valid <= 1'b0;
       end
       stat_wildcard <= read_moves && read_wildcard;
-      stat_post_dropped <= publish && dropped_event;
-      stat_post_flushed <= publish && flushed_event;
     end
   end
 

@@ -136,6 +136,7 @@ module tmu_top
     .hif_clk           (hif_clk_int),
     .hif_rst_n         (hif_rst_n),
     .core_clk          (core_clk_int),
+    .core_rst_n        (core_rst_n),
     .rob_rst_n         (rob_rst_n),
     .scan_en           (scan_en),
     .hif_post_valid    (hif_post_valid),

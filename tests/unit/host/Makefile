@@ -48,6 +48,20 @@ $(UNGATED)/%/Vtb: tb_%.sv $(COMMON) $(UNGATED)/tmu_%.sv
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D) -o Vtb --top-module tb_$* \
 	  $(COMMON) $(UNGATED)/tmu_$*.sv -v $(CELLS) tb_$*.sv
 
+# read stage and insert register on the reorder-buffer reset
+STAGE_RESET := $(BUILD)/stage_reset
+
+$(STAGE_RESET)/tmu_ingest.sv: $(RTL)/tmu_ingest.sv
+	mkdir -p $(@D)
+	sed 's/if (!core_rst_n) begin/if (!rob_rst_n) begin/' $< > $@
+	! cmp -s $< $@
+
+$(STAGE_RESET)/Vtb: tb_ingest.sv $(COMMON) $(STAGE_RESET)/tmu_ingest.sv
+	test -f $(CELLS)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D) -o Vtb --top-module tb_ingest \
+	  $(COMMON) $(STAGE_RESET)/tmu_ingest.sv -v $(CELLS) tb_ingest.sv
+
 # the pending table at its former 16 entries
 $(BUILD)/small_table/Vtb: tb_counters.sv $(COMMON) $(SOURCES_counters)
 	test -f $(CELLS)
@@ -56,7 +70,8 @@ $(BUILD)/small_table/Vtb: tb_counters.sv $(COMMON) $(SOURCES_counters)
 	  $(COMMON) $(SOURCES_counters) -v $(CELLS) tb_counters.sv
 
 # each run breaks the design on purpose and must fail
-faults: $(BENCHES:%=$(BUILD)/%/Vtb) $(UNGATED)/ingest/Vtb $(UNGATED)/counters/Vtb $(BUILD)/small_table/Vtb
+faults: $(BENCHES:%=$(BUILD)/%/Vtb) $(UNGATED)/ingest/Vtb $(UNGATED)/counters/Vtb $(BUILD)/small_table/Vtb \
+  $(STAGE_RESET)/Vtb
 	! $(BUILD)/ingest/Vtb +fault_duplicate > $(BUILD)/fault_duplicate.log 2>&1
 	grep -q "^ERROR" $(BUILD)/fault_duplicate.log
 	! $(BUILD)/counters/Vtb +fault_forward > $(BUILD)/fault_forward.log 2>&1
@@ -69,4 +84,6 @@ faults: $(BENCHES:%=$(BUILD)/%/Vtb) $(UNGATED)/ingest/Vtb $(UNGATED)/counters/Vt
 	grep -q "^ERROR.*hif_cnt_req_ready high on a hif edge in reset" $(BUILD)/fault_ungated_counters.log
 	! $(BUILD)/small_table/Vtb > $(BUILD)/fault_small_table.log 2>&1
 	grep -q "^ERROR random_0.5: tokens waited" $(BUILD)/fault_small_table.log
+	! $(STAGE_RESET)/Vtb > $(BUILD)/fault_stage_reset.log 2>&1
+	grep -q "^ERROR hif reset behind a wildcard: inserts" $(BUILD)/fault_stage_reset.log
 	@echo "every fault run failed as it should"

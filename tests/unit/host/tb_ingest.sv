@@ -23,6 +23,7 @@ module tb_ingest;
 
   logic         core_rst_n = 1'b0;
   logic         hif_rst_n = 1'b0;
+  logic         core_logic_rst_n = 1'b0;
   logic         rob_rst_n = 1'b0;
   logic         hif_post_valid = 1'b0;
   logic         hif_post_ready;
@@ -41,6 +42,7 @@ module tb_ingest;
   tmu_ingest u_dut (
     .core_clk          (core_clk),
     .hif_clk           (hif_clk),
+    .core_rst_n        (core_logic_rst_n),
     .hif_rst_n         (hif_rst_n),
     .rob_rst_n         (rob_rst_n),
     .scan_en           (1'b0),
@@ -59,10 +61,11 @@ module tb_ingest;
     .stat_wildcard     (stat_wildcard)
   );
 
-  // reorder-buffer reset and ingest_en as the top and the register block form them
+  // core and reorder-buffer resets and ingest_en as the top and the register block form them
   logic software_enable = 1'b0;
 
   always_ff @(posedge core_clk) begin
+    core_logic_rst_n <= core_rst_n;
     rob_rst_n <= core_rst_n && hif_rst_n;
   end
 
@@ -179,6 +182,8 @@ module tb_ingest;
     int accepted_cycle;
     int cycle;
     int flushed_before;
+    int inserts_before;
+    int released;
 
     // traffic in flight, the release held back by the dispatcher
     set_insert_ready(1'b0);
@@ -195,6 +200,8 @@ module tb_ingest;
       $display("ERROR posting outside the window was not held");
       errors++;
     end
+    released = int'(rob_head - next_seq);
+    check("released into the insert register and the read stage", released, 2);
 
     // reset alone, the posting still presented
     if (core_reset) begin
@@ -208,7 +215,15 @@ module tb_ingest;
       repeat (3) @(posedge hif_clk);
       #0.1 hif_rst_n = 1'b1;
     end
+
+    // a hif reset keeps what was released, a core reset loses it
     expected.delete();
+    if (!core_reset) begin
+      for (int offset = 0; offset < released; offset++) begin
+        expected.push_back(entry_word(posting_word(next_seq + 16'(offset), 3), 4'd1));
+      end
+    end
+    inserts_before = inserts;
     set_insert_ready(1'b1);
 
     // accepted at the first ready and flushed, never released
@@ -231,6 +246,8 @@ module tb_ingest;
     end
     check(core_reset ? "core reset: held posting flushed" : "hif reset: held posting flushed",
           flushed - flushed_before, 1);
+    check(core_reset ? "core reset: released postings delivered" : "hif reset: released postings delivered",
+          inserts - inserts_before, core_reset ? 0 : released);
     check("head after the reset", int'(rob_head), 0);
     check("ingest_en after the reset", int'(ingest_en), 0);
 
@@ -289,6 +306,79 @@ module tb_ingest;
     end
     wait_quiet(20);
     check("queue empty after the reset", expected.size(), 0);
+  endtask
+
+  // hif reset with released postings held by the dispatcher and a wildcard
+  // counted behind the first, alone or with a core reset inside it
+  task automatic reset_behind_wildcard(input bit core_overlap, input bit post_before_free,
+                                       input logic [1:0] flags, input logic [15:0] next_seq);
+    int inserts_before;
+    int wildcards_before;
+    int kept;
+
+    inserts_before = inserts;
+    wildcards_before = wildcards;
+    set_insert_ready(1'b0);
+    post(next_seq, posting_word(next_seq, 7), 4'd3);
+    post(next_seq + 16'd1, posting_word(next_seq + 16'd1, 7) | 128'(flags), 4'd3);
+    post(next_seq + 16'd2, posting_word(next_seq + 16'd2, 7), 4'd3);
+    post(next_seq + 16'd3, posting_word(next_seq + 16'd3, 7), 4'd3);
+    wait_quiet(10);
+    check("posting waiting in the insert register", int'(insert_valid), 1);
+    check("wildcard behind it counted", wildcards - wildcards_before, 1);
+    check("postings released", int'(rob_head - next_seq), 3);
+
+    // two hif cycles of reset
+    fork
+      begin
+        @(posedge hif_clk);
+        #0.1 hif_rst_n = 1'b0;
+        repeat (2) @(posedge hif_clk);
+        #0.1 hif_rst_n = 1'b1;
+      end
+      if (core_overlap) begin
+        @(posedge hif_clk);
+        @(posedge core_clk);
+        #0.1 core_rst_n = 1'b0;
+        repeat (6) @(posedge core_clk);
+        #0.1 core_rst_n = 1'b1;
+      end
+    join
+    wait_quiet(4);
+    check("head after the reset", int'(rob_head), 0);
+
+    // the posting before the wildcard and the one behind it
+    kept = core_overlap ? 0 : 2;
+    if (!core_overlap) begin
+      expected.push_back(entry_word(posting_word(next_seq, 7), 4'd3));
+      expected.push_back(entry_word(posting_word(next_seq + 16'd2, 7), 4'd3));
+    end
+
+    // new postings queue behind the kept ones
+    if (post_before_free) begin
+      enable_ingest();
+      for (int seq = 0; seq < 4; seq++) begin
+        post_in_order(16'(seq), 4'd8);
+      end
+      wait_quiet(10);
+      check("nothing inserted while the dispatcher is stopped", inserts - inserts_before, 0);
+    end
+
+    set_insert_ready(1'b1);
+    wait_quiet(20);
+    check(core_overlap ? "hif reset with a core reset: inserts" : "hif reset behind a wildcard: inserts",
+          inserts - inserts_before, kept + (post_before_free ? 4 : 0));
+    check("wildcard counted once", wildcards - wildcards_before, 1);
+    check("queue empty after the kept postings", expected.size(), 0);
+
+    if (!post_before_free) begin
+      enable_ingest();
+      for (int seq = 0; seq < 4; seq++) begin
+        post_in_order(16'(seq), 4'd8);
+      end
+      wait_quiet(20);
+      check("queue empty after restart at 0", expected.size(), 0);
+    end
   endtask
 
   logic [15:0] base_order [9] = '{16'd65532, 16'd65530, 16'd65531, 16'd65535, 16'd0, 16'd65533,
@@ -442,6 +532,12 @@ module tb_ingest;
     // reorder-buffer reset on either edge with a posting at the port
     reset_at_edge(1'b1, 16'd8);
     reset_at_edge(1'b0, 16'd4);
+
+    // hif reset with released postings waiting behind the dispatcher
+    reset_behind_wildcard(1'b0, 1'b0, 2'b01, 16'd4);
+    reset_behind_wildcard(1'b0, 1'b1, 2'b10, 16'd4);
+    reset_behind_wildcard(1'b1, 1'b0, 2'b11, 16'd4);
+    reset_behind_wildcard(1'b1, 1'b1, 2'b01, 16'd4);
 
     wait_quiet(20);
     if (errors == 0) begin
