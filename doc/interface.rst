@@ -704,7 +704,9 @@ crossings*, section How long the ports stay low.
        init walks end, and matching resumes once it is 1.
    * - hif
      - ``hif_post_ready`` and ``hif_cnt_req_ready`` are low during the reset.
-       Counter reads in flight get no response. Postings are then counted in
+       Counter reads in flight get no response. Every released posting that
+       is not a wildcard is still dispatched, and postings not yet released
+       are lost. Postings are then counted in
        ``STAT_POST_FLUSHED`` until ``ingest_en`` is set, and the host restarts
        at sequence 0.
    * - pkt

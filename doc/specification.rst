@@ -814,7 +814,9 @@ next core edge that a hif edge shares and held for at least one hif cycle,
 and it drives every bank's ``rst_n``. The reorder buffer has one reset of its
 own, the OR of the core and hif resets formed on core_clk in the same way, so
 the toggles, the head and ``ingest_en`` clear together and a core reset
-reaches them at the same core edge as the rest of the core logic.
+reaches them at the same core edge as the rest of the core logic. Postings
+already released wait for the dispatcher in the read stage and the insert
+register of ``tmu_ingest``, which only the core reset clears.
 
 No reset moves a pointer that another domain synchronizes. Each crossing FIFO
 is cleared through a four-phase handshake in which the side entering reset
@@ -847,7 +849,8 @@ during and after each reset is in *Akutan-TMU interface*, section Resets.
    * - hif
      - The reorder buffer clears and ``ingest_en`` returns to 0.
      - Postings not yet released are lost, and host counter reads in flight
-       get no response. Banks keep their lists and counters keep their
+       get no response. Every released posting that is not a wildcard still
+       reaches its bank. Banks keep their lists and counters keep their
        values. The host reposts from sequence 0 once software has set
        ``ingest_en``.
    * - pkt

@@ -81,8 +81,8 @@ Release
 
 On a mid edge the core reads the slot at ``head`` when its toggles differ,
 flips its drain toggle and advances ``head`` by one modulo 65,536. The macro
-output, which holds its value while the read port is idle, keeps the posting
-until the insert register is free. A posting with
+output, which holds its value while the read port is idle, is the read stage
+and keeps the posting until the insert register is free. A posting with
 flag bit 0 or bit 1 set is then dropped with a ``stat_wildcard`` pulse, and any
 other posting is loaded into the insert register that drives ``insert_valid``
 and ``insert_data``. Releases therefore run at one per hif cycle, the rate of
@@ -103,13 +103,17 @@ visible, which gives one core-cycle pulse per event.
    * - ``core_clk``, ``hif_clk``
      - in
      - Clocks
+   * - ``core_rst_n``
+     - in
+     - Core reset (core_clk), clears the read stage, the insert register and
+       ``stat_wildcard``
    * - ``hif_rst_n``
      - in
      - hif reset (hif_clk)
    * - ``rob_rst_n``
      - in
-     - Reorder-buffer reset (core_clk), resets the core side and, from the
-       first hif edge that samples it, the hif side
+     - Reorder-buffer reset (core_clk), resets the rest of the core side
+       and, from the first hif edge that samples it, the hif side
    * - ``scan_en``
      - in
      - Test enable of the clock gates
@@ -498,7 +502,9 @@ Resets
      - Outcome in these units
    * - core
      - ``rob_rst_n`` clears the reorder buffer, both toggle sets, ``head``
-       and ``ingest_en`` together, and postings not yet released are lost.
+       and ``ingest_en`` together, and ``core_rst_n`` clears the read stage
+       and the insert register at the same edge, so every queued posting is
+       lost.
        The pending table is cleared and the counters are zeroed by the walk
        (256 core cycles). Host and APB counter reads in flight get no
        response. Statistics and ``CTRL``, ``COUNTER_INDEX`` and
@@ -506,7 +512,11 @@ Resets
        ``apb_pslverr``.
    * - hif
      - ``rob_rst_n`` clears the reorder buffer, ``head`` and ``ingest_en``
-       as for the core reset. Host counter reads in flight get no response.
+       as for the core reset. The read stage and the insert register are
+       kept and drain to the dispatcher, so every released posting that is
+       not a wildcard reaches its bank. No slot is read while ``rob_rst_n``
+       is low, because the fill toggles clear one core edge before the drain
+       toggles. Host counter reads in flight get no response.
        The counters, the pending table, statistics and the other registers
        are kept.
    * - apb
@@ -545,9 +555,12 @@ fail with the error named below.
        duplicate in the buffer, stale sequences, window edge at ``d`` = 63 and
        64, 65,530 postings with the dispatcher ready every other cycle, out of
        order across the wrap at 65,535, stale across the wrap, core reset and
-       hif reset alone in mid-traffic with a posting waiting at the port,
-       ``rob_rst_n`` falling on a mid edge and on a hif edge with a posting
-       presented every cycle
+       hif reset alone in mid-traffic with a posting waiting at the port and
+       two released, ``rob_rst_n`` falling on a mid edge and on a hif edge
+       with a posting presented every cycle, a hif reset of two hif cycles
+       with a posting in the insert register and a counted wildcard behind
+       it, alone and with a core reset inside it, the dispatcher freed before
+       and after new postings
      - pass, one posting per hif cycle
    * - ``tb_counters``
      - zeroing walk with a read during it, random tokens at 0.5 per cycle for
@@ -624,6 +637,9 @@ every run that each offered token was accepted and counted.
    * - ``tb_ingest``, ``tb_counters`` on edited copies
      - ``rob_rst_n`` removed from the ready terms
      - ``high on a hif edge in reset``
+   * - ``tb_ingest`` on an edited copy
+     - read stage and insert register on ``rob_rst_n``
+     - ``hif reset behind a wildcard: inserts``
    * - ``tb_counters`` with ``PENDING`` = 16
      - table of 16 entries
      - ``tokens waited``, 48.8% of cycles
