@@ -1283,13 +1283,20 @@ module tmu_tb;
     end
   endtask
 
-  task automatic pulse_hif_reset(input int cycles);
+  task automatic pulse_hif_reset(input int cycles, input bit first_read = 1);
+    if (cycles < 5 && (polls_outstanding.size() > 0 || poll_queue.size() > 0)) begin
+      fail("bench: counter reads in flight at a short hif reset");
+    end
     @(posedge hif_clk);
     rst_hif_n <= 1'b0;
     hif_reset_since = $realtime;
-    drop_polls_in_flight();
-    wait_hif(cycles - 5);
-    queue_first_accesses(0, 0, 1);
+    if (cycles >= 5) begin
+      drop_polls_in_flight();
+      wait_hif(cycles - 5);
+    end else begin
+      wait_hif(cycles - 1);
+    end
+    queue_first_accesses(0, 0, first_read);
     @(posedge hif_clk);
     posting_waiting_at_release = hif_post_valid;
     rst_hif_n <= 1'b1;
@@ -2325,6 +2332,115 @@ module tmu_tb;
     drain_traffic();
     check_touched_counters(16);
     check_statistics();
+
+    released_posting_reset();
+  endtask
+
+  // A posting released from head that waits for a stalled dispatcher must reach its bank after a hif reset,
+  // also when a wildcard released behind it has already been counted. Whether the posting behind the
+  // wildcard was released is read from STATUS.head, so that check holds whichever way the block releases it.
+  task automatic released_posting_reset();
+    logic [55:0] bank_keys[$];
+    logic [55:0] key;
+    logic [55:0] first_key;
+    logic [55:0] behind_key;
+    logic [55:0] unreleased_key;
+    logic [31:0] inserts;
+    logic [31:0] wildcards;
+    logic [31:0] status;
+    logic [31:0] value;
+    int bank;
+    int dispatched;
+    int expected_dispatched;
+    bit behind_released;
+
+    // head at 0
+    pulse_hif_reset(8, 0);
+    settle();
+    enable_ingest();
+    bank = $urandom_range(model.num_banks - 1);
+
+    // 70 postings of one bank, all in its posted lists
+    for (int position = 0; position < 70; position++) begin
+      key = key_in_bank(bank);
+      bank_keys.push_back(key);
+      post_at(key, 16'(position), 6'd0);
+    end
+    settle();
+    check_statistics();
+
+    // their commands fill the DMA path until the bank, its request queue and the dispatcher stop
+    dma_hold = 1;
+    foreach (bank_keys[position]) begin
+      send_header_random(bank_keys[position]);
+    end
+    wait_core(300);
+    read_statistic(STAT_HEADERS, value);
+    if (value >= model.statistics[STAT_HEADERS]) begin
+      fail($sformatf("bench: every header was dispatched with dma_cmd_ready held low (%0d)", value));
+    end
+
+    // a posting, a wildcard and a posting in sequence, and one more behind a hole
+    model.defer_inserts = 1;
+    first_key = key_in_bank(bank);
+    behind_key = key_in_bank(bank);
+    unreleased_key = key_in_bank(bank);
+    post_at(first_key, 16'd70, 6'd0);
+    post_at(random_key(), 16'd71, 6'($urandom_range(3, 1)));
+    post_at(behind_key, 16'd72, 6'd0);
+    post_at(unreleased_key, 16'd74, 6'd0);
+    while (posting_queue.size() > 0) begin
+      @(posedge hif_clk);
+    end
+    wait_core(200);
+
+    // the wildcard is counted and the posting ahead of it waits
+    read_statistic(STAT_WILDCARD, wildcards);
+    if (wildcards != model.statistics[STAT_WILDCARD]) begin
+      fail($sformatf("STAT_WILDCARD reads %0d before the hif reset, expected %0d", wildcards,
+                     model.statistics[STAT_WILDCARD]));
+    end
+    read_statistic(STAT_INSERTS, inserts);
+    if (inserts != model.statistics[STAT_INSERTS]) begin
+      fail($sformatf("STAT_INSERTS reads %0d with the dispatcher stopped, expected %0d", inserts,
+                     model.statistics[STAT_INSERTS]));
+    end
+    apb_read(ADDR_STATUS, status);
+    if (status[31:16] != 16'd72 && status[31:16] != 16'd73) begin
+      fail($sformatf("STATUS.head reads %0d after the wildcard at 71 was counted, expected 72 or 73",
+                     status[31:16]));
+    end
+    behind_released = status[31:16] == 16'd73;
+    expected_dispatched = behind_released ? 2 : 1;
+    note($sformatf("hif reset at head %0d, seq 72 %s", status[31:16], behind_released ? "released" : "not released"));
+
+    // a two-cycle hif reset, then the DMA path drains
+    pulse_hif_reset(2, 0);
+    dma_hold = 0;
+    settle(32, 0);
+    read_statistic(STAT_INSERTS, value);
+    dispatched = int'(value) - int'(inserts);
+    if (dispatched != expected_dispatched) begin
+      fail($sformatf("hif reset lost released postings: STAT_INSERTS reads %0d, expected %0d (seq 70%s released before the reset, head %0d)",
+                     value, int'(inserts) + expected_dispatched, behind_released ? " and seq 72" : "",
+                     status[31:16]));
+    end
+    void'(model.resolve_inserts(expected_dispatched));
+    settle();
+    check_statistics();
+    check_lists(bank, model.bucket_of(first_key));
+    check_lists(bank, model.bucket_of(behind_key));
+    check_lists(bank, model.bucket_of(unreleased_key));
+
+    // later headers find the released postings and queue for the lost ones
+    enable_ingest();
+    send_header_random(first_key);
+    send_header_random(behind_key);
+    send_header_random(unreleased_key);
+    settle();
+    check_statistics();
+    check_lists(bank, model.bucket_of(first_key));
+    check_lists(bank, model.bucket_of(unreleased_key));
   endtask
 
   task automatic test_reset_pkt();
