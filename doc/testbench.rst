@@ -230,7 +230,16 @@ Runs
    * - ``reset_hif``
      - hif reset in mid-traffic with reads in flight and a posting waiting,
        a counter read in its first cycle, lists kept, host restart at
-       sequence 0.
+       sequence 0. Then, from ``head`` 0, 70 postings of one bank and their
+       70 headers with ``dma_cmd_ready`` low, so that the bank, its request
+       queue and the dispatcher stop. Sequences 70 (a posting of that bank),
+       71 (a wildcard) and 72 (a posting of that bank) follow, and 74 waits
+       behind a hole. Once ``STAT_WILDCARD`` has counted 71 with
+       ``STAT_INSERTS`` unchanged, ``rst_hif_n`` is low for two hif cycles.
+       After the drain, every posting that ``STATUS.head`` had passed
+       before the reset and that is not a wildcard must have reached the
+       bank (sequence 70, and 72 when ``head`` read 73), and 74 must be lost.
+       Later headers must match the kept postings and queue for the lost.
      - R4, S1
    * - ``reset_pkt``
      - pkt reset in mid-traffic, a second one inside the clear handshake of
@@ -263,6 +272,12 @@ Extra bench
 A second bench, ``tests/extra/tmu_extra_tb.sv``, runs beside the main one
 under the mutants and coverage checks. It drives the same ports with the same
 reference model and adds cases that the main runs cannot reach in their time.
+For its ``powerup`` run it binds probes into ``tmu_fifo_clear_master``,
+``tmu_fifo_clear_slave``, ``tmu_sync`` and ``tmu_clock_reset``. In the
+flattened design of the mutants check these modules have no instances, so the
+run then starts from the simulator's register values and takes the core logic
+as in reset at a core edge when ``rst_core_n`` was sampled low four core edges
+before, which is the latest the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +315,22 @@ reference model and adds cases that the main runs cannot reach in their time.
        value within the bounds of a host read. Every host read must be
        answered within ``HOST_READ_LIMIT`` (19 hif cycles) of the hif edge at
        which it became first in line. The longest of each is printed.
+   * - ``powerup``
+     - Ten power-ups (``+powerups=N`` for another count) at the rated
+       periods, with the pkt, apb and hif phases drawn again for each. The
+       clear handshake flops of the three FIFOs, every ``tmu_sync`` and the
+       core and reorder-buffer reset flops of ``tmu_clock_reset`` take
+       random values as the four pins go low, and the first eight power-ups
+       force master state 0 to 7 in all three masters. The pins stay low for
+       16 to 60 core cycles and are released together or with ``rst_core_n``
+       1 to 60 core cycles later. 24 headers and 24 tokens are offered from
+       the edge at which the pkt domain takes its reset. ``hdr_ready``,
+       ``dma_tok_ready`` and ``dma_cmd_valid`` must be low at every pkt edge
+       while the core logic is in reset, which is taken as ``core_rst_n`` of
+       ``tmu_clock_reset`` low at the last core edge. ``STAT_HEADERS`` and
+       ``STAT_TOKENS`` must count every header and token taken, and once
+       software has set ``ingest_en`` the 24 matching postings must give
+       their 24 DMA commands.
 
 Results
 -------

@@ -120,4 +120,4 @@ output_ns = [-0.040, 0.625]
 [[extra_bench]]
 top = "tmu_extra_tb"
 files = ["model/tmu_model_pkg.sv", "tests/extra/tmu_extra_tb.sv"]
-plusargs = ["+test=stores", "+test=latency", "+test=resets", "+test=window", "+test=pkt_rate +pkt_ns=0.4", "+test=apb_counters"]
+plusargs = ["+test=stores", "+test=latency", "+test=resets", "+test=window", "+test=pkt_rate +pkt_ns=0.4", "+test=apb_counters", "+test=powerup"]

@@ -27,17 +27,32 @@ module tmu_extra_tb;
   longint apb_cycles = 0;
   realtime core_edges[$];
 
+  // the power-up run draws the phases before the clocks start, and shifts them between power-ups
+  bit phases_drawn = 0;
+  realtime core_offset = 0.0;
+  realtime pkt_offset = PKT_OFFSET;
+  realtime apb_offset = APB_OFFSET;
+  realtime pkt_stretch = 0.0;
+  realtime apb_stretch = 0.0;
+  bit hif_skip = 0;
+
   // hif_clk is made in the core clock process so that both rise in one time step
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
+    wait (phases_drawn);
+    #(core_offset);
     forever begin
       wait (core_clock_running);
       #(core_period / 2.0);
       core_clk = 1'b1;
-      hif_clk = ~hif_clk;
+      if (hif_skip) begin
+        hif_skip = 0;
+      end else begin
+        hif_clk = ~hif_clk;
+      end
       core_cycles++;
       core_edges.push_back($realtime);
       if (core_edges.size() > 64) begin
@@ -57,25 +72,29 @@ module tmu_extra_tb;
     if ($value$plusargs("pkt_ns=%f", period)) begin
       pkt_half = period / 2.0;
     end
-    #(PKT_OFFSET);
+    wait (phases_drawn);
+    #(pkt_offset);
     forever begin
       wait (pkt_clock_running);
       pkt_clk = 1'b1;
       pkt_cycles++;
       #(pkt_half);
       pkt_clk = 1'b0;
-      #(pkt_half);
+      #(pkt_half + pkt_stretch);
+      pkt_stretch = 0.0;
     end
   end
 
   initial begin
-    #(APB_OFFSET);
+    wait (phases_drawn);
+    #(apb_offset);
     forever begin
       apb_clk = 1'b1;
       apb_cycles++;
       #(APB_HALF);
       apb_clk = 1'b0;
-      #(APB_HALF);
+      #(APB_HALF + apb_stretch);
+      apb_stretch = 0.0;
     end
   end
 
@@ -2334,6 +2353,182 @@ module tmu_extra_tb;
     check_statistics();
   endtask
 
+  // power-up from random handshake and core reset values
+  event powerup_event;
+  int powerup_master_state = -1;
+  int powerup_probes = 0;
+  bit core_reset_probe = 0;
+  bit core_logic_in_reset = 0;
+  logic [3:0] core_pin_samples = '1;
+  bit powerup_watch = 0;
+  string powerup_case = "";
+  int pkt_phase_ps = 0;
+
+  // Without the probe (a flattened design) the core logic is taken to be in reset at a core edge when
+  // rst_core_n was low four edges before, which the interface's Resets gives as certain.
+  always @(posedge core_clk) begin
+    if (!core_reset_probe) begin
+      core_logic_in_reset = !core_pin_samples[3];
+    end
+    core_pin_samples = {core_pin_samples[2:0], rst_core_n};
+  end
+
+  always @(posedge pkt_clk) begin
+    if (powerup_watch && core_logic_in_reset && (hdr_ready || dma_tok_ready || dma_cmd_valid)) begin
+      fail($sformatf("%s: pkt port open while the core logic is in reset: hdr_ready %b dma_tok_ready %b dma_cmd_valid %b",
+                     powerup_case, hdr_ready, dma_tok_ready, dma_cmd_valid));
+    end
+  end
+
+  // pkt edges stay at least 20 ps from every core edge, whose spacing against pkt_clk is 0.25 ns
+  function automatic int pkt_phase_draw();
+    return $urandom_range(230, 20);
+  endfunction
+
+  function automatic void draw_phases();
+    int core_ps;
+    core_ps = $urandom_range(1249);
+    pkt_phase_ps = pkt_phase_draw();
+    core_offset = core_ps / 1000.0;
+    pkt_offset = (core_ps + 625 + pkt_phase_ps) % 1000 / 1000.0 + 0.01;
+    pkt_phase_ps = (pkt_phase_ps + 10) % 250;
+    apb_offset = $urandom_range(9999) / 1000.0 + 0.01;
+    hif_skip = $urandom_range(1);
+    phases_drawn = 1;
+  endfunction
+
+  task automatic shift_phases();
+    int phase;
+    phase = pkt_phase_draw();
+    pkt_stretch = (250 * $urandom_range(3) + (phase - pkt_phase_ps + 250) % 250) / 1000.0;
+    pkt_phase_ps = phase;
+    apb_stretch = $urandom_range(9999) / 1000.0;
+    hif_skip = $urandom_range(1);
+    wait_apb(2);
+  endtask
+
+  task automatic power_up(input int trial, input int master_state, input bit together);
+    logic [55:0] keys[$];
+    logic [31:0] identity;
+    logic [31:0] headers;
+    logic [31:0] tokens;
+    int low_cycles;
+    int core_delay;
+    int headers_before;
+    int tokens_before;
+
+    low_cycles = $urandom_range(60, 16);
+    core_delay = together ? 0 : $urandom_range(60, 1);
+    powerup_case = $sformatf("power-up %0d (master state %s, pins low %0d core cycles, rst_core_n %0d later)", trial,
+                             master_state < 0 ? "random" : $sformatf("%0d", master_state), low_cycles, core_delay);
+
+    // all four pins low, handshake and core reset flops at random values
+    if (trial == 0) begin
+      #0.002;
+    end else begin
+      shift_phases();
+      @(posedge pkt_clk);
+      #0.005;
+    end
+    powerup_master_state = master_state;
+    rst_core_n = 1'b0;
+    rst_hif_n = 1'b0;
+    rst_pkt_n = 1'b0;
+    rst_apb_n = 1'b0;
+    core_reset_since = $realtime;
+    hif_reset_since = $realtime;
+    pkt_reset_since = $realtime;
+    apb_reset_since = $realtime;
+    -> powerup_event;
+
+    // headers and tokens offered from the edge at which the pkt domain takes its reset
+    header_pause = 1;
+    token_pause = 1;
+    for (int position = 0; position < 24; position++) begin
+      keys.push_back(random_key());
+      send_header_random(keys[position]);
+      token_queue.push_back('{10'($urandom_range(COUNTERS - 1)), 0});
+    end
+    wait_pkt(2);
+    header_pause = 0;
+    token_pause = 0;
+    powerup_watch = 1;
+    headers_before = headers_accepted;
+    tokens_before = tokens_accepted;
+
+    // release, together or rst_core_n later
+    wait_core(low_cycles);
+    #($urandom_range(1249) / 1000.0);
+    rst_hif_n = 1'b1;
+    rst_pkt_n = 1'b1;
+    rst_apb_n = 1'b1;
+    if (!together) begin
+      wait_core(core_delay);
+      #($urandom_range(1249) / 1000.0);
+    end
+    rst_core_n = 1'b1;
+    epoch++;
+    model.reset_core();
+    debug_select_written = '1;
+    forget_expected(epoch);
+    clear_token_history();
+    deferred_slot.delete();
+    held_commands.delete();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_busy[slot] = 0;
+    end
+    foreach (header_queue[position]) begin
+      slot_busy[int'(header_queue[position].data[13:0])] = 1;
+    end
+    checking = 1;
+
+    // every header and token taken is counted, and every pair gives its command
+    wait_core(16);
+    if (trial == 0) begin
+      apb_read(ADDR_ID, identity);
+      if (identity != (ID_BASE | 32'(model.num_banks))) begin
+        fail($sformatf("ID reads 0x%08h, expected %0d banks", identity, model.num_banks));
+      end
+    end
+    wait_init_done();
+    while (header_queue.size() > 0 || token_queue.size() > 0) begin
+      wait_core(1);
+    end
+    wait_core(TOKEN_MARGIN_CYCLES);
+    read_statistic(STAT_HEADERS, headers);
+    read_statistic(STAT_TOKENS, tokens);
+    if (headers != 32'(headers_accepted - headers_before) || tokens != 32'(tokens_accepted - tokens_before)) begin
+      fail($sformatf("%s: STAT_HEADERS reads %0d with %0d headers taken, STAT_TOKENS %0d with %0d tokens taken",
+                     powerup_case, headers, headers_accepted - headers_before, tokens,
+                     tokens_accepted - tokens_before));
+    end
+    enable_ingest();
+    foreach (keys[position]) begin
+      post_random(keys[position]);
+    end
+    settle();
+    check_statistics();
+    powerup_watch = 0;
+    note($sformatf("%s: %0d headers and %0d tokens counted", powerup_case, headers, tokens));
+  endtask
+
+  task automatic test_powerup();
+    int powerups;
+    powerups = 10;
+    void'($value$plusargs("powerups=%d", powerups));
+    model = new(tmu_pkg::NUM_BANKS);
+    for (int bank = 0; bank < MAX_BANKS; bank++) begin
+      bank_requests[bank] = 0;
+      settled_bank_requests[bank] = 0;
+    end
+    if (!core_reset_probe || powerup_probes == 0) begin
+      note("no clear handshake to deposit into: flops start as the simulator sets them, and the core reset is taken from rst_core_n");
+    end
+    for (int trial = 0; trial < powerups; trial++) begin
+      power_up(trial, trial < 8 ? trial : -1, $urandom_range(1));
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2343,8 +2538,15 @@ module tmu_extra_tb;
       void'($urandom(seed));
     end
     watchdog_ns = 150000.0;
-    start_unit();
+    if (test_name == "powerup") begin
+      draw_phases();
+      test_powerup();
+    end else begin
+      phases_drawn = 1;
+      start_unit();
+    end
     case (test_name)
+      "powerup": ;
       "stores": test_stores();
       "latency": test_latency();
       "resets": test_resets();
@@ -2364,3 +2566,81 @@ module tmu_extra_tb;
   end
 
 endmodule
+
+// power-up values, bound into the units of the design
+module tmu_extra_master_probe (input logic clk);
+  initial tmu_extra_tb.powerup_probes++;
+
+  always @(tmu_extra_tb.powerup_event) begin
+    logic [2:0] state;
+    logic request;
+    state = tmu_extra_tb.powerup_master_state < 0 ? 3'($urandom_range(7)) : 3'(tmu_extra_tb.powerup_master_state);
+    request = 1'($urandom_range(1));
+    force tmu_fifo_clear_master.state = type(tmu_fifo_clear_master.state)'(state);
+    force tmu_fifo_clear_master.master_request = request;
+    #0.001;
+    release tmu_fifo_clear_master.state;
+    release tmu_fifo_clear_master.master_request;
+  end
+endmodule
+
+module tmu_extra_slave_probe (input logic clk);
+  initial tmu_extra_tb.powerup_probes++;
+
+  always @(tmu_extra_tb.powerup_event) begin
+    logic [3:0] bits;
+    bits = 4'($urandom_range(15));
+    force tmu_fifo_clear_slave.state = type(tmu_fifo_clear_slave.state)'(bits[1:0]);
+    force tmu_fifo_clear_slave.slave_request = bits[2];
+    force tmu_fifo_clear_slave.slave_acknowledge = bits[3];
+    #0.001;
+    release tmu_fifo_clear_slave.state;
+    release tmu_fifo_clear_slave.slave_request;
+    release tmu_fifo_clear_slave.slave_acknowledge;
+  end
+endmodule
+
+module tmu_extra_sync_probe (input logic clk);
+  always @(tmu_extra_tb.powerup_event) begin
+    logic [1:0] bits;
+    bits = 2'($urandom_range(3));
+    force tmu_sync.first_stage = bits[0];
+    force tmu_sync.data_out = bits[1];
+    #0.001;
+    release tmu_sync.first_stage;
+    release tmu_sync.data_out;
+  end
+endmodule
+
+// core_rst_n is the reset of every core-side unit, the clear masters included, and its flops take it at
+// the core edge, so the core logic is in reset in the cycle after an edge that samples it low
+module tmu_extra_reset_probe (input logic core_clk_int, input logic core_rst_n);
+  initial tmu_extra_tb.core_reset_probe = 1;
+
+  always @(posedge core_clk_int) begin
+    tmu_extra_tb.core_logic_in_reset = !core_rst_n;
+  end
+
+  always @(tmu_extra_tb.powerup_event) begin
+    logic [5:0] bits;
+    bits = 6'($urandom_range(63));
+    force tmu_clock_reset.core_reset_first = bits[0];
+    force tmu_clock_reset.core_reset_held = bits[1];
+    force tmu_clock_reset.rob_reset_first = bits[2];
+    force tmu_clock_reset.rob_reset_held = bits[3];
+    force tmu_clock_reset.hif_toggle = bits[4];
+    force tmu_clock_reset.hif_toggle_seen = bits[5];
+    #0.001;
+    release tmu_clock_reset.core_reset_first;
+    release tmu_clock_reset.core_reset_held;
+    release tmu_clock_reset.rob_reset_first;
+    release tmu_clock_reset.rob_reset_held;
+    release tmu_clock_reset.hif_toggle;
+    release tmu_clock_reset.hif_toggle_seen;
+  end
+endmodule
+
+bind tmu_fifo_clear_master tmu_extra_master_probe u_powerup_probe (.clk(clk));
+bind tmu_fifo_clear_slave tmu_extra_slave_probe u_powerup_probe (.clk(clk));
+bind tmu_sync tmu_extra_sync_probe u_powerup_probe (.clk(clk));
+bind tmu_clock_reset tmu_extra_reset_probe u_powerup_probe (.core_clk_int(core_clk_int), .core_rst_n(core_rst_n));
