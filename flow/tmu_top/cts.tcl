@@ -175,6 +175,14 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# the pkt_clk port registers are levelled here, ahead of the pad stages and hold repair: levelled only
+# in the eco, the east column's output flops moved about 80 ps later behind hold buffers that their
+# earlier clock had needed, and sign-off read output setup at -89.3 ps on pt_out_data with 178.6 ps
+# of hold slack at FF; the eco's own levelling is left to take up what the route changes
+puts "pkt_clk port registers: [level_port_registers pkt_clk $corners 30.0 $clock_pad_cell pkt_clk_port_delay] delay buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # the bank pins within a few ps of each other, then every other tree built up to the bank
 # registers' mean: the top's core registers, hif_clk, which shares edges with core_clk, and pkt_clk
 # and apb_clk, which scan_clk drives with the rest in shift mode
@@ -200,6 +208,11 @@ foreach corner $corners {
     puts [format "%s register mean %.1f ps at %s" $clock [mean_clock_arrival $clock $corner] $corner]
   }
 }
+
+# the port budgets follow the levelled and padded registers
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 
 # test_mode is held by case analysis in the flow's SDC, so the timer gave its nets no slew and they
 # stayed unbuffered (2.2 ns at the clock muxes' select pins on a first route); repaired with it lifted
