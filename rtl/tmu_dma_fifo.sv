@@ -22,6 +22,7 @@ module tmu_dma_fifo
 
   // clear handshake
   logic core_request;
+  logic core_permit;
   logic pkt_request;
   logic pkt_acknowledge;
   logic core_clear;
@@ -36,6 +37,7 @@ module tmu_dma_fifo
     .slave_request     (pkt_request),
     .slave_acknowledge (pkt_acknowledge),
     .master_request    (core_request),
+    .master_permit     (core_permit),
     .clear             (core_clear),
     .run_next          (core_run_next)
   );
@@ -44,6 +46,7 @@ module tmu_dma_fifo
     .clk               (pkt_clk),
     .rst_n             (pkt_rst_n),
     .master_request    (core_request),
+    .master_permit     (core_permit),
     .slave_request     (pkt_request),
     .slave_acknowledge (pkt_acknowledge),
     .clear             (pkt_clear),

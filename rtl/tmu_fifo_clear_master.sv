@@ -5,6 +5,7 @@ module tmu_fifo_clear_master (
   input  logic slave_request,
   input  logic slave_acknowledge,
   output logic master_request,
+  output logic master_permit,
 
   output logic clear,
   output logic run_next
@@ -15,7 +16,8 @@ module tmu_fifo_clear_master (
     REQUEST  = 3'd1,
     CLEARED  = 3'd2,
     RELEASE  = 3'd3,
-    SETTLE   = 3'd4
+    SETTLE   = 3'd4,
+    RECALL   = 3'd5
   } state_t;
 
   state_t state;
@@ -66,13 +68,24 @@ module tmu_fifo_clear_master (
           state_next = RELEASE;
         end
       end
+      // a reset in RELEASE withdraws the permit and waits for the acknowledge
+      // to fall, because only then can a new request be told from the old one
       RELEASE: begin
-        if (acknowledge_seen) begin
+        if (acknowledge_seen && stop) begin
+          state_next = RECALL;
+        end else if (acknowledge_seen) begin
           state_next = RELEASE;
         end else if (stop) begin
           state_next = REQUEST;
         end else begin
           state_next = SETTLE;
+        end
+      end
+      RECALL: begin
+        if (acknowledge_seen) begin
+          state_next = RECALL;
+        end else begin
+          state_next = REQUEST;
         end
       end
       SETTLE: begin
@@ -91,9 +104,10 @@ module tmu_fifo_clear_master (
   always_ff @(posedge clk) begin
     state <= state_next;
     master_request <= (state_next == REQUEST) || (state_next == CLEARED);
+    master_permit <= (state_next == RELEASE) || (state_next == SETTLE) || (state_next == RUN);
   end
 
-  assign clear = (state == CLEARED) || (state == RELEASE);
+  assign clear = (state == CLEARED) || (state == RELEASE) || (state == RECALL);
   assign run_next = (state_next == RUN);
 
 endmodule

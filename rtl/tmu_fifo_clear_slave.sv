@@ -3,6 +3,7 @@ module tmu_fifo_clear_slave (
   input  logic rst_n,
 
   input  logic master_request,
+  input  logic master_permit,
   output logic slave_request,
   output logic slave_acknowledge,
 
@@ -13,7 +14,7 @@ module tmu_fifo_clear_slave (
 
   typedef enum logic [1:0] {
     RUN         = 2'd0,
-    REQUEST        = 2'd1,
+    REQUEST     = 2'd1,
     ACKNOWLEDGE = 2'd2,
     SETTLE      = 2'd3
   } state_t;
@@ -21,12 +22,20 @@ module tmu_fifo_clear_slave (
   state_t state;
   state_t state_next;
   logic   request_seen;
+  logic   permit_seen;
 
   tmu_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
     .data_in  (master_request),
     .data_out (request_seen)
+  );
+
+  tmu_sync u_permit_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (master_permit),
+    .data_out (permit_seen)
   );
 
   // a reset that arrives while acknowledging holds the acknowledge, because
@@ -38,6 +47,8 @@ module tmu_fifo_clear_slave (
           state_next = ACKNOWLEDGE;
         end else if (!rst_n) begin
           state_next = REQUEST;
+        end else if (!permit_seen) begin
+          state_next = SETTLE;
         end else begin
           state_next = RUN;
         end
@@ -56,13 +67,17 @@ module tmu_fifo_clear_slave (
           state_next = SETTLE;
         end
       end
+      // the port opens only on the master's permit, which falls at the core
+      // edge that takes a core reset
       SETTLE: begin
         if (request_seen) begin
           state_next = ACKNOWLEDGE;
         end else if (!rst_n) begin
           state_next = REQUEST;
-        end else begin
+        end else if (permit_seen) begin
           state_next = RUN;
+        end else begin
+          state_next = SETTLE;
         end
       end
       default: begin

@@ -24,6 +24,7 @@ module tmu_hdr_fifo
   logic pkt_request;
   logic pkt_acknowledge;
   logic core_request;
+  logic core_permit;
   logic pkt_clear;
   logic pkt_run_next;
   logic core_clear;
@@ -33,6 +34,7 @@ module tmu_hdr_fifo
     .clk               (pkt_clk),
     .rst_n             (pkt_rst_n),
     .master_request    (core_request),
+    .master_permit     (core_permit),
     .slave_request     (pkt_request),
     .slave_acknowledge (pkt_acknowledge),
     .clear             (pkt_clear),
@@ -46,6 +48,7 @@ module tmu_hdr_fifo
     .slave_request     (pkt_request),
     .slave_acknowledge (pkt_acknowledge),
     .master_request    (core_request),
+    .master_permit     (core_permit),
     .clear             (core_clear),
     .run_next          (core_run_next)
   );

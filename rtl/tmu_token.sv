@@ -25,6 +25,7 @@ module tmu_token
   logic pkt_request;
   logic pkt_acknowledge;
   logic core_request;
+  logic core_permit;
   logic pkt_clear;
   logic pkt_run_next;
   logic core_clear;
@@ -34,6 +35,7 @@ module tmu_token
     .clk               (pkt_clk),
     .rst_n             (pkt_rst_n),
     .master_request    (core_request),
+    .master_permit     (core_permit),
     .slave_request     (pkt_request),
     .slave_acknowledge (pkt_acknowledge),
     .clear             (pkt_clear),
@@ -47,6 +49,7 @@ module tmu_token
     .slave_request     (pkt_request),
     .slave_acknowledge (pkt_acknowledge),
     .master_request    (core_request),
+    .master_permit     (core_permit),
     .clear             (core_clear),
     .run_next          (core_run_next)
   );
