@@ -34,7 +34,7 @@ run: build
 	@rm -f $(BUILD)/results.txt
 	@for kind in $(KINDS); do \
 	  for seed in $(SEEDS); do \
-	    for args in "+test=latency" "+test=burst" "+test=resume" "+test=random" "+test=random +ratio"; do \
+	    for args in "+test=latency" "+test=burst" "+test=resume" "+test=random" "+test=random +ratio" "+test=powerup" "+test=powerup +ratio"; do \
 	      $(BUILD)/fifo$$kind/sim +seed=$$seed $$args | grep -E "^(PASS|FAIL)" >> $(BUILD)/results.txt \
 	        || echo "FAIL fifo kind $$kind seed $$seed $$args: no result" >> $(BUILD)/results.txt; \
 	    done; \

@@ -77,6 +77,9 @@ module tb_crossing_fifo #(
     end
   end
 
+  event scramble_now;
+  int   power_up_state;
+
   // generic ports
   logic             write_valid;
   logic             write_ready;
@@ -112,6 +115,26 @@ module tb_crossing_fifo #(
     assign write_run_next = u_dut.pkt_run_next;
     assign read_run_next = u_dut.core_run_next;
 
+    // power-up values of the handshake and synchronizer flops
+    // verilator lint_off ENUMVALUE
+    always @(scramble_now) begin
+      u_dut.u_core_clear.state = 3'(power_up_state);
+      u_dut.u_core_clear.master_request = 1'($urandom);
+      u_dut.u_core_clear.master_permit = 1'($urandom);
+      u_dut.u_core_clear.u_request_sync.first_stage = 1'($urandom);
+      u_dut.u_core_clear.u_request_sync.data_out = 1'($urandom);
+      u_dut.u_core_clear.u_acknowledge_sync.first_stage = 1'($urandom);
+      u_dut.u_core_clear.u_acknowledge_sync.data_out = 1'($urandom);
+      u_dut.u_pkt_clear.state = 2'($urandom_range(0, 3));
+      u_dut.u_pkt_clear.slave_request = 1'($urandom);
+      u_dut.u_pkt_clear.slave_acknowledge = 1'($urandom);
+      u_dut.u_pkt_clear.u_request_sync.first_stage = 1'($urandom);
+      u_dut.u_pkt_clear.u_request_sync.data_out = 1'($urandom);
+      u_dut.u_pkt_clear.u_permit_sync.first_stage = 1'($urandom);
+      u_dut.u_pkt_clear.u_permit_sync.data_out = 1'($urandom);
+    end
+    // verilator lint_on ENUMVALUE
+
     // broken designs for the bench's own check
     initial begin
       if ($test$plusargs("fault_clear")) force u_dut.core_clear = 1'b0;
@@ -139,6 +162,27 @@ module tb_crossing_fifo #(
     assign write_run_next = u_dut.core_run_next;
     assign read_run_next = u_dut.pkt_run_next;
 
+
+    // power-up values of the handshake and synchronizer flops
+    // verilator lint_off ENUMVALUE
+    always @(scramble_now) begin
+      u_dut.u_core_clear.state = 3'(power_up_state);
+      u_dut.u_core_clear.master_request = 1'($urandom);
+      u_dut.u_core_clear.master_permit = 1'($urandom);
+      u_dut.u_core_clear.u_request_sync.first_stage = 1'($urandom);
+      u_dut.u_core_clear.u_request_sync.data_out = 1'($urandom);
+      u_dut.u_core_clear.u_acknowledge_sync.first_stage = 1'($urandom);
+      u_dut.u_core_clear.u_acknowledge_sync.data_out = 1'($urandom);
+      u_dut.u_pkt_clear.state = 2'($urandom_range(0, 3));
+      u_dut.u_pkt_clear.slave_request = 1'($urandom);
+      u_dut.u_pkt_clear.slave_acknowledge = 1'($urandom);
+      u_dut.u_pkt_clear.u_request_sync.first_stage = 1'($urandom);
+      u_dut.u_pkt_clear.u_request_sync.data_out = 1'($urandom);
+      u_dut.u_pkt_clear.u_permit_sync.first_stage = 1'($urandom);
+      u_dut.u_pkt_clear.u_permit_sync.data_out = 1'($urandom);
+    end
+    // verilator lint_on ENUMVALUE
+
     // broken designs for the bench's own check
     initial begin
       if ($test$plusargs("fault_clear")) force u_dut.pkt_clear = 1'b0;
@@ -164,12 +208,51 @@ module tb_crossing_fifo #(
     assign write_run_next = u_dut.pkt_run_next;
     assign read_run_next = u_dut.core_run_next;
 
+    // power-up values of the handshake and synchronizer flops
+    // verilator lint_off ENUMVALUE
+    always @(scramble_now) begin
+      u_dut.u_core_clear.state = 3'(power_up_state);
+      u_dut.u_core_clear.master_request = 1'($urandom);
+      u_dut.u_core_clear.master_permit = 1'($urandom);
+      u_dut.u_core_clear.u_request_sync.first_stage = 1'($urandom);
+      u_dut.u_core_clear.u_request_sync.data_out = 1'($urandom);
+      u_dut.u_core_clear.u_acknowledge_sync.first_stage = 1'($urandom);
+      u_dut.u_core_clear.u_acknowledge_sync.data_out = 1'($urandom);
+      u_dut.u_pkt_clear.state = 2'($urandom_range(0, 3));
+      u_dut.u_pkt_clear.slave_request = 1'($urandom);
+      u_dut.u_pkt_clear.slave_acknowledge = 1'($urandom);
+      u_dut.u_pkt_clear.u_request_sync.first_stage = 1'($urandom);
+      u_dut.u_pkt_clear.u_request_sync.data_out = 1'($urandom);
+      u_dut.u_pkt_clear.u_permit_sync.first_stage = 1'($urandom);
+      u_dut.u_pkt_clear.u_permit_sync.data_out = 1'($urandom);
+    end
+    // verilator lint_on ENUMVALUE
+
     // broken designs for the bench's own check
     initial begin
       if ($test$plusargs("fault_clear")) force u_dut.core_clear = 1'b0;
       if ($test$plusargs("fault_port")) force u_dut.pkt_run_next = 1'b1;
     end
   end
+
+  // the pkt-side port and the core reset behind it
+  logic pkt_port;
+  logic pkt_clk;
+  logic core_clk;
+  logic core_rst_n;
+
+  if (KIND == 1) begin : g_sides
+    assign pkt_port = read_valid;
+    assign pkt_clk = read_clk;
+    assign core_clk = write_clk;
+    assign core_rst_n = write_rst_n;
+  end else begin : g_sides
+    assign pkt_port = write_ready;
+    assign pkt_clk = write_clk;
+    assign core_clk = read_clk;
+    assign core_rst_n = read_rst_n;
+  end
+
 
   int errors = 0;
 
@@ -241,7 +324,38 @@ module tb_crossing_fifo #(
     return 1'b0;
   endfunction
 
+  // pkt edges since a core edge that sampled the core reset, and core edges
+  // since a pkt edge that sampled the pkt reset
+  logic core_reset_taken = 1'b0;
+  logic pkt_reset_taken = 1'b0;
+  int   core_reset_pkt_edges = 100;
+  int   core_reset_age = 0;
+  int   pkt_reset_core_edges = 100;
+
+  always @(posedge core_clk) begin
+    core_reset_taken <= !core_rst_n;
+    pkt_reset_core_edges <= pkt_reset_taken ? 0 : pkt_reset_core_edges + 1;
+  end
+
+  always @(posedge pkt_clk) begin
+    pkt_reset_taken <= !(KIND == 1 ? read_rst_n : write_rst_n);
+    core_reset_pkt_edges <= core_reset_taken ? 0 : core_reset_pkt_edges + 1;
+    core_reset_age <= core_reset_taken ? core_reset_age + 1 : 0;
+  end
+
+  // a word taken within this window of a reset may be lost with the fifo
+  // contents, because the far port closes only when it sees the request
+  localparam int CLOSING_EDGES = 4;
+
+  function automatic bit in_closing_window();
+    if (KIND == 1) begin
+      return !core_rst_n || core_reset_taken || pkt_reset_taken || pkt_reset_core_edges < CLOSING_EDGES;
+    end
+    return !core_rst_n || core_reset_taken || pkt_reset_taken || core_reset_pkt_edges < CLOSING_EDGES;
+  endfunction
+
   // scoreboard
+  logic             expected_excused [$];
   longint           expected_number [$];
   longint           expected_time [$];
   logic [WIDTH-1:0] expected_word [$];
@@ -262,6 +376,7 @@ module tb_crossing_fifo #(
   always @(posedge write_clk) begin
     write_edge_time = $time;
     if (write_valid && write_ready) begin
+      expected_excused.push_back(in_closing_window());
       expected_number.push_back(next_number);
       expected_time.push_back($time);
       expected_word.push_back(write_data);
@@ -291,11 +406,13 @@ module tb_crossing_fifo #(
           fail($sformatf("stale word %0d accepted at %0t delivered", expected_number[0], expected_time[0]));
         end
       end else begin
-        if (!overlaps_disturbance(expected_time[0], $time)) begin
+        if (!overlaps_disturbance(expected_time[0], $time)
+            || (test == "powerup" && !expected_excused[0])) begin
           fail($sformatf("word %0d accepted at %0t lost", expected_number[0], expected_time[0]));
         end
         dropped++;
       end
+      void'(expected_excused.pop_front());
       void'(expected_number.pop_front());
       void'(expected_time.pop_front());
       void'(expected_word.pop_front());
@@ -335,6 +452,21 @@ module tb_crossing_fifo #(
       fail("read port valid after its reset was sampled");
     end
     read_reset_seen <= !read_rst_n;
+  end
+
+  always @(posedge write_clk or posedge read_clk) begin
+    if (core_reset_taken || pkt_reset_taken) begin
+      for (int index = 0; index < expected_excused.size(); index++) begin
+        expected_excused[index] = 1'b1;
+      end
+    end
+  end
+
+  // the pkt port is low once the core reset has had time to reach it
+  always @(posedge pkt_clk) begin
+    if (pkt_port && core_reset_taken && core_reset_age >= CLOSING_EDGES) begin
+      fail("pkt port high while the core logic is in reset");
+    end
   end
 
   // slots are never read in the cycle their write completes
@@ -515,7 +647,59 @@ module tb_crossing_fifo #(
     join
     wait_running();
 
-    if (test == "burst") begin
+    if (test == "powerup") begin
+      // each trial powers up again from random handshake and synchronizer
+      // values, with every master state in turn, words offered from the
+      // start and the core reset released with the pkt reset or up to 60
+      // core cycles later
+      write_traffic = 1'b1;
+      read_traffic = 1'b1;
+      write_percent = 100;
+      read_percent = 100;
+      for (int trial = 0; trial < 32; trial++) begin
+        int core_hold;
+        int core_late;
+        core_hold = $urandom_range(16, 60);
+        core_late = (trial % 2 == 0) ? 0 : $urandom_range(1, 60);
+        power_up_state = (trial / 2) % 8;
+        // no word is taken from a scrambled fifo before the reset reaches
+        // the reading side, as a real power-up holds no words
+        read_traffic = 1'b0;
+        @(posedge core_clk);
+        #1;
+        -> scramble_now;
+
+        // the core reset reaches the fifo up to four core edges after the
+        // pkt reset, as through the core reset register of tmu_clock_reset
+        if (KIND == 1) read_rst_n = 1'b0; else write_rst_n = 1'b0;
+        repeat ($urandom_range(0, 4)) @(posedge core_clk);
+        #1;
+        if (KIND == 1) write_rst_n = 1'b0; else read_rst_n = 1'b0;
+        @(posedge read_clk);
+        #1;
+        read_traffic = 1'b1;
+        repeat (core_hold) @(posedge core_clk);
+        #1;
+        // released together, on the pkt side at the same instant
+        if (KIND == 1) read_rst_n = 1'b1; else write_rst_n = 1'b1;
+        if (core_late == 0) begin
+          if (KIND == 1) write_rst_n = 1'b1; else read_rst_n = 1'b1;
+        end else begin
+          repeat (core_late) @(posedge core_clk);
+          #1;
+          if (KIND == 1) write_rst_n = 1'b1; else read_rst_n = 1'b1;
+        end
+        wait_running();
+        repeat ($urandom_range(60, 200)) @(posedge core_clk);
+      end
+      drain();
+      for (int index = 0; index < expected_word.size(); index++) begin
+        if (!expected_excused[index]) begin
+          fail($sformatf("word %0d accepted at %0t never delivered", expected_number[index], expected_time[index]));
+        end
+      end
+      $display("accepted %0d delivered %0d dropped %0d left %0d", accepted, delivered, dropped, expected_word.size());
+    end else if (test == "burst") begin
       int filled;
       int streak;
       longint start;
