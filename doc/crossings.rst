@@ -192,31 +192,37 @@ Clear handshake
 
 A reset never moves a pointer that the other domain synchronizes. A FIFO
 empties instead through a four-phase handshake, in which the master drives
-the level ``master_request`` and the slave drives ``slave_request`` and
-``slave_acknowledge``. Each level comes from a flop and is synchronized by
-two flops on the other side. A domain's reset enters the handshake only as an
+the levels ``master_request`` and ``master_permit`` and the slave drives
+``slave_request`` and ``slave_acknowledge``. Each level comes from a flop and
+is synchronized by two flops on the other side. A domain's reset enters the handshake only as an
 input to its state machine. It never forces a state, so a reset cannot drop a
 level that the other side still waits on.
 
 The sequence for a reset of either side is as follows:
 
 1. The side entering reset stops its port. The master raises
-   ``master_request``. The slave raises ``slave_request``, and the master
-   answers by raising ``master_request``.
+   ``master_request`` and drops ``master_permit``. The slave raises
+   ``slave_request``, and the master answers in the same way.
 2. The slave sees ``master_request``, stops its port, holds its pointers at
    zero and raises ``slave_acknowledge``.
 3. The master sees ``slave_acknowledge``. It holds its pointers at zero while
    ``master_request`` stays high, and it keeps it high until its own reset
    has ended and ``slave_request`` is low.
-4. The master drops ``master_request``. The slave sees it fall, and once its
-   own reset has ended it drops ``slave_acknowledge``, waits one settling
-   cycle and restarts its port.
+4. The master drops ``master_request`` and raises ``master_permit``. The
+   slave sees the request fall, and once its own reset has ended it drops
+   ``slave_acknowledge``, waits at least one settling cycle and restarts its
+   port when it sees ``master_permit``.
 5. The master sees ``slave_acknowledge`` fall, waits one settling cycle and
    restarts its port.
 
 The slave stays in step 2 while its own reset lasts, and the master stays in
-step 3 while its reset lasts. A reset that arrives in the middle of a
-handshake is served by the same round or by one more round. Both sides in
+step 3 while its reset lasts. The slave's port is open only while it sees
+``master_permit``, which falls at the core edge that takes a core reset, so
+the pkt port closes within four pkt cycles of that edge and does not open
+again until the core logic has left reset. A master that takes a reset after
+step 4 withdraws the permit in ``RECALL``, holds its pointers at zero until it
+sees ``slave_acknowledge`` fall, and then starts a new round. A reset that
+arrives in the middle of a handshake is served by the same round or by one more round. Both sides in
 reset together follow the same sequence. The settling cycles allow for a
 synchronizer that resolves a pointer bit one edge later than the handshake
 level, so a side never restarts from a pointer copy that is still changing.
@@ -224,9 +230,9 @@ Every port flag is a register loaded from the next state of its side, so a
 port is low in every cycle after an edge that sampled its own reset, and it
 can be high in the first cycle after the edge at which its side restarts.
 
-The master states are ``RUN``, ``REQUEST``, ``CLEARED``, ``RELEASE`` and
-``SETTLE``, and the slave states are ``RUN``, ``REQUEST``, ``ACKNOWLEDGE`` and
-``SETTLE``. An unused encoding, or an unknown state in a four-state
+The master states are ``RUN``, ``REQUEST``, ``CLEARED``, ``RELEASE``,
+``RECALL`` and ``SETTLE``, and the slave states are ``RUN``, ``REQUEST``,
+``ACKNOWLEDGE`` and ``SETTLE``. An unused encoding, or an unknown state in a four-state
 simulation, leads to ``REQUEST``.
 
 What is dropped
@@ -234,10 +240,11 @@ What is dropped
 
 Every word in the FIFO when the pointers clear is lost, including commands in
 the DMA read-ahead stages. A side that is not in reset keeps its port open
-until it sees the request, which takes up to four cycles of its own clock
-after the other side's reset has reached its logic. Words that it accepts in
-that time are lost with the rest. A word that is still waiting at a port when
-the port closes is not taken and stays with its sender. Nothing is dropped
+until it sees the request, or on the pkt side the permit fall, which takes up
+to four cycles of its own clock after the other side's reset has reached its
+logic. Words that it accepts in that time are lost with the rest. A word that
+is still waiting at a port when the port closes is not taken and stays with
+its sender. Nothing is dropped
 without a reset, and no word accepted before a clear is delivered after it.
 
 How long the ports stay low
@@ -281,10 +288,24 @@ after the later release.
 Power-up
 ~~~~~~~~
 
-At power-up the handshake flops start at random values. ``rst_core_n`` and
-``rst_pkt_n`` must be asserted together for at least 16 core_clk cycles, so
-that the handshakes of all three FIFOs reach step 3 before either reset ends.
-Any later reset of one domain may be as short as one cycle.
+At power-up the handshake and synchronizer flops start at random values.
+``rst_core_n`` and ``rst_pkt_n`` must be asserted together for at least 16
+core_clk cycles, and they may then be released in any order. ``hdr_ready``,
+``dma_tok_ready`` and ``dma_cmd_valid`` are low from the fourth pkt edge
+after the core logic takes its reset until it has left reset and the
+handshake is complete, and every word that a port takes after that is
+delivered. Any later reset of one domain may be as short as one cycle.
+
+The Murphi model ``crossing_clear.m`` checks these rules for both machines
+with their synchronizers, from any value of every handshake and synchronizer
+flop, with either clock up to three times the other and any handshake level
+resolving a change one edge late. The pointer copies resolve without delay in
+the checked runs. The resets may change at any time after
+the power-up reset. The model checks that the pkt port is low from the
+fourth pkt edge after the core logic takes its reset, that no word is
+delivered after a clear that followed it, that no word taken outside the
+four-cycle closing window of a reset is lost, and that both sides reach
+``RUN`` within 48 core_clk edges once both resets stay high.
 
 Pass-through
 ------------
@@ -373,6 +394,14 @@ checked.
    * - ``random``
      - 60 rounds of random traffic, each ending in a reset of the write side,
        the read side or both, of 1 to 12 cycles at random offsets
+   * - ``powerup``
+     - 32 power-ups from random handshake and synchronizer values, with
+       each master state forced in turn, words offered from the start, the
+       core reset reaching the FIFO up to four core cycles after the pkt
+       reset, and the two resets released together or the core reset up to
+       60 core cycles later. A pkt port that is high from the fourth pkt
+       edge after the core reset was taken fails, and so does a lost word
+       that was taken outside the closing window of a reset
    * - ``faults``
      - pointers that are not cleared, and a port left open during the
        handshake, must each make the ``random`` run fail
@@ -394,6 +423,6 @@ checked.
 
 A four-state run under Icarus (``tb_crossing_xcheck``) checks that every
 control output of the three FIFOs is known from the third reset edge on.
-With 12 seeds all 194 runs passed, and every fault run failed as it should.
+With 12 seeds all 266 runs passed, and every fault run failed as it should.
 The benches do not model a synchronizer that resolves one edge late, which is
 what the settling cycles of the handshake are for.

@@ -677,10 +677,11 @@ reset has ended, a port accepts a transfer in the first cycle in which its
 ready is high.
 
 At power-up the four resets must be asserted together for at least 16
-core_clk cycles, so that every clear handshake starts from a known state.
-Later, a reset of one domain may be as short as one cycle of its clock. Every
-clock must run while a reset is asserted and until the handshakes have
-completed.
+core_clk cycles, and they may then be released in any order. ``hdr_ready``,
+``dma_cmd_valid`` and ``dma_tok_ready`` stay low until the core logic has left
+reset and the clear handshakes have completed. Later, a reset of one domain
+may be as short as one cycle of its clock. Every clock must run while a reset
+is asserted and until the handshakes have completed.
 
 How long each FIFO port stays low after a reset is given in *Clock-domain
 crossings*, section How long the ports stay low.

@@ -18,7 +18,7 @@ endef
 .PHONY: all messages
 .PRECIOUS: $(OUT)/%.c
 
-all: messages bank
+all: messages bank crossing
 
 messages: $(OUT)/matching
 	$(call run_model,matching)
@@ -33,3 +33,4 @@ $(OUT)/%: $(OUT)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
 -include bank.mk
+-include crossing.mk
