@@ -53,9 +53,14 @@ set eco_port_level_clocks {pkt_clk}
 set eco_port_level_window 35.0
 set eco_port_level_cell BUFx12f_ASAP7_75t_SL
 
-# setup is repaired with 10 ps of margin: on the mended RTL build the routes after a repair with 5 ps
-# left access_address[2] to access_rdata[3] (apb_clk to core_clk under its 1 ns bound) at -0.9 ps
-set eco_setup_margin 10
+# setup is repaired with 15 ps of margin: on the mended RTL build the routes after a repair with 5 ps
+# left access_address[2] to access_rdata[3] (apb_clk to core_clk under its 1 ns bound) at -0.9 ps,
+# and after a repair with 10 ps (eco_sign_off_trial) at -0.9 ps again
+set eco_setup_margin 15
+
+# hold is repaired with 12 ps of margin in both modes: after a repair with 5 ps, sign-off of
+# eco_sign_off_trial read skid_data[64] to dma_cmd_data[64] at -4.4 ps at FF
+set hold_margin 12
 
 # paths from the bank outputs keep 22 ps of hold margin in the top's session (flow/lib/eco.tcl): on
 # the final files of the mended RTL build, bank 1's rsp_data[62] into the collect unit's buffer read
