@@ -324,7 +324,8 @@ before, which is the latest the interface allows.
        force master state 0 to 7 in all three masters. The pins stay low for
        16 to 60 core cycles and are released together or with ``rst_core_n``
        1 to 60 core cycles later. 24 headers and 24 tokens are offered from
-       the edge at which the pkt domain takes its reset. ``hdr_ready``,
+       the fourth pkt edge after the pins go low, once the pkt domain has
+       taken its reset. ``hdr_ready``,
        ``dma_tok_ready`` and ``dma_cmd_valid`` must be low at every pkt edge
        while the core logic is in reset, which is taken as ``core_rst_n`` of
        ``tmu_clock_reset`` low at the last core edge. ``STAT_HEADERS`` and

@@ -2441,7 +2441,8 @@ module tmu_extra_tb;
     apb_reset_since = $realtime;
     -> powerup_event;
 
-    // headers and tokens offered from the edge at which the pkt domain takes its reset
+    // headers and tokens offered once the pkt domain has taken its reset: a word that the port takes
+    // before that is lost with the clear, as any word taken at the start of a reset
     header_pause = 1;
     token_pause = 1;
     for (int position = 0; position < 24; position++) begin
@@ -2449,7 +2450,7 @@ module tmu_extra_tb;
       send_header_random(keys[position]);
       token_queue.push_back('{10'($urandom_range(COUNTERS - 1)), 0});
     end
-    wait_pkt(2);
+    wait_pkt(4);
     header_pause = 0;
     token_pause = 0;
     powerup_watch = 1;
