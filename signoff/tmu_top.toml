@@ -70,8 +70,8 @@ reason = "four-phase request and acknowledge levels of the APB bridge, each side
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hdr_fifo.core_request", "u_hdr_fifo.pkt_request", "u_hdr_fifo.pkt_acknowledge", "u_dma_fifo.core_request", "u_dma_fifo.pkt_request", "u_dma_fifo.pkt_acknowledge", "u_token.core_request", "u_token.pkt_request", "u_token.pkt_acknowledge"]
-reason = "four-phase clear request and acknowledge levels between the core and pkt sides of the header, DMA and token FIFOs"
+from = ["u_hdr_fifo.core_request", "u_hdr_fifo.core_permit", "u_hdr_fifo.pkt_request", "u_hdr_fifo.pkt_acknowledge", "u_dma_fifo.core_request", "u_dma_fifo.core_permit", "u_dma_fifo.pkt_request", "u_dma_fifo.pkt_acknowledge", "u_token.core_request", "u_token.core_permit", "u_token.pkt_request", "u_token.pkt_acknowledge"]
+reason = "four-phase clear request and acknowledge levels and the core side's run permit between the core and pkt sides of the header, DMA and token FIFOs"
 
 [[crossing]]
 scheme = "reset"
