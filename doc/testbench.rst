@@ -29,8 +29,8 @@ Clocks and resets
    * - ``pkt_clk``
      - 1.0 ns
      - offset 0.37 ns, so no pkt edge ever meets a core edge. The
-       ``workload`` run stretches single low phases to move it (see
-       Workload).
+       ``workload`` and ``reset_pkt`` runs stretch single low phases to move
+       it (see Workload and Reopening after a pkt reset).
    * - ``apb_clk``
      - 10 ns
      - offset 3.1 ns
@@ -142,6 +142,36 @@ between 5 and 4 pkt periods before the first high ``dma_cmd_valid``. The
 latency is the number of core periods between these two edges. A value above
 8 fails the run.
 
+Reopening after a pkt reset
+---------------------------
+
+The ``reset_pkt`` run ends with a pkt reset of 24 cycles, long enough for the
+clear handshakes to wait on its release. Edges are counted as in
+*Clock-domain crossings*, How long the ports stay low, from the first edge
+that samples both synchronized resets high. For pkt_clk that is the third pkt
+edge after the edge at which the bench releases ``rst_pkt_n``, and for
+core_clk it is the first core edge after the second of those pkt edges. The
+table there gives measured figures, and the bench takes the upper end of each
+for a pkt reset alone, 2 pkt edges and 5 core edges.
+
+``hdr_ready`` and ``dma_tok_ready`` must be high after the second counted pkt
+edge, with a header and a token offered from the release. Before the reset,
+38 headers match postings while ``dma_cmd_ready`` is held low, so at least
+three commands wait behind the 35 that fill the DMA FIFO and are lost in its
+clear. ``STAT_HEADERS`` must show all 38 dispatched before the reset. A
+waiting command is written at the first core edge with ``dma_full`` low
+(*Dispatch and collection*, Collect), so at the sixth counted core edge at
+the latest, and ``dma_cmd_valid`` must then rise by the 4th pkt edge strictly
+after that core edge (*Clock-domain crossings*, Crossing latency), with
+``dma_cmd_ready`` high.
+
+After the pkt ports are checked, the next pkt low phase is stretched until
+0.37 ns after that latest write edge. No pkt edge then falls between the
+opening of the core side and the write. At the rated periods a pkt side that
+reopened only once the core side runs would be hidden, because a pkt edge
+always falls inside the core cycle before the write, and with the stretch it
+costs ``dma_cmd_valid`` one edge.
+
 Workload
 --------
 
@@ -243,7 +273,10 @@ Runs
      - R4, S1
    * - ``reset_pkt``
      - pkt reset in mid-traffic, a second one inside the clear handshake of
-       the first, a header and a token in the first cycle after it.
+       the first, a header and a token in the first cycle after it. Then a
+       pkt reset of 24 cycles with commands waiting behind a full DMA FIFO,
+       and the three pkt ports open again within the bounds of Reopening
+       after a pkt reset.
      - R5
    * - ``reset_apb``
      - APB reset during a read and during a write, an access in the first

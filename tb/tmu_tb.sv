@@ -2443,6 +2443,95 @@ module tmu_tb;
     check_lists(bank, model.bucket_of(unreleased_key));
   endtask
 
+  // reopening after a pkt reset alone, from the table of port-low lengths in Clock-domain crossings. Edges are
+  // counted from the first one that samples both synchronized resets high, which for pkt_clk is the second
+  // pkt edge after the first one that samples the pin high, and for core_clk the first core edge after that
+  localparam int PKT_ALONE_PKT_EDGES = 2;
+  localparam int PKT_ALONE_CORE_EDGES = 5;
+  localparam int DMA_CROSSING_PKT_EDGES = 4;
+  localparam int HELD_COMMANDS = 38;
+
+  task automatic pkt_reset_reopening();
+    logic [55:0] keys[$];
+    logic [31:0] headers;
+    realtime synchronized_release;
+    realtime core_first;
+    realtime latest_write;
+    bit header_open;
+    bit token_open;
+    bit command_open;
+    int edges;
+
+    // commands held behind a full DMA FIFO
+    for (int position = 0; position < HELD_COMMANDS; position++) begin
+      keys.push_back(random_key());
+      post_random(keys[position]);
+    end
+    dma_hold = 1;
+    dma_ready_percent = 100;
+    foreach (keys[position]) begin
+      send_header_random(keys[position]);
+    end
+    while (header_queue.size() > 0 || posting_queue.size() > 0 || token_queue.size() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_core(64);
+    read_statistic(STAT_HEADERS, headers);
+    if (headers != model.statistics[STAT_HEADERS]) begin
+      fail($sformatf("bench: STAT_HEADERS %0d of %0d before the long pkt reset, so headers would be lost in it",
+                     headers, model.statistics[STAT_HEADERS]));
+    end
+
+    // long enough for the handshake to wait on the release
+    @(posedge pkt_clk);
+    rst_pkt_n <= 1'b0;
+    pkt_reset_since = $realtime;
+    wait_pkt(23);
+    queue_first_accesses(1, 1, 0);
+    @(posedge pkt_clk);
+    rst_pkt_n <= 1'b1;
+    epoch++;
+    dma_hold = 0;
+
+    // hdr_ready and dma_tok_ready, sampled at each edge for the value the previous edge loaded
+    header_open = 0;
+    token_open = 0;
+    for (int edge_number = 1; edge_number <= PKT_ALONE_PKT_EDGES + 3; edge_number++) begin
+      @(posedge pkt_clk);
+      if (edge_number == 2) begin
+        synchronized_release = $realtime;
+      end
+      header_open |= hdr_ready;
+      token_open |= dma_tok_ready;
+    end
+    if (!header_open || !token_open) begin
+      fail($sformatf("pkt port still closed %0d pkt edges after a pkt reset alone: hdr_ready %b dma_tok_ready %b",
+                     PKT_ALONE_PKT_EDGES, hdr_ready, dma_tok_ready));
+    end
+
+    // the first held command is written at the latest at the core edge after the core side opens, and its
+    // dma_cmd_valid rises at the 4th pkt edge strictly after that write
+    core_first = core_edge_after(synchronized_release, 1);
+    latest_write = core_first + PKT_ALONE_CORE_EDGES * core_period;
+
+    // the pkt low phase is stretched past that write, so that no pkt edge falls between the core side
+    // opening and the write. A pkt side that waits for the core side to run would then cost one more edge
+    pkt_shift = latest_write + 0.37 - ($realtime + 2.0 * PKT_HALF);
+    command_open = 0;
+    edges = 0;
+    while (edges <= DMA_CROSSING_PKT_EDGES) begin
+      @(posedge pkt_clk);
+      if ($realtime > latest_write) begin
+        edges++;
+        command_open |= dma_cmd_valid;
+      end
+    end
+    if (!command_open) begin
+      fail($sformatf("dma_cmd_valid still low %0d pkt edges after core edge %0.3f ns, the latest write of a held command after a pkt reset alone",
+                     DMA_CROSSING_PKT_EDGES, latest_write));
+    end
+  endtask
+
   task automatic test_reset_pkt();
     logic [31:0] headers;
     logic [31:0] tokens;
@@ -2482,6 +2571,7 @@ module tmu_tb;
     forget_expected(epoch);
     note($sformatf("pkt reset: %0d headers, %0d commands and %0d tokens lost", headers_lost, commands_lost,
                    tokens_lost));
+    pkt_reset_reopening();
     run_traffic(400);
     drain_traffic();
     check_touched_counters(16);
