@@ -1,9 +1,10 @@
 Models
 ======
 
-Two Murphi models check the matching protocol before and beside the RTL, and a
-Python model sizes the request queues and the counter RAM schedule. The Murphi
-models are checked with Rumur. ``make model`` runs all three outside CI.
+Two Murphi models check the matching protocol before and beside the RTL, a
+third checks the clear handshake of the crossing FIFOs, and a Python model
+sizes the request queues and the counter RAM schedule. The Murphi models are
+checked with Rumur. ``make model`` runs all four outside CI.
 
 Matching message model
 ----------------------
@@ -164,6 +165,19 @@ lists, write buffer and response queue. Its size, results, what it leaves out
 and the counterexamples that became testbench cases are given in *Match bank*,
 Pipeline model.
 
+Clear handshake model
+---------------------
+
+``model/murphi/crossing_clear.m``, run by ``make -C model/murphi crossing``,
+follows the master and slave of one crossing FIFO's clear handshake with
+their synchronizers, from any value of every handshake and synchronizer flop
+and with the resets changing at any time after the power-up reset. Its rules,
+checks, results and what it leaves out are given in *Clock-domain crossings*,
+Power-up. It runs once with the slave side writing (header and token FIFOs)
+and once with the master side writing (DMA command FIFO), and once on the
+handshake without the run permit, where the invariant "pkt port low while the
+core logic is in reset" must fail.
+
 Throughput model
 ----------------
 
@@ -211,8 +225,10 @@ error found".
      - ``matching.m``
    * - ``bank``
      - ``bank_pipeline.m`` (rules in ``bank.mk``)
+   * - ``crossing``
+     - ``crossing_clear.m`` in its three forms (rules in ``crossing.mk``)
    * - ``all``
-     - both
+     - all three
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +245,6 @@ error found".
    * - ``TIMEOUT``
      - 300
      - seconds before a run counts as failed
+   * - ``CROSSING_TIMEOUT``
+     - 3600
+     - the same for the clear handshake model

@@ -89,8 +89,9 @@ Models
 ------
 
 Two Murphi models check the matching protocol, one of the messages and one
-of the bank pipeline cycle by cycle, and a Python model sizes the request
-queues and the counter RAM schedule. ``make model`` runs them outside CI.
+of the bank pipeline cycle by cycle, a third checks the crossing FIFOs'
+clear handshake, and a Python model sizes the request queues and the counter
+RAM schedule. ``make model`` runs them outside CI.
 Their sizes, checks, results and what each leaves out are given in *Models*.
 Every counterexample that a model finds becomes a testbench case.
 
