@@ -18,15 +18,16 @@ set repair_after_global_route 1
 # the first top route, on a congested floorplan, needed twelve passes of 5 to 36 minutes
 set route_passes 8
 
-# legalization can find no free site within its default reach at the north end of the west column,
-# where the pass-through's first stage, its input buffers and their hold buffers meet (19 cells after
-# the global route's hold repair of the mended RTL's second build); it then runs again with a reach
-# across the column, as the scan stitch's legalization does
+# legalization can find no free site within its default reach at the south end of the west
+# column, the 4.3 um of rows between the core edge and the first bank, where the pass-through's
+# first stage, its input buffers and their hold buffers meet (19 cells after the global route's
+# hold repair of the mended RTL's second build); it then runs again with a reach of 2000 by 700 um,
+# as the scan stitch's legalization does
 if {[info commands ::detailed_placement_in_reach] eq ""} {
   rename ::detailed_placement ::detailed_placement_in_reach
   proc ::detailed_placement {args} {
     if {[catch {detailed_placement_in_reach {*}$args} message]} {
-      puts "legalization within the default reach failed ($message), run again with a reach of 2000 by 700 sites"
+      puts "legalization within the default reach failed ($message), run again with a reach of 2000 by 700 um"
       detailed_placement_in_reach -max_displacement {2000 700}
     }
   }
