@@ -167,3 +167,8 @@ eco_sign_off_trial,tmu_top,0d9c0df,top eco (361e889) and eco_wire (0d9c0df) agai
 signoff_top_eco_trial,tmu_top,0d9c0df,signoff run --only slack clocks electrical routing on the top of eco_sign_off_trial (SIGNOFF FAIL: electrical passes; routing fails; setup -0.9 ps and output setup -89.3 ps at SS; hold -4.4 ps at FF and -16.6 ps in shift mode; clock slew 85.4 ps at TT on 55 pins; port skew passes),-89.3,,-16.6,,,,mended_rtl.rst
 hold_table_eco_trial,both,0d9c0df,scripts/hold_table on the final files of eco_sign_off_trial (6 misses: pkt_clk func FF -4.4 ps and shift mode on the pkt and core trees down to -16.6 ps; core_clk func passes; hold buffers 7.93% of both levels),,,-16.6,,,22211.8,mended_rtl.rst
 clock_targets_eco_trial,both,0d9c0df,scripts/clock_targets on the final files of eco_sign_off_trial (36 misses; at SS pkt_clk latest 430.4 ps and skew 205.1 ps; scan_clk latest 519.6 ps; core_clk 417.6 ps and 147.3 ps),,,,,,,mended_rtl.rst
+mends2_bank,tmu_bank,18ac835,make -j2 THREADS=7 abstract-bank final-bank views-bank views-bank-shift in a fresh clone with an empty build folder (1 h 55 min; same bank RTL and flow as mended_build and the same result),8.1,,15.0,,0,5368.6,powerup_hif_mends.rst
+signoff_bank_mends2,tmu_bank,115b422,make signoff-bank on the bank of mends2_bank (SIGNOFF PASS: 28 passed),8.1,,15.0,,0,5368.6,powerup_hif_mends.rst
+signoff_bank_release_mends2,tmu_bank,074df8e,signoff run --release on the bank of mends2_bank from a checkout beside the locked limits (SIGNOFF PASS: 28 passed; main-bench mutant survivors 7 103 111),8.1,,15.0,,0,5368.6,powerup_hif_mends.rst
+tests_mends2,tmu_top,3a47b3a,make test (lock design bench coverage and mutants at the top; lock design bench and coverage at the bank): top 19 bench runs pass and 30 of 30 and 20 of 20 mutants caught (96.7% and 90.0% by the main bench alone); bank passes,,,,,,,powerup_hif_mends.rst
+model_mends2,model,e2d91f3,make model: matching 364904 states and bank pipeline 13664592 states with no error; clear handshake 17913735 and 16841395 states with no error and the handshake without its permit failing as it must,,,,,,,powerup_hif_mends.rst
