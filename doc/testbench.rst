@@ -142,6 +142,23 @@ between 5 and 4 pkt periods before the first high ``dma_cmd_valid``. The
 latency is the number of core periods between these two edges. A value above
 8 fails the run.
 
+The same run times, at every bank, a header whose key matches the head of its
+list but which waits in the row stage behind a header walking eight posted
+entries that it does not match. The two headers are taken on consecutive pkt
+edges, so the second reaches the dispatcher one core cycle behind the first,
+finds its bank not ready, is queued and carries no ``req_first``. The DMA write
+edge of its command is counted from the FIFO read of the walking header, once
+alone and then with a third header on another bucket of the bank sent 3 to 10
+pkt cycles after it. A third header read exactly eight cycles after the walking
+one bypasses its queue with ``req_first`` and is registered two edges before
+the waiting header enters the walker, so its first-entry slot falls on the
+waiting header's response. That response is not flagged (*Match bank*,
+Responses), so it is written from its collect buffer on the same edge as
+alone. Cases whose third header is read more than nine cycles after the
+walking one are not compared, because that header can then be written in its
+own slot ahead of held responses. The run fails when no case reads the third
+header exactly eight cycles after the walking one.
+
 Reopening after a pkt reset
 ---------------------------
 
@@ -208,7 +225,9 @@ Runs
    * - ``basic``
      - Register reset values, byte strobes, writes to read-only and unmapped
        addresses, a debug read of a bank that does not exist, an idle
-       first-entry hit at every bank, matches from both sides with extreme
+       first-entry hit at every bank, a head match held behind an eight-entry
+       walk at every bank while another header takes the first-entry slot
+       (see Hit latency), matches from both sides with extreme
        addresses, lengths, counters and slots, one debug read of each select,
        counters reached by tokens, statistics and ring counts.
      - R8, R9, S4

@@ -1335,15 +1335,32 @@ module tmu_tb;
     return 0.0;
   endfunction
 
+  // core edge that wrote a command first seen at a pkt edge, for an idle DMA FIFO
+  function automatic realtime write_edge_before(input realtime valid_seen);
+    realtime pkt_period;
+    realtime found;
+    int candidates;
+    pkt_period = 2.0 * PKT_HALF;
+    candidates = 0;
+    found = 0.0;
+    foreach (core_edges[position]) begin
+      if (core_edges[position] > valid_seen - 5.0 * pkt_period && core_edges[position] < valid_seen - 4.0 * pkt_period) begin
+        found = core_edges[position];
+        candidates++;
+      end
+    end
+    if (candidates != 1) begin
+      fail($sformatf("command valid at %0.3f ns has no single core write edge before it", valid_seen));
+    end
+    return found;
+  endfunction
+
   task automatic measure_hit_latency(input logic [55:0] key);
     realtime accepted;
     realtime valid_seen;
     realtime read_edge;
     realtime write_edge;
-    realtime pkt_period;
     int latency;
-    int candidates;
-    pkt_period = 2.0 * PKT_HALF;
     void'(post(key, random_address(), random_length(), 10'($urandom_range(1023))));
     settle();
     void'(send_header(key, random_length()));
@@ -1356,16 +1373,7 @@ module tmu_tb;
     end
     valid_seen = $realtime;
     read_edge = core_edge_after(accepted, 4);
-    candidates = 0;
-    foreach (core_edges[position]) begin
-      if (core_edges[position] > valid_seen - 5.0 * pkt_period && core_edges[position] < valid_seen - 4.0 * pkt_period) begin
-        write_edge = core_edges[position];
-        candidates++;
-      end
-    end
-    if (candidates != 1) begin
-      fail($sformatf("command valid at %0.3f ns has no single core write edge before it", valid_seen));
-    end
+    write_edge = write_edge_before(valid_seen);
     latency = int'((write_edge - read_edge) / core_period);
     note($sformatf("first-entry hit: header taken at %0.3f ns, FIFO read at %0.3f ns, DMA write at %0.3f ns, %0d cycles",
                    accepted, read_edge, write_edge, latency));
@@ -1375,6 +1383,155 @@ module tmu_tb;
     if (latency > 8) begin
       fail($sformatf("first-entry hit on an idle unit took %0d core cycles from FIFO read to DMA write", latency));
     end
+    settle();
+  endtask
+
+  // commands in the order they left, with the pkt edge that took each
+  bit command_recording = 0;
+  realtime command_times[$];
+  logic [79:0] command_words[$];
+
+  always @(posedge pkt_clk) begin
+    if (command_recording && checking && dma_cmd_valid && dma_cmd_ready) begin
+      command_times.push_back($realtime);
+      command_words.push_back(dma_cmd_data);
+    end
+  end
+
+  task automatic wait_header_taken(input int slot, output realtime taken);
+    realtime limit;
+    limit = $realtime + 2000.0;
+    do begin
+      @(posedge pkt_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("header of slot %0d never taken", slot));
+      end
+    end while (!(hdr_valid && hdr_ready && int'(hdr_data[13:0]) == slot));
+    taken = $realtime;
+  endtask
+
+  task automatic wait_command(input int slot, output realtime seen);
+    realtime limit;
+    limit = $realtime + 2000.0;
+    forever begin
+      foreach (command_words[position]) begin
+        if (int'(command_words[position][23:10]) == slot) begin
+          seen = command_times[position];
+          return;
+        end
+      end
+      @(posedge pkt_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("no command for slot %0d", slot));
+        return;
+      end
+    end
+  endtask
+
+  // a header matching its list head waits in the row stage behind a walk of WAITING_WALK entries, and a third
+  // header follows it by delay pkt cycles unless delay is negative
+  localparam int WAITING_WALK = 8;
+  localparam int WAITING_DELAYS = 8;
+
+  task automatic waiting_head_case(input int bank, input int walked_bucket, input logic [55:0] waiting_key,
+                                   input logic [55:0] flagged_key, input int delay, output int cycles,
+                                   output int offset);
+    int walk_slot;
+    int waiting_slot;
+    int flagged_slot;
+    realtime walk_taken;
+    realtime waiting_taken;
+    realtime flagged_taken;
+    realtime seen;
+    realtime flagged_seen;
+
+    command_times.delete();
+    command_words.delete();
+    walk_slot = send_header(key_in_bucket(bank, walked_bucket), random_length());
+    waiting_slot = send_header(waiting_key, random_length());
+    wait_header_taken(walk_slot, walk_taken);
+    wait_header_taken(waiting_slot, waiting_taken);
+    if (waiting_taken - walk_taken > 3.0 * PKT_HALF) begin
+      fail("bench: the walking and the waiting header were not taken on consecutive pkt edges");
+    end
+    offset = -1;
+    if (delay >= 0) begin
+      wait_pkt(delay);
+      flagged_slot = send_header(flagged_key, random_length());
+      wait_header_taken(flagged_slot, flagged_taken);
+    end
+    wait_command(waiting_slot, seen);
+    cycles = int'((write_edge_before(seen) - core_edge_after(walk_taken, 4)) / core_period);
+    if (delay >= 0) begin
+      offset = int'((core_edge_after(flagged_taken, 4) - core_edge_after(walk_taken, 4)) / core_period);
+      wait_command(flagged_slot, flagged_seen);
+    end
+    wait_core(16);
+  endtask
+
+  // The waiting header is queued behind the walking one and carries no req_first. A third header read
+  // WAITING_WALK cycles after the walking one is registered with req_first two edges before the waiting one
+  // enters the walker, so its first-entry slot meets the waiting header's unflagged response, which must still
+  // be written on the same edge as alone.
+  task automatic waiting_head_cases(input int bank);
+    int buckets[$];
+    int bucket;
+    int alone;
+    int cycles;
+    int offset;
+    bit reached;
+    logic [55:0] waiting_keys[$];
+    logic [55:0] flagged_keys[$];
+
+    while (buckets.size() < 2 * WAITING_DELAYS + 2) begin
+      bucket = $urandom_range(BUCKETS - 1);
+      if (!(bucket inside {buckets})) begin
+        buckets.push_back(bucket);
+      end
+    end
+    repeat (WAITING_WALK) begin
+      post_random(key_in_bucket(bank, buckets[0]));
+    end
+    for (int position = 0; position <= WAITING_DELAYS; position++) begin
+      waiting_keys.push_back(key_in_bucket(bank, buckets[1 + position]));
+      flagged_keys.push_back(position == 0 ? '0 : key_in_bucket(bank, buckets[1 + WAITING_DELAYS + position]));
+    end
+    foreach (waiting_keys[position]) begin
+      post_random(waiting_keys[position]);
+      if (position > 0) begin
+        post_random(flagged_keys[position]);
+      end
+    end
+    settle(4);
+
+    command_recording = 1;
+    waiting_head_case(bank, buckets[0], waiting_keys[0], '0, -1, alone, offset);
+    note($sformatf("bank %0d head match behind a walk of %0d entries: written %0d cycles after the walk's FIFO read",
+                   bank, WAITING_WALK, alone));
+
+    // delays 3 to 10 put the third header's FIFO read 4 to 10 cycles after the walking one's
+    reached = 0;
+    for (int delay = 3; delay < 3 + WAITING_DELAYS; delay++) begin
+      waiting_head_case(bank, buckets[0], waiting_keys[delay - 2], flagged_keys[delay - 2], delay, cycles, offset);
+      note({$sformatf("bank %0d head match behind a walk of %0d entries, ", bank, WAITING_WALK),
+            $sformatf("third header read %0d cycles after the walk's: %0d cycles", offset, cycles)});
+      if (offset > WAITING_WALK + 1) begin
+        continue;
+      end
+      reached |= offset == WAITING_WALK;
+      if (cycles != alone) begin
+        fail({$sformatf("bank %0d head match behind a walk of %0d entries written after %0d cycles ", bank,
+                        WAITING_WALK, cycles),
+              $sformatf("with a flagged header read %0d cycles after the walk's, %0d alone", offset, alone)});
+      end
+    end
+    if (!reached) begin
+      fail($sformatf("bench: no third header of bank %0d was read %0d cycles after the walking one", bank,
+                     WAITING_WALK));
+    end
+    command_recording = 0;
+    command_times.delete();
+    command_words.delete();
     settle();
   endtask
 
@@ -1554,6 +1711,11 @@ module tmu_tb;
     // first-entry hits on an idle unit, one per bank
     for (int bank_index = 0; bank_index < model.num_banks; bank_index++) begin
       measure_hit_latency(key_in_bank(bank_index));
+    end
+
+    // a head match held behind a longer walk while another header takes the bank's first-entry slot
+    for (int bank_index = 0; bank_index < model.num_banks; bank_index++) begin
+      waiting_head_cases(bank_index);
     end
 
     // posting first, every length relation and extreme field values
