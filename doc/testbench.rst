@@ -417,8 +417,8 @@ cycles, fail the run::
      - Wall time
    * - ``basic``
      - pass
-     - 10 us
-     - 0.6 s
+     - 12 us
+     - 0.8 s
    * - ``collide``
      - pass
      - 15 us

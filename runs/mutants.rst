@@ -113,7 +113,7 @@ resets the core for four cycles in the middle of a 60-entry walk.
      - ``BENCH FAIL APB read of 0x21c returned 0xb84d06d6, expected 0x6be901c6 (mask 0xffffffff)``
      - ``mutants_bank_tests``
 
-Three mutants still survive:
+Two mutants still survive:
 
 * 7, ``tmu_bank.sv:587``, the reset of ``tag_next`` lost. The two tag values
   are interchangeable. Every register indexed by a tag (``result_hit``) is
@@ -125,16 +125,23 @@ Three mutants still survive:
   walk writes zero rows and a list that empties is written back with head and
   tail 0. The mutant compares head with tail, which are then equal, so it sets
   ``walk_done`` exactly when the correct logic does.
-* 103, ``tmu_bank.sv:599``, ``walk_first`` loaded in every cycle. A request
-  that starts on schedule enters the walker before the next request can reach
-  the row stage, so its first-entry compare still sees its own ``req_first``.
-  The mutant shows only for a request that waited in the row stage behind a
-  longer walk, without ``req_first``, while a request with ``req_first`` was
-  accepted exactly two edges before it entered the walker. Its head match is
-  then flagged in that request's slot and reaches the DMA FIFO one edge
-  early. A test would compare that write edge with and without the flagged
-  request behind it, as the extra bench's ``latency`` run does for entries 2
-  to 4. It is not yet written.
+Mutant 103, ``tmu_bank.sv:599``, loads ``walk_first`` in every cycle. A
+request that starts on schedule enters the walker before the next request can
+reach the row stage, so its first-entry compare still sees its own
+``req_first``. The mutant shows only for a request without ``req_first`` that
+waited in the row stage behind a longer walk, while a request with
+``req_first`` was registered exactly two edges before it entered the walker.
+Its head match is then flagged and lands in that request's first-entry slot,
+so it reaches the DMA FIFO one edge early. The ``basic`` run sends, at
+every bank, a header that walks eight posted entries and on the next pkt edge
+a header that matches the head of another bucket's list, which is queued
+behind the first and carries no ``req_first``. Its write edge is measured
+alone and with a third header sent 3 to 10 pkt cycles later, and must not
+move. With the mutation applied by hand to a copy of ``tmu_bank.sv``,
+``basic`` fails at bank 0 in the case whose third header is read eight cycles
+after the walking one, at seeds 1 to 3::
+
+  BENCH FAIL bank 0 head match behind a walk of 8 entries written after 16 cycles with a flagged header read 8 cycles after the walk's, 17 alone
 
 Two more bank mutants survived a later release run of the bank draw:
 
@@ -199,3 +206,12 @@ design,bench,coverage,mutants -j 4 --out mutants_top_tests`` with the same
 bench passes design, bench (18 runs), coverage and mutants, 30 of 30 caught
 over all modules and 20 of 20 in control logic, 90% of each by the main bench
 alone.
+
+With the ``basic`` cases for mutant 103, ``signoff run signoff/tmu_bank.toml
+--only design,bench,mutants -j 3 --out so_bank_mut`` passes design, bench
+(eleven runs, ``basic`` 12 us in 0.9 s) and mutants, 29 of 30 caught over all
+modules and 19 of 20 in control logic, 103 caught by ``basic``::
+
+  PASS  mutants      2 of 2 items passed, 334 s
+          note: survivor 7 (all): rtl/tmu_bank.sv:587: reset_n_q stuck at 1 in 'if (reset) begin', in the logic of tag_next
+          note: survivor 111 (control): rtl/tmu_bank.sv:608: '!entering_list.valid' stuck at 0, in the logic of walk_done
