@@ -172,3 +172,6 @@ signoff_bank_mends2,tmu_bank,115b422,make signoff-bank on the bank of mends2_ban
 signoff_bank_release_mends2,tmu_bank,074df8e,signoff run --release on the bank of mends2_bank from a checkout beside the locked limits (SIGNOFF PASS: 28 passed; main-bench mutant survivors 7 103 111),8.1,,15.0,,0,5368.6,powerup_hif_mends.rst
 tests_mends2,tmu_top,3a47b3a,make test (lock design bench coverage and mutants at the top; lock design bench and coverage at the bank): top 19 bench runs pass and 30 of 30 and 20 of 20 mutants caught (96.7% and 90.0% by the main bench alone); bank passes,,,,,,,powerup_hif_mends.rst
 model_mends2,model,e2d91f3,make model: matching 364904 states and bank pipeline 13664592 states with no error; clear handshake 17913735 and 16841395 states with no error and the handshake without its permit failing as it must,,,,,,,powerup_hif_mends.rst
+signoff_bank_release_mends2b,tmu_bank,9edb0fe,signoff run --release on the bank of mends2_bank with the basic run that catches mutant 103 (SIGNOFF PASS: 28 passed; main-bench mutant survivors 7 111),8.1,,15.0,,0,5368.6,powerup_hif_mends.rst
+mends2_top_routed,tmu_top,da65652,top of mends2_build (timing and area figures at its global route) through its tree stage (83 pkt_clk delay buffers and 1041 hold buffers) and global route (608 hold buffers; legalization fallback moved a cell 76.8 um) to its detailed route (113 violations left to the eco),-161.4,-217.8,,91,113,5879.5,powerup_hif_mends.rst
+signoff_top_routed_mends2,tmu_top,9edb0fe,signoff run --only slack clocks electrical -D stage=routed on the routed top of mends2_build before its eco (SIGNOFF FAIL: pkt_clk port skew passes at 40.7 ps; setup -246.2 ps at SS; hold -13.4 ps at FF; shift hold -78.1 ps; slew and port buffers; core_clk port skew 63.1 ps; TT clock slew 89.8 ps),-246.2,,-78.1,,,,powerup_hif_mends.rst

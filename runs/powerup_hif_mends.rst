@@ -1,0 +1,229 @@
+Power-up and hif reset mends
+============================
+
+Two more faults of the release 1.0 RTL, each shown by a top-level
+simulation with legal input, were mended on top of the RTL of the run record
+*Mended RTL build*, and both levels were laid out once more with every mend
+of both records in one build. Figures are at SS unless a line says
+otherwise, and each names its run in ``runs/runs.csv``.
+
+RTL changes
+-----------
+
+**Clear handshake at power-up and under a core reset.** The master of each
+crossing FIFO's clear handshake waited in ``RELEASE`` for the acknowledge to
+fall whatever its own reset did, with its request low. At power-up its state
+starts at a random value and the core reset reaches it through
+``core_reset_held`` only three or four core edges after the pin, so it could
+sit in ``RELEASE`` while the slave was held in ``ACKNOWLEDGE`` by the pkt
+reset. Once the pkt reset ended, the slave reopened its port while the core
+logic was still in reset, and the master's next request cleared the words
+it had taken. The master now drives a third level, ``master_permit``, high
+only from ``RELEASE`` on and low from the first core edge that takes a core
+reset, and the slave goes from ``SETTLE`` to ``RUN`` only once it sees the
+permit, and back to ``SETTLE`` if the permit falls. A reset that arrives in
+``RELEASE`` while the acknowledge is still seen goes to a new state,
+``RECALL``, with both levels low, until the acknowledge falls, so that an old
+acknowledge is never taken as the answer to a new request. The port-open
+figures of *Clock-domain crossings* (How long the ports stay low) did not
+move in the unit bench's 40 phases.
+
+**hif reset with a released posting waiting.** A released wildcard leaves
+the read stage at once and is counted, while a normal posting waits in the
+insert register until the dispatcher takes it. Both registers were cleared
+by the reorder-buffer reset, which a hif reset asserts, so a hif reset lost
+a released posting while a wildcard released after it had been counted. The
+read stage and the insert register now take only the core reset, so a
+released posting that is not a wildcard reaches its bank after a hif reset,
+and no slot is read while the reorder-buffer reset is low, since the fill
+toggles clear one core edge before the drain toggles.
+
+Checks of the mends
+-------------------
+
+Each run below was seen to fail on the RTL before its mend:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Run
+     - Before the mend
+     - After
+   * - main bench ``reset_hif`` (ends with a two-cycle hif reset while seq
+       70 waits behind a counted wildcard at 71)
+     - ``hif reset lost released postings: STAT_INSERTS reads 527,
+       expected 529 (seq 70 and seq 72 released before the reset, head 73)``
+     - passes (bench check, 19 of 19)
+   * - extra bench ``powerup`` (ten power-ups, handshake and reset flops at
+       random values, master states forced in turn)
+     - ``power-up 1 (master state 1, pins low 40 core cycles, rst_core_n 0
+       later): pkt port open while the core logic is in reset``
+     - passes in the coverage check, and in the mutants check's flattened
+       design
+   * - crossings unit bench ``powerup`` (32 power-ups a run)
+     - header and token FIFOs fail 16 of 16 runs on ``pkt port high while
+       the core logic is in reset``
+     - passes, 266 runs with 12 seeds
+   * - host unit bench, hif reset behind a wildcard
+     - ``hif reset behind a wildcard: inserts: 0, expected 2``
+     - passes, one posting per hif cycle
+   * - Murphi model ``crossing_clear.m``
+     - without the permit, invariant "pkt port low while the core logic is
+       in reset" fails (in ``make model`` after 1,962,082 states at eight
+       threads)
+     - no error: 17,913,735 states (header and token direction) and
+       16,841,395 states (DMA direction)
+
+The mutants check left survivor 14, the DMA FIFO's permit raised only in
+``RUN``. At the bench's clock periods a pkt edge always fell between the
+master reaching ``RUN`` and the first write, so the late permit cost nothing
+at the ports. The main bench's ``reset_pkt`` run now ends with a pkt reset
+alone, a full DMA FIFO with commands held behind it, and one pkt low phase
+stretched past the latest write, and checks the reopening against *Clock-
+domain crossings*; with the mutant it fails with ``dma_cmd_valid still low 4
+pkt edges after core edge 3205.625 ns``. The mutants check then passes with
+96.7% of the draw over all modules and 90.0% in control logic caught by the
+main bench alone (survivors 20, 98 and 110 are caught by the extra bench,
+107 is judged equivalent).
+
+The crossings check on the stitched top found the three permits unlisted,
+and they are now listed with the handshake levels.
+
+Layout
+------
+
+Both levels were built in a fresh clone of ``main`` whose build folder
+started empty (run ``mends2_build``), with seven threads a stage. The bank was
+built first, from commit 18ac835, by ``make -j2 THREADS=7 abstract-bank
+final-bank views-bank views-bank-shift`` (1 h 55 min). The checkout was then
+brought forward to the mends and the flow changes below, none of which is an
+input of any bank stage. The top was started by ``make -j2 THREADS=7
+route-top`` with the bank stamps up to its global route held by ``-o``, since
+the bank's make was still running its eco in the same folder, and its tree
+stage and what follows were run again by a plain ``make -j2 THREADS=7
+route-top`` once the bank had ended and the top's flow had changed (below).
+That make redid nothing of the bank, and every stage of both levels ran from
+the committed files.
+
+The bank came out as in ``mended_build``, which had the same RTL and bank
+flow: setup +8.1 ps at SS, hold +15.0 ps at FF, 5,368.6 um2 of cells, 0
+route violations. ``make signoff-bank`` gives ``SIGNOFF PASS tmu_bank: 28
+passed`` (run ``signoff_bank_mends2``), and ``signoff run --release`` from
+the same checkout gives ``SIGNOFF PASS tmu_bank: 28 passed`` with the main
+bench's survivors 7, 103 and 111 (run ``signoff_bank_release_mends2``).
+With the ``basic`` run that now catches 103 (run record *Mutants*), the
+``--release`` run passes again with survivors 7 and 111 only (run
+``signoff_bank_release_mends2b``).
+
+The top's flow differs from the one ``mended_build`` used in three ways, each
+read from the failures of ``eco_sign_off_trial``:
+
+* The tree stage levels the pkt_clk port registers to within 30 ps of their
+  mean, ahead of the pad stages and its hold repair, and reads the
+  constraints again after the pads. Levelled only in the eco, the east
+  column's output flops had moved about 80 ps later behind hold buffers that
+  their earlier clock had needed: sign-off read ``pt_out_data[149]`` at
+  -89.3 ps of setup, and the same path had 178.6 ps of hold slack at FF.
+  In this build the tree stage added 83 delay buffers in two rounds (the
+  port registers from 214.2 to 290.6 ps at SS and 149.0 to 216.8 ps at FF
+  before the pads, taken to 243.3 to 290.6 ps and 168.1 to 216.8 ps) and
+  1,041 hold buffers, where ``mended_build``'s tree stage had added 1,738.
+* The eco repairs setup with 15 ps of margin and hold with 12 ps in both
+  modes (10 and 5 ps before).
+* Legalization at the top runs again with a reach of 2,000 by 700 um when
+  it finds no free site within its default reach. The first global route of
+  this build stopped on DPL-0036 after its hold repair (608 buffers), with 19
+  cells unplaced at the south end of the west column, where the 576
+  pass-through flops of the first stage, their input buffers and hold
+  buffers share the 4.3 um of rows between the core edge and the first bank:
+  ``stage_west[0]`` to ``[11]`` and the buffers beside them. With the
+  fallback the global route ended (27 cells unplaced at first, the largest
+  move 76.8 um), and ``stage_west[37]``, ``[23]`` and ``[2]`` then missed
+  setup by up to 47.1 ps on their input paths. The change is an input of the
+  top's tree stage, so the tree stage and what follows were run again.
+
+The top's tree stage and global route of this build read as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``mended_build``
+     - ``mends2_build``
+   * - pkt_clk delay buffers at the tree stage
+     - 0
+     - 83
+   * - hold buffers at the tree stage
+     - 1,738
+     - 1,041
+   * - hold buffers at the global route
+     - 649
+     - 608
+   * - global route overflow
+     - 96
+     - 91
+   * - setup at the global route, pkt_clk
+     - met
+     - -161.4 ps (3 endpoints)
+
+The global route's legalization found no site for 10 cells within its
+default reach and, with the wider one, moved a cell by up to 76.8 um, and
+``stage_west[8]``, ``[9]`` and ``[11]`` then missed setup on their input
+paths by up to 161.4 ps. The number of cells left unplaced at first differed
+between the three runs of the stage on the same tree (19, 27 and 10).
+
+The west column is where the top is tight. From y = 0 to 90 um its rows are
+85 to 93% full, and about 1,720 of the top's hold buffers stand in it: 414
+at the pass-through flops' D pins and 1,310 ahead of the input buffers,
+about three for each ``pt_in_data`` input. On the global route's
+parasitics at FF, ``stage_west[300]`` is clocked at 317.0 ps and the
+reference register of the pkt ports (``pt_out_data[13]``) at 231.2 ps, 86
+ps apart, against 32 ps at SS. The west column's leaves hang on long wires
+(67 ps at FF from ``wire12210`` to ``clkbuf_leaf_11``), which the tree
+stage's placement estimate put far lower, so the levelling there, to within
+30 ps at SS and FF, left them late against that register at FF, and their
+inputs take the hold buffers that fill the column. A tree whose last stages
+stand in the column itself, or levelling on global-route parasitics, would
+take these buffers out.
+
+The top's detailed route ended its eight passes at 113 violations
+(``mended_build``: 273), which the eco's route takes on. The eco, the final
+files, sign-off, the own checks and the top's ``--release`` run have not
+been run on this build.
+
+A sign-off run on the routed database, ahead of the eco (run
+``signoff_top_routed_mends2``, slack, clocks and electrical only), reads the
+pkt_clk port registers within 40.7 ps of their mean at SS, TT and FF
+(limit 50), so the levelling in the tree stage holds through the route. It
+fails on these items:
+
+* setup at SS, -246.2 ps on ``pt_in_data[8]`` to ``stage_west[8]`` (9
+  endpoints), on the input path of a flop at the south end of the column,
+  where the legalization fallback moved cells up to 76.8 um;
+* hold at FF, -13.4 ps on bank 1's ``rsp_data`` into the collect buffers (14
+  endpoints), and output hold, -4.6 ps on 38 ``pt_out_data``;
+* shift-mode hold down to -78.1 ps (583 endpoints at FF);
+* slew over 320 ps on up to 147 pins, and four ports with no buffer
+  (scan_clk and ``scan_in[7]`` to ``[9]``);
+* core_clk's one port register 63.1 ps from its tree's mean at SS (limit
+  62.5), and clock slew at TT, 89.8 ps on 17 pins.
+
+The eco stage repairs shift-mode hold, port buffers, slew, setup and hold.
+Whether it mends that input path, core_clk's port skew and the clock slew at
+TT is open.
+
+Not checked
+-----------
+
+* The Murphi model starts the pointers at 0 and the port flops low, takes
+  the clocks at most three to one, and resolves the pointer copies without
+  delay in its checked runs.
+* ``reset_pkt`` releases its reset at one phase against core_clk in every
+  seed, since its start follows an APB access, and the stretched pkt low
+  phase is a slowed clock, not the rated one. No top-level run checks the
+  reopening after a core reset alone.
+* The power-up run randomizes the handshake, ``tmu_sync`` and reset flops
+  only. FIFO pointers and port flags keep the simulator's values, and there
+  is no metastability model.

@@ -23,57 +23,79 @@ from release 1.0's build (commit d972125).
 **Release 1.0 (tag `v1.0`, commit 69f4fec) stays the release.** It passes
 sign-off at both levels, with `--release` too, but misses the specification's
 clock targets (own check `scripts/clock_targets`, 20 misses counted at register
-clock pins) and has three faults in its RTL, each shown after the release by a
-top-level run with legal input: a core reset of one or two cycles lets a queued
-posting into its bank and answers host reads out of turn, headers close behind
-their postings reach only 653 to 689 of the 750 operations per 1,000 core cycles,
-and an APB counter read at the rated token rate can time out.
+clock pins) and has five faults in its RTL, each shown after the release by a
+top-level run with legal input:
 
-`main` holds the mended RTL (run record *Mended RTL build*): the core logic, the
-reorder buffer and the host port take a core reset at one edge, each bank's
-request queue lets a request on another bucket pass one whose bucket its bank has
-just taken, and the counters keep a second RAM cycle in 32 for APB reads. The
-bench's `reset_short`, `workload` and `apb_counters` runs fail on the release
-RTL and pass on `main`; the workload runs without the lead that it had before,
-each header right behind its posting, and reads 863 operations per 1,000
-core cycles in its slowest clock phase. `make test` passes with 30 of 30 and 20
-of 20 mutants caught. The clock targets now count every SRAM clock pin, read and
-write, as register pins are.
+* a core reset of one or two cycles lets a queued posting into its bank and
+  answers host reads out of turn;
+* headers close behind their postings reach only 653 to 689 of the 750
+  operations per 1,000 core cycles;
+* an APB counter read at the rated token rate can time out;
+* at power-up a crossing FIFO's pkt port can open while the core logic is
+  still in reset, and the words that it takes are lost;
+* a hif reset loses a released posting that waits for the dispatcher while a
+  wildcard released after it has been counted.
 
-Both levels of the mended RTL were laid out with the flow as it stood at
-2d26f4d (the fourth clock structure) in a clone whose build folder started
-empty, to final files with 0 route violations (run `mended_build`; the top's
-eco needed a fallback in its legalization, run record *Mended RTL build*).
-The bank signs off: `SIGNOFF PASS tmu_bank: 28 passed` with `--release` (runs
-`signoff_bank_release_mends` and, at 361e889, `signoff_bank_release_eco`). The
-top does not. Its sign-off (run `signoff_top_record_mends`, cut short before
-`drc` and `record`) fails the scan_clk port buffer, which the fourth
-structure takes out, setup at SS by 0.9 ps on `access_address[2]` to
+`main` holds the mended RTL (run records *Mended RTL build* and *Power-up and
+hif reset mends*). The core logic, the reorder buffer and the host port take
+a core reset at one edge. Each bank's request queue lets a request on another
+bucket pass one whose bucket its bank has just taken. The counters keep a
+second RAM cycle in 32 for APB reads. Each crossing FIFO's pkt side reopens
+its port only on a run permit from the core side, which falls at the first
+core edge of a core reset. The read stage and the insert register of the
+ingest unit take only the core reset, so a released posting reaches its bank
+across a hif reset. The bench's `reset_short`, `workload`, `apb_counters`,
+`reset_hif` and `powerup` runs fail on the RTL before their mends and pass on
+`main`; the workload reads 863 operations per 1,000 core cycles in its
+slowest clock phase. A third Murphi model (`make model`) checks the clear
+handshake from any power-up state with the resets changing at any time:
+17.9 and 16.8 million states with no error, and the handshake without its
+run permit fails. `make test` passes, with 30 of 30 and 20 of 20 mutants
+caught (96.7% and 90.0% by the main bench alone). The clock targets count
+every SRAM clock pin, read and write, as register pins are.
+
+Both levels of the RTL on `main` are laid out again with the flow on `main`
+in a clone whose build folder started empty (run `mends2_build`, run record
+*Power-up and hif reset mends*). The bank came out as in `mended_build`, whose
+RTL and flow it shares, and signs off: `SIGNOFF PASS tmu_bank: 28 passed` from
+`make signoff-bank` and with `--release` (runs `signoff_bank_mends2` and
+`signoff_bank_release_mends2b`, main-bench survivors 7 and 111). The top has been
+taken through its tree stage, global route and detailed route (113
+violations left to the eco's route, against 273 in `mended_build`). A
+sign-off run on that routed database (run `signoff_top_routed_mends2`,
+slack, clocks and electrical only) reads the pkt_clk port registers within
+40.7 ps of their mean at every corner (limit 50). It fails on setup
+(-246.2 ps at SS on the input path of a pass-through flop at the south end
+of the west column, where legalization moved cells up to 76.8 um to find
+room), hold, slew and port buffers, which the eco
+stage is there to repair, and on core_clk port skew (63.1 ps against 62.5)
+and clock slew at TT (89.8 ps on 17 pins). The west column, 4.3 um of rows
+beside the first bank, is 85 to 93% full over half its height, mostly with
+hold buffers on the `pt_in_data` inputs (run record *Power-up and hif reset
+mends*).
+So there is no release 1.1 yet: the top's eco, final files and sign-off, the
+end of `make signoff`, the top's `--release` run and its recorded figures
+all wait for the top's eco stage. The top's flow now levels the pkt_clk port
+registers in the tree stage, ahead of its hold repair, repairs with 15 ps of
+setup margin and 12 ps of hold margin in the eco, and legalizes again with a
+wider reach where the south end of the west column leaves no free site. Its
+eco also puts a strong buffer at the scan_clk port, splits slow clock leaves
+by location and keeps 22 ps of hold margin from the bank outputs (commit
+361e889).
+
+The first build of the mended RTL (`mended_build`, commit 2d26f4d, the fourth
+clock structure) routed both levels to 0 violations. Its top failed sign-off
+(run `signoff_top_record_mends`, cut short before `drc` and `record`): the
+scan_clk port buffer, setup at SS by 0.9 ps on `access_address[2]` to
 `access_rdata[3]`, port skew on pkt_clk (67.3 ps at SS against 50) and clock
-slew at TT (109.4 ps on 22 pins against 60). The own checks on these final
-files: clock targets 34 misses counted at register and SRAM clock pins
-(`scripts/clock_targets`), and the hold table fails on flat hold at FF of
--3.5 ps on 3 core_clk endpoints, which the top's session with the bank's
-views reads at +13.9 ps; hold buffers are 8.50% of the bank's cell area,
-6.54% of the top's and 7.97% over both levels.
-
-The top's eco on `main` (361e889 and 0d9c0df) puts a strong buffer at the
-scan_clk port, splits slow clock leaves by location, keeps more setup and
-bank-output hold margin, levels the pkt_clk port registers with delay
-buffers below the early leaves, and routes again what the eco's route
-left. Run again from the routed top of `mended_build` (run
-`eco_sign_off_trial`), it brings the pkt_clk port registers within 42.0 ps
-of their mean at SS and 34.2 ps at FF in the flow's own timing, but its 236 delay buffers crowd the
-east edge: the route ends with violations there, the output flops, now
-clocked at the mean instead of up to 60 ps before it, miss setup by up to
-89.3 ps, and `access_rdata[3]` still misses by 0.9 ps. Sign-off of its
-final files (run `signoff_top_eco_trial`, slack, clocks, electrical and
-routing only) passes the port buffers and port skew, and fails routing,
-setup, hold at FF and in shift mode, and clock slew at TT (85.4 ps on 55
-pins of the east column's output flops).
-So there is no release 1.1, `make signoff` has not been run on the mended
-RTL, and the top's `--release` run has not been made. The pkt_clk tree
-needs levelling in the tree stage, where placement can make room for it.
+slew at TT (109.4 ps on 22 pins against 60). The own checks on its final
+files: clock targets 34 misses counted at register and SRAM clock pins, and
+flat hold at FF -3.5 ps on 3 core_clk endpoints, which the top's session with
+the bank's views reads at +13.9 ps. Its top's eco run again with pkt_clk
+levelling in the eco alone (run `eco_sign_off_trial`) passed the port buffers
+and port skew but failed routing, setup (-89.3 ps on 12 `pt_out_data`),
+hold and clock slew at TT (85.4 ps on 55 pins), since its 236 delay buffers
+crowded the east edge (run record *Mended RTL build*).
 
 Clock targets of `mended_build` at SS, latest register or SRAM clock pin and skew,
 against release 1.0's final files (register pins only):
@@ -223,8 +245,8 @@ What is open is listed in `signoff/pending` with figures and reasons:
   at the top (survivors 8, 18, 20, 97 and 109, each caught by the extra bench), and
   the bank's draw on the mended build's release run left 7, 12, 20, 103 and 111.
   The main bench's `collide` run has since caught 12 and 20 (commit 1a87041, after
-  that run; run record *Mutants*); 7 and 111 change no port, by the reasoning
-  there, and no test for 103 is written.
+  that run; run record *Mutants*), and its `basic` run has since caught 103
+  (commit f8fc419); 7 and 111 change no port, by the reasoning there.
 
 Weaknesses noticed and left in release 1.0, both mended in the flow on `main` but
 not yet in a release: the header FIFO RAM's write clock, whose weak lead buffer
@@ -263,7 +285,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make clock-trial` | the bank through its global route and the top through its tree stage, then `scripts/clock_targets` on their netlists with estimated parasitics at SS, TT and FF in both modes |
 | `make images-congestion` | the top's congestion map, its global route's congestion report drawn over the die (`build/tmu_top/congestion.png`) |
 | `make place` | both levels through placement (`build/tmu_bank`, `build/tmu_top`) |
-| `make model` | both Murphi models and the throughput model, outside CI |
+| `make model` | the three Murphi models and the throughput model, outside CI |
 | `make -C tests/unit/<unit>` | a unit bench and its fault runs |
 
 `build/` holds every result and is never committed; each stage is redone when the
