@@ -3,9 +3,10 @@ Power-up and hif reset mends
 
 Two more faults of the release 1.0 RTL, each shown by a top-level
 simulation with legal input, were mended on top of the RTL of the run record
-*Mended RTL build*, and both levels were laid out once more with every mend
-of both records in one build. Figures are at SS unless a line says
-otherwise, and each names its run in ``runs/runs.csv``.
+*Mended RTL build*, and a new layout of both levels with every mend of both
+records was started in one build. Its bank is finished and signs off, and its
+top has been routed. Figures are at SS unless a line says otherwise, and
+each names its run in ``runs/runs.csv``.
 
 RTL changes
 -----------
