@@ -214,8 +214,8 @@ $(eval $(call stamp,$(TOP)/eco.hash,$(TOP)/routed.hash $(BANK_VIEWS) flow/extrac
   flow/eco_shift.tcl flow/tmu_top/eco_settings.tcl constraints/tmu_top.shift.sdc))
 $(eval $(call stamp,$(TOP)/eco_wire.hash,$(TOP)/eco.hash flow/extract.tcl flow/eco_wire.tcl flow/lib/eco_route.tcl))
 $(eval $(call stamp,$(TOP)/eco_fix.hash,$(TOP)/eco_wire.hash flow/extract.tcl flow/tmu_top/eco_fix.tcl flow/lib/eco_route.tcl \
-  constraints/tmu_top.shift.sdc))
-$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco_wire.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
+  flow/lib/clock.tcl flow/tmu_top/clock_trunk.tcl flow/tmu_top/eco_settings.tcl constraints/tmu_top.shift.sdc))
+$(eval $(call stamp,$(TOP)/final.hash,$(TOP)/eco_fix.hash flow/final.tcl flow/gds.sh $(BANK)/final.hash $(BANK_VIEWS)))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP)/stitched.odb $(CLOCK_VIEWS)
 	BANK_VIEWS=$(BANK)/clock CORNERS="SS FF" $(OPENROAD) flow/tmu_top/cts.tcl 2>&1 | tee $(TOP)/cts.log
@@ -240,8 +240,7 @@ $(TOP)/eco_wire.odb: $(TOP)/eco_wire.hash | $(TOP)/eco.odb
 	BLOCK=tmu_top CORNERS="SS FF" $(OPENROAD) flow/eco_wire.tcl 2>&1 | tee $(TOP)/eco_wire.log
 
 # the last misses of the eco's result in clock slew, shift-mode hold, port skew and setup, mended on
-# its routed database (flow/tmu_top/eco_fix.tcl), a session a mode; not yet part of the final files,
-# since the net of the clock session's driver copy is left unrouted (make eco-fix-top)
+# its routed database (flow/tmu_top/eco_fix.tcl), a session a mode; the top is finished from it
 eco-fix-top: $(TOP)/eco_fix.odb
 
 $(TOP)/eco_fix.odb: $(TOP)/eco_fix.hash | $(TOP)/eco_wire.odb
@@ -251,8 +250,8 @@ $(TOP)/eco_fix.odb: $(TOP)/eco_fix.hash | $(TOP)/eco_wire.odb
 	  | tee $(TOP)/eco_fix_shift.log
 	MODE=func CORNERS="SS FF" $(OPENROAD) flow/tmu_top/eco_fix.tcl 2>&1 | tee $(TOP)/eco_fix.log
 
-$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/eco_wire.odb $(BANK)/final.gds
-	BLOCK=tmu_top FINAL_STAGE=eco_wire $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
+$(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds &: $(TOP)/final.hash | $(TOP)/eco_fix.odb $(BANK)/final.gds
+	BLOCK=tmu_top FINAL_STAGE=eco_fix $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/final.log
 	flow/gds.sh tmu_top $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46,$(KIT)/lef/$(macro).lef) \
 	  $(BANK)/tmu_bank.lef $(BANK)/final.gds 2>&1 | tee $(TOP)/gds.log
 

@@ -199,9 +199,6 @@ if {$mode eq "clock"} {
     set location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
     set copy [new_clock_cell [[$driver getMaster] getName] eco_fix_clock_$index \
       [[$driver findITerm A] getNet] $location]
-    # a net typed as a clock was left unrouted by the functional session's incremental route, where
-    # the nets that insert_buffer makes are signal nets
-    [[$copy findITerm Y] getNet] setSigType SIGNAL
     foreach item $far {
       set iterm [lindex $item 1]
       $iterm disconnect
@@ -296,13 +293,43 @@ if {[info exists allow_congestion] && $allow_congestion} {
   set congestion [list -allow_congestion -congestion_iterations $congestion_iterations]
 }
 global_route -start_incremental {*}$congestion
-# a net made in an earlier session has no wire, and the incremental route takes up only the nets
-# that change in its own window: each new cell's pins are connected again there
+# the incremental route takes up only the nets that change inside its own window, and a net made
+# outside it (in an earlier session, or ahead of the window in this one) gets no guide there even with
+# its pins connected again. Each such net is made again inside the window, under its own name and
+# with the same pins, and the old, empty net goes once the window is closed; a new cell's nets that
+# have wires lose them and have their pins connected again
+set unwired {}
 foreach name $added {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco_fix: no cell $name to route"
   }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL" && [lsearch -exact $unwired $net] < 0} {
+      lappend unwired $net
+    }
+  }
+}
+set emptied {}
+foreach net $unwired {
+  set name [$net getName]
+  set type [$net getSigType]
+  set pins [$net getITerms]
+  foreach pin $pins {
+    $pin disconnect
+  }
+  $net rename ${name}_emptied
+  set renewed [odb::dbNet_create $block $name]
+  $renewed setSigType $type
+  foreach pin $pins {
+    $pin connect $renewed
+  }
+  lappend emptied $net
+}
+puts "eco_fix: [llength $emptied] nets without wire made again in the route's window"
+foreach name $added {
+  set inst [$block findInst $name]
   destroy_cell_wires $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -324,6 +351,12 @@ if {[$block getGCellGrid] ne "NULL"} {
   puts "eco_fix: no gcell grid in the database, so wires cut on gcell lines over pins were not looked for"
 }
 global_route -end_incremental {*}$congestion
+foreach net $emptied {
+  if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
+    error "eco_fix: net [$net getName] still has pins"
+  }
+  odb::dbNet_destroy $net
+}
 detailed_route -output_drc build/tmu_top/reports/eco_fix_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
 foreach name $added {
   foreach iterm [[$block findInst $name] getITerms] {
