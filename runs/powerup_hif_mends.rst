@@ -335,6 +335,44 @@ buffers, the port registers from 331.9 to 403.8 ps at SS brought within
 The trial was stopped in its detailed route to free memory for the eco_fix
 stage of this build, and the pkt_clk insertion rises by about 80 ps with it.
 
+Net made again in the route window (trial)
+------------------------------------------
+
+A scratch session on a copy of the routed bank of ``mends3_build`` (run
+``renew_net_trial``, scripts outside the tree) made a copy of the buffer
+``place3374`` (26 sinks on ``net3374``) outside any route window, moved
+three sinks to it, legalized it and saved the database, as the clock session
+of eco_fix does. A second session opened an incremental global route,
+connected the pins of both cells' nets again and closed the window: the
+copy's net got no route guide. With the net made again inside the window,
+under its own name and with the same pins, it got 12 guides, and a detailed
+route of four passes gave it a wire. The functional session of eco_fix now
+makes every net of a new cell that has no wire again in its window and
+destroys the emptied net after it, and the top's final files come from
+eco_fix (commit 6476eec). The stage has not run on a top in this form.
+
+Layout from an empty build folder
+---------------------------------
+
+The build folder of ``mends2_build`` was lost with its machine, and both
+levels were laid out again from an empty folder with the flow and RTL of
+commit 6476eec, whose stages up to eco_wire are those of f387098 (run
+``mends3_build``): ``make -j2 THREADS=7 final-bank views-bank
+views-bank-shift scan-stitch-top``, then ``make -j2 THREADS=7 cts-top`` and
+``make THREADS=7 route-top`` beside it.
+
+* The bank's final report reads setup +8.1 ps at SS, as in
+  ``mends2_build``, and ``make signoff-bank`` on its final files passes
+  (run ``signoff_bank_mends3``).
+* The top's tree stage inserted 1,041 hold buffers, as in
+  ``mends2_build``. Its first detailed route was killed by the kernel when
+  the machine ran out of memory, with the bank's eco session and the trial
+  above running beside it (about 20.6 GB for the route), and was run again.
+  The route ended its passes at 90 violations (``mends2_build``: 113),
+  which the eco's route takes on.
+* The top's eco, eco_wire and eco_fix stages, its final files and its
+  sign-off have not run on this build.
+
 Not checked
 -----------
 

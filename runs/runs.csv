@@ -180,3 +180,7 @@ signoff_top_fix1_mends2,tmu_top,d21e8e2,signoff run --only bench goals size desi
 eco_fix_trials_mends2,tmu_top,6254748,three builds of the eco_fix stage on the eco_wire database of mends2_build: its sessions read shift hold -12.3 -10.1 and -2.9 ps and setup -5.4 ps as sign-off did; 11 cells swapped to SLVT; route ended at 0 violations; the driver copy's net left without a wire each time,,,,,0,,powerup_hif_mends.rst
 grt_level_trial,tmu_top,f387098,tree stage of mends2_build again with a global route at its end and the pkt_clk port registers levelled again on its parasitics (93 delay buffers) and the tree stage's repairs on them (not in the flow): hold buffers 14 at the tree stage and 237 at the global route; overflow 59; setup at the global route core +42.6 hif +7.1 pkt +19.9 ps; detailed route stopped to free memory,7.1,,,59,,,powerup_hif_mends.rst
 tests_h32,tmu_top,3a3432b,make test with reset_pkt at five phases and reset_core reopening after four core resets alone: top 19 bench runs pass and 30 of 30 and 20 of 20 mutants caught; coverage lines 100% and branches 98.98%; bank passes,,,,,,,powerup_hif_mends.rst
+renew_net_trial,tmu_bank,6476eec,scratch sessions on a copy of the routed bank of mends3_build (not in the tree): a buffer copy made outside a route window got 0 route guides with its pins connected again in an incremental global route and 12 guides and a wire when made again inside the window,,,,,,,powerup_hif_mends.rst
+mends3_bank,tmu_bank,6476eec,make -j2 THREADS=7 final-bank views-bank views-bank-shift scan-stitch-top from an empty build folder on another machine (same bank flow and RTL as mends2_bank; same setup figure),8.1,,,,,,powerup_hif_mends.rst
+signoff_bank_mends3,tmu_bank,6476eec,make SIGNOFF_CORES=6 signoff-bank on the bank of mends3_bank (SIGNOFF PASS: 28 passed; record figures equal to those in runs/signoff.csv),8.1,,15.0,,0,5368.6,powerup_hif_mends.rst
+mends3_top_routed,tmu_top,6476eec,top of mends3_build through make -j2 THREADS=7 cts-top (1041 hold buffers as in mends2_build) and make THREADS=7 route-top (first detailed route killed when the machine ran out of memory and run again; 90 violations left to the eco); eco and later stages not run,,,,,90,,powerup_hif_mends.rst

@@ -12,8 +12,9 @@ the header and DMA FIFOs.
 ![tmu_top routed and filled](runs/tmu_top_final.png)
 
 The picture shows the final `tmu_top` of run `mends2_build` (flow and RTL of
-commit f387098, final files of its eco_wire stage, as `make final` builds them
-on `main`; [runs/runs.csv](runs/runs.csv)), routed with no violation and
+commit f387098, final files of its eco_wire stage; `make final` on `main` now
+finishes the top from the eco_fix stage after it, which has not yet run on a
+top; [runs/runs.csv](runs/runs.csv)), routed with no violation and
 filled, drawn by `flow/lib/image.tcl` with every layer shown: the three banks
 in one row under the top's M6 and M7 routing and the M8/M9 supply straps, and
 the strip and columns around them. It fails sign-off on four timing and clock
@@ -51,16 +52,29 @@ own checks on those files failed on flat timing (setup -20.6 ps at SS on two
 endpoints, and the same shift-mode hold), the hold table and the clock
 targets (30 misses), and passed SLVT share, flat utilization, the scan shift
 simulation and the four-state reset simulation. A
-scripted stage on the routed database for the first four, `flow/tmu_top/eco_fix.tcl`
-(`make eco-fix-top`), is written but not yet part of the final files: on
-these misses it timed exactly what sign-off read (-12.3, -10.1 and -2.9 ps of
-shift-mode hold, -5.4 ps of setup), and its route ended at 0 violations, but
-the net of the driver copy that its clock session adds is left without a
-wire, and the stage stops on that.
+scripted stage on the routed database for the first four, `flow/tmu_top/eco_fix.tcl`,
+follows the eco_wire stage, and the top's final files come from it. On
+mends2_build's eco_wire database it timed exactly what sign-off read (-12.3,
+-10.1 and -2.9 ps of shift-mode hold, -5.4 ps of setup) and routed to 0
+violations, but left the net of its clock session's driver copy without a
+wire. It now makes each new net that has no wire again inside its route
+window; on a copy of the routed bank, a driver copy's net made in an earlier
+session got no route guide with its pins connected again, and a guide and a
+wire once made again there (run `renew_net_trial`). The stage has not yet
+run on a top in this form.
 
-So the top of `main` is not signed off: the eco_fix stage, the top's
-`--record` and `--release` runs and a `make signoff` that passes are still to
-come. Each open item, with its figure, is in
+Both levels were laid out again from an empty build folder on another
+machine, with the flow and RTL of commit 6476eec (run `mends3_build`, run
+record *Power-up and hif reset mends*, section Layout from an empty build
+folder). The bank came out as in mends2_build (setup +8.1 ps at SS) and
+`make signoff-bank` gives `SIGNOFF PASS tmu_bank: 28 passed` (run
+`signoff_bank_mends3`). The top is routed, to 90 violations
+(mends2_build: 113) that its eco's route takes on; its eco, eco_wire and
+eco_fix stages, final files and sign-off have not run on this build.
+
+So the top of `main` is not signed off: a top laid out through the eco_fix
+stage, a `make signoff` that passes, and the top's `--record` and
+`--release` runs are still to come. Each open item, with its figure, is in
 `signoff/pending`.
 
 Release 1.0 (commit 69f4fec) stays the release until a build of `main` signs
@@ -70,8 +84,9 @@ off with `--release` at both levels.
 
 Figures of run `signoff_top_eco_mends2` (`make signoff` on the final files of
 the eco and eco_wire stages, commit f387098) and,
-for the bank, of `signoff_bank_mends2`, unless another run is named. These are
-the final files that `make final` builds on `main`.
+for the bank, of `signoff_bank_mends2`, unless another run is named. `make
+final` on `main` now adds the eco_fix stage after eco_wire, so the top's
+figures here are those of the files ahead of that stage.
 
 | Target (the specification's) | Limit | Measured | Where |
 |---|---|---|---|
@@ -259,8 +274,8 @@ The ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`
 | `make final` | both levels through routing, GDS and the hand-off views (functional and shift Liberty per corner at both levels) |
 | `make handoff` | what `make final` builds and the bank's constraints resolved on its final layout, gathered a level each under `build/handoff/`: database, GDS, LEF, Liberty per corner and mode (`<level>_<corner>.lib` functional, `<level>_shift_<corner>.lib` shift; the top is built and signed off on the bank's functional views, and sign-off times both modes flat), netlist, SPEF per corner (the kit's extraction rules hold one process corner, so the three are one extraction, as in sign-off), the SDC of each mode and their checksums; it fails and gathers nothing when a file is missing, and `make final` does not call it |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, the scan shift simulation of the final netlists, the four-state reset simulation and the own post-route checks |
-| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result, each session reading the parasitics before the constraints: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), at the top a BUFx6f at the driver of each net still over 256 ps, setup and hold repair, at the top hold repair of the core_clk and scan_clk input ports with 65 ps of margin, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; at both levels the eco_wire stage then (`flow/eco_wire.tcl`) puts a BUFx6f halfway between the driver and the slowest load of each net whose load pin is over its slew limit on the parasitics extracted from the eco's result, one a net, and routes that net again; at the top, each tree's pad stages are added or taken off in the eco until its register mean lies within 12 ps of the bank registers' mean; `make final` finishes both levels from these |
-| `make eco-fix-top` | the top's eco_fix stage (`flow/tmu_top/eco_fix.tcl`) on the eco_wire database: a second driver for each clock net with a register sink over 55 ps of slew at TT, delay buffers at each shift-mode hold endpoint under 5 ps at FF, a pad buffer on the core_clk port register while it is over 55 ps ahead of its tree's mean at SS, SLVT swaps along each path under 25 ps of setup at SS, and the route of the new cells' nets; it stops while a new net has no wire after the route, as the driver copy's net still does, and the final files do not use it |
+| `make eco-bank`, `make eco-top` | the eco stage on the routed level (`flow/eco.sh`), in two rounds, the second on the parasitics extracted from the first round's result, each session reading the parasitics before the constraints: at the top, shift-mode hold repair with `scan_en` free; then at the bank a copy of each clock gate with a flop over 62 ps at SS beside its far flops, at the top a tree buffer beside the flops of a clock leaf over 57 ps at SS, scan-input port buffers, slew repair (with BUFx4f or stronger, at the top with 20% of each capacitance limit kept), at the top a BUFx6f at the driver of each net still over 256 ps, setup and hold repair, at the top hold repair of the core_clk and scan_clk input ports with 65 ps of margin, and rerouting of the changed nets (an incremental global route that allows congestion where the level's own global route does) and of those the previous route left in violation, run again when its route stops on a pin without access point; at both levels the eco_wire stage then (`flow/eco_wire.tcl`) puts a BUFx6f halfway between the driver and the slowest load of each net whose load pin is over its slew limit on the parasitics extracted from the eco's result, one a net, and routes that net again; at the top, each tree's pad stages are added or taken off in the eco until its register mean lies within 12 ps of the bank registers' mean; `make final` finishes the bank from these and the top from the eco_fix stage below |
+| `make eco-fix-top` | the top's eco_fix stage (`flow/tmu_top/eco_fix.tcl`) on the eco_wire database: a second driver for each clock net with a register sink over 55 ps of slew at TT, delay buffers at each shift-mode hold endpoint under 5 ps at FF, a pad buffer on the core_clk port register while it is over 55 ps ahead of its tree's mean at SS, SLVT swaps along each path under 25 ps of setup at SS, and the route of the new cells' nets, each net without a wire made again inside the route's window; it fails if a new net has no wire after the route, and the top's final files come from it |
 | `make reset-xcheck` | the four-state reset simulation of the top, and `make reset-xcheck-fault` its fault run |
 | `make -k check-own` | the own post-route checks on the final files (`-k` runs the rest when one fails, as `make signoff` does), and `make check-own-fault` their fault run |
 | `make doc-hold-table RUN=<run>` | the hold table of the final files written to `doc/hold_table.txt` as a generated file that names its commit and run |
